@@ -1,0 +1,28 @@
+include = "signoff/psi_top.limits.toml"
+design = "designs/psi_top.json"
+patience = 4
+
+[files]
+synth = "build/psi_top/1_synth.v"
+odb = "build/psi_top/6_final.odb"
+gds = "build/psi_top/6_final.gds"
+
+[[macro]]
+name = "psi_lane"
+lef = "build/psi_lane/psi_lane.lef"
+gds = "build/psi_lane/6_final.gds"
+lib = { slow = "build/psi_lane/psi_lane_slow.lib", typical = "build/psi_lane/psi_lane_typical.lib", fast = "build/psi_lane/psi_lane_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/psi_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/psi_top/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched after synthesis"
