@@ -1,0 +1,155 @@
+// Any-hit queues of the lane's two ray slots, four entries each, kept sorted by t.
+// An accepted hit is inserted in the cycle of its final comparison, behind every
+// entry whose t is less than or equal to its own, and a fifth entry falls off the
+// end. When the insert leaves the queue full, the new last t is written into the
+// ray's t_max entry of the register file at the end of the same cycle.
+module psi_hit_queue
+  import psi_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         check,
+  input  logic         check_slot,
+  input  logic [31:0]  t,
+  input  logic         le_flag,
+  input  logic         pass_flags,
+  input  logic [23:0]  id,
+  input  logic [15:0]  tex_u,
+  input  logic [15:0]  tex_v,
+  input  logic         clear,
+  input  logic         clear_slot,
+  input  logic         read_slot,
+  input  logic [1:0]   read_beat,
+  input  logic [15:0]  read_tag,
+  output logic         tmax_write,
+  output logic [4:0]   tmax_addr,
+  output logic [31:0]  tmax_value,
+  output logic [127:0] beat_data
+);
+
+  localparam int T_LSB = 24;
+
+  typedef logic [REC_ENTRY_BITS-1:0] entry_t;
+
+  // Ordered a <= b on binary32 with flushed subnormals and +0 = -0. NaN is
+  // never stored or inserted, so it is not decoded.
+  function automatic logic ordered_le(input logic [31:0] a, input logic [31:0] b);
+    logic a_zero;
+    logic b_zero;
+    logic a_negative;
+    logic b_negative;
+    logic [30:0] a_magnitude;
+    logic [30:0] b_magnitude;
+    a_zero = a[30:23] == 8'd0;
+    b_zero = b[30:23] == 8'd0;
+    a_magnitude = a_zero ? 31'd0 : a[30:0];
+    b_magnitude = b_zero ? 31'd0 : b[30:0];
+    a_negative = a[31] & !a_zero;
+    b_negative = b[31] & !b_zero;
+    if (a_negative != b_negative)
+      return a_negative;
+    if (a_negative)
+      return a_magnitude >= b_magnitude;
+    return a_magnitude <= b_magnitude;
+  endfunction
+
+  entry_t entry [SLOTS][QUEUE_DEPTH];
+  logic [2:0] count [SLOTS];
+
+  // accept
+  logic accept;
+
+  assign accept = check & le_flag & pass_flags;
+
+  // insert position
+  entry_t hit;
+  entry_t old_entry [QUEUE_DEPTH];
+  logic [2:0] old_count;
+  logic [QUEUE_DEPTH-1:0] behind;
+
+  assign hit = {tex_v, tex_u, t, id};
+  assign old_count = count[check_slot];
+
+  always_comb begin
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      old_entry[k] = entry[check_slot][k];
+      behind[k] = (old_count > 3'(k)) & ordered_le(old_entry[k][T_LSB +: 32], t);
+    end
+  end
+
+  // inserted queue
+  entry_t inserted [QUEUE_DEPTH];
+
+  always_comb begin
+    inserted[0] = behind[0] ? old_entry[0] : hit;
+    for (int k = 1; k < QUEUE_DEPTH; k++) begin
+      if (behind[k])
+        inserted[k] = old_entry[k];
+      else if (behind[k-1])
+        inserted[k] = hit;
+      else
+        inserted[k] = old_entry[k-1];
+    end
+  end
+
+  // t_max update
+  assign tmax_write = accept & (old_count >= 3'd3);
+  assign tmax_addr = {1'b0, check_slot, 3'd7};
+  assign tmax_value = inserted[QUEUE_DEPTH-1][T_LSB +: 32];
+
+  // entries and counts
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic insert;
+    logic gated_clk;
+    entry_t stored [QUEUE_DEPTH];
+
+    assign insert = accept & (check_slot == s);
+
+    psi_clock_gate u_gate (
+      .clk(clk),
+      .enable(insert),
+      .test_enable(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored <= inserted;
+    end
+
+    assign entry[s] = stored;
+
+    always_ff @(posedge clk) begin
+      if (rst || (clear && clear_slot == s))
+        count[s] <= 3'd0;
+      else if (insert && count[s] != 3'(QUEUE_DEPTH))
+        count[s] <= count[s] + 3'd1;
+    end
+  end
+
+  // record beat view
+  logic [2:0] read_count;
+  logic [RECORD_BITS-1:0] record;
+
+  assign read_count = count[read_slot];
+
+  always_comb begin
+    record = '0;
+    record[15:0] = read_tag;
+    record[REC_COUNT_LSB +: 3] = read_count;
+    record[19] = read_slot;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (read_count > 3'(k))
+        record[REC_ENTRY_LSB + k * REC_ENTRY_BITS +: REC_ENTRY_BITS] = entry[read_slot][k];
+    end
+  end
+
+  always_comb begin
+    case (read_beat)
+      2'd0: beat_data = record[127:0];
+      2'd1: beat_data = record[255:128];
+      default: beat_data = record[383:256];
+    endcase
+  end
+
+endmodule
