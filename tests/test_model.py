@@ -4,13 +4,15 @@ import math
 import random
 import struct
 import sys
+import tempfile
 import unittest
 from fractions import Fraction
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model import fp32
+from model import fp32, psi_model, vectors
+from model.psi_model import Block, Entry, HitQueue, Particle, Ray
 
 f = fp32.from_float
 MIN_NORMAL = 2.0 ** -126
@@ -140,7 +142,11 @@ class ArithmeticHandCases(unittest.TestCase):
 
 
 class ArithmeticRandomCases(unittest.TestCase):
-    """Against the host's double arithmetic, which is exact or rounds once here."""
+    """Against the host's double arithmetic.
+
+    A double holds every binary32 product exactly. A sum is rounded twice, to
+    double and then to binary32, which still rounds correctly because 53 >= 2 x 24 + 2.
+    """
 
     COUNT = 60000
 
@@ -159,6 +165,16 @@ class ArithmeticRandomCases(unittest.TestCase):
             b = random_word(generator)
             expected = float_bits(read_float(a) - read_float(b))
             self.assertEqual(fp32.fsub(a, b), expected, f"{a:08x} - {b:08x}")
+
+    def test_cancellation(self):
+        generator = random.Random(18)
+        for _ in range(self.COUNT):
+            a = random_word(generator)
+            b = (a ^ 0x80000000) + generator.randint(-3 << 23, 3 << 23) // generator.choice(
+                [1, 1 << 10, 1 << 20, 1 << 23])
+            b &= 0xFFFFFFFF
+            expected = float_bits(read_float(a) + read_float(b))
+            self.assertEqual(fp32.fadd(a, b), expected, f"{a:08x} + {b:08x}")
 
     def test_multiply(self):
         generator = random.Random(13)
@@ -275,6 +291,249 @@ class TextureCases(unittest.TestCase):
             else:
                 expected = round(value / 2 * 65535)
             self.assertEqual(fp32.unorm16_half(w), expected, f"{w:08x}")
+
+
+def axis_ray(t_min=0.0, t_max=100.0, tag=1):
+    return Ray((0, 0, 0), (0, 0, f(1.0)), f(t_min), f(t_max), tag)
+
+
+def axis_disk(x, y, z, ident=1, tag=1, radius=1.0, last=False, null=False):
+    return Particle((f(x), f(y), f(z)), (0, 0, f(1.0)), (f(1.0 / radius), 0, 0),
+                    (0, f(1.0 / radius), 0), ident, tag, last, null)
+
+
+class IntersectCases(unittest.TestCase):
+
+    def test_sums_from_x(self):
+        # (x + y) + z loses the 1 that x + (y + z) keeps
+        left = (f(1.0), f(1.0), f(1.0))
+        right = (f(2.0 ** 24), f(1.0), f(-(2.0 ** 24)))
+        self.assertEqual(psi_model.dot(left, right), 0)
+
+    def test_axis_hit(self):
+        result = psi_model.intersect(axis_ray(), axis_disk(0.5, 0.0, 5.0))
+        self.assertTrue(result.accept)
+        self.assertEqual(result.t, f(5.0))
+        # u = -0.5 gives w = 0.5, and v = 0 gives w = 1
+        self.assertEqual(result.tex_u, 16384)
+        self.assertEqual(result.tex_v, 32768)
+
+    def test_rejects(self):
+        ray = axis_ray(t_min=1.0, t_max=10.0)
+        self.assertFalse(psi_model.intersect(ray, axis_disk(0.0, 0.0, 0.5)).accept)
+        self.assertFalse(psi_model.intersect(ray, axis_disk(0.0, 0.0, 11.0)).accept)
+        self.assertFalse(psi_model.intersect(ray, axis_disk(1.5, 0.0, 5.0)).accept)
+        self.assertFalse(psi_model.intersect(ray, axis_disk(0.0, 0.0, 5.0, null=True)).accept)
+        self.assertTrue(psi_model.intersect(ray, axis_disk(1.5, 0.0, 5.0, radius=2.0)).accept)
+
+    def test_current_limit(self):
+        ray = axis_ray(t_max=10.0)
+        self.assertTrue(psi_model.intersect(ray, axis_disk(0.0, 0.0, 5.0)).accept)
+        self.assertTrue(psi_model.intersect(ray, axis_disk(0.0, 0.0, 5.0), f(5.0)).accept)
+        self.assertFalse(psi_model.intersect(ray, axis_disk(0.0, 0.0, 5.0), f(4.0)).accept)
+
+    def test_denominators(self):
+        ray = axis_ray()
+        for normal in ((f(1.0), 0, 0), (0, 0, 0x7F800000), (0, 0, 0x7FC00000),
+                       (0, 0, 0x00000001), (0xFF800000, 0, f(1.0))):
+            particle = axis_disk(0.0, 0.0, 5.0)
+            particle.normal = normal
+            self.assertFalse(psi_model.intersect(ray, particle).accept, normal)
+
+    def test_against_double(self):
+        # the same test in double precision agrees away from the boundaries
+        generator = random.Random(21)
+        compared = 0
+        for _ in range(3000):
+            ray = vectors.random_ray(generator, 1)
+            particle = vectors.random_disk(generator, ray, 1, spread=1.5)
+            result = psi_model.intersect(ray, particle)
+
+            o, d, c, n, a, b = ([fp32.to_float(word) for word in vector]
+                                for vector in (ray.origin, ray.direction, particle.centre,
+                                               particle.normal, particle.axis_a,
+                                               particle.axis_b))
+            e = [c[axis] - o[axis] for axis in range(3)]
+            den = sum(n[axis] * d[axis] for axis in range(3))
+            t = sum(n[axis] * e[axis] for axis in range(3)) / den
+            r = [t * d[axis] - e[axis] for axis in range(3)]
+            u = sum(r[axis] * a[axis] for axis in range(3))
+            v = sum(r[axis] * b[axis] for axis in range(3))
+            q = u * u + v * v
+            self.assertLess(abs(fp32.to_float(result.t) - t), 1e-4 * max(1.0, abs(t)))
+            if abs(q - 1) > 1e-3 and abs(t - fp32.to_float(ray.t_max)) > 1e-3 \
+                    and abs(t - fp32.to_float(ray.t_min)) > 1e-3:
+                compared += 1
+                expected = fp32.to_float(ray.t_min) <= t <= fp32.to_float(ray.t_max) and q <= 1
+                self.assertEqual(result.accept, expected)
+                # a grazing ray magnifies the binary32 error of r
+                if expected and abs(den) > 0.05:
+                    self.assertLessEqual(abs(result.tex_u - (u + 1) / 2 * 65535), 8)
+                    self.assertLessEqual(abs(result.tex_v - (v + 1) / 2 * 65535), 8)
+        self.assertGreater(compared, 2500)
+
+
+def entry(ident, t):
+    return Entry(ident, f(t), ident, ident)
+
+
+class QueueCases(unittest.TestCase):
+
+    def test_sorted_with_ties_behind(self):
+        queue = HitQueue()
+        self.assertIsNone(queue.insert(entry(1, 5.0)))
+        self.assertIsNone(queue.insert(entry(2, 3.0)))
+        self.assertIsNone(queue.insert(entry(3, 5.0)))
+        self.assertEqual(queue.insert(entry(4, 3.0)), f(5.0))
+        self.assertEqual([item.ident for item in queue.entries], [2, 4, 1, 3])
+
+    def test_fifth_dropped_and_limit(self):
+        queue = HitQueue()
+        for ident, t in enumerate((9.0, 8.0, 7.0, 6.0)):
+            queue.insert(entry(ident, t))
+        self.assertEqual(queue.insert(entry(10, 9.0)), f(9.0))
+        self.assertEqual([item.ident for item in queue.entries], [3, 2, 1, 0])
+        self.assertEqual(queue.insert(entry(11, 1.0)), f(8.0))
+        self.assertEqual([item.ident for item in queue.entries], [11, 3, 2, 1])
+
+    def test_negative_zero_ties(self):
+        queue = HitQueue()
+        queue.insert(entry(1, 0.0))
+        queue.insert(entry(2, -0.0))
+        self.assertEqual([item.ident for item in queue.entries], [1, 2])
+
+
+class FormatCases(unittest.TestCase):
+
+    def test_record(self):
+        entries = [Entry(0xABCDEF, f(1.5), 0x1234, 0xFEDC), Entry(0x000001, f(2.0), 0, 65535)]
+        record = psi_model.pack_record(0xBEEF, entries)
+        self.assertEqual(record & 0xFFFF, 0xBEEF)
+        self.assertEqual((record >> 16) & 0x7, 2)
+        self.assertEqual((record >> 19) & 0x1FFF, 0)
+        self.assertEqual((record >> 32) & 0xFFFFFF, 0xABCDEF)
+        self.assertEqual((record >> 56) & 0xFFFFFFFF, f(1.5))
+        self.assertEqual((record >> 88) & 0xFFFF, 0x1234)
+        self.assertEqual((record >> 104) & 0xFFFF, 0xFEDC)
+        self.assertEqual((record >> 120) & 0xFFFFFF, 1)
+        self.assertEqual((record >> 144) & 0xFFFFFFFF, f(2.0))
+        self.assertEqual((record >> 192) & 0xFFFF, 65535)
+        self.assertEqual(record >> 208, 0)
+        self.assertLess(psi_model.pack_record(0xFFFF, [entries[0]] * 4), 1 << 384)
+
+    def test_streams(self):
+        ray = Ray((1, 2, 3), (4, 5, 6), 7, 8, 0xCAFE)
+        word = ray.pack()
+        self.assertEqual(word >> 256, 0xCAFE)
+        self.assertEqual((word >> 224) & 0xFFFFFFFF, 8)
+        self.assertEqual((word >> 160) & 0xFFFFFFFF, 6)
+        self.assertEqual(Ray.unpack(word), ray)
+
+        particle = Particle((1, 2, 3), (4, 5, 6), (7, 8, 9), (10, 11, 12), 0x123456, 0xBEEF,
+                            True, True)
+        word = particle.pack()
+        self.assertEqual((word >> 288) & 0xFFFFFFFF, 10)
+        self.assertEqual((word >> 384) & 0xFFFFFF, 0x123456)
+        self.assertEqual((word >> 408) & 0xFFFF, 0xBEEF)
+        self.assertEqual(word >> 424, 3)
+        self.assertEqual(Particle.unpack(word | (0x3FFFFF << 426)), particle)
+
+
+class BlockCases(unittest.TestCase):
+
+    def test_ray_and_record(self):
+        block = Block()
+        block.ray(axis_ray(tag=7))
+        block.particle(axis_disk(0.0, 0.0, 4.0, ident=1, tag=7))
+        block.particle(axis_disk(0.0, 0.0, 3.0, ident=2, tag=7))
+        block.particle(axis_disk(0.0, 0.0, 3.5, ident=3, tag=7, null=True, last=True))
+        self.assertEqual(block.registers(), [1, 3, 3, 1, 0, 0, 0])
+        expected = psi_model.pack_record(7, [Entry(2, f(3.0), 32768, 32768),
+                                             Entry(1, f(4.0), 32768, 32768)])
+        self.assertEqual(block.records, [expected])
+
+    def test_limit_from_full_queue(self):
+        block = Block()
+        block.ray(axis_ray(tag=1))
+        for ident, depth in enumerate((4.0, 3.0, 2.0, 1.0, 4.5, 0.5)):
+            block.particle(axis_disk(0.0, 0.0, depth, ident=ident, tag=1))
+        block.particle(axis_disk(0.0, 0.0, 0.0, ident=9, tag=1, last=True))
+        record = block.records[0]
+        idents = [(record >> (32 + 88 * index)) & 0xFFFFFF for index in range(4)]
+        self.assertEqual(idents, [9, 5, 3, 2])
+
+    def test_errors(self):
+        block = Block()
+        block.ray(axis_ray(tag=1))
+        self.assertIsNone(block.particle(axis_disk(0.0, 0.0, 2.0, tag=2)))
+        block.ray(axis_ray(tag=1, t_max=1.0))
+        self.assertTrue(block.particle(axis_disk(0.0, 0.0, 2.0, ident=5, tag=1, last=True)).accept)
+        block.ray(axis_ray(tag=1, t_max=1.0))
+        self.assertFalse(block.particle(axis_disk(0.0, 0.0, 2.0, ident=6, tag=1, last=True)).accept)
+        self.assertIsNone(block.particle(axis_disk(0.0, 0.0, 2.0, tag=1, last=True)))
+        self.assertEqual(block.registers(), [3, 4, 2, 2, 2, 1, 3])
+        self.assertEqual([record >> 16 & 7 for record in block.records], [1, 0])
+
+
+def read_hex(path):
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    if lines[0] != vectors.HEADER.strip() or lines[-1] != "":
+        raise ValueError(f"{path} has no header line or no final newline")
+    return lines[1:-1]
+
+
+class VectorCases(unittest.TestCase):
+    CASES = Path(__file__).resolve().parent / "cases"
+
+    def test_committed_cases_equal_a_rerun(self):
+        with tempfile.TemporaryDirectory() as directory:
+            vectors.generate(Path(directory))
+            for name in vectors.CASES:
+                for file in ("events.hex", "records.hex", "expect.hex"):
+                    fresh = (Path(directory) / name / file).read_bytes()
+                    committed = (self.CASES / name / file).read_bytes()
+                    self.assertEqual(committed, fresh, f"{name}/{file}")
+
+    def test_cases_replay(self):
+        for name in vectors.CASES:
+            directory = self.CASES / name
+            events = read_hex(directory / "events.hex")
+            records = read_hex(directory / "records.hex")
+            expect = [int(line, 16) for line in read_hex(directory / "expect.hex")]
+            self.assertEqual(len(expect), 9, name)
+            self.assertEqual(expect[0], len(events), name)
+            self.assertEqual(expect[1], len(records), name)
+            self.assertLessEqual(len(events), vectors.EVENT_LIMIT, name)
+
+            block = Block()
+            for line in events:
+                self.assertEqual(len(line), 116, name)
+                word = int(line, 16)
+                kind = word >> 460
+                self.assertEqual((word >> 448) & 0xFFF, 0, name)
+                if kind == vectors.KIND_RAY:
+                    self.assertEqual(word >> 272, kind << 188, name)
+                    # a ray with every context open would never be taken
+                    self.assertLess(block.open_count(), vectors.CONTEXTS, name)
+                    block.ray(Ray.unpack(word))
+                else:
+                    self.assertEqual(kind, vectors.KIND_PARTICLE, name)
+                    particle = Particle.unpack(word)
+                    self.assertTrue(particle.last or not particle.null, name)
+                    block.particle(particle)
+
+            self.assertEqual(block.open_count(), 0, name)
+            self.assertEqual([f"{record:096x}" for record in block.records], records, name)
+            self.assertEqual(block.registers(), expect[2:], name)
+
+    def test_workload_rotation(self):
+        events = [int(line, 16) for line in read_hex(self.CASES / "workload" / "events.hex")]
+        kinds = [word >> 460 for word in events]
+        self.assertEqual(kinds[:24], [vectors.KIND_RAY] * 24)
+        tags = [(word >> 256) & 0xFFFF for word in events[:24]]
+        following = [(word >> 408) & 0xFFFF for word in events[24:72]]
+        self.assertEqual(following, tags + tags)
 
 
 if __name__ == "__main__":
