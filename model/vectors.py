@@ -17,12 +17,12 @@ KIND_PARTICLE = 2
 CONTEXTS = 24
 EVENT_LIMIT = 2000
 
-f = fp32.from_float
+binary32 = fp32.from_float
 ZERO = (0, 0, 0)
 
 
 def vector(x, y, z):
-    return (f(x), f(y), f(z))
+    return (binary32(x), binary32(y), binary32(z))
 
 
 class Case:
@@ -103,7 +103,7 @@ def random_ray(generator, tag):
     direction = unit(generator)
     t_min = generator.choice([0.0, 0.001, 0.01])
     t_max = generator.uniform(20.0, 100.0)
-    return Ray(vector(*origin), vector(*direction), f(t_min), f(t_max), tag)
+    return Ray(vector(*origin), vector(*direction), binary32(t_min), binary32(t_max), tag)
 
 
 def random_disk(generator, ray, ident, spread=1.25):
@@ -241,7 +241,7 @@ class Special(Case):
                             self.ident() if ident is None else ident, ray.tag, last, null)
         result = self.particle(particle)
         if result.accept != accept:
-            raise ValueError(f"particle {particle.ident:#x} of ray {ray.tag:#x} lost its point")
+            raise ValueError(f"particle {particle.ident:#x} of ray {ray.tag:#x} missed its intended outcome")
         return result
 
 
@@ -250,11 +250,11 @@ def special():
     up = vector(0.0, 0.0, 1.0)
 
     # denominators; a t_min of negative subnormal reads as -0
-    ray = Ray(ZERO, up, 0x80000001, f(100.0), 0x1000)
+    ray = Ray(ZERO, up, 0x80000001, binary32(100.0), 0x1000)
     case.ray(ray)
     case.disk(ray, (0.0, 0.0, 5.0), False, normal=(1.0, 0.0, 0.0))
     case.disk(ray, (0.0, 0.0, 5.0), False, normal=(0, 0, 0x7F800000))
-    case.disk(ray, (0.0, 0.0, 5.0), False, normal=(0xFF800000, 0, f(1.0)))
+    case.disk(ray, (0.0, 0.0, 5.0), False, normal=(0xFF800000, 0, binary32(1.0)))
     case.disk(ray, (0.0, 0.0, 5.0), False, normal=(0, 0, 0x7FC00000))
     case.disk(ray, (0.0, 0.0, 5.0), False, normal=(0, 0, 0xFFA00001))
     case.disk(ray, (0.0, 0.0, 5.0), False, normal=(0, 0, 0x00400000))
@@ -262,52 +262,52 @@ def special():
 
     # A den of 2**126 has a flushed seed, so t is 0 and the disk at the origin
     # accepts. With num infinite, t is a NaN instead.
-    result = case.disk(ray, (0.25, 0.0, 1.5), True, normal=(0, 0, f(2.0 ** 126)))
+    result = case.disk(ray, (0.25, 0.0, 1.5), True, normal=(0, 0, binary32(2.0 ** 126)))
     assert result.t == 0
-    case.disk(ray, (0.25, 0.0, 5.0), False, normal=(0, 0, f(2.0 ** 126)))
+    case.disk(ray, (0.25, 0.0, 5.0), False, normal=(0, 0, binary32(2.0 ** 126)))
     case.disk(ray, (0.0, 0.0, 3.0), True, last=True)
 
     # den products below the normal range, and above it
-    tilted = Ray(ZERO, (f(2.0 ** -100), 0, f(1.0)), 0, f(100.0), 0x1001)
+    tilted = Ray(ZERO, (binary32(2.0 ** -100), 0, binary32(1.0)), 0, binary32(100.0), 0x1001)
     case.ray(tilted)
     case.disk(tilted, (0.0, 0.0, 5.0), False, normal=(2.0 ** -30, 0.0, 0.0))
     case.disk(tilted, (0.0, 0.0, 5.0), True, ident=0xFFFFFF, last=True)
-    steep = Ray(ZERO, vector(0.0, 0.0, 4.0), 0, f(100.0), 0x1002)
+    steep = Ray(ZERO, vector(0.0, 0.0, 4.0), 0, binary32(100.0), 0x1002)
     case.ray(steep)
     case.disk(steep, (0.0, 0.0, 5.0), False, normal=(0.0, 0.0, 1.0e38))
     case.disk(steep, (0.0, 0.0, 5.0), True, last=True)
 
     # t exactly at t_min, and one ulp below
-    ray = Ray(ZERO, up, f(5.0), f(100.0), 0x1003)
+    ray = Ray(ZERO, up, binary32(5.0), binary32(100.0), 0x1003)
     case.ray(ray)
     result = case.disk(ray, (0.0, 0.0, 5.0), True)
-    assert result.t == f(5.0)
-    case.disk(ray, None, False, words=(0, 0, f(5.0) - 1), last=True)
+    assert result.t == binary32(5.0)
+    case.disk(ray, None, False, words=(0, 0, binary32(5.0) - 1), last=True)
 
     # t exactly at t_max, and one ulp above
-    ray = Ray(ZERO, up, 0, f(7.0), 0x1004)
+    ray = Ray(ZERO, up, 0, binary32(7.0), 0x1004)
     case.ray(ray)
     result = case.disk(ray, (0.0, 0.0, 7.0), True)
-    assert result.t == f(7.0)
-    case.disk(ray, None, False, words=(0, 0, f(7.0) + 1), last=True)
+    assert result.t == binary32(7.0)
+    case.disk(ray, None, False, words=(0, 0, binary32(7.0) + 1), last=True)
 
     # q exactly 1 on each axis, and one ulp outside
-    ray = Ray(ZERO, up, 0, f(100.0), 0x1005)
+    ray = Ray(ZERO, up, 0, binary32(100.0), 0x1005)
     case.ray(ray)
     case.disk(ray, (-1.0, 0.0, 3.0), True)
     case.disk(ray, (0.0, 2.0, 3.0), True, radius=2.0)
-    case.disk(ray, None, False, words=(f(-1.0) + 1, 0, f(3.0)))
+    case.disk(ray, None, False, words=(binary32(-1.0) + 1, 0, binary32(3.0)))
     # 0.6 and 0.8 are inexact, and q rounds to 1
     case.disk(ray, (0.6, 0.8, 2.0), True, last=True)
 
     # ties that fill the queue and overflow it
-    ray = Ray(ZERO, up, 0, f(100.0), 0xFFFF)
+    ray = Ray(ZERO, up, 0, binary32(100.0), 0xFFFF)
     case.ray(ray)
     for index in range(6):
         case.disk(ray, (0.1 * index, 0.0, 4.0), True, last=index == 5)
 
     # more than four hits, so t_max tightens
-    ray = Ray(ZERO, up, 0, f(100.0), 0x0000)
+    ray = Ray(ZERO, up, 0, binary32(100.0), 0x0000)
     case.ray(ray)
     for depth in (9.0, 8.0, 7.0, 6.0):
         case.disk(ray, (0.0, 0.5, depth), True)
@@ -318,18 +318,18 @@ def special():
     case.disk(ray, (0.0, 0.0, 7.5), True, last=True)
 
     # one real particle then a null last, which would hit
-    ray = Ray(ZERO, up, 0, f(100.0), 0x1006)
+    ray = Ray(ZERO, up, 0, binary32(100.0), 0x1006)
     case.ray(ray)
     case.disk(ray, (0.0, 0.0, 2.0), True)
     case.disk(ray, (0.0, 0.0, 1.0), False, last=True, null=True)
 
     # a null last alone
-    ray = Ray(ZERO, up, 0, f(100.0), 0x1007)
+    ray = Ray(ZERO, up, 0, binary32(100.0), 0x1007)
     case.ray(ray)
     case.disk(ray, (0.0, 0.0, 1.0), False, last=True, null=True)
 
     # negative t_min takes hits behind the origin
-    ray = Ray(ZERO, up, f(-10.0), f(10.0), 0x1008)
+    ray = Ray(ZERO, up, binary32(-10.0), binary32(10.0), 0x1008)
     case.ray(ray)
     case.disk(ray, (0.0, 0.0, -3.0), True)
     case.disk(ray, (0.0, 0.0, -12.0), False)
@@ -337,7 +337,7 @@ def special():
     case.disk(ray, (0.3, 0.3, -10.0), True, last=True)
 
     # reserved particle bits are ignored
-    ray = Ray(vector(1.0, 2.0, 3.0), vector(0.0, 1.0, 0.0), 0, f(50.0), 0x1009)
+    ray = Ray(vector(1.0, 2.0, 3.0), vector(0.0, 1.0, 0.0), 0, binary32(50.0), 0x1009)
     case.ray(ray)
     particle = Particle(vector(1.0, 12.0, 3.25), vector(0.0, -1.0, 0.0), vector(2.0, 0.0, 0.0),
                         vector(0.0, 0.0, 2.0), case.ident(), ray.tag, last=True)

@@ -14,7 +14,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from model import fp32, psi_model, vectors
 from model.psi_model import Block, Entry, HitQueue, Particle, Ray
 
-f = fp32.from_float
+binary32 = fp32.from_float
 MIN_NORMAL = 2.0 ** -126
 
 
@@ -52,25 +52,25 @@ def random_word(generator):
 class ArithmeticHandCases(unittest.TestCase):
 
     def test_add(self):
-        self.assertEqual(fp32.fadd(f(1.0), f(2.0)), f(3.0))
-        self.assertEqual(fp32.fadd(f(1.0), f(-1.0)), 0)
-        self.assertEqual(fp32.fadd(f(-1.0), f(1.0)), 0)
+        self.assertEqual(fp32.fadd(binary32(1.0), binary32(2.0)), binary32(3.0))
+        self.assertEqual(fp32.fadd(binary32(1.0), binary32(-1.0)), 0)
+        self.assertEqual(fp32.fadd(binary32(-1.0), binary32(1.0)), 0)
         self.assertEqual(fp32.fadd(0x80000000, 0x80000000), 0x80000000)
         self.assertEqual(fp32.fadd(0x80000000, 0), 0)
         self.assertEqual(fp32.fadd(0, 0x80000000), 0)
         self.assertEqual(fp32.fadd(0x7F800000, 0xFF800000), fp32.QUIET_NAN)
-        self.assertEqual(fp32.fadd(0xFF800000, f(5.0)), 0xFF800000)
-        self.assertEqual(fp32.fadd(0x7FA00000, f(1.0)), fp32.QUIET_NAN)
-        self.assertEqual(fp32.fsub(f(1.0), f(1.0)), 0)
+        self.assertEqual(fp32.fadd(0xFF800000, binary32(5.0)), 0xFF800000)
+        self.assertEqual(fp32.fadd(0x7FA00000, binary32(1.0)), fp32.QUIET_NAN)
+        self.assertEqual(fp32.fsub(binary32(1.0), binary32(1.0)), 0)
         self.assertEqual(fp32.fsub(0x80000000, 0), 0x80000000)
 
     def test_add_ties(self):
         # 1 + 2**-24 is halfway, even stays; 1 + 3 * 2**-24 rounds up
-        self.assertEqual(fp32.fadd(f(1.0), f(2.0 ** -24)), f(1.0))
-        self.assertEqual(fp32.fadd(f(1.0), f(3 * 2.0 ** -24)), 0x3F800002)
-        self.assertEqual(fp32.fadd(0x3F800001, f(2.0 ** -24)), 0x3F800002)
-        self.assertEqual(fp32.fadd(f(1.0), f(-(2.0 ** -25))), f(1.0))
-        self.assertEqual(fp32.fadd(f(1.0), f(-(2.0 ** -25) - 2.0 ** -40)), 0x3F7FFFFF)
+        self.assertEqual(fp32.fadd(binary32(1.0), binary32(2.0 ** -24)), binary32(1.0))
+        self.assertEqual(fp32.fadd(binary32(1.0), binary32(3 * 2.0 ** -24)), 0x3F800002)
+        self.assertEqual(fp32.fadd(0x3F800001, binary32(2.0 ** -24)), 0x3F800002)
+        self.assertEqual(fp32.fadd(binary32(1.0), binary32(-(2.0 ** -25))), binary32(1.0))
+        self.assertEqual(fp32.fadd(binary32(1.0), binary32(-(2.0 ** -25) - 2.0 ** -40)), 0x3F7FFFFF)
 
     def test_add_flush(self):
         # a difference below the normal range is flushed to the sign of the difference
@@ -80,7 +80,7 @@ class ArithmeticHandCases(unittest.TestCase):
         self.assertEqual(fp32.fadd(0x00000001, 0x00000001), 0)
         self.assertEqual(fp32.fadd(0x80000001, 0x80000000), 0x80000000)
         self.assertEqual(fp32.fadd(0x80000001, 0), 0)
-        self.assertEqual(fp32.fadd(0x007FFFFF, f(1.0)), f(1.0))
+        self.assertEqual(fp32.fadd(0x007FFFFF, binary32(1.0)), binary32(1.0))
         self.assertEqual(fp32.fadd(0x00800000, 0x00800000), 0x01000000)
 
     def test_add_overflow(self):
@@ -91,15 +91,15 @@ class ArithmeticHandCases(unittest.TestCase):
         self.assertEqual(fp32.fadd(0x7F7FFFFF, 0x73800000), 0x7F800000)
 
     def test_multiply(self):
-        self.assertEqual(fp32.fmul(f(1.5), f(2.5)), f(3.75))
-        self.assertEqual(fp32.fmul(f(-2.0), f(3.0)), f(-6.0))
-        self.assertEqual(fp32.fmul(0x80000000, f(1.0)), 0x80000000)
+        self.assertEqual(fp32.fmul(binary32(1.5), binary32(2.5)), binary32(3.75))
+        self.assertEqual(fp32.fmul(binary32(-2.0), binary32(3.0)), binary32(-6.0))
+        self.assertEqual(fp32.fmul(0x80000000, binary32(1.0)), 0x80000000)
         self.assertEqual(fp32.fmul(0x7F800000, 0), fp32.QUIET_NAN)
         self.assertEqual(fp32.fmul(0x80000001, 0xFF800000), fp32.QUIET_NAN)
-        self.assertEqual(fp32.fmul(0x7F800000, f(-1.0)), 0xFF800000)
-        self.assertEqual(fp32.fmul(0xFFC00000, f(1.0)), fp32.QUIET_NAN)
-        self.assertEqual(fp32.fmul(0x00000001, f(1.0)), 0)
-        self.assertEqual(fp32.fmul(0x80000001, f(1.0)), 0x80000000)
+        self.assertEqual(fp32.fmul(0x7F800000, binary32(-1.0)), 0xFF800000)
+        self.assertEqual(fp32.fmul(0xFFC00000, binary32(1.0)), fp32.QUIET_NAN)
+        self.assertEqual(fp32.fmul(0x00000001, binary32(1.0)), 0)
+        self.assertEqual(fp32.fmul(0x80000001, binary32(1.0)), 0x80000000)
 
     def test_multiply_flush_before_rounding(self):
         # the significand product 0x7FFFFFD3590C rounds up to the next binade
@@ -107,38 +107,38 @@ class ArithmeticHandCases(unittest.TestCase):
         self.assertEqual(fp32.fmul(0x809027C4, 0x3F634F73), 0x80000000)
         self.assertEqual(fp32.fmul(0x009027C4, 0x3FE34F73), 0x01000000)
         self.assertEqual(fp32.fmul(0x00800000, 0x3F7FFFFF), 0)
-        self.assertEqual(fp32.fmul(0x00800000, f(1.0)), 0x00800000)
-        self.assertEqual(fp32.fmul(0x00800000, f(0.5)), 0)
+        self.assertEqual(fp32.fmul(0x00800000, binary32(1.0)), 0x00800000)
+        self.assertEqual(fp32.fmul(0x00800000, binary32(0.5)), 0)
         self.assertEqual(fp32.fmul(0x00FFFFFF, 0x3F7FFFFF), 0x00FFFFFE)
 
     def test_multiply_overflow(self):
-        self.assertEqual(fp32.fmul(0x7F7FFFFF, f(2.0)), 0x7F800000)
-        self.assertEqual(fp32.fmul(0x7F7FFFFF, f(-2.0)), 0xFF800000)
-        self.assertEqual(fp32.fmul(0x7F7FFFFF, f(1.0)), 0x7F7FFFFF)
+        self.assertEqual(fp32.fmul(0x7F7FFFFF, binary32(2.0)), 0x7F800000)
+        self.assertEqual(fp32.fmul(0x7F7FFFFF, binary32(-2.0)), 0xFF800000)
+        self.assertEqual(fp32.fmul(0x7F7FFFFF, binary32(1.0)), 0x7F7FFFFF)
         # rounding up to the next binade overflows
         self.assertEqual(fp32.fmul(0x7F7FFFFF, 0x3F800001), 0x7F800000)
 
     def test_multiply_ties(self):
         # (1 + 2**-23)(1 + 2**-1) = 1.5 + 1.5 * 2**-23, halfway between odd and even
-        self.assertEqual(fp32.fmul(0x3F800001, f(1.5)), 0x3FC00002)
-        self.assertEqual(fp32.fmul(0x3F800003, f(1.5)), 0x3FC00004)
+        self.assertEqual(fp32.fmul(0x3F800001, binary32(1.5)), 0x3FC00002)
+        self.assertEqual(fp32.fmul(0x3F800003, binary32(1.5)), 0x3FC00004)
         self.assertEqual(fp32.fmul(0x3F800001, 0x3F800001), 0x3F800002)
 
     def test_compare(self):
-        self.assertTrue(fp32.fle(f(1.0), f(1.0)))
-        self.assertTrue(fp32.fle(f(-1.0), f(1.0)))
-        self.assertFalse(fp32.fle(f(1.0), f(-1.0)))
+        self.assertTrue(fp32.fle(binary32(1.0), binary32(1.0)))
+        self.assertTrue(fp32.fle(binary32(-1.0), binary32(1.0)))
+        self.assertFalse(fp32.fle(binary32(1.0), binary32(-1.0)))
         self.assertTrue(fp32.fle(0x80000000, 0))
         self.assertTrue(fp32.fle(0, 0x80000000))
         self.assertTrue(fp32.fle(0x00000005, 0x80000003))
-        self.assertFalse(fp32.fle(fp32.QUIET_NAN, f(1.0)))
-        self.assertFalse(fp32.fle(f(1.0), 0xFFC00000))
+        self.assertFalse(fp32.fle(fp32.QUIET_NAN, binary32(1.0)))
+        self.assertFalse(fp32.fle(binary32(1.0), 0xFFC00000))
         self.assertFalse(fp32.fle(fp32.QUIET_NAN, fp32.QUIET_NAN))
         self.assertTrue(fp32.fle(0xFF800000, 0x7F800000))
         self.assertTrue(fp32.fle(0x7F800000, 0x7F800000))
         self.assertFalse(fp32.fle(0x7F800000, 0x7F7FFFFF))
-        self.assertTrue(fp32.fle(f(-3.0), f(-2.0)))
-        self.assertFalse(fp32.fle(f(-2.0), f(-3.0)))
+        self.assertTrue(fp32.fle(binary32(-3.0), binary32(-2.0)))
+        self.assertFalse(fp32.fle(binary32(-2.0), binary32(-3.0)))
 
 
 class ArithmeticRandomCases(unittest.TestCase):
@@ -229,8 +229,8 @@ class SeedCases(unittest.TestCase):
         self.assertEqual(fp32.seed(0x7D800000), 0x017E0000)
 
     def test_fields(self):
-        self.assertEqual(fp32.seed(f(1.0)), 0x3F7E0000)
-        self.assertEqual(fp32.seed(f(-1.0)), 0xBF7E0000)
+        self.assertEqual(fp32.seed(binary32(1.0)), 0x3F7E0000)
+        self.assertEqual(fp32.seed(binary32(-1.0)), 0xBF7E0000)
         self.assertEqual(fp32.seed(0x3FFFFFFF), 0x3F008000)
         self.assertEqual(fp32.seed(0x00800000), 0x7E7E0000)
 
@@ -238,7 +238,7 @@ class SeedCases(unittest.TestCase):
         # The seed's worst error is 0.83%, at the ends of entry 3's interval, not
         # below 0.6% as the specification says. Two Newton steps still reach an ulp.
         generator = random.Random(16)
-        two = f(2.0)
+        two = binary32(2.0)
         for _ in range(20000):
             den = (generator.getrandbits(1) << 31) | (generator.randint(1, 252) << 23) \
                 | generator.getrandbits(23)
@@ -256,22 +256,22 @@ class SeedCases(unittest.TestCase):
 class TextureCases(unittest.TestCase):
 
     def test_hand(self):
-        self.assertEqual(fp32.unorm16_half(f(1.0)), 32768)
-        self.assertEqual(fp32.unorm16_half(f(0.5)), 16384)
-        self.assertEqual(fp32.unorm16_half(f(2.0)), 65535)
+        self.assertEqual(fp32.unorm16_half(binary32(1.0)), 32768)
+        self.assertEqual(fp32.unorm16_half(binary32(0.5)), 16384)
+        self.assertEqual(fp32.unorm16_half(binary32(2.0)), 65535)
         self.assertEqual(fp32.unorm16_half(0x7F800000), 65535)
         self.assertEqual(fp32.unorm16_half(0x3FFFFFFF), 65535)
         self.assertEqual(fp32.unorm16_half(0), 0)
         self.assertEqual(fp32.unorm16_half(0x80000000), 0)
-        self.assertEqual(fp32.unorm16_half(f(-0.5)), 0)
+        self.assertEqual(fp32.unorm16_half(binary32(-0.5)), 0)
         self.assertEqual(fp32.unorm16_half(0xFF800000), 0)
         self.assertEqual(fp32.unorm16_half(fp32.QUIET_NAN), 0)
         self.assertEqual(fp32.unorm16_half(0x00400000), 0)
         self.assertEqual(fp32.unorm16_half(0x00800000), 0)
-        self.assertEqual(fp32.unorm16_half(f(2.0 ** -16)), 0)
-        self.assertEqual(fp32.unorm16_half(f(2.0 ** -15)), 1)
+        self.assertEqual(fp32.unorm16_half(binary32(2.0 ** -16)), 0)
+        self.assertEqual(fp32.unorm16_half(binary32(2.0 ** -15)), 1)
         # 1.5 / 2 * 65535 = 49151.25
-        self.assertEqual(fp32.unorm16_half(f(1.5)), 49151)
+        self.assertEqual(fp32.unorm16_half(binary32(1.5)), 49151)
 
     def test_tie(self):
         # 65535 is odd, so w = 1.0 is the only exact tie
@@ -294,26 +294,27 @@ class TextureCases(unittest.TestCase):
 
 
 def axis_ray(t_min=0.0, t_max=100.0, tag=1):
-    return Ray((0, 0, 0), (0, 0, f(1.0)), f(t_min), f(t_max), tag)
+    return Ray((0, 0, 0), (0, 0, binary32(1.0)), binary32(t_min), binary32(t_max), tag)
 
 
 def axis_disk(x, y, z, ident=1, tag=1, radius=1.0, last=False, null=False):
-    return Particle((f(x), f(y), f(z)), (0, 0, f(1.0)), (f(1.0 / radius), 0, 0),
-                    (0, f(1.0 / radius), 0), ident, tag, last, null)
+    return Particle((binary32(x), binary32(y), binary32(z)), (0, 0, binary32(1.0)),
+                    (binary32(1.0 / radius), 0, 0),
+                    (0, binary32(1.0 / radius), 0), ident, tag, last, null)
 
 
 class IntersectCases(unittest.TestCase):
 
     def test_sums_from_x(self):
         # (x + y) + z loses the 1 that x + (y + z) keeps
-        left = (f(1.0), f(1.0), f(1.0))
-        right = (f(2.0 ** 24), f(1.0), f(-(2.0 ** 24)))
+        left = (binary32(1.0), binary32(1.0), binary32(1.0))
+        right = (binary32(2.0 ** 24), binary32(1.0), binary32(-(2.0 ** 24)))
         self.assertEqual(psi_model.dot(left, right), 0)
 
     def test_axis_hit(self):
         result = psi_model.intersect(axis_ray(), axis_disk(0.5, 0.0, 5.0))
         self.assertTrue(result.accept)
-        self.assertEqual(result.t, f(5.0))
+        self.assertEqual(result.t, binary32(5.0))
         # u = -0.5 gives w = 0.5, and v = 0 gives w = 1
         self.assertEqual(result.tex_u, 16384)
         self.assertEqual(result.tex_v, 32768)
@@ -329,13 +330,13 @@ class IntersectCases(unittest.TestCase):
     def test_current_limit(self):
         ray = axis_ray(t_max=10.0)
         self.assertTrue(psi_model.intersect(ray, axis_disk(0.0, 0.0, 5.0)).accept)
-        self.assertTrue(psi_model.intersect(ray, axis_disk(0.0, 0.0, 5.0), f(5.0)).accept)
-        self.assertFalse(psi_model.intersect(ray, axis_disk(0.0, 0.0, 5.0), f(4.0)).accept)
+        self.assertTrue(psi_model.intersect(ray, axis_disk(0.0, 0.0, 5.0), binary32(5.0)).accept)
+        self.assertFalse(psi_model.intersect(ray, axis_disk(0.0, 0.0, 5.0), binary32(4.0)).accept)
 
     def test_denominators(self):
         ray = axis_ray()
-        for normal in ((f(1.0), 0, 0), (0, 0, 0x7F800000), (0, 0, 0x7FC00000),
-                       (0, 0, 0x00000001), (0xFF800000, 0, f(1.0))):
+        for normal in ((binary32(1.0), 0, 0), (0, 0, 0x7F800000), (0, 0, 0x7FC00000),
+                       (0, 0, 0x00000001), (0xFF800000, 0, binary32(1.0))):
             particle = axis_disk(0.0, 0.0, 5.0)
             particle.normal = normal
             self.assertFalse(psi_model.intersect(ray, particle).accept, normal)
@@ -374,7 +375,7 @@ class IntersectCases(unittest.TestCase):
 
 
 def entry(ident, t):
-    return Entry(ident, f(t), ident, ident)
+    return Entry(ident, binary32(t), ident, ident)
 
 
 class QueueCases(unittest.TestCase):
@@ -384,16 +385,16 @@ class QueueCases(unittest.TestCase):
         self.assertIsNone(queue.insert(entry(1, 5.0)))
         self.assertIsNone(queue.insert(entry(2, 3.0)))
         self.assertIsNone(queue.insert(entry(3, 5.0)))
-        self.assertEqual(queue.insert(entry(4, 3.0)), f(5.0))
+        self.assertEqual(queue.insert(entry(4, 3.0)), binary32(5.0))
         self.assertEqual([item.ident for item in queue.entries], [2, 4, 1, 3])
 
     def test_fifth_dropped_and_limit(self):
         queue = HitQueue()
         for ident, t in enumerate((9.0, 8.0, 7.0, 6.0)):
             queue.insert(entry(ident, t))
-        self.assertEqual(queue.insert(entry(10, 9.0)), f(9.0))
+        self.assertEqual(queue.insert(entry(10, 9.0)), binary32(9.0))
         self.assertEqual([item.ident for item in queue.entries], [3, 2, 1, 0])
-        self.assertEqual(queue.insert(entry(11, 1.0)), f(8.0))
+        self.assertEqual(queue.insert(entry(11, 1.0)), binary32(8.0))
         self.assertEqual([item.ident for item in queue.entries], [11, 3, 2, 1])
 
     def test_negative_zero_ties(self):
@@ -406,17 +407,18 @@ class QueueCases(unittest.TestCase):
 class FormatCases(unittest.TestCase):
 
     def test_record(self):
-        entries = [Entry(0xABCDEF, f(1.5), 0x1234, 0xFEDC), Entry(0x000001, f(2.0), 0, 65535)]
+        entries = [Entry(0xABCDEF, binary32(1.5), 0x1234, 0xFEDC),
+                   Entry(0x000001, binary32(2.0), 0, 65535)]
         record = psi_model.pack_record(0xBEEF, entries)
         self.assertEqual(record & 0xFFFF, 0xBEEF)
         self.assertEqual((record >> 16) & 0x7, 2)
         self.assertEqual((record >> 19) & 0x1FFF, 0)
         self.assertEqual((record >> 32) & 0xFFFFFF, 0xABCDEF)
-        self.assertEqual((record >> 56) & 0xFFFFFFFF, f(1.5))
+        self.assertEqual((record >> 56) & 0xFFFFFFFF, binary32(1.5))
         self.assertEqual((record >> 88) & 0xFFFF, 0x1234)
         self.assertEqual((record >> 104) & 0xFFFF, 0xFEDC)
         self.assertEqual((record >> 120) & 0xFFFFFF, 1)
-        self.assertEqual((record >> 144) & 0xFFFFFFFF, f(2.0))
+        self.assertEqual((record >> 144) & 0xFFFFFFFF, binary32(2.0))
         self.assertEqual((record >> 192) & 0xFFFF, 65535)
         self.assertEqual(record >> 208, 0)
         self.assertLess(psi_model.pack_record(0xFFFF, [entries[0]] * 4), 1 << 384)
@@ -448,8 +450,8 @@ class BlockCases(unittest.TestCase):
         block.particle(axis_disk(0.0, 0.0, 3.0, ident=2, tag=7))
         block.particle(axis_disk(0.0, 0.0, 3.5, ident=3, tag=7, null=True, last=True))
         self.assertEqual(block.registers(), [1, 3, 3, 1, 0, 0, 0])
-        expected = psi_model.pack_record(7, [Entry(2, f(3.0), 32768, 32768),
-                                             Entry(1, f(4.0), 32768, 32768)])
+        expected = psi_model.pack_record(7, [Entry(2, binary32(3.0), 32768, 32768),
+                                             Entry(1, binary32(4.0), 32768, 32768)])
         self.assertEqual(block.records, [expected])
 
     def test_limit_from_full_queue(self):
