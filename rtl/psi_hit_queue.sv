@@ -31,6 +31,7 @@ module psi_hit_queue
   localparam int T_LSB = 24;
 
   typedef logic [REC_ENTRY_BITS-1:0] entry_t;
+  typedef entry_t [QUEUE_DEPTH-1:0] queue_t;
 
   // Ordered a <= b on binary32 with flushed subnormals and +0 = -0. NaN is
   // never stored or inserted, so it is not decoded.
@@ -54,7 +55,7 @@ module psi_hit_queue
     return a_magnitude <= b_magnitude;
   endfunction
 
-  entry_t entry [SLOTS][QUEUE_DEPTH];
+  queue_t entry [SLOTS];
   logic [2:0] count [SLOTS];
 
   // accept
@@ -64,33 +65,28 @@ module psi_hit_queue
 
   // insert position
   entry_t hit;
-  entry_t old_entry [QUEUE_DEPTH];
+  queue_t old_entry;
   logic [2:0] old_count;
   logic [QUEUE_DEPTH-1:0] behind;
 
   assign hit = {tex_v, tex_u, t, id};
   assign old_count = count[check_slot];
+  assign old_entry = entry[check_slot];
 
-  always_comb begin
-    for (int k = 0; k < QUEUE_DEPTH; k++) begin
-      old_entry[k] = entry[check_slot][k];
-      behind[k] = (old_count > 3'(k)) & ordered_le(old_entry[k][T_LSB +: 32], t);
-    end
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_position
+    logic [31:0] old_t;
+
+    assign old_t = old_entry[k][T_LSB +: 32];
+    assign behind[k] = (old_count > 3'(k)) & ordered_le(old_t, t);
   end
 
   // inserted queue
-  entry_t inserted [QUEUE_DEPTH];
+  queue_t inserted;
 
-  always_comb begin
-    inserted[0] = behind[0] ? old_entry[0] : hit;
-    for (int k = 1; k < QUEUE_DEPTH; k++) begin
-      if (behind[k])
-        inserted[k] = old_entry[k];
-      else if (behind[k-1])
-        inserted[k] = hit;
-      else
-        inserted[k] = old_entry[k-1];
-    end
+  assign inserted[0] = behind[0] ? old_entry[0] : hit;
+
+  for (genvar k = 1; k < QUEUE_DEPTH; k++) begin : g_insert
+    assign inserted[k] = behind[k] ? old_entry[k] : (behind[k-1] ? hit : old_entry[k-1]);
   end
 
   // t_max update
@@ -102,7 +98,7 @@ module psi_hit_queue
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic insert;
     logic gated_clk;
-    entry_t stored [QUEUE_DEPTH];
+    queue_t stored;
 
     assign insert = accept & (check_slot == s);
 
@@ -129,9 +125,11 @@ module psi_hit_queue
 
   // record beat view
   logic [2:0] read_count;
+  queue_t read_entry;
   logic [RECORD_BITS-1:0] record;
 
   assign read_count = count[read_slot];
+  assign read_entry = entry[read_slot];
 
   always_comb begin
     record = '0;
@@ -140,7 +138,7 @@ module psi_hit_queue
     record[19] = read_slot;
     for (int k = 0; k < QUEUE_DEPTH; k++) begin
       if (read_count > 3'(k))
-        record[REC_ENTRY_LSB + k * REC_ENTRY_BITS +: REC_ENTRY_BITS] = entry[read_slot][k];
+        record[REC_ENTRY_LSB + k * REC_ENTRY_BITS +: REC_ENTRY_BITS] = read_entry[k];
     end
   end
 
