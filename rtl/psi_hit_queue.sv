@@ -33,26 +33,25 @@ module psi_hit_queue
   typedef logic [REC_ENTRY_BITS-1:0] entry_t;
   typedef entry_t [QUEUE_DEPTH-1:0] queue_t;
 
-  // Ordered a <= b on binary32 with flushed subnormals and +0 = -0. NaN is
-  // never stored or inserted, so it is not decoded.
+  // Ordered a <= b on binary32 with flushed subnormals and +0 = -0. Zeros and
+  // subnormals are decided beside the magnitude compare rather than masked into
+  // it, to keep the exponent test off the path from t. NaN is never inserted.
   function automatic logic ordered_le(input logic [31:0] a, input logic [31:0] b);
     logic a_zero;
     logic b_zero;
-    logic a_negative;
-    logic b_negative;
-    logic [30:0] a_magnitude;
-    logic [30:0] b_magnitude;
     a_zero = a[30:23] == 8'd0;
     b_zero = b[30:23] == 8'd0;
-    a_magnitude = a_zero ? 31'd0 : a[30:0];
-    b_magnitude = b_zero ? 31'd0 : b[30:0];
-    a_negative = a[31] & !a_zero;
-    b_negative = b[31] & !b_zero;
-    if (a_negative != b_negative)
-      return a_negative;
-    if (a_negative)
-      return a_magnitude >= b_magnitude;
-    return a_magnitude <= b_magnitude;
+    if (a_zero && b_zero)
+      return 1'b1;
+    if (a_zero)
+      return !b[31];
+    if (b_zero)
+      return a[31];
+    if (a[31] != b[31])
+      return a[31];
+    if (a[31])
+      return a[30:0] >= b[30:0];
+    return a[30:0] <= b[30:0];
   endfunction
 
   queue_t entry [SLOTS];
