@@ -54,9 +54,8 @@ module psi_lane_record (
       beat <= beat + 2'd1;
   end
 
-  // ready slots, oldest first
-  // Both slots can be ready at once, and then the younger is the other slot, so
-  // only the oldest is stored.
+  // Ready slots are kept oldest first. When both are ready the younger is the
+  // other slot, so we store only the oldest.
   logic [1:0] ready_count;
   logic oldest_slot;
   logic [1:0] next_count;
