@@ -1,8 +1,8 @@
 // Binary32 adder in two stages. The first stage orders the operands by
-// magnitude, aligns the smaller one with guard, round and sticky bits and adds
-// or subtracts the significands. The second stage counts leading zeros,
-// normalizes, rounds to nearest even and applies flush, overflow and the
-// special operands.
+// magnitude, aligns the smaller significand with guard, round and sticky bits
+// and adds or subtracts it from the larger. The second stage counts leading
+// zeros, normalizes, rounds to nearest even and applies flush, overflow and
+// the special operands.
 module psi_fadd (
   input  logic        clk,
   input  logic        scan_en,
@@ -46,39 +46,153 @@ module psi_fadd (
 
   // magnitude order
   // Subnormals compare below every normal number, so the raw fields order
-  // the flushed operands correctly.
+  // the flushed operands correctly. The compare is a tree, as it heads the
+  // longest path of the stage.
+  function automatic logic greater(input logic [30:0] x, input logic [30:0] y);
+    logic [31:0] above;
+    logic [31:0] equal;
+
+    above = {1'b0, x & ~y};
+    equal = {1'b1, ~(x ^ y)};
+    for (int width = 16; width >= 1; width /= 2) begin
+      for (int i = 0; i < width; i++) begin
+        above[i] = above[2*i+1] | (equal[2*i+1] & above[2*i]);
+        equal[i] = equal[2*i+1] & equal[2*i];
+      end
+    end
+    return above[0];
+  endfunction
+
   logic swap;
+  logic [23:0] a_significand;
+  logic [23:0] b_significand;
   logic [7:0] big_exponent;
   logic big_sign;
   logic [23:0] big_significand;
-  logic [23:0] small_significand;
-  logic [7:0] difference;
 
-  assign swap = b[30:0] > a[30:0];
+  assign swap = greater(b[30:0], a[30:0]);
+  assign a_significand = a_zero ? 24'd0 : {1'b1, a[22:0]};
+  assign b_significand = b_zero ? 24'd0 : {1'b1, b[22:0]};
   assign big_exponent = swap ? b_exponent : a_exponent;
   assign big_sign = swap ? b_sign : a[31];
-  assign big_significand = swap ? {~b_zero, b[22:0] & {23{~b_zero}}} : {~a_zero, a[22:0] & {23{~a_zero}}};
-  assign small_significand = swap ? {~a_zero, a[22:0] & {23{~a_zero}}} : {~b_zero, b[22:0] & {23{~b_zero}}};
-  assign difference = swap ? b_exponent - a_exponent : a_exponent - b_exponent;
+  assign big_significand = swap ? b_significand : a_significand;
+
+  // shift amounts, both ways
+  // Both operands are aligned as if they were the smaller, so the shifters
+  // start from the exponents while the full compare still runs. Shifts
+  // beyond 31 leave only the sticky bit, as 31 does.
+  logic [7:0] a_minus_b;
+  logic [7:0] b_minus_a;
+  logic [4:0] shift_of_b;
+  logic [4:0] shift_of_a;
+
+  function automatic logic [7:0] exponent_difference(input logic [7:0] x, input logic [7:0] y);
+    logic [7:0] group_generate;
+    logic [7:0] group_propagate;
+
+    group_generate = x & ~y;
+    group_propagate = x ^ ~y;
+    for (int distance = 1; distance < 8; distance *= 2) begin
+      for (int i = 7; i >= distance; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-distance]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i-distance];
+      end
+    end
+    return x ^ ~y ^ ({group_generate[6:0], 1'b1} | {group_propagate[6:0], 1'b1});
+  endfunction
+
+  assign a_minus_b = exponent_difference(a_exponent, b_exponent);
+  assign b_minus_a = exponent_difference(b_exponent, a_exponent);
+  assign shift_of_b = a_minus_b[7:5] != 3'd0 ? 5'd31 : a_minus_b[4:0];
+  assign shift_of_a = b_minus_a[7:5] != 3'd0 ? 5'd31 : b_minus_a[4:0];
+
+  // sticky bit
+  // A bit of the small significand falls below the round bit when the shift
+  // exceeds its position by more than two, so we compare the shift with the
+  // trailing zero count beside the shifter instead of ORing its output.
+  function automatic logic [4:0] trailing_zeros_of(input logic [23:0] value);
+    logic [31:0] zero;
+    logic [4:0] count [32];
+
+    zero = ~{8'hFF, value};
+    for (int i = 0; i < 32; i++)
+      count[i] = 5'd0;
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < (16 >> level); i++) begin
+        count[i] = zero[2*i] ? count[2*i+1] | (5'd1 << level) : count[2*i];
+        zero[i] = zero[2*i+1] & zero[2*i];
+      end
+    end
+    return count[0];
+  endfunction
+
+  logic [5:0] a_sticky_limit;
+  logic [5:0] b_sticky_limit;
+  logic a_sticky;
+  logic b_sticky;
+
+  assign a_sticky_limit = {1'b0, trailing_zeros_of(a_significand)} + 6'd2;
+  assign b_sticky_limit = {1'b0, trailing_zeros_of(b_significand)} + 6'd2;
+  assign a_sticky = !a_zero && {1'b0, shift_of_a} > a_sticky_limit;
+  assign b_sticky = !b_zero && {1'b0, shift_of_b} > b_sticky_limit;
 
   // alignment
-  // Shifts beyond 31 leave only the sticky bit, as 31 does.
-  logic [4:0] shift;
-  logic [49:0] shifted;
-  logic [26:0] aligned;
+  // The shifters are written as mux stages, because synthesis would share
+  // two shift operators behind one input mux and undo the parallel paths.
+  function automatic logic [25:0] align(input logic [23:0] significand, input logic [4:0] shift);
+    logic [25:0] value;
 
-  assign shift = difference > 8'd31 ? 5'd31 : difference[4:0];
-  assign shifted = {small_significand, 26'd0} >> shift;
-  assign aligned = {shifted[49:24], |shifted[23:0]};
+    value = {significand, 2'd0};
+    for (int level = 0; level < 5; level++) begin
+      if (shift[level])
+        value = value >> (1 << level);
+    end
+    return value;
+  endfunction
+
+  logic [25:0] a_shifted;
+  logic [25:0] b_shifted;
+
+  assign a_shifted = align(a_significand, shift_of_a);
+  assign b_shifted = align(b_significand, shift_of_b);
 
   // significand add
   // The sum has a carry bit, 24 significand bits and guard, round and
   // sticky. Subtraction never goes negative because big is the larger.
+  // The low three bits of big are zero, so they only decide the carry into
+  // the upper part, which is applied after the prefix tree because the
+  // sticky bit arrives last.
   logic effective_subtract;
+  logic [26:0] aligned;
+  logic [24:0] augend;
+  logic [24:0] addend;
+  logic carry_in;
+  logic [24:0] group_generate;
+  logic [24:0] group_propagate;
+  logic [24:0] carries;
+  logic [2:0] lower_sum;
   logic [27:0] sum;
 
   assign effective_subtract = a[31] ^ b_sign;
-  assign sum = effective_subtract ? {1'b0, big_significand, 3'd0} - {1'b0, aligned} : {1'b0, big_significand, 3'd0} + {1'b0, aligned};
+  assign aligned = swap ? {a_shifted, a_sticky} : {b_shifted, b_sticky};
+  assign augend = {1'b0, big_significand};
+  assign addend = {effective_subtract, aligned[26:3] ^ {24{effective_subtract}}};
+  assign carry_in = effective_subtract && aligned[2:0] == 3'd0;
+
+  always_comb begin
+    group_generate = augend & addend;
+    group_propagate = augend ^ addend;
+    for (int distance = 1; distance < 25; distance *= 2) begin
+      for (int i = 24; i >= distance; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-distance]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i-distance];
+      end
+    end
+  end
+
+  assign carries = {group_generate[23:0], 1'b0} | ({group_propagate[23:0], 1'b1} & {25{carry_in}});
+  assign lower_sum = effective_subtract ? 3'd0 - aligned[2:0] : aligned[2:0];
+  assign sum = {augend ^ addend ^ carries, lower_sum};
 
   // stage register
   logic stage_clk;
@@ -109,44 +223,94 @@ module psi_fadd (
   end
 
   // leading zeros
-  logic [4:0] leading_zeros;
+  // Four ones below the sum stop the count at 28 for a zero sum.
+  function automatic logic [4:0] leading_zeros_of(input logic [27:0] value);
+    logic [31:0] zero;
+    logic [4:0] count [32];
 
-  always_comb begin
-    leading_zeros = 5'd27;
-    for (int i = 0; i < 27; i++) begin
-      if (sum_q[i+1])
-        leading_zeros = 5'(26 - i);
+    zero = ~{value, 4'b1111};
+    for (int i = 0; i < 32; i++)
+      count[i] = 5'd0;
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < (16 >> level); i++) begin
+        count[i] = zero[2*i+1] ? count[2*i] | (5'd1 << level) : count[2*i+1];
+        zero[i] = zero[2*i+1] & zero[2*i];
+      end
     end
-  end
+    return count[0];
+  endfunction
 
-  // normalization
-  logic [26:0] normalized;
-  logic [22:0] fraction;
-  logic guard;
-  logic sticky;
-
-  assign normalized = sum_q[26:0] << leading_zeros;
-  assign fraction = normalized[26:4];
-  assign guard = normalized[3];
-  assign sticky = |normalized[2:0];
-
-  // exponent range, checked before rounding
+  logic [4:0] leading_zeros;
+  logic [22:0] cancelled_fraction;
   logic signed [9:0] exponent;
+  logic [7:0] exponent_next;
   logic underflow;
   logic overflow;
 
+  assign leading_zeros = leading_zeros_of(sum_q);
+  assign cancelled_fraction = 23'((sum_q[26:0] << leading_zeros) >> 4);
   assign exponent = $signed({2'b00, big_exponent_q}) + 10'sd1 - $signed({5'd0, leading_zeros});
+  assign exponent_next = big_exponent_q + 8'd2 - {3'd0, leading_zeros};
   assign underflow = exponent <= 10'sd0;
   assign overflow = exponent >= 10'sd255;
 
   // rounding
-  // A carry out of the fraction moves into the exponent field, and a carry
-  // from 254 gives exactly the infinity pattern.
+  // Only a sum shifted by at most two places can need rounding, because a
+  // deeper cancellation comes from exponents at most one apart and is exact.
+  // We round from the top bits of the sum while the count still runs. A
+  // carry out of the fraction takes the next exponent, and a carry from 254
+  // gives exactly the infinity pattern.
+  logic cancelled;
+  logic [22:0] fraction;
+  logic guard;
+  logic sticky;
+
+  assign cancelled = sum_q[27:25] == 3'd0;
+
+  always_comb begin
+    if (sum_q[27]) begin
+      fraction = sum_q[26:4];
+      guard = sum_q[3];
+      sticky = |sum_q[2:0];
+    end
+    else if (sum_q[26]) begin
+      fraction = sum_q[25:3];
+      guard = sum_q[2];
+      sticky = |sum_q[1:0];
+    end
+    else begin
+      fraction = sum_q[24:2];
+      guard = sum_q[1];
+      sticky = sum_q[0];
+    end
+  end
+
   logic round_up;
+  logic [22:0] trailing_ones;
+  logic [22:0] fraction_up;
   logic [30:0] magnitude;
 
+  always_comb begin
+    trailing_ones = fraction;
+    for (int distance = 1; distance < 23; distance *= 2) begin
+      for (int i = 22; i >= distance; i--)
+        trailing_ones[i] = trailing_ones[i] & trailing_ones[i-distance];
+    end
+  end
+
+  assign fraction_up = fraction ^ {trailing_ones[21:0], 1'b1};
   assign round_up = guard && (sticky || fraction[0]);
-  assign magnitude = {exponent[7:0], fraction} + 31'(round_up);
+
+  always_comb begin
+    if (cancelled)
+      magnitude = {exponent[7:0], cancelled_fraction};
+    else if (!round_up)
+      magnitude = {exponent[7:0], fraction};
+    else if (trailing_ones[22])
+      magnitude = {exponent_next, fraction_up};
+    else
+      magnitude = {exponent[7:0], fraction_up};
+  end
 
   always_comb begin
     if (special_nan_q)

@@ -140,36 +140,84 @@ module psi_fmul (
     special_zero_q <= special_zero;
   end
 
-  // final add and normalization
-  logic [47:0] product;
+  // final add
+  // Kogge-Stone carries, because both rows arrive at the clock edge and the
+  // rounding still has to follow within the cycle.
+  function automatic logic [47:0] row_add(input logic [47:0] x, input logic [47:0] y);
+    logic [47:0] group_generate;
+    logic [47:0] group_propagate;
+
+    group_generate = x & y;
+    group_propagate = x ^ y;
+    for (int distance = 1; distance < 48; distance *= 2) begin
+      for (int i = 47; i >= distance; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-distance]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i-distance];
+      end
+    end
+    return x ^ y ^ {group_generate[46:0], 1'b0};
+  endfunction
+
+  logic [47:22] product;
+
+  assign product = 26'(row_add(row_sum_q, row_carry_q) >> 22);
+
+  // sticky bits below the guard
+  // The low bits of the sum are all zero exactly when each bit of x ^ y
+  // equals x | y one place down, so we test the rows beside the adder.
+  logic low_nonzero;
+
+  assign low_nonzero = (row_sum_q[21:0] ^ row_carry_q[21:0]) != {row_sum_q[20:0] | row_carry_q[20:0], 1'b0};
+
+  // normalization
   logic product_high;
   logic [22:0] fraction;
   logic guard;
   logic sticky;
 
-  assign product = row_sum_q + row_carry_q;
   assign product_high = product[47];
   assign fraction = product_high ? product[46:24] : product[45:23];
   assign guard = product_high ? product[23] : product[22];
-  assign sticky = product_high ? |product[22:0] : |product[21:0];
+  assign sticky = low_nonzero || (product_high && product[22]);
 
   // exponent range, checked before rounding
   logic signed [9:0] exponent;
+  logic [7:0] exponent_next;
   logic underflow;
   logic overflow;
 
-  assign exponent = exponent_sum_q + 10'(product_high);
+  assign exponent = product_high ? exponent_sum_q + 10'sd1 : exponent_sum_q;
+  assign exponent_next = product_high ? exponent_sum_q[7:0] + 8'd2 : exponent_sum_q[7:0] + 8'd1;
   assign underflow = exponent <= 10'sd0;
   assign overflow = exponent >= 10'sd255;
 
   // rounding
-  // A carry out of the fraction moves into the exponent field, and a carry
-  // from 254 gives exactly the infinity pattern.
+  // A carry out of the fraction takes the next exponent, and a carry from
+  // 254 gives exactly the infinity pattern.
   logic round_up;
+  logic [22:0] trailing_ones;
+  logic [22:0] fraction_up;
   logic [30:0] magnitude;
 
+  always_comb begin
+    trailing_ones = fraction;
+    for (int distance = 1; distance < 23; distance *= 2) begin
+      for (int i = 22; i >= distance; i--)
+        trailing_ones[i] = trailing_ones[i] & trailing_ones[i-distance];
+    end
+  end
+
+  assign fraction_up = fraction ^ {trailing_ones[21:0], 1'b1};
   assign round_up = guard && (sticky || fraction[0]);
-  assign magnitude = {exponent[7:0], fraction} + 31'(round_up);
+
+  always_comb begin
+    if (!round_up)
+      magnitude = {exponent[7:0], fraction};
+    else if (trailing_ones[22])
+      magnitude = {exponent_next, fraction_up};
+    else
+      magnitude = {exponent[7:0], fraction_up};
+  end
 
   always_comb begin
     if (special_nan_q)
