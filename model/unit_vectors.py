@@ -172,16 +172,13 @@ def fadd_line(writer, a, b, subtract):
 
 def sum_is_tie(a, b):
     # both normal; exact sum rounds from exactly half an ulp
-    _, significand_a, power_a = fp32._unpack(a)
-    _, significand_b, power_b = fp32._unpack(b)
-    power = min(power_a, power_b)
-    value_a = significand_a << (power_a - power)
-    value_b = significand_b << (power_b - power)
-    if a & SIGN:
-        value_a = -value_a
-    if b & SIGN:
-        value_b = -value_b
-    total = abs(value_a + value_b)
+    def signed_value(bits, power):
+        significand = (bits & fp32.FRACTION_MASK) | fp32.HIDDEN
+        value = significand << (fp32.exponent(bits) - power)
+        return -value if bits & SIGN else value
+
+    power = min(fp32.exponent(a), fp32.exponent(b))
+    total = abs(signed_value(a, power) + signed_value(b, power))
     shift = total.bit_length() - 24
     if shift <= 0:
         return False

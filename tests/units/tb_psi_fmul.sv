@@ -100,7 +100,7 @@ module tb_psi_fmul;
     if (errors == 0)
       $display("PASS psi_fmul %0d vectors", vectors);
     else
-      $fatal(1, "FAIL psi_fmul %0d of %0d checks wrong", errors, vectors);
+      $fatal(1, "FAIL psi_fmul %0d wrong results over %0d vectors", errors, vectors);
     $finish;
   end
 
