@@ -162,14 +162,26 @@ module psi_fadd (
   // The low three bits of big are zero, so they only decide the carry into
   // the upper part, which is applied after the prefix tree because the
   // sticky bit arrives last.
+  function automatic logic [24:0] carries_of(input logic [24:0] x, input logic [24:0] y, input logic carry_in);
+    logic [24:0] group_generate;
+    logic [24:0] group_propagate;
+
+    group_generate = x & y;
+    group_propagate = x ^ y;
+    for (int distance = 1; distance < 25; distance *= 2) begin
+      for (int i = 24; i >= distance; i--) begin
+        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-distance]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i-distance];
+      end
+    end
+    return {group_generate[23:0], 1'b0} | ({group_propagate[23:0], 1'b1} & {25{carry_in}});
+  endfunction
+
   logic effective_subtract;
   logic [26:0] aligned;
   logic [24:0] augend;
   logic [24:0] addend;
   logic carry_in;
-  logic [24:0] group_generate;
-  logic [24:0] group_propagate;
-  logic [24:0] carries;
   logic [2:0] lower_sum;
   logic [27:0] sum;
 
@@ -178,21 +190,8 @@ module psi_fadd (
   assign augend = {1'b0, big_significand};
   assign addend = {effective_subtract, aligned[26:3] ^ {24{effective_subtract}}};
   assign carry_in = effective_subtract && aligned[2:0] == 3'd0;
-
-  always_comb begin
-    group_generate = augend & addend;
-    group_propagate = augend ^ addend;
-    for (int distance = 1; distance < 25; distance *= 2) begin
-      for (int i = 24; i >= distance; i--) begin
-        group_generate[i] = group_generate[i] | (group_propagate[i] & group_generate[i-distance]);
-        group_propagate[i] = group_propagate[i] & group_propagate[i-distance];
-      end
-    end
-  end
-
-  assign carries = {group_generate[23:0], 1'b0} | ({group_propagate[23:0], 1'b1} & {25{carry_in}});
   assign lower_sum = effective_subtract ? 3'd0 - aligned[2:0] : aligned[2:0];
-  assign sum = {augend ^ addend ^ carries, lower_sum};
+  assign sum = {augend ^ addend ^ carries_of(augend, addend, carry_in), lower_sum};
 
   // stage register
   logic stage_clk;
@@ -285,19 +284,23 @@ module psi_fadd (
     end
   end
 
+  function automatic logic [22:0] trailing_ones_of(input logic [22:0] value);
+    logic [22:0] ones;
+
+    ones = value;
+    for (int distance = 1; distance < 23; distance *= 2) begin
+      for (int i = 22; i >= distance; i--)
+        ones[i] = ones[i] & ones[i-distance];
+    end
+    return ones;
+  endfunction
+
   logic round_up;
   logic [22:0] trailing_ones;
   logic [22:0] fraction_up;
   logic [30:0] magnitude;
 
-  always_comb begin
-    trailing_ones = fraction;
-    for (int distance = 1; distance < 23; distance *= 2) begin
-      for (int i = 22; i >= distance; i--)
-        trailing_ones[i] = trailing_ones[i] & trailing_ones[i-distance];
-    end
-  end
-
+  assign trailing_ones = trailing_ones_of(fraction);
   assign fraction_up = fraction ^ {trailing_ones[21:0], 1'b1};
   assign round_up = guard && (sticky || fraction[0]);
 

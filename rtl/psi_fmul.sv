@@ -194,19 +194,23 @@ module psi_fmul (
   // rounding
   // A carry out of the fraction takes the next exponent, and a carry from
   // 254 gives exactly the infinity pattern.
+  function automatic logic [22:0] trailing_ones_of(input logic [22:0] value);
+    logic [22:0] ones;
+
+    ones = value;
+    for (int distance = 1; distance < 23; distance *= 2) begin
+      for (int i = 22; i >= distance; i--)
+        ones[i] = ones[i] & ones[i-distance];
+    end
+    return ones;
+  endfunction
+
   logic round_up;
   logic [22:0] trailing_ones;
   logic [22:0] fraction_up;
   logic [30:0] magnitude;
 
-  always_comb begin
-    trailing_ones = fraction;
-    for (int distance = 1; distance < 23; distance *= 2) begin
-      for (int i = 22; i >= distance; i--)
-        trailing_ones[i] = trailing_ones[i] & trailing_ones[i-distance];
-    end
-  end
-
+  assign trailing_ones = trailing_ones_of(fraction);
   assign fraction_up = fraction ^ {trailing_ones[21:0], 1'b1};
   assign round_up = guard && (sticky || fraction[0]);
 
