@@ -108,8 +108,8 @@ register held in the core cycle ending on the control edge at which
    0x08    ``STATUS``            RO     [0] core_reset: the core domain is in reset;
                                         [1] idle: no context is open or closed
    0x0C    ``ERRORS``            RW1C   [0] unmatched, [1] tag_reuse; sticky
-   0x10    ``RAY_COUNT``         RO     rays given a context
-   0x14    ``PARTICLE_COUNT``    RO     particles accepted at the particle port
+   0x10    ``RAY_COUNT``         RO     ray handshakes, dropped rays included
+   0x14    ``PARTICLE_COUNT``    RO     particle handshakes, dropped ones included
    0x18    ``TEST_COUNT``        RO     tests finished by the lanes
    0x1C    ``RECORD_COUNT``      RO     records whose third beat was accepted
    0x20    ``DROPPED_PARTICLES`` RO     particles that matched no open context

@@ -116,7 +116,8 @@ i, the seed has sign s, biased exponent 253 - E and fraction T[i] in bits
     T[i] = round(256 (2 / (1 + (2 i + 1) / 128) - 1))
 
 rounded to the nearest integer (no entry is a tie). T[0] is 252 and T[63]
-is 1. The seed is thus about 1 / den with a relative error below 0.6%, and
+is 1. The seed is thus about 1 / den with a relative error of at most 0.83%
+(at the ends of entry 3's interval), and
 two Newton steps take it below the rounding error of binary32.
 
 .. table:: Seed special cases
