@@ -807,8 +807,8 @@ def emit_package(ops, plan):
                 masks[port] |= 1 << read[1]
                 if read[1] < TEMPORARY_BASE:
                     masks[port] |= 1 << (read[1] + len(RAY_WORDS))
-    for port in range(4):
-        lines.append("  localparam logic [23:0] READ_ENTRIES_%d = 24'h%06x;" % (port, masks[port]))
+    cells = ", ".join("24'h%06x" % mask for mask in masks)
+    lines.append(f"  localparam logic [23:0] READ_ENTRIES [4] = '{{{cells}}};")
     lines.append("")
     lines.append("  // ports the compare unit's operands can come from")
     for operand in ("a", "b"):

@@ -9,10 +9,7 @@ package psi_schedule_pkg;
   localparam logic [23:0] RAY_LOAD_SLOT = 24'h0000ff;
 
   // entries each read port can select, ray words of both slots
-  localparam logic [23:0] READ_ENTRIES_0 = 24'hfb3838;
-  localparam logic [23:0] READ_ENTRIES_1 = 24'hcf0000;
-  localparam logic [23:0] READ_ENTRIES_2 = 24'h6f4040;
-  localparam logic [23:0] READ_ENTRIES_3 = 24'h7d8787;
+  localparam logic [23:0] READ_ENTRIES [4] = '{24'hfb3838, 24'hcf0000, 24'h6f4040, 24'h7d8787};
 
   // ports the compare unit's operands can come from
   localparam logic [3:0] COMPARE_A_PORTS = 4'b0110;
