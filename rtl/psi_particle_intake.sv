@@ -199,7 +199,7 @@ module psi_particle_intake
     end
   end
 
-  assign particle_accepted = part_full;
+  assign particle_accepted = take;
   assign particle_dropped = part_full && !matched;
 
 endmodule

@@ -212,7 +212,7 @@ module psi_ray_intake
 
   assign ray_waiting = ray_full;
   assign ray_load_data = ray_register;
-  assign ray_accepted = check;
+  assign ray_accepted = take;
   assign ray_dropped = drop;
 
 endmodule

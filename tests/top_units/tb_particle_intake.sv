@@ -60,7 +60,6 @@ module tb_particle_intake;
   credit_t credit_due [$];
   int last_due [LANES];
   logic serial_lanes = 1'b1;
-  logic trace = 1'b0;
 
   task automatic fail(string message);
     errors++;
@@ -72,7 +71,9 @@ module tb_particle_intake;
     cycle <= cycle + 1;
     if (rst_n) begin
       // lookup of the particle accepted at the previous edge
-      if (particle_accepted !== lookup_due)
+      if (particle_accepted !== (part_valid && part_ready))
+        fail("particle event does not follow the handshake");
+      if (dut.part_full !== lookup_due)
         fail("lookup not in the cycle after the handshake");
       if (lookup_due) begin
         int k;
@@ -129,8 +130,6 @@ module tb_particle_intake;
           last_due[particle_lane] = due;
           credit_due.push_back('{int'(particle_lane), due});
         end
-        if (trace)
-          $display("cycle %0d send lane %0d slot %0d credits %0d occupancy %0d", cycle, particle_lane, particle_slot, dut.credits[particle_lane], occupancy[particle_lane]);
         sent++;
       end
 
@@ -198,7 +197,6 @@ module tb_particle_intake;
 
     // one lane: the fourth particle waits for a credit
     serial_lanes = 1'b0;
-    trace = 1'b1;
     credit_delay = 40;
     for (int p = 0; p < 4; p++) begin
       part_valid = 1'b1;
@@ -209,7 +207,6 @@ module tb_particle_intake;
     end
     part_valid = 1'b0;
     step(10);
-    trace = 1'b0;
     if (expected.size() != 1)
       fail($sformatf("%0d particles waiting, expected 1", expected.size()));
     step(50);

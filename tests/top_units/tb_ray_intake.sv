@@ -63,7 +63,9 @@ module tb_ray_intake;
     if (rst_n) begin
       // check cycle: the context given must be free and the lowest that
       // was free for the two cycles before the handshake
-      if (ray_accepted) begin
+      if (ray_accepted !== (ray_valid && ray_ready))
+        fail("ray event does not follow the handshake");
+      if (dut.check) begin
         int k;
         k = context_of(ray_lane, ray_slot);
         if (state[k] != PENDING)
@@ -118,7 +120,7 @@ module tb_ray_intake;
         end
         if (k < 0)
           fail("ray accepted with no free context");
-        if (ray_waiting && !ray_load && !(ray_accepted && ray_dropped))
+        if (ray_waiting && !ray_load && !(dut.check && ray_dropped))
           fail("ray accepted while the register is held");
         taken_data = ray_data;
         accepted++;
