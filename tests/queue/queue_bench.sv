@@ -23,21 +23,23 @@ module queue_bench;
   logic [4:0]  load_addr;
   logic [31:0] load_data;
 
-  // final comparison t <= t_max, with t_max read from the file
-  logic [4:0]  read_addr [4];
+  // final comparison t <= t_max, with t_max read on the file's port 3
+  logic [23:0] read_select [4];
   logic [31:0] read_data [4];
   logic        le_flag;
   logic [31:0] compare_result;
+  logic [4:0]  tmax_entry;
 
-  assign read_addr[0] = {1'b0, check_slot, 3'd7};
-  assign read_addr[1] = 5'd7;
-  assign read_addr[2] = 5'd15;
-  assign read_addr[3] = 5'd0;
+  assign tmax_entry = {1'b0, check_slot, 3'd7};
+  assign read_select[0] = 24'd0;
+  assign read_select[1] = 24'd0;
+  assign read_select[2] = 24'd0;
+  assign read_select[3] = 24'd1 << tmax_entry;
 
   psi_fcmp u_compare (
     .op(2'd1),
     .a(t),
-    .b(read_data[0]),
+    .b(read_data[3]),
     .result(compare_result),
     .flag(le_flag)
   );
@@ -71,28 +73,26 @@ module queue_bench;
     .beat_data(beat_data)
   );
 
-  // Port 2 is shared by the t_max update and the ray load, as in the lane.
-  logic        write_enable [3];
-  logic [4:0]  write_addr [3];
+  // Port 2 is shared by the t_max update and the ray load. As in the lane, every
+  // final comparison writes the t_max entry, with its own value when there is no update.
+  logic [23:0] write_select [3];
   logic [31:0] write_data [3];
+  logic [31:0] tmax_data;
 
-  assign write_enable[0] = 1'b0;
-  assign write_enable[1] = 1'b0;
-  assign write_enable[2] = tmax_write | load;
-  assign write_addr[0] = 5'd0;
-  assign write_addr[1] = 5'd0;
-  assign write_addr[2] = tmax_write ? tmax_addr : load_addr;
+  assign tmax_data = tmax_write ? tmax_value : read_data[3];
+  assign write_select[0] = 24'd0;
+  assign write_select[1] = 24'd0;
+  assign write_select[2] = check ? (24'd1 << tmax_entry) : (load ? (24'd1 << load_addr) : 24'd0);
   assign write_data[0] = 32'd0;
   assign write_data[1] = 32'd0;
-  assign write_data[2] = tmax_write ? tmax_value : load_data;
+  assign write_data[2] = check ? tmax_data : load_data;
 
   psi_regfile u_file (
     .clk(clk),
     .scan_en(1'b0),
-    .read_addr(read_addr),
+    .read_select(read_select),
     .read_data(read_data),
-    .write_enable(write_enable),
-    .write_addr(write_addr),
+    .write_select(write_select),
     .write_data(write_data)
   );
 
@@ -132,7 +132,7 @@ module queue_bench;
       #1;
       $fdisplay(trace_file, "%h %h %h %h %h %h %h",
                 le_flag, tmax_write, tmax_addr, tmax_value, beat_data,
-                read_data[1], read_data[2]);
+                u_file.entries[7], u_file.entries[15]);
       @(negedge clk);
     end
 

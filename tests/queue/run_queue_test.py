@@ -17,7 +17,6 @@ from model.psi_model import Entry, HitQueue, pack_record  # noqa: E402
 
 CASES = ROOT / "tests" / "cases" / "hit_queue_consecutive.txt"
 BENCH = ROOT / "tests" / "queue" / "queue_bench.sv"
-FILE_MODEL = ROOT / "tests" / "queue" / "psi_regfile.sv"
 CELLS = ROOT / "tb" / "cells" / "ICGx2_ASAP7_75t_L.sv"
 TMAX_WORD = 7
 SLOT_BIT = 19
@@ -172,13 +171,9 @@ def expected_trace(cycles):
 
 def build(queue, build_dir):
     rtl = ROOT / "rtl"
-    sources = [rtl / "psi_pkg.sv", rtl / "psi_seed_pkg.sv", rtl / "psi_clock_gate.sv", CELLS,
-               queue, rtl / "psi_fcmp.sv"]
-    register_file = rtl / "psi_regfile.sv"
-    if not register_file.exists():
-        print(f"register file: model {FILE_MODEL.relative_to(ROOT)}")
-        register_file = FILE_MODEL
-    sources += [register_file, BENCH]
+    sources = [rtl / "psi_pkg.sv", rtl / "psi_schedule_pkg.sv", rtl / "psi_seed_pkg.sv",
+               rtl / "psi_clock_gate.sv", CELLS, queue, rtl / "psi_fcmp.sv",
+               rtl / "psi_regfile.sv", BENCH]
     for source in sources:
         if not source.exists():
             raise SystemExit(f"FAIL: missing {source}")
