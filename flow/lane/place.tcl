@@ -1,0 +1,29 @@
+# psi_lane placement repair and detailed placement
+source flow/common/checkpoint.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+load_checkpoint 3_1_global_place
+read_flow_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# port buffers and electrical repair
+buffer_ports -inputs -outputs
+repair_design
+
+detailed_placement
+estimate_parasitics -placement
+
+# setup repair at both corners
+repair_timing -setup -verbose
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+check_supplies 1
+
+estimate_parasitics -placement
+report_stage_cells 3_2_place
+report_stage_timing 3_2_place
+
+save_checkpoint 3_2_place
