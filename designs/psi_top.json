@@ -77,7 +77,7 @@
   "inc": [],
   "spec": "doc/specification.rst",
   "model": "model/psi_model.py",
-  "macros": [],
+  "macros": ["psi_lane"],
   "platform": "asap7",
   "goal": {
     "figure": "bench_tests_per_kcycle",
