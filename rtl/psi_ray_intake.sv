@@ -52,6 +52,7 @@ module psi_ray_intake
   logic [LANES-1:0][TIMER_BITS-1:0] spacing;
   logic lane_quiet;
   logic lane_quiet_next;
+  logic reserved_quiet_next;
   logic [CONTEXTS-1:0] lowest_free;
   logic [LANE_BITS-1:0] lowest_lane;
   logic lowest_slot;
@@ -101,7 +102,6 @@ module psi_ray_intake
 
   assign check = ray_full && !ray_checked;
   assign drop = check && reused;
-  assign lane_quiet = spacing[ray_lane] == '0;
   assign ray_load = ray_full && ray_checked && lane_quiet;
   assign stay = ray_full && !drop && !ray_load;
 
@@ -127,9 +127,18 @@ module psi_ray_intake
     end
   end
 
-  // A staying ray is checked in the next cycle, and it leaves then exactly
-  // when its lane's timer reaches zero.
+  // We keep the spacing test of the registered ray's lane in a flop, so the
+  // load bus select comes straight from flops. A timer at one or zero reads
+  // zero in the next cycle unless that lane takes a ray load now.
   assign lane_quiet_next = spacing[ray_lane] <= TIMER_BITS'(1);
+  assign reserved_quiet_next = spacing[reserved_lane] <= TIMER_BITS'(1) && !(ray_load && ray_lane == reserved_lane);
+
+  always_ff @(posedge clk) begin
+    if (take)
+      lane_quiet <= reserved_quiet_next;
+    else
+      lane_quiet <= lane_quiet_next;
+  end
 
   // reservation
   always_comb begin

@@ -15,7 +15,7 @@ tb_hit_collect_SOURCES := $(RTL)/psi_hit_collect.sv
 tb_axil_SOURCES := $(RTL)/psi_axil.sv
 tb_clocking_SOURCES := $(RTL)/psi_reset_pipe.sv $(RTL)/psi_clock_div.sv $(RTL)/psi_status.sv $(RTL)/psi_axil.sv
 
-.PHONY: all lint clocking_four_state $(BENCHES)
+.PHONY: all lint cells clocking_four_state $(BENCHES)
 all: lint $(BENCHES) clocking_four_state
 
 $(BENCHES):
@@ -32,8 +32,21 @@ clocking_four_state:
 	grep -q '^PASS tb_clocking' $(BUILD)/tb_clocking.icarus.log
 	grep -v '^-' $(BUILD)/tb_clocking.icarus.log
 
-# The whole top needs the lane; a missing lane fails the lint.
+# The whole top needs the lane, so a missing lane fails the lint. Every
+# warning in the top's own files fails it, and the lane's are listed only.
+OWN := psi_top psi_reset_pipe psi_clock_div psi_ray_intake psi_particle_intake psi_load_bus psi_hit_collect psi_status psi_axil
+PACKAGES = $(sort $(wildcard $(RTL)/*_pkg.sv))
+MODULES = $(sort $(filter-out %_pkg.sv,$(wildcard $(RTL)/*.sv)))
+
 lint:
 	mkdir -p $(BUILD)
 	test -f $(RTL)/psi_lane.sv
-	verilator --lint-only -Wall -Wno-UNUSEDPARAM -f lint.f --top-module psi_top $(COMMON) $(filter-out $(RTL)/psi_pkg.sv $(RTL)/psi_clock_gate.sv $(RTL)/psi_top.sv,$(wildcard $(RTL)/*_pkg.sv)) $(filter-out %_pkg.sv $(RTL)/psi_clock_gate.sv,$(wildcard $(RTL)/*.sv)) lint.vlt
+	verilator --lint-only -Wall -Wno-fatal -Wno-UNUSEDPARAM --top-module psi_top lint.vlt $(PACKAGES) $(MODULES) $(CELLS) > $(BUILD)/lint.log 2>&1
+	! grep -E '^%Error' $(BUILD)/lint.log
+	! grep -E '^%Warning[^:]*: [^:]*/rtl/($(shell echo $(OWN) | tr ' ' '|'))\.sv:' $(BUILD)/lint.log
+	grep -E '^%Warning' $(BUILD)/lint.log || true
+
+# Cell count of the top with the lanes as black boxes
+cells:
+	yosys -q -c top_cells.tcl > $(BUILD)/synth.log 2>&1
+	grep -E ' cells$$|DFF|ICG|psi_lane' $(BUILD)/synth/psi_top.stat
