@@ -1,0 +1,165 @@
+# Holds a psi_top database to its floorplan: lane rows, channels, spine, pin edges and order, layers
+set failures 0
+proc judge {passed message} {
+  global failures
+  if {$passed} {
+    puts "pass: $message"
+  } else {
+    puts "FAIL: $message"
+    incr failures
+  }
+}
+
+read_db $::env(TOP_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [expr {double([$tech getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+
+# die
+judge [expr {[$die dx] == 2 * [$die dy]}] [format "die %.3f x %.3f um is 2:1, long edge south" $die_width $die_height]
+
+# lanes
+set south_row {}
+set north_row {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set entry [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [$inst getName] [$inst getOrient] [$inst getPlacementStatus]]
+  if {[$box yMax] <= [$die dy] / 2} { lappend south_row $entry } else { lappend north_row $entry }
+}
+judge [expr {[llength $south_row] > 0 && [llength $south_row] == [llength $north_row]}] \
+  "two equal rows of lanes ([llength $south_row] south, [llength $north_row] north)"
+foreach entry $south_row {
+  lassign $entry x0 x1 y0 y1 name orient status
+  judge [expr {$orient eq "MX" && $status in {FIRM LOCKED COVER}}] "$name in the south row is mirrored (MX) and fixed ($orient, $status)"
+}
+foreach entry $north_row {
+  lassign $entry x0 x1 y0 y1 name orient status
+  judge [expr {$orient eq "R0" && $status in {FIRM LOCKED COVER}}] "$name in the north row is upright (R0) and fixed ($orient, $status)"
+}
+
+# channels
+foreach row [list $south_row $north_row] {
+  set row [lsort -integer -index 0 $row]
+  for {set i 1} {$i < [llength $row]} {incr i} {
+    set channel [expr {([lindex $row $i 0] - [lindex $row [expr {$i - 1}] 1]) / $dbu}]
+    judge [expr {$channel > 0 && $channel <= 12.0}] \
+      [format "channel %s to %s is %.3f um" [lindex $row [expr {$i - 1}] 4] [lindex $row $i 4] $channel]
+  }
+}
+
+# spine height against the M4 and M6 track budget
+set spine_wires 1100
+set track_use 0.7
+set m4_pitch [expr {[[$tech findLayer M4] getPitch] / $dbu}]
+set m6_pitch [expr {[[$tech findLayer M6] getPitch] / $dbu}]
+set spine_budget [expr {$spine_wires / ($track_use * (1.0 / $m4_pitch + 1.0 / $m6_pitch))}]
+set south_top [tcl::mathfunc::max {*}[lmap entry $south_row { lindex $entry 3 }]]
+set north_bottom [tcl::mathfunc::min {*}[lmap entry $north_row { lindex $entry 2 }]]
+set spine_height [expr {($north_bottom - $south_top) / $dbu}]
+judge [expr {$spine_height >= $spine_budget && $spine_height <= $spine_budget + 5.0}] \
+  [format "spine %.3f um against a budget of %.2f um for %d wires" $spine_height $spine_budget $spine_wires]
+
+# top cells in the spine
+set outside 0
+set cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  incr cells
+  set box [$inst getBBox]
+  if {[$box yMin] < $south_top || [$box yMax] > $north_bottom} { incr outside }
+}
+judge [expr {$outside == 0}] "$outside of $cells placed top cells lie outside the spine"
+
+# south pins in traversal's order
+set south_pins {}
+set order_file [open $::env(SOUTH_PIN_ORDER)]
+foreach line [split [read $order_file] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $line -> bus first last]} {
+    set step [expr {$last >= $first ? 1 : -1}]
+    for {set bit $first} {$bit != $last + $step} {incr bit $step} { lappend south_pins "$bus\[$bit\]" }
+  } else {
+    lappend south_pins $line
+  }
+}
+close $order_file
+judge [expr {[llength $south_pins] == 854}] "the south order lists [llength $south_pins] pins"
+
+proc pin_shape {term} {
+  foreach pin [$term getBPins] {
+    foreach box [$pin getBoxes] { return [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+  }
+  return {}
+}
+
+set misplaced {}
+set last_x -1
+set disorder {}
+foreach name $south_pins {
+  set term [$block findBTerm $name]
+  if {$term eq "NULL"} { lappend misplaced "$name (no port)"; continue }
+  lassign [pin_shape $term] layer x0 y0 x1 y1
+  if {$layer ne "M7" || $y0 != [$die yMin]} { lappend misplaced "$name ($layer at y $y0)" }
+  if {$x0 <= $last_x} { lappend disorder $name }
+  set last_x $x0
+}
+judge [expr {[llength $misplaced] == 0}] "south pins on M7 at the south edge; misplaced: [lrange $misplaced 0 4]"
+judge [expr {[llength $disorder] == 0}] "south pins run west to east in list order; out of order: [lrange $disorder 0 4]"
+
+# north pins
+set misplaced {}
+set signal_ports 0
+foreach term [$block getBTerms] {
+  if {[$term getSigType] in {POWER GROUND}} continue
+  incr signal_ports
+  if {[$term getName] in $south_pins} continue
+  lassign [pin_shape $term] layer x0 y0 x1 y1
+  if {$layer ne "M7" || $y1 != [$die yMax]} { lappend misplaced "[$term getName] ($layer at y $y1)" }
+}
+judge [expr {[llength $misplaced] == 0}] "[expr {$signal_ports - [llength $south_pins]}] other pins on M7 at the north edge; misplaced: [lrange $misplaced 0 4]"
+
+# layers
+# Lanes keep to M1 to M5, top signals to M1 to M7, and M8 and M9 carry
+# only supply straps.
+set lane_layers {}
+foreach master [lsort -unique [lmap entry [concat $south_row $north_row] { [$block findInst [lindex $entry 4]] getMaster }]] {
+  foreach term [$master getMTerms] { foreach pin [$term getMPins] { foreach box [$pin getGeometry] { lappend lane_layers [[$box getTechLayer] getName] } } }
+  foreach box [$master getObstructions] { lappend lane_layers [[$box getTechLayer] getName] }
+}
+set lane_layers [lsort -unique $lane_layers]
+judge [expr {[llength [lmap layer $lane_layers { expr {$layer in {M1 M2 M3 M4 M5} ? [continue] : $layer} }]] == 0}] "lane views use $lane_layers"
+
+set high_signal 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layers {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      lappend layers [[$decoder getLayer] getName]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend layers [[[$decoder getTechVia] getTopLayer] getName]
+    }
+  }
+  if {"M8" in $layers || "M9" in $layers} { incr high_signal }
+}
+judge [expr {$high_signal == 0}] "$high_signal signal nets routed on M8 or M9"
+
+set supply_layers {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  if {$net eq "NULL"} continue
+  foreach swire [$net getSWires] { foreach box [$swire getWires] { if {![$box isVia]} { lappend supply_layers [[$box getTechLayer] getName] } } }
+}
+set supply_layers [lsort -unique $supply_layers]
+judge [expr {"M8" in $supply_layers && "M9" in $supply_layers}] "supply straps on $supply_layers"
+
+puts "$failures failures"
+exit [expr {$failures > 0}]

@@ -1,0 +1,51 @@
+# psi_top placement repair and detailed placement
+source flow/common/checkpoint.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+load_checkpoint 3_1_global_place
+read_flow_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# port buffers and electrical repair
+buffer_ports -inputs -outputs
+repair_design
+
+detailed_placement
+estimate_parasitics -placement
+
+# setup repair at both corners
+repair_timing -setup -verbose
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+check_supplies 1
+
+estimate_parasitics -placement
+report_stage_cells 3_2_place
+report_stage_timing 3_2_place
+
+# placed cells of the top and of the whole block
+set block [ord::get_db_block]
+set lanes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { incr lanes }
+}
+set cells_file [open [report_file 3_2_place_cells.txt]]
+regexp {cells\s+(\d+)} [read $cells_file] -> counted
+close $cells_file
+set top_cells [expr {$counted - $lanes}]
+set file [open [report_file 3_2_place_cells.txt] a]
+puts $file [format "top own cells %d (lanes left out)" $top_cells]
+if {[file exists $::env(LANE_CELLS_REPORT)]} {
+  set lane_file [open $::env(LANE_CELLS_REPORT)]
+  regexp {cells\s+(\d+)} [read $lane_file] -> lane_cells
+  close $lane_file
+  puts $file [format "all placed    %d = %d lanes x %d + %d" [expr {$lanes * $lane_cells + $top_cells}] $lanes $lane_cells $top_cells]
+} else {
+  puts $file "all placed    not counted, no lane placement report"
+}
+close $file
+
+save_checkpoint 3_2_place
