@@ -1,7 +1,7 @@
 package psi_pkg;
 
   // block size
-  localparam int LANES = 12;
+  localparam int LANES = 16;
   localparam int SLOTS = 2;
   localparam int CONTEXTS = LANES * SLOTS;
   localparam int CONTEXT_BITS = $clog2(CONTEXTS);

@@ -532,9 +532,10 @@ class VectorCases(unittest.TestCase):
     def test_workload_rotation(self):
         events = [int(line, 16) for line in read_hex(self.CASES / "workload" / "events.hex")]
         kinds = [word >> 460 for word in events]
-        self.assertEqual(kinds[:24], [vectors.KIND_RAY] * 24)
-        tags = [(word >> 256) & 0xFFFF for word in events[:24]]
-        following = [(word >> 408) & 0xFFFF for word in events[24:72]]
+        contexts = vectors.CONTEXTS
+        self.assertEqual(kinds[:contexts], [vectors.KIND_RAY] * contexts)
+        tags = [(word >> 256) & 0xFFFF for word in events[:contexts]]
+        following = [(word >> 408) & 0xFFFF for word in events[contexts:3 * contexts]]
         self.assertEqual(following, tags + tags)
 
 
