@@ -159,7 +159,7 @@ module tb_axil;
 
     // registers
     check_read(8'h00, BLOCK_ID);
-    check_read(8'h04, 32'h0000_180C);
+    check_read(8'h04, {16'b0, 8'(CONTEXTS), 8'(LANES)});
     check_read(8'h08, 32'h0000_0002);
     check_read(8'h0C, 32'h0000_0002);
     check_read(8'h10, ray_count);

@@ -197,7 +197,7 @@ module tb_clocking;
     record_sent = 1'b0;
     lane_test_done = '1;
     step();
-    lane_test_done = 12'b1010_0110_0001;
+    lane_test_done = LANES'(12'b1010_0110_0001);
     step();
     lane_test_done = '0;
     step(2);

@@ -230,9 +230,9 @@ module tb_ray_intake;
 
     // load spacing: free both slots of lane 0 and send two rays at once
     close_context(0);
-    close_context(12);
+    close_context(LANES);
     context_release[0] = 1'b1;
-    context_release[12] = 1'b1;
+    context_release[LANES] = 1'b1;
     step();
     context_release = '0;
     step(2);
