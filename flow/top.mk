@@ -3,7 +3,7 @@ include flow/common/asap7.mk
 
 TOP_BUILD ?= $(BUILD)/psi_top
 TOP_THREADS ?= 4
-LANE_VIEWS ?= $(BUILD)/psi_lane
+TOP_LANE_DIR ?= $(BUILD)/psi_lane
 TOP_RTL ?= \
     rtl/psi_pkg.sv \
     rtl/psi_clock_gate.sv \
@@ -18,9 +18,9 @@ TOP_RTL ?= \
     rtl/psi_top.sv
 
 # psi_lane enters as its abstract: LEF and one Liberty file per corner
-TOP_LANE_VIEWS := $(LANE_VIEWS)/psi_lane.lef $(LANE_VIEWS)/psi_lane_slow.lib $(LANE_VIEWS)/psi_lane_fast.lib
-TOP_SLOW_LIBERTY := $(call kit_liberty,SS,$(TOP_BUILD)) $(LANE_VIEWS)/psi_lane_slow.lib
-TOP_FAST_LIBERTY := $(call kit_liberty,FF,$(TOP_BUILD)) $(LANE_VIEWS)/psi_lane_fast.lib
+TOP_LANE_VIEWS := $(TOP_LANE_DIR)/psi_lane.lef $(TOP_LANE_DIR)/psi_lane_slow.lib $(TOP_LANE_DIR)/psi_lane_fast.lib
+TOP_SLOW_LIBERTY := $(call kit_liberty,SS,$(TOP_BUILD)) $(TOP_LANE_DIR)/psi_lane_slow.lib
+TOP_FAST_LIBERTY := $(call kit_liberty,FF,$(TOP_BUILD)) $(TOP_LANE_DIR)/psi_lane_fast.lib
 TOP_UNPACKED := $(filter $(TOP_BUILD)/%,$(TOP_SLOW_LIBERTY) $(TOP_FAST_LIBERTY))
 
 $(eval $(call unpack_liberty,$(TOP_BUILD)))
@@ -31,7 +31,7 @@ TOP_KIT_ENV = \
     NUM_CORES=$(TOP_THREADS) \
     TECH_LEF=$(TECH_LEF) \
     CELL_LEFS="$(CELL_LEFS)" \
-    LANE_LEF=$(LANE_VIEWS)/psi_lane.lef \
+    LANE_LEF=$(TOP_LANE_DIR)/psi_lane.lef \
     SLOW_LIBERTY="$(TOP_SLOW_LIBERTY)" \
     FAST_LIBERTY="$(TOP_FAST_LIBERTY)" \
     RC_SETTINGS=$(RC_SETTINGS) \
@@ -48,7 +48,7 @@ TOP_OPENROAD = openroad -exit -no_init -threads $(TOP_THREADS)
 # LVT alone.
 TOP_SYNTH_ENV = \
     RTL_FILES="$(TOP_RTL)" \
-    SYNTH_LIBERTY="$(strip $(call kit_logic_liberty,SS,$(TOP_BUILD),LVT)) $(LANE_VIEWS)/psi_lane_slow.lib" \
+    SYNTH_LIBERTY="$(strip $(call kit_logic_liberty,SS,$(TOP_BUILD),LVT)) $(TOP_LANE_DIR)/psi_lane_slow.lib" \
     SYNTH_FLOP_LIBERTY=$(call kit_flop_liberty,SS,LVT) \
     SYNTH_KEEP_MODULES="" \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*" \
@@ -59,7 +59,7 @@ TOP_SYNTH_ENV = \
     TIELO_CELL_AND_PORT="TIELOx1_ASAP7_75t_L L"
 
 $(TOP_BUILD)/1_synth.hash: FORCE
-	@flow/common/stamp.sh $@ '$(TOP_SYNTH_ENV)' $(TOP_RTL) $(LANE_VIEWS)/psi_lane_slow.lib flow/common/synth.tcl
+	@flow/common/stamp.sh $@ '$(TOP_SYNTH_ENV)' $(TOP_RTL) $(TOP_LANE_DIR)/psi_lane_slow.lib flow/common/synth.tcl
 
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.hash $(TOP_UNPACKED)
 	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
@@ -87,12 +87,10 @@ $(eval $(call top_stage,2_2_pdn,$(TOP_BUILD)/2_1_floorplan.hash,,pdn,,$(TOP_BUIL
 $(eval $(call top_stage,2_3_scan,$(TOP_BUILD)/2_2_pdn.hash,,scan_swap,,$(TOP_BUILD)/2_2_pdn.odb))
 
 # placement
-# The top's own flip-flops form the last five chains, after the lanes' four each.
 TOP_PLACE_ENV = \
     PLACE_DENSITY=0.6 \
-    FIRST_CHAIN=48 \
     SCAN_CHAINS=5 \
-    LANE_CELLS_REPORT=$(LANE_VIEWS)/reports/3_2_place_cells.txt \
+    LANE_CELLS_REPORT=$(TOP_LANE_DIR)/reports/3_2_place_cells.txt \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*"
 
 $(eval $(call top_stage,3_1_global_place,$(TOP_BUILD)/2_3_scan.hash,$$(TOP_PLACE_ENV),global_place,,$(TOP_BUILD)/2_3_scan.odb))

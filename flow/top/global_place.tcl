@@ -10,9 +10,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
 
 # chains by location
+# The top's own chains are the last bits of scan_in and scan_out, after the
+# lanes' chains.
+set chains [llength [lsearch -all [lmap term [[ord::get_db_block] getBTerms] { $term getName }] {scan_in\[*}]]
 set scan_ins {}
 set scan_outs {}
-for {set chain $::env(FIRST_CHAIN)} {$chain < $::env(FIRST_CHAIN) + $::env(SCAN_CHAINS)} {incr chain} {
+for {set chain [expr {$chains - $::env(SCAN_CHAINS)}]} {$chain < $chains} {incr chain} {
   lappend scan_ins "scan_in\[$chain\]"
   lappend scan_outs "scan_out\[$chain\]"
 }
