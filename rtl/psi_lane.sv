@@ -171,6 +171,7 @@ module psi_lane
   logic tmax_write;
   logic [31:0] tmax_value;
   logic [31:0] tmax_data;
+  logic [1:0] tmax_select;
 
   assign ray_select = ray_write ? (24'd1 << ray_write_addr) : 24'd0;
 
@@ -178,15 +179,14 @@ module psi_lane
   // queue's accept comes too late in the cycle for a gate enable. Without an
   // update the entry takes back the t_max it just gave the comparison.
   assign tmax_data = tmax_write ? tmax_value : compare_b;
+  assign tmax_select = {2{compare_check}} & {check_slot, ~check_slot};
 
   assign write_select[0] = multiply_write;
   assign write_select[1] = add_write;
   assign write_select[2] = compare_write | ray_select;
   assign write_data[0] = multiply_result;
   assign write_data[1] = add_result;
-  assign write_data[2] = ({32{compare_seed}} & compare_result)
-                       | ({32{compare_check}} & tmax_data)
-                       | ({32{ray_write}} & ray_write_data);
+  assign write_data[2] = compare_seed ? compare_result : ray_write_data;
 
   psi_regfile u_regfile (
     .clk(clk),
@@ -194,7 +194,9 @@ module psi_lane
     .read_select(read_select),
     .read_data(read_data),
     .write_select(write_select),
-    .write_data(write_data)
+    .write_data(write_data),
+    .tmax_select(tmax_select),
+    .tmax_data(tmax_data)
   );
 
   // operand network

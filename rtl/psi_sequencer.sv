@@ -245,14 +245,8 @@ module psi_sequencer
   assign compare_context_next = half_context[compare_row.half];
   assign compare_slot_next = half_slot[compare_row.half];
 
-  // The seed and the final comparison's t_max update use the compare write port.
-  always_comb begin
-    compare_write_next = 24'd0;
-    if (compare_valid_next & compare_row.seed)
-      compare_write_next = 24'd1 << (TEMPORARY_BASE + 32'(compare_row.result));
-    if (compare_valid_next & compare_row.check)
-      compare_write_next = 24'd1 << {compare_slot_next, 3'd7};
-  end
+  // seed result on the compare write port
+  assign compare_write_next = (compare_valid_next & compare_row.seed) ? (24'd1 << (TEMPORARY_BASE + 32'(compare_row.result))) : 24'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
