@@ -53,9 +53,10 @@ module psi_hit_collect
   logic [BUFFERS-1:0] complete;
   logic [BUFFERS-1:0][LANE_BITS-1:0] buffer_lane;
   logic [BUFFERS-1:0] buffer_slot;
-  logic [BUFFERS-1:0][BEATS-1:0][HIT_BITS-1:0] buffer_data;
+  logic [BUFFERS*BEATS-1:0][HIT_BITS-1:0] buffer_data;
   logic read_buffer;
   logic [BEAT_BITS-1:0] read_beat;
+  logic [HIT_BITS-1:0] read_data;
   logic out_load;
   logic hit_last;
   logic [LANE_BITS-1:0] hit_lane;
@@ -178,7 +179,7 @@ module psi_hit_collect
         end
       end
 
-      assign buffer_data[buffer][beat] = data;
+      assign buffer_data[buffer*BEATS + beat] = data;
     end
   end
 
@@ -218,6 +219,15 @@ module psi_hit_collect
     end
   end
 
+  always_comb begin
+    read_data = '0;
+    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+      for (int beat = 0; beat < BEATS; beat++) begin
+        read_data = read_data | (buffer_data[buffer*BEATS + beat] & {HIT_BITS{read_buffer == 1'(buffer) && read_beat == BEAT_BITS'(beat)}});
+      end
+    end
+  end
+
   // hit output register
   psi_clock_gate u_hit_gate (
     .clk(clk),
@@ -227,7 +237,7 @@ module psi_hit_collect
   );
 
   always_ff @(posedge hit_gated_clk) begin
-    hit_data <= buffer_data[read_buffer][read_beat];
+    hit_data <= read_data;
     hit_last <= read_beat == BEAT_BITS'(BEATS - 1);
     hit_lane <= buffer_lane[read_buffer];
     hit_slot <= buffer_slot[read_buffer];
