@@ -35,6 +35,7 @@ LANE_KIT_ENV = \
     FAST_LIBERTY="$(LANE_FAST_LIBERTY)" \
     TYPICAL_LIBERTY="$(LANE_TYPICAL_LIBERTY)" \
     RC_SETTINGS=$(RC_SETTINGS) \
+    LIBERTY_SUPPRESSIONS=$(ASAP7_KIT)/liberty_suppressions.tcl \
     FUNC_SDC=constraints/psi_lane/func.sdc \
     FREE_CASE_PORTS=scan_en
 
@@ -98,16 +99,70 @@ $(eval $(call lane_stage,2_3_scan,$(LANE_BUILD)/2_2_pdn.hash,,scan_swap,$(LANE_B
 # placement
 LANE_PLACE_ENV = \
     PLACE_DENSITY=0.62 \
+    SETUP_MARGIN=20 \
     SCAN_CHAINS=4 \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*"
 
 $(eval $(call lane_stage,3_1_global_place,$(LANE_BUILD)/2_3_scan.hash,$$(LANE_PLACE_ENV),global_place,$(LANE_BUILD)/2_3_scan.odb))
 $(eval $(call lane_stage,3_2_place,$(LANE_BUILD)/3_1_global_place.hash,$$(LANE_PLACE_ENV),place,$(LANE_BUILD)/3_1_global_place.odb))
 
-.PHONY: lane-synth lane-floorplan lane-place
+# clock tree and routing
+LANE_ROUTE_ENV = \
+    DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*" \
+    CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
+    CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+    HOLD_MARGIN=10 \
+    SIGNAL_LAYERS=M2-M5 \
+    CLOCK_LAYERS=M4-M5 \
+    LAYER_ADJUSTMENT=0.25
+
+$(eval $(call lane_stage,4_cts,$(LANE_BUILD)/3_2_place.hash,$$(LANE_ROUTE_ENV),cts,$(LANE_BUILD)/3_2_place.odb))
+$(eval $(call lane_stage,5_1_global_route,$(LANE_BUILD)/4_cts.hash,$$(LANE_ROUTE_ENV),global_route,$(LANE_BUILD)/4_cts.odb))
+$(eval $(call lane_stage,5_2_route,$(LANE_BUILD)/5_1_global_route.hash,$$(LANE_ROUTE_ENV),detail_route,$(LANE_BUILD)/5_1_global_route.odb))
+
+# fill, final views and GDS
+LANE_FINISH_ENV = \
+    FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L" \
+    RCX_RULES=$(RCX_RULES)
+
+$(eval $(call lane_stage,6_final,$(LANE_BUILD)/5_2_route.hash,$$(LANE_FINISH_ENV),finish,$(LANE_BUILD)/5_2_route.odb))
+
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/common/gds.py
+	klayout -zz -rd design=psi_lane -rd tech_file=$(KLAYOUT_TECH) \
+	    -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEFS))" -rd gds_files="$(CELL_GDS)" \
+	    -rd def_file=$(LANE_BUILD)/6_final.def -rd gds_file=$@ \
+	    -r flow/common/gds.py > $(LANE_BUILD)/logs/6_gds.log 2>&1
+
+# abstract for the top: the LEF with the typical view, each view in a session of its own
+LANE_VIEWS := $(LANE_BUILD)/psi_lane_slow.lib $(LANE_BUILD)/psi_lane_typical.lib $(LANE_BUILD)/psi_lane_fast.lib
+
+$(LANE_BUILD)/psi_lane_%.lib: $(LANE_BUILD)/6_final.odb flow/lane/abstract.tcl
+	env $(LANE_KIT_ENV) VIEW_CORNER=$* $(OPENROAD) -log $(LANE_BUILD)/logs/7_abstract_$*.log flow/lane/abstract.tcl
+
+$(LANE_BUILD)/psi_lane.lef: $(LANE_BUILD)/psi_lane_typical.lib
+
+# floorplan and scan targets
+LANE_CHECK_DB ?= $(LANE_BUILD)/3_1_global_place.odb
+
+.PHONY: lane-check-floorplan
+lane-check-floorplan: $(LANE_CHECK_DB)
+	env $(LANE_KIT_ENV) $(LANE_FLOORPLAN_ENV) $(LANE_ROUTE_ENV) CHECK_DB=$(LANE_CHECK_DB) \
+	    $(OPENROAD) -log $(LANE_BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
+
+# CI subset: through global placement, where an SDC name that matches
+# nothing, an unconstrained endpoint or an open supply pin stops the stage
+.PHONY: lane-ci
+lane-ci: $(LANE_BUILD)/3_1_global_place.odb lane-check-floorplan
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane
 lane-synth: $(LANE_BUILD)/1_synth.v
 lane-floorplan: $(LANE_BUILD)/2_3_scan.odb
 lane-place: $(LANE_BUILD)/3_2_place.odb
+lane-cts: $(LANE_BUILD)/4_cts.odb
+lane-route: $(LANE_BUILD)/5_2_route.odb
+lane-final: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds
+lane-abstract: $(LANE_VIEWS) $(LANE_BUILD)/psi_lane.lef
+lane: lane-final lane-abstract
 
 .PHONY: FORCE
 FORCE:

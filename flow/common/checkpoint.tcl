@@ -12,6 +12,7 @@ proc read_cell_views {} {
 
 # Liberty by corner: slow is SS at 0.63 V and 100 C, fast is FF, typical is TT.
 proc read_corners {corners} {
+    source $::env(LIBERTY_SUPPRESSIONS)
     define_corners {*}$corners
     foreach corner $corners {
         foreach liberty $::env([string toupper $corner]_LIBERTY) {

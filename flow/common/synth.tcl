@@ -38,6 +38,9 @@ foreach module $::env(SYNTH_KEEP_MODULES) {
 synth -top $top -flatten -noabc -booth -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
+# Flip-flops take the names of their registers, so timing reports read like the RTL.
+yosys rename -wire -suffix _reg t:\$_*FF*
+
 # flip-flops
 set dont_use {}
 foreach pattern $::env(DONT_USE_CELLS) {

@@ -15,7 +15,12 @@ detailed_placement
 estimate_parasitics -placement
 
 # setup repair at both corners
-repair_timing -setup -verbose
+# Legalizing the repaired cells cost up to 60 ps, so we repair with a margin
+# and repair again after legalizing, when few cells move.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
 detailed_placement
 optimize_mirroring
 global_connect

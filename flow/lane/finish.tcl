@@ -1,0 +1,24 @@
+# psi_lane fill, final database, netlist and parasitics
+source flow/common/checkpoint.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+load_checkpoint 5_2_route
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_supplies 1
+
+# The router's patches are lost in extraction, so the database and the DEF
+# are written first.
+save_checkpoint 6_final
+write_def [file join $build 6_final.def]
+write_verilog [file join $build 6_final.v]
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file join $build 6_final.spef]
+
+set clock_tree_built 1
+read_flow_constraints
+report_stage_cells 6_final
+report_stage_timing 6_final
