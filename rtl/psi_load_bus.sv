@@ -1,4 +1,4 @@
-// Load bus register at the spine; a ray load goes ahead of a particle
+// Load bus register at the spine, where a ray load goes ahead of a particle
 module psi_load_bus
   import psi_pkg::*;
 (
