@@ -44,9 +44,8 @@ PORT_OF = {
 # write ports of the units
 WRITE_PORT = {"mul": 0, "add": 1, "cmp": 2}
 
-# compare roles and their operations
+# compare roles in the order of the table's flags
 COMPARE_ROLES = ["seed", "minimum", "radius", "check", "tex_u", "tex_v"]
-COMPARE_OP = {"seed": 0, "minimum": 1, "radius": 1, "check": 1, "tex_u": 2, "tex_v": 2}
 
 
 @dataclass
@@ -270,7 +269,7 @@ def heights(ops, preds):
 
 
 class Search:
-    """Depth-first search over issue offsets with bound and pressure pruning."""
+    """Depth-first search over issue offsets, pruned by dependence bounds, unit positions and ports."""
 
     def __init__(self, ops):
         self.ops = ops
@@ -798,7 +797,7 @@ def emit_package(ops, plan):
         "  // wheel positions of the ray load writes",
         "  localparam logic [23:0] RAY_LOAD_SLOT = 24'h%06x;" % sum(1 << position for position in table["ray_load"]),
         "",
-        "  // entries each read port can select, ray words of both slots",
+        "  // entries each read port can select, ray words of both slots, port 0 lowest",
     ]
     masks = [0] * 4
     for row in table["read"]:
@@ -807,8 +806,8 @@ def emit_package(ops, plan):
                 masks[port] |= 1 << read[1]
                 if read[1] < TEMPORARY_BASE:
                     masks[port] |= 1 << (read[1] + len(RAY_WORDS))
-    cells = ", ".join("24'h%06x" % mask for mask in masks)
-    lines.append(f"  localparam logic [23:0] READ_ENTRIES [4] = '{{{cells}}};")
+    cells = ", ".join("24'h%06x" % mask for mask in reversed(masks))
+    lines.append(f"  localparam logic [95:0] READ_ENTRIES = {{{cells}}};")
     lines.append("")
     lines.append("  // ports the compare unit's operands can come from")
     for operand in ("a", "b"):
@@ -829,50 +828,57 @@ def emit_package(ops, plan):
         op = by_name[row["name"]]
         return f"{row['half'] * PERIOD + position}  {describe(op)}"
 
-    body = []
+    lines.append("  function automatic read_port_t read_port(input logic [4:0] position, input logic [1:0] port);")
+    lines.append("    case (position)")
     for position, row in enumerate(table["read"]):
-        cells = []
-        for read in row:
-            if read is None:
-                cells.append("'{1'b0, 1'b0, 5'd0}")
-            else:
-                cells.append("'{1'b1, 1'b%d, 5'd%d}" % read)
-        body.append(("'{" + ", ".join(cells) + "}", f"{position}"))
-    lines.extend(table_lines("read_port_t", "READ_TABLE", "[POSITIONS][4]", body))
+        reads = [(port, read) for port, read in enumerate(row) if read is not None]
+        if not reads:
+            continue
+        lines.append(f"      5'd{position}: begin")
+        lines.append("        case (port)")
+        for port, read in reads:
+            lines.append("          2'd%d: read_port = {1'b1, 1'b%d, 5'd%d};" % (port, read[0], read[1]))
+        lines.append("          default: read_port = '0;")
+        lines.append("        endcase")
+        lines.append("      end")
+    lines.append("      default: read_port = '0;")
+    lines.append("    endcase")
+    lines.append("  endfunction")
+    lines.append("")
 
     body = []
     for position, row in enumerate(table["mul"]):
         if row is None:
-            body.append(("'{1'b0, 1'b0, 1'b0, 4'd0, 3'd0}", note(position, row, "mul")))
+            body.append(("{1'b0, 1'b0, 1'b0, 4'd0, 3'd0}", note(position, row, "mul")))
             continue
         b_file = row["b"][0] == "port"
-        body.append(("'{1'b1, 1'b%d, 1'b%d, 4'd%d, 3'd%d}" % (
+        body.append(("{1'b1, 1'b%d, 1'b%d, 4'd%d, 3'd%d}" % (
             row["half"], b_file, 0 if b_file else row["b"][1], result(row)), note(position, row, "mul")))
-    lines.extend(table_lines("multiply_row_t", "MULTIPLY_TABLE", "[POSITIONS]", body))
+    lines.extend(table_lines("multiply_row_t", "multiply_issue", body))
 
     body = []
     for position, row in enumerate(table["add"]):
         if row is None:
-            body.append(("'{1'b0, 1'b0, 1'b0, 1'b0, 4'd0, 3'd0}", note(position, row, "add")))
+            body.append(("{1'b0, 1'b0, 1'b0, 1'b0, 4'd0, 3'd0}", note(position, row, "add")))
             continue
         a_file = row["a"][0] == "port"
-        body.append(("'{1'b1, 1'b%d, 1'b%d, 1'b%d, 4'd%d, 3'd%d}" % (
+        body.append(("{1'b1, 1'b%d, 1'b%d, 1'b%d, 4'd%d, 3'd%d}" % (
             row["half"], row["subtract"], a_file, 0 if a_file else row["a"][1], result(row)),
             note(position, row, "add")))
-    lines.extend(table_lines("add_row_t", "ADD_TABLE", "[POSITIONS]", body))
+    lines.extend(table_lines("add_row_t", "add_issue", body))
 
     body = []
     for position, row in enumerate(table["cmp"]):
         if row is None:
             roles = ", ".join(["1'b0"] * len(COMPARE_ROLES))
-            body.append(("'{1'b0, 1'b0, %s, 2'd0, 1'b0, 2'd0, 3'd0}" % roles, note(position, row, "cmp")))
+            body.append(("{1'b0, 1'b0, %s, 2'd0, 1'b0, 2'd0, 3'd0}" % roles, note(position, row, "cmp")))
             continue
         roles = ", ".join("1'b1" if row["role"] == role else "1'b0" for role in COMPARE_ROLES)
         b_file = row["b"] is not None and row["b"][0] == "port"
-        body.append(("'{1'b1, 1'b%d, %s, 2'd%d, 1'b%d, 2'd%d, 3'd%d}" % (
+        body.append(("{1'b1, 1'b%d, %s, 2'd%d, 1'b%d, 2'd%d, 3'd%d}" % (
             row["half"], roles, row["a"][1], b_file, row["b"][1] if b_file else 0, result(row)),
             note(position, row, "cmp")))
-    lines.extend(table_lines("compare_row_t", "COMPARE_TABLE", "[POSITIONS]", body))
+    lines.extend(table_lines("compare_row_t", "compare_issue", body))
 
     lines.append("endpackage")
     return "\n".join(lines) + "\n"
@@ -924,12 +930,16 @@ STRUCTS = [
 ]
 
 
-def table_lines(type_name, name, dimensions, body):
-    lines = [f"  localparam {type_name} {name} {dimensions} = '{{"]
-    for index, (value, note) in enumerate(body):
-        comma = "," if index < len(body) - 1 else ""
-        lines.append(f"    {value}{comma}  // {note}")
-    lines.append("  };")
+def table_lines(type_name, name, body):
+    # A case per position maps to a small ROM and elaborates in every simulator.
+    lines = [f"  function automatic {type_name} {name}(input logic [4:0] position);", "    case (position)"]
+    for position, (value, note) in enumerate(body):
+        if note == str(position):
+            continue
+        lines.append(f"      5'd{position}: {name} = {value};  // {note}")
+    lines.append(f"      default: {name} = '0;")
+    lines.append("    endcase")
+    lines.append("  endfunction")
     lines.append("")
     return lines
 

@@ -63,7 +63,7 @@ module psi_regfile
     always_comb begin
       read_data[p] = '0;
       for (int e = 0; e < 24; e++) begin
-        if (READ_ENTRIES[p][e])
+        if (READ_ENTRIES[24 * p + e])
           read_data[p] = read_data[p] | ({32{read_select[p][e]}} & entries[e]);
       end
     end

@@ -8,8 +8,8 @@ package psi_schedule_pkg;
   // wheel positions of the ray load writes
   localparam logic [23:0] RAY_LOAD_SLOT = 24'h0000ff;
 
-  // entries each read port can select, ray words of both slots
-  localparam logic [23:0] READ_ENTRIES [4] = '{24'hfb3838, 24'hcf0000, 24'h6f4040, 24'h7d8787};
+  // entries each read port can select, ray words of both slots, port 0 lowest
+  localparam logic [95:0] READ_ENTRIES = {24'h7d8787, 24'h6f4040, 24'hcf0000, 24'hfb3838};
 
   // ports the compare unit's operands can come from
   localparam logic [3:0] COMPARE_A_PORTS = 4'b0110;
@@ -57,112 +57,265 @@ package psi_schedule_pkg;
     logic [2:0] result;
   } compare_row_t;
 
-  localparam read_port_t READ_TABLE [POSITIONS][4] = '{
-    '{'{1'b1, 1'b0, 5'd3}, '{1'b0, 1'b0, 5'd0}, '{1'b0, 1'b0, 5'd0}, '{1'b0, 1'b0, 5'd0}},  // 0
-    '{'{1'b1, 1'b1, 5'd17}, '{1'b1, 1'b1, 5'd16}, '{1'b0, 1'b0, 5'd0}, '{1'b0, 1'b0, 5'd0}},  // 1
-    '{'{1'b1, 1'b0, 5'd5}, '{1'b0, 1'b0, 5'd0}, '{1'b0, 1'b0, 5'd0}, '{1'b0, 1'b0, 5'd0}},  // 2
-    '{'{1'b1, 1'b1, 5'd4}, '{1'b1, 1'b1, 5'd17}, '{1'b1, 1'b1, 5'd6}, '{1'b0, 1'b0, 5'd0}},  // 3
-    '{'{1'b1, 1'b0, 5'd4}, '{1'b0, 1'b0, 5'd0}, '{1'b0, 1'b0, 5'd0}, '{1'b1, 1'b0, 5'd1}},  // 4
-    '{'{1'b1, 1'b1, 5'd3}, '{1'b1, 1'b1, 5'd17}, '{1'b1, 1'b1, 5'd19}, '{1'b1, 1'b1, 5'd20}},  // 5
-    '{'{1'b1, 1'b1, 5'd5}, '{1'b1, 1'b1, 5'd17}, '{1'b1, 1'b0, 5'd16}, '{1'b1, 1'b0, 5'd19}},  // 6
-    '{'{1'b1, 1'b1, 5'd16}, '{1'b0, 1'b0, 5'd0}, '{1'b1, 1'b1, 5'd19}, '{1'b1, 1'b1, 5'd21}},  // 7
-    '{'{1'b1, 1'b1, 5'd16}, '{1'b0, 1'b0, 5'd0}, '{1'b1, 1'b0, 5'd19}, '{1'b1, 1'b0, 5'd18}},  // 8
-    '{'{1'b1, 1'b1, 5'd16}, '{1'b0, 1'b0, 5'd0}, '{1'b1, 1'b1, 5'd21}, '{1'b1, 1'b1, 5'd22}},  // 9
-    '{'{1'b1, 1'b1, 5'd16}, '{1'b0, 1'b0, 5'd0}, '{1'b0, 1'b0, 5'd0}, '{1'b1, 1'b0, 5'd0}},  // 10
-    '{'{1'b1, 1'b1, 5'd16}, '{1'b1, 1'b0, 5'd19}, '{1'b1, 1'b1, 5'd22}, '{1'b1, 1'b1, 5'd21}},  // 11
-    '{'{1'b1, 1'b0, 5'd19}, '{1'b1, 1'b0, 5'd23}, '{1'b1, 1'b1, 5'd22}, '{1'b1, 1'b1, 5'd18}},  // 12
-    '{'{1'b1, 1'b1, 5'd16}, '{1'b0, 1'b0, 5'd0}, '{1'b1, 1'b1, 5'd22}, '{1'b1, 1'b1, 5'd18}},  // 13
-    '{'{1'b1, 1'b0, 5'd20}, '{1'b0, 1'b0, 5'd0}, '{1'b0, 1'b0, 5'd0}, '{1'b1, 1'b0, 5'd16}},  // 14
-    '{'{1'b1, 1'b1, 5'd22}, '{1'b1, 1'b1, 5'd22}, '{1'b1, 1'b1, 5'd18}, '{1'b1, 1'b1, 5'd16}},  // 15
-    '{'{1'b1, 1'b0, 5'd23}, '{1'b1, 1'b0, 5'd18}, '{1'b0, 1'b0, 5'd0}, '{1'b1, 1'b1, 5'd22}},  // 16
-    '{'{1'b1, 1'b1, 5'd22}, '{1'b1, 1'b1, 5'd22}, '{1'b0, 1'b0, 5'd0}, '{1'b1, 1'b1, 5'd22}},  // 17
-    '{'{1'b1, 1'b0, 5'd19}, '{1'b1, 1'b0, 5'd23}, '{1'b1, 1'b1, 5'd22}, '{1'b1, 1'b0, 5'd2}},  // 18
-    '{'{1'b1, 1'b0, 5'd21}, '{1'b1, 1'b1, 5'd22}, '{1'b1, 1'b1, 5'd18}, '{1'b1, 1'b1, 5'd19}},  // 19
-    '{'{1'b0, 1'b0, 5'd0}, '{1'b0, 1'b0, 5'd0}, '{1'b0, 1'b0, 5'd0}, '{1'b1, 1'b0, 5'd18}},  // 20
-    '{'{1'b1, 1'b0, 5'd22}, '{1'b1, 1'b1, 5'd19}, '{1'b1, 1'b0, 5'd18}, '{1'b1, 1'b0, 5'd16}},  // 21
-    '{'{1'b1, 1'b0, 5'd23}, '{1'b1, 1'b0, 5'd16}, '{1'b1, 1'b1, 5'd17}, '{1'b1, 1'b1, 5'd7}},  // 22
-    '{'{1'b0, 1'b0, 5'd0}, '{1'b0, 1'b0, 5'd0}, '{1'b1, 1'b0, 5'd17}, '{1'b1, 1'b0, 5'd16}}  // 23
-  };
+  function automatic read_port_t read_port(input logic [4:0] position, input logic [1:0] port);
+    case (position)
+      5'd0: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b0, 5'd3};
+          default: read_port = '0;
+        endcase
+      end
+      5'd1: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b1, 5'd17};
+          2'd1: read_port = {1'b1, 1'b1, 5'd16};
+          default: read_port = '0;
+        endcase
+      end
+      5'd2: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b0, 5'd5};
+          default: read_port = '0;
+        endcase
+      end
+      5'd3: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b1, 5'd4};
+          2'd1: read_port = {1'b1, 1'b1, 5'd17};
+          2'd2: read_port = {1'b1, 1'b1, 5'd6};
+          default: read_port = '0;
+        endcase
+      end
+      5'd4: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b0, 5'd4};
+          2'd3: read_port = {1'b1, 1'b0, 5'd1};
+          default: read_port = '0;
+        endcase
+      end
+      5'd5: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b1, 5'd3};
+          2'd1: read_port = {1'b1, 1'b1, 5'd17};
+          2'd2: read_port = {1'b1, 1'b1, 5'd19};
+          2'd3: read_port = {1'b1, 1'b1, 5'd20};
+          default: read_port = '0;
+        endcase
+      end
+      5'd6: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b1, 5'd5};
+          2'd1: read_port = {1'b1, 1'b1, 5'd17};
+          2'd2: read_port = {1'b1, 1'b0, 5'd16};
+          2'd3: read_port = {1'b1, 1'b0, 5'd19};
+          default: read_port = '0;
+        endcase
+      end
+      5'd7: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b1, 5'd16};
+          2'd2: read_port = {1'b1, 1'b1, 5'd19};
+          2'd3: read_port = {1'b1, 1'b1, 5'd21};
+          default: read_port = '0;
+        endcase
+      end
+      5'd8: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b1, 5'd16};
+          2'd2: read_port = {1'b1, 1'b0, 5'd19};
+          2'd3: read_port = {1'b1, 1'b0, 5'd18};
+          default: read_port = '0;
+        endcase
+      end
+      5'd9: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b1, 5'd16};
+          2'd2: read_port = {1'b1, 1'b1, 5'd21};
+          2'd3: read_port = {1'b1, 1'b1, 5'd22};
+          default: read_port = '0;
+        endcase
+      end
+      5'd10: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b1, 5'd16};
+          2'd3: read_port = {1'b1, 1'b0, 5'd0};
+          default: read_port = '0;
+        endcase
+      end
+      5'd11: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b1, 5'd16};
+          2'd1: read_port = {1'b1, 1'b0, 5'd19};
+          2'd2: read_port = {1'b1, 1'b1, 5'd22};
+          2'd3: read_port = {1'b1, 1'b1, 5'd21};
+          default: read_port = '0;
+        endcase
+      end
+      5'd12: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b0, 5'd19};
+          2'd1: read_port = {1'b1, 1'b0, 5'd23};
+          2'd2: read_port = {1'b1, 1'b1, 5'd22};
+          2'd3: read_port = {1'b1, 1'b1, 5'd18};
+          default: read_port = '0;
+        endcase
+      end
+      5'd13: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b1, 5'd16};
+          2'd2: read_port = {1'b1, 1'b1, 5'd22};
+          2'd3: read_port = {1'b1, 1'b1, 5'd18};
+          default: read_port = '0;
+        endcase
+      end
+      5'd14: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b0, 5'd20};
+          2'd3: read_port = {1'b1, 1'b0, 5'd16};
+          default: read_port = '0;
+        endcase
+      end
+      5'd15: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b1, 5'd22};
+          2'd1: read_port = {1'b1, 1'b1, 5'd22};
+          2'd2: read_port = {1'b1, 1'b1, 5'd18};
+          2'd3: read_port = {1'b1, 1'b1, 5'd16};
+          default: read_port = '0;
+        endcase
+      end
+      5'd16: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b0, 5'd23};
+          2'd1: read_port = {1'b1, 1'b0, 5'd18};
+          2'd3: read_port = {1'b1, 1'b1, 5'd22};
+          default: read_port = '0;
+        endcase
+      end
+      5'd17: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b1, 5'd22};
+          2'd1: read_port = {1'b1, 1'b1, 5'd22};
+          2'd3: read_port = {1'b1, 1'b1, 5'd22};
+          default: read_port = '0;
+        endcase
+      end
+      5'd18: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b0, 5'd19};
+          2'd1: read_port = {1'b1, 1'b0, 5'd23};
+          2'd2: read_port = {1'b1, 1'b1, 5'd22};
+          2'd3: read_port = {1'b1, 1'b0, 5'd2};
+          default: read_port = '0;
+        endcase
+      end
+      5'd19: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b0, 5'd21};
+          2'd1: read_port = {1'b1, 1'b1, 5'd22};
+          2'd2: read_port = {1'b1, 1'b1, 5'd18};
+          2'd3: read_port = {1'b1, 1'b1, 5'd19};
+          default: read_port = '0;
+        endcase
+      end
+      5'd20: begin
+        case (port)
+          2'd3: read_port = {1'b1, 1'b0, 5'd18};
+          default: read_port = '0;
+        endcase
+      end
+      5'd21: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b0, 5'd22};
+          2'd1: read_port = {1'b1, 1'b1, 5'd19};
+          2'd2: read_port = {1'b1, 1'b0, 5'd18};
+          2'd3: read_port = {1'b1, 1'b0, 5'd16};
+          default: read_port = '0;
+        endcase
+      end
+      5'd22: begin
+        case (port)
+          2'd0: read_port = {1'b1, 1'b0, 5'd23};
+          2'd1: read_port = {1'b1, 1'b0, 5'd16};
+          2'd2: read_port = {1'b1, 1'b1, 5'd17};
+          2'd3: read_port = {1'b1, 1'b1, 5'd7};
+          default: read_port = '0;
+        endcase
+      end
+      5'd23: begin
+        case (port)
+          2'd2: read_port = {1'b1, 1'b0, 5'd17};
+          2'd3: read_port = {1'b1, 1'b0, 5'd16};
+          default: read_port = '0;
+        endcase
+      end
+      default: read_port = '0;
+    endcase
+  endfunction
 
-  localparam multiply_row_t MULTIPLY_TABLE [POSITIONS] = '{
-    '{1'b1, 1'b0, 1'b0, 4'd3, 3'd0},  // 0  nd.x = d.x * n.x
-    '{1'b1, 1'b1, 1'b1, 4'd0, 3'd1},  // 25  t = num * x2
-    '{1'b1, 1'b0, 1'b0, 4'd5, 3'd2},  // 2  nd.z = d.z * n.z
-    '{1'b1, 1'b1, 1'b1, 4'd0, 3'd3},  // 27  td.y = d.y * t
-    '{1'b1, 1'b0, 1'b0, 4'd4, 3'd3},  // 4  nd.y = d.y * n.y
-    '{1'b1, 1'b1, 1'b1, 4'd0, 3'd3},  // 29  td.x = d.x * t
-    '{1'b1, 1'b1, 1'b1, 4'd0, 3'd5},  // 30  td.z = d.z * t
-    '{1'b1, 1'b1, 1'b0, 4'd10, 3'd2},  // 31  rb.y = r.y * b.y
-    '{1'b1, 1'b1, 1'b0, 4'd7, 3'd5},  // 32  ra.y = r.y * a.y
-    '{1'b1, 1'b1, 1'b0, 4'd6, 3'd6},  // 33  ra.x = r.x * a.x
-    '{1'b1, 1'b1, 1'b0, 4'd9, 3'd6},  // 34  rb.x = r.x * b.x
-    '{1'b1, 1'b1, 1'b0, 4'd8, 3'd2},  // 35  ra.z = r.z * a.z
-    '{1'b1, 1'b0, 1'b1, 4'd0, 3'd0},  // 12  p0 = den * x0
-    '{1'b1, 1'b1, 1'b0, 4'd11, 3'd0},  // 37  rb.z = r.z * b.z
-    '{1'b1, 1'b0, 1'b0, 4'd4, 3'd0},  // 14  ne.y = e.y * n.y
-    '{1'b1, 1'b1, 1'b1, 4'd0, 3'd2},  // 39  uu = u * u
-    '{1'b1, 1'b0, 1'b1, 4'd0, 3'd7},  // 16  x1 = x0 * s0
-    '{1'b1, 1'b1, 1'b1, 4'd0, 3'd3},  // 41  vv = v * v
-    '{1'b1, 1'b0, 1'b1, 4'd0, 3'd2},  // 18  p1 = den * x1
-    '{1'b1, 1'b0, 1'b0, 4'd3, 3'd2},  // 19  ne.x = e.x * n.x
-    '{1'b0, 1'b0, 1'b0, 4'd0, 3'd0},  // 20
-    '{1'b1, 1'b0, 1'b0, 4'd5, 3'd0},  // 21  ne.z = e.z * n.z
-    '{1'b1, 1'b0, 1'b1, 4'd0, 3'd0},  // 22  x2 = x1 * s1
-    '{1'b0, 1'b0, 1'b0, 4'd0, 3'd0}  // 23
-  };
+  function automatic multiply_row_t multiply_issue(input logic [4:0] position);
+    case (position)
+      5'd0: multiply_issue = {1'b1, 1'b0, 1'b0, 4'd3, 3'd0};  // 0  nd.x = d.x * n.x
+      5'd1: multiply_issue = {1'b1, 1'b1, 1'b1, 4'd0, 3'd1};  // 25  t = num * x2
+      5'd2: multiply_issue = {1'b1, 1'b0, 1'b0, 4'd5, 3'd2};  // 2  nd.z = d.z * n.z
+      5'd3: multiply_issue = {1'b1, 1'b1, 1'b1, 4'd0, 3'd3};  // 27  td.y = d.y * t
+      5'd4: multiply_issue = {1'b1, 1'b0, 1'b0, 4'd4, 3'd3};  // 4  nd.y = d.y * n.y
+      5'd5: multiply_issue = {1'b1, 1'b1, 1'b1, 4'd0, 3'd3};  // 29  td.x = d.x * t
+      5'd6: multiply_issue = {1'b1, 1'b1, 1'b1, 4'd0, 3'd5};  // 30  td.z = d.z * t
+      5'd7: multiply_issue = {1'b1, 1'b1, 1'b0, 4'd10, 3'd2};  // 31  rb.y = r.y * b.y
+      5'd8: multiply_issue = {1'b1, 1'b1, 1'b0, 4'd7, 3'd5};  // 32  ra.y = r.y * a.y
+      5'd9: multiply_issue = {1'b1, 1'b1, 1'b0, 4'd6, 3'd6};  // 33  ra.x = r.x * a.x
+      5'd10: multiply_issue = {1'b1, 1'b1, 1'b0, 4'd9, 3'd6};  // 34  rb.x = r.x * b.x
+      5'd11: multiply_issue = {1'b1, 1'b1, 1'b0, 4'd8, 3'd2};  // 35  ra.z = r.z * a.z
+      5'd12: multiply_issue = {1'b1, 1'b0, 1'b1, 4'd0, 3'd0};  // 12  p0 = den * x0
+      5'd13: multiply_issue = {1'b1, 1'b1, 1'b0, 4'd11, 3'd0};  // 37  rb.z = r.z * b.z
+      5'd14: multiply_issue = {1'b1, 1'b0, 1'b0, 4'd4, 3'd0};  // 14  ne.y = e.y * n.y
+      5'd15: multiply_issue = {1'b1, 1'b1, 1'b1, 4'd0, 3'd2};  // 39  uu = u * u
+      5'd16: multiply_issue = {1'b1, 1'b0, 1'b1, 4'd0, 3'd7};  // 16  x1 = x0 * s0
+      5'd17: multiply_issue = {1'b1, 1'b1, 1'b1, 4'd0, 3'd3};  // 41  vv = v * v
+      5'd18: multiply_issue = {1'b1, 1'b0, 1'b1, 4'd0, 3'd2};  // 18  p1 = den * x1
+      5'd19: multiply_issue = {1'b1, 1'b0, 1'b0, 4'd3, 3'd2};  // 19  ne.x = e.x * n.x
+      5'd21: multiply_issue = {1'b1, 1'b0, 1'b0, 4'd5, 3'd0};  // 21  ne.z = e.z * n.z
+      5'd22: multiply_issue = {1'b1, 1'b0, 1'b1, 4'd0, 3'd0};  // 22  x2 = x1 * s1
+      default: multiply_issue = '0;
+    endcase
+  endfunction
 
-  localparam add_row_t ADD_TABLE [POSITIONS] = '{
-    '{1'b0, 1'b0, 1'b0, 1'b0, 4'd0, 3'd0},  // 0
-    '{1'b0, 1'b0, 1'b0, 1'b0, 4'd0, 3'd0},  // 1
-    '{1'b0, 1'b0, 1'b0, 1'b0, 4'd0, 3'd0},  // 2
-    '{1'b0, 1'b0, 1'b0, 1'b0, 4'd0, 3'd0},  // 3
-    '{1'b1, 1'b0, 1'b1, 1'b0, 4'd1, 3'd4},  // 4  e.y = c.y - o.y
-    '{1'b1, 1'b1, 1'b1, 1'b1, 4'd0, 3'd0},  // 29  r.y = td.y - e.y
-    '{1'b1, 1'b0, 1'b0, 1'b1, 4'd0, 3'd3},  // 6  den.xy = nd.x + nd.y
-    '{1'b1, 1'b1, 1'b1, 1'b1, 4'd0, 3'd0},  // 31  r.x = td.x - e.x
-    '{1'b1, 1'b0, 1'b0, 1'b1, 4'd0, 3'd3},  // 8  den = den.xy + nd.z
-    '{1'b1, 1'b1, 1'b1, 1'b1, 4'd0, 3'd0},  // 33  r.z = td.z - e.z
-    '{1'b1, 1'b0, 1'b1, 1'b0, 4'd0, 3'd5},  // 10  e.x = c.x - o.x
-    '{1'b1, 1'b1, 1'b0, 1'b1, 4'd0, 3'd6},  // 35  u.xy = ra.x + ra.y
-    '{1'b1, 1'b1, 1'b0, 1'b1, 4'd0, 3'd2},  // 36  v.xy = rb.x + rb.y
-    '{1'b1, 1'b1, 1'b0, 1'b1, 4'd0, 3'd6},  // 37  u = u.xy + ra.z
-    '{1'b1, 1'b0, 1'b1, 1'b0, 4'd12, 3'd2},  // 14  s0 = 2.0 - p0
-    '{1'b1, 1'b1, 1'b0, 1'b1, 4'd0, 3'd6},  // 39  v = v.xy + rb.z
-    '{1'b1, 1'b1, 1'b0, 1'b0, 4'd13, 3'd6},  // 40  w.u = 1.0 + u
-    '{1'b1, 1'b1, 1'b0, 1'b0, 4'd13, 3'd6},  // 41  w.v = 1.0 + v
-    '{1'b1, 1'b0, 1'b1, 1'b0, 4'd2, 3'd6},  // 18  e.z = c.z - o.z
-    '{1'b1, 1'b1, 1'b0, 1'b1, 4'd0, 3'd3},  // 43  q = uu + vv
-    '{1'b1, 1'b0, 1'b1, 1'b0, 4'd12, 3'd0},  // 20  s1 = 2.0 - p1
-    '{1'b1, 1'b0, 1'b0, 1'b1, 4'd0, 3'd1},  // 21  num.xy = ne.x + ne.y
-    '{1'b0, 1'b0, 1'b0, 1'b0, 4'd0, 3'd0},  // 22
-    '{1'b1, 1'b0, 1'b0, 1'b1, 4'd0, 3'd1}  // 23  num = num.xy + ne.z
-  };
+  function automatic add_row_t add_issue(input logic [4:0] position);
+    case (position)
+      5'd4: add_issue = {1'b1, 1'b0, 1'b1, 1'b0, 4'd1, 3'd4};  // 4  e.y = c.y - o.y
+      5'd5: add_issue = {1'b1, 1'b1, 1'b1, 1'b1, 4'd0, 3'd0};  // 29  r.y = td.y - e.y
+      5'd6: add_issue = {1'b1, 1'b0, 1'b0, 1'b1, 4'd0, 3'd3};  // 6  den.xy = nd.x + nd.y
+      5'd7: add_issue = {1'b1, 1'b1, 1'b1, 1'b1, 4'd0, 3'd0};  // 31  r.x = td.x - e.x
+      5'd8: add_issue = {1'b1, 1'b0, 1'b0, 1'b1, 4'd0, 3'd3};  // 8  den = den.xy + nd.z
+      5'd9: add_issue = {1'b1, 1'b1, 1'b1, 1'b1, 4'd0, 3'd0};  // 33  r.z = td.z - e.z
+      5'd10: add_issue = {1'b1, 1'b0, 1'b1, 1'b0, 4'd0, 3'd5};  // 10  e.x = c.x - o.x
+      5'd11: add_issue = {1'b1, 1'b1, 1'b0, 1'b1, 4'd0, 3'd6};  // 35  u.xy = ra.x + ra.y
+      5'd12: add_issue = {1'b1, 1'b1, 1'b0, 1'b1, 4'd0, 3'd2};  // 36  v.xy = rb.x + rb.y
+      5'd13: add_issue = {1'b1, 1'b1, 1'b0, 1'b1, 4'd0, 3'd6};  // 37  u = u.xy + ra.z
+      5'd14: add_issue = {1'b1, 1'b0, 1'b1, 1'b0, 4'd12, 3'd2};  // 14  s0 = 2.0 - p0
+      5'd15: add_issue = {1'b1, 1'b1, 1'b0, 1'b1, 4'd0, 3'd6};  // 39  v = v.xy + rb.z
+      5'd16: add_issue = {1'b1, 1'b1, 1'b0, 1'b0, 4'd13, 3'd6};  // 40  w.u = 1.0 + u
+      5'd17: add_issue = {1'b1, 1'b1, 1'b0, 1'b0, 4'd13, 3'd6};  // 41  w.v = 1.0 + v
+      5'd18: add_issue = {1'b1, 1'b0, 1'b1, 1'b0, 4'd2, 3'd6};  // 18  e.z = c.z - o.z
+      5'd19: add_issue = {1'b1, 1'b1, 1'b0, 1'b1, 4'd0, 3'd3};  // 43  q = uu + vv
+      5'd20: add_issue = {1'b1, 1'b0, 1'b1, 1'b0, 4'd12, 3'd0};  // 20  s1 = 2.0 - p1
+      5'd21: add_issue = {1'b1, 1'b0, 1'b0, 1'b1, 4'd0, 3'd1};  // 21  num.xy = ne.x + ne.y
+      5'd23: add_issue = {1'b1, 1'b0, 1'b0, 1'b1, 4'd0, 3'd1};  // 23  num = num.xy + ne.z
+      default: add_issue = '0;
+    endcase
+  endfunction
 
-  localparam compare_row_t COMPARE_TABLE [POSITIONS] = '{
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0},  // 0
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0},  // 1
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0},  // 2
-    '{1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 2'd2, 1'b1, 2'd1, 3'd0},  // 27  t_min <= t
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0},  // 4
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0},  // 5
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0},  // 6
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0},  // 7
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0},  // 8
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0},  // 9
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0},  // 10
-    '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd1, 1'b0, 2'd0, 3'd7},  // 11  x0 = seed(den)
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0},  // 12
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0},  // 13
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0},  // 14
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0},  // 15
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0},  // 16
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0},  // 17
-    '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 2'd2, 1'b0, 2'd0, 3'd0},  // 42  tex_u = convert(w.u)
-    '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 2'd1, 1'b0, 2'd0, 3'd0},  // 43  tex_v = convert(w.v)
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0},  // 20
-    '{1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 2'd1, 1'b0, 2'd0, 3'd0},  // 45  q <= 1.0
-    '{1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 2'd2, 1'b1, 2'd3, 3'd0},  // 46  t <= t_max
-    '{1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd0, 1'b0, 2'd0, 3'd0}  // 23
-  };
+  function automatic compare_row_t compare_issue(input logic [4:0] position);
+    case (position)
+      5'd3: compare_issue = {1'b1, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 2'd2, 1'b1, 2'd1, 3'd0};  // 27  t_min <= t
+      5'd11: compare_issue = {1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 2'd1, 1'b0, 2'd0, 3'd7};  // 11  x0 = seed(den)
+      5'd18: compare_issue = {1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 2'd2, 1'b0, 2'd0, 3'd0};  // 42  tex_u = convert(w.u)
+      5'd19: compare_issue = {1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 2'd1, 1'b0, 2'd0, 3'd0};  // 43  tex_v = convert(w.v)
+      5'd21: compare_issue = {1'b1, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b0, 2'd1, 1'b0, 2'd0, 3'd0};  // 45  q <= 1.0
+      5'd22: compare_issue = {1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 2'd2, 1'b1, 2'd3, 3'd0};  // 46  t <= t_max
+      default: compare_issue = '0;
+    endcase
+  endfunction
 
 endpackage

@@ -144,7 +144,7 @@ module psi_sequencer
     logic [4:0] entry;
     logic [23:0] select_next;
 
-    assign row = READ_TABLE[ahead][p];
+    assign row = read_port(ahead, 2'(p));
     assign entry = (row.entry < 5'(TEMPORARY_BASE)) ? {1'b0, half_slot[row.half], row.entry[2:0]} : row.entry;
     assign select_next = (row.valid & half_running[row.half]) ? (24'd1 << entry) : 24'd0;
 
@@ -162,7 +162,7 @@ module psi_sequencer
   logic [23:0] multiply_result_next;
   logic [23:0] multiply_result;
 
-  assign multiply_row = MULTIPLY_TABLE[ahead];
+  assign multiply_row = multiply_issue(ahead);
   assign multiply_valid_next = multiply_row.valid & half_running[multiply_row.half];
   assign multiply_entry_next = 3'd1 << half_entry[multiply_row.half];
   assign multiply_word_next = (multiply_valid_next & ~multiply_row.b_file) ? (9'd1 << (multiply_row.b_word - 4'd3)) : 9'd0;
@@ -190,7 +190,7 @@ module psi_sequencer
   logic [23:0] add_result;
   logic [4:0] add_word_select;
 
-  assign add_row = ADD_TABLE[ahead];
+  assign add_row = add_issue(ahead);
   assign add_valid_next = add_row.valid & half_running[add_row.half];
   assign add_entry_next = 3'd1 << half_entry[add_row.half];
   assign add_result_next = add_valid_next ? (24'd1 << (TEMPORARY_BASE + 32'(add_row.result))) : 24'd0;
@@ -240,7 +240,7 @@ module psi_sequencer
   logic compare_slot;
   logic [1:0] compare_entry;
 
-  assign compare_row = COMPARE_TABLE[ahead];
+  assign compare_row = compare_issue(ahead);
   assign compare_valid_next = compare_row.valid & half_running[compare_row.half];
   assign compare_context_next = half_context[compare_row.half];
   assign compare_slot_next = half_slot[compare_row.half];
