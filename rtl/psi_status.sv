@@ -30,12 +30,29 @@ module psi_status
   logic [LANES-1:0] test_done;
   logic [DONE_BITS-1:0] tests_finished;
   logic [1:0] clear;
+  logic ray_event;
+  logic ray_drop_event;
+  logic particle_event;
+  logic particle_drop_event;
+  logic record_event;
 
+  // We register the events first, so that no port input feeds a carry chain.
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      ray_event <= 1'b0;
+      ray_drop_event <= 1'b0;
+      particle_event <= 1'b0;
+      particle_drop_event <= 1'b0;
+      record_event <= 1'b0;
       test_done <= '0;
-    else
+    end else begin
+      ray_event <= ray_accepted;
+      ray_drop_event <= ray_dropped;
+      particle_event <= particle_accepted;
+      particle_drop_event <= particle_dropped;
+      record_event <= record_sent;
       test_done <= lane_test_done;
+    end
   end
 
   always_comb begin
@@ -55,12 +72,12 @@ module psi_status
       dropped_particles <= '0;
       dropped_rays <= '0;
     end else begin
-      ray_count <= ray_count + 32'(ray_accepted);
-      particle_count <= particle_count + 32'(particle_accepted);
+      ray_count <= ray_count + 32'(ray_event);
+      particle_count <= particle_count + 32'(particle_event);
       test_count <= test_count + 32'(tests_finished);
-      record_count <= record_count + 32'(record_sent);
-      dropped_particles <= dropped_particles + 32'(particle_dropped);
-      dropped_rays <= dropped_rays + 32'(ray_dropped);
+      record_count <= record_count + 32'(record_event);
+      dropped_particles <= dropped_particles + 32'(particle_drop_event);
+      dropped_rays <= dropped_rays + 32'(ray_drop_event);
     end
   end
 
@@ -73,7 +90,7 @@ module psi_status
     if (!rst_n)
       errors <= '0;
     else
-      errors <= (errors & ~clear) | {ray_dropped, particle_dropped};
+      errors <= (errors & ~clear) | {ray_drop_event, particle_drop_event};
   end
 
 endmodule

@@ -88,9 +88,13 @@ module tb_clocking;
   end
 
   int clear_cycles = 0;
+  logic coincided = 1'b0;
+  int coincidences;
   always @(posedge clk) begin
     if (u_status.clear !== 2'b00)
       clear_cycles = clear_cycles + 1;
+    if (u_status.clear[0] === 1'b1 && u_status.particle_drop_event === 1'b1)
+      coincided = 1'b1;
   end
 
   task automatic step(int count = 1);
@@ -233,22 +237,53 @@ module tb_clocking;
         fail("flags not cleared");
     end
 
-    // a drop in the clear's own cycle stays set
+    // a drop that reaches the flags in the clear's own cycle stays set
+    coincidences = 0;
+    for (int offset = 0; offset < 6; offset++) begin
+      particle_dropped = 1'b1;
+      step();
+      particle_dropped = 1'b0;
+      step(2);
+      coincided = 1'b0;
+      while (!(s_axi_awready && !ctl_phase))
+        step();
+      fork
+        begin
+          s_axi_awvalid = 1'b1;
+          s_axi_wvalid = 1'b1;
+          step(2);
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+        end
+        begin
+          step(offset);
+          particle_dropped = 1'b1;
+          step();
+          particle_dropped = 1'b0;
+        end
+      join
+      step(6);
+      if (coincided) begin
+        coincidences = coincidences + 1;
+        if (errors[0] !== 1'b1)
+          fail("drop in the clear's cycle was lost");
+      end
+    end
+    if (coincidences == 0)
+      fail("no drop met a clear");
+    clear_cycles = 0;
     s_axi_awvalid = 1'b1;
     s_axi_wvalid = 1'b1;
-    while (!(s_axi_awready && ctl_phase))
-      step();
-    step();
+    step(2);
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
-    while (u_status.clear === 2'b00)
-      #10;
+    step(6);
     particle_dropped = 1'b1;
     step();
     particle_dropped = 1'b0;
     step(4);
     if (errors !== 2'b01)
-      fail("drop in the clear's cycle was lost");
+      fail("flags after the clear and a drop");
 
     // control reset keeps counters and flags; core reset clears them
     s_axi_aresetn = 1'b0;
