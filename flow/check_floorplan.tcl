@@ -2,8 +2,8 @@
 
 # targets of the specification, by level
 set targets {
-    psi_lane {utilization 0.56 top_layer M5 supply_layer M5 pin_side south chains 4 chain_limit 1050 pin_keepout 1.0}
-    psi_top {utilization 0.56 top_layer M7 supply_layer M9 chains 5 chain_limit 1050 channel 12.0}
+    psi_lane {slvt 0.28 utilization 0.56 top_layer M5 supply_layer M5 pin_side south chains 4 chain_limit 1050 pin_keepout 1.0}
+    psi_top {slvt 0.28 utilization 0.56 top_layer M7 supply_layer M9 chains 5 chain_limit 1050 channel 12.0}
 }
 
 set passed 0
@@ -55,6 +55,21 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {$cell_area / $core_area}]
 verdict [expr {$utilization >= [dict get $target utilization] - 0.01 && $utilization <= 0.70}] \
     [format "placed utilization %.1f%% between %.0f%% and 70%%" [expr {100 * $utilization}] [expr {100 * [dict get $target utilization]}]]
+
+# SLVT share of the logic cells
+set logic 0
+set fast 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE" && ![$master isBlock]} {
+        incr logic
+        if {[string match *_SL [$master getName]]} {
+            incr fast
+        }
+    }
+}
+verdict [expr {$logic > 0 && $fast <= [dict get $target slvt] * $logic}] \
+    [format "%.1f%% of %d cells SLVT, at most %.0f%%" [expr {$logic ? 100.0 * $fast / $logic : 0}] $logic [expr {100 * [dict get $target slvt]}]]
 
 # keep-outs
 set outside 0

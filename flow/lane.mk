@@ -25,6 +25,10 @@ LANE_UNPACKED := $(filter $(LANE_BUILD)/%,$(LANE_SLOW_LIBERTY) $(LANE_FAST_LIBER
 
 $(eval $(call unpack_liberty,$(LANE_BUILD)))
 
+# The lane's flow keeps scan_en at 0 as functional sign-off does. The kit's
+# SI checks carry no condition, so the chains' hold is repaired all the same,
+# while a free scan_en was timed to every SE and clock-gate pin at the
+# functional period and took the repair's effort.
 LANE_KIT_ENV = \
     LEVEL_BUILD=$(LANE_BUILD) \
     DESIGN_NAME=psi_lane \
@@ -37,7 +41,7 @@ LANE_KIT_ENV = \
     RC_SETTINGS=$(RC_SETTINGS) \
     LIBERTY_SUPPRESSIONS=$(ASAP7_KIT)/liberty_suppressions.tcl \
     FUNC_SDC=constraints/psi_lane/func.sdc \
-    FREE_CASE_PORTS=scan_en
+    FREE_CASE_PORTS=
 
 LANE_SDC := constraints/psi_lane/func.sdc constraints/psi_lane/shift.sdc constraints/psi_lane/scan.sdc
 LANE_COMMON := flow/common/checkpoint.tcl flow/common/scan.tcl flow/common/checks.tcl flow/common/reports.tcl $(LANE_SDC)
@@ -142,17 +146,19 @@ $(LANE_BUILD)/psi_lane_%.lib: $(LANE_BUILD)/6_final.odb flow/lane/abstract.tcl
 $(LANE_BUILD)/psi_lane.lef: $(LANE_BUILD)/psi_lane_typical.lib
 
 # floorplan and scan targets
-LANE_CHECK_DB ?= $(LANE_BUILD)/3_1_global_place.odb
+LANE_CHECK_DB ?= $(LANE_BUILD)/3_2_place.odb
+lane_check_floorplan = env $(LANE_KIT_ENV) $(LANE_FLOORPLAN_ENV) $(LANE_ROUTE_ENV) CHECK_DB=$(1) \
+    $(OPENROAD) -log $(LANE_BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
 
 .PHONY: lane-check-floorplan
-lane-check-floorplan: $(LANE_CHECK_DB)
-	env $(LANE_KIT_ENV) $(LANE_FLOORPLAN_ENV) $(LANE_ROUTE_ENV) CHECK_DB=$(LANE_CHECK_DB) \
-	    $(OPENROAD) -log $(LANE_BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
+lane-check-floorplan:
+	$(call lane_check_floorplan,$(LANE_CHECK_DB))
 
 # CI subset: through global placement, where an SDC name that matches
 # nothing, an unconstrained endpoint or an open supply pin stops the stage
 .PHONY: lane-ci
-lane-ci: $(LANE_BUILD)/3_1_global_place.odb lane-check-floorplan
+lane-ci: $(LANE_BUILD)/3_1_global_place.odb
+	$(call lane_check_floorplan,$<)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane
 lane-synth: $(LANE_BUILD)/1_synth.v
