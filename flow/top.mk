@@ -25,6 +25,8 @@ TOP_UNPACKED := $(filter $(TOP_BUILD)/%,$(TOP_SLOW_LIBERTY) $(TOP_FAST_LIBERTY))
 
 $(eval $(call unpack_liberty,$(TOP_BUILD)))
 
+# The flow holds scan_en at 0 as functional sign-off does. The kit's SI
+# checks carry no condition, so the chains' hold is still repaired.
 TOP_KIT_ENV = \
     LEVEL_BUILD=$(TOP_BUILD) \
     DESIGN_NAME=psi_top \
@@ -37,7 +39,7 @@ TOP_KIT_ENV = \
     RC_SETTINGS=$(RC_SETTINGS) \
     LIBERTY_SUPPRESSIONS=$(ASAP7_KIT)/liberty_suppressions.tcl \
     FUNC_SDC=constraints/psi_top/func.sdc \
-    FREE_CASE_PORTS=scan_en
+    FREE_CASE_PORTS=
 
 TOP_SDC := constraints/psi_top/func.sdc constraints/psi_top/shift.sdc constraints/psi_top/scan.sdc
 TOP_COMMON := flow/common/checkpoint.tcl flow/common/scan.tcl flow/common/checks.tcl flow/common/reports.tcl $(TOP_SDC)

@@ -5,12 +5,6 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 load_checkpoint 2_3_scan
 read_flow_constraints
-
-# scan_en changes only between shift and capture, which the shift mode times
-# at 10 ns. The flow leaves out its setup to the scan enables, which the
-# functional budget would buffer for nothing, and still repairs its hold.
-set_false_path -setup -from [get_ports scan_en]
-
 set_dont_use $::env(DONT_USE_CELLS)
 
 global_placement -density $::env(PLACE_DENSITY) -timing_driven
