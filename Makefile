@@ -11,3 +11,16 @@ all: place
 include flow/lane.mk
 include flow/top.mk
 -include tests/tests.mk
+
+# layout pictures for the README, made from each level's latest placed database
+PICTURE_LEVELS ?= psi_lane psi_top
+PICTURE_STAGE ?= 3_2_place
+
+.PHONY: pictures
+pictures:
+	mkdir -p $(BUILD)/pictures doc/images
+	for level in $(PICTURE_LEVELS); do \
+	  PICTURE_DB=$(BUILD)/$$level/$(PICTURE_STAGE).odb PICTURE_BOXES=$(BUILD)/pictures/$$level.boxes \
+	    openroad -exit -no_init flow/common/picture_boxes.tcl > $(BUILD)/pictures/$$level.log 2>&1 || exit 1; \
+	  $(PYTHON_EXE) flow/common/picture.py $(BUILD)/pictures/$$level.boxes doc/images/$$level.png 600 || exit 1; \
+	done
