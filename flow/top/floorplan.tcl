@@ -53,7 +53,15 @@ utl::info FLW 20 [format "spine: %d wires / (%.2f x (1/%.3f + 1/%.3f) = %.2f wir
   $spine_wires $track_use $m4_pitch $m6_pitch $wires_per_um [expr {$spine_wires / $wires_per_um}] $spine_height]
 
 # die, 2:1 with the long edge south
+# When a row of lanes with 12 um channels is wider than twice the height,
+# we widen the die and give the height gained to the spine.
 set core_margin [expr {4 * $row_height}]
+set max_channel 12.0
+set row_fit [expr {2 * $core_margin + $row_lanes * $lane_width + ($row_lanes - 1) * $max_channel}]
+set fit_spine [expr {$row_fit / 2 - 2 * $core_margin - 2 * $lane_height}]
+if {$fit_spine > $spine_height} {
+  set spine_height [snap_up $fit_spine $row_height]
+}
 set die_height [expr {2 * $core_margin + 2 * $lane_height + $spine_height}]
 set die_width [expr {2 * $die_height}]
 set core_width [expr {$die_width - 2 * $core_margin}]
@@ -61,7 +69,6 @@ set core_width [expr {$die_width - 2 * $core_margin}]
 # channels of at most 12 um
 # Lane positions step by a common multiple of the site width and the M3 and
 # M5 pitches, so every lane keeps the same channel and sits on track.
-set max_channel 12.0
 set lane_step_grid [expr {8 * $site_width}]
 set free_width [expr {$core_width - $row_lanes * $lane_width}]
 set lane_pitch [snap_down [expr {$lane_width + min($max_channel, $free_width / ($row_lanes - 1))}] $lane_step_grid]
