@@ -2,6 +2,9 @@ include = "signoff/psi_top.limits.toml"
 design = "designs/psi_top.json"
 patience = 4
 
+[vars]
+lane_views = "build/psi_lane"
+
 [files]
 synth = "build/psi_top/1_synth.v"
 odb = "build/psi_top/6_final.odb"
@@ -11,7 +14,7 @@ gds = "build/psi_top/6_final.gds"
 name = "psi_lane"
 lef = "build/psi_lane/psi_lane.lef"
 gds = "build/psi_lane/6_final.gds"
-lib = { slow = "build/psi_lane/psi_lane_slow.lib", typical = "build/psi_lane/psi_lane_typical.lib", fast = "build/psi_lane/psi_lane_fast.lib" }
+lib = { slow = "$lane_views/psi_lane_slow.lib", typical = "$lane_views/psi_lane_typical.lib", fast = "$lane_views/psi_lane_fast.lib" }
 
 [[mode]]
 name = "func"

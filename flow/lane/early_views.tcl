@@ -1,0 +1,13 @@
+# psi_lane view of one corner from the placed database, for the top's CI
+# synthesis and early check before the lane is routed; the signed-off views
+# come from the abstract stage.
+source flow/common/checkpoint.tcl
+set corner $::env(VIEW_CORNER)
+load_checkpoint $::env(EARLY_VIEW_STAGE) $corner
+
+set abstract_view 1
+set clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+file mkdir [file join $build early]
+write_timing_model [file join $build early psi_lane_$corner.lib]
