@@ -105,6 +105,7 @@ LANE_PLACE_ENV = \
     PLACE_DENSITY=0.62 \
     SETUP_MARGIN=20 \
     SCAN_CHAINS=4 \
+    SCAN_ENABLE=scan_en \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*"
 
 $(eval $(call lane_stage,3_1_global_place,$(LANE_BUILD)/2_3_scan.hash,$$(LANE_PLACE_ENV),global_place,$(LANE_BUILD)/2_3_scan.odb))

@@ -30,19 +30,24 @@ set_load 5 [all_outputs]
 # or 430 ps with the 5% derate. We give the top 700 ps each way, which leaves it
 # about 270 ps for the skew between its spine registers and the lane, detours and
 # the uncertainty, and leaves the lane 520 ps for its own port to register paths.
+# At FF the same path takes 24 ps and 29 + 3 x 34 ps, 147 ps with the early
+# derate. We count on 100 ps of it for hold: an input changes no sooner than
+# 100 ps after the clock, and an output may change up to 100 ps before it.
 set input_budget 700
 set output_budget 700
+set input_budget_min 100
+set output_budget_min 100
 set outside [at_mean_arrival core_clk]
 
 # load bus, grant and reset from the spine
 set spine_inputs [get_ports {rst_n load_valid load_kind load_slot load_data[*] rec_grant}]
 set_input_delay {*}$outside -max $input_budget $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -min $input_budget_min $spine_inputs
 
 # credits, test count and records to the spine
 set spine_outputs [get_ports {credit test_done rec_request rec_valid rec_data[*]}]
 set_output_delay {*}$outside -max $output_budget $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
+set_output_delay {*}$outside -min $output_budget_min $spine_outputs
 
 # scan ports
 source [file join [file dirname [info script]] scan.sdc]

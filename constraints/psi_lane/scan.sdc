@@ -1,12 +1,11 @@
 # psi_lane scan ports, sourced by each mode after its port budgets are set
 
 # scan enable and chain inputs
-# scan_en also carries a case value in each mode, which does not stop its delay from applying in a flow that leaves it free.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -max $input_budget $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -min $input_budget_min $scan_inputs
 
 # chain outputs
 set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max $output_budget $scan_outputs
-set_output_delay {*}$outside -min 0 $scan_outputs
+set_output_delay {*}$outside -min $output_budget_min $scan_outputs

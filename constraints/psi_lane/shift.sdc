@@ -24,18 +24,21 @@ if {![info exists ::abstract_view]} {
 set_load 5 [all_outputs]
 
 # Every port has the shift budget of the top's scan ports.
+# The spine's wires are the same in shift, and so are its earliest arrivals.
 set input_budget 3000
 set output_budget 3000
+set input_budget_min 100
+set output_budget_min 100
 set outside [at_mean_arrival core_clk]
 
 # functional ports during shift
 set spine_inputs [get_ports {rst_n load_valid load_kind load_slot load_data[*] rec_grant}]
 set_input_delay {*}$outside -max $input_budget $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
+set_input_delay {*}$outside -min $input_budget_min $spine_inputs
 
 set spine_outputs [get_ports {credit test_done rec_request rec_valid rec_data[*]}]
 set_output_delay {*}$outside -max $output_budget $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
+set_output_delay {*}$outside -min $output_budget_min $spine_outputs
 
 # scan ports
 source [file join [file dirname [info script]] scan.sdc]

@@ -81,3 +81,52 @@ proc report_stage_cells {stage} {
     utl::info FLW 11 [format "%s: %d cells, %d flip-flops, %d buffers, %.1f%% SLVT, %.1f um2, utilization %.1f%%" \
         $stage $cells $flops $buffers [expr {100.0 * $fast / $cells}] $area [expr {100.0 * ($area + $physical_area) / $core}]]
 }
+
+# Each unit region's share of the cell area, and the worst setup slack from
+# one unit's registers into another's
+proc report_stage_units {stage} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set units {}
+    foreach region [$block getRegions] {
+        set member [lindex [[lindex [$region getGroups] 0] getInsts] 0]
+        lappend units [$region getName] [lindex [split [$member getName] /] 0]
+    }
+
+    set total 0.0
+    set areas {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE"} {
+            continue
+        }
+        set size [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set total [expr {$total + $size}]
+        set prefix [lindex [split [$inst getName] /] 0]
+        dict set areas $prefix [expr {[dict exists $areas $prefix] ? [dict get $areas $prefix] + $size : $size}]
+    }
+
+    set file [open [report_file ${stage}_units.txt] w]
+    foreach {module instance} $units {
+        set area [expr {[dict exists $areas $instance] ? [dict get $areas $instance] : 0.0}]
+        set line [format "%s (%s): %.1f um2, %.1f%% of the cell area" $module $instance $area [expr {100 * $area / $total}]]
+        puts $file $line
+        utl::info FLW 12 "$stage $line"
+    }
+    foreach {from from_instance} $units {
+        foreach {to to_instance} $units {
+            if {$from eq $to} {
+                continue
+            }
+            set path [lindex [find_timing_paths -path_delay max \
+                -from [get_cells "$from_instance/*_reg"] -to [get_cells "$to_instance/*_reg"]] 0]
+            if {$path eq ""} {
+                continue
+            }
+            set line [format "%s to %s: worst setup slack %.1f ps" $from $to [get_property $path slack]]
+            puts $file $line
+            utl::info FLW 13 "$stage $line"
+        }
+    }
+    close $file
+}

@@ -85,9 +85,26 @@ proc stitch_scan_chains {scan_ins scan_outs} {
             lassign $flop inst x row
             lappend down [list $inst [expr {$row % 2 ? $x : -$x}] $row]
         }
-        set order [concat \
+        set snake [concat \
             [lsort -integer -index 2 [lsort -integer -index 1 $up]] \
             [lsort -integer -decreasing -index 2 [lsort -integer -index 1 $down]]]
+
+        # Flip-flops behind one clock gate follow each other, in the order
+        # their gates first appear along the snake. A link between branches
+        # sees the tree's skew, and each such link took hold buffers.
+        set rank {}
+        set keyed {}
+        foreach flop $snake {
+            set clock [[[lindex $flop 0] findITerm CLK] getNet]
+            if {![dict exists $rank $clock]} {
+                dict set rank $clock [dict size $rank]
+            }
+            lappend keyed [list [dict get $rank $clock] {*}$flop]
+        }
+        set order {}
+        foreach flop [lsort -integer -index 0 $keyed] {
+            lappend order [lrange $flop 1 end]
+        }
 
         set previous [[$block findBTerm [lindex $scan_ins $chain]] getNet]
         foreach flop $order {

@@ -13,6 +13,7 @@ clock_tree_synthesis \
     -root_buf $::env(CLOCK_ROOT_BUFFER) \
     -buf_list $::env(CLOCK_BUFFERS) \
     -sink_clustering_enable \
+    -balance_levels \
     -repair_clock_nets
 detailed_placement
 
@@ -34,5 +35,6 @@ report_clock_skew > [report_file 4_cts_skew.txt]
 report_clock_latency > [report_file 4_cts_latency.txt]
 report_stage_cells 4_cts
 report_stage_timing 4_cts
+report_stage_units 4_cts
 
 save_checkpoint 4_cts

@@ -22,3 +22,4 @@ set clock_tree_built 1
 read_flow_constraints
 report_stage_cells 6_final
 report_stage_timing 6_final
+report_stage_units 6_final

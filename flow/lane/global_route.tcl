@@ -26,6 +26,7 @@ check_supplies 1
 estimate_parasitics -global_routing
 report_stage_cells 5_1_global_route
 report_stage_timing 5_1_global_route
+report_stage_units 5_1_global_route
 
 write_guides [file join $build 5_1_global_route.guide]
 save_checkpoint 5_1_global_route

@@ -8,8 +8,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
 # port buffers and electrical repair
+# Repair passes over a net under case analysis, so scan_en is freed while
+# its buffer tree goes in and held again for timing.
 buffer_ports -inputs -outputs
+unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 repair_design
+set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 
 detailed_placement
 estimate_parasitics -placement
@@ -30,5 +34,6 @@ check_supplies 1
 estimate_parasitics -placement
 report_stage_cells 3_2_place
 report_stage_timing 3_2_place
+report_stage_units 3_2_place
 
 save_checkpoint 3_2_place
