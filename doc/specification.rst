@@ -5,12 +5,36 @@ Hanksite-PSI tests rays against oriented disks for the ray-tracing core of the
 GPU. Traversal sends a ray, then the particles in that ray's leaves, and we
 return the four nearest accepted hits of each ray, sorted by distance. The
 block is ``LANES`` identical lanes (``psi_lane``) under a control top
-(``psi_top``) on ASAP7 at 800 MHz. A lane finishes one test every 24 cycles,
-so the block does ``LANES``/24 tests per cycle, 0.5 with twelve lanes.
+(``psi_top``) on ASAP7 at 800 MHz (1,250 ps). A lane finishes one test every
+24 cycles, so the block does ``LANES``/24 tests per cycle. With the sixteen
+lanes we build, that is 0.667 tests per cycle, or 666.7 tests per 1,000
+cycles.
 
-``LANES`` is a constant of ``psi_pkg`` and is 12, 14 or 16. The lanes are
-instantiated without parameter overrides and have no identity pins, so one
-hardened lane serves every position.
+The lanes are instantiated without parameter overrides and have no identity
+pins, so one hardened lane serves every position.
+
+Sizing
+------
+
+``LANES`` is a constant of ``psi_pkg``. It is the even count of 12, 14 or 16
+(two equal rows) that brings the placed cell count of the whole block nearest
+336,000, counted as ``LANES`` times the placed cells of one lane plus the
+placed cells of the top's own logic. We set it from the first lane placement,
+which had 19,114 cells after synthesis and 18,746 after placement, with
+17,792 placed cells in the top.
+
+.. table:: Lane count from the first placement
+
+   ======= ===================================== ===============
+   LANES   placed cells                          total
+   ======= ===================================== ===============
+   12      12 x 18,746 + 17,792                  242,744
+   14      14 x 18,746 + 17,792                  280,236
+   16      16 x 18,746 + 17,792                  317,728
+   ======= ===================================== ===============
+
+Sixteen lanes is nearest, so the block has 32 contexts, 69 scan chains
+(4 x 16 for the lanes and 5 for the top) and two rows of eight lanes.
 
 Formats
 -------
@@ -61,11 +85,12 @@ Every operation is IEEE 754 binary32 with round to nearest, ties to even, and
 no fused operations. Subnormal inputs are read as zero of the same sign. A
 result whose exponent before rounding lies below the normal range is flushed
 to zero of the result's sign. This is the rule of the FP32 multiplier notes
-(the section on normalization, rounding and overflow). Because an addition of
-normal numbers whose exact result is below the normal range is exact, the
-rule only changes multiplications. Overflow gives an infinity of the
-result's sign. Every NaN result is the quiet NaN 0x7FC00000. The sum of two
-zeros of opposite sign, and an exact cancellation, give +0.
+(the section on normalization, rounding and overflow). A sum of normal
+numbers that falls below the normal range is exact and cannot round up into
+it, so testing the exponent before rounding rather than after matters only
+for products. Overflow gives an infinity of the result's sign. Every NaN
+result is the quiet NaN 0x7FC00000. The sum of two zeros of opposite sign,
+and an exact cancellation, give +0.
 
 Comparisons are ordered comparisons. Both operands are flushed first, +0 and
 -0 are equal, and any comparison with a NaN is false.
@@ -75,7 +100,7 @@ The test
 
 A test takes one particle against its ray. Sums of three terms are taken as
 (x + y) + z, component x first. The steps are in data-flow order, and the
-sequencer may issue independent operations in any order.
+schedule issues independent operations in its own order.
 
 .. table:: Operation sequence
 
@@ -99,11 +124,9 @@ sequencer may issue independent operations in any order.
 
 That is 22 multiplications, 19 additions and six compare or convert
 operations. The test accepts when t_min <= t, t <= t_max and q <= 1 all hold
-and the particle is not null. A NaN fails every comparison, so a zero,
-infinite, NaN or flushed denominator rejects the particle.
-
-The t_max of the final comparison is the ray's current limit, which an
-earlier accepted hit of the same ray may have lowered (see `Hit queue`_).
+and the particle is not null. The t_max of the final comparison is the ray's
+current limit, which an earlier accepted hit of the same ray may have lowered
+(see `Hit queue`_).
 
 Reciprocal seed
 ~~~~~~~~~~~~~~~
@@ -117,8 +140,8 @@ i, the seed has sign s, biased exponent 253 - E and fraction T[i] in bits
 
 rounded to the nearest integer (no entry is a tie). T[0] is 252 and T[63]
 is 1. The seed is thus about 1 / den with a relative error of at most 0.83%
-(at the ends of entry 3's interval), and
-two Newton steps take it below the rounding error of binary32.
+(at the ends of entry 3's interval), and two Newton steps take it below the
+rounding error of binary32.
 
 .. table:: Seed special cases
 
@@ -139,15 +162,52 @@ Texture coordinates
 ~~~~~~~~~~~~~~~~~~~
 
 tex = unorm16(w / 2) with w = u + 1 computed by the adder. The convert takes
-w and gives a 16-bit unsigned integer:
+w and gives a 16-bit unsigned integer.
 
-- w NaN, zero or negative: 0.
-- w >= 2: 65535.
-- otherwise w / 2 lies in (0, 1), and tex is w / 2 x 65535 rounded to the
-  nearest integer, ties to even, computed exactly from w's 24-bit significand.
+.. table:: unorm16 convert
+
+   ================================ ====================================================
+   w                                tex
+   ================================ ====================================================
+   NaN, zero or negative            0
+   2 or more, or +infinity          65535
+   otherwise                        w / 2 x 65535 rounded to the nearest integer, ties
+                                    to even, computed exactly from w's significand
+   ================================ ====================================================
 
 For example w = 1.0 gives 32767.5, which rounds to 32768, and w = 0.5 gives
 16383.75, which rounds to 16384.
+
+Special cases
+~~~~~~~~~~~~~
+
+A NaN fails every comparison, so each case below follows from the rules above.
+The testbench's special run has a particle for every row except the NaN bound
+and the null particle without ``last``.
+
+.. table:: Outcome of special cases
+
+   ========================================== ===============================================
+   case                                       outcome
+   ========================================== ===============================================
+   den zero or subnormal                      seed NaN, t NaN, rejected
+   products of n . d below the normal range   flushed to zero, so den is zero and rejected
+   den infinite or NaN                        seed NaN, t NaN, rejected
+   den with E of 253 or 254                   t = 0, accepted when t_min <= 0 <= t_max and
+                                              q <= 1
+   t exactly t_min or exactly t_max           accepted (both bounds are inclusive)
+   t one unit in the last place outside       rejected
+   q exactly 1                                accepted
+   t = -0 against t_min = +0                  equal, so accepted
+   t_min negative                             hits behind the origin are accepted
+   t_min or t_max NaN                         nothing is accepted for that ray
+   t equal to an entry in the queue           inserted behind every entry of equal t
+   t equal to t_max of a full queue           accepted, inserted fifth and dropped, so the
+                                              queue and t_max are unchanged
+   null particle                              rejected, counted as a test
+   null particle without ``last``             rejected, counted as a test, and its context
+                                              stays open
+   ========================================== ===============================================
 
 Hit queue
 ---------
@@ -159,12 +219,18 @@ When the queue already holds four entries the last entry after the insertion
 (the fifth) is dropped. When an insertion leaves the queue full, the ray's
 t_max is set to the t of the queue's last entry.
 
-An insertion and its t_max update take one cycle. The final comparison of a
-test reads t_max in the same cycle as its insertion is made, and the update
-is written at the end of that cycle, so a comparison in the next cycle on the
-same ray sees the new t_max. Tests on one lane finish 24 cycles apart, so the
-ports never produce two insertions on one ray in consecutive cycles, but the
-queue is built and tested for it.
+An insertion and its t_max update take one cycle. The final comparison reads
+t_max from the register file in the same cycle as its insertion is made, and
+the update is written at the end of that cycle, so a comparison in the next
+cycle on the same ray sees the new t_max. The update has its own data path
+into the two t_max entries of the file (7 and 15). The accept comes too late
+in the cycle to drive a clock gate enable, so every final comparison opens
+its slot's t_max entry, and the entry takes back the value it gave the
+comparison when there is no update.
+
+Tests on one lane finish 24 cycles apart, so the ports never produce two
+insertions on one ray in consecutive cycles. The queue is built for that case
+all the same, and the queue test drives it.
 
 Null particles
 --------------
@@ -182,65 +248,121 @@ Lane
    ================ ===========================================================
    unit             content
    ================ ===========================================================
-   intake           load capture, ray holding register, particle buffer of three
-                    entries, credit return, ray load into the register file
-   sequencer        schedule table, two test contexts, operand and destination
-                    selects
+   intake           load input register, ray holding register, particle ring
+                    of three entries, credit return, ray load into the file
+   sequencer        24-position wheel, schedule decode, two test contexts,
+                    registered read, write and operand selects
    register file    24 x 32 flip-flops, four read and three write ports, one
-                    clock gate an entry
-   operand network  register file ports, particle fields, constants 2.0 and 1.0
+                    clock gate an entry, t_max update path
+   operand network  read ports, particle words and the constants 2.0 and 1.0
    ``psi_fmul``     binary32 multiplier, two stages
    ``psi_fadd``     binary32 adder, two stages
    ``psi_fcmp``     seed table, comparisons, unorm16 convert, one stage
-   hit queue        four entries for each ray slot, one-cycle insert, record
-                    readout in three beats
+   hit queue        four entries for each ray slot, one-cycle insert
+   record readout   ready slots in order, grant input, three-beat output
    ================ ===========================================================
+
+Every functional lane port is registered on both sides of the boundary. The
+lane's reset input is the fourth stage of the reset pipeline (see `Resets`_).
 
 Register file
 ~~~~~~~~~~~~~
 
 Entries 0 to 7 hold ray slot 0 (o.x, o.y, o.z, d.x, d.y, d.z, t_min, t_max),
 entries 8 to 15 ray slot 1 in the same order, and entries 16 to 23 are the
-temporaries of both tests in flight. Each of the multiplier, the adder and
-the compare unit has its own write port.
+temporaries of both tests in flight. Write port 0 belongs to the multiplier
+and port 1 to the adder, and both write temporaries only. Port 2 carries the
+seed and the ray load. The t_max update has its own input into entries 7 and
+15.
 
-An operation issued in cycle i reads its operands from the file, the particle
-fields or the constants in cycle i. The multiplier and the adder write their
-result into the file at the end of cycle i + 1, so an operation issued in
-cycle i + 2 reads it from the file. The compare unit writes at the end of
-cycle i. Because every result is written into the file at the end of the
-unit's last stage, no bypass around the file is needed.
+An operation issued in cycle i reads its operands in cycle i. The multiplier
+and the adder write their result at the end of cycle i + 1, so an operation
+issued in cycle i + 2 reads it from the file. The compare unit writes the
+seed at the end of cycle i. Every result goes through the file, and there is
+no bypass. The read, the operand select and the first half of each unit
+share one cycle, which is why the file sits between its units (see
+`Floorplan`_).
+
+Read ports are bound to units by the schedule, so in the issue cycle each
+unit input is at most a two-way choice. Particle words and constants are
+selected a cycle ahead into one register for the multiplier and one for the
+adder.
+
+.. table:: Operand sources
+
+   ================ ============================================================
+   unit input       source
+   ================ ============================================================
+   multiplier a     read port 0 (d or a temporary)
+   multiplier b     read port 1 (a temporary) or a particle word of n, a or b
+   adder a          read port 2 (a temporary), a word of c, or 2.0 or 1.0
+   adder b          read port 3 (o or a temporary)
+   compare a        read port 1 or 2 (den, t_min, t, q or w)
+   compare b        read port 1 or 3 (t or t_max), or 1.0
+   ================ ============================================================
 
 Schedule
 ~~~~~~~~
 
-The sequencer runs a modulo schedule with an interval of 24 cycles. A test
-starts in the first cycle of a period and finishes within 48 cycles, so at
-most two tests are in flight, one in each test context. The schedule table is
-produced by the scheduler of the model and is committed with its generator.
-The scheduler checks, in every cycle of the period and with both tests
-overlaid:
+The sequencer runs a modulo schedule on a wheel of 24 positions. The schedule
+is produced by the scheduler of the model, which checks every limit below and
+replays the table for overlaid tests. The table itself is the generated
+document *Schedule*, and the schedule package in the RTL comes from the same
+run.
 
-- each unit issues at most one operation;
-- the file serves at most four reads and three writes;
-- the temporaries of both tests fit in the eight entries 16 to 23;
-- eight cycles of the period leave the compare unit's write port free, for
-  the ray load;
-- a test finishes within 48 cycles.
+.. table:: Schedule summary
 
-A test starts on the oldest waiting particle of the lane at the beginning of a
-period when that particle's ray slot is loaded. When no particle can start,
-the period passes without a test.
+   ============================ ==================================================
+   item                         value
+   ============================ ==================================================
+   interval                     24 cycles (wheel positions 0 to 23)
+   test length                  47 cycles, offsets 0 to 46
+   tests in flight              two, one in each test context
+   seed                         offset 11 (position 11), write port 2
+   final comparison             offset 46 (position 22)
+   ray load writes              positions 0 to 7, write port 2
+   temporaries                  entries 16 to 23, at most 8 live in any position
+   temporary lifetime           at most 24 cycles
+   start decision               position 23, for a start at position 0
+   ============================ ==================================================
+
+In every position each unit issues at most one operation, and the file serves
+at most four reads and three writes with both tests overlaid. A temporary
+lives at most 24 cycles, so the same operation of the next test never writes
+its entry while the value is still needed. The test contexts alternate with
+the parity of the period, so the context of a test is known from its start
+period.
+
+At position 23 the sequencer starts the oldest waiting particle of the lane
+when that particle's ray slot is loaded. Particles start in arrival order, so
+when the oldest cannot start, no test starts in that period. All lanes leave
+reset on the same edge and their wheels run in step, so every lane starts its
+tests at position 0 and ends them at position 22 of the same cycles.
 
 Ray load
 ~~~~~~~~
 
 A ray load is captured into the ray holding register. Its eight words are
-written into the slot's entries in the eight reserved cycles of the period,
-which all occur within 24 cycles of the capture. The slot's loaded bit is set
-when the last word is written, and no test starts on a slot that is not
-loaded. The top sends a lane at most one ray load in any 24 cycles, so the
-holding register is always free when a load arrives.
+written into the slot's entries at wheel positions 0 to 7, which all occur
+within 24 cycles of the capture. The slot's loaded bit is set with the last
+word, and no test starts on a slot that is not loaded. The top sends a lane
+at most one ray load in any 24 cycles, so the holding register is always free
+when a load arrives.
+
+Particle ring
+~~~~~~~~~~~~~
+
+The lane keeps its particles in a ring of three entries in arrival order, two
+for the tests in flight and one for the next test. Tests start and finish in
+arrival order, so an entry is free again by the time the ring's write pointer
+comes back to it.
+
+Credits
+~~~~~~~
+
+The top holds three credits for each lane and spends one for each particle it
+sends. The lane returns a credit, one ``credit`` pulse, in the cycle after a
+test's final comparison, which frees its ring entry.
 
 Record readout
 ~~~~~~~~~~~~~~
@@ -250,16 +372,8 @@ the lane raises ``rec_request``. All earlier tests of that ray have finished
 by then, because tests finish in the order they start. After a grant the lane
 sends the three beats of the oldest ready record in consecutive cycles on
 ``rec_valid`` and ``rec_data``. Beat 0 of the lane port carries the slot in
-bit 19, which the top clears. The slot's queue is then emptied and its loaded
-bit cleared, and the slot waits for its next ray.
-
-Credits
-~~~~~~~
-
-The particle buffer has three entries, two for the tests in flight and one
-for the next test. The top holds three credits for each lane and spends one
-for each particle it sends. The lane returns a credit, one ``credit`` pulse,
-when a test finishes and frees its buffer entry.
+bit 19, which the top clears. With the third beat the slot's queue is emptied
+and its loaded bit cleared, and the slot waits for its next ray.
 
 Top
 ---
@@ -270,7 +384,7 @@ Top
    unit             content
    ================ ===========================================================
    ray intake       input register, reservation and allocation of the
-                    2 x ``LANES`` contexts, tag table of open contexts
+                    2 x ``LANES`` contexts, tag table, ray load spacing
    particle intake  input register, tag lookup, three-entry queue of looked-up
                     particles, credit counters (three for each lane), drop of
                     unmatched particles
@@ -295,57 +409,66 @@ contexts match particles.
 The ray intake keeps the lowest-numbered free context reserved for the next
 ray, and ``ray_ready`` is high only while a context is reserved and the
 input register can take a ray. A ray is given the reserved context at its
-handshake. In the following cycle its tag is compared against the open
-contexts. When no open context has that tag, the context is opened with it,
-and a particle presented in the cycle after the ray's handshake, or later,
-finds it. When an open context already has that tag, the ray is dropped, its
-context returns to free, the sticky error flag ``tag_reuse`` is set and the
-ray is counted in ``DROPPED_RAYS``. Traversal must reuse a tag only after the
-previous ray of that tag has had its ``last`` particle accepted in an earlier
-cycle.
+handshake, and the port takes at most one ray every two cycles. In the
+following cycle its tag is compared against the open contexts. When no open
+context has that tag, the context is opened with it, and a particle presented
+in the cycle after the ray's handshake, or later, finds it. When an open
+context already has that tag, the ray is dropped, its context returns to
+free, the sticky error flag ``tag_reuse`` is set and the ray is counted in
+``DROPPED_RAYS``. Traversal must reuse a tag only after the previous ray of
+that tag has had its ``last`` particle accepted in an earlier cycle.
 
-With the lowest-free rule and every context free, consecutive rays go to
-lanes 0, 1, 2 and so on, slot 0 first, then slot 1.
+With every context free, consecutive rays go to lanes 0, 1, 2 and so on,
+slot 0 first, then slot 1. When every context is in use, a waiting ray gets
+the context that the next record frees.
+
+A checked ray waits in the input register until its lane has had no ray load
+for 24 cycles, and is then sent on the load bus. While it waits,
+``ray_ready`` is low.
 
 Particles
 ~~~~~~~~~
 
 Every particle is looked up in the input register in the cycle after its
 handshake, and a ``last`` particle closes its context at the end of that
-cycle. ``part_ready`` is a register output and is high only while the input
-register and the queue behind it can take the particle in any case, so a
-lookup is never delayed. A particle that matches no open context is dropped,
-counted in ``DROPPED_PARTICLES`` and sets the sticky error flag
-``unmatched``. A matched particle enters the queue, and the queue's oldest
-particle is sent on the load bus when its lane has a credit, no ray load is
-sent in that cycle and its ray's load has already been sent. Particles are
-sent in the order they were accepted.
+cycle. A particle that matches no open context is dropped, counted in
+``DROPPED_PARTICLES`` and sets the sticky error flag ``unmatched``. A matched
+particle enters a queue of three entries in arrival order.
+``part_ready`` is a register output and is high only while the queue can take
+the particle in the input register and one more, so a lookup never waits.
+
+The queue's oldest particle is sent on the load bus when its lane has a
+credit, no ray load is sent in that cycle, and its ray's load has been sent.
+Particles are sent in the order they were accepted, so a particle that cannot
+go holds up those behind it.
 
 Load bus
 ~~~~~~~~
 
 The load bus carries one transfer a cycle to one lane. A ray load takes
-priority over a particle. The top spaces the ray loads of one lane at least
-24 cycles apart, and a ray waiting for its lane's spacing holds only the
-particles of its own context.
+priority over a particle. Ray loads to one lane are at least 24 cycles apart.
 
 Hit collection
 ~~~~~~~~~~~~~~
 
 Lanes with a ready record raise ``rec_request``. The top grants one lane at a
 time, round robin from the lane after the last one granted, and only while
-one of its two record buffers is free. After a grant the top waits for the
-granted lane's three beats before the next grant. The record buffers are read
-in the order they were filled into the output register, one beat per
-accepted transfer. The context is freed when the third beat is accepted at
-the hit port.
+the next of its two record buffers is free. The buffers are filled
+alternately. A grant may go out in the cycle that collects the third beat of
+the previous record, so collection takes at most one record every 6 cycles.
+The buffers are read into the output register in the order they were filled,
+one beat per accepted transfer, and the context is freed when the third beat
+is accepted at the hit port.
 
 Status
 ~~~~~~
 
-The counters and error flags are in the core domain. The tests counter adds
-the number of lanes whose ``test_done`` is set in each core cycle, so tests
-that finish in the same cycle are all counted.
+The counters and error flags are in the core domain. Each event is registered
+once before it reaches its counter or flag, so no port input feeds a carry
+chain. The tests counter adds the number of lanes whose ``test_done`` is set
+in each core cycle, so tests that finish in the same cycle, as they do when
+lanes run in step, are all counted. ``RAY_COUNT`` and ``PARTICLE_COUNT``
+count every handshake, dropped rays and particles included.
 
 Clocking
 --------
@@ -356,26 +479,29 @@ Clocking
    clock      source                                    period
    ========== ========================================= =========================
    core_clk   port ``clk``                              1.25 ns (func), 10 ns (shift)
-   ctl_clk    output of the divider clock gate          2.5 ns (func)
+   ctl_clk    output of the divider clock gate          2.5 ns (func), 10 ns (shift)
    ========== ========================================= =========================
 
-The control clock is the core clock with every other edge removed by a clock
+The control clock is the core clock with every other pulse removed by a clock
 gate, so every edge of ctl_clk is an edge of core_clk and every transfer
 between the domains is synchronous. The divider is one flip-flop,
-``ctl_phase``, which is high in each core cycle that ends on a ctl_clk edge
-and drives the output port ``ctl_phase``. The AXI4-Lite master uses it to
-tell which core edges are control edges.
+``ctl_phase``, which toggles on every core edge, enables the gate, and drives
+the output port ``ctl_phase``. It is high in each core cycle that ends on a
+ctl_clk edge, and the AXI4-Lite master uses it to tell which core edges are
+control edges.
 
-The divider is cleared only while both resets are asserted. While it is
-cleared the gate is held open and ``ctl_phase`` is high, so ctl_clk runs at
-the core rate and the control domain's synchronous reset sees edges. A reset
-of one domain alone never changes ctl_clk or ``ctl_phase``. In shift mode
-``scan_en`` opens every clock gate, so the control domain shifts at the core
-rate.
+The divider is cleared only while both resets are asserted, when the first
+stage of the core reset pipeline and the registered control reset are both
+low. While it is cleared ``ctl_phase`` is held high and the gate is open, so
+ctl_clk runs at the core rate and the control domain's synchronous reset sees
+edges. A reset of one domain alone never changes ctl_clk or ``ctl_phase``. In
+shift mode ``scan_en`` opens every clock gate, so the control domain shifts
+at the core rate.
 
 A write-one-to-clear of the error flags is held for a whole control cycle in
-the control domain, and the core domain applies it in the first core cycle of
-that control cycle only, so a clear lasts exactly one core cycle.
+the control domain. The core domain applies it only in the first core cycle
+of that control cycle, where ``ctl_phase`` is low, so a clear lasts exactly
+one core cycle.
 
 Resets
 ------
@@ -384,6 +510,35 @@ Both resets are synchronous, active low and timed as inputs. ``rst_n``
 resets the core domain and the lanes, and ``s_axi_aresetn`` resets the
 control domain. Every flip-flop has a synchronous reset or none.
 
+``rst_n`` is sampled by a core flip-flop and passes through a pipeline of
+four stages. The fourth stage is the input register of each lane, and the top
+keeps its own copy of it, so the top and the lanes enter and leave reset on
+the same edge. The stream ready and valid flip-flops take a reset one cycle
+ahead of the rest, so no port takes a transfer at the edge where the core
+reset takes hold. ``s_axi_aresetn`` is registered once on ctl_clk.
+
+In the table below, A is the core edge that first samples ``rst_n`` low and
+R the one that first samples it high. C and D are the control edges that
+first sample ``s_axi_aresetn`` low and high, and C + 1 is the next control
+edge after C.
+
+.. table:: Reset timing
+
+   ============================================== ==============================================
+   event                                          edge
+   ============================================== ==============================================
+   ``ray_ready``, ``part_ready``, ``hit_valid``   low from A + 3
+   top and lanes reset                            at A + 4 and every edge until R + 3
+   ``STATUS.core_reset`` reads 1                  for reads whose address handshake is at A + 4
+                                                  to R + 3
+   top and lanes run                              from R + 4
+   ``ray_ready`` and ``part_ready``               high from R + 4, so the first handshake is at
+                                                  R + 5
+   control slave reset                            at C + 1 and every control edge until D
+   AXI4-Lite readies                              high from D + 1, so the first handshake is at
+                                                  D + 2
+   ============================================== ==============================================
+
 .. table:: Reset behaviour
 
    ================== ======================================================
@@ -391,45 +546,212 @@ control domain. Every flip-flop has a synchronous reset or none.
    ================== ======================================================
    ``rst_n``          Contexts, tag table, credits, buffers, lanes, counters
                       and error flags are cleared. Rays, particles and
-                      records in flight are lost. ``ray_ready``,
-                      ``part_ready`` and ``hit_valid`` are low. The control
-                      domain runs on, and an AXI read of a core register
-                      returns its reset value (``STATUS.core_reset`` set).
-                      A write to ``ERRORS`` has no effect.
+                      records in flight are lost, including a transfer
+                      taken at A + 3. The stream ports are closed. The
+                      control domain runs on. An AXI read of a counter or
+                      of ``ERRORS`` returns zero, ``STATUS`` reads 0x3
+                      (core_reset and idle) once the reset has taken hold,
+                      and a write to ``ERRORS`` has no effect.
    ``s_axi_aresetn``  The AXI4-Lite slave returns to idle, and a transfer in
                       progress is abandoned without a response. The ready and
-                      valid outputs of the port are low. The core domain runs
-                      on, its counters keep counting and its flags are kept.
-   both               Both of the above, and the divider is cleared.
+                      valid outputs of the port are low. A clear whose write
+                      completed before the slave's reset takes effect is
+                      still applied. The core domain runs on, its counters
+                      keep counting and its flags are kept.
+   both               Both of the above, and the divider is cleared, with
+                      ``ctl_phase`` high and ctl_clk at the core rate until
+                      one of the resets is released.
    ================== ======================================================
 
-``rst_n`` is sampled by a core flip-flop and passes through a pipeline of
-four flip-flops (the last in each lane), and the top's core logic is reset by
-the same fourth stage. ``rst_n`` must be held low for at least 8 core cycles,
-which clears the pipeline, the lanes and the longest lane handshake (the
-three beats of a record). The stream ports open (``ray_ready`` and
-``part_ready`` may rise) at the earliest 4 and at the latest 8 core cycles
-after the first core edge that samples ``rst_n`` high.
+.. table:: Minimum reset lengths
 
-``s_axi_aresetn`` is sampled by a control flip-flop. It must be held low for
-at least 4 control cycles (8 core cycles), which covers the longest AXI4-Lite
-handshake of the slave. While both resets are asserted the control clock runs
-at the core rate, so a release of ``s_axi_aresetn`` in that state must meet
-the core clock's input budget.
+   ================== ===================== ==================================================
+   reset              minimum               reason
+   ================== ===================== ==================================================
+   ``rst_n``          8 core cycles         The pipeline's flip-flops have no reset, so four
+                                            cycles fill it from any state. The first reset
+                                            edge after that clears every core flip-flop with a
+                                            reset, a record in flight included. We ask for
+                                            twice the need.
+   ``s_axi_aresetn``  4 control cycles      The input is registered once, so the slave takes
+                      (8 core cycles)       the reset at the second control edge. We ask for
+                                            twice the need.
+   both               8 core cycles,        The control reset is sampled within two core
+                      together              cycles and the divider is cleared at the next
+                                            core edge. From then on the control domain is
+                                            clocked at the core rate, so the slave takes its
+                                            reset well within the eight cycles.
+   ================== ===================== ==================================================
+
+While both resets are asserted the control clock runs at the core rate, so a
+release of ``s_axi_aresetn`` in that state must meet the core clock's input
+budget. The testbench applies each reset at its minimum length, alone and
+together, in mid-traffic and from a random start.
 
 Control registers
 -----------------
 
 The control port is AXI4-Lite with 32-bit data and an 8-bit byte address in
-the control domain. The register map and the access rules are given in the
-interface document.
+the control domain. The register map, the access rules and the timing of
+every register are given in *Hanksite-PSI interface*, section "Control
+registers".
 
 Scan
 ----
 
 Every flip-flop is a scan flip-flop in a chain. A lane has four chains and
-the top's own flip-flops five, and all chains reach the top ports
-``scan_in`` and ``scan_out``. ``clk``, ``scan_en``, ``scan_in`` and
-``scan_out`` cross the lane boundary without registers, so shift and capture
-reach every lane on the same edge. Clock gates are instances of one wrapper
-whose test enable is ``scan_en``.
+the top's own flip-flops five, of 1,004 and 930 flip-flops in the trial
+build, and all 69 chains reach the top ports ``scan_in`` and ``scan_out``. ``clk``, ``scan_en``,
+``scan_in`` and ``scan_out`` cross the lane boundary without registers, so
+shift and capture reach every lane on the same edge. ASAP7 scan flip-flops
+have an inverted output, so chains invert. Clock gates are instances of one
+wrapper whose test enable is ``scan_en``.
+
+Floorplan
+---------
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+The lane's pins are on its south edge, which faces the spine in both rows.
+They sit on M3, one every two tracks, in the order of the lane's data flow,
+west to east.
+
+.. table:: Lane pin order, west to east
+
+   ====== ===========================================================================
+   count  pins
+   ====== ===========================================================================
+   3      ``load_valid``, ``load_kind``, ``load_slot``
+   448    ``load_data[0]`` to ``load_data[447]``
+   11     ``clk``, ``rst_n``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+   5      ``rec_grant``, ``rec_request``, ``rec_valid``, ``credit``, ``test_done``
+   128    ``rec_data[0]`` to ``rec_data[127]``
+   ====== ===========================================================================
+
+The register file sits between the multiplier (west) and the adder (east),
+because its read ports feed both units in the cycle of the read. The three
+units get inclusive regions in a strip across the middle of the core, each as
+wide as its cells need at 70% density, so the file abuts both units. The
+intake, sequencer, compare unit and hit queue have no region. In the trial
+placement the intake's flip-flops sit between the pins and the strip, while
+the hit queue's are spread on both sides of the strip.
+
+The outline comes from the cell area with every flip-flop counted as its scan
+twin, at a starting utilization of 56%. Its aspect is chosen so that two rows
+of lanes with 12 um channels and the spine make a 2:1 die. A lane w wide and
+h high with n lanes a row gives n w + (n - 1) 12 = 2 (2 h + spine), which the
+lane flow solves with w h equal to the core area.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The die is a 2:1 rectangle with its long edge south. Two rows of
+``LANES``/2 lanes face a horizontal spine across the middle of the die, and
+the south row is mirrored about the x axis, so every lane's pin edge faces
+the spine. Lanes step by a multiple of eight sites, so every lane sits on the
+same M3 and M5 tracks, and channels between neighbouring lanes are at most
+12 um. The top's own cells are placed in the spine only, 2 um clear of the
+lanes' pins.
+
+The 854 stream pins lie on the south edge on M7, spread evenly over the width
+of the lane rows in traversal's pin order (see *Hanksite-PSI interface*,
+section "Pin order"). Their wires run north on M7 over the south row, which
+the lanes leave free, to the spine. The load bus, the hit collection bus and
+the stream bits gathered to the intake run on M4 and M6 in the spine. Clock,
+resets, AXI4-Lite, ``ctl_phase`` and scan enter on the north edge on M7,
+centred on ``clk`` at the middle of the die, and come down over the north row
+to the control logic at the spine centre.
+
+The spine height comes from a track budget. About 1,100 wires cross the
+spine's centre. Counted at a cut beside the centre, that is the load bus (450
+bits and eight lane valids), the hit collection (128 bits with eight grants,
+requests and beat valids), eight credits and eight ``test_done`` bits, and
+half of the 854 stream bits, which are gathered to the intake registers at
+the centre. That comes to about 1,050, and we budget 1,100. At 70% use of M4
+(48 nm pitch) and M6 (64 nm pitch) a micron of spine carries
+0.7 x (1 / 0.048 + 1 / 0.064) = 25.5 wires, so the spine needs 43.1 um, or
+43.2 um on whole rows.
+
+The outline is fixed at RTL freeze, which has not been declared, and the
+figures below are the trial floorplan's.
+
+.. table:: Trial floorplan
+
+   ================================ ==========================================
+   item                             value
+   ================================ ==========================================
+   lane cells with scan twins       2,958 um2
+   lane core at 56%                 61.94 x 85.59 um
+   lane outline                     63.02 x 87.21 um
+   spine from the track budget      43.2 um
+   die                              590.8 x 295.4 um
+   channels                         11.72 um
+   spine in the trial die           118.8 um
+   ================================ ==========================================
+
+The lane flow still solves the lane's outline for six lanes a row, the plan
+for twelve lanes. Eight such lanes with 12 um channels and the core margins
+need 590.3 um, so the top widens the die to fit the row and gives the height gained to
+the spine, which then fails the floorplan check against its budget. Solved
+for eight a row and the 43.2 um spine, the same equation gives a lane of
+about 53 x 104 um and a die of about 508 x 254 um. The lane outline is to be
+set that way before RTL freeze.
+
+Levels and layers
+-----------------
+
+.. table:: Levels
+
+   ============ ==================== =========== ================================================
+   level        routing              static drop supply
+   ============ ==================== =========== ================================================
+   ``psi_lane`` M1 to M5 (signals    1.0%        M1 and M2 rails, and M5 straps of 0.12 um at
+                M2 to M5, clock                  5.4 um pitch over the full height as block pins
+                M4 and M5)
+   ``psi_top``  M1 to M7             2.0%        M8 and M9 mesh of 1.6 um straps at 10.8 um
+                                                 pitch, stacked vias from M8 to the lanes' M5
+                                                 straps, and M1 and M2 rails and M5 straps in
+                                                 the spine
+   ============ ==================== =========== ================================================
+
+The two drops add, so together they stay within 3% per rail. The top's drop
+is to be analysed with feed points on M9 at a bump pitch of 50 um. LVT is the
+main threshold flavour, SLVT is held to 28% of cells, and RVT may be used to
+recover leakage.
+
+Budgets
+-------
+
+.. table:: Timing budgets
+
+   =================================== ====================================================
+   item                                value
+   =================================== ====================================================
+   period                              1,250 ps core, 2,500 ps control, 10 ns shift
+   uncertainty                         30 ps setup, 8 ps hold, 5% derate early and late
+   corners                             setup at SS 0.63 V 100 C, hold at SS and FF
+   stream ports                        500 ps input, 560 ps output delay, against the mean
+                                       clock arrival at the port registers
+   ``rst_n``, ``ctl_phase``, scan      as the stream ports
+   AXI4-Lite ports                     1,375 ps each way, against ctl_clk
+   shift mode ports                    3,000 ps each way
+   port driver and load                BUFx4_ASAP7_75t_L, 5 fF
+   lane ports, functional              700 ps each way, at least 100 ps (hold)
+   lane ports, shift                   3,000 ps each way, at least 100 ps (hold)
+   =================================== ====================================================
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+Every functional lane port meets a spine register of the top up to about
+450 um away. At SS a DFFHQNx1 gives 49 ps from clock to output, and four
+BUFx4 repeaters on 112 um segments of M4 take 57 + 3 x 69 ps with
+4 x 24 ps of wire (Elmore), 409 ps in all, or 430 ps with the 5% derate. We
+give the top 700 ps each way, which leaves it about 270 ps for the skew
+between its spine registers and the lane, detours and the uncertainty. The
+lane keeps 1,250 - 700 - 30 = 520 ps for its own paths between port and
+register. At FF the same path takes 24 ps and 29 + 3 x 34 ps, 147 ps with the
+early derate, so a lane input changes no sooner than 100 ps after the clock,
+and an output may change up to 100 ps before the top's register would lose
+it. In shift mode the lane ports get the top's shift budget of 3,000 ps.
