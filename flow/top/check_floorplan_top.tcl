@@ -131,7 +131,7 @@ foreach master [lsort -unique [lmap entry [concat $south_row $north_row] { [$blo
   foreach term [$master getMTerms] { foreach pin [$term getMPins] { foreach box [$pin getGeometry] { lappend lane_layers [[$box getTechLayer] getName] } } }
   foreach box [$master getObstructions] { lappend lane_layers [[$box getTechLayer] getName] }
 }
-set lane_layers [lsort -unique $lane_layers]
+set lane_layers [lsort -unique [lmap layer $lane_layers { expr {[[$tech findLayer $layer] getType] eq "ROUTING" ? $layer : [continue]} }]]
 judge [expr {[llength [lmap layer $lane_layers { expr {$layer in {M1 M2 M3 M4 M5} ? [continue] : $layer} }]] == 0}] "lane views use $lane_layers"
 
 set high_signal 0
