@@ -1,8 +1,8 @@
 # psi_top scan ports; the mode file sets scan_enable and the port delays first
 
 # scan_en
-# scan_en is held by case analysis in each mode, so functional paths are not
-# timed through the scan inputs of the flops, and shift paths not through D.
+# scan_en is held by case analysis in each mode: at 0 in functional mode,
+# and at 1 in shift, where it also holds every clock gate open.
 set_case_analysis $scan_enable [get_ports scan_en]
 
 # scan enable and chains
