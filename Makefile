@@ -2,8 +2,10 @@
 
 NUM_CORES ?= 8
 BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
 
-export NUM_CORES
+export NUM_CORES FLOW_HOME
 
 .PHONY: all
 all: place
