@@ -2,6 +2,10 @@
 include flow/common/asap7.mk
 
 LANE_BUILD ?= $(BUILD)/psi_lane
+
+# The lane's outline follows the top: two rows of LANES / 2 lanes about the
+# spine that the top's track budget sizes (43.2 um), in a 2:1 die.
+LANES_PER_ROW := $(shell sed -n 's/.*localparam int LANES = \([0-9]*\);.*/\1/p' rtl/psi_pkg.sv | awk '{print $$1 / 2}')
 LANE_RTL ?= \
     rtl/psi_pkg.sv \
     rtl/psi_seed_pkg.sv \
@@ -73,9 +77,9 @@ $(LANE_BUILD)/1_synth.v: $(LANE_BUILD)/1_synth.hash $(LANE_UNPACKED)
 # floorplan
 LANE_FLOORPLAN_ENV = \
     CORE_UTILIZATION=0.56 \
-    LANES_PER_ROW=6 \
+    LANES_PER_ROW=$(LANES_PER_ROW) \
     LANE_CHANNEL=12 \
-    SPINE_HEIGHT=45 \
+    SPINE_HEIGHT=43.2 \
     CORE_MARGIN=0.54 \
     PIN_MARGIN=1.08 \
     KIT_TRACKS=$(ASAP7_KIT)/openRoad/make_tracks.tcl \
