@@ -1,0 +1,27 @@
+Hanksite-PSI runs
+=================
+
+Each row is one flow run that decided something. Timing is at SS (0.63 V,
+100 C) in functional mode with 5% derates and 30 ps setup uncertainty, with
+ideal clocks and placement parasitics unless the stage says otherwise. Hold
+is the worst of SS and FF. Routing figures are empty where the run stopped
+before global routing. Commits are the repository's at the time of the run.
+
+.. table:: Runs
+
+   ===================== ========== ============== ========= ========= ========= ======== ===== =========== ======== =========================
+   run                   level      stage reached  WNS (ps)  TNS (ps)  hold (ps) overflow DRC   area (um2)  cells    commit
+   ===================== ========== ============== ========= ========= ========= ======== ===== =========== ======== =========================
+   lane-place-1          psi_lane   detailed place -63.6     -296.8    0.0                      2,985.2     18,740   8e57900
+   lane-place-2          psi_lane   detailed place -21.3     -63.2     -0.4                     2,937.1     18,746   acec2e6
+   top-place-1           psi_top    detailed place -122.3    -827.9    +14.8                    87,534.5    17,792   2f1fead
+   top-place-2           psi_top    detailed place +80.4     0.0       +15.0                    87,385.6    16,748   4ce6df2
+   top-place-3           psi_top    detailed place +104.0    0.0       +15.3                                19,858   0190690
+   ===================== ========== ============== ========= ========= ========= ======== ===== =========== ======== =========================
+
+The top's cells are its own, and its area includes the lanes' outlines.
+top-place-1 and top-place-2 read a lane abstract of the estimated outline
+(51.84 x 101.79 um), written only into the build folder; top-place-3 read
+views written from the placed lane of lane-place-2 (63.02 x 87.21 um). The
+records are sizing.rst (the lane count), lane_placement.rst and
+top_placement.rst.
