@@ -1,56 +1,179 @@
 Hanksite-PSI interface
 ======================
 
-The block has three valid/ready streams on its south edge, an AXI4-Lite
-control port, clock, reset and scan on its north edge. Every stream port is
-timed against core_clk, and the control port against ctl_clk.
+The block has three valid/ready streams on its south edge, and an AXI4-Lite
+control port, clock, resets and scan on its north edge. Every stream port is
+timed against core_clk and the control port against ctl_clk, the divided
+clock that the block makes inside and announces on ``ctl_phase``. Field
+layouts of the streams are given in *Hanksite-PSI specification*, section
+"Formats".
+
+A handshake at core edge h means that valid and ready were both high in the
+cycle that ends on edge h. Edges are counted from there, so h + 1 is the next
+core edge. Control edges are the core edges that end a cycle with
+``ctl_phase`` high.
 
 Top ports
 ---------
 
 .. table:: ``psi_top`` ports
 
-   =================== ===== ===================== ========= ====== ===========
-   port                dir   width                 clock     edge   note
-   =================== ===== ===================== ========= ====== ===========
-   ``clk``             in    1                     source    north  core clock
-   ``rst_n``           in    1                     core_clk  north  core reset
-   ``ctl_phase``       out   1                     core_clk  north  high in a core cycle that ends on a ctl_clk edge
-   ``ray_valid``       in    1                     core_clk  south
-   ``ray_ready``       out   1                     core_clk  south
-   ``ray_data``        in    272                   core_clk  south
-   ``part_valid``      in    1                     core_clk  south
-   ``part_ready``      out   1                     core_clk  south
-   ``part_data``       in    448                   core_clk  south
-   ``hit_valid``       out   1                     core_clk  south
-   ``hit_ready``       in    1                     core_clk  south
-   ``hit_data``        out   128                   core_clk  south
-   ``s_axi_aresetn``   in    1                     ctl_clk   north  control reset
-   ``s_axi_awvalid``   in    1                     ctl_clk   north
-   ``s_axi_awready``   out   1                     ctl_clk   north
-   ``s_axi_awaddr``    in    8                     ctl_clk   north
-   ``s_axi_wvalid``    in    1                     ctl_clk   north
-   ``s_axi_wready``    out   1                     ctl_clk   north
-   ``s_axi_wdata``     in    32                    ctl_clk   north
-   ``s_axi_wstrb``     in    4                     ctl_clk   north
-   ``s_axi_bvalid``    out   1                     ctl_clk   north
-   ``s_axi_bready``    in    1                     ctl_clk   north
-   ``s_axi_bresp``     out   2                     ctl_clk   north
-   ``s_axi_arvalid``   in    1                     ctl_clk   north
-   ``s_axi_arready``   out   1                     ctl_clk   north
-   ``s_axi_araddr``    in    8                     ctl_clk   north
-   ``s_axi_rvalid``    out   1                     ctl_clk   north
-   ``s_axi_rready``    in    1                     ctl_clk   north
-   ``s_axi_rdata``     out   32                    ctl_clk   north
-   ``s_axi_rresp``     out   2                     ctl_clk   north
-   ``scan_en``         in    1                     core_clk  north  shift enable, also clock-gate test enable
-   ``scan_in``         in    ``CHAINS``            core_clk  north  4 x ``LANES`` + 5 chains
-   ``scan_out``        out   ``CHAINS``            core_clk  north
-   =================== ===== ===================== ========= ====== ===========
+   =================== ===== ========== ========= ====== ================== =========================================
+   port                dir   width      clock     edge   budget (ps)        note
+   =================== ===== ========== ========= ====== ================== =========================================
+   ``clk``             in    1          source    north                     core clock, 1,250 ps
+   ``rst_n``           in    1          core_clk  north  500 in             core reset, active low
+   ``ctl_phase``       out   1          core_clk  north  560 out            high in a core cycle that ends on a
+                                                                            ctl_clk edge
+   ``ray_valid``       in    1          core_clk  south  500 in
+   ``ray_ready``       out   1          core_clk  south  560 out
+   ``ray_data``        in    272        core_clk  south  500 in
+   ``part_valid``      in    1          core_clk  south  500 in
+   ``part_ready``      out   1          core_clk  south  560 out
+   ``part_data``       in    448        core_clk  south  500 in
+   ``hit_valid``       out   1          core_clk  south  560 out
+   ``hit_ready``       in    1          core_clk  south  500 in
+   ``hit_data``        out   128        core_clk  south  560 out
+   ``s_axi_aresetn``   in    1          ctl_clk   north  1,375 in           control reset, active low
+   ``s_axi_awvalid``   in    1          ctl_clk   north  1,375 in
+   ``s_axi_awready``   out   1          ctl_clk   north  1,375 out
+   ``s_axi_awaddr``    in    8          ctl_clk   north  1,375 in           bits [1:0] ignored
+   ``s_axi_wvalid``    in    1          ctl_clk   north  1,375 in
+   ``s_axi_wready``    out   1          ctl_clk   north  1,375 out
+   ``s_axi_wdata``     in    32         ctl_clk   north  1,375 in
+   ``s_axi_wstrb``     in    4          ctl_clk   north  1,375 in           only bit 0 is used
+   ``s_axi_bvalid``    out   1          ctl_clk   north  1,375 out
+   ``s_axi_bready``    in    1          ctl_clk   north  1,375 in
+   ``s_axi_bresp``     out   2          ctl_clk   north  1,375 out          always OKAY
+   ``s_axi_arvalid``   in    1          ctl_clk   north  1,375 in
+   ``s_axi_arready``   out   1          ctl_clk   north  1,375 out
+   ``s_axi_araddr``    in    8          ctl_clk   north  1,375 in           bits [1:0] ignored
+   ``s_axi_rvalid``    out   1          ctl_clk   north  1,375 out
+   ``s_axi_rready``    in    1          ctl_clk   north  1,375 in
+   ``s_axi_rdata``     out   32         ctl_clk   north  1,375 out
+   ``s_axi_rresp``     out   2          ctl_clk   north  1,375 out          always OKAY
+   ``scan_en``         in    1          core_clk  north  500 in             shift enable and clock-gate test enable
+   ``scan_in``         in    69         core_clk  north  500 in             4 x ``LANES`` + 5 chains
+   ``scan_out``        out   69         core_clk  north  560 out
+   =================== ===== ========== ========= ====== ================== =========================================
 
-AXI4-Lite has no protection signals here (AWPROT and ARPROT are not used, and
-the interconnect leaves them unconnected). Scan chain 4 k + j is chain j of
-lane k, and chains 4 x ``LANES`` to 4 x ``LANES`` + 4 are the top's own.
+Budgets are input and output delays against the mean clock arrival at the
+port registers, with a BUFx4_ASAP7_75t_L driver and a 5 fF load. In shift
+mode every port has 3,000 ps each way at a 10 ns period. Every output comes
+from a flip-flop, except ``s_axi_bresp`` and ``s_axi_rresp``, which are
+constant. AXI4-Lite has no protection signals here, so AWPROT and ARPROT are
+left unconnected. Scan chain 4 k + j is chain j of lane k, and chains
+4 x ``LANES`` to 4 x ``LANES`` + 4 are the top's own.
+
+Pin order
+---------
+
+The south pins follow traversal's pin order, west to east. The order is
+written once, in the south pin list of the top flow
+(``flow/top/south_pin_order.txt``), and the floorplan reads that list and
+places the pins on M7, evenly over the width of the lane rows. A bus runs
+from its bit 0 in the west to its top bit in the east.
+
+.. table:: South pins, west to east
+
+   =============== ====================== =====
+   positions       pins                   count
+   =============== ====================== =====
+   0               ``ray_valid``          1
+   1               ``ray_ready``          1
+   2 to 273        ``ray_data[0:271]``    272
+   274             ``part_valid``         1
+   275             ``part_ready``         1
+   276 to 723      ``part_data[0:447]``   448
+   724             ``hit_valid``          1
+   725             ``hit_ready``          1
+   726 to 853      ``hit_data[0:127]``    128
+   =============== ====================== =====
+
+The north pins sit on M7 four tracks apart, centred on ``clk`` at the middle
+of the die.
+
+.. table:: North pins, west to east
+
+   =============== ============================================================== =====
+   positions       pins                                                           count
+   =============== ============================================================== =====
+   0 to 68         ``scan_in[0:68]``                                              69
+   69              ``scan_en``                                                    1
+   70 to 79        ``s_axi_awaddr[0:7]``, ``s_axi_awready``, ``s_axi_awvalid``    10
+   80 to 117       ``s_axi_wdata[0:31]``, ``s_axi_wready``, ``s_axi_wstrb[0:3]``, 38
+                   ``s_axi_wvalid``
+   118 to 121      ``s_axi_bready``, ``s_axi_bresp[0:1]``, ``s_axi_bvalid``       4
+   122 to 125      ``rst_n``, ``clk``, ``ctl_phase``, ``s_axi_aresetn``           4
+   126 to 135      ``s_axi_araddr[0:7]``, ``s_axi_arready``, ``s_axi_arvalid``    10
+   136 to 171      ``s_axi_rdata[0:31]``, ``s_axi_rready``, ``s_axi_rresp[0:1]``, 36
+                   ``s_axi_rvalid``
+   172 to 240      ``scan_out[0:68]``                                             69
+   =============== ============================================================== =====
+
+Streams
+-------
+
+A stream transfer happens at every core edge where valid and ready are both
+high. ``ray_ready`` and ``part_ready`` come from flip-flops and never depend
+on valid in the same cycle. The block keeps nothing from a valid without
+ready, so traversal may drop ``ray_valid`` or ``part_valid`` before the
+handshake. ``hit_valid`` stays high, with ``hit_data`` unchanged, until
+``hit_ready`` takes the beat, and ``hit_ready`` may change in any cycle.
+
+.. table:: Stream rates
+
+   ========== ========================================================================
+   stream     highest rate
+   ========== ========================================================================
+   rays       one every two cycles, since ``ray_ready`` is low in the cycle after a
+              handshake
+   particles  one a cycle
+   hits       one beat a cycle. A record's three beats leave in consecutive cycles
+              while ``hit_ready`` is high, and records are collected from the lanes
+              at most one every 6 cycles.
+   ========== ========================================================================
+
+Traversal must keep three rules. A particle is presented only after its ray's
+handshake, and it may be presented in the next cycle. A tag is reused only
+after the previous ray of that tag has had its ``last`` particle accepted at
+an earlier edge. A ``null`` particle has ``last`` set. The outcome when a rule
+is broken is given under `Requests that meet`_.
+
+``ray_ready`` is high only while a free context is reserved for the next ray
+and the ray input register is free. It is low while every context is open or
+closed, and while a checked ray waits for its lane's 24-cycle spacing between
+ray loads. ``part_ready`` is high only while the top's particle queue can take
+both the particle in its input register and one more. The queue fills, and
+``part_ready`` falls, when its oldest particle waits for a credit of its
+lane, for a ray load in the same cycle, or for its own ray's load.
+
+Each ray's record leaves as three beats, beat 0 first, with the tag in bits
+[15:0] of beat 0. The context is freed at the edge of the third beat's
+handshake.
+
+Traffic order for full rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block does ``LANES``/24 tests per cycle, 666.7 tests per 1,000 cycles
+with sixteen lanes, under this traffic order.
+
+- Every one of the 2 x ``LANES`` contexts holds a live ray, and the rays were
+  accepted with every context free, so ray i holds context i.
+- Traversal presents one particle a cycle, rotating over its live rays in the
+  order they were accepted. Consecutive particles then go to consecutive
+  lanes, and each lane gets two particles in every 2 x ``LANES``.
+- A ray that ends is replaced by a new ray at the same place in the rotation.
+  With every context in use the new ray gets the context that the old ray's
+  record frees, so the rotation keeps its lanes.
+- ``hit_ready`` stays high.
+
+The workload run of the testbench drives this order and measures the rate
+from ``TEST_COUNT`` reads a whole number of 24-cycle periods apart, after every
+context is filled and before the first ``last`` particle, where it reads
+exactly 666.7 tests per 1,000 cycles and 24 cycles per lane test. That window
+leaves ray turnover out, so the replacement step above is not measured by
+it. Other orders give lower rates, which the integration notes quantify.
 
 Lane ports
 ----------
@@ -60,43 +183,50 @@ Every functional lane port is registered on both sides of the boundary.
 
 .. table:: ``psi_lane`` ports
 
-   ================== ===== ===== ===========================================
-   port               dir   width meaning
-   ================== ===== ===== ===========================================
-   ``clk``            in    1     core clock
-   ``rst_n``          in    1     reset from the top's reset pipeline, active low
-   ``load_valid``     in    1     a load for this lane in this cycle
-   ``load_kind``      in    1     1 for a ray, 0 for a particle
-   ``load_slot``      in    1     ray slot of the load
-   ``load_data``      in    448   ray (bits [271:0]) or particle
-   ``credit``         out   1     one pulse for each freed particle buffer entry
-   ``test_done``      out   1     one pulse for each finished test
-   ``rec_request``    out   1     high while a record is ready and not granted
-   ``rec_grant``      in    1     one pulse grants one record
-   ``rec_valid``      out   1     high for each of the three beats
-   ``rec_data``       out   128   beat data, zero when ``rec_valid`` is low
-   ``scan_en``        in    1     shift enable
-   ``scan_in``        in    4     chain inputs
-   ``scan_out``       out   4     chain outputs
-   ================== ===== ===== ===========================================
+   ================== ===== ===== ================ ===========================================
+   port               dir   width budget (ps)      meaning
+   ================== ===== ===== ================ ===========================================
+   ``clk``            in    1                      core clock
+   ``rst_n``          in    1     700 in           fourth stage of the reset pipeline
+   ``load_valid``     in    1     700 in           a load for this lane in this cycle
+   ``load_kind``      in    1     700 in           1 for a ray, 0 for a particle
+   ``load_slot``      in    1     700 in           ray slot of the load
+   ``load_data``      in    448   700 in           ray (bits [271:0]) or particle
+   ``credit``         out   1     700 out          one pulse for each freed particle entry
+   ``test_done``      out   1     700 out          one pulse for each finished test
+   ``rec_request``    out   1     700 out          high while a record is ready and not granted
+   ``rec_grant``      in    1     700 in           one pulse grants one record
+   ``rec_valid``      out   1     700 out          high for each of the three beats
+   ``rec_data``       out   128   700 out          beat data, zero when ``rec_valid`` is low
+   ``scan_en``        in    1     700 in           shift enable
+   ``scan_in``        in    4     700 in           chain inputs
+   ``scan_out``       out   4     700 out          chain outputs
+   ================== ===== ===== ================ ===========================================
 
-``load_kind``, ``load_slot`` and ``load_data`` are broadcast to every lane,
-and only ``load_valid`` is a lane's own. The lane samples all its inputs in
-its input registers and acts on the registered copies. A grant seen in the
-lane's input register in cycle g gives beats 0, 1 and 2 on the lane's output
-registers in cycles g + 1, g + 2 and g + 3. ``rec_request`` falls in cycle
-g + 1 unless the other slot's record is also ready. Beat 0 carries the ray
-slot in bit 19.
+Every lane port also has a minimum delay of 100 ps each way for hold. In
+shift mode the budget is 3,000 ps each way, with the same minimum. ``load_kind``, ``load_slot`` and ``load_data`` are broadcast to
+every lane, and only ``load_valid`` is a lane's own. The lane clocks the load
+into its input register only on its own valid and acts on the registered
+copy.
+
+A grant seen in the lane's input register in cycle g gives beats 0, 1 and 2
+on the lane's output registers in cycles g + 1, g + 2 and g + 3.
+``rec_request`` falls in cycle g + 1 unless the other slot's record is also
+ready. Beat 0 carries the ray slot in bit 19, which the top clears. The top
+registers both the grant and the beats once more, so a grant decided in
+cycle G has its third beat in the top's beat register in cycle G + 6, and the
+next grant may be decided in that cycle.
+
+``test_done`` and ``credit`` pulse in the cycle after a test's final
+comparison. All lanes run in step, so up to ``LANES`` of each pulse in one
+cycle.
 
 Control registers
 -----------------
 
-Registers are 32 bits wide at word addresses. A read of an address that is
-not listed returns zero, and a write to it, or to a read-only register, is
-ignored. Every response is OKAY. The core-domain registers are read over the
-synchronous path from the core domain, so a read returns the value that the
-register held in the core cycle ending on the control edge at which
-``s_axi_rvalid`` rises.
+Registers are 32 bits wide at word addresses, decoded from address bits
+[7:2]. A read of an address that is not listed returns zero, and a write to
+it, or to a read-only register, is ignored. Every response is OKAY.
 
 .. table:: Register map
 
@@ -104,10 +234,11 @@ register held in the core cycle ending on the control edge at which
    address name                  access content
    ======= ===================== ====== =================================================
    0x00    ``ID``                RO     0x50534901
-   0x04    ``CONFIG``            RO     [7:0] ``LANES``, [15:8] contexts (2 x ``LANES``)
-   0x08    ``STATUS``            RO     [0] core_reset: the core domain is in reset;
-                                        [1] idle: no context is open or closed
-   0x0C    ``ERRORS``            RW1C   [0] unmatched, [1] tag_reuse; sticky
+   0x04    ``CONFIG``            RO     [7:0] ``LANES``, [15:8] contexts (2 x ``LANES``),
+                                        0x00002010 with sixteen lanes
+   0x08    ``STATUS``            RO     [0] core_reset, the core domain is in reset.
+                                        [1] idle, no context is open or closed.
+   0x0C    ``ERRORS``            RW1C   [0] unmatched, [1] tag_reuse, both sticky
    0x10    ``RAY_COUNT``         RO     ray handshakes, dropped rays included
    0x14    ``PARTICLE_COUNT``    RO     particle handshakes, dropped ones included
    0x18    ``TEST_COUNT``        RO     tests finished by the lanes
@@ -116,14 +247,138 @@ register held in the core cycle ending on the control edge at which
    0x24    ``DROPPED_RAYS``      RO     rays dropped for a reused tag
    ======= ===================== ====== =================================================
 
-Counters are 32 bits and wrap. A write to ``ERRORS`` clears the flags whose
-bits are one in ``s_axi_wdata`` when ``s_axi_wstrb[0]`` is set. A flag set by
-an event in the same core cycle as the clear stays set.
+Counters are 32 bits and wrap. ``TEST_COUNT`` may step by up to ``LANES`` in
+one core cycle. A write to ``ERRORS`` clears the flags whose bits are one in
+``s_axi_wdata[1:0]`` when ``s_axi_wstrb[0]`` is set. A clear does not change
+any counter.
 
-Write and read channels are independent. The slave takes the write address
-and the write data in either order or together, holds each until both have
-arrived, performs the write and raises ``s_axi_bvalid`` in the next control
-cycle. ``s_axi_awready`` and ``s_axi_wready`` are low while a write response
-waits for ``s_axi_bready``. After a read address handshake ``s_axi_rvalid``
-rises in the next control cycle, and ``s_axi_arready`` is low until the read
-data has been accepted.
+Register timing
+~~~~~~~~~~~~~~~
+
+A read samples every core-domain register at the control edge of its address
+handshake. It returns the value that the register held in the core cycle
+ending on that edge, that is, as the register stood after the previous core
+edge. Each port event is registered once before it reaches its counter or
+flag.
+
+.. list-table:: Event to register latency
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - event, at core edge h
+     - register
+     - first read that shows it
+   * - ray handshake
+     - ``RAY_COUNT``
+     - address handshake at h + 2
+   * - particle handshake
+     - ``PARTICLE_COUNT``
+     - h + 2
+   * - third beat handshake
+     - ``RECORD_COUNT``
+     - h + 2
+   * - third beat handshake of the last busy context
+     - ``STATUS.idle``
+     - h + 1
+   * - handshake of an unmatched particle
+     - ``DROPPED_PARTICLES``, ``ERRORS.unmatched``
+     - h + 3
+   * - handshake of a ray with an open tag
+     - ``DROPPED_RAYS``, ``ERRORS.tag_reuse``
+     - h + 3
+   * - lane ``test_done`` set at edge h
+     - ``TEST_COUNT``
+     - h + 3
+
+A write to ``ERRORS`` takes effect when its address and data have both been
+taken, at control edge W. The flags are cleared at core edge W + 1. A read
+whose address handshake is at W still returns the flags as they were, and a
+read at the next control edge, W + 2, returns them cleared. A flag set at
+edge W + 1 itself stays set, which means an unmatched particle or a reused
+tag whose handshake is at W - 1 or later leaves its flag set. One at W - 2 or
+earlier is cleared.
+
+AXI4-Lite channels
+~~~~~~~~~~~~~~~~~~
+
+Handshakes happen only at control edges, and the outputs change only there.
+Write and read channels are independent.
+
+.. table:: Channel timing
+
+   ============================== ========================================================
+   step                           timing
+   ============================== ========================================================
+   write address and data         Taken together or in either order. The first one is
+                                  held, and its ready stays low until the write's
+                                  response has been accepted.
+   write                          done at the control edge that completes the pair (W)
+   ``s_axi_bvalid``               high from W until the control edge with
+                                  ``s_axi_bready``
+   ``s_axi_awready``,             low from W until ``s_axi_bvalid`` falls, so the next
+   ``s_axi_wready``               write completes two control cycles later at the
+                                  earliest (core edge W + 4)
+   read address                   taken at control edge X, the registers sampled at X
+   ``s_axi_rvalid``               high from X until the control edge with
+                                  ``s_axi_rready``
+   ``s_axi_arready``              low from X until ``s_axi_rvalid`` falls, so the next
+                                  read address is taken at core edge X + 4 at the
+                                  earliest
+   ============================== ========================================================
+
+While both resets are asserted every core edge is a control edge, and
+``ctl_phase`` stays high. The timing of each reset at the ports is given in
+*Hanksite-PSI specification*, section "Resets".
+
+Requests that meet
+------------------
+
+Where two requests can meet on one address or resource, the outcome is fixed
+as below, or the order is stated to be free.
+
+.. list-table:: Outcomes
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests
+     - outcome
+   * - a ray and a particle handshake at one edge
+     - Both are taken. The particle is looked up against the contexts open before the ray, so a particle of that ray is dropped as unmatched.
+   * - a particle at the edge after its ray's handshake
+     - The particle finds the ray's context.
+   * - a ray load and a particle for the load bus in one cycle
+     - The ray load goes first and the particle waits at least one cycle, whatever their lanes.
+   * - a ray load to a lane less than 24 cycles after the previous one
+     - The ray waits in the input register with ``ray_ready`` low. Particles of its context wait in the particle queue, and those queued behind them wait too.
+   * - a new ray whose tag's old ray has its ``last`` particle handshake at the same edge
+     - The new ray is dropped, counted in ``DROPPED_RAYS`` and sets ``tag_reuse``. One edge later it is accepted.
+   * - a ray whose tag matches an open context
+     - The ray is dropped, counted and flagged, and its context returns to free. The particles of that tag go to the open ray.
+   * - a particle whose tag matches no open context (never opened, closed, or a dropped ray's)
+     - The particle is dropped, counted in ``DROPPED_PARTICLES`` and sets ``unmatched``.
+   * - a third beat handshake at edge h while a ray waits with every context in use
+     - The context is free from edge h and ``ray_ready`` rises at h + 1, so the ray's handshake is at h + 2 at the earliest.
+   * - a grant and the collection of the previous record's third beat
+     - Allowed. The next grant may be decided in the cycle that collects the third beat, so records are collected at most one every 6 cycles.
+   * - requests from two or more lanes in one cycle
+     - Round robin from the lane after the last one granted. A lane with two ready records sends the older first.
+   * - records of different contexts
+     - Order free, including two rays that used one tag. Traversal that must tell such records apart waits for the old record before it reuses the tag.
+   * - tests of several lanes finishing in one cycle
+     - ``TEST_COUNT`` adds all of them, and every credit is returned.
+   * - a credit return and a particle sent to one lane in one cycle
+     - Both count, and the lane's credits stay the same.
+   * - accepted hits on one ray in consecutive cycles
+     - The second comparison sees the t_max left by the first. The ports cannot cause this, since a lane's tests finish 24 cycles apart.
+   * - a clear and a flag set at one core edge
+     - The flag stays set.
+   * - an ``ERRORS`` write and a read of it at one control edge
+     - The read returns the flags before the clear.
+   * - a read of a counter that changes at the read's edge
+     - The read returns the value before that edge.
+   * - AXI accesses during a core reset
+     - They complete. Counters and ``ERRORS`` read zero, ``STATUS`` reads 0x3, and a write to ``ERRORS`` has no effect.
+   * - a stream handshake at A + 3 of a core reset, with A as in *Hanksite-PSI specification*, section "Resets"
+     - Taken at the port and lost.
+   * - a clear cut by a control reset
+     - Applied when its write completed at or before the control edge that first samples the reset. Abandoned otherwise.
