@@ -163,12 +163,16 @@ open.
    ================================================ ==========================================
    lane routing, fill and final views               stages written, not yet run on this RTL
    top clock tree, routing and final views          stages not written
-   top global route with no overflow                not run
-   floorplan outline                                The lane is still solved for six lanes a
-                                                    row, so the trial die grows to 590.8 x
-                                                    295.4 um with a 118.8 um spine, which fails
-                                                    the floorplan check. RTL freeze has not
-                                                    been declared.
+   top global route with no overflow                Run once on an estimated lane outline,
+                                                    with no overflow but 80% of the spine's M4
+                                                    and M6 tracks in use. Not run on a real
+                                                    lane.
+   floorplan outline                                The lane flow now solves the outline for
+                                                    eight lanes a row, but no lane has been
+                                                    built with it, and the placed lane so far
+                                                    makes a die whose spine fails the
+                                                    floorplan check. RTL freeze has not been
+                                                    declared.
    scan shift simulation through every chain        not run
    shift-mode timing                                not run
    four-state simulation of the whole top           not run (the clocking units have one)

@@ -19,9 +19,9 @@ Sizing
 ``LANES`` is a constant of ``psi_pkg``. It is the even count of 12, 14 or 16
 (two equal rows) that brings the placed cell count of the whole block nearest
 336,000, counted as ``LANES`` times the placed cells of one lane plus the
-placed cells of the top's own logic. We set it from the first lane placement,
-which had 19,114 cells after synthesis and 18,746 after placement, with
-17,792 placed cells in the top.
+placed cells of the top's own logic. We set it from the first placements,
+where the lane had 19,114 cells after synthesis and 18,746 after placement,
+and the top 17,792 placed cells of its own.
 
 .. table:: Lane count from the first placement
 
@@ -182,8 +182,6 @@ Special cases
 ~~~~~~~~~~~~~
 
 A NaN fails every comparison, so each case below follows from the rules above.
-The testbench's special run has a particle for every row except the NaN bound
-and the null particle without ``last``.
 
 .. table:: Outcome of special cases
 
@@ -641,7 +639,8 @@ The outline comes from the cell area with every flip-flop counted as its scan
 twin, at a starting utilization of 56%. Its aspect is chosen so that two rows
 of lanes with 12 um channels and the spine make a 2:1 die. A lane w wide and
 h high with n lanes a row gives n w + (n - 1) 12 = 2 (2 h + spine), which the
-lane flow solves with w h equal to the core area.
+lane flow solves with w h equal to the core area, n = ``LANES``/2 and the
+43.2 um spine of the top's track budget.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -671,32 +670,33 @@ half of the 854 stream bits, which are gathered to the intake registers at
 the centre. That comes to about 1,050, and we budget 1,100. At 70% use of M4
 (48 nm pitch) and M6 (64 nm pitch) a micron of spine carries
 0.7 x (1 / 0.048 + 1 / 0.064) = 25.5 wires, so the spine needs 43.1 um, or
-43.2 um on whole rows.
+43.2 um on whole rows. That height has 900 M4 and 675 M6 tracks. A trial
+global route on an estimated lane outline had no overflow but used 797 M4
+and 461 M6 tracks across the centre, 80% of them, so the count of 1,100 is
+low and the spine is to be checked again with the routed lane.
 
 The outline is fixed at RTL freeze, which has not been declared, and the
-figures below are the trial floorplan's.
+figures below are trial figures. The placed lane so far was solved for six
+lanes a row, the plan for twelve. In rows of eight it made the die 590.8 um
+wide, and the top gave the height gained to the spine, which then failed the
+floorplan check against its budget. The lane flow now solves for
+``LANES``/2 lanes a row, which gives the outline in the first two rows below,
+but no lane has been built with it yet.
 
-.. table:: Trial floorplan
+.. list-table:: Trial floorplan
+   :header-rows: 1
+   :widths: 45 55
 
-   ================================ ==========================================
-   item                             value
-   ================================ ==========================================
-   lane cells with scan twins       2,958 um2
-   lane core at 56%                 61.94 x 85.59 um
-   lane outline                     63.02 x 87.21 um
-   spine from the track budget      43.2 um
-   die                              590.8 x 295.4 um
-   channels                         11.72 um
-   spine in the trial die           118.8 um
-   ================================ ==========================================
-
-The lane flow still solves the lane's outline for six lanes a row, the plan
-for twelve lanes. Eight such lanes with 12 um channels and the core margins
-need 590.3 um, so the top widens the die to fit the row and gives the height gained to
-the spine, which then fails the floorplan check against its budget. Solved
-for eight a row and the 43.2 um spine, the same equation gives a lane of
-about 53 x 104 um and a die of about 508 x 254 um. The lane outline is to be
-set that way before RTL freeze.
+   * - item
+     - value
+   * - lane outline for eight a row (equation)
+     - about 52.7 x 104.2 um, from 2,958 um2 of cells with scan twins at 56%
+   * - die for that lane (equation)
+     - about 508 x 254 um with the 43.2 um spine
+   * - top floorplan on an estimated lane outline of 51.84 x 101.79 um
+     - die 497.88 x 248.94 um, channels 11.23 um, spine 43.2 um
+   * - top floorplan on the placed lane of 63.02 x 87.21 um, solved for six a row
+     - die 590.76 x 295.38 um, channels 11.72 um, spine 118.8 um, fails the floorplan check
 
 Levels and layers
 -----------------
