@@ -4,54 +4,170 @@ Hanksite-PSI design review
 The plan was reviewed before design work in three independent reads that
 had only the requirements and the plan: ordinary operation, limits and mode
 changes, and budgets. Each fault below comes with the case that shows it.
-The plan was changed for every row, and the last column names the test or
-run that shows the change works. Bench runs are named by their plusargs in
-``designs/psi_top.json``.
+The plan was changed for every row, and the last column names the runs that
+cover the change. Their results are listed under `Covering runs`_.
 
-.. table:: Review findings
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 7 8 30 28 27
 
-   ===== ======== ====================================================== ======================================================== ==============================================
-   id    severity failing case                                           fix                                                      covered by
-   ===== ======== ====================================================== ======================================================== ==============================================
-   DR-1  serious  With all 24 contexts live, a ray is taken into the     ``ray_ready`` is high only while a free context is       bench ``test=dr``: a particle in the cycle
-                  intake register and waits for a context. Its           reserved. The tag table entry is visible to a particle   after its ray's handshake with every context
-                  particles arrive from the next cycle, find no tag      in the next cycle. Only open contexts match, and a tag   busy; ``test=errors``: legal reuse while the
-                  and are dropped, its ``last`` too, so the context      is reused only after the old ray's ``last`` is           old record is held back by ``hit_ready`` low
-                  never closes and the block deadlocks. A reused tag     accepted.
-                  sends a new ray's particles to the old context.
-   DR-2  serious  Counters and flags on the 400 MHz clock sample         Counters and flags live in the core domain and are read  bench ``test=axi``: one event in each clock
-                  one-cycle core events on every other edge, so a        over the synchronous path. The tests counter adds the    phase; ``test=workload``: exactly 500 tests
-                  correct block reads 250 tests per kcycle.              popcount of ``test_done``. A clear lasts one core cycle. per kcycle and 24 cycles per lane test
-   DR-3  serious  Three beats are in flight when ``hit_ready`` falls,    Two three-beat record buffers ahead of the output        bench ``test=backpressure``: ``hit_ready``
-                  and a single output register loses two of them.        register. A lane is granted only with a free buffer,     dropped in each beat and held low for long
-                                                                         and the context is freed on the third beat's handshake.  stretches, records compared whole
-   DR-4  serious  A ray's eight words have no write slots and no         Ray holding register in each lane, eight reserved       bench ``test=dr``: a ray followed at once by
-                  holding register, so the first test can read d         compare-port writes a period, a loaded bit a slot, one  its particle on a lane busy with its other
-                  before it is written.                                  ray load a lane in 24 cycles.                            slot; scheduler test: the checker rejects an
-                                                                                                                                  overbooked schedule
-   DR-5  serious  The throughput window rested on a condition inside     The rotation order under which ``LANES``/24 holds is     bench ``test=workload`` and ``test=random``
-                  the design, and the rate depends on particle order.    specified. The window is set by register reads a whole
-                                                                         number of periods apart. Random order is reported for
-                                                                         information.
-   DR-6  serious  A 10 um spine has 364 horizontal tracks on M4 and M6   Spine height from a track budget at 70% use, about       top floorplan and global route with no
-                  against about 1,100 wires crossing its centre.         45 um, with the die grown to match.                      overflow (floorplan record in runs/)
-   DR-7  serious  Any single reset on the divider stops ctl_clk, runs it The divider is cleared only while both resets are       bench ``test=resets``; four-state Icarus run
-                  at the core rate or leaves it unknown.                 asserted, with its gate held open.                       with no unknown control output after reset
-   DR-8  serious  Registering ``scan_en`` and scan data at the lane      ``clk``, ``scan_en``, ``scan_in`` and ``scan_out``       scan shift simulation of the routed design;
-                  boundary shifts chain data into ``scan_en`` or delays  cross the lane boundary unregistered.                    shift-mode timing (not yet run)
-                  shift and capture in the lanes.
-   DR-9  serious  The sizing rule can give 13 or 15 lanes.               ``LANES`` is 12, 14 or 16.                               sizing record in runs/
-   DR-10 minor    A ``null`` particle was both untested and rejected,    A null particle takes a normal slot with accept forced  bench ``test=special``: a ray of one real
-                  and a null ``last`` that skips the pipeline releases   low and counts as a test.                                particle then a null ``last``, and a ray of a
-                  the record before earlier tests finish.                                                                         null ``last`` alone
-   DR-11 minor    The constant 0.5 cost two more multiplications, 24     The halving belongs to the unorm16 convert.              scheduler test
-                  of 24 multiplier slots.
-   DR-12 minor    Accepts on one lane are 24 cycles apart, so no         A queue-level test with inserts on one ray in            queue test in tests/queue
-                  port-level test reaches the consecutive-insert path.   consecutive cycles.
-   DR-13 minor    M6 is horizontal, so stream wires cannot run north     North-south stream wires on M7.                          top global route (not yet run)
-                  on it.
-   DR-14 minor    Two top chains of about 2,200 flip-flops double the    Chains of at most about 1,000 flip-flops.                scan chain report and shift simulation
-                  shift time.                                                                                                     (not yet run)
-   DR-15 minor    The sizing rule divided a placed-cell target by        ``LANES`` from the lane's placed to synthesized cell    sizing record in runs/
-                  synthesized counts, though placement adds 8 to 24%.    ratio.
-   ===== ======== ====================================================== ======================================================== ==============================================
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - With every context live, a ray is taken into the intake register and waits for a context. Its particles arrive from the next cycle, find no tag and are dropped, its ``last`` too, so the context never closes and the block deadlocks. A reused tag sends a new ray's particles to the old context.
+     - ``ray_ready`` is high only while a free context is reserved. The tag table entry is visible to a particle in the next cycle. Only open contexts match, and a tag is reused only after the old ray's ``last`` is accepted.
+     - Bench ``review`` (a particle in the cycle after a waiting ray's handshake with every context busy, and tag reuse while the old record is held by ``hit_ready`` low), ``errors`` (reuse right after the ``last`` particle, and a ray on an open tag), ``registers``.
+   * - DR-2
+     - serious
+     - Counters and flags on the 400 MHz clock sample one-cycle core events on every other edge, so a correct block reads 250 tests per kcycle.
+     - Counters and flags live in the core domain and are read over the synchronous path. The tests counter adds the popcount of ``test_done``. A clear lasts one core cycle.
+     - Bench ``review`` (all sixteen lanes finishing in one cycle, drops in both phases), ``registers`` (every counter read in both phases at one latency, clear timing), ``workload`` (exactly 666.667 and 24.000). Clocking unit bench.
+   * - DR-3
+     - serious
+     - Three beats are in flight when ``hit_ready`` falls, and a single output register loses two of them.
+     - Two three-beat record buffers ahead of the output register. A lane is granted only with a free buffer, and the context is freed on the third beat's handshake.
+     - Bench ``backpressure`` (``hit_ready`` low in each beat and for 150-cycle stretches, records compared whole), ``review``.
+   * - DR-4
+     - serious
+     - A ray's eight words have no write slots and no holding register, so the first test can read d before it is written.
+     - Ray holding register in each lane, eight reserved port-2 writes a period, a loaded bit a slot, one ray load a lane in 24 cycles.
+     - Bench ``review`` (a ray followed at once by its particle on lanes busy with their other slot). Scheduler test (the checker rejects an overbooked port and a ray load on a compare write).
+   * - DR-5
+     - serious
+     - The throughput window rested on a condition inside the design, and the rate depends on particle order.
+     - The rotation order under which ``LANES``/24 holds is specified. The window is set by register reads a whole number of periods apart. Random order is reported for information.
+     - Bench ``workload`` and ``random``.
+   * - DR-6
+     - serious
+     - A 10 um spine has 364 horizontal tracks on M4 and M6 against about 1,100 wires crossing its centre.
+     - Spine height from a track budget at 70% use of M4 and M6, 43.2 um for 1,100 wires, with the die grown to match.
+     - Trial top global route on an estimated lane outline (no overflow, but 80% of the tracks in use). Top global route on the real lane not run yet.
+   * - DR-7
+     - serious
+     - Any single reset on the divider stops ctl_clk, runs it at the core rate or leaves it unknown.
+     - The divider is cleared only while both resets are asserted, with its gate held open.
+     - Bench ``reset_core``, ``reset_control``, ``reset_random``. Clocking unit bench, also in four-state Icarus. A four-state run of the whole top is not run yet.
+   * - DR-8
+     - serious
+     - Registering ``scan_en`` and scan data at the lane boundary shifts chain data into ``scan_en`` or delays shift and capture in the lanes.
+     - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` cross the lane boundary unregistered.
+     - Scan shift simulation of the routed design and shift-mode timing, both not run yet.
+   * - DR-9
+     - serious
+     - The sizing rule can give 13 or 15 lanes.
+     - ``LANES`` is 12, 14 or 16, chosen from placed cell counts. It is 16.
+     - Run record *Lane sizing*.
+   * - DR-10
+     - minor
+     - A ``null`` particle was both untested and rejected, and a null ``last`` that skips the pipeline releases the record before earlier tests finish.
+     - A null particle takes a normal slot with accept forced low and counts as a test.
+     - Bench ``special`` and ``review`` (a ray of one real particle then a null ``last``, and a ray of a null ``last`` alone).
+   * - DR-11
+     - minor
+     - The constant 0.5 cost two more multiplications, 24 of 24 multiplier slots.
+     - The halving belongs to the unorm16 convert.
+     - Scheduler test (22 multiplications).
+   * - DR-12
+     - minor
+     - Accepts on one lane are 24 cycles apart, so no port-level test reaches the consecutive-insert path.
+     - A queue-level test with inserts on one ray in consecutive cycles.
+     - Queue test.
+   * - DR-13
+     - minor
+     - M6 is horizontal, so stream wires cannot run north on it.
+     - North-south stream wires on M7, with the south pins on M7.
+     - Top global route on the real lane, not run yet.
+   * - DR-14
+     - minor
+     - Two top chains of about 2,200 flip-flops double the shift time.
+     - Chains of at most about 1,000 flip-flops.
+     - Scan chain report of the trial build (lane 4 x 1,004, top 5 x 930). Shift simulation not run yet.
+   * - DR-15
+     - minor
+     - The sizing rule divided a placed-cell target by synthesized counts, though placement adds 8 to 24%.
+     - ``LANES`` from the lane's placed cell count.
+     - Run record *Lane sizing*.
+
+Covering runs
+-------------
+
+Bench runs are the runs of the top-level testbench, selected with
+``+test=``, built with Verilator from the current RTL at the 1,250 ps clock.
+Every bench run checks the port rules in every cycle as well as its own
+cases. The queue test drives the lane's own hit queue and register file, and
+the scheduler test checks the committed schedule and its checker.
+
+.. list-table:: Covering runs
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - run
+     - items
+     - result
+   * - bench ``smoke``
+     - none, the model's first case end to end
+     - pass
+   * - bench ``special``
+     - DR-10, the special cases of the specification
+     - pass
+   * - bench ``errors``
+     - DR-1
+     - pass
+   * - bench ``backpressure``
+     - DR-3
+     - pass, beats held back 68, 32 and 24 cycles
+   * - bench ``workload``
+     - DR-2, DR-5
+     - pass, 784 tests in 1,176 cycles, 666.667 tests per kcycle, 24.000 cycles per lane test, 16 lanes
+   * - bench ``random``
+     - DR-5
+     - pass, 1,426 tests in 7,704 cycles, 185.099 tests per kcycle
+   * - bench ``registers``
+     - DR-1, DR-2
+     - pass, each counter follows its events at one fixed latency in both phases of ctl_clk, and ``ERRORS.unmatched`` is set 2 cycles after the particle's handshake
+   * - bench ``reset_core``
+     - DR-7
+     - pass
+   * - bench ``reset_control``
+     - DR-7
+     - pass
+   * - bench ``reset_random``, seeds 1 and 2
+     - DR-7
+     - pass
+   * - bench ``review``
+     - DR-1, DR-2, DR-3, DR-4, DR-10
+     - pass
+   * - queue test
+     - DR-12
+     - pass, 4,059 cycles, 871 inserts, 611 t_max updates, 44 comparisons decided by the previous cycle's update, no mismatch
+   * - scheduler test
+     - DR-4, DR-11
+     - pass, 13 tests, 8 of them broken schedules that the checker must reject
+   * - clocking unit bench, Verilator and four-state Icarus
+     - DR-2, DR-7
+     - pass
+   * - run record *Lane sizing*
+     - DR-9, DR-15
+     - 16 lanes, the count nearest 336,000 placed cells
+   * - scan chain report of the trial build
+     - DR-14
+     - lane chains of 1,004 flip-flops, top chains of 930
+   * - trial top global route on an estimated lane outline
+     - DR-6
+     - no overflow, 797 of 900 M4 and 461 of 675 M6 tracks at the spine's centre
+   * - scan shift simulation
+     - DR-8, DR-14
+     - not run
+   * - shift-mode timing
+     - DR-8
+     - not run
+   * - top global route on the real lane
+     - DR-6, DR-13
+     - not run
+   * - four-state simulation of the whole top
+     - DR-7
+     - not run
