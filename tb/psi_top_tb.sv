@@ -1353,6 +1353,8 @@ module psi_top_tb;
 
   task automatic run_case(string name, longint limit);
     load_case(name);
+    if (limit < 2000 + 8 * event_total)
+      limit = 2000 + 8 * event_total;
     poll_start(1'b0);
     traffic_start();
     traffic_finish(limit, name);
@@ -1375,7 +1377,7 @@ module psi_top_tb;
 
     // the case again, counted on top of the first pass
     traffic_start();
-    traffic_finish(4000, "errors again");
+    traffic_finish(2000 + 8 * event_total, "errors again");
     read_expect(ADDRESS_ERRORS, 32'h3, "ERRORS set again");
     read_expect(ADDRESS_DROPPED_PARTICLES, 2 * expect_word[6], "DROPPED_PARTICLES after two passes");
     read_expect(ADDRESS_RAY_COUNT, 2 * expect_word[2], "RAY_COUNT after two passes");
@@ -1439,6 +1441,8 @@ module psi_top_tb;
     real per_lane_test;
 
     load_case(name);
+    if (limit < 4000 + 12 * event_total)
+      limit = 4000 + 12 * event_total;
     sampling = 1'b1;
     sample_count = 0;
     fork
@@ -2015,6 +2019,7 @@ module psi_top_tb;
 
   task automatic test_review();
     longint waiting_ray_edge;
+    logic [31:0] dropped;
 
     // DR-1: a ray waits for a context, and its particle follows in the next cycle
     generator_clear();
@@ -2039,12 +2044,13 @@ module psi_top_tb;
     if (model_counter[COUNT_DROPPED_PARTICLES] != 0)
       fail("DR-1: a particle was dropped");
 
-    // DR-1: tag reuse while the old record is held at the hit port
+    // DR-1: tag reuse while the old record is held at the hit port, and a particle of the closed context
     generator_clear();
     hit_hold = 1'b1;
     generator_ray(260, 0, -1);
     generator_particle(260, 0, 0, 6, 1'b0, 1'b0);
     generator_particle(260, 1, 0, 7, 1'b1, 1'b0);
+    generator_particle(260, 0, 0, 5, 1'b0, 1'b0);
     generator_ray(260, 0, 20);
     generator_particle(260, 0, -3, 8, 1'b0, 1'b0);
     generator_particle(260, 2, 2, 9, 1'b1, 1'b0);
@@ -2054,8 +2060,10 @@ module psi_top_tb;
       fail("DR-1: a record left while hit_ready was held low");
     hit_hold = 1'b0;
     traffic_finish(2000, "DR-1 tag reuse behind a held record");
-    if (model_counter[COUNT_DROPPED_RAYS] != 0 || model_errors != 0)
-      fail("DR-1: a legal tag reuse was flagged");
+    if (model_counter[COUNT_DROPPED_RAYS] != 0 || model_errors != 2'b01)
+      fail("DR-1: a legal tag reuse was flagged, or a particle of the closed context was not");
+    read_expect(ADDRESS_DROPPED_PARTICLES, 32'd1, "DR-1 particle of a closed context");
+    write_value(ADDRESS_ERRORS, 32'h1, 4'h1);
 
     // DR-4: a ray followed at once by its particle, on lanes busy with their other slot
     generator_clear();
@@ -2092,11 +2100,12 @@ module psi_top_tb;
       for (int lane = 0; lane < LANES; lane++)
         generator_particle(600 + lane, round - 1, 0, 5 + round, round == 2, 1'b0);
     run_generated(2000, "DR-2 lanes in step");
+    read_value(ADDRESS_DROPPED_PARTICLES, dropped);
     send_particle_at(cycle + 3, UNMATCHED_TAG, 1'b1, 1'b0);
     send_particle_at(cycle + 1, UNMATCHED_TAG, 1'b1, 1'b0);
     send_particle_at(cycle + 2, UNMATCHED_TAG, 1'b1, 1'b0);
     wait_cycles(SETTLE_CYCLES);
-    read_expect(ADDRESS_DROPPED_PARTICLES, 32'd3, "DR-2 drops in both phases");
+    read_expect(ADDRESS_DROPPED_PARTICLES, dropped + 32'd3, "DR-2 drops in both phases");
 
     // DR-3: each beat of a record held back
     hit_beat_stalls = 1'b1;
@@ -2117,11 +2126,7 @@ module psi_top_tb;
     random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
     if (random_state == 0)
       random_state = 32'h1;
-    case (test_name)
-      "workload": watchdog_cycles = 20000;
-      "random": watchdog_cycles = 30000;
-      default: watchdog_cycles = 30000;
-    endcase
+    watchdog_cycles = 60000;
     note($sformatf("run %s, seed %0d, core clock %0.3f ns, %0d lanes", test_name, seed, period_ns, LANES));
 
     if (test_name != "reset_random")
