@@ -21,16 +21,16 @@ Sizing
 336,000, counted as ``LANES`` times the placed cells of one lane plus the
 placed cells of the top's own logic. We set it from the first placements,
 where the lane had 19,114 cells after synthesis and 18,746 after placement,
-and the top 17,792 placed cells of its own.
+and the top 16,748 placed cells of its own.
 
 .. table:: Lane count from the first placement
 
    ======= ===================================== ===============
    LANES   placed cells                          total
    ======= ===================================== ===============
-   12      12 x 18,746 + 17,792                  242,744
-   14      14 x 18,746 + 17,792                  280,236
-   16      16 x 18,746 + 17,792                  317,728
+   12      12 x 18,746 + 16,748                  241,700
+   14      14 x 18,746 + 16,748                  279,192
+   16      16 x 18,746 + 16,748                  316,684
    ======= ===================================== ===============
 
 Sixteen lanes is nearest, so the block has 32 contexts, 69 scan chains

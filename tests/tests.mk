@@ -41,8 +41,11 @@ CI_TOP_BUILD := $(BUILD)/psi_top_ci
 CI_LANE_VIEWS := $(LANE_BUILD)/early
 
 # one corner a session, as write_timing_model mixes corners otherwise
-$(CI_LANE_VIEWS)/psi_lane_%.lib: $(LANE_BUILD)/3_1_global_place.odb flow/lane/early_views.tcl
-	env $(LANE_KIT_ENV) EARLY_VIEW_STAGE=3_1_global_place VIEW_CORNER=$* $(OPENROAD) -log $(LANE_BUILD)/logs/early_views_$*.log flow/lane/early_views.tcl
+EARLY_VIEW_STAGE ?= 3_1_global_place
+$(CI_LANE_VIEWS)/psi_lane_%.lib: $(LANE_BUILD)/$(EARLY_VIEW_STAGE).odb flow/lane/early_views.tcl
+	env $(LANE_KIT_ENV) EARLY_VIEW_STAGE=$(EARLY_VIEW_STAGE) VIEW_CORNER=$* $(OPENROAD) -log $(LANE_BUILD)/logs/early_views_$*.log flow/lane/early_views.tcl
+
+$(CI_LANE_VIEWS)/psi_lane.lef: $(CI_LANE_VIEWS)/psi_lane_typical.lib
 
 .PHONY: ci-top-synth
 ci-top-synth: $(CI_LANE_VIEWS)/psi_lane_slow.lib $(CI_LANE_VIEWS)/psi_lane_fast.lib $(CI_LANE_VIEWS)/psi_lane_typical.lib

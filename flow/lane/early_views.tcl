@@ -1,4 +1,4 @@
-# psi_lane view of one corner from the placed database, for the top's CI
+# psi_lane views of one corner from the placed database, for the top's CI
 # synthesis and early check before the lane is routed; the signed-off views
 # come from the abstract stage.
 source flow/common/checkpoint.tcl
@@ -10,4 +10,7 @@ set clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 file mkdir [file join $build early]
+if {$corner eq "typical"} {
+    write_abstract_lef -bloat_occupied_layers [file join $build early psi_lane.lef]
+}
 write_timing_model [file join $build early psi_lane_$corner.lib]
