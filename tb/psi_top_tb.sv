@@ -1164,6 +1164,17 @@ module psi_top_tb;
     return 16'(quotient);
   endfunction
 
+  // ordered comparison of non-NaN binary32, +0 equal to -0
+  function automatic bit float_less_equal(logic [31:0] a, logic [31:0] b);
+    if (a[30:0] == 0 && b[30:0] == 0)
+      return 1'b1;
+    if (a[31] != b[31])
+      return a[31];
+    if (!a[31])
+      return a[30:0] <= b[30:0];
+    return a[30:0] >= b[30:0];
+  endfunction
+
   function automatic void generator_clear();
     event_total = 0;
     expected_total = 0;
@@ -1173,16 +1184,18 @@ module psi_top_tb;
 
   // t_max below zero stands for infinity
   function automatic void generator_ray(int tag, int t_min, int t_max);
+    generator_ray_words(tag, float_of_integer(t_min), t_max < 0 ? FLOAT_INFINITY : float_of_integer(t_max));
+  endfunction
+
+  function automatic void generator_ray_words(int tag, logic [31:0] t_min, logic [31:0] t_max);
     logic [271:0] ray;
-    logic [31:0] limit;
-    limit = t_max < 0 ? FLOAT_INFINITY : float_of_integer(t_max);
-    ray = {16'(tag), limit, float_of_integer(t_min), FLOAT_ONE, 64'd0, 96'd0};
+    ray = {16'(tag), t_max, t_min, FLOAT_ONE, 64'd0, 96'd0};
     event_word[event_total] = {KIND_RAY, 12'd0, 176'd0, ray};
     event_total = event_total + 1;
     if (tag < TAG_LIMIT && !generator_open[tag]) begin
       generator_open[tag] = 1'b1;
-      generator_t_min[tag] = float_of_integer(t_min);
-      generator_t_max[tag] = limit;
+      generator_t_min[tag] = t_min;
+      generator_t_max[tag] = t_max;
       generator_count[tag] = 0;
       for (int entry = 0; entry < 4; entry++)
         generator_entry[tag][entry] = '0;
@@ -1192,17 +1205,22 @@ module psi_top_tb;
   // A disk of unit axes facing the ray, its centre at (x / 4, y / 4, depth), is met at t = depth.
   function automatic void generator_particle(int tag, int x_quarters, int y_quarters, int depth,
                                              bit last, bit null_particle);
+    generator_particle_words(tag, float_of_quarters(x_quarters), float_of_quarters(y_quarters),
+                             float_of_integer(depth), x_quarters, y_quarters, last, null_particle);
+  endfunction
+
+  // The centre's words are given apart from its quarters so that signed zeros can be placed.
+  function automatic void generator_particle_words(int tag, logic [31:0] x, logic [31:0] y, logic [31:0] t,
+                                                   int x_quarters, int y_quarters, bit last, bit null_particle);
     logic [447:0] particle;
-    logic [31:0] t;
     logic [87:0] entry;
     int position;
     bit accept;
-    t = float_of_integer(depth);
     particle = {22'(random_word()), null_particle, last, 16'(tag), 24'(generator_ident),
                 32'd0, FLOAT_ONE, 32'd0,
                 32'd0, 32'd0, FLOAT_ONE,
                 FLOAT_ONE, 32'd0, 32'd0,
-                t, float_of_quarters(y_quarters), float_of_quarters(x_quarters)};
+                t, y, x};
     event_word[event_total] = {KIND_PARTICLE, 12'd0, particle};
     event_total = event_total + 1;
     entry = {texture_of_quarters(y_quarters), texture_of_quarters(x_quarters), t, 24'(generator_ident)};
@@ -1210,11 +1228,11 @@ module psi_top_tb;
     if (tag >= TAG_LIMIT || !generator_open[tag])
       return;
 
-    accept = !null_particle && generator_t_min[tag] <= t && t <= generator_t_max[tag]
+    accept = !null_particle && float_less_equal(generator_t_min[tag], t) && float_less_equal(t, generator_t_max[tag])
              && x_quarters * x_quarters + y_quarters * y_quarters <= 16;
     if (accept) begin
       position = 0;
-      while (position < generator_count[tag] && generator_entry[tag][position][55:24] <= t)
+      while (position < generator_count[tag] && float_less_equal(generator_entry[tag][position][55:24], t))
         position = position + 1;
       for (int index = 3; index > position; index--)
         generator_entry[tag][index] = generator_entry[tag][index - 1];
@@ -1772,10 +1790,10 @@ module psi_top_tb;
     read_expect(ADDRESS_RAY_COUNT, 32'h2, "rays with a reused tag");
     write_value(ADDRESS_ERRORS, 32'h3, 4'hE);
     read_expect(ADDRESS_ERRORS, 32'h3, "clear without wstrb[0]");
-    write_value(ADDRESS_ERRORS, 32'h1, 4'h1);
-    read_expect(ADDRESS_ERRORS, 32'h2, "clear of unmatched");
     write_value(ADDRESS_ERRORS, 32'h2, 4'h1);
-    read_expect(ADDRESS_ERRORS, 32'h0, "clear of tag_reuse");
+    read_expect(ADDRESS_ERRORS, 32'h1, "clear of tag_reuse");
+    write_value(ADDRESS_ERRORS, 32'h1, 4'h1);
+    read_expect(ADDRESS_ERRORS, 32'h0, "clear of unmatched");
     expected_record[0] = {368'd0, 16'h0055};
     expected_taken[0] = 1'b0;
     expected_total = 1;
@@ -1824,14 +1842,24 @@ module psi_top_tb;
     wait_cycles(300);
     if (records_received == 0)
       fail("no record before the core reset");
-    reset_core(8);
     poll_stop();
+    fork
+      begin
+        axi_write(ADDRESS_ERRORS, 32'h3, 4'h1, 0, 6, done);
+        if (!done)
+          fail("clear across the core reset did not complete");
+      end
+    join_none
+    wait_cycles(2);
+    reset_core(8);
     @(drive_point);
 
     // first cycle after the reset
     traffic_abort();
     start_random_traffic(30, 100);
     read_value(ADDRESS_STATUS, data);
+    if (last_read_edge > release_edge + 4)
+      fail("the read after the core reset was not presented in its first control cycle");
     traffic_finish(6000, "traffic after the core reset");
     check_registers("after the core reset", 1'b0);
 
@@ -1901,10 +1929,19 @@ module psi_top_tb;
     traffic_start();
     poll_start(1'b0);
     wait_cycles(300);
-    reset_control(4);
+
+    // the poller's transfers in flight are abandoned
+    control_step();
+    s_axi_aresetn = 1'b0;
+    poll_enable = 1'b0;
+    repeat (4)
+      control_step();
+    s_axi_aresetn = 1'b1;
     poll_stop();
     control_step();
     read_expect(ADDRESS_ERRORS, 32'h1, "flag kept over the control reset");
+    if (last_read_edge > control_release_edge + 4)
+      fail("the read after the control reset was not presented in its first control cycle");
     traffic_finish(6000, "traffic through the control reset");
     check_registers("after the control reset", 1'b0);
 
@@ -2091,6 +2128,18 @@ module psi_top_tb;
     generator_ray(501, 0, -1);
     generator_particle(501, 0, 0, 1, 1'b1, 1'b1);
     run_generated(2000, "DR-10 null particles");
+
+    // signed zeros: t of -0 against a t_min of +0, t of +0 against -0, and both at t_max
+    generator_clear();
+    generator_ray_words(520, 32'h0000_0000, FLOAT_INFINITY);
+    generator_particle_words(520, 32'h8000_0000, 32'h8000_0000, 32'h8000_0000, 0, 0, 1'b1, 1'b0);
+    generator_ray_words(521, 32'h8000_0000, FLOAT_INFINITY);
+    generator_particle_words(521, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000, 0, 0, 1'b1, 1'b0);
+    generator_ray_words(522, 32'h8000_0000, 32'h8000_0000);
+    generator_particle_words(522, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000, 0, 0, 1'b1, 1'b0);
+    generator_ray_words(523, 32'h0000_0000, 32'h0000_0000);
+    generator_particle_words(523, 32'h8000_0000, 32'h8000_0000, 32'h8000_0000, 0, 0, 1'b1, 1'b0);
+    run_generated(2000, "signed zeros");
 
     // DR-2: lanes in step, so that tests finish in one cycle, and events in both clock phases
     generator_clear();
