@@ -36,7 +36,6 @@ $(eval $(call unpack_liberty,$(LANE_BUILD)))
 LANE_KIT_ENV = \
     LEVEL_BUILD=$(LANE_BUILD) \
     DESIGN_NAME=psi_lane \
-    NUM_CORES=$(NUM_CORES) \
     TECH_LEF=$(TECH_LEF) \
     CELL_LEFS="$(CELL_LEFS)" \
     SLOW_LIBERTY="$(LANE_SLOW_LIBERTY)" \
@@ -48,8 +47,8 @@ LANE_KIT_ENV = \
     FREE_CASE_PORTS=
 
 LANE_SDC := constraints/psi_lane/func.sdc constraints/psi_lane/shift.sdc constraints/psi_lane/scan.sdc
-LANE_COMMON := flow/common/checkpoint.tcl flow/common/scan.tcl flow/common/checks.tcl flow/common/reports.tcl $(LANE_SDC)
-OPENROAD = openroad -exit -no_init -threads $(NUM_CORES)
+LANE_COMMON := flow/common/checkpoint.tcl flow/common/scan.tcl flow/common/checks.tcl flow/common/regions.tcl flow/common/reports.tcl $(LANE_SDC)
+OPENROAD = NUM_CORES=$(NUM_CORES) openroad -exit -no_init -threads $(NUM_CORES)
 
 # synthesis
 # Flip-flops are DFFHQNx1 and the like, which have scan twins, so DFFHQx4 is
@@ -86,7 +85,7 @@ LANE_FLOORPLAN_ENV = \
     TAP_CELL=TAPCELL_ASAP7_75t_L \
     PIN_ORDER="load_valid load_kind load_slot load_data clk rst_n scan_en scan_in scan_out rec_grant rec_request rec_valid credit test_done rec_data" \
     UNIT_ORDER="psi_fmul psi_regfile psi_fadd" \
-    UNIT_DENSITY=0.7
+    UNIT_DENSITY=0.6
 
 # Each stage's stamp hashes the previous stamp, its script and its settings,
 # and the previous database is only an order-only prerequisite.

@@ -1,6 +1,7 @@
 # psi_lane clock tree and repair
 source flow/common/checkpoint.tcl
 source flow/common/checks.tcl
+source flow/common/regions.tcl
 source flow/common/reports.tcl
 load_checkpoint 3_2_place
 read_flow_constraints
@@ -15,6 +16,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -balance_levels \
     -repair_clock_nets
+join_unit_groups
 detailed_placement
 
 # Port budgets count from the mean clock arrival at the registers, which
@@ -25,6 +27,7 @@ estimate_parasitics -placement
 
 # setup and hold at both corners
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+join_unit_groups
 detailed_placement
 global_connect
 check_placement -verbose

@@ -7,10 +7,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 if {![grt::have_routes]} {
     read_guides [file join $build 5_1_global_route.guide]
 }
-lassign [split $::env(SIGNAL_LAYERS) -] bottom top
 detailed_route \
-    -bottom_routing_layer $bottom \
-    -top_routing_layer $top \
     -output_drc [report_file 5_2_route_drc.rpt] \
     -droute_end_iter 64 \
     -verbose 1

@@ -1,6 +1,7 @@
 # psi_lane global route and repair
 source flow/common/checkpoint.tcl
 source flow/common/checks.tcl
+source flow/common/regions.tcl
 source flow/common/reports.tcl
 load_checkpoint 4_cts
 set clock_tree_built 1
@@ -17,6 +18,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 global_route -start_incremental
+join_unit_groups
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 5_1_congestion_repair.rpt]
 global_connect

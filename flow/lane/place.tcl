@@ -1,6 +1,7 @@
 # psi_lane placement repair and detailed placement
 source flow/common/checkpoint.tcl
 source flow/common/checks.tcl
+source flow/common/regions.tcl
 source flow/common/reports.tcl
 load_checkpoint 3_1_global_place
 read_flow_constraints
@@ -15,6 +16,7 @@ unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 repair_design
 set_case_analysis 0 [get_ports $::env(SCAN_ENABLE)]
 
+join_unit_groups
 detailed_placement
 estimate_parasitics -placement
 
@@ -22,9 +24,11 @@ estimate_parasitics -placement
 # Legalizing the repaired cells cost up to 60 ps, so we repair with a margin
 # and repair again after legalizing, when few cells move.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+join_unit_groups
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -verbose
+join_unit_groups
 detailed_placement
 optimize_mirroring
 global_connect
