@@ -529,6 +529,76 @@ class VectorCases(unittest.TestCase):
             self.assertEqual([f"{record:096x}" for record in block.records], records, name)
             self.assertEqual(block.registers(), expect[2:], name)
 
+    def test_special_sections_reach_every_lane(self):
+        # A ray takes the lowest free context, and a closed context may free at any time,
+        # so a ray's slot is known only when a never used slot 0 context is left or every
+        # context it could take is in one slot.
+        events = [int(line, 16) for line in read_hex(self.CASES / "special" / "events.hex")]
+        lanes = vectors.LANES
+        open_slot = {}
+        fresh = lanes
+        runs = []
+        content = {}
+        for word in events:
+            if word >> 460 == vectors.KIND_RAY:
+                tag = (word >> 256) & 0xFFFF
+                taken = list(open_slot.values())
+                slots = [slot for slot in (0, 1) if taken.count(slot) < lanes]
+                if fresh > 0:
+                    slot = 0
+                    fresh -= 1
+                else:
+                    self.assertEqual(len(slots), 1, f"ray {tag:#x} may take either slot")
+                    slot = slots[0]
+                open_slot[tag] = slot
+                if not runs or len(runs[-1][1]) == lanes:
+                    runs.append((slot, []))
+                self.assertEqual(runs[-1][0], slot, f"ray {tag:#x} leaves its run's slot")
+                runs[-1][1].append(tag)
+                content[tag] = [word & ((1 << 256) - 1)]
+                # the rays of a run hold distinct contexts, one in every lane
+                if len(runs[-1][1]) == lanes:
+                    self.assertTrue(all(tag in open_slot for tag in runs[-1][1]))
+            else:
+                tag = (word >> 408) & 0xFFFF
+                content[tag].append(word & ~(((1 << 40) - 1) << 384))
+                if (word >> 424) & 1:
+                    del open_slot[tag]
+
+        self.assertEqual(len(runs[-1][1]), lanes)
+        self.assertEqual([slot for slot, _ in runs], [index % 2 for index in range(len(runs))])
+        for _, tags in runs:
+            self.assertTrue(all(content[tag] == content[tags[0]] for tag in tags))
+
+    def test_axis_probes_show_the_operation(self):
+        for section in (vectors.FIRST_PROBES, vectors.SECOND_PROBES, vectors.ADDER_PROBES):
+            ray = Ray(section.origin, section.direction, section.t_min, section.t_max, 1)
+            for step in section.steps:
+                centre, normal, axis_a, axis_b = step.words
+                result = psi_model.intersect(ray, Particle(centre, normal, axis_a, axis_b, 1, 1))
+                self.assertEqual(result.accept, step.accept)
+                if step.accept:
+                    terms = [fp32.fmul(centre[axis], normal[axis]) for axis in range(3)]
+                    num = fp32.fadd(fp32.fadd(terms[0], terms[1]), terms[2])
+                    scale = Fraction(read_float(section.direction[2]))
+                    self.assertEqual(Fraction(read_float(result.t)), Fraction(read_float(num)) / scale,
+                                     " ".join(f"{word:08x}" for word in centre))
+
+    def test_sticky_probes(self):
+        # the final sum of the first two lies halfway between neighbours
+        for centre, normal, _, _ in (vectors.STICKY_SECOND, vectors.STICKY_FIRST):
+            first = fp32.fadd(fp32.fmul(centre[0], normal[0]), fp32.fmul(centre[1], normal[1]))
+            second = fp32.fmul(centre[2], normal[2])
+            exact = Fraction(read_float(first)) + Fraction(read_float(second))
+            rounded = Fraction(read_float(fp32.fadd(first, second)))
+            self.assertEqual(abs(exact - rounded), Fraction(1, 2 ** 25))
+
+        # the smaller operand of the third has its lowest set bit 18, below the round bit
+        smaller = vectors.STICKY_BIT[0][0]
+        significand = (smaller & 0x7FFFFF) | 0x800000
+        self.assertEqual(significand & -significand, 1 << 18)
+        self.assertGreater(fp32.exponent(binary32(1.0)) - fp32.exponent(smaller), 20)
+
     def test_workload_rotation(self):
         events = [int(line, 16) for line in read_hex(self.CASES / "workload" / "events.hex")]
         kinds = [word >> 460 for word in events]
