@@ -1085,6 +1085,7 @@ module psi_top_tb;
     if (handle == 0) begin
       fail($sformatf("cannot open %s", path));
       finish_run();
+      return;
     end
     $fclose(handle);
     $readmemh(path, event_word);
@@ -1093,6 +1094,7 @@ module psi_top_tb;
     if (handle == 0) begin
       fail($sformatf("cannot open %s", path));
       finish_run();
+      return;
     end
     $fclose(handle);
     $readmemh(path, expected_record);
@@ -1101,6 +1103,7 @@ module psi_top_tb;
     if (handle == 0) begin
       fail($sformatf("cannot open %s", path));
       finish_run();
+      return;
     end
     $fclose(handle);
     $readmemh(path, expect_word);
@@ -1110,6 +1113,7 @@ module psi_top_tb;
     if (event_total <= 0 || event_total > EVENT_LIMIT || expected_total > RECORD_LIMIT) begin
       fail($sformatf("case %s: %0d events and %0d records do not fit the bench", name, event_total, expected_total));
       finish_run();
+      return;
     end
     for (int index = 0; index < event_total; index++) begin
       if (event_word[index][459:448] != 0)
