@@ -17,12 +17,12 @@ include flow/top.mk
 # layout pictures for the README, made from each level's latest placed database
 PICTURE_LEVELS ?= psi_lane psi_top
 PICTURE_STAGE ?= 3_2_place
+PICTURE_BUILD_psi_lane ?= $(BUILD)/psi_lane
+PICTURE_BUILD_psi_top ?= $(BUILD)/psi_top
 
 .PHONY: pictures
 pictures:
 	mkdir -p $(BUILD)/pictures doc/images
-	for level in $(PICTURE_LEVELS); do \
-	  PICTURE_DB=$(BUILD)/$$level/$(PICTURE_STAGE).odb PICTURE_BOXES=$(BUILD)/pictures/$$level.boxes \
-	    openroad -exit -no_init flow/common/picture_boxes.tcl > $(BUILD)/pictures/$$level.log 2>&1 || exit 1; \
-	  $(PYTHON_EXE) flow/common/picture.py $(BUILD)/pictures/$$level.boxes doc/images/$$level.png 600 || exit 1; \
-	done
+	$(foreach level,$(PICTURE_LEVELS),PICTURE_DB=$(PICTURE_BUILD_$(level))/$(PICTURE_STAGE).odb PICTURE_BOXES=$(BUILD)/pictures/$(level).boxes \
+	    openroad -exit -no_init flow/common/picture_boxes.tcl > $(BUILD)/pictures/$(level).log 2>&1 && \
+	  $(PYTHON_EXE) flow/common/picture.py $(BUILD)/pictures/$(level).boxes doc/images/$(level).png 600 &&) true

@@ -51,15 +51,16 @@
     "instance": "dut.gen_lane[0].u_lane",
     "plusargs": [
       "+test=smoke",
+      "+test=workload",
+      "+test=random",
       "+test=special",
       "+test=errors",
       "+test=backpressure",
-      "+test=workload",
-      "+test=random",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_control",
-      "+test=reset_random",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2",
       "+test=review"
     ]
   },

@@ -56,15 +56,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=smoke",
+      "+test=workload",
+      "+test=random",
       "+test=special",
       "+test=errors",
       "+test=backpressure",
-      "+test=workload",
-      "+test=random",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_control",
-      "+test=reset_random",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2",
       "+test=review"
     ]
   },
@@ -77,11 +78,13 @@
   "inc": [],
   "spec": "doc/specification.rst",
   "model": "model/psi_model.py",
-  "macros": ["psi_lane"],
+  "macros": [
+    "psi_lane"
+  ],
   "platform": "asap7",
   "goal": {
     "figure": "bench_tests_per_kcycle",
-    "claimed": 500
+    "claimed": 666.667
   },
   "lineage": {
     "kind": "own",

@@ -44,7 +44,9 @@ def main(boxes_path, png_path, width):
         view.insert_layer(view.end_layers(), node)
     view.max_hier()
     view.zoom_fit()
-    view.save_image(png_path, width, int(width * top.bbox().height() / max(top.bbox().width(), 1)))
+    box = top.bbox()
+    scale = width / max(box.width(), box.height())
+    view.save_image(png_path, int(box.width() * scale), int(box.height() * scale))
     print(png_path + ": " + ", ".join(sorted(layers)[:20]))
 
 
