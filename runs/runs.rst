@@ -17,11 +17,15 @@ before global routing. Commits are the repository's at the time of the run.
    top-place-1           psi_top    detailed place -122.3    -827.9    +14.8                    87,534.5    17,792   2f1fead
    top-place-2           psi_top    detailed place +80.4     0.0       +15.0                    87,385.6    16,748   4ce6df2
    top-place-3           psi_top    detailed place +104.0    0.0       +15.3                                19,858   0190690
+   lane-place-3          psi_lane   detailed place +9.8      0.0                                2,995.2     18,797   26d4171
+   top-place-4           psi_top    detailed place +115.1    0.0       +15.0                    90,779.5    17,090   62771da
    ===================== ========== ============== ========= ========= ========= ======== ===== =========== ======== =========================
 
 The top's cells are its own, and its area includes the lanes' outlines.
 top-place-1 and top-place-2 read a lane abstract of the estimated outline
 (51.84 x 101.79 um), written only into the build folder; top-place-3 read
-views written from the placed lane of lane-place-2 (63.02 x 87.21 um). The
+views written from the placed lane of lane-place-2 (63.02 x 87.21 um), and
+top-place-4 views from lane-place-3 (52.65 x 104.22 um, the outline for two
+rows of eight lanes about the 43.2 um spine). The
 records are sizing.rst (the lane count), lane_placement.rst and
 top_placement.rst.

@@ -39,3 +39,23 @@ and 461 of 675 M6 tracks across the spine's centre.
 
 Not run here: the top's clock tree, routing, the lanes' real routed views,
 and every sign-off timing check.
+
+Sixteen lanes on the derived outline
+------------------------------------
+
+With the lane's outline derived from two rows of eight about the 43.2 um
+spine (lane-place-3, 52.65 x 104.22 um, placed WNS +9.8 ps), the top's
+floorplan gives a die of 507.6 x 253.8 um, exactly 2:1, with 11.718 um
+channels and the 43.2 um spine. The floorplan check passes every item, among
+them the channels, the spine against its budget of 43.10 um for 1,100 wires,
+the south pin order on M7 and the mirrored south row::
+
+    [INFO FLW-0021] die: 507.600 x 253.800 um, lanes 52.650 x 104.220 um, channel 11.718 um, spine 43.200 um
+    pass: spine 43.200 um against a budget of 43.10 um for 1100 wires
+    pass: south pins run west to east in list order; out of order:
+
+top-place-4 then placed at +115.1 ps WNS at SS with no failing endpoint, and
+17,090 cells of the top's own, so the block totals 16 x 18,797 + 17,090 =
+317,842 placed cells. The lane views of this run were written from the
+placed lane with estimated parasitics (the CI's early views), not from a
+routed lane.
