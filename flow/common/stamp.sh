@@ -1,6 +1,5 @@
 #!/bin/sh
-# Rewrites the stamp only when the hash of the stage's inputs changes, so make
-# redoes a stage for new content and not for new dates.
+# Stage stamp, rewritten only when the hash of the stage's inputs changes
 set -e
 
 stamp=$1
