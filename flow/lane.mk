@@ -158,10 +158,11 @@ lane_check_floorplan = env $(LANE_KIT_ENV) $(LANE_FLOORPLAN_ENV) $(LANE_ROUTE_EN
 lane-check-floorplan:
 	$(call lane_check_floorplan,$(LANE_CHECK_DB))
 
-# CI subset: through global placement, where an SDC name that matches
-# nothing, an unconstrained endpoint or an open supply pin stops the stage
+# CI subset: through detailed placement, where an SDC name that matches
+# nothing, an unconstrained endpoint or an open supply pin stops a stage, and
+# the floorplan check judges legal cells rather than global placement's
 .PHONY: lane-ci
-lane-ci: $(LANE_BUILD)/3_1_global_place.odb
+lane-ci: $(LANE_BUILD)/3_2_place.odb
 	$(call lane_check_floorplan,$<)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-abstract lane
@@ -173,6 +174,9 @@ lane-route: $(LANE_BUILD)/5_2_route.odb
 lane-final: $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds
 lane-abstract: $(LANE_VIEWS) $(LANE_BUILD)/psi_lane.lef
 lane: lane-final lane-abstract
+
+# A stage that fails after writing its database must not leave it standing.
+.DELETE_ON_ERROR:
 
 .PHONY: FORCE
 FORCE:

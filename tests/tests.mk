@@ -31,8 +31,8 @@ signoff-function:
 	signoff run signoff/psi_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci-top-function
 
 # constraints and taps before routing
-early: $(LANE_BUILD)/3_1_global_place.odb ci-top-synth
-	signoff run signoff/psi_lane.toml --early $(LANE_BUILD)/3_1_global_place.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci-lane-early
+early: $(LANE_BUILD)/3_2_place.odb ci-top-synth
+	signoff run signoff/psi_lane.toml --early $(LANE_BUILD)/3_2_place.odb -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci-lane-early
 	signoff run signoff/psi_top.toml --early $(CI_TOP_BUILD)/1_synth.v -D lane_views=$(CI_LANE_VIEWS) -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci-top-early
 
 # The top's CI synthesis reads a lane view from the placed lane, since the
@@ -41,7 +41,7 @@ CI_TOP_BUILD := $(BUILD)/psi_top_ci
 CI_LANE_VIEWS := $(LANE_BUILD)/early
 
 # one corner a session, as write_timing_model mixes corners otherwise
-EARLY_VIEW_STAGE ?= 3_1_global_place
+EARLY_VIEW_STAGE ?= 3_2_place
 $(CI_LANE_VIEWS)/psi_lane_%.lib: $(LANE_BUILD)/$(EARLY_VIEW_STAGE).odb flow/lane/early_views.tcl
 	env $(LANE_KIT_ENV) EARLY_VIEW_STAGE=$(EARLY_VIEW_STAGE) VIEW_CORNER=$* $(OPENROAD) -log $(LANE_BUILD)/logs/early_views_$*.log flow/lane/early_views.tcl
 

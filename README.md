@@ -34,24 +34,26 @@ under Results.
 
 ## Results
 
-Figures are from commit 0190690 and the runs it names, at SS (0.63 V, 100 C)
-with 5% derates and 30 ps setup uncertainty. Both levels are placed; neither
-is routed, and the block is not signed off.
+Figures are from commit 62771da and the runs named in `runs/runs.rst`, at SS
+(0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty. Both levels are
+placed; neither is routed, and the block is not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, lane | 1,250 ps at SS, placed WNS no worse than -62 ps | -21.3 ps WNS, -63.2 ps TNS (placed, ideal clocks) | lane-place-2 |
-| core clock, top | 1,250 ps at SS | +80.4 ps WNS (placed, ideal clocks, estimated lane view) | top-place-2 |
+| core clock, lane | 1,250 ps at SS, placed WNS no worse than -62 ps | +9.8 ps WNS, 0 TNS (placed, ideal clocks) | lane-place-3 |
+| core clock, top | 1,250 ps at SS | +115.1 ps WNS (placed, ideal clocks, lane views from the placed lane) | top-place-4 |
 | hold at SS and FF | no negative slack | not measured (no clock tree at the top) | |
 | throughput | `LANES`/24 tests per cycle | 666.7 tests per 1,000 cycles, 24 cycles per lane test | bench `+test=workload` |
 | random particle order | for information | 185.1 tests per 1,000 cycles | bench `+test=random` |
-| lane count | 12, 14 or 16, nearest 336,000 placed cells | 16 lanes, 316,684 placed cells | runs/sizing.rst |
-| lane starting utilization | 56% | 56.2% | lane-place-2 |
-| SLVT share | at most 28% of cells | lane 2.7%, top 0.0% | lane-place-2, top-place-2 |
-| channels between lanes | at most 12 um | 11.2 um | top-place-2 |
+| lane count | 12, 14 or 16, nearest 336,000 placed cells | 16 lanes; 317,842 placed cells | runs/sizing.rst, top-place-4 |
+| lane starting utilization | 56% | core sized at 56%, 57.3% after placement | lane-place-3 |
+| SLVT share | at most 28% of cells | lane 2.1%, top 0.0% | lane-place-3, top-place-4 |
+| outline | 2:1, long edge south | 507.6 x 253.8 um (trial; not frozen) | top-place-4 |
+| channels between lanes | at most 12 um | 11.718 um | top-place-4 |
+| spine | track budget at 70% of M4 and M6 | 43.2 um for 1,100 wires | top-place-4 |
 | routing layers | lane M1 to M5, top M1 to M7 | set in the flow, not yet routed | |
 | static IR drop | 3% per rail (lane 1%, top 2%) | not analysed | |
-| bench | every run passes | 11 of 11 runs pass | `signoff run --only bench` |
+| bench | every run passes | 12 of 12 runs pass | `signoff run --only bench` |
 | mutants, lane | 26 of 30, 14 of 20 in control | passed | `signoff run --only mutants` |
 | mutants, top | 26 of 30, 14 of 20 in control | 21 of 30 (open), control passed | `signoff run --only mutants` |
 
@@ -67,9 +69,6 @@ Open, each listed in `tb/pending` or `signoff/pending` where the sign-off
 command reports it:
 
 - The top's mutant score (21 of 30 against 26).
-- The lane's outline is being re-derived for two rows of eight lanes about
-  the 43.2 um spine. The lane of lane-place-2 is 63 x 87 um, which would
-  leave a 118.8 um spine, so the top's floorplan check fails on it.
 - Clock trees, routing, GDS, abstracts from the routed lane, scan chain
   stitching checked by a shift simulation, the four-state simulation, flat
   timing, IR drop, DRC and LVS have not run. No full `signoff run` has been
