@@ -55,20 +55,19 @@ placed; neither is routed, and the block is not signed off.
 | static IR drop | 3% per rail (lane 1%, top 2%) | not analysed | |
 | bench | every run passes | 12 of 12 runs pass | `signoff run --only bench` |
 | mutants, lane | 26 of 30, 14 of 20 in control | passed | `signoff run --only mutants` |
-| mutants, top | 26 of 30, 14 of 20 in control | 21 of 30 (open), control passed | `signoff run --only mutants` |
+| mutants, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control | `signoff run --only mutants` |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its vectors, the full
-RTL of both levels, the top-level testbench (every run passes), the lane's
-mutant check, both levels' constraints by mode, the flow through placement
+RTL of both levels, the top-level testbench (every run passes), the mutant
+checks of both levels, both levels' constraints by mode, the flow through placement
 for both levels with scan flip-flops swapped in, the lane count, and placed
 timing of both levels at the real clock.
 
-Open, each listed in `tb/pending` or `signoff/pending` where the sign-off
-command reports it:
+Open (no check that CI runs fails, so `tb/pending` and `signoff/pending` are
+empty and absent):
 
-- The top's mutant score (21 of 30 against 26).
 - Clock trees, routing, GDS, abstracts from the routed lane, scan chain
   stitching checked by a shift simulation, the four-state simulation, flat
   timing, IR drop, DRC and LVS have not run. No full `signoff run` has been
@@ -94,7 +93,7 @@ checkout, for example `ln -s /var/cache/psi-build build`.
 This runs the model's and the scheduler's tests, the arithmetic unit
 benches, the queue test of consecutive inserts, the lane bench, the top's
 unit benches, `signoff run --only lock,design,bench,mutants` on both levels,
-the lane's flow through global placement with its floorplan check, and
+the lane's flow through detailed placement with its floorplan check, and
 `signoff run --early` on both levels. CI runs it through `.ci/run`.
 
 ## Building
