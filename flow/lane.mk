@@ -141,11 +141,14 @@ $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/common/gds.py
 	    -rd def_file=$(LANE_BUILD)/6_final.def -rd gds_file=$@ \
 	    -r flow/common/gds.py > $(LANE_BUILD)/logs/6_gds.log 2>&1
 
-# abstract for the top: the LEF with the typical view, each view in a session of its own
+# abstract for the top: the LEF with the typical view, each view in a session
+# of its own; LANE_ABSTRACT_SOURCE=4_cts gives the top early views
+LANE_ABSTRACT_SOURCE ?= 6_final
 LANE_VIEWS := $(LANE_BUILD)/psi_lane_slow.lib $(LANE_BUILD)/psi_lane_typical.lib $(LANE_BUILD)/psi_lane_fast.lib
 
-$(LANE_BUILD)/psi_lane_%.lib: $(LANE_BUILD)/6_final.odb flow/lane/abstract.tcl
-	env $(LANE_KIT_ENV) VIEW_CORNER=$* $(OPENROAD) -log $(LANE_BUILD)/logs/7_abstract_$*.log flow/lane/abstract.tcl
+$(LANE_BUILD)/psi_lane_%.lib: $(LANE_BUILD)/$(LANE_ABSTRACT_SOURCE).odb flow/lane/abstract.tcl
+	env $(LANE_KIT_ENV) VIEW_CORNER=$* ABSTRACT_SOURCE=$(LANE_ABSTRACT_SOURCE) \
+	    $(OPENROAD) -log $(LANE_BUILD)/logs/7_abstract_$*.log flow/lane/abstract.tcl
 
 $(LANE_BUILD)/psi_lane.lef: $(LANE_BUILD)/psi_lane_typical.lib
 

@@ -15,11 +15,15 @@ save_checkpoint 6_final
 write_def [file join $build 6_final.def]
 write_verilog [file join $build 6_final.v]
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [file join $build 6_final.spef]
 
 set clock_tree_built 1
 read_flow_constraints
+foreach corner {slow fast} {
+    read_spef -corner $corner [file join $build 6_final.spef]
+}
 report_stage_cells 6_final
 report_stage_timing 6_final
 report_stage_units 6_final
