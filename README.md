@@ -34,7 +34,7 @@ under Results.
 
 ## Results
 
-Figures are from commit 62771da and the runs named in `runs/runs.rst`, at SS
+Figures are from commit 62771da (CI passed on commit 194e37f) and the runs named in `runs/runs.rst`, at SS
 (0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty. Both levels are
 placed; neither is routed, and the block is not signed off.
 
@@ -68,10 +68,12 @@ timing of both levels at the real clock.
 Open (no check that CI runs fails, so `tb/pending` and `signoff/pending` are
 empty and absent):
 
-- Clock trees, routing, GDS, abstracts from the routed lane, scan chain
-  stitching checked by a shift simulation, the four-state simulation, flat
-  timing, IR drop, DRC and LVS have not run. No full `signoff run` has been
-  made on either level.
+- The lane's clock tree and global route have been run by the flow but not
+  yet recorded or judged. The top's clock tree, routing of both levels, GDS,
+  abstracts from the routed lane, a shift simulation through the stitched
+  chains, the four-state simulation of the whole top, flat timing, IR drop,
+  DRC and LVS have not run. No full `signoff run` has been made on either
+  level.
 - RTL freeze has not been declared, so the outline is not fixed.
 
 ## Tools
