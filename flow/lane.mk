@@ -122,7 +122,8 @@ LANE_ROUTE_ENV = \
     HOLD_MARGIN=10 \
     SIGNAL_LAYERS=M2-M5 \
     CLOCK_LAYERS=M4-M5 \
-    LAYER_ADJUSTMENT=0.25
+    LAYER_ADJUSTMENTS="M2 0.3 M3 0.25 M4 0.25 M5 0.25" \
+    ROUTE_PASSES=8
 
 $(eval $(call lane_stage,4_cts,$(LANE_BUILD)/3_2_place.hash,$$(LANE_ROUTE_ENV),cts,$(LANE_BUILD)/3_2_place.odb))
 $(eval $(call lane_stage,5_1_global_route,$(LANE_BUILD)/4_cts.hash,$$(LANE_ROUTE_ENV),global_route,$(LANE_BUILD)/4_cts.odb))

@@ -9,7 +9,7 @@ if {![grt::have_routes]} {
 }
 detailed_route \
     -output_drc [report_file 5_2_route_drc.rpt] \
-    -droute_end_iter 64 \
+    -droute_end_iter $::env(ROUTE_PASSES) \
     -verbose 1
 
 save_checkpoint 5_2_route

@@ -7,7 +7,9 @@ load_checkpoint 2_3_scan
 read_flow_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 
-global_placement -density $::env(PLACE_DENSITY) -timing_driven
+# The 595 pins of the south edge and the intake behind them crowd the
+# lowest rows, so placement is driven by routability as well.
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -routability_driven
 
 # chains by location
 set scan_ins {}

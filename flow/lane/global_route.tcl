@@ -9,7 +9,10 @@ read_flow_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(LAYER_ADJUSTMENT)
+# M2 loses more to the rails and pin access than the kit's flat 0.25 allows.
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 pin_access
 global_route -congestion_report_file [report_file 5_1_congestion.rpt] -verbose
 
