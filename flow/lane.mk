@@ -122,12 +122,11 @@ LANE_ROUTE_ENV = \
     HOLD_MARGIN=10 \
     SIGNAL_LAYERS=M2-M5 \
     CLOCK_LAYERS=M4-M5 \
-    LAYER_ADJUSTMENTS="M2 0.3 M3 0.25 M4 0.25 M5 0.25" \
-    ROUTE_PASSES=8
+    LAYER_ADJUSTMENTS="M2 0.3 M3 0.25 M4 0.25 M5 0.25"
 
 $(eval $(call lane_stage,4_cts,$(LANE_BUILD)/3_2_place.hash,$$(LANE_ROUTE_ENV),cts,$(LANE_BUILD)/3_2_place.odb))
 $(eval $(call lane_stage,5_1_global_route,$(LANE_BUILD)/4_cts.hash,$$(LANE_ROUTE_ENV),global_route,$(LANE_BUILD)/4_cts.odb))
-$(eval $(call lane_stage,5_2_route,$(LANE_BUILD)/5_1_global_route.hash,$$(LANE_ROUTE_ENV),detail_route,$(LANE_BUILD)/5_1_global_route.odb))
+$(eval $(call lane_stage,5_2_route,$(LANE_BUILD)/5_1_global_route.hash,$$(LANE_ROUTE_ENV) ROUTE_PASSES=30,detail_route,$(LANE_BUILD)/5_1_global_route.odb))
 
 # fill, final views and GDS
 LANE_FINISH_ENV = \

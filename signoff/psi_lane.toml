@@ -1,4 +1,4 @@
-include = "signoff/psi_lane.limits.toml"
+include = ["signoff/psi_lane.limits.toml", "signoff/psi_lane.sources.toml"]
 design = "designs/psi_lane.json"
 
 [files]

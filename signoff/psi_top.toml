@@ -1,4 +1,4 @@
-include = "signoff/psi_top.limits.toml"
+include = ["signoff/psi_top.limits.toml", "signoff/psi_top.sources.toml"]
 design = "designs/psi_top.json"
 patience = 4
 
