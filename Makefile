@@ -13,6 +13,9 @@ all: place
 include flow/lane.mk
 include flow/top.mk
 -include tests/tests.mk
+include checks/checks_timing.mk
+include checks/checks_sim.mk
+include flow/signoff.mk
 
 # layout pictures for the README, made from each level's latest placed database
 PICTURE_LEVELS ?= psi_lane psi_top

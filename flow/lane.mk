@@ -79,6 +79,8 @@ LANE_FLOORPLAN_ENV = \
     LANES_PER_ROW=$(LANES_PER_ROW) \
     LANE_CHANNEL=12 \
     SPINE_HEIGHT=43.2 \
+    STRAP_OFFSET=1.5 \
+    STRAP_PITCH=5.4 \
     CORE_MARGIN=0.54 \
     PIN_MARGIN=1.08 \
     KIT_TRACKS=$(ASAP7_KIT)/openRoad/make_tracks.tcl \
@@ -100,7 +102,7 @@ endef
 
 $(eval $(call lane_stage,2_1_floorplan,$(LANE_BUILD)/1_synth.v,$$(LANE_FLOORPLAN_ENV),floorplan,$(LANE_BUILD)/1_synth.v))
 
-$(eval $(call lane_stage,2_2_pdn,$(LANE_BUILD)/2_1_floorplan.hash,STRAP_PITCH=5.4,pdn,$(LANE_BUILD)/2_1_floorplan.odb))
+$(eval $(call lane_stage,2_2_pdn,$(LANE_BUILD)/2_1_floorplan.hash,$$(LANE_FLOORPLAN_ENV),pdn,$(LANE_BUILD)/2_1_floorplan.odb))
 $(eval $(call lane_stage,2_3_scan,$(LANE_BUILD)/2_2_pdn.hash,,scan_swap,$(LANE_BUILD)/2_2_pdn.odb))
 
 # placement

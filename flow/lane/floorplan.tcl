@@ -83,18 +83,52 @@ if {[llength [lsort -unique $pins]] != [llength [$block getBTerms]]} {
     error "pin order: [llength [lsort -unique $pins]] of [llength [$block getBTerms]] ports placed"
 }
 
-set track_pitch 0.036
-set track_offset 0.009
-set tracks [expr {int(($die_width - 2 * $track_offset) / $track_pitch)}]
-set step [expr {$tracks / [llength $pins]}]
-set first [expr {($tracks - $step * ([llength $pins] - 1)) / 2}]
+# Every other pin goes on M5, because 595 pins on M3 alone used every second
+# M3 track along the edge and crowded M2 and M3 behind them, where the
+# detailed router was left with about 1,700 violations after eight passes.
+# M5 pins keep clear of the M5 supply straps, whose pairs are 0.312 um wide
+# and start half a strap before the core edge plus STRAP_OFFSET.
+set m3_pitch 0.036
+set m3_offset 0.009
+set m5_pitch 0.048
+set m5_offset 0.012
+set strap_start [expr {$side + $::env(STRAP_OFFSET) - 0.06}]
+set strap_pitch $::env(STRAP_PITCH)
+set strap_clearance 0.1
+proc clear_of_straps {x} {
+    set into [expr {fmod($x - $::strap_start + 10 * $::strap_pitch, $::strap_pitch)}]
+    return [expr {$into > 0.312 + $::strap_clearance && $into < $::strap_pitch - $::strap_clearance}]
+}
+
+# Pins keep the port order from west to east. Each goes on the first free
+# track of its layer at or past its share of the edge.
+set tracks [expr {int(($die_width - 2 * $m3_offset) / $m3_pitch)}]
+set step [expr {double($tracks) / [llength $pins]}]
+set previous -1.0
 set index 0
 foreach pin $pins {
-    set x [expr {$track_offset + ($first + $index * $step) * $track_pitch}]
-    place_pin -pin_name $pin -layer M3 -location [list $x 0] -pin_size {0.018 0.216} -force_to_die_boundary
+    set x [expr {max($m3_offset + ($index + 0.5) * $step * $m3_pitch, $previous + 0.03)}]
+    if {$index % 2 == 0} {
+        set x [expr {$m3_offset + ceil(($x - $m3_offset) / $m3_pitch - 1e-6) * $m3_pitch}]
+        set layer M3
+        set size {0.018 0.216}
+    } else {
+        set track [expr {int(ceil(($x - $m5_offset) / $m5_pitch - 1e-6))}]
+        while {![clear_of_straps [expr {$m5_offset + $track * $m5_pitch}]]} {
+            incr track
+        }
+        set x [expr {$m5_offset + $track * $m5_pitch}]
+        set layer M5
+        set size {0.024 0.216}
+    }
+    if {$x > $die_width - $m5_offset} {
+        error "pin $pin runs off the south edge at $x um"
+    }
+    place_pin -pin_name $pin -layer $layer -location [list $x 0] -pin_size $size -force_to_die_boundary
+    set previous $x
     incr index
 }
-utl::info FLW 4 "[llength $pins] pins on the south edge, one every $step M3 tracks"
+utl::info FLW 4 [format "%d pins on the south edge, alternately on M3 and M5, one every %.2f M3 tracks" [llength $pins] $step]
 
 # unit regions
 # The register file sits between the multiplier and the adder, because its

@@ -42,14 +42,18 @@ foreach entry $north_row {
 }
 
 # channels
+set widest_channel 0.0
 foreach row [list $south_row $north_row] {
   set row [lsort -integer -index 0 $row]
   for {set i 1} {$i < [llength $row]} {incr i} {
     set channel [expr {([lindex $row $i 0] - [lindex $row [expr {$i - 1}] 1]) / $dbu}]
+    set widest_channel [expr {max($widest_channel, $channel)}]
     judge [expr {$channel > 0 && $channel <= 12.0}] \
       [format "channel %s to %s is %.3f um" [lindex $row [expr {$i - 1}] 4] [lindex $row $i 4] $channel]
   }
 }
+
+puts [format "FIGURE widest_channel_um %.3f" $widest_channel]
 
 # spine height against the M4 and M6 track budget
 set spine_wires 1100
@@ -73,6 +77,20 @@ foreach inst [$block getInsts] {
   if {[$box yMin] < $south_top || [$box yMax] > $north_bottom} { incr outside }
 }
 judge [expr {$outside == 0}] "$outside of $cells placed top cells lie outside the spine"
+
+# SLVT share of the top's own cells, taps, fill and decap left out
+set logic 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}
+      || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  incr logic
+  if {[string match *_SL [$master getName]]} { incr slvt }
+}
+set slvt_share [expr {$logic ? 100.0 * $slvt / $logic : 0.0}]
+puts [format "FIGURE top_slvt_share_pct %.2f" $slvt_share]
+judge [expr {$logic > 0 && $slvt_share <= 28.0}] [format "%d of %d top cells SLVT (%.1f%%), at most 28%%" $slvt $logic $slvt_share]
 
 # south pins in traversal's order
 set south_pins {}

@@ -20,6 +20,65 @@ for {set chain [expr {$chains - $::env(SCAN_CHAINS)}]} {$chain < $chains} {incr 
   lappend scan_outs "scan_out\[$chain\]"
 }
 stitch_scan_chains $scan_ins $scan_outs
+
+# synchronizer stages in the chains
+# A chain must not take its next bit from a synchronizer's first stage other
+# than into the second stage, so each second stage is moved to follow its
+# first stage. Chains are linked SI from QN, so the bit after a flip-flop is
+# whatever SI or scan output its QN net drives.
+set block [ord::get_db_block]
+proc chain_next {inst} {
+    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            return $iterm
+        }
+    }
+    foreach bterm [[[$inst findITerm QN] getNet] getBTerms] {
+        return $bterm
+    }
+    error "[$inst getName] has no next bit in its chain"
+}
+foreach first [$block getInsts] {
+    if {![string match *first_stage_reg [$first getName]]} {
+        continue
+    }
+    set successors {}
+    set nets [list [[$first findITerm QN] getNet]]
+    foreach iterm [[lindex $nets 0] getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend nets [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "D" && [is_scan_flop [$iterm getInst]]} {
+                lappend successors [$iterm getInst]
+            }
+        }
+    }
+    if {[llength $successors] != 1} {
+        error "[$first getName] drives [llength $successors] flip-flops, expected one second stage"
+    }
+    set second [lindex $successors 0]
+    set next [chain_next $first]
+    if {![catch {$next getInst} next_inst] && $next_inst eq $second} {
+        continue
+    }
+
+    # take the second stage out of its place
+    set before [[$second findITerm SI] getNet]
+    set after [chain_next $second]
+    $after disconnect
+    $after connect $before
+
+    # and link it in after the first stage
+    set next [chain_next $first]
+    $next disconnect
+    $next connect [[$second findITerm QN] getNet]
+    [$second findITerm SI] disconnect
+    [$second findITerm SI] connect [[$first findITerm QN] getNet]
+    utl::info FLW 3 "[$second getName] follows [$first getName] in its chain"
+}
 global_connect
 
 estimate_parasitics -placement

@@ -1,0 +1,97 @@
+# Own timing and floorplan targets of both levels, clock reports and flat timing
+
+TIMING_CHECKS ?= $(BUILD)/checks/timing
+TIMING_THREADS ?= 3
+
+# Each check writes its log and prints it, and fails with the tool.
+timing_check = mkdir -p $(TIMING_CHECKS); \
+    $(2) > $(TIMING_CHECKS)/$(1).log 2>&1; status=$$?; \
+    cat $(TIMING_CHECKS)/$(1).log; exit $$status
+
+TIMING_OPENROAD = openroad -exit -no_init -threads $(TIMING_THREADS)
+
+# lane targets
+LANE_TARGETS_DB ?= $(LANE_BUILD)/6_final.odb
+
+.PHONY: lane-targets
+lane-targets:
+	@$(call timing_check,lane_targets,env $(LANE_KIT_ENV) $(LANE_FLOORPLAN_ENV) NUM_CORES=$(TIMING_THREADS) \
+	    CHECK_DB=$(LANE_TARGETS_DB) $(TIMING_OPENROAD) checks/timing/lane_targets.tcl)
+
+# top targets, in the floorplan check of the top
+TOP_TARGETS_DB ?= $(TOP_BUILD)/6_final.odb
+
+.PHONY: top-targets
+top-targets:
+	@$(call timing_check,top_targets,env TOP_ODB=$(TOP_TARGETS_DB) SOUTH_PIN_ORDER=flow/top/south_pin_order.txt \
+	    $(TIMING_OPENROAD) flow/top/check_floorplan_top.tcl)
+
+# clock reports after the tree, at SS and FF, one corner a session
+CLOCK_REPORT_LANE_DB ?= $(LANE_BUILD)/6_final.odb
+CLOCK_REPORT_TOP_DB ?= $(TOP_BUILD)/6_final.odb
+
+.PHONY: clock-report-lane clock-report-top
+clock-report-lane: clock-report-lane-slow clock-report-lane-fast
+clock-report-top: clock-report-top-slow clock-report-top-fast
+
+clock-report-lane-%:
+	@$(call timing_check,clock_report_lane_$*,env $(LANE_KIT_ENV) NUM_CORES=$(TIMING_THREADS) CLOCK_CORNER=$* \
+	    CHECK_DB=$(CLOCK_REPORT_LANE_DB) $(TIMING_OPENROAD) checks/timing/clock_report.tcl)
+
+clock-report-top-%:
+	@$(call timing_check,clock_report_top_$*,env $(TOP_KIT_ENV) NUM_CORES=$(TIMING_THREADS) CLOCK_CORNER=$* \
+	    CHECK_DB=$(CLOCK_REPORT_TOP_DB) $(TIMING_OPENROAD) checks/timing/clock_report.tcl)
+
+# flat timing of the whole hierarchy in sta
+# The routed levels' netlists and SPEF by default. FLAT_VIEWS=placed times
+# netlists written from an earlier stage of both levels with placement
+# estimates, which serves only until the levels are routed. Before the
+# tree the clocks are ideal.
+FLAT_VIEWS ?= routed
+FLAT_PLACED := $(TIMING_CHECKS)/flat_placed
+FLAT_PLACED_STAGE ?= 3_2_place
+
+ifeq ($(FLAT_VIEWS),placed)
+FLAT_TOP_NETLIST := $(FLAT_PLACED)/psi_top.v
+FLAT_TOP_SPEF := $(FLAT_PLACED)/psi_top.spef
+FLAT_LANE_NETLIST := $(FLAT_PLACED)/psi_lane.v
+FLAT_LANE_SPEF := $(FLAT_PLACED)/psi_lane.spef
+FLAT_CLOCKS := $(if $(filter 3_%,$(FLAT_PLACED_STAGE)),ideal,propagated)
+FLAT_STAGE := $(FLAT_PLACED_STAGE)
+else
+FLAT_TOP_NETLIST := $(TOP_BUILD)/6_final.v
+FLAT_TOP_SPEF := $(TOP_BUILD)/6_final.spef
+FLAT_LANE_NETLIST := $(LANE_BUILD)/6_final.v
+FLAT_LANE_SPEF := $(LANE_BUILD)/6_final.spef
+FLAT_CLOCKS := propagated
+FLAT_STAGE := 6_final
+endif
+
+.PHONY: flat-views-placed
+flat-views-placed:
+	@mkdir -p $(FLAT_PLACED)
+	@env $(LANE_KIT_ENV) NUM_CORES=$(TIMING_THREADS) CHECK_DB=$(LANE_BUILD)/$(FLAT_PLACED_STAGE).odb \
+	    VIEW_NETLIST=$(FLAT_PLACED)/psi_lane.v VIEW_SPEF=$(FLAT_PLACED)/psi_lane.spef \
+	    $(TIMING_OPENROAD) -log $(FLAT_PLACED)/psi_lane.log checks/timing/placed_views.tcl > /dev/null
+	@env $(TOP_KIT_ENV) SLOW_LIBERTY="$(call kit_liberty,SS,$(TOP_BUILD))" NUM_CORES=$(TIMING_THREADS) CHECK_DB=$(TOP_BUILD)/$(FLAT_PLACED_STAGE).odb \
+	    VIEW_NETLIST=$(FLAT_PLACED)/psi_top.v VIEW_SPEF=$(FLAT_PLACED)/psi_top.spef \
+	    $(TIMING_OPENROAD) -log $(FLAT_PLACED)/psi_top.log checks/timing/placed_views.tcl > /dev/null
+
+# One session a mode and corner: setup and hold at SS, hold at FF.
+FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
+FLAT_LANE_LEVEL_REPORT ?= $(LANE_BUILD)/reports/$(FLAT_STAGE)_timing.txt
+FLAT_TOP_LEVEL_REPORT ?= $(TOP_BUILD)/reports/$(FLAT_STAGE)_timing.txt
+flat_liberty = $(call kit_liberty,$(if $(filter slow,$(1)),SS,FF),$(TOP_BUILD))
+
+.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_SESSIONS))
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
+	@$(call timing_check,flat_timing_$(FLAT_VIEWS)_$*,env NUM_CORES=$(TIMING_THREADS) \
+	    FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	    FLAT_LIBERTY="$(call flat_liberty,$(word 2,$(subst -, ,$*)))" \
+	    FLAT_VIEWS=$(FLAT_VIEWS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF) \
+	    LANE_LEVEL_REPORT=$(FLAT_LANE_LEVEL_REPORT) TOP_LEVEL_REPORT=$(FLAT_TOP_LEVEL_REPORT) \
+	    sta -no_init -exit checks/timing/flat_timing.tcl)

@@ -1,0 +1,71 @@
+# Sign-off of both levels from a clean build
+#
+# `make signoff` builds the lane to GDS and its views, the top on them, then
+# runs the sign-off command on each level and the project's own checks. A
+# failing step does not stop the others: each writes its exit status, and
+# the last step fails when any of them failed.
+
+SIGNOFF_STATUS := $(BUILD)/signoff/status
+
+# supply feed points
+# The committed points must match the top's power grid as built.
+FEED_POINTS_BUILD := $(BUILD)/feed_points
+FEED_POINTS_ENV = \
+    TECH_LEF=$(TECH_LEF) \
+    CELL_LEFS="$(CELL_LEFS)" \
+    LANE_LEF=$(TOP_LANE_DIR)/psi_lane.lef \
+    PDN_DB=$(TOP_BUILD)/2_2_pdn.odb \
+    LANE_SOURCES=$(FEED_POINTS_BUILD)/psi_lane.sources.toml \
+    TOP_SOURCES=$(FEED_POINTS_BUILD)/psi_top.sources.toml
+
+.PHONY: feed-points feed-points-update
+feed-points: $(TOP_BUILD)/2_2_pdn.odb
+	mkdir -p $(FEED_POINTS_BUILD)
+	env $(FEED_POINTS_ENV) openroad -exit -no_init -log $(FEED_POINTS_BUILD)/feed_points.log flow/top/feed_points.tcl
+	diff -u signoff/psi_lane.sources.toml $(FEED_POINTS_BUILD)/psi_lane.sources.toml
+	diff -u signoff/psi_top.sources.toml $(FEED_POINTS_BUILD)/psi_top.sources.toml
+
+feed-points-update: $(TOP_BUILD)/2_2_pdn.odb
+	mkdir -p $(FEED_POINTS_BUILD)
+	env $(FEED_POINTS_ENV) openroad -exit -no_init -log $(FEED_POINTS_BUILD)/feed_points.log flow/top/feed_points.tcl
+	cp $(FEED_POINTS_BUILD)/psi_lane.sources.toml $(FEED_POINTS_BUILD)/psi_top.sources.toml signoff/
+
+# one step of the sign-off run, recorded and never stopping the rest
+signoff_step = mkdir -p $(SIGNOFF_STATUS); ( $(2) ) > $(SIGNOFF_STATUS)/$(1).log 2>&1; \
+    status=$$?; echo $$status > $(SIGNOFF_STATUS)/$(1).rc; \
+    tail -n 3 $(SIGNOFF_STATUS)/$(1).log; echo "$(1): exit $$status"
+
+.PHONY: signoff signoff-build signoff-lane signoff-top signoff-checks signoff-verdict
+
+signoff: signoff-build
+	$(MAKE) signoff-lane
+	$(MAKE) signoff-top
+	$(MAKE) signoff-checks
+	$(MAKE) signoff-verdict
+
+signoff-build:
+	$(MAKE) lane
+	$(MAKE) top TOP_LANE_DIR=$(LANE_BUILD) TOP_THREADS=$(NUM_CORES)
+
+signoff-lane:
+	@$(call signoff_step,psi_lane,signoff run signoff/psi_lane.toml -j $(NUM_CORES))
+
+signoff-top:
+	@$(call signoff_step,feed_points,$(MAKE) feed-points TOP_LANE_DIR=$(LANE_BUILD))
+	@$(call signoff_step,psi_top,signoff run signoff/psi_top.toml -j $(NUM_CORES))
+
+SIGNOFF_CHECKS ?= scan-shift-lane scan-shift-top xcheck lane-targets top-targets clock-report-lane clock-report-top flat-timing
+
+signoff-checks:
+	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) $(check));)
+
+# Every step's status must be there and zero.
+signoff-verdict:
+	@failed=0; \
+	for step in psi_lane feed_points psi_top $(SIGNOFF_CHECKS); do \
+	  if [ ! -f $(SIGNOFF_STATUS)/$$step.rc ]; then echo "$$step: no status"; failed=1; \
+	  elif [ "$$(cat $(SIGNOFF_STATUS)/$$step.rc)" != 0 ]; then echo "$$step: failed"; failed=1; \
+	  else echo "$$step: passed"; fi; \
+	done; \
+	grep -h "^SIGNOFF" $(SIGNOFF_STATUS)/psi_lane.log $(SIGNOFF_STATUS)/psi_top.log; \
+	exit $$failed
