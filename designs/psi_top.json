@@ -15,6 +15,7 @@
     "rtl/psi_lane_intake.sv",
     "rtl/psi_lane_record.sv",
     "rtl/psi_lane.sv",
+    "rtl/psi_sync.sv",
     "rtl/psi_reset_pipe.sv",
     "rtl/psi_clock_div.sv",
     "rtl/psi_ray_intake.sv",
@@ -55,18 +56,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke",
+      "+test=smoke,special",
       "+test=workload",
       "+test=random",
-      "+test=special",
       "+test=errors",
       "+test=backpressure",
       "+test=registers",
-      "+test=reset_core",
-      "+test=reset_control",
+      "+test=reset_core,reset_control",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
-      "+test=review"
+      "+test=review",
+      "+test=tag_reuse",
+      "+test=reset_release"
     ]
   },
   "flow": {

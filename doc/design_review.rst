@@ -19,7 +19,7 @@ cover the change. Their results are listed under `Covering runs`_.
    * - DR-1
      - serious
      - With every context live, a ray is taken into the intake register and waits for a context. Its particles arrive from the next cycle, find no tag and are dropped, its ``last`` too, so the context never closes and the block deadlocks. A reused tag sends a new ray's particles to the old context.
-     - ``ray_ready`` is high only while a free context is reserved. The tag table entry is visible to a particle in the next cycle. Only open contexts match, and a tag is reused only after the old ray's ``last`` is accepted.
+     - ``ray_ready`` is high only while a free context is reserved. The tag table entry is visible to a particle in the next cycle. Only open contexts match, and a tag is reused only after the old record's third beat is accepted (DR-17).
      - Bench ``review`` (a particle in the cycle after a waiting ray's handshake with every context busy, and tag reuse while the old record is held by ``hit_ready`` low), ``errors`` (reuse right after the ``last`` particle, and a ray on an open tag), ``registers``.
    * - DR-2
      - serious
@@ -91,6 +91,21 @@ cover the change. Their results are listed under `Covering runs`_.
      - The sizing rule divided a placed-cell target by synthesized counts, though placement adds 8 to 24%.
      - ``LANES`` from the lane's placed cell count.
      - Run record *Lane sizing*.
+   * - DR-16
+     - serious
+     - While both resets are asserted ctl_clk has an edge every 1,250 ps, but ``s_axi_aresetn`` is timed at 1,375 ps against ctl_clk and was registered on ctl_clk. Its release can make that flop metastable, and the divider clear and the control domain's release can fall around a clock edge.
+     - ``s_axi_aresetn`` goes through a two-stage synchronizer on the core clock. The divider clear reads its output and the core reset's first stage. ``ctl_rst_n`` is a core flip-flop that rises five core edges after the synchronizer's output, so the control domain takes its reset at two divided edges after the clear. The port keeps its budget, and its path to the first stage has a maximum delay of one control period and no hold check.
+     - Bench ``reset_release``. Clocking unit bench, also in four-state Icarus. Early sign-off of the top's constraints on the synthesized netlist.
+   * - DR-17
+     - serious
+     - A tag was compared only with open contexts, so traversal could reuse it once the old ray's ``last`` was accepted while the old record still waited at the hit port. Two records of one tag could then leave in either order.
+     - A tag may be reused only once the old record's third beat has been accepted, at the new ray's handshake edge or earlier. The tag check compares the ray's tag with every context that is not free and drops a ray that matches, with ``DROPPED_RAYS`` and ``tag_reuse``.
+     - Bench ``tag_reuse``, ``errors``. Ray intake unit bench.
+   * - DR-18
+     - serious
+     - The lane's M5 straps are its supply pins, and the top feeds them only through the stacked vias where M8 crosses. With whole pins as ideal sources the lane's analysis leaves out the drop along M5 between stacks, and the top's ends at those pins, so both levels can pass while the real drop exceeds 3%.
+     - The lane's IR analysis is fed only at the positions of the top's M8-to-M5 via stacks (10.8 um apart on each strap), and the top's at bumps 50 um apart on M9. Both sets are generated from the top's power grid and checked against it by ``make feed-points``.
+     - Sign-off IR check of both levels with those feed points.
 
 Covering runs
 -------------
@@ -148,8 +163,8 @@ the scheduler test checks the committed schedule and its checker.
      - DR-4, DR-11
      - pass, 13 tests, 8 of them broken schedules that the checker must reject
    * - clocking unit bench, Verilator and four-state Icarus
-     - DR-2, DR-7
-     - pass
+     - DR-2, DR-7, DR-16
+     - pass, with ``ctl_rst_n`` low from C + 2 and high from D + 6, and the control domain first running at D + 8 when the control reset is released first
    * - run record *Lane sizing*
      - DR-9, DR-15
      - 16 lanes, the count nearest 336,000 placed cells
@@ -171,3 +186,15 @@ the scheduler test checks the committed schedule and its checker.
    * - four-state simulation of the whole top
      - DR-7
      - not run
+   * - bench ``reset_release``
+     - DR-16
+     - not run yet
+   * - bench ``tag_reuse``
+     - DR-17
+     - not run yet
+   * - ray intake unit bench
+     - DR-17
+     - pass, a ray on a closed context's tag dropped, a ray taken at its tag's release edge accepted, 20,000 random cycles against the bench's model
+   * - early sign-off of the top's constraints
+     - DR-16
+     - pass on a synthesized netlist with the early lane views (lock, sdc, constrained and exceptions), two endpoints under exceptions, longest maximum delay 2.5 ns

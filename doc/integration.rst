@@ -39,14 +39,16 @@ Reset sequencing
 At power-up, assert ``rst_n`` and ``s_axi_aresetn`` together for at least 8
 core cycles. Only both resets together clear the clock divider, so this puts
 ``ctl_phase`` into a known state, which a four-state simulation needs. The
-resets can then be released in either order. A release of ``s_axi_aresetn``
-while ``rst_n`` is still low is sampled at the core rate and must meet the
-core clock's input budget.
+resets can then be released in either order. ``s_axi_aresetn`` is taken
+through a synchronizer on the core clock, so a release while ``rst_n`` is
+still low needs nothing beyond the port's usual budget against ctl_clk.
 
 After ``rst_n`` is first sampled high at core edge R, ``ray_ready`` and
 ``part_ready`` rise at R + 4, and the first stream handshake can be at R + 5.
-After ``s_axi_aresetn`` is first sampled high at control edge D, the AXI4-Lite
-readies rise at the next control edge. Either reset may later be applied
+After the synchronizer first samples ``s_axi_aresetn`` high at core edge D,
+the control domain stays in reset up to D + 6. The AXI4-Lite readies rise at
+the first control edge after D + 6, which is D + 7 or D + 8, and the first
+handshake is one control edge later. Either reset may later be applied
 alone, for at least 8 core cycles for ``rst_n`` or 4 control cycles for
 ``s_axi_aresetn``. A core reset alone drops every ray, particle and record in
 flight and clears the counters and flags, while the AXI4-Lite port keeps
@@ -113,11 +115,14 @@ lane had a ray load less than 24 cycles ago, or the port took a ray in the
 previous cycle. A ray waiting for its lane's spacing also holds the
 particles of its own context, and those queued behind them.
 
-Traversal may reuse a tag as soon as the old ray's ``last`` particle has been
-accepted, but the old record may still be waiting at the hit port. Records of
-different contexts can leave in either order, so traversal that needs to
-tell two records of one tag apart should wait for the old record before it
-reuses the tag.
+Traversal may reuse a tag once the third beat of the old ray's record has
+been accepted at the hit port, at the same edge as the new ray's handshake
+or earlier. A ray that reuses its tag before that, even after the old ray's
+``last`` particle, is dropped and flagged as ``tag_reuse``. Its particles go
+to the old ray while that ray is open, and are dropped as unmatched once it
+is closed. Records of different contexts can leave in either
+order, but two records of one tag are never in flight together, so a
+record's tag always names one ray.
 
 Hand-off views
 --------------

@@ -136,8 +136,9 @@ handshake. ``hit_valid`` stays high, with ``hit_data`` unchanged, until
 
 Traversal must keep three rules. A particle is presented only after its ray's
 handshake, and it may be presented in the next cycle. A tag is reused only
-after the previous ray of that tag has had its ``last`` particle accepted at
-an earlier edge. A ``null`` particle has ``last`` set. The outcome when a rule
+once the third beat of the previous record of that tag has been accepted at
+the hit port, at the same edge as the new ray's handshake or earlier. A
+``null`` particle has ``last`` set. The outcome when a rule
 is broken is given under `Requests that meet`_.
 
 ``ray_ready`` is high only while a free context is reserved for the next ray
@@ -150,7 +151,9 @@ lane, for a ray load in the same cycle, or for its own ray's load.
 
 Each ray's record leaves as three beats, beat 0 first, with the tag in bits
 [15:0] of beat 0. The context is freed at the edge of the third beat's
-handshake.
+handshake. Until then its tag is in use, and the block drops a ray that
+carries it, so two records of one tag always leave in the order of their
+rays.
 
 Traffic order for full rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,7 +286,7 @@ flag.
    * - handshake of an unmatched particle
      - ``DROPPED_PARTICLES``, ``ERRORS.unmatched``
      - h + 3
-   * - handshake of a ray with an open tag
+   * - handshake of a ray whose tag is in use
      - ``DROPPED_RAYS``, ``ERRORS.tag_reuse``
      - h + 3
    * - lane ``test_done`` set at edge h
@@ -350,10 +353,10 @@ as below, or the order is stated to be free.
      - The ray load goes first and the particle waits at least one cycle, whatever their lanes.
    * - a ray load to a lane less than 24 cycles after the previous one
      - The ray waits in the input register with ``ray_ready`` low. Particles of its context wait in the particle queue, and those queued behind them wait too.
-   * - a new ray whose tag's old ray has its ``last`` particle handshake at the same edge
-     - The new ray is dropped, counted in ``DROPPED_RAYS`` and sets ``tag_reuse``. One edge later it is accepted.
-   * - a ray whose tag matches an open context
-     - The ray is dropped, counted and flagged, and its context returns to free. The particles of that tag go to the open ray.
+   * - a new ray whose tag's old record has its third beat handshake at the same edge
+     - The new ray is accepted. The old context is free by the tag check in the next cycle.
+   * - a new ray whose tag's old record has not had its third beat accepted (the old context open, or closed with its record in the lane or in the record buffers)
+     - The ray is dropped, counted in ``DROPPED_RAYS``, sets ``tag_reuse``, and its context returns to free. The particles of that tag go to the open ray, or are dropped as unmatched when the old context is closed. The old record leaves whole.
    * - a particle whose tag matches no open context (never opened, closed, or a dropped ray's)
      - The particle is dropped, counted in ``DROPPED_PARTICLES`` and sets ``unmatched``.
    * - a third beat handshake at edge h while a ray waits with every context in use
@@ -363,7 +366,7 @@ as below, or the order is stated to be free.
    * - requests from two or more lanes in one cycle
      - Round robin from the lane after the last one granted. A lane with two ready records sends the older first.
    * - records of different contexts
-     - Order free, including two rays that used one tag. Traversal that must tell such records apart waits for the old record before it reuses the tag.
+     - Order free. Two records of one tag cannot both be in flight, since a reuse before the old record's third beat is dropped.
    * - tests of several lanes finishing in one cycle
      - ``TEST_COUNT`` adds all of them, and every credit is returned.
    * - a credit return and a particle sent to one lane in one cycle
@@ -381,4 +384,4 @@ as below, or the order is stated to be free.
    * - a stream handshake at A + 3 of a core reset, with A as in *Hanksite-PSI specification*, section "Resets"
      - Taken at the port and lost.
    * - a clear cut by a control reset
-     - Applied when its write completed at or before the control edge that first samples the reset. Abandoned otherwise.
+     - Applied when its write completed at a control edge up to C + 2, with C as in *Hanksite-PSI specification*, section "Resets". Abandoned otherwise.

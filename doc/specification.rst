@@ -408,13 +408,17 @@ The ray intake keeps the lowest-numbered free context reserved for the next
 ray, and ``ray_ready`` is high only while a context is reserved and the
 input register can take a ray. A ray is given the reserved context at its
 handshake, and the port takes at most one ray every two cycles. In the
-following cycle its tag is compared against the open contexts. When no open
-context has that tag, the context is opened with it, and a particle presented
-in the cycle after the ray's handshake, or later, finds it. When an open
-context already has that tag, the ray is dropped, its context returns to
+following cycle its tag is compared against every other context that is
+open or closed. When none has that tag, the context is opened with it,
+and a particle presented in the cycle after the ray's handshake, or later,
+finds it. When one has that tag, the ray is dropped, its context returns to
 free, the sticky error flag ``tag_reuse`` is set and the ray is counted in
-``DROPPED_RAYS``. Traversal must reuse a tag only after the previous ray of
-that tag has had its ``last`` particle accepted in an earlier cycle.
+``DROPPED_RAYS``. A closed context keeps its tag until the third beat of its
+record is accepted, so two records of one tag never wait at the hit port
+together. Traversal must reuse a tag only once the third beat of the
+previous record of that tag has been accepted, at the same edge as the new
+ray's handshake or earlier. A third beat accepted at edge h frees its context
+at h, so a ray whose handshake is also at h finds it free at its check.
 
 With every context free, consecutive rays go to lanes 0, 1, 2 and so on,
 slot 0 first, then slot 1. When every context is in use, a waiting ray gets
@@ -489,10 +493,11 @@ ctl_clk edge, and the AXI4-Lite master uses it to tell which core edges are
 control edges.
 
 The divider is cleared only while both resets are asserted, when the first
-stage of the core reset pipeline and the registered control reset are both
-low. While it is cleared ``ctl_phase`` is held high and the gate is open, so
-ctl_clk runs at the core rate and the control domain's synchronous reset sees
-edges. A reset of one domain alone never changes ctl_clk or ``ctl_phase``. In
+stage of the core reset pipeline and the synchronized control reset are both
+low. Both are core-domain flip-flops. While the divider is cleared
+``ctl_phase`` is held high and the gate is open, so ctl_clk runs at the core
+rate and the control domain's synchronous reset sees edges. A reset of one
+domain alone never changes ctl_clk or ``ctl_phase``. In
 shift mode ``scan_en`` opens every clock gate, so the control domain shifts
 at the core rate.
 
@@ -504,21 +509,46 @@ one core cycle.
 Resets
 ------
 
-Both resets are synchronous, active low and timed as inputs. ``rst_n``
-resets the core domain and the lanes, and ``s_axi_aresetn`` resets the
-control domain. Every flip-flop has a synchronous reset or none.
+Both resets are active low. ``rst_n`` resets the core domain and the lanes,
+and ``s_axi_aresetn`` resets the control domain. Every flip-flop has a
+synchronous reset or none. ``rst_n`` is timed as a core input.
+``s_axi_aresetn`` keeps its input budget against ctl_clk, but the block takes
+it through a two-stage synchronizer on the core clock. While the divider is
+cleared ctl_clk has an edge every core cycle, so a release of the port would
+have only 1,250 ps to meet its 1,375 ps budget at a flip-flop on ctl_clk.
 
 ``rst_n`` is sampled by a core flip-flop and passes through a pipeline of
 four stages. The fourth stage is the input register of each lane, and the top
 keeps its own copy of it, so the top and the lanes enter and leave reset on
 the same edge. The stream ready and valid flip-flops take a reset one cycle
 ahead of the rest, so no port takes a transfer at the edge where the core
-reset takes hold. ``s_axi_aresetn`` is registered once on ctl_clk.
+reset takes hold.
+
+The output of the control reset synchronizer clears the divider together
+with the first stage of the core pipeline (see `Clocking`_). The control
+domain's reset ``ctl_rst_n`` comes from a core flip-flop, which falls at the
+core edge after the synchronizer's output falls and rises at the fifth core
+edge after the synchronizer's output rises. The release therefore reaches the
+control flip-flops over a core-to-control path, which is timed at one core
+period and holds in either phase of the divider.
+
+The hold of five core edges keeps the control domain out of the edges that
+the clear lets through at the core rate. The clear ends at the latest when
+the synchronizer's output rises, at D + 1 in the table below. In that case
+the control edge at D + 2 still comes one core period after the one before,
+and D + 4 and D + 6 are the first two divided edges. ``ctl_rst_n`` rises at
+D + 6, so the control domain takes its reset at both divided edges and runs
+from D + 8. When the clear ends earlier, more divided edges fall before the
+release. One divided edge in reset would already leave every control
+flip-flop in its reset state, and we take two for margin. A hold of four core
+edges would release at D + 5 and give only one.
 
 In the table below, A is the core edge that first samples ``rst_n`` low and
-R the one that first samples it high. C and D are the control edges that
-first sample ``s_axi_aresetn`` low and high, and C + 1 is the next control
-edge after C.
+R the one that first samples it high. C and D are the core edges at which the
+synchronizer's first stage first samples ``s_axi_aresetn`` low and high. A
+master that drives the port from control edge X has it sampled at X + 1 or
+X + 2, depending on the delay within the budget, and a sample taken while
+the port changes can resolve either way, which moves C or D by one edge.
 
 .. table:: Reset timing
 
@@ -532,9 +562,17 @@ edge after C.
    top and lanes run                              from R + 4
    ``ray_ready`` and ``part_ready``               high from R + 4, so the first handshake is at
                                                   R + 5
-   control slave reset                            at C + 1 and every control edge until D
-   AXI4-Lite readies                              high from D + 1, so the first handshake is at
-                                                  D + 2
+   ``ctl_rst_n``                                  low from C + 2, high from D + 6
+   control slave reset                            at every control edge from C + 3 to D + 6
+   divider cleared                                ``ctl_phase`` is set high at every edge from
+                                                  max(A, C + 1) + 1 to min(R, D + 1), so every
+                                                  edge from max(A, C + 1) + 2 to
+                                                  min(R, D + 1) + 1 is a control edge
+   control slave runs                             from the first control edge after D + 6 (K),
+                                                  which is D + 8 when R is after D, and D + 7
+                                                  or D + 8 otherwise
+   AXI4-Lite readies                              high from K, so the first handshake is at
+                                                  K + 2
    ============================================== ==============================================
 
 .. table:: Reset behaviour
@@ -553,12 +591,14 @@ edge after C.
    ``s_axi_aresetn``  The AXI4-Lite slave returns to idle, and a transfer in
                       progress is abandoned without a response. The ready and
                       valid outputs of the port are low. A clear whose write
-                      completed before the slave's reset takes effect is
-                      still applied. The core domain runs on, its counters
-                      keep counting and its flags are kept.
+                      completed at a control edge up to C + 2 is still
+                      applied. The core domain runs on, its counters keep
+                      counting and its flags are kept.
    both               Both of the above, and the divider is cleared, with
                       ``ctl_phase`` high and ctl_clk at the core rate until
-                      one of the resets is released.
+                      one of the resets is released. The control slave stays
+                      in reset through the first two divided control edges
+                      after the clear ends.
    ================== ======================================================
 
 .. table:: Minimum reset lengths
@@ -571,19 +611,21 @@ edge after C.
                                             edge after that clears every core flip-flop with a
                                             reset, a record in flight included. We ask for
                                             twice the need.
-   ``s_axi_aresetn``  4 control cycles      The input is registered once, so the slave takes
-                      (8 core cycles)       the reset at the second control edge. We ask for
-                                            twice the need.
-   both               8 core cycles,        The control reset is sampled within two core
-                      together              cycles and the divider is cleared at the next
-                                            core edge. From then on the control domain is
-                                            clocked at the core rate, so the slave takes its
-                                            reset well within the eight cycles.
+   ``s_axi_aresetn``  4 control cycles      A low held for one control cycle at the port is
+                      (8 core cycles)       sampled low by the synchronizer at one core edge
+                                            or more, and ``ctl_rst_n`` then stays low for at
+                                            least five core cycles, which take in two control
+                                            edges. Four control cycles are four times the
+                                            need.
+   both               8 core cycles,        The synchronizer's output is low after the second
+                      together              core edge, the divider is cleared at the third,
+                                            and from the fourth every core edge is a control
+                                            edge that resets the slave. The core pipeline
+                                            needs its own four cycles, so eight are twice the
+                                            need.
    ================== ===================== ==================================================
 
-While both resets are asserted the control clock runs at the core rate, so a
-release of ``s_axi_aresetn`` in that state must meet the core clock's input
-budget. The testbench applies each reset at its minimum length, alone and
+The testbench applies each reset at its minimum length, alone and
 together, in mid-traffic and from a random start.
 
 Control registers
@@ -715,10 +757,23 @@ Levels and layers
                                                  the spine
    ============ ==================== =========== ================================================
 
-The two drops add, so together they stay within 3% per rail. The top's drop
-is to be analysed with feed points on M9 at a bump pitch of 50 um. LVT is the
-main threshold flavour, SLVT is held to 28% of cells, and RVT may be used to
-recover leakage.
+The two drops add, so together they stay within 3% per rail, provided each
+level is analysed from the points where current really enters it. The top is
+fed from bumps on M9, 50 um apart for each rail, the two rails offset by half
+a pitch, and each bump feeds the nearest M9 strap of its net. The lane's M5
+straps take current only at the top's stacked vias, where an M8 strap of the
+same net crosses them, so the lane's analysis is fed at those points alone
+and not over the whole strap. Current that flows along M5 between two stacks
+is then counted in the lane's 1.0%. The stacks lie 10.8 um apart on every
+strap, and the longest stretch of strap without one is 10.8 um in both rows
+(north lanes are upright, south lanes mirrored). For example, at 25 uA per um
+drawn along a strap of 3 ohm per um, a stretch of 10.8 um drops about 1.1 mV,
+where 20 um would drop 3.75 mV. Both sets of points are generated from the
+top's power grid and committed with the sign-off configurations, and
+``make feed-points`` fails when they no longer match the grid.
+
+LVT is the main threshold flavour, SLVT is held to 28% of cells, and RVT may
+be used to recover leakage.
 
 Budgets
 -------

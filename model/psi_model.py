@@ -175,10 +175,14 @@ class Context:
 
 
 class Block:
-    """The block seen at its ports, with events taken in the order given."""
+    """The block seen at its ports, with events taken in the order given.
+
+    A closed ray's tag stays in use until record_sent reports its third beat.
+    """
 
     def __init__(self):
         self.open = {}
+        self.unsent = set()
         self.records = []
         self.counters = dict.fromkeys(REGISTERS, 0)
 
@@ -190,7 +194,7 @@ class Block:
 
     def ray(self, ray):
         self.count("RAY_COUNT")
-        if ray.tag in self.open:
+        if ray.tag in self.open or ray.tag in self.unsent:
             self.count("DROPPED_RAYS")
             self.counters["ERRORS"] |= ERROR_TAG_REUSE
             return
@@ -214,9 +218,14 @@ class Block:
 
         if particle.last:
             del self.open[particle.tag]
+            self.unsent.add(particle.tag)
             self.records.append(pack_record(particle.tag, context.queue.entries))
             self.count("RECORD_COUNT")
         return result
+
+    def record_sent(self, tag):
+        """The third beat of the tag's record is accepted, which frees the tag."""
+        self.unsent.remove(tag)
 
     def registers(self):
         return [self.counters[name] for name in REGISTERS]

@@ -508,7 +508,8 @@ def errors():
     add_particle(case, generator, second, False)
     add_particle(case, generator, first, True)
 
-    # a legal reuse right after the last particle, while the old record may still wait
+    # a reuse right after the last particle, while the old record still waits in
+    # its lane, is dropped too, and so are the particles that follow it
     again = random_ray(generator, 0x0001)
     case.ray(again)
     add_particle(case, generator, again, False)

@@ -2,7 +2,7 @@
 module psi_clock_div (
   input  logic clk,
   input  logic core_sample_n,
-  input  logic ctl_rst_n,
+  input  logic control_sync_n,
   input  logic scan_en,
   output logic ctl_clk,
   output logic ctl_phase
@@ -12,7 +12,8 @@ module psi_clock_div (
 
   // The divider is cleared only while both domains are in reset, and then
   // holds the gate open so that the control domain's reset still sees edges.
-  assign clear = !core_sample_n && !ctl_rst_n;
+  // Both inputs are core flops, the control one behind its synchronizer.
+  assign clear = !core_sample_n && !control_sync_n;
 
   always_ff @(posedge clk) begin
     if (clear)

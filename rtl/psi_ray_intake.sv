@@ -1,8 +1,9 @@
 // Ray intake and context table. The lowest free context is kept reserved,
 // and a ray takes it at its handshake. In the next cycle the ray's tag is
-// compared with the open contexts, so a new tag opens the context and a
-// reused tag drops the ray. A checked ray then waits in the input register
-// until its lane has had no ray load for a whole period.
+// compared with every context that is open or still holds an unsent record,
+// so a new tag opens the context and a tag in use drops the ray. A checked
+// ray then waits in the input register until its lane has had no ray load
+// for a whole period.
 module psi_ray_intake
   import psi_pkg::*;
 #(
@@ -93,10 +94,13 @@ module psi_ray_intake
   end
 
   // tag check
+  // A closed context keeps its tag until its record's third beat is taken.
+  // The ray's own context is left out, since it is not free yet and still
+  // holds the tag of its previous ray.
   always_comb begin
     reused = 1'b0;
     for (int k = 0; k < CONTEXTS; k++) begin
-      reused = reused || (context_open[k] && context_tag[k] == ray_tag);
+      reused = reused || (!context_free[k] && !ray_context[k] && context_tag[k] == ray_tag);
     end
   end
 

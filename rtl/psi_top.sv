@@ -57,6 +57,7 @@ module psi_top
   logic lane_rst_n;
   logic core_rst_n;
   logic port_rst_n;
+  logic control_sync_n;
   logic ctl_rst_n;
 
   logic [CONTEXTS-1:0] context_free;
@@ -103,20 +104,20 @@ module psi_top
   // clocking and resets
   psi_reset_pipe u_reset_pipe (
     .clk(clk),
-    .ctl_clk(ctl_clk),
     .rst_n(rst_n),
     .s_axi_aresetn(s_axi_aresetn),
     .core_sample_n(core_sample_n),
     .lane_rst_n(lane_rst_n),
     .core_rst_n(core_rst_n),
     .port_rst_n(port_rst_n),
+    .control_sync_n(control_sync_n),
     .ctl_rst_n(ctl_rst_n)
   );
 
   psi_clock_div u_clock_div (
     .clk(clk),
     .core_sample_n(core_sample_n),
-    .ctl_rst_n(ctl_rst_n),
+    .control_sync_n(control_sync_n),
     .scan_en(scan_en),
     .ctl_clk(ctl_clk),
     .ctl_phase(ctl_phase)

@@ -29,3 +29,8 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["s_axi_aresetn"]
+reason = "control reset, taken on the core clock through psi_sync; ctl_rst_n follows from a core flip-flop"

@@ -223,12 +223,26 @@ module psi_top_tb;
   bit previous_rst_n = 1'b1;
   bit ray_ready_seen = 1'b0;
   bit part_ready_seen = 1'b0;
-  bit [1:0] control_low = 2'b00;
+  longint reset_low_edge = -1;
+
+  // The control reset goes through a two-flop synchronizer and a hold of four more core
+  // edges, all on the core clock, and the slave samples the result at control edges.
+  localparam int CONTROL_HOLD = 4;
+  bit [1:0] control_sync = 2'b11;
+  int control_sync_known = 0;
+  int control_hold = 0;
+  bit control_rst_n_model = 1'b1;
+  bit control_model_known = 1'b0;
+  bit previous_aresetn = 1'b1;
+  longint control_high_edge = -1;
   bit control_reset_now = 1'b0;
-  bit control_reset_any = 1'b0;
   bit control_armed = 1'b0;
   longint control_release_edge = -1;
-  bit [3:0] both_low = 4'b0000;
+  longint control_edge_last = -1;
+  longint control_edge_before = -1;
+
+  // divider, cleared while the core's first stage and the synchronized control reset are low
+  bit phase_model = 1'b0;
   bit phase_armed = 1'b0;
 
   // previous cycle
@@ -240,6 +254,8 @@ module psi_top_tb;
 
   // port-level model
   bit open_tags [int];
+  // A tag stays in use from its ray's handshake until the third beat of its record.
+  bit busy_tags [int];
   int occupancy = 0;
   longint occupancy_changed = 0;
   longint model_counter [6] = '{default: 0};
@@ -316,6 +332,8 @@ module psi_top_tb;
   // hit port policy
   int hit_ready_percent = 100;
   bit hit_hold = 1'b0;
+  longint hit_open_first = -1;
+  longint hit_open_last = -1;
   bit hit_beat_stalls = 1'b0;
   int hit_stall_left = 0;
   bit hit_record_stalled = 1'b0;
@@ -379,10 +397,8 @@ module psi_top_tb;
     if (phase_armed) begin
       if ($isunknown(ctl_phase))
         fail("ctl_phase is unknown");
-      else if (both_low[2:0] == 3'b111 && !ctl_phase)
-        fail("ctl_phase low while both resets are asserted");
-      else if (both_low == 4'b0000 && ctl_phase == previous_ctl_phase)
-        fail("ctl_phase did not toggle");
+      else if (ctl_phase !== phase_model)
+        fail($sformatf("ctl_phase is %0d where the divider gives %0d", ctl_phase, phase_model));
     end
 
     // control port
@@ -393,8 +409,17 @@ module psi_top_tb;
         fail("AXI4-Lite output changed on a core edge that is not a control edge");
       if (control_reset_now && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid))
         fail("AXI4-Lite ready or valid high while the control domain is in reset");
-      if (!control_reset_any)
-        check_control_protocol(axi_outputs);
+      if (!control_reset_now && !(s_axi_arready || s_axi_rvalid))
+        fail("AXI4-Lite arready and rvalid both low while the control domain runs");
+      check_control_protocol(axi_outputs);
+
+      // Out of reset the slave always has arready or rvalid high, so they show that ctl_rst_n
+      // was high at the control edge just taken. Such an edge must follow the one before it
+      // by two core cycles: the control logic never runs on a core-rate ctl_clk.
+      if (control_edge_last == cycle && control_edge_before >= 0 && (s_axi_arready || s_axi_rvalid) === 1'b1
+          && cycle - control_edge_before != 2)
+        fail($sformatf("control logic ran out of reset at a ctl_clk edge %0d core cycles after the one before",
+                       cycle - control_edge_before));
     end
 
     previous_ctl_phase = ctl_phase;
@@ -474,21 +499,18 @@ module psi_top_tb;
     longint edge_cycle;
     edge_cycle = cycle + 1;
 
+    // A third beat frees its tag for a ray taken at the same edge.
     if (core_armed) begin
+      if (hit_fire)
+        note_beat(edge_cycle);
       if (ray_fire)
         note_ray(edge_cycle);
       if (part_fire)
         note_particle(edge_cycle);
-      if (hit_fire)
-        note_beat(edge_cycle);
     end
 
-    // a clear cut by the control reset may or may not have been taken
-    if (control_armed && control_edge_ahead && !s_axi_aresetn && s_axi_awvalid && s_axi_awaddr == ADDRESS_ERRORS)
-      errors_uncertain = 2'b11;
-
-    // a control edge that samples the reset abandons the transfers in progress
-    if (control_armed && control_edge_ahead && s_axi_aresetn && !control_reset_any) begin
+    // transfers at a control edge where the slave runs, which it still does for a while after the port falls
+    if (control_armed && control_edge_ahead && control_rst_n_model) begin
       if (aw_fire) begin
         aw_pending = 1'b1;
         aw_address = s_axi_awaddr;
@@ -530,7 +552,7 @@ module psi_top_tb;
       log_ray[log_ray_count] = edge_cycle;
       log_ray_count = log_ray_count + 1;
     end
-    if (open_tags.exists(tag)) begin
+    if (busy_tags.exists(tag)) begin
       count_up(COUNT_DROPPED_RAYS, edge_cycle);
       set_error(1, edge_cycle);
       if (log_enable && log_dropped_ray_count < LOG_LIMIT) begin
@@ -539,6 +561,7 @@ module psi_top_tb;
       end
     end else begin
       open_tags[tag] = 1'b1;
+      busy_tags[tag] = 1'b1;
       occupancy = occupancy + 1;
       occupancy_changed = edge_cycle;
       if (occupancy == CONTEXTS && fill_edge < 0)
@@ -593,6 +616,9 @@ module psi_top_tb;
         log_record[log_record_count] = edge_cycle;
         log_record_count = log_record_count + 1;
       end
+      if (!busy_tags.exists(int'(record_assembly[15:0])))
+        fail($sformatf("record of tag %04h with no ray of that tag in use", record_assembly[15:0]));
+      busy_tags.delete(int'(record_assembly[15:0]));
       check_record(record_assembly);
     end
   endfunction
@@ -610,10 +636,14 @@ module psi_top_tb;
         fail($sformatf("record of tag %04h has entry %0d beyond its count", record[15:0], entry));
     end
 
+    // Records of one tag must leave in the order of their rays, each with its own ray's hits.
     same_tag = -1;
     for (int index = 0; index < expected_total; index++) begin
       if (!expected_taken[index] && expected_record[index][15:0] == record[15:0]) begin
         if (expected_record[index] == record) begin
+          if (same_tag >= 0)
+            fail($sformatf("record of tag %04h left ahead of an older ray's record of that tag\n  received %096h\n  expected %096h",
+                           record[15:0], record, expected_record[same_tag]));
           expected_taken[index] = 1'b1;
           expected_matched = expected_matched + 1;
           return;
@@ -644,10 +674,12 @@ module psi_top_tb;
 
   function automatic void advance_models();
     bit reset_at_edge;
+    bit core_sample;
     longint edge_cycle;
     edge_cycle = cycle + 1;
 
     // core reset pipeline of four flops
+    core_sample = reset_pipe[0];
     reset_at_edge = !reset_pipe[3];
     reset_pipe = {reset_pipe[2:0], rst_n === 1'b1};
     if (rst_n === 1'b1 && !previous_rst_n) begin
@@ -655,6 +687,8 @@ module psi_top_tb;
       ray_ready_seen = 1'b0;
       part_ready_seen = 1'b0;
     end
+    if (rst_n !== 1'b1 && previous_rst_n)
+      reset_low_edge = edge_cycle;
     previous_rst_n = (rst_n === 1'b1);
     if (reset_at_edge != core_reset_now)
       core_reset_changed = edge_cycle;
@@ -664,30 +698,59 @@ module psi_top_tb;
     if (reset_at_edge)
       core_armed = 1'b1;
 
-    // control reset, sampled on control edges
+    advance_control(edge_cycle, core_sample);
+  endfunction
+
+  function automatic void advance_control(longint edge_cycle, bit core_sample);
+    bit clear;
+
+    // the slave at this edge, from ctl_rst_n as it stands before it
     if (control_edge_ahead) begin
-      control_low = {control_low[0], s_axi_aresetn !== 1'b1};
-      if (control_low[0]) begin
+      control_edge_before = control_edge_last;
+      control_edge_last = edge_cycle;
+      if (control_model_known && !control_rst_n_model) begin
+        control_reset_now = 1'b1;
+        control_armed = 1'b1;
         aw_pending = 1'b0;
         w_pending = 1'b0;
         write_state = 0;
         read_state = 0;
+      end else if (control_model_known) begin
+        if (control_reset_now)
+          control_release_edge = edge_cycle;
+        control_reset_now = 1'b0;
       end
-      if (control_low == 2'b10)
-        control_release_edge = edge_cycle;
     end
-    control_reset_now = (control_low == 2'b11);
-    control_reset_any = (control_low != 2'b00);
-    if (control_reset_now)
-      control_armed = 1'b1;
 
-    both_low = {both_low[2:0], rst_n !== 1'b1 && s_axi_aresetn !== 1'b1};
-    if (both_low[2:0] == 3'b111)
+    // divider
+    clear = control_sync_known >= 2 && !core_sample && !control_sync[1];
+    if (clear)
       phase_armed = 1'b1;
+    phase_model = clear ? 1'b1 : phase_armed ? !phase_model : (ctl_phase === 1'b0);
+
+    // hold and ctl_rst_n
+    if (control_sync_known >= 2) begin
+      control_rst_n_model = control_sync[1] && control_model_known && control_hold == 0;
+      if (!control_sync[1]) begin
+        control_hold = CONTROL_HOLD;
+        control_model_known = 1'b1;
+      end else if (control_hold != 0) begin
+        control_hold = control_hold - 1;
+      end
+    end
+
+    // synchronizer
+    control_sync = {control_sync[0], s_axi_aresetn === 1'b1};
+    if (control_sync_known < 2)
+      control_sync_known = control_sync_known + 1;
+    if (s_axi_aresetn === 1'b1 && !previous_aresetn)
+      control_high_edge = edge_cycle;
+    previous_aresetn = (s_axi_aresetn === 1'b1);
   endfunction
 
   function automatic void clear_core_model(longint edge_cycle, bit entering);
     open_tags.delete();
+    busy_tags.delete();
     occupancy = 0;
     beat_index = 0;
     hit_record_stalled = 1'b0;
@@ -701,6 +764,13 @@ module psi_top_tb;
       for (int index = 0; index < 6; index++)
         model_counter_changed[index] = edge_cycle;
     end
+  endfunction
+
+  // STATUS.core_reset for an address handshake at edge, from the reset timing table
+  function automatic bit core_reset_read(longint edge_cycle);
+    if (reset_low_edge < 0 || edge_cycle < reset_low_edge + 4)
+      return 1'b0;
+    return release_edge <= reset_low_edge || edge_cycle <= release_edge + 3;
   endfunction
 
   // A read returns the value held in the core cycle that ends on the edge where rvalid rises.
@@ -729,8 +799,10 @@ module psi_top_tb;
     end else if (address == ADDRESS_STATUS) begin
       if (data[31:2] != 0)
         fail($sformatf("STATUS read %08h with undefined bits set", data));
-      if (settled && data[0] !== core_reset_now)
-        fail($sformatf("STATUS.core_reset read %0d, the core %s in reset", data[0], core_reset_now ? "is" : "is not"));
+      if (core_armed && data[0] !== core_reset_read(rise))
+        fail($sformatf("STATUS.core_reset read %0d at a handshake %0d cycles after rst_n was first sampled %s",
+                       data[0], release_edge > reset_low_edge ? rise - release_edge : rise - reset_low_edge,
+                       release_edge > reset_low_edge ? "high" : "low"));
       if (settled && !core_reset_now && occupancy_changed <= held - SETTLE_CYCLES && data[1] !== (occupancy == 0))
         fail($sformatf("STATUS.idle read %0d with %0d contexts in use", data[1], occupancy));
     end else if (address == ADDRESS_ERRORS) begin
@@ -796,7 +868,7 @@ module psi_top_tb;
 
   function automatic void drive_hit_ready();
     if (hit_hold) begin
-      hit_ready = 1'b0;
+      hit_ready = cycle >= hit_open_first && cycle <= hit_open_last;
       return;
     end
     if (hit_long_every > 0 && cycle >= hit_long_next) begin
@@ -1189,6 +1261,16 @@ module psi_top_tb;
   // t_max below zero stands for infinity
   function automatic void generator_ray(int tag, int t_min, int t_max);
     generator_ray_words(tag, float_of_integer(t_min), t_max < 0 ? FLOAT_INFINITY : float_of_integer(t_max));
+  endfunction
+
+  // a ray that the block is to drop, since its tag is still in use
+  function automatic void generator_dropped_ray(int tag, int t_min, int t_max);
+    logic [271:0] ray;
+    ray = {16'(tag), t_max < 0 ? FLOAT_INFINITY : float_of_integer(t_max), float_of_integer(t_min), FLOAT_ONE, 64'd0, 96'd0};
+    event_word[event_total] = {KIND_RAY, 12'd0, 176'd0, ray};
+    event_total = event_total + 1;
+    if (tag < TAG_LIMIT)
+      generator_open[tag] = 1'b0;
   endfunction
 
   function automatic void generator_ray_words(int tag, logic [31:0] t_min, logic [31:0] t_max);
@@ -1984,6 +2066,177 @@ module psi_top_tb;
     check_registers("after the cut transfers", 1'b0);
   endtask
 
+  // release of the resets in either order, alone and together
+
+  // A read and an ERRORS write presented together as soon as the reset ends
+  task automatic transfers_after_reset(input logic [7:0] address, input logic [31:0] clear,
+                                       output logic [31:0] data, output longint edge_cycle, input string label);
+    bit done_read;
+    bit done_write;
+    longint rise;
+    fork
+      axi_read(address, 0, data, rise, done_read);
+      axi_write(ADDRESS_ERRORS, clear, 4'h1, 0, 0, done_write);
+    join
+    edge_cycle = last_read_edge;
+    if (!done_read || !done_write)
+      fail($sformatf("%s: the read or the write after the reset did not complete", label));
+    else if (last_write_edge != last_read_edge)
+      fail($sformatf("%s: write taken at %0d and read at %0d, presented together", label, last_write_edge, last_read_edge));
+  endtask
+
+  // K, the first control edge at which the slave runs, against the table
+  task automatic check_control_release(longint earlier_release, string label);
+    longint low_to_high;
+    if (control_release_edge <= earlier_release || control_release_edge <= control_high_edge) begin
+      fail($sformatf("%s: no control edge with the slave out of reset", label));
+      return;
+    end
+    low_to_high = control_release_edge - control_high_edge;
+    if (release_edge > control_high_edge ? low_to_high != 8 : (low_to_high < 7 || low_to_high > 8))
+      fail($sformatf("%s: control slave first ran %0d core edges after s_axi_aresetn was sampled high, rst_n %0d edges after it",
+                     label, low_to_high, release_edge - control_high_edge));
+  endtask
+
+  task automatic settle_traffic(int first_tag, string label);
+    generator_clear();
+    generator_random(6, 1, 3, first_tag, 6);
+    run_generated(2000, label);
+    check_registers(label, 1'b0);
+  endtask
+
+  // both resets, with s_axi_aresetn released gap core cycles ahead of rst_n (negative: behind it)
+  task automatic release_both(int gap, int first_tag);
+    logic [31:0] data;
+    longint handshake;
+    longint earlier_release;
+    string label;
+    if (gap < 0)
+      label = $sformatf("both resets, s_axi_aresetn released %0d cycles after rst_n", -gap);
+    else
+      label = $sformatf("both resets, s_axi_aresetn released %0d cycles before rst_n", gap);
+    earlier_release = control_release_edge;
+    @(drive_point);
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    wait_cycles(10);
+    if (gap > 0) begin
+      s_axi_aresetn = 1'b1;
+      fork
+        transfers_after_reset(ADDRESS_STATUS, 32'h3, data, handshake, label);
+        begin
+          wait_cycles(gap);
+          rst_n = 1'b1;
+        end
+      join
+    end else begin
+      rst_n = 1'b1;
+      wait_cycles(-gap);
+      s_axi_aresetn = 1'b1;
+      transfers_after_reset(ADDRESS_STATUS, 32'h3, data, handshake, label);
+    end
+    check_control_release(earlier_release, label);
+    if (handshake != control_release_edge + 2)
+      fail($sformatf("%s: first read taken %0d core edges after the slave first ran, expected 2", label, handshake - control_release_edge));
+    if (data !== {30'd0, 1'b1, core_reset_read(handshake)})
+      fail($sformatf("%s: STATUS read %08h at the first handshake", label, data));
+    note($sformatf("%s: D %0d, R %0d, slave runs from %0d, STATUS %08h", label, control_high_edge, release_edge,
+                   control_release_edge, data));
+    wait_ports_open();
+    settle_traffic(first_tag, label);
+  endtask
+
+  // ctl_phase must keep its phase to the core cycle count through a reset of one domain
+  bit phase_watch = 1'b0;
+  bit phase_reference = 1'b0;
+
+  always @(sample_point) begin
+    if (phase_watch && ctl_phase !== (phase_reference ^ cycle[0]))
+      fail("ctl_phase changed its phase under a reset of one domain");
+  end
+
+  task automatic phase_watch_start();
+    phase_reference = ctl_phase ^ cycle[0];
+    phase_watch = 1'b1;
+  endtask
+
+  // late: the port changes one core cycle after the control edge, still within its budget
+  task automatic release_control(bit late, int first_tag);
+    logic [31:0] data;
+    longint handshake;
+    longint earlier_release;
+    string label;
+    label = late ? "control reset alone, driven a core cycle after the control edge" : "control reset alone, driven at the control edge";
+    earlier_release = control_release_edge;
+    send_particle_at(cycle + 3, UNMATCHED_TAG, 1'b1, 1'b0);
+    wait_cycles(SETTLE_CYCLES);
+    phase_watch_start();
+    control_step();
+    if (late)
+      @(drive_point);
+    s_axi_aresetn = 1'b0;
+    repeat (4)
+      control_step();
+    if (late)
+      @(drive_point);
+    s_axi_aresetn = 1'b1;
+    transfers_after_reset(ADDRESS_ERRORS, 32'h1, data, handshake, label);
+    check_control_release(earlier_release, label);
+    if (handshake != control_release_edge + 2)
+      fail($sformatf("%s: first read taken %0d core edges after the slave first ran, expected 2", label, handshake - control_release_edge));
+    if (data !== 32'h1)
+      fail($sformatf("%s: ERRORS read %08h beside its clear, expected the flag kept over the reset", label, data));
+    read_expect(ADDRESS_ERRORS, 32'h0, {label, ": clear after the reset"});
+    phase_watch = 1'b0;
+    note($sformatf("%s: D %0d, slave runs from %0d", label, control_high_edge, control_release_edge));
+    settle_traffic(first_tag, label);
+  endtask
+
+  task automatic release_core(bit late, int first_tag);
+    logic [31:0] data;
+    longint handshake;
+    longint deadline;
+    string label;
+    label = late ? "core reset alone, driven a core cycle after the control edge" : "core reset alone, driven at the control edge";
+    phase_watch_start();
+    control_step();
+    if (late)
+      @(drive_point);
+    rst_n = 1'b0;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    transfers_after_reset(ADDRESS_STATUS, 32'h3, data, handshake, label);
+    if (handshake > release_edge + 2)
+      fail($sformatf("%s: first read taken %0d core edges after rst_n was sampled high", label, handshake - release_edge));
+    if (data !== 32'h3)
+      fail($sformatf("%s: STATUS read %08h at %0d edges after rst_n was sampled high", label, data, handshake - release_edge));
+
+    // STATUS follows the table edge by edge until the core runs
+    deadline = cycle + 24;
+    do
+      read_value(ADDRESS_STATUS, data);
+    while (data[0] && cycle < deadline);
+    if (data !== 32'h2)
+      fail($sformatf("%s: STATUS read %08h after the reset", label, data));
+    phase_watch = 1'b0;
+    note($sformatf("%s: R %0d, first read at %0d, core running for the read at %0d", label, release_edge,
+                   handshake, last_read_edge));
+    settle_traffic(first_tag, label);
+  endtask
+
+  // With s_axi_aresetn released 11 cycles ahead, the first read still finds the core in reset.
+  task automatic test_reset_release();
+    release_both(1, 100);
+    release_both(4, 110);
+    release_both(11, 120);
+    release_both(-3, 130);
+    release_both(-4, 140);
+    release_control(1'b0, 200);
+    release_control(1'b1, 210);
+    release_core(1'b0, 220);
+    release_core(1'b1, 230);
+  endtask
+
   // random start, then each reset at its minimum length from a random run
   task automatic test_reset_random();
     logic [31:0] status;
@@ -2056,6 +2309,131 @@ module psi_top_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // tag reuse against records still in the block
+
+  localparam int REUSED_TAG = 7;
+
+  // present one generated event and wait for its handshake
+  task automatic send_event(int index);
+    if (event_word[index][463:460] == KIND_RAY) begin
+      ray_valid = 1'b1;
+      ray_data = event_word[index][271:0];
+      do
+        @(drive_point);
+      while (!ray_fire);
+      ray_valid = 1'b0;
+    end else begin
+      part_valid = 1'b1;
+      part_data = event_word[index][447:0];
+      do
+        @(drive_point);
+      while (!part_fire);
+      part_valid = 1'b0;
+    end
+  endtask
+
+  task automatic wait_records(int count, longint limit, string label);
+    longint deadline;
+    deadline = cycle + limit;
+    while (cycle < deadline && expected_matched < count)
+      @(drive_point);
+    if (expected_matched < count)
+      fail($sformatf("%s: %0d of %0d records after %0d cycles", label, expected_matched, count, limit));
+  endtask
+
+  task automatic test_tag_reuse();
+    logic [31:0] dropped;
+    longint deadline;
+    longint third_edge;
+    longint old_record_edge;
+    longint new_ray_edge;
+
+    // Ray A takes context 0 and closes. Three other rays finish first, so their records fill
+    // both record buffers behind the held hit port and A's record waits in its lane.
+    generator_clear();
+    hit_hold = 1'b1;
+    generator_ray(REUSED_TAG, 0, -1);
+    for (int other = 0; other < 3; other++)
+      generator_ray(16'h0100 + other, 0, -1);
+    for (int round = 0; round < 3; round++)
+      for (int other = 0; other < 3; other++)
+        generator_particle(16'h0100 + other, other - 1, round - 1, 4 + round + other, round == 2, 1'b0);
+    generator_particle(REUSED_TAG, 1, 0, 6, 1'b0, 1'b0);
+    generator_particle(REUSED_TAG, 0, -2, 5, 1'b0, 1'b0);
+    generator_particle(REUSED_TAG, 2, 1, 8, 1'b1, 1'b0);
+    generator_dropped_ray(REUSED_TAG, 0, -1);
+    generator_particle(REUSED_TAG, 0, 0, 2, 1'b1, 1'b0);
+    traffic_prepare();
+    @(drive_point);
+    for (int index = 0; index < 13; index++)
+      send_event(index);
+    wait_cycles(3 * PERIOD_CYCLES);
+    for (int index = 13; index < 16; index++)
+      send_event(index);
+    wait_cycles(4 * PERIOD_CYCLES);
+    if (hit_valid !== 1'b1 || expected_matched != 0)
+      fail("tag reuse: no record waiting at the held hit port");
+
+    // B reuses the tag while A's record is still in the block
+    send_event(16);
+    send_event(17);
+    wait_cycles(SETTLE_CYCLES);
+    read_expect(ADDRESS_DROPPED_RAYS, 32'd1, "tag reuse before the old record left");
+    read_expect(ADDRESS_ERRORS, 32'h3, "tag reuse before the old record left");
+    hit_hold = 1'b0;
+    wait_records(expected_total, 2000, "tag reuse behind held records");
+    write_value(ADDRESS_ERRORS, 32'h3, 4'h1);
+
+    // B presented one cycle before, at, and one cycle after the edge of A's third beat
+    for (int offset = -1; offset <= 1; offset++) begin
+      read_value(ADDRESS_DROPPED_RAYS, dropped);
+      generator_clear();
+      hit_hold = 1'b1;
+      generator_ray(REUSED_TAG, 0, -1);
+      generator_particle(REUSED_TAG, offset, 1, 3, 1'b0, 1'b0);
+      generator_particle(REUSED_TAG, -1, offset, 9, 1'b1, 1'b0);
+      if (offset < 0)
+        generator_dropped_ray(REUSED_TAG, 1, 20);
+      else
+        generator_ray(REUSED_TAG, 1, 20);
+      generator_particle(REUSED_TAG, 2, -1, 4, 1'b0, 1'b0);
+      generator_particle(REUSED_TAG, 1, 1, 7, 1'b1, 1'b0);
+      traffic_prepare();
+      @(drive_point);
+      for (int index = 0; index < 3; index++)
+        send_event(index);
+      deadline = cycle + 400;
+      while (cycle < deadline && hit_valid !== 1'b1)
+        @(drive_point);
+      if (hit_valid !== 1'b1)
+        fail($sformatf("tag reuse at offset %0d: the old record never reached the hit port", offset));
+
+      // hit_ready is high for exactly the three beats
+      third_edge = cycle + 4;
+      hit_open_first = cycle + 1;
+      hit_open_last = cycle + 3;
+      wait_until_cycle(third_edge + offset - 1);
+      send_event(3);
+      new_ray_edge = last_ray_edge;
+      wait_records(1, 40, $sformatf("old record at offset %0d", offset));
+      old_record_edge = last_record_edge;
+      hit_hold = 1'b0;
+      if (old_record_edge != third_edge || new_ray_edge != third_edge + offset)
+        fail($sformatf("tag reuse at offset %0d: third beat at %0d and ray at %0d, planned %0d and %0d",
+                       offset, old_record_edge, new_ray_edge, third_edge, third_edge + offset));
+      send_event(4);
+      send_event(5);
+      wait_records(expected_total, 1000, $sformatf("tag reuse at offset %0d", offset));
+      wait_cycles(SETTLE_CYCLES);
+      read_expect(ADDRESS_DROPPED_RAYS, dropped + (offset < 0 ? 32'd1 : 32'd0),
+                  $sformatf("ray reusing a tag %0d cycles after its old record's third beat", offset));
+      note($sformatf("tag reuse: third beat at %0d, new ray at %0d, %0d records", old_record_edge, new_ray_edge,
+                     expected_matched));
+    end
+    check_registers("tag reuse", 1'b0);
+  endtask
+
+  //--------------------------------------------------------------------------
   // design review items
 
   task automatic test_review();
@@ -2085,14 +2463,16 @@ module psi_top_tb;
     if (model_counter[COUNT_DROPPED_PARTICLES] != 0)
       fail("DR-1: a particle was dropped");
 
-    // DR-1: tag reuse while the old record is held at the hit port, and a particle of the closed context
+    // DR-1: tag reuse while the old record is held at the hit port, and a particle of the closed
+    // context. The reuse came after the old last particle, which once made it legal. The tag is
+    // now in use until the record's third beat, so the ray is dropped and its particles too.
     generator_clear();
     hit_hold = 1'b1;
     generator_ray(260, 0, -1);
     generator_particle(260, 0, 0, 6, 1'b0, 1'b0);
     generator_particle(260, 1, 0, 7, 1'b1, 1'b0);
     generator_particle(260, 0, 0, 5, 1'b0, 1'b0);
-    generator_ray(260, 0, 20);
+    generator_dropped_ray(260, 0, 20);
     generator_particle(260, 0, -3, 8, 1'b0, 1'b0);
     generator_particle(260, 2, 2, 9, 1'b1, 1'b0);
     traffic_start();
@@ -2101,10 +2481,11 @@ module psi_top_tb;
       fail("DR-1: a record left while hit_ready was held low");
     hit_hold = 1'b0;
     traffic_finish(2000, "DR-1 tag reuse behind a held record");
-    if (model_counter[COUNT_DROPPED_RAYS] != 0 || model_errors != 2'b01)
-      fail("DR-1: a legal tag reuse was flagged, or a particle of the closed context was not");
-    read_expect(ADDRESS_DROPPED_PARTICLES, 32'd1, "DR-1 particle of a closed context");
-    write_value(ADDRESS_ERRORS, 32'h1, 4'h1);
+    if (model_counter[COUNT_DROPPED_RAYS] != 1 || model_errors != 2'b11)
+      fail("DR-1: a reuse behind a held record was not dropped, or a particle of the closed context was not flagged");
+    read_expect(ADDRESS_DROPPED_RAYS, 32'd1, "DR-1 reuse behind a held record");
+    read_expect(ADDRESS_DROPPED_PARTICLES, 32'd3, "DR-1 particles of a closed context and of the dropped ray");
+    write_value(ADDRESS_ERRORS, 32'h3, 4'h1);
 
     // DR-4: a ray followed at once by its particle, on lanes busy with their other slot
     generator_clear();
@@ -2182,9 +2563,34 @@ module psi_top_tb;
     watchdog_cycles = 60000;
     note($sformatf("run %s, seed %0d, core clock %0.3f ns, %0d lanes", test_name, seed, period_ns, LANES));
 
-    if (test_name != "reset_random")
+    // A run may name several tests, separated by commas, each from a fresh reset.
+    begin
+      string part;
+      int first;
+      first = 0;
+      for (int index = 0; index <= test_name.len(); index++) begin
+        if (index == test_name.len() || test_name[index] == ",") begin
+          part = test_name.substr(first, index - 1);
+          first = index + 1;
+          run_test(part);
+        end
+      end
+    end
+    wait_cycles(8);
+    finish_run();
+  end
+
+  task automatic run_test(string name);
+    ray_gap_percent = 0;
+    particle_gap_percent = 0;
+    hit_ready_percent = 100;
+    hit_hold = 1'b0;
+    hit_beat_stalls = 1'b0;
+    hit_long_every = 0;
+    hit_stall_left = 0;
+    if (name != "reset_random")
       start_block();
-    case (test_name)
+    case (name)
       "smoke": run_case("smoke", 2000);
       "special": run_case("special", 4000);
       "errors": test_errors();
@@ -2196,10 +2602,10 @@ module psi_top_tb;
       "reset_control": test_reset_control();
       "reset_random": test_reset_random();
       "review": test_review();
-      default: fail($sformatf("unknown run %s", test_name));
+      "tag_reuse": test_tag_reuse();
+      "reset_release": test_reset_release();
+      default: fail($sformatf("unknown run %s", name));
     endcase
-    wait_cycles(8);
-    finish_run();
-  end
+  endtask
 
 endmodule

@@ -470,11 +470,19 @@ class BlockCases(unittest.TestCase):
         self.assertIsNone(block.particle(axis_disk(0.0, 0.0, 2.0, tag=2)))
         block.ray(axis_ray(tag=1, t_max=1.0))
         self.assertTrue(block.particle(axis_disk(0.0, 0.0, 2.0, ident=5, tag=1, last=True)).accept)
+
+        # the tag is in use until its record has left
+        block.ray(axis_ray(tag=1, t_max=1.0))
+        self.assertIsNone(block.particle(axis_disk(0.0, 0.0, 2.0, ident=7, tag=1)))
+        block.record_sent(1)
         block.ray(axis_ray(tag=1, t_max=1.0))
         self.assertFalse(block.particle(axis_disk(0.0, 0.0, 2.0, ident=6, tag=1, last=True)).accept)
         self.assertIsNone(block.particle(axis_disk(0.0, 0.0, 2.0, tag=1, last=True)))
-        self.assertEqual(block.registers(), [3, 4, 2, 2, 2, 1, 3])
+        self.assertEqual(block.registers(), [4, 5, 2, 2, 3, 2, 3])
         self.assertEqual([record >> 16 & 7 for record in block.records], [1, 0])
+        block.record_sent(1)
+        with self.assertRaises(KeyError):
+            block.record_sent(1)
 
 
 def read_hex(path):

@@ -51,3 +51,16 @@ set_input_delay {*}$control_outside -min 0 $control_inputs
 set_input_delay {*}$control_outside -max 1375 $control_inputs
 set_output_delay {*}$control_outside -min 0 $control_outputs
 set_output_delay {*}$control_outside -max 1375 $control_outputs
+
+# control reset synchronizer
+set control_sync_first [get_pins -hierarchical *u_control_sync*first_stage_reg/D]
+
+# s_axi_aresetn keeps its budget against ctl_clk, but its first flop is the
+# core-clock synchronizer, which takes an arrival at any point of the core
+# cycle. We bound the wire from the port to the first stage by the control
+# period instead of timing it against one core edge.
+set_max_delay -ignore_clock_latency -from [get_ports s_axi_aresetn] -to $control_sync_first 2500
+
+# A hold violation at the first stage only moves the sample to the next core
+# edge, which the synchronizer and the reset hold after it absorb.
+set_false_path -hold -from [get_ports s_axi_aresetn] -to $control_sync_first

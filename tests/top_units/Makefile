@@ -13,7 +13,7 @@ tb_ray_intake_SOURCES := $(RTL)/psi_ray_intake.sv
 tb_particle_intake_SOURCES := $(RTL)/psi_particle_intake.sv
 tb_hit_collect_SOURCES := $(RTL)/psi_hit_collect.sv
 tb_axil_SOURCES := $(RTL)/psi_axil.sv
-tb_clocking_SOURCES := $(RTL)/psi_reset_pipe.sv $(RTL)/psi_clock_div.sv $(RTL)/psi_status.sv $(RTL)/psi_axil.sv
+tb_clocking_SOURCES := $(RTL)/psi_sync.sv $(RTL)/psi_reset_pipe.sv $(RTL)/psi_clock_div.sv $(RTL)/psi_status.sv $(RTL)/psi_axil.sv
 
 .PHONY: all lint cells clocking_four_state $(BENCHES)
 all: lint $(BENCHES) clocking_four_state
@@ -34,7 +34,7 @@ clocking_four_state:
 
 # The whole top needs the lane, so a missing lane fails the lint. Every
 # warning in the top's own files fails it, and the lane's are listed only.
-OWN := psi_top psi_reset_pipe psi_clock_div psi_ray_intake psi_particle_intake psi_load_bus psi_hit_collect psi_status psi_axil
+OWN := psi_top psi_sync psi_reset_pipe psi_clock_div psi_ray_intake psi_particle_intake psi_load_bus psi_hit_collect psi_status psi_axil
 PACKAGES = $(sort $(wildcard $(RTL)/*_pkg.sv))
 MODULES = $(sort $(filter-out %_pkg.sv,$(wildcard $(RTL)/*.sv)))
 

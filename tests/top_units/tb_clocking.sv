@@ -13,6 +13,7 @@ module tb_clocking;
   logic lane_rst_n;
   logic core_rst_n;
   logic port_rst_n;
+  logic control_sync_n;
   logic ctl_rst_n;
 
   logic ray_accepted = 1'b0;
@@ -81,6 +82,35 @@ module tb_clocking;
     cycle <= cycle + 1;
   end
 
+  // The control domain runs only at edges a whole control period apart, and
+  // after a divider clear it takes its reset at two divided edges first.
+  int last_control_edge = -10;
+  int divided_in_reset = 0;
+  int control_run_edge = 0;
+  logic control_was_reset = 1'b0;
+  always @(posedge clk) begin
+    if (ctl_phase === 1'b1 && !scan_en && cycle > 2) begin
+      if (ctl_rst_n === 1'b0) begin
+        if (u_clock_div.clear === 1'b1)
+          divided_in_reset = 0;
+        else if (cycle + 1 - last_control_edge == 2)
+          divided_in_reset = divided_in_reset + 1;
+        control_was_reset = 1'b1;
+      end else if (ctl_rst_n === 1'b1) begin
+        if (cycle + 1 - last_control_edge < 2)
+          fail("control domain ran one core cycle after the previous control edge");
+        if (control_was_reset) begin
+          if (divided_in_reset < 2)
+            fail($sformatf("control domain left reset after %0d divided edges in reset", divided_in_reset));
+          control_run_edge = cycle + 1;
+        end
+        control_was_reset = 1'b0;
+        divided_in_reset = 0;
+      end
+      last_control_edge = cycle + 1;
+    end
+  end
+
   always @(posedge ctl_clk) begin
     ctl_edges = ctl_edges + 1;
     if (cycle > 2 && phase_before !== 1'b1 && !scan_en)
@@ -115,6 +145,16 @@ module tb_clocking;
 
   int edges_start;
   int released;
+  int control_released;
+
+  // ctl_rst_n falls two core edges after the synchronizer's first stage
+  // samples the port low, and rises six edges after it samples it high
+  task automatic expect_control_reset(logic level, int sample_edge, string when);
+    while (ctl_rst_n !== level)
+      step();
+    if (cycle - sample_edge != (level ? 6 : 2))
+      fail($sformatf("ctl_rst_n went %0b %0d edges after the first sample %s", level, cycle - sample_edge, when));
+  endtask
 
   initial begin
     // both resets from power-up: the gate is held open
@@ -141,7 +181,27 @@ module tb_clocking;
       fail($sformatf("core reset released %0d edges after the first high sample", cycle - released));
     if (port_rst_n !== 1'b1)
       fail("port reset not released with the core");
+    expect_control_reset(1'b1, released, "after both resets");
+    step(1);
+    if (control_run_edge != released + 7)
+      fail($sformatf("control domain ran from %0d edges after the release of both, expected 7", control_run_edge - released));
     expect_alternating(10, "after both resets");
+
+    // both again, the control reset released first while rst_n holds the
+    // divider cleared: the last core-rate control edge is D + 2, and the
+    // control domain runs from D + 8
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    step(8);
+    s_axi_aresetn = 1'b1;
+    control_released = cycle + 1;
+    expect_control_reset(1'b1, control_released, "with rst_n still low");
+    step(2);
+    if (control_run_edge != control_released + 8)
+      fail($sformatf("control domain ran from %0d edges after the control release, expected 8", control_run_edge - control_released));
+    rst_n = 1'b1;
+    step(6);
+    expect_alternating(8, "after the core release");
 
     // core reset alone, in each phase
     for (int phase = 0; phase < 2; phase++) begin
@@ -169,13 +229,13 @@ module tb_clocking;
       while (ctl_phase !== 1'(phase))
         step();
       s_axi_aresetn = 1'b0;
+      control_released = cycle + 1;
+      expect_control_reset(1'b0, control_released, "in a control reset alone");
       expect_alternating(8, "in a control reset alone");
-      if (ctl_rst_n !== 1'b0)
-        fail("control reset not taken");
       s_axi_aresetn = 1'b1;
+      control_released = cycle + 1;
+      expect_control_reset(1'b1, control_released, "after a control reset alone");
       expect_alternating(8, "after a control reset alone");
-      if (ctl_rst_n !== 1'b1)
-        fail("control reset not released");
     end
 
     // both at once from a running divider

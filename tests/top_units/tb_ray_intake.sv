@@ -80,7 +80,7 @@ module tb_ray_intake;
           logic reuse;
           reuse = 1'b0;
           for (int j = 0; j < CONTEXTS; j++) begin
-            if (state[j] == OPEN && tag_model[j] == taken_data[RAY_TAG_LSB +: TAG_BITS])
+            if ((state[j] == OPEN || state[j] == CLOSED) && tag_model[j] == taken_data[RAY_TAG_LSB +: TAG_BITS])
               reuse = 1'b1;
           end
           if (ray_dropped !== reuse)
@@ -146,7 +146,7 @@ module tb_ray_intake;
           fail($sformatf("context %0d free %0b, model %s", j, context_free[j], state[j].name()));
         if (context_open[j] !== (state[j] == OPEN))
           fail($sformatf("context %0d open %0b, model %s", j, context_open[j], state[j].name()));
-        if (state[j] == OPEN && context_tag[j] !== tag_model[j])
+        if ((state[j] == OPEN || state[j] == CLOSED) && context_tag[j] !== tag_model[j])
           fail($sformatf("context %0d tag %h, model %h", j, context_tag[j], tag_model[j]));
       end
     end
@@ -246,6 +246,34 @@ module tb_ray_intake;
       fail($sformatf("second ray load on lane 0 came %0d cycles after the first", lane0_loads[1] - lane0_loads[0]));
     else
       $display("spacing: second load on lane 0 after %0d cycles", lane0_loads[1] - lane0_loads[0]);
+
+    // a closed context keeps its tag until its release
+    close_context(5);
+    close_context(6);
+    release_context(6);
+    step(2);
+    send_ray(16'h105);
+    step(3);
+    if (dropped != 2)
+      fail("ray on a closed context's tag not dropped");
+    if (state[5] != CLOSED)
+      fail("closed context changed by the dropped ray");
+
+    // a release at the ray's handshake edge frees the tag in time
+    ray_valid = 1'b1;
+    ray_data = {16'h105, {(RAY_BITS - TAG_BITS) / 32{$urandom}}};
+    while (!ray_ready)
+      step();
+    context_release[5] = 1'b1;
+    step();
+    context_release[5] = 1'b0;
+    ray_valid = 1'b0;
+    step(3);
+    if (dropped != 2)
+      fail("ray dropped though its tag was released at its handshake");
+    if (state[6] != OPEN || tag_model[6] != 16'h105)
+      fail("ray taken at the release edge did not open context 6");
+    step(30);
 
     // random traffic with closes and releases
     for (int c = 0; c < 20000; c++) begin
