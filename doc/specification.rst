@@ -654,8 +654,11 @@ Lane floorplan
 ~~~~~~~~~~~~~~
 
 The lane's pins are on its south edge, which faces the spine in both rows.
-They sit on M3, one every two tracks, in the order of the lane's data flow,
-west to east.
+They alternate between M3 and M5, about one every 2.5 M3 tracks, in the order
+of the lane's data flow, west to east. An M5 pin keeps 0.1 um clear of the
+M5 supply straps. With all 595 pins on M3 the pins took every second M3 track
+and the detailed router could not clear M2 and M3 behind them (run record
+*Lane clock tree and routing*).
 
 .. table:: Lane pin order, west to east
 
@@ -717,28 +720,35 @@ global route on an estimated lane outline had no overflow but used 797 M4
 and 461 M6 tracks across the centre, 80% of them, so the count of 1,100 is
 low and the spine is to be checked again with the routed lane.
 
-The outline is fixed at RTL freeze, which has not been declared, and the
-figures below are trial figures. The placed lane so far was solved for six
-lanes a row, the plan for twelve. In rows of eight it made the die 590.8 um
-wide, and the top gave the height gained to the spine, which then failed the
-floorplan check against its budget. The lane flow now solves for
-``LANES``/2 lanes a row, which gives the outline in the first two rows below,
-but no lane has been built with it yet.
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Trial floorplan
-   :header-rows: 1
-   :widths: 45 55
+RTL freeze is declared at commit 6380495, and the outline below is fixed
+with it. After freeze an RTL change needs a reason from a report, a review
+or a failing test.
 
-   * - item
-     - value
-   * - lane outline for eight a row (equation)
-     - about 52.7 x 104.2 um, from 2,958 um2 of cells with scan twins at 56%
-   * - die for that lane (equation)
-     - about 508 x 254 um with the 43.2 um spine
-   * - top floorplan on an estimated lane outline of 51.84 x 101.79 um
-     - die 497.88 x 248.94 um, channels 11.23 um, spine 43.2 um
-   * - top floorplan on the placed lane of 63.02 x 87.21 um, solved for six a row
-     - die 590.76 x 295.38 um, channels 11.72 um, spine 118.8 um, fails the floorplan check
+The lane's cells with every flip-flop counted as its scan twin take
+2,958.0 um2 after synthesis. At the starting utilization of 56% the lane core
+is 2,958.0 / 0.56 = 5,282 um2. With eight lanes a row the die condition
+8 w + 7 x 12 = 2 (2 h + 43.2) and w h = 5,282 give a core of
+51.57 x 102.60 um on whole sites and rows. The lane's margins (0.54 um on
+three sides, 1.08 um on the pin edge) make the lane 52.65 x 104.22 um. The
+die height is the two lane rows, the 43.2 um spine and a core margin of
+1.08 um at the top and bottom, 2 x 104.22 + 43.2 + 2 x 1.08 = 253.8 um, and
+the width is twice that. Lanes step by a whole number of eight-site units
+(0.432 um), which leaves channels of 11.718 um.
+
+.. table:: Frozen outline
+
+   ================================= =============================================
+   item                              value
+   ================================= =============================================
+   die, 2:1 with the long edge south 507.6 x 253.8 um, 128,828.9 um2
+   lane                              52.65 x 104.22 um, 5,487.2 um2
+   lane core                         51.57 x 102.60 um at 56% starting utilization
+   spine                             43.2 um
+   channels                          11.718 um
+   ================================= =============================================
 
 Levels and layers
 -----------------

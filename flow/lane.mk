@@ -128,11 +128,13 @@ LANE_ROUTE_ENV = \
 
 $(eval $(call lane_stage,4_cts,$(LANE_BUILD)/3_2_place.hash,$$(LANE_ROUTE_ENV),cts,$(LANE_BUILD)/3_2_place.odb))
 $(eval $(call lane_stage,5_1_global_route,$(LANE_BUILD)/4_cts.hash,$$(LANE_ROUTE_ENV),global_route,$(LANE_BUILD)/4_cts.odb))
-$(eval $(call lane_stage,5_2_route,$(LANE_BUILD)/5_1_global_route.hash,$$(LANE_ROUTE_ENV) ROUTE_PASSES=30,detail_route,$(LANE_BUILD)/5_1_global_route.odb))
+$(eval $(call lane_stage,5_2_route,$(LANE_BUILD)/5_1_global_route.hash,$$(LANE_ROUTE_ENV) ROUTE_PASSES=6,detail_route,$(LANE_BUILD)/5_1_global_route.odb))
 
 # fill, final views and GDS
+# The filler needs cells of each threshold flavour in the rows, since it
+# fills beside SLVT cells with SLVT fillers.
 LANE_FINISH_ENV = \
-    FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L" \
+    FILL_CELLS="$(foreach flavour,L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))" \
     RCX_RULES=$(RCX_RULES)
 
 $(eval $(call lane_stage,6_final,$(LANE_BUILD)/5_2_route.hash,$$(LANE_FINISH_ENV),finish,$(LANE_BUILD)/5_2_route.odb))

@@ -7,6 +7,7 @@ TOP_LANE_DIR ?= $(BUILD)/psi_lane
 TOP_RTL ?= \
     rtl/psi_pkg.sv \
     rtl/psi_clock_gate.sv \
+    rtl/psi_sync.sv \
     rtl/psi_reset_pipe.sv \
     rtl/psi_clock_div.sv \
     rtl/psi_ray_intake.sv \
@@ -93,15 +94,59 @@ TOP_PLACE_ENV = \
     PLACE_DENSITY=0.6 \
     SCAN_CHAINS=5 \
     LANE_CELLS_REPORT=$(TOP_LANE_DIR)/reports/3_2_place_cells.txt \
+    COLUMN_BUFFER=BUFx2_ASAP7_75t_L \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*"
 
 $(eval $(call top_stage,3_1_global_place,$(TOP_BUILD)/2_3_scan.hash,$$(TOP_PLACE_ENV),global_place,,$(TOP_BUILD)/2_3_scan.odb))
 $(eval $(call top_stage,3_2_place,$(TOP_BUILD)/3_1_global_place.hash,$$(TOP_PLACE_ENV),place,,$(TOP_BUILD)/3_1_global_place.odb))
 
-.PHONY: top-synth top-floorplan top-place check-floorplan-top
+# clock tree and routing
+# Delay buffers of about 20 ps each line the lanes up with the spine, and the
+# control registers, whose gate sits at the clock port, with the core's.
+TOP_ROUTE_ENV = \
+    DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*" \
+    CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
+    CLOCK_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+    CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
+    CLOCK_DELAY_STEP=20 \
+    CLOCK_DELAY_LIMIT=40 \
+    HOLD_MARGIN=10 \
+    SIGNAL_LAYERS=M2-M7 \
+    CLOCK_LAYERS=M4-M7 \
+    LAYER_ADJUSTMENTS="M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25"
+
+$(eval $(call top_stage,4_cts,$(TOP_BUILD)/3_2_place.hash,$$(TOP_ROUTE_ENV),cts,,$(TOP_BUILD)/3_2_place.odb))
+$(eval $(call top_stage,5_1_global_route,$(TOP_BUILD)/4_cts.hash,$$(TOP_ROUTE_ENV) CONGESTION_ITERATIONS=10,global_route,,$(TOP_BUILD)/4_cts.odb))
+$(eval $(call top_stage,5_2_route,$(TOP_BUILD)/5_1_global_route.hash,$$(TOP_ROUTE_ENV) ROUTE_PASSES=1,detail_route,,$(TOP_BUILD)/5_1_global_route.odb))
+
+# fill, final views and GDS
+# The filler needs cells of each threshold flavour in the rows, since it
+# fills beside SLVT cells with SLVT fillers.
+TOP_FINISH_ENV = \
+    FILL_CELLS="$(foreach flavour,L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))" \
+    RCX_RULES=$(RCX_RULES)
+
+$(eval $(call top_stage,6_final,$(TOP_BUILD)/5_2_route.hash,$$(TOP_FINISH_ENV),finish,,$(TOP_BUILD)/5_2_route.odb))
+
+# The lane's GDS is a prerequisite only where it exists, so the top never
+# starts the lane's flow. Without it klayout stops on the missing file.
+TOP_LANE_GDS ?= $(BUILD)/psi_lane/6_final.gds
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb flow/common/gds.py $(wildcard $(TOP_LANE_GDS))
+	klayout -zz -rd design=psi_top -rd tech_file=$(KLAYOUT_TECH) \
+	    -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEFS) $(TOP_LANE_DIR)/psi_lane.lef)" \
+	    -rd gds_files="$(CELL_GDS) $(TOP_LANE_GDS)" \
+	    -rd def_file=$(TOP_BUILD)/6_final.def -rd gds_file=$@ \
+	    -r flow/common/gds.py > $(TOP_BUILD)/logs/6_gds.log 2>&1
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top check-floorplan-top
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_3_scan.odb
 top-place: $(TOP_BUILD)/3_2_place.odb
+top-cts: $(TOP_BUILD)/4_cts.odb
+top-route: $(TOP_BUILD)/5_2_route.odb
+top-final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
+top: top-final
 place: top-place
 
 check-floorplan-top: $(TOP_BUILD)/3_2_place.odb

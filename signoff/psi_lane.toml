@@ -20,6 +20,13 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis"
 
+# The load bus carries a particle word whole. The lane reads neither its tag
+# (the top has already matched it to a context) nor its reserved bits.
+[[allow]]
+what = "unread_input"
+names = ["load_data[408]", "load_data[409]", "load_data[410]", "load_data[411]", "load_data[412]", "load_data[413]", "load_data[414]", "load_data[415]", "load_data[416]", "load_data[417]", "load_data[418]", "load_data[419]", "load_data[420]", "load_data[421]", "load_data[422]", "load_data[423]", "load_data[426]", "load_data[427]", "load_data[428]", "load_data[429]", "load_data[430]", "load_data[431]", "load_data[432]", "load_data[433]", "load_data[434]", "load_data[435]", "load_data[436]", "load_data[437]", "load_data[438]", "load_data[439]", "load_data[440]", "load_data[441]", "load_data[442]", "load_data[443]", "load_data[444]", "load_data[445]", "load_data[446]", "load_data[447]"]
+reason = "tag and reserved bits of the particle word on the load bus are read only by the top"
+
 # Lane port budgets: every functional port is registered on both sides, and
 # the top's flop and its spine wiring take 700 ps of the period each way
 # (derived in the specification, Budgets).

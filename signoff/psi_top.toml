@@ -4,15 +4,17 @@ patience = 4
 
 [vars]
 lane_views = "build/psi_lane"
+top_build = "build/psi_top"
+abstract_lef = "build/psi_lane/psi_lane.lef"
 
 [files]
-synth = "build/psi_top/1_synth.v"
-odb = "build/psi_top/6_final.odb"
-gds = "build/psi_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 [[macro]]
 name = "psi_lane"
-lef = "build/psi_lane/psi_lane.lef"
+lef = "$abstract_lef"
 gds = "build/psi_lane/6_final.gds"
 lib = { slow = "$lane_views/psi_lane_slow.lib", typical = "$lane_views/psi_lane_typical.lib", fast = "$lane_views/psi_lane_fast.lib" }
 

@@ -25,10 +25,10 @@ test-lane:
 test-top-units:
 	$(MAKE) -C tests/top_units
 
-# lock, design, bench and mutants of both levels
+# lock, design, bench, coverage and mutants of both levels (coverage from RTL freeze on)
 signoff-function:
-	signoff run signoff/psi_lane.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci-lane-function
-	signoff run signoff/psi_top.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci-top-function
+	signoff run signoff/psi_lane.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci-lane-function
+	signoff run signoff/psi_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci-top-function
 
 # constraints and taps before routing
 early: $(LANE_BUILD)/3_2_place.odb ci-top-synth

@@ -1,0 +1,238 @@
+# psi_top clock tree: the spine's tree, an H-tree to the lanes, and repair
+source flow/common/checkpoint.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+load_checkpoint 3_2_place
+read_flow_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)]
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+
+proc place_clock_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# A delay buffer goes between a tree root and the net that drives it.
+proc insert_delay {root name} {
+  global delay_master
+  set input [$root findITerm A]
+  set net [$input getNet]
+  lassign [$root getLocation] x y
+  set delay [place_clock_buffer $delay_master $name $x [expr {$y + [[$root getMaster] getHeight] / 2.0}]]
+  $input disconnect
+  [$delay findITerm A] connect $net
+  $input connect [[$delay findITerm Y] getNet]
+}
+
+proc only_load {net} {
+  set loads [lmap iterm [$net getITerms] { expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? [$iterm getInst] : [continue]} }]
+  if {[llength $loads] != 1} {
+    error "[$net getName] drives [llength $loads] pins where one tree root was expected"
+  }
+  return [lindex $loads 0]
+}
+
+# lanes off the clock net
+# The tree builder puts the lanes on one tree with the clock gates and pads
+# the registers' paths to the lanes' insertion delay with long buffer
+# chains (760 ps of latency and 580 ps of skew in a trial). The lanes'
+# clock pins leave the net while the spine's tree is built and get a tree
+# of their own.
+set clock_net [[$block findBTerm clk] getNet]
+set lane_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    if {[$iterm getNet] ne $clock_net} {
+      error "[$inst getName]/clk is not on the clock net"
+    }
+    $iterm disconnect
+    lappend lane_pins $iterm
+  }
+}
+
+# spine tree
+# The kit estimates clock wires at 51 ohm/um, and the tree runs on M4 to M7
+# with 12 to 20, so we time it as M5.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+    -root_buf $::env(CLOCK_ROOT_BUFFER) \
+    -buf_list $::env(CLOCK_BUFFERS) \
+    -sink_clustering_enable \
+    -repair_clock_nets
+set spine_root [only_load $clock_net]
+
+# control clock gate at the root
+# With both corners in one session, ctl_clk takes the slow corner's latency
+# up to its gate at the fast corner too, which showed as false hold misses
+# of 460 ps with the gate deep in the tree. The gate moves to the clock
+# port's net, and delay buffers after it bring the control registers back
+# to the core registers' arrival.
+set ctl_gate ""
+foreach inst [$block getInsts] {
+  if {[string match *u_clock_div*u_ctl_gate*u_icg [$inst getName]]} { set ctl_gate $inst }
+}
+if {$ctl_gate eq ""} {
+  error "no control clock gate in the netlist"
+}
+[$ctl_gate findITerm CLK] disconnect
+[$ctl_gate findITerm CLK] connect $clock_net
+set ctl_root [only_load [[$ctl_gate findITerm GCLK] getNet]]
+
+# lane H-tree
+# Lane clock pins stand in eight columns, one pin each side of the spine.
+# Each buffer sits at the midpoint of its columns on the spine's centre line
+# and halves them, and a leaf drives two columns, so every path has the
+# same buffers and wire.
+proc build_lane_tree {columns name y} {
+  global buffer_master
+  set x [expr {([lindex $columns 0 0] + [lindex $columns end 0]) / 2.0}]
+  set buffer [place_clock_buffer $buffer_master $name $x $y]
+  set output [[$buffer findITerm Y] getNet]
+  if {[llength $columns] <= 2} {
+    foreach column $columns {
+      foreach pin [lindex $column 1] { $pin connect $output }
+    }
+  } else {
+    set half [expr {[llength $columns] / 2}]
+    foreach part [list [lrange $columns 0 [expr {$half - 1}]] [lrange $columns $half end]] suffix {w e} {
+      set child [build_lane_tree $part ${name}_$suffix $y]
+      [$child findITerm A] connect $output
+    }
+  }
+  return $buffer
+}
+
+set columns {}
+set pin_ys {}
+foreach pin $lane_pins {
+  set box [$pin getBBox]
+  dict lappend columns [$box xCenter] $pin
+  lappend pin_ys [$box yCenter]
+}
+set columns [lsort -integer -index 0 [lmap {x pins} $columns { list $x $pins }]]
+set centre_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2.0}]
+set lane_root [build_lane_tree $columns lane_clkbuf $centre_y]
+[$lane_root findITerm A] connect $clock_net
+global_connect
+detailed_placement
+
+# lanes' insertion delay
+# The lane's view gives the earliest and latest clock arrival at its
+# registers (min_ and max_clock_tree_path). We take their midpoint for the
+# lane's registers at the slow corner.
+proc lane_insertion {liberty} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  set delays {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $type]
+    if {![regexp $pattern $text -> delay]} {
+      error "$liberty has no $type on the lane's clock pin"
+    }
+    lappend delays $delay
+  }
+  return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+set insertion [lane_insertion [lsearch -inline -glob $::env(SLOW_LIBERTY) *psi_lane*]]
+
+proc lane_pin_arrival {lane corner} {
+  set arrivals {}
+  foreach side {max min} {
+    set path [lindex [find_timing_paths -to $lane -path_delay $side -corner $corner] 0]
+    if {$path eq ""} {
+      error "no timed path into [get_full_name $lane] at $corner"
+    }
+    lappend arrivals [expr {[$path target_clk_delay] * 1e12}]
+  }
+  return [expr {([lindex $arrivals 0] + [lindex $arrivals 1]) / 2.0}]
+}
+
+# Lane registers lead the spine's registers by this much at the slow corner.
+proc lane_offset {} {
+  global insertion
+  estimate_parasitics -placement
+  set lanes [get_cells -filter "ref_name == psi_lane" *]
+  set pins 0.0
+  foreach lane $lanes {
+    set pins [expr {$pins + [lane_pin_arrival $lane slow]}]
+  }
+  set lane_arrival [expr {$pins / [llength $lanes] + $insertion}]
+  set spine_arrival [mean_clock_arrival core_clk slow]
+  utl::info FLW 30 [format "lane registers at %.1f ps (%.1f ps of it inside), spine registers at %.1f ps" \
+    $lane_arrival $insertion $spine_arrival]
+  return [expr {$spine_arrival - $lane_arrival}]
+}
+
+proc control_offset {} {
+  estimate_parasitics -placement
+  set core [mean_clock_arrival core_clk slow]
+  set control [mean_clock_arrival ctl_clk slow]
+  utl::info FLW 32 [format "control registers at %.1f ps, core registers at %.1f ps" $control $core]
+  return [expr {$core - $control}]
+}
+
+# Delay buffers go ahead of the early root until the two sides meet within
+# half a buffer's delay.
+proc balance {name measure early_root late_root} {
+  set offset [{*}$measure]
+  set step $::env(CLOCK_DELAY_STEP)
+  set delays 0
+  while {abs($offset) > $step / 2.0} {
+    if {$delays >= $::env(CLOCK_DELAY_LIMIT) || ($offset < 0 && $late_root eq "")} {
+      error [format "%s: %.1f ps apart after %d delay buffers" $name $offset $delays]
+    }
+    insert_delay [expr {$offset > 0 ? $early_root : $late_root}] ${name}_delay_$delays
+    incr delays
+    set previous $offset
+    set offset [{*}$measure]
+    set step [expr {abs($previous - $offset)}]
+    if {$previous * $offset < 0} {
+      break
+    }
+  }
+  utl::info FLW 31 [format "%s: %d delay buffers, %.1f ps apart" $name $delays $offset]
+}
+
+# balance lanes, spine and control registers
+# The lanes' pins should lead the spine's mean register arrival by the
+# lanes' insertion delay.
+set clock_tree_built 1
+read_flow_constraints
+balance lane_clock lane_offset $lane_root $spine_root
+balance ctl_clock control_offset $ctl_root ""
+global_connect
+detailed_placement
+
+# Port budgets count from the mean clock arrival at the registers, which
+# exists only now.
+read_flow_constraints
+estimate_parasitics -placement
+
+# setup and hold at both corners
+repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+detailed_placement
+global_connect
+check_placement -verbose
+check_supplies 1
+
+estimate_parasitics -placement
+lane_offset
+control_offset
+report_clock_skew > [report_file 4_cts_skew.txt]
+report_clock_skew -include_internal_latency >> [report_file 4_cts_skew.txt]
+report_clock_latency > [report_file 4_cts_latency.txt]
+report_stage_cells 4_cts
+report_stage_timing 4_cts
+
+save_checkpoint 4_cts

@@ -1,0 +1,78 @@
+Lane clock tree and routing
+===========================
+
+lane-route-1: pins on M3 alone
+------------------------------
+
+The first run took the placed lane (+21.5 ps at SS, commit e758674) through
+the clock tree, global routing and detailed routing, with all 595 signal pins
+on M3 along the south edge, one on every second M3 track.
+
+The tree and its repair ended at -3.7 ps and -4.1 ps TNS with placement
+parasitics, and +9.9 ps of hold after 1,350 hold buffers. Global routing had
+no overflow, with most of the demand on the two lowest layers::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              114987         68744           59.78%             0 /  0 /  0
+    M3              188315        128509           68.24%             0 /  0 /  0
+    M4              143627         47627           33.16%             0 /  0 /  0
+    M5              138827         51446           37.06%             0 /  0 /  0
+
+The flow's end-of-stage report read -106.0 ps and -10.5 ns TNS, with the
+clock reaching the launching adder register at 322 ps. A session of its own
+that reads the written guides and estimates the same database from them reads
++75.7 ps, TNS 0 and -2.5 ps of hold, with the same register's clock at
+205 ps. In the flow's session, after the incremental route, the clock nets
+are estimated from the kit's placement wire model (51 ohm/um) rather than
+their routes, so its last report is pessimistic. Extraction after detailed
+routing decides.
+
+Detailed routing did not converge at a useful rate. Each pass took six to
+seven minutes on 8 threads, with only about two threads busy::
+
+    pass                 0       1      2      3      4      5      6      7      8
+    violations      12,971   5,353  4,697  2,505  2,208  1,954  1,903  1,843  1,724
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0     77      0     73      0
+    Short                0    228     23    176      6    104      1     20
+    eolKeepOut           0    216      0    194      0    245      0     51
+
+The run was stopped after the eighth pass, 70 minutes in. The pins take every
+second M3 track of the edge, and the intake's 1,500 flip-flops behind them
+fill M2 and M3 with their own wiring, so both low layers are full where the
+pin wires start. Two trials on the same database did not help. Clock trees
+built with and without sink clustering and without insertion delay all gave
+flip-flop arrivals within 198 to 278 ps, so the tree stayed as it was. Global
+routing with M2 and M3 derated by 0.5 and 0.45 had no room left on M3 and was
+still overflowing after 100 extra iterations, so it was stopped.
+
+lane-route-2: pins on M3 and M5
+-------------------------------
+
+Every other pin now goes on M5, on the first M5 track that keeps 0.1 um from
+the supply straps, with the port order kept from west to east. M5 was at 37%
+in global routing. The outline and the rest of the flow are unchanged.
+
+Its first pass left 5,821 violations, against 5,353 in lane-route-1, so the
+pins were not the main cause. The pass reports of this run give the places.
+Counted in 10 um squares, 4,461 of the 5,821 markers lie at x 40 to 52 um
+and y 30 to 70 um::
+
+     y\x     0    10    20    30    40    50
+      60     1    27   127    80  1098   241
+      50    13    10   126    61    78     8
+      40     1     9    76    56  1304   387
+      30     6    15    39    23  1150   182
+
+That is the adder's region (x 43.34 to 52.11 um, y 34.56 to 70.20 um), sized
+for the adder's synthesized 187.3 um2 at a density of 0.6. Repair on the
+lane's worst paths, which run through the adder, grew it to 215.6 um2 by the
+clock tree, about 69% of the region, with other cells free to enter it. The
+next lane run sizes the unit regions from the repaired area, or at a lower
+density, and widens the adder's. The pins stay on two layers, since M3 is
+less full with them (65.4% against 68.2% in global routing).
+
+So that a routed lane exists for the top and for sign-off, this run bounds
+detailed routing to six passes and goes on with the violations that remain.
+They are listed misses.

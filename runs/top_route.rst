@@ -1,0 +1,73 @@
+Top clock tree and routing
+==========================
+
+top-cts-1: the top's tree
+-------------------------
+
+The top was placed and its tree built on lane views written from the lane's
+clock-tree database, with the reset synchronizer in the RTL. Views from the
+placed lane cannot serve here: their clock is one unbuffered net, with 18 to
+1,806 ps of insertion delay and a 351 fF clock pin, and the first attempt on
+them stopped in the tree script::
+
+    [INFO FLW-0030] lane registers at 2161.0 ps (902.2 ps of it inside), spine registers at 1377.0 ps
+    Error: cts.tcl, 212 lane_clock: -784.1 ps apart after 40 delay buffers
+
+The stock tree builder put the lanes' clock pins on one tree with the clock
+gates and padded everything with delay chains (764 ps of latency and 584 ps
+of skew in a trial). The lanes' clock pins are therefore taken off the net
+while the builder makes the spine's tree, and get a symmetric tree of seven
+buffers of their own. Delay buffers of about 20 ps are then added until a
+lane's registers (its pin arrival plus the middle of the view's insertion
+delay) and the spine's registers are within half a buffer. The control
+clock gate hangs on the clock port's net with delay buffers after it,
+because with both corners in one session ctl_clk took the slow corner's
+latency at the fast corner too, which gave false hold misses of -459 ps and
+ran repair out of buffers (RSZ-0060).
+
+.. table:: Clock balance after the tree, SS
+
+   ============================== ==========================================
+   group                          arrival
+   ============================== ==========================================
+   lane registers                 512.8 ps, 246.6 ps of it inside the lane
+   spine registers, mean          516.6 ps
+   control registers              523.3 ps
+   ============================== ==========================================
+
+After repair the tree stage read +0.5 ps of setup at SS (``ray_valid`` into
+the ray clock gate's enable, whose clock arrives at 323 ps against the 554 ps
+mean that the port budget counts from) and +10.8 ps of hold at SS and
++10.0 ps at FF, with 1,992 hold buffers.
+
+Two placement changes came from the first global routes. ``scan_en``
+reached routing as one unbuffered net of 4,718 pins, so it is now freed for
+electrical repair and held at 0 again for timing. Nets into lanes of several
+columns routed along the rows of lane pins, inside the lanes' obstruction,
+and overflowed there by up to 120 wires a cell. Each column's pins now get a
+buffer of their own at a spine height that follows the pin's place in the
+lane (3,239 buffers on 1,016 nets). Overflow at the first round fell from
+140,509 to 40,777.
+
+top-route-1: overflow at the spine's centre
+-------------------------------------------
+
+After four rounds 9,918 units of overflow were left (at most 6 on an edge),
+and about 7,000 of them lie between x 250 and 300 um, over the whole height
+of the spine and onto M6 over the lanes beside it. Rounds took longer as
+they went, and the run reached round 13 of 50 in 27 minutes. The router also
+stopped in some trial runs with GRT-0229 (an edge usage of 65535).
+
+The cause is the spine's centre. The stream bits gathered to the intake, the
+load bus leaving it and the hit collection meet there, beside the control
+logic and the clock root, and the specification's count of 1,100 wires
+across the centre was already noted as low. The lanes' M6 tracks are also
+cut every 5.4 um by the landing pads of the top's M8-to-M5 via stacks. This
+is not fixed by flow settings. The spine's height, and with it the frozen
+outline, or the placement of the centre logic has to change, and the next
+lane and top runs start from that.
+
+So that the later stages and sign-off run on a whole database, the flow now
+bounds global routing to ten rounds and goes on with the overflow
+(``-allow_congestion``), and bounds detailed routing to its first pass. The
+overflow and every routing violation that follows are listed misses.
