@@ -83,6 +83,10 @@ class Sequence:
         self.records = []
 
     def ray(self, slot, ray):
+        # The top reloads a slot only after the slot's record has left, so an
+        # earlier record of a reused tag is out by now.
+        if ray.tag in self.model.unsent:
+            self.model.record_sent(ray.tag)
         self.slot_of[ray.tag] = slot
         self.model.ray(ray)
         self.lines.append(f"R {slot} {ray.pack():0112x}")
