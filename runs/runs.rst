@@ -9,17 +9,22 @@ before global routing. Commits are the repository's at the time of the run.
 
 .. table:: Runs
 
-   ===================== ========== ============== ========= ========= ========= ======== ===== =========== ======== =========================
-   run                   level      stage reached  WNS (ps)  TNS (ps)  hold (ps) overflow DRC   area (um2)  cells    commit
-   ===================== ========== ============== ========= ========= ========= ======== ===== =========== ======== =========================
-   lane-place-1          psi_lane   detailed place -63.6     -296.8    0.0                      2,985.2     18,740   8e57900
-   lane-place-2          psi_lane   detailed place -21.3     -63.2     -0.4                     2,937.1     18,746   acec2e6
-   top-place-1           psi_top    detailed place -122.3    -827.9    +14.8                    87,534.5    17,792   2f1fead
-   top-place-2           psi_top    detailed place +80.4     0.0       +15.0                    87,385.6    16,748   4ce6df2
-   top-place-3           psi_top    detailed place +104.0    0.0       +15.3                                19,858   0190690
-   lane-place-3          psi_lane   detailed place +9.8      0.0                                2,995.2     18,797   26d4171
-   top-place-4           psi_top    detailed place +115.1    0.0       +15.0                    90,779.5    17,090   62771da
-   ===================== ========== ============== ========= ========= ========= ======== ===== =========== ======== =========================
+   ============ ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
+   run          level    stage reached  WNS (ps) TNS (ps)  hold (ps) overflow DRC   area (um2) cells  commit
+   ============ ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
+   lane-place-1 psi_lane detailed place -63.6    -296.8    0.0                      2,985.2    18,740 8e57900
+   lane-place-2 psi_lane detailed place -21.3    -63.2     -0.4                     2,937.1    18,746 acec2e6
+   top-place-1  psi_top  detailed place -122.3   -827.9    +14.8                    87,534.5   17,792 2f1fead
+   top-place-2  psi_top  detailed place +80.4    0.0       +15.0                    87,385.6   16,748 4ce6df2
+   top-place-3  psi_top  detailed place +104.0   0.0       +15.3                               19,858 0190690
+   lane-place-3 psi_lane detailed place +9.8     0.0                                2,995.2    18,797 26d4171
+   top-place-4  psi_top  detailed place +115.1   0.0       +15.0                    90,779.5   17,090 62771da
+   lane-route-1 psi_lane detailed route -106.0   -10,513.5 +8.7      0        1,724 3,308.3    21,648 e758674
+   lane-route-2 psi_lane GDS            -185.8   -10,550   +4.1      0        3,088 3,265.6    21,075 f797089
+   top-cts-1    psi_top  clock tree     +0.5     0.0       +10.0                               24,399 f797089
+   top-route-1  psi_top  global route                                9,918                     24,399 f797089
+   top-route-2  psi_top  global route                                3,488                            f797089
+   ============ ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
 top-place-1 and top-place-2 read a lane abstract of the estimated outline
@@ -27,5 +32,14 @@ top-place-1 and top-place-2 read a lane abstract of the estimated outline
 views written from the placed lane of lane-place-2 (63.02 x 87.21 um), and
 top-place-4 views from lane-place-3 (52.65 x 104.22 um, the outline for two
 rows of eight lanes about the 43.2 um spine). The
-records are sizing.rst (the lane count), lane_placement.rst and
-top_placement.rst.
+records are sizing.rst (the lane count), lane_placement.rst,
+top_placement.rst, lane_route.rst, top_route.rst and signoff_first_pass.rst.
+
+lane-route-1 was stopped after eight detailed passes. Its WNS is the flow's
+own global-route report, which reads the clock nets pessimistically
+(lane_route.rst), and its DRC figure is the router's count. lane-route-2's
+timing is sign-off's, on extracted parasitics, and its DRC figure is the
+router's count, with 227 markers from the kit's deck. top-cts-1 and
+top-route-1 ran on lane views from the clock tree of an earlier lane run
+with the same outline, top-route-2 on views from lane-route-2's clock tree.
+Neither top route reached detailed routing.

@@ -61,13 +61,35 @@ stopped in some trial runs with GRT-0229 (an edge usage of 65535).
 The cause is the spine's centre. The stream bits gathered to the intake, the
 load bus leaving it and the hit collection meet there, beside the control
 logic and the clock root, and the specification's count of 1,100 wires
-across the centre was already noted as low. The lanes' M6 tracks are also
-cut every 5.4 um by the landing pads of the top's M8-to-M5 via stacks. This
-is not fixed by flow settings. The spine's height, and with it the frozen
-outline, or the placement of the centre logic has to change, and the next
-lane and top runs start from that.
+across the centre was already noted as low. From the grid's geometry, the
+M6 tracks over the lanes are also interrupted every 5.4 um by the landing
+pads of the top's M8-to-M5 via stacks, which has not been measured as a
+cause. Whether the overflow needs a taller spine, which would change the
+frozen outline, or only a wider spread of the centre logic, is not settled
+by these runs.
 
-So that the later stages and sign-off run on a whole database, the flow now
-bounds global routing to ten rounds and goes on with the overflow
-(``-allow_congestion``), and bounds detailed routing to its first pass. The
-overflow and every routing violation that follows are listed misses.
+top-route-2: ten rounds, overflow kept
+--------------------------------------
+
+So that the later stages could run on a whole database, the flow now bounds
+global routing to ten rounds and goes on with the overflow
+(``-allow_congestion``), and bounds detailed routing to its first pass. This
+run was made on the lane views of lane-route-2's clock tree, with the
+routed lane's outline and pins. After ten rounds (15.5 minutes) the overflow
+was 3,488, most of it on the horizontal layers::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1105203        409167           37.02%             3 /  0 / 398
+    M4             1093196        421232           38.53%             4 /  0 / 914
+    M6             1511963        289056           19.12%             6 /  0 / 2142
+    Total          8553739       2046170           23.92%            16 /  8 / 3488
+
+So the overflow was still falling with more rounds (40,777 at the first,
+9,918 after four, 3,488 after ten), and the spine may yet route with the
+full fifty rounds at about an hour of global routing. Electrical repair then
+added 871 buffers on 582 nets, and hold repair found 1,813 endpoints. The
+stage had not finished after 80 minutes, in hold repair, when this record
+was written, so the top has no detailed route, no GDS and no sign-off run
+that needs them. The placement picture in the README shows the top's own
+cells packed around the spine's centre at the placement density of 0.6,
+which the next run lowers so that the centre logic spreads along the spine.

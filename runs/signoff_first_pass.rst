@@ -1,0 +1,90 @@
+First sign-off pass
+===================
+
+The sign-off command ran on the routed lane of lane-route-2 in groups, each
+with an output folder of its own, so that groups could run side by side
+while the top was still in global routing: function (lock, design, bench,
+coverage, mutants), timing, layout, decks, logic, gate-level simulation and
+the project checks. The top had no routed database, so its function groups,
+the size check on its synthesized netlist and an early run on its clock-tree
+database ran. Flow and RTL are those of commit f797089.
+
+.. table:: Lane sign-off groups
+
+   ============ ========= ====================================================
+   group        verdict   items that failed
+   ============ ========= ====================================================
+   function     pass      none; coverage 99.4% of lines, 99.1% of branches;
+                          mutants 27 of 30 and 19 of 20
+   timing       fail      setup/func/SS -185.8 ps, 304 of 8,002 endpoints;
+                          slew at 67 pins (worst 853 ps against 320 ps)
+   layout       fail      routing: 3,088 router markers, 881 shorts
+   decks        fail      drc: 227 markers in six classes; lvs: 51 shorts
+   logic        fail      rtl: 1,373 registers differ; structure: 38 unread
+                          load-bus inputs, since listed under allow
+   gatesim      not done  still running at the time of this record
+   project      fail      record: no figures, since the checks ran in groups
+   ============ ========= ====================================================
+
+Everything else passed at the lane. Hold holds in both modes at every
+corner (+28.5 ps at SS, +4.1 ps at FF). The clocks check passes with a port
+skew of 34.4 ps at SS against its 62.5 ps bound, a clock slew of 28.3 ps and
+a tree of 4,016 clock pins. The static drop, fed only at the top's via
+stacks, is 0.30% on VDD and 0.22% on VSS at 3.56 mW (TT, the workload run),
+against the lane's 1.0%. Equivalence of the synthesized and final netlists,
+crossings, placement, the grid, power, corners, parasitics, sdc,
+constrained and exceptions pass::
+
+    FAIL  slack        29 of 30 items passed
+          fail setup/func/SS: -0.18577 ns (at least 0), read_select[41]_reg/QN to u_fadd/sum_q[24]_reg/D;
+          304 of 8002 endpoints miss, by 10.55 ns in all
+    PASS  clocks       10 of 10 items passed
+    PASS  ir           2 of 2 items passed
+          drop/VDD pass 0.30286 % (at most 1), 2.12 mV at wire3887 (10.098, 70.47)
+
+The setup miss, the slew misses, the router markers, the DRC markers and the
+LVS shorts all lie in or beside the adder's region (runs/lane_route.rst).
+The rtl check's mismatch sits on registers whose names synthesis changed
+(``u_hit_queue.count``, ``u_intake.wheel``, and an unnamed ``_17821_``), and
+the registers that depend on them. The synthesized and final netlists are
+proved equal, so the question is between the RTL and synthesis, and it has
+not been analysed yet.
+
+At the top, bench, coverage (99.6% and 99.4%) and mutants (28 of 30 and 18
+of 20) pass, and the synthesized netlist has 13,943 cells of its own against
+the limit of 24,000. The early run on the clock-tree database of top-route-2
+passes sdc (20 of 20), constrained (19 of 19), exceptions (3 of 3) and taps
+in both modes, with 32,596 endpoints timed and two under exceptions (the
+control reset's synchronizer).
+
+Own checks
+----------
+
+.. table:: Own checks
+
+   ===================== =============================== ============================================
+   check                 database                        result
+   ===================== =============================== ============================================
+   scan-shift-lane       lane 6_final                    pass, 4 chains of 1,004, 1,260 shift cycles
+   lane-targets          lane 6_final, extracted         utilization 61.7%, SLVT 3.4%, pins 595 in
+                                                         order on M3 and M5, register file 16.3% of
+                                                         cell area; read path -172.1 ps (fail)
+   clock-report-lane     lane 6_final, extracted         SS 221.7 to 318.5 ps, skew 96.8 ps;
+                                                         FF 126.7 to 198.8 ps, skew 72.1 ps
+   top-targets           top 4_cts                       widest channel 11.718 um, SLVT 0.48%, pass
+   clock-report-top      top 4_cts, lane 6_final views   spine registers 279.1 to 602.1 ps at SS
+                                                         (mean 558.1), lane clock pins 279.1 to
+                                                         280.7 ps, ctl_clk registers 565.3 to 566.6 ps
+   flat-timing           both levels' 4_cts, estimated   func SS setup -16.1 ps inside a lane, hold
+                                                         -16.4 ps at part_data[126] (fail)
+   ===================== =============================== ============================================
+
+The top's register group spreads over 323 ps at SS, and its lowest arrival
+equals the lanes' clock pins (279.1 ps), so the spread has not yet been
+split between clock-gated spine registers and the report's grouping. The
+mean (558.1 ps) sits close to a lane's registers, its pin at 280 ps plus
+the lane's own 240 to 260 ps.
+
+Not run: the top's layout, timing, logic, decks and gate-level checks (no
+routed database), scan shift through the top's chains on a routed netlist,
+flat timing on extracted parasitics, and ``make signoff`` end to end.

@@ -10,15 +10,16 @@ and finish one test every 24 cycles. A control top (`psi_top`) allocates the
 32 ray contexts, steers particles to lanes by tag with credits, collects the
 records and holds the AXI4-Lite registers. The target is ASAP7 at 800 MHz.
 
-![psi_top placed](doc/images/psi_top.png)
+![psi_top after its clock tree](doc/images/psi_top.png)
 
-The placed top above (two rows of eight lanes about the spine, with the top's
-own cells in the spine) and the placed lane below (multiplier red, register
-file olive, adder green, hit queue purple, intake brown, the rest orange)
-are made by `make pictures` from the placement databases of the runs named
-under Results.
+The top above is its clock-tree database of run top-route-2 (two rows of
+eight lanes about the spine, with the top's own cells packed around the
+spine's centre, where global routing overflows). The lane below is the
+routed lane of lane-route-2 (multiplier red, register file olive, adder
+green, hit queue purple, intake brown, the rest orange). Both are made by
+`make pictures`.
 
-![psi_lane placed](doc/images/psi_lane.png)
+![psi_lane routed](doc/images/psi_lane.png)
 
 ## Documents
 
@@ -34,47 +35,79 @@ under Results.
 
 ## Results
 
-Figures are from commit 62771da (CI passed on commit 194e37f) and the runs named in `runs/runs.rst`, at SS
-(0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty. Both levels are
-placed; neither is routed, and the block is not signed off.
+Figures are from commit f797089 and the runs named in `runs/runs.rst`, at SS
+(0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, with extracted
+parasitics where the level is routed. The lane is routed and streamed to GDS
+with routing violations left; the top is placed and clock-tree built but its
+global route overflows, so it has no routed database or GDS. Neither level
+is signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, lane | 1,250 ps at SS, placed WNS no worse than -62 ps | +9.8 ps WNS, 0 TNS (placed, ideal clocks) | lane-place-3 |
-| core clock, top | 1,250 ps at SS | +115.1 ps WNS (placed, ideal clocks, lane views from the placed lane) | top-place-4 |
-| hold at SS and FF | no negative slack | not measured (no clock tree at the top) | |
+| core clock, lane | 1,250 ps at SS | -185.8 ps WNS, 304 of 8,002 endpoints, -10.55 ns TNS (routed, extracted) | lane-route-2, sign-off timing |
+| core clock, top | 1,250 ps at SS | +13.3 ps WNS after the clock tree (estimated parasitics, lane views from the lane's tree); not routed | top-route-2 |
+| hold at SS and FF, lane | no negative slack | +28.5 ps SS, +4.1 ps FF, both modes | lane-route-2, sign-off timing |
+| hold at SS and FF, top | no negative slack | +9.9 ps after the clock tree (estimated); not routed | top-route-2 |
+| register file read path into the units, lane | met with no timing exceptions | -172.1 ps into the adder, +92.8 ps into the multiplier | lane-route-2, `make lane-targets` |
+| register file share of lane cell area | reported | 16.3% (531.7 of 3,265.6 um2) | lane-route-2, `make lane-targets` |
 | throughput | `LANES`/24 tests per cycle | 666.7 tests per 1,000 cycles, 24 cycles per lane test | bench `+test=workload` |
 | random particle order | for information | 185.1 tests per 1,000 cycles | bench `+test=random` |
-| lane count | 12, 14 or 16, nearest 336,000 placed cells | 16 lanes; 317,842 placed cells | runs/sizing.rst, top-place-4 |
-| lane starting utilization | 56% | core sized at 56%, 57.3% after placement | lane-place-3 |
-| SLVT share | at most 28% of cells | lane 2.1%, top 0.0% | lane-place-3, top-place-4 |
-| outline | 2:1, long edge south | 507.6 x 253.8 um (trial; not frozen) | top-place-4 |
-| channels between lanes | at most 12 um | 11.718 um | top-place-4 |
-| spine | track budget at 70% of M4 and M6 | 43.2 um for 1,100 wires | top-place-4 |
-| routing layers | lane M1 to M5, top M1 to M7 | set in the flow, not yet routed | |
-| static IR drop | 3% per rail (lane 1%, top 2%) | not analysed | |
-| bench | every run passes | 12 of 12 runs pass | `signoff run --only bench` |
-| mutants, lane | 26 of 30, 14 of 20 in control | passed | `signoff run --only mutants` |
-| mutants, top | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 in control | `signoff run --only mutants` |
+| lane count | 12, 14 or 16, nearest 336,000 placed cells | 16 lanes | runs/sizing.rst |
+| lane starting utilization | 56% | core sized at 56%, 61.7% routed | lane-route-2 |
+| SLVT share | at most 28% of cells | lane 3.4% | lane-route-2 |
+| outline | 2:1, long edge south, fixed at RTL freeze | 507.6 x 253.8 um, frozen | specification, "Outline at RTL freeze" |
+| channels between lanes | at most 12 um | 11.718 um | top-route-2 |
+| routing layers | lane M1 to M5, top M1 to M7 | lane routed on M2 to M5 with 3,088 router markers after six passes; top global route overflows by 3,488 after ten rounds | lane-route-2, top-route-2 |
+| lane DRC and LVS | no class beyond a stock block's | 227 DRC markers in six classes, 51 shorts | lane-route-2, sign-off decks |
+| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.30% on VDD and 0.22% on VSS at TT, fed only at the top's via stacks; top not analysed | |
+| clock skew, lane | port registers within 30 ps of the mean | passes (port skew 34.4 ps, tree skew 90.9 ps) | lane-route-2, sign-off clocks |
+| bench | every run passes | 12 runs (15 items) pass at both levels | `signoff run --only bench` |
+| coverage | 90% of lines and branches | lane 99.4% and 99.1%, top 99.6% and 99.4% | `signoff run --only coverage` |
+| mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | `signoff run --only mutants` |
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and its vectors, the full
-RTL of both levels, the top-level testbench (every run passes), the mutant
-checks of both levels, both levels' constraints by mode, the flow through placement
-for both levels with scan flip-flops swapped in, the lane count, and placed
-timing of both levels at the real clock.
+RTL freeze is declared at commit 6380495, with the outline of 507.6 x 253.8 um
+derived in the specification (section "Outline at RTL freeze"). After
+freeze an RTL change needs a reason from a report, a review or a failing
+test.
 
-Open (no check that CI runs fails, so `tb/pending` and `signoff/pending` are
-empty and absent):
+Closed: the specification, the reference model and its vectors, the RTL of
+both levels, the top-level testbench (every run passes), coverage (above 99%
+at both levels, no exclusions), the mutant checks of both levels, the
+constraints by level and mode, the lane's flow to GDS and its views (LEF,
+and Liberty per corner, each written in a session of its own), the top's
+flow through the clock tree, the IR feed points of both levels, the review
+cases of the plan (doc/design_review.rst, DR-16 to DR-18 added), and the own
+checks: scan shift through every chain of the routed lane (4 chains of
+1,004), the four-state reset run of the top, the lane's targets, the clock
+reports and flat timing.
 
-- The lane's clock tree and global route have been run by the flow but not
-  yet recorded or judged. The top's clock tree, routing of both levels, GDS,
-  abstracts from the routed lane, a shift simulation through the stitched
-  chains, the four-state simulation of the whole top, flat timing, IR drop,
-  DRC and LVS have not run. No full `signoff run` has been made on either
-  level.
-- RTL freeze has not been declared, so the outline is not fixed.
+Open, each with its figure in `signoff/pending` (`tb/pending` is empty):
+
+- The lane misses setup by 185.8 ps at SS after routing. The router left
+  3,088 markers and 881 shorts after six passes, nearly all in the adder's
+  region, which placement filled to about 69%. The deck finds 227 DRC
+  markers and LVS 51 shorts there (runs/lane_route.rst). The register
+  file's read path into the adder misses by 172.1 ps.
+- The lane's rtl check finds 1,373 registers whose next state differs from
+  the RTL, with unpartnered registers in the hit queue and the intake,
+  while the synthesized and final netlists are proved equal. This is not
+  analysed yet.
+- The top's global route still overflows by 3,488 at the spine's centre
+  after ten rounds (runs/top_route.rst), so the top has no detailed route,
+  GDS, parasitics or sign-off run of its layout, timing, logic, decks or
+  gate-level simulation. Its early run on the clock-tree database passes
+  sdc, constrained, exceptions and taps in both modes.
+- Flat timing has run on the clock-tree databases of both levels with
+  estimated parasitics only (setup -16.1 ps inside a lane, hold -16.4 ps at
+  a particle input register). The scan shift through the top's 69 chains
+  has run only on placed netlists.
+- Mutant survivors without a better test: lane 14, 15, 23 and 90, top 4,
+  19, 92 and 104.
+- The lane's gate-level simulation and the record check have not given a
+  result (see `signoff/pending`), and `make signoff` has not yet been run
+  end to end from an empty `build/`.
 
 ## Tools
 
@@ -94,7 +127,7 @@ checkout, for example `ln -s /var/cache/psi-build build`.
 
 This runs the model's and the scheduler's tests, the arithmetic unit
 benches, the queue test of consecutive inserts, the lane bench, the top's
-unit benches, `signoff run --only lock,design,bench,mutants` on both levels,
+unit benches, `signoff run --only lock,design,bench,coverage,mutants` on both levels,
 the lane's flow through detailed placement with its floorplan check, and
 `signoff run --early` on both levels. CI runs it through `.ci/run`.
 
@@ -103,8 +136,12 @@ the lane's flow through detailed placement with its floorplan check, and
 | target | result |
 |---|---|
 | `make lane-place` | the lane through detailed placement |
-| `make lane` | the lane through GDS and its abstract (LEF, Liberty per corner) |
-| `make top-place` | the top through detailed placement, on the lane's views |
+| `make lane` | the lane through GDS and its views (LEF, Liberty per corner) |
+| `make top` | the top through GDS, on the lane's views |
+| `make signoff` | both levels from an empty `build/`, the sign-off command on each, and the own checks; fails when any step fails |
+| `make feed-points` | the IR feed points from the top's power grid, compared with the committed ones |
+| `make scan-shift-lane`, `make scan-shift-top`, `make xcheck` | scan shift through every chain, four-state reset run |
+| `make lane-targets`, `make top-targets`, `make clock-report-lane`, `make clock-report-top`, `make flat-timing` | the targets that sign-off does not measure |
 | `make pictures` | the layout pictures in doc/images |
 
 Stages are redone when the content of their inputs changes. Threads are
