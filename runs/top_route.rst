@@ -88,8 +88,15 @@ So the overflow was still falling with more rounds (40,777 at the first,
 9,918 after four, 3,488 after ten), and the spine may yet route with the
 full fifty rounds at about an hour of global routing. Electrical repair then
 added 871 buffers on 582 nets, and hold repair found 1,813 endpoints. The
-stage had not finished after 80 minutes, in hold repair, when this record
-was written, so the top has no detailed route, no GDS and no sign-off run
-that needs them. The placement picture in the README shows the top's own
+stage was stopped 85 minutes in, still in hold repair at its 440th round,
+with the worst hold at -59.3 ps on a scan path (``load_data[185]_reg/SI``)
+and -9.5 ns of hold TNS left, so the top has no detailed route, no GDS and
+no sign-off run that needs them::
+
+        430 |       0 |      95 |            0 |    +0.1% | -59.296 | -9510.113 | load_data[185]_reg/SI
+
+Most of that repair is on scan paths. Whether it comes from the spread of
+the spine registers' clock arrivals (323 ps at SS in the clock report) has
+not been analysed. The placement picture in the README shows the top's own
 cells packed around the spine's centre at the placement density of 0.6,
 which the next run lowers so that the centre logic spreads along the spine.
