@@ -45,17 +45,17 @@ cover the change. Their results are listed under `Covering runs`_.
      - serious
      - A 10 um spine has 364 horizontal tracks on M4 and M6 against about 1,100 wires crossing its centre.
      - Spine height from a track budget at 70% use of M4 and M6, 43.2 um for 1,100 wires, with the die grown to match.
-     - Trial top global route on an estimated lane outline (no overflow, but 80% of the tracks in use). Top global route on the real lane not run yet.
+     - Trial top global route on an estimated lane outline (no overflow, but 80% of the tracks in use). Top global route on the routed lane's outline: overflow of 3,488 after ten rounds, most of it at the spine's centre, so this fault is not yet shown fixed (run record *Top clock tree and routing*).
    * - DR-7
      - serious
      - Any single reset on the divider stops ctl_clk, runs it at the core rate or leaves it unknown.
      - The divider is cleared only while both resets are asserted, with its gate held open.
-     - Bench ``reset_core``, ``reset_control``, ``reset_random``. Clocking unit bench, also in four-state Icarus. A four-state run of the whole top is not run yet.
+     - Bench ``reset_core``, ``reset_control``, ``reset_random``. Clocking unit bench, also in four-state Icarus. Four-state run of the whole top (``make xcheck``).
    * - DR-8
      - serious
      - Registering ``scan_en`` and scan data at the lane boundary shifts chain data into ``scan_en`` or delays shift and capture in the lanes.
      - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` cross the lane boundary unregistered.
-     - Scan shift simulation of the routed design and shift-mode timing, both not run yet.
+     - Scan shift simulation of the routed lane and of the placed top through its lanes (``make scan-shift-lane``, ``make scan-shift-top``), shift-mode timing of the routed lane; the routed top is not built yet.
    * - DR-9
      - serious
      - The sizing rule can give 13 or 15 lanes.
@@ -80,7 +80,7 @@ cover the change. Their results are listed under `Covering runs`_.
      - minor
      - M6 is horizontal, so stream wires cannot run north on it.
      - North-south stream wires on M7, with the south pins on M7.
-     - Top global route on the real lane, not run yet.
+     - Top global route on the routed lane's outline, with the stream pins on M7 (run record *Top clock tree and routing*); the overflow there is horizontal.
    * - DR-14
      - minor
      - Two top chains of about 2,200 flip-flops double the shift time.
@@ -176,22 +176,25 @@ the scheduler test checks the committed schedule and its checker.
      - no overflow, 797 of 900 M4 and 461 of 675 M6 tracks at the spine's centre
    * - scan shift simulation
      - DR-8, DR-14
-     - not run
+     - pass on the routed lane (4 chains of 1,004) and on the placed top with its lanes from their netlists (69 chains of 931 to 1,004); not run on a routed top
    * - shift-mode timing
      - DR-8
-     - not run
-   * - top global route on the real lane
+     - pass on the routed lane at every corner (setup +6.7 ns, hold +4.1 ps); not run on a routed top
+   * - top global route on the routed lane's outline
      - DR-6, DR-13
-     - not run
-   * - four-state simulation of the whole top
+     - overflow of 3,488 after ten rounds, mostly on M6, M4 and M2 at the spine's centre; fault DR-6 not yet shown fixed
+   * - four-state simulation of the whole top (``make xcheck``)
      - DR-7
-     - not run
+     - pass on the RTL and on both levels' synthesized netlists, 400 cycles after both resets at their minimum length, no control output unknown
    * - bench ``reset_release``
      - DR-16
-     - not run yet
+     - pass, with the assertion on control edges active in every run; it failed on the RTL before the fix
    * - bench ``tag_reuse``
      - DR-17
-     - not run yet
+     - pass; it failed on the RTL before the fix (``DROPPED_RAYS`` read 0 where 1 was due)
+   * - sign-off IR check of the routed lane, fed at the top's via stacks
+     - DR-18
+     - pass, 0.30% on VDD and 0.22% on VSS against 1.0%; the top's drop has not been analysed
    * - ray intake unit bench
      - DR-17
      - pass, a ray on a closed context's tag dropped, a ray taken at its tag's release edge accepted, 20,000 random cycles against the bench's model

@@ -35,17 +35,21 @@ signoff_step = mkdir -p $(SIGNOFF_STATUS); ( $(2) ) > $(SIGNOFF_STATUS)/$(1).log
     status=$$?; echo $$status > $(SIGNOFF_STATUS)/$(1).rc; \
     tail -n 3 $(SIGNOFF_STATUS)/$(1).log; echo "$(1): exit $$status"
 
-.PHONY: signoff signoff-build signoff-lane signoff-top signoff-checks signoff-verdict
+.PHONY: signoff signoff-lane-build signoff-top-build signoff-lane signoff-top signoff-checks signoff-verdict
 
-signoff: signoff-build
-	$(MAKE) signoff-lane
-	$(MAKE) signoff-top
-	$(MAKE) signoff-checks
-	$(MAKE) signoff-verdict
+signoff:
+	@$(MAKE) signoff-lane-build
+	@$(MAKE) signoff-lane
+	@$(MAKE) signoff-top-build
+	@$(MAKE) signoff-top
+	@$(MAKE) signoff-checks
+	@$(MAKE) signoff-verdict
 
-signoff-build:
-	$(MAKE) lane
-	$(MAKE) top TOP_LANE_DIR=$(LANE_BUILD) TOP_THREADS=$(NUM_CORES)
+signoff-lane-build:
+	@$(call signoff_step,lane_build,$(MAKE) lane)
+
+signoff-top-build:
+	@$(call signoff_step,top_build,$(MAKE) top TOP_LANE_DIR=$(LANE_BUILD) TOP_THREADS=$(NUM_CORES))
 
 signoff-lane:
 	@$(call signoff_step,psi_lane,signoff run signoff/psi_lane.toml -j $(NUM_CORES))
@@ -62,7 +66,7 @@ signoff-checks:
 # Every step's status must be there and zero.
 signoff-verdict:
 	@failed=0; \
-	for step in psi_lane feed_points psi_top $(SIGNOFF_CHECKS); do \
+	for step in lane_build psi_lane top_build feed_points psi_top $(SIGNOFF_CHECKS); do \
 	  if [ ! -f $(SIGNOFF_STATUS)/$$step.rc ]; then echo "$$step: no status"; failed=1; \
 	  elif [ "$$(cat $(SIGNOFF_STATUS)/$$step.rc)" != 0 ]; then echo "$$step: failed"; failed=1; \
 	  else echo "$$step: passed"; fi; \
