@@ -22,7 +22,7 @@ database ran. Flow and RTL are those of commit f797089.
    decks        fail      drc: 227 markers in six classes; lvs: 51 shorts
    logic        fail      rtl: 1,373 registers differ; structure: 38 unread
                           load-bus inputs, since listed under allow
-   gatesim      not done  still running at the time of this record
+   gatesim      pass      24 of 24 items, synthesized and final netlists
    project      fail      record: no figures, since the checks ran in groups
    ============ ========= ====================================================
 
@@ -87,4 +87,10 @@ the lane's own 240 to 260 ps.
 
 Not run: the top's layout, timing, logic, decks and gate-level checks (no
 routed database), scan shift through the top's chains on a routed netlist,
-flat timing on extracted parasitics, and ``make signoff`` end to end.
+flat timing on extracted parasitics, and ``make signoff`` end to end. The
+flat run also showed a hold miss of -65.0 ps in shift mode from
+``s_axi_aresetn`` into the control synchronizer's first stage, which had
+its exceptions in functional mode only. Shift mode now has the same pair
+(a maximum delay of one shift period and no hold check), with its reason,
+and the early run of the top on its clock-tree database passes constrained
+(19 of 19), exceptions (3 of 3) and sdc (20 of 20) with it.

@@ -50,3 +50,16 @@ set_input_delay {*}$control_outside -min 0 $control_inputs
 set_input_delay {*}$control_outside -max 3000 $control_inputs
 set_output_delay {*}$control_outside -min 0 $control_outputs
 set_output_delay {*}$control_outside -max 3000 $control_outputs
+
+# control reset synchronizer
+set control_sync_first [get_pins -hierarchical *u_control_sync*first_stage_reg/D]
+
+# As in functional mode, s_axi_aresetn's first flop is the core-clock
+# synchronizer, which takes an arrival at any point of the core cycle. We
+# bound the wire from the port to the first stage by the shift period
+# instead of timing it against one edge.
+set_max_delay -ignore_clock_latency -from [get_ports s_axi_aresetn] -to $control_sync_first 10000
+
+# A hold violation at the first stage only moves the sample to the next core
+# edge, which the synchronizer and the reset hold after it absorb.
+set_false_path -hold -from [get_ports s_axi_aresetn] -to $control_sync_first

@@ -63,6 +63,7 @@ is signed off.
 | clock skew, lane | port registers within 30 ps of the mean | passes (port skew 34.4 ps, tree skew 90.9 ps) | lane-route-2, sign-off clocks |
 | bench | every run passes | 12 runs (15 items) pass at both levels | `signoff run --only bench` |
 | coverage | 90% of lines and branches | lane 99.4% and 99.1%, top 99.6% and 99.4% | `signoff run --only coverage` |
+| gate-level simulation, lane | the bench on the synthesized and final netlists | 24 of 24 items pass | lane-route-2, sign-off gatesim |
 | mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | `signoff run --only mutants` |
 
 ## What is closed and what is open
@@ -105,9 +106,9 @@ Open, each with its figure in `signoff/pending` (`tb/pending` is empty):
   has run only on placed netlists.
 - Mutant survivors without a better test: lane 14, 15, 23 and 90, top 4,
   19, 92 and 104.
-- The lane's gate-level simulation and the record check have not given a
-  result (see `signoff/pending`), and `make signoff` has not yet been run
-  end to end from an empty `build/`.
+- The lane's record check has no figures, since its checks ran in groups,
+  and `make signoff` has not yet been run end to end from an empty
+  `build/`.
 
 ## Tools
 
