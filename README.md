@@ -130,7 +130,12 @@ This runs the model's and the scheduler's tests, the arithmetic unit
 benches, the queue test of consecutive inserts, the lane bench, the top's
 unit benches, `signoff run --only lock,design,bench,coverage,mutants` on both levels,
 the lane's flow through detailed placement with its floorplan check, and
-`signoff run --early` on both levels. CI runs it through `.ci/run`.
+`signoff run --early` on both levels. CI runs it through `.ci/run`. A
+trial of `.ci/run` on a clean clone of commit 2bfb30f, with an empty
+environment and HOME, passed in 81 minutes on a machine busy with other
+runs, most of it in the bench's C++ builds. Later commits change only
+documents, run records, `signoff/pending`, `make signoff` and the shift-mode
+constraints, whose early check passes in the CI's form.
 
 ## Building
 
