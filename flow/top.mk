@@ -112,11 +112,16 @@ TOP_ROUTE_ENV = \
     CLOCK_DELAY_LIMIT=40 \
     HOLD_MARGIN=10 \
     SIGNAL_LAYERS=M2-M7 \
-    CLOCK_LAYERS=M4-M7 \
-    LAYER_ADJUSTMENTS="M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25"
+    CLOCK_LAYERS=M4-M7
+
+# M6 and M7 carry no cell pins at the top, and the supply's via stacks are
+# already blockages, so they are derated less than the kit's flat 0.25.
+TOP_GLOBAL_ROUTE_ENV = \
+    LAYER_ADJUSTMENTS="M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1" \
+    CONGESTION_ITERATIONS=10
 
 $(eval $(call top_stage,4_cts,$(TOP_BUILD)/3_2_place.hash,$$(TOP_ROUTE_ENV),cts,,$(TOP_BUILD)/3_2_place.odb))
-$(eval $(call top_stage,5_1_global_route,$(TOP_BUILD)/4_cts.hash,$$(TOP_ROUTE_ENV) CONGESTION_ITERATIONS=10,global_route,,$(TOP_BUILD)/4_cts.odb))
+$(eval $(call top_stage,5_1_global_route,$(TOP_BUILD)/4_cts.hash,$$(TOP_ROUTE_ENV) $$(TOP_GLOBAL_ROUTE_ENV),global_route,,$(TOP_BUILD)/4_cts.odb))
 $(eval $(call top_stage,5_2_route,$(TOP_BUILD)/5_1_global_route.hash,$$(TOP_ROUTE_ENV) ROUTE_PASSES=1,detail_route,,$(TOP_BUILD)/5_1_global_route.odb))
 
 # fill, final views and GDS

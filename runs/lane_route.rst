@@ -76,3 +76,28 @@ less full with them (65.4% against 68.2% in global routing).
 So that a routed lane exists for the top and for sign-off, this run bounds
 detailed routing to six passes and goes on with the violations that remain.
 They are listed misses.
+
+lane-route-3 and lane-route-4: the adder fenced
+-----------------------------------------------
+
+Both runs made the adder's region exclusive, so that no other cell enters
+it, on a netlist whose array registers carry the RTL's word names (logic
+unchanged). A first try that padded the adder's cells in legalization
+instead crashed the detailed placer (signal 11 in
+``dpl::PlacementDRC::checkPadding`` with regions).
+
+Fenced at 0.45, the rest of the lane was squeezed. Global routing left 89
+overflow units at the south-west corner of the pin edge, hold repair on
+scan paths ran 710 rounds, and the incremental route after repair stopped
+with GRT-0232. Fenced at 0.55, global routing had no overflow, but the
+repaired lane read -293.4 ps of setup and -64.7 ps of hold at FF on
+global-route parasitics, against -148.1 ps and +6.5 ps in lane-route-2::
+
+    [INFO FLW-0010] 5_1_global_route slow: setup WNS -293.4 ps, TNS -81272.8 ps, hold WNS -33.7 ps
+    [INFO FLW-0010] 5_1_global_route fast: setup WNS 285.8 ps, TNS 0.0 ps, hold WNS -64.7 ps
+
+That run was stopped before detailed routing, so its markers were not
+counted. The fence is not in the flow, and the lane stays lane-route-2.
+Sizing the adder's region from its repaired area without squeezing the
+intake behind the pins is still open.
+

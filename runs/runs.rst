@@ -24,6 +24,10 @@ before global routing. Commits are the repository's at the time of the run.
    top-cts-1    psi_top  clock tree     +0.5     0.0       +10.0                               24,399 f797089
    top-route-1  psi_top  global route                                9,918                     24,399 f797089
    top-route-2  psi_top  global route                                3,488                            f797089
+   lane-route-3 psi_lane global route                                89                               675f759
+   lane-route-4 psi_lane global route   -293.4   -81,272.8 -64.7     0                  3,339.9    22,066 675f759
+   top-route-3  psi_top  global route                                2,357                     24,334 675f759
+   top-route-4  psi_top  global route                                1,142                     24,334 675f759
    ============ ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -43,3 +47,11 @@ router's count, with 227 markers from the kit's deck. top-cts-1 and
 top-route-1 ran on lane views from the clock tree of an earlier lane run
 with the same outline, top-route-2 on views from lane-route-2's clock tree.
 Neither top route reached detailed routing.
+
+lane-route-3 and lane-route-4 fenced the adder's region (an exclusive
+region sized at a density of 0.45 and 0.55) and were not taken
+(runs/lane_route.rst); their commit is the base they ran on, with the
+fence applied in the working tree. top-route-3 and top-route-4 ran on
+lane-route-2's views with the M6 and M7 derating and, for top-route-4, the
+spine's straps that are now committed (runs/top_route.rst). Both were
+stopped in hold repair after global routing.

@@ -100,3 +100,67 @@ the spine registers' clock arrivals (323 ps at SS in the clock report) has
 not been analysed. The placement picture in the README shows the top's own
 cells packed around the spine's centre at the placement density of 0.6,
 which the next run lowers so that the centre logic spreads along the spine.
+
+top-route-3: the density trial and the derating of M6 and M7
+------------------------------------------------------------
+
+Two runs tested what the centre's overflow comes from. The trial at a
+placement density of 0.35, which spreads the top's own cells along the spine,
+reached 3,693 units after ten rounds against 3,488 at 0.6, so the density of
+the cells is not the cause. Counted at a cut through the centre on the
+clock-tree database, about 2,000 nets cross it (1,058 of them driven by
+placement's repair buffers, 468 by lane outputs, 361 by the column buffers),
+which is about what the spine's M2, M4 and M6 carry there after derating.
+
+M6 and M7 carry no cell pins at the top, and the supply's via stacks are
+blockages of their own, so their derating went from 0.25 to 0.1. On the
+routed lane's views (lane-route-2) the overflow after ten rounds fell to
+2,357, and the share over the lanes beside the centre nearly vanished::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1105320        390305           35.31%             3 /  0 / 272
+    M4             1091366        407688           37.36%             4 /  0 / 589
+    M6             1742233        320972           18.42%             5 /  0 / 1477
+    Total          9520387       1975140           20.75%            14 /  5 / 2357
+
+What was left lay inside the spine at x 250 to 300 um. Hold repair after the
+route then found 2,766 endpoints, worst -107.0 ps at
+``u_particle_intake.entry_data[1077]_reg/D``, and was stopped after 290
+rounds at -75.2 ps.
+
+top-route-4: fewer supply straps in the spine
+---------------------------------------------
+
+Every M5 strap of the spine's grid brings via stacks down from M8 and up
+from the rails, and with straps every 5.4 um those stacks block M6 and M4
+across the spine at every strap. The spine's cells use about 15% of it, so
+its straps now stand 21.6 um apart (the lanes' grid is unchanged). The
+overflow after ten rounds fell to 1,142::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1105320        379190           34.31%             3 /  0 / 136
+    M4             1101980        422513           38.34%             4 /  0 / 270
+    M6             1764251        317852           18.02%             6 /  0 / 725
+    Total          9626179       1940636           20.16%            15 /  4 / 1142
+
+Hold repair after the route was again slow (2,323 endpoints, worst
+-102.1 ps, still -68.5 ps after 290 rounds) and the stage was stopped. The path above shows why. The spine's
+gated trees end in leaves of four or five registers spread over up to
+153 um, and the leaf that clocks the particle entry register takes 112 ps
+at placement and 149 ps with routed wires::
+
+    Startpoint: u_particle_intake.part_register[181]_reg
+    Endpoint: u_particle_intake.entry_data[1077]_reg
+      66.0  487.0 ^ clkbuf_leaf_33_u_particle_intake.part_gated_clk/Y (BUFx8_ASAP7_75t_L)
+     112.2  637.9 ^ clkbuf_leaf_33_u_particle_intake.gen_entry[2].entry_gated_clk/Y (BUFx8_ASAP7_75t_L)
+            27.7   slack (MET), placement parasitics
+            -2.9   slack (VIOLATED), global-route parasitics, before hold margin
+
+A tree built with ``-sink_clustering_max_diameter 25 -balance_levels`` made
+fewer and wider leaves (134, up to 182 um), so it was not taken. Repairing
+hold at the tree with a wider margin, where repair is quick, did not serve
+either. At 60 ps the repair stopped on its cap of buffers (RSZ-0060), and at
+40 ps, with the cap raised to 60% of the cells, it found 7,725 endpoints and
+stopped again after 14,439 hold buffers. The tree keeps its margin of 10 ps,
+the global-route stage now repairs setup only, and the hold misses that are
+left stand as sign-off's figures. The tree's leaves are the next fix.

@@ -20,6 +20,13 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after synthesis"
 
+# Yosys folds the ray-load table's lookup into the intake's copy of the
+# schedule wheel (memory_dff merges the address register into a 32-entry ROM),
+# so that flip-flop holds RAY_LOAD_SLOT[wheel] rather than wheel.
+[[retimed]]
+registers = ["u_intake.wheel"]
+reason = "synthesis moves the intake's wheel register behind the ray-load table's lookup"
+
 # The load bus carries a particle word whole. The lane reads neither its tag
 # (the top has already matched it to a context) nor its reserved bits.
 [[allow]]

@@ -8,6 +8,7 @@ set top $::env(DESIGN_NAME)
 foreach liberty [concat $::env(SYNTH_LIBERTY) $::env(SYNTH_FLOP_LIBERTY)] {
     read_liberty -lib -overwrite -setattr liberty_cell $liberty
 }
+design -save kit
 
 # elaboration
 # The design has no memories, so arrays stay flip-flops.
@@ -67,6 +68,55 @@ opt_clean -purge
 
 # constants
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+
+# array words
+# The sign-off's comparison with the RTL names the bits of an array that can be a
+# memory by word (u_hit_queue.count[0][1], or minimum_flag[1] for one-bit words),
+# while here such an array is one vector, with word 0 on top if declared [N]. We
+# read the RTL twice more to find these arrays and where each word lies, and
+# rename their flip-flops. This comes last because any change before ABC, even
+# of names, can change its result.
+design -save mapped
+design -load kit
+read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$::env(RTL_FILES)
+memory_collect
+set memories [split [tee -q -s result.string select -list t:\$mem_v2] "\n"]
+
+design -load kit
+read_slang -D SYNTHESIS --ignore-assertions --no-implicit-memories --top $top {*}$::env(RTL_FILES)
+set words {}
+set array {}
+foreach line [split [tee -q -s result.string dump {c:$driver$*}] "\n"] {
+    if {[regexp {^\s*cell } $line]} {
+        set array {}
+        regexp {\$driver\$(\S+)\[(\d+)\]$} $line -> array word
+    } elseif {[regexp {^\s*connect \\Q \\(\S+) \[(\d+)(?::(\d+))?\]$} $line -> wire msb lsb]
+              && $wire eq $array && [lsearch -exact $memories $top/$wire] >= 0} {
+        if {$lsb eq {}} {
+            set lsb $msb
+        }
+        for {set bit 0} {$bit <= $msb - $lsb} {incr bit} {
+            set name [expr {$msb == $lsb ? "$wire\[$word\]" : "$wire\[$word\]\[$bit\]"}]
+            lappend words "$wire\[[expr {$lsb + $bit}]\]_reg" $name
+        }
+    }
+}
+
+# A one-bit word's new name can still belong to another bit, hence two steps.
+design -load mapped
+set flops [split [tee -q -s result.string select -list c:*_reg] "\n"]
+set renamed {}
+yosys cd $top
+foreach {flop name} $words {
+    if {[lsearch -exact $flops $top/$flop] >= 0} {
+        yosys rename $flop ${name}_word
+        lappend renamed ${name}_word ${name}_reg
+    }
+}
+foreach {from to} $renamed {
+    yosys rename $from $to
+}
+yosys cd ..
 
 # reports
 tee -o [file join $build reports 1_synth_check.txt] check -mapped

@@ -35,7 +35,11 @@ global_route \
 # repair on routed parasitics
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+# Hold repair on global-route parasitics fixed about one endpoint a round at
+# 10 s a round (2,323 to 2,766 endpoints in top-route-3 and -4), and a wider
+# margin at the tree took over 14,000 buffers, so only setup is repaired here
+# and the hold that is left is sign-off's figure.
+repair_timing -setup -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file [report_file 5_1_congestion_repair.rpt]

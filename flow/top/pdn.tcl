@@ -14,7 +14,11 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The spine's cells use about 15% of it, so its M5 straps stand 21.6 um
+# apart. Every strap brings via stacks from M2 and to M8, which block M4 and
+# M6 at the spine's crowded centre (2,357 overflow units there, mostly M6
+# and M4, with straps every 5.4 um).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 21.6 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -35,7 +35,8 @@ green, hit queue purple, intake brown, the rest orange). Both are made by
 
 ## Results
 
-Figures are from commit f797089 and the runs named in `runs/runs.rst`, at SS
+Figures are from commit f797089 (top-route-3 and -4 from 675f759 with the
+changes committed after it) and the runs named in `runs/runs.rst`, at SS
 (0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, with extracted
 parasitics where the level is routed. The lane is routed and streamed to GDS
 with routing violations left; the top is placed and clock-tree built but its
@@ -57,7 +58,7 @@ is signed off.
 | SLVT share | at most 28% of cells | lane 3.4% | lane-route-2 |
 | outline | 2:1, long edge south, fixed at RTL freeze | 507.6 x 253.8 um, frozen | specification, "Outline at RTL freeze" |
 | channels between lanes | at most 12 um | 11.718 um | top-route-2 |
-| routing layers | lane M1 to M5, top M1 to M7 | lane routed on M2 to M5 with 3,088 router markers after six passes; top global route overflows by 3,488 after ten rounds | lane-route-2, top-route-2 |
+| routing layers | lane M1 to M5, top M1 to M7 | lane routed on M2 to M5 with 3,088 router markers after six passes; top global route overflows by 1,142 after ten rounds | lane-route-2, top-route-4 |
 | lane DRC and LVS | no class beyond a stock block's | 227 DRC markers in six classes, 51 shorts | lane-route-2, sign-off decks |
 | static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.30% on VDD and 0.22% on VSS at TT, fed only at the top's via stacks; top not analysed | |
 | clock skew, lane | port registers within 62.5 ps (5% of the period) of the mean | port skew 34.4 ps, tree skew 90.9 ps | lane-route-2, sign-off clocks |
@@ -92,11 +93,21 @@ Open, each with its figure in `signoff/pending` (`tb/pending` is empty):
   markers and LVS 51 shorts there (runs/lane_route.rst). The register
   file's read path into the adder misses by 172.1 ps.
 - The lane's rtl check finds 1,373 registers whose next state differs from
-  the RTL, with unpartnered registers in the hit queue and the intake,
-  while the synthesized and final netlists are proved equal. This is not
-  analysed yet.
-- The top's global route still overflows by 3,488 at the spine's centre
-  after ten rounds (runs/top_route.rst), so the top has no detailed route,
+  the RTL on lane-route-2's layout. Synthesis numbered the RTL's register
+  arrays as one vector with word 0 on top, and folds the ray-load table's
+  lookup into the intake's wheel register. Synthesis now renames the arrays'
+  flip-flops after the RTL's words and the wheel is listed under
+  `[[retimed]]`, but no layout from the new synthesis has been checked.
+- Fencing the adder's region (lane-route-3 and -4) either overflowed at the
+  pins or cost 293 ps of setup, so the fence is not in the flow and the
+  lane's markers in the adder's region stay open (runs/lane_route.rst).
+- The top's global route still overflows at the spine's centre after ten
+  rounds, 1,142 units with the spine's supply straps 21.6 um apart and M6
+  and M7 derated by 0.1 (top-route-4, from 3,488). Hold repair after global
+  routing fixes about one endpoint every 10 s (2,323 endpoints), because the
+  spine's gated trees end in leaves of four or five registers up to 153 um
+  wide, so that stage now repairs setup only. No top run has gone past
+  global routing (runs/top_route.rst), so the top has no detailed route,
   GDS, parasitics or sign-off run of its layout, timing, logic, decks or
   gate-level simulation. Its early run on the clock-tree database passes
   sdc, constrained, exceptions and taps in both modes.
