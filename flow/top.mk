@@ -111,6 +111,7 @@ TOP_ROUTE_ENV = \
     CLOCK_DELAY_STEP=20 \
     CLOCK_DELAY_LIMIT=40 \
     HOLD_MARGIN=10 \
+    GATE_CLONE_SPAN=50 \
     SIGNAL_LAYERS=M2-M7 \
     CLOCK_LAYERS=M4-M7
 
@@ -120,9 +121,9 @@ TOP_GLOBAL_ROUTE_ENV = \
     LAYER_ADJUSTMENTS="M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1" \
     CONGESTION_ITERATIONS=10
 
-$(eval $(call top_stage,4_cts,$(TOP_BUILD)/3_2_place.hash,$$(TOP_ROUTE_ENV),cts,,$(TOP_BUILD)/3_2_place.odb))
+$(eval $(call top_stage,4_cts,$(TOP_BUILD)/3_2_place.hash,$$(TOP_ROUTE_ENV),cts,flow/top/clone_gates.tcl,$(TOP_BUILD)/3_2_place.odb))
 $(eval $(call top_stage,5_1_global_route,$(TOP_BUILD)/4_cts.hash,$$(TOP_ROUTE_ENV) $$(TOP_GLOBAL_ROUTE_ENV),global_route,,$(TOP_BUILD)/4_cts.odb))
-$(eval $(call top_stage,5_2_route,$(TOP_BUILD)/5_1_global_route.hash,$$(TOP_ROUTE_ENV) ROUTE_PASSES=1,detail_route,,$(TOP_BUILD)/5_1_global_route.odb))
+$(eval $(call top_stage,5_2_route,$(TOP_BUILD)/5_1_global_route.hash,$$(TOP_ROUTE_ENV) ROUTE_PASSES=3,detail_route,,$(TOP_BUILD)/5_1_global_route.odb))
 
 # fill, final views and GDS
 # The filler needs cells of each threshold flavour in the rows, since it

@@ -101,3 +101,24 @@ counted. The fence is not in the flow, and the lane stays lane-route-2.
 Sizing the adder's region from its repaired area without squeezing the
 intake behind the pins is still open.
 
+
+lane-route-5: unit regions at a density of 0.45
+-----------------------------------------------
+
+The unit regions stayed inclusive, and the region density went from 0.6 to
+0.45, so the strip of the three units grew from y 34.56-70.20 um to
+y 28.62-76.14 um and the adder's region from 312.6 to 416.9 um2. The netlist
+was the first with the array registers' word names. Placement and the tree
+were no worse than lane-route-2's (+5.4 ps at detailed placement, -36.5 ps
+after the tree), but global routing ended its 50 extra rounds with 89
+overflow units, and the stage stops on congestion::
+
+    M2              114978         67772           58.94%             2 /  0 /  8
+    M3              188315        145540           77.29%             0 /  1 / 11
+    M4              143627         58625           40.82%             3 /  0 / 36
+    M5              138827         68091           49.05%             0 /  2 / 34
+
+M3 went from 68.2% to 77.3%. The taller strip pushes the intake and the
+sequencer towards the pin edge, as the fenced run at 0.45 did. The places
+of the overflow were not read, since the stage wrote no congestion map.
+The region density stays at 0.6.

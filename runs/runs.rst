@@ -28,6 +28,7 @@ before global routing. Commits are the repository's at the time of the run.
    lane-route-4 psi_lane global route   -293.4   -81,272.8 -64.7     0                  3,339.9    22,066 675f759
    top-route-3  psi_top  global route                                2,357                     24,334 675f759
    top-route-4  psi_top  global route                                1,142                     24,334 675f759
+   lane-route-5 psi_lane global route                                89                               5adec1b
    ============ ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.

@@ -164,3 +164,36 @@ either. At 60 ps the repair stopped on its cap of buffers (RSZ-0060), and at
 stopped again after 14,439 hold buffers. The tree keeps its margin of 10 ps,
 the global-route stage now repairs setup only, and the hold misses that are
 left stand as sign-off's figures. The tree's leaves are the next fix.
+
+top-route-5: clock gates cloned by location
+-------------------------------------------
+
+Synthesis gives each enable one clock gate, and the wide spine registers
+(the three particle entries, the part register, the load bus word, the ray
+word and the hit buffers) stand along the whole spine beside the lanes they
+serve. One gate drove 453 registers over 354 um. Before the tree is built,
+each gate whose registers spread wider than 50 um is now copied, once for
+each 50 um slice of that spread, and each copy sits at the middle of its
+slice's registers with the gate's clock, enable and test-enable nets
+(flow/top/clone_gates.tcl). The 13 wide gates gained 46 copies, and the
+enables that now run to them are buffered before the tree.
+
+Leaves wider than 60 um (width plus height of their registers' spread)
+fell from 34 to 9 on the tree stage's database. Of those nine, four are the
+lanes' own tree (four lane clock pins each), four are on the ungated
+registers' tree (the widest 153 um, three registers), and one is behind a
+gate copy, at 71 um against 163 um for the widest gated leaf before. The tree stage reads the same as before
+(+0.1 ps of setup, +8.6 ps of hold at SS, 2,016 hold buffers), and global
+routing after ten rounds left 1,041 units of overflow. After the route and
+setup repair the stage reads::
+
+    [INFO FLW-0010] 5_1_global_route slow: setup WNS -9.5 ps, TNS -9.5 ps, hold WNS -34.0 ps
+    [INFO FLW-0010] 5_1_global_route fast: setup WNS 156.5 ps, TNS 0.0 ps, hold WNS -35.5 ps
+
+against about -105 ps of hold on top-route-4's global route. The worst
+hold path at FF runs from the control domain's ``error_clear[0]_reg`` into
+the core's ``errors[0]_reg``, where the flow's session takes the slow
+corner's latency up to the divider's gate at the fast corner too, and the
+worst at SS is the port ``ray_data[236]`` into its load register. The
+worst setup path is ``ray_valid`` into the ray gate's enable, which now runs
+to five copies. Detailed routing runs three passes.

@@ -41,6 +41,33 @@ proc only_load {net} {
   return [lindex $loads 0]
 }
 
+# The tree builder gives the clock gates a tree of their own beside the
+# registers' (CTS-0011, "for macros"). Where it then leaves both roots on the
+# port's net, one buffer goes ahead of them, so the spine has one root to
+# balance against the lanes.
+proc single_root {net name} {
+  set loads [lmap iterm [$net getITerms] { expr {[[$iterm getMTerm] getIoType] eq "INPUT" ? $iterm : [continue]} }]
+  if {[llength $loads] == 1} {
+    return [[lindex $loads 0] getInst]
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $loads {
+    set box [$iterm getBBox]
+    set x [expr {$x + [$box xCenter]}]
+    set y [expr {$y + [$box yCenter]}]
+  }
+  global buffer_master
+  set root [place_clock_buffer $buffer_master $name [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [[$root findITerm Y] getNet]
+  }
+  [$root findITerm A] connect $net
+  utl::info FLW 42 "[$net getName] drove [llength $loads] tree roots, now behind $name"
+  return $root
+}
+
 # lanes off the clock net
 # The tree builder puts the lanes on one tree with the clock gates and pads
 # the registers' paths to the lanes' insertion delay with long buffer
@@ -60,6 +87,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock gates cloned by location (flow/top/clone_gates.tcl), and the
+# enables that now run to the copies buffered
+source flow/top/clone_gates.tcl
+clone_wide_clock_gates $::env(GATE_CLONE_SPAN)
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # spine tree
 # The kit estimates clock wires at 51 ohm/um, and the tree runs on M4 to M7
 # with 12 to 20, so we time it as M5.
@@ -69,7 +105,7 @@ clock_tree_synthesis \
     -buf_list $::env(CLOCK_BUFFERS) \
     -sink_clustering_enable \
     -repair_clock_nets
-set spine_root [only_load $clock_net]
+set spine_root [single_root $clock_net spine_root]
 
 # control clock gate at the root
 # With both corners in one session, ctl_clk takes the slow corner's latency

@@ -11,8 +11,7 @@ if {![grt::have_routes]} {
 detailed_route \
     -output_drc [report_file 5_2_route_drc.rpt] \
     -droute_end_iter $::env(ROUTE_PASSES) \
-    -bottom_routing_layer M1 \
-    -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] end] \
+    -drc_report_iter_step 1 \
     -verbose 1
 
 save_checkpoint 5_2_route
