@@ -51,7 +51,7 @@
     "seconds": 40,
     "instance": "dut.gen_lane[0].u_lane",
     "plusargs": [
-      "+test=smoke,special",
+      "+test=smoke,special,products",
       "+test=workload",
       "+test=random",
       "+test=errors",

@@ -56,7 +56,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke,special",
+      "+test=smoke,special,products",
       "+test=workload",
       "+test=random",
       "+test=errors",

@@ -134,11 +134,12 @@ TOP_FINISH_ENV = \
 
 $(eval $(call top_stage,6_final,$(TOP_BUILD)/5_2_route.hash,$$(TOP_FINISH_ENV),finish,,$(TOP_BUILD)/5_2_route.odb))
 
-# The lane's GDS is a prerequisite only where it exists, so the top never
-# starts the lane's flow. Without it klayout stops on the missing file.
-TOP_LANE_GDS ?= $(BUILD)/psi_lane/6_final.gds
+# The lane's GDS is read as it stands and is no prerequisite, since make
+# would otherwise rebuild the lane whenever its stamps change.
+TOP_LANE_GDS ?= $(TOP_LANE_DIR)/6_final.gds
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb flow/common/gds.py $(wildcard $(TOP_LANE_GDS))
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb flow/common/gds.py
+	@test -f $(TOP_LANE_GDS) || { echo "no lane GDS at $(TOP_LANE_GDS)"; exit 1; }
 	klayout -zz -rd design=psi_top -rd tech_file=$(KLAYOUT_TECH) \
 	    -rd lef_files="$(abspath $(TECH_LEF) $(CELL_LEFS) $(TOP_LANE_DIR)/psi_lane.lef)" \
 	    -rd gds_files="$(CELL_GDS) $(TOP_LANE_GDS)" \

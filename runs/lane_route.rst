@@ -122,3 +122,34 @@ M3 went from 68.2% to 77.3%. The taller strip pushes the intake and the
 sequencer towards the pin edge, as the fenced run at 0.45 did. The places
 of the overflow were not read, since the stage wrote no congestion map.
 The region density stays at 0.6.
+
+lane-route-6: the adder's own region density
+--------------------------------------------
+
+Only the adder's region went to a density of 0.45, the multiplier's and the
+register file's staying at 0.6, so the strip grew by 2.2 um (y 33.48 to
+71.28 um) and the adder's region by a third (x 41.04 to 52.11 um). Global
+routing with the tree's double-spacing rule on the clock nets ran its 50
+rounds and then started over after taking the rule off one clock net
+(GRT-0273), as the top's router did. With the clock nets on the default
+rule from the start, the 50 rounds ended at 1,260 units of overflow, the
+most on M5 and M3 (562 and 477), and the stage stopped. The change is not
+in the flow.
+
+Both this run and lane-route-5 placed the netlist whose array registers
+carry the RTL's word names, and a placement of that netlist with the flow
+of lane-route-2 and nothing else changed (lane-place-4) shows where the
+extra demand comes from. Global placement ends at about the same
+wirelength, but the first legalization moves the cells twice as far::
+
+    run            global place   legalized    total displacement   after detailed place
+    lane-route-2     114,600 um   122,426 um          13,050 um          121,484 um
+    lane-place-4     117,982 um   139,620 um          25,233 um          139,308 um
+
+Global routing's demand rose with it, from 289,655 in lane-route-2 to
+340,028 and 376,655 in lane-route-5 and -6. The logic of the two netlists is
+the same apart from 80 flip-flop names, so the lane's placement is this
+sensitive to the order of its cells, and lane-route-2 was a fortunate
+draw. The cause inside legalization has not been found. A lower overflow
+target for global placement, so that legalization has less to move, is the
+next trial.

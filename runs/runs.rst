@@ -29,6 +29,10 @@ before global routing. Commits are the repository's at the time of the run.
    top-route-3  psi_top  global route                                2,357                     24,334 675f759
    top-route-4  psi_top  global route                                1,142                     24,334 675f759
    lane-route-5 psi_lane global route                                89                               5adec1b
+   lane-route-6 psi_lane global route                                1,260                            07037c3
+   lane-place-4 psi_lane detailed place +18.3    0.0       +14.9                    3,009.2    18,927 07037c3
+   top-route-5  psi_top  GDS            +6.8     0.0       -49.4     1,041    2,346 91,693.2   24,711 07037c3
+   top-route-6  psi_top  global route   +5.7     0.0       -66.4     993                               07037c3
    ============ ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -56,3 +60,15 @@ fence applied in the working tree. top-route-3 and top-route-4 ran on
 lane-route-2's views with the M6 and M7 derating and, for top-route-4, the
 spine's straps that are now committed (runs/top_route.rst). Both were
 stopped in hold repair after global routing.
+
+lane-route-5 and lane-route-6 changed the unit regions' density and were
+not taken, and lane-place-4 placed the renamed netlist with lane-route-2's
+flow (runs/lane_route.rst). top-route-5 is the top's first routed run, on
+lane-route-2's views, with the clock gates cloned by location. Its WNS is
+the flow's final report at SS on extracted parasitics, its hold is
+sign-off's worst (FF), and its DRC figure is the router's count.
+top-route-6 added the scan enable's repair after the cloning, which the
+commit after 07037c3 holds, and was stopped in detailed routing
+(runs/top_route.rst). lane-route-6 ran with its region densities applied
+in the working tree on 07037c3, and they are not committed.
+

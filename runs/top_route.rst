@@ -196,4 +196,45 @@ the core's ``errors[0]_reg``, where the flow's session takes the slow
 corner's latency up to the divider's gate at the fast corner too, and the
 worst at SS is the port ``ray_data[236]`` into its load register. The
 worst setup path is ``ray_valid`` into the ray gate's enable, which now runs
-to five copies. Detailed routing runs three passes.
+to five copies.
+
+The first detailed route of the top stopped at once, on an option that the
+router no longer takes (DRT-0509, ``-bottom_routing_layer``). The layers now
+come from ``set_routing_layers`` alone, as in the lane's script. Detailed
+routing then ran four passes (``-droute_end_iter 3``) in 72 minutes on six
+threads::
+
+    pass                 0       1       2       3
+    violations      22,376   7,031   6,895   2,346
+
+The 2,346 markers left are mostly end-of-line keep-outs, shorts and spacing
+on M2 and M4. The final stage read +6.8 ps of setup at SS and -43.8 ps of
+hold at FF on extracted parasitics (24,711 cells, 13,897 of them buffers,
+91,693 um2 with the lanes' outlines). The top's first GDS was streamed from
+this database.
+
+While the top's GDS was being made, make started the lane's flow in the
+lane's build folder, because the GDS rule named the lane's GDS as a
+prerequisite and the lane's stamps had changed with the synthesis script.
+It was stopped in the lane's tree stage. The lane's final database, views
+and GDS (lane-route-2) were untouched, and its synthesized netlist was put
+back from a copy of the same run. The top's GDS rule now reads the lane's
+GDS without making it.
+
+Sign-off of top-route-5 found 386 pins over the slew limit at SS, the worst
+the test-enable pins of the cloned clock gates (546 ps against 320 ps). The
+test enable comes from ``scan_en``, which is held at 0 for timing, and
+repair passes over a net under case analysis, so the enables that the
+copies added were not buffered. The tree stage now frees ``scan_en`` around
+that repair, as placement does.
+
+top-route-6: the scan enable repaired after cloning
+---------------------------------------------------
+
+The same flow with that change repaired two more nets after the cloning
+(317 slew misses against 315). This time the tree builder left two roots on
+the clock port's net, and the tree script put one buffer ahead of them
+(FLW-0042). Global routing ended at 993 units of overflow, and the stage
+read +5.7 ps of setup at SS and -66.4 ps of hold at FF, against -35.5 ps in
+top-route-5. The run was stopped in detailed routing to leave the cores to
+sign-off, so the slew fix has no routed figure yet.

@@ -1,10 +1,13 @@
 include = ["signoff/psi_lane.limits.toml", "signoff/psi_lane.sources.toml"]
 design = "designs/psi_lane.json"
 
+[vars]
+lane_build = "build/psi_lane"
+
 [files]
-synth = "build/psi_lane/1_synth.v"
-odb = "build/psi_lane/6_final.odb"
-gds = "build/psi_lane/6_final.gds"
+synth = "$lane_build/1_synth.v"
+odb = "$lane_build/6_final.odb"
+gds = "$lane_build/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1251,6 +1251,37 @@ module psi_top_tb;
     return a[30:0] >= b[30:0];
   endfunction
 
+  // binary32 product of two normal numbers whose result is normal, rounded to nearest even
+  function automatic logic [31:0] float_multiply(logic [31:0] a, logic [31:0] b);
+    logic [47:0] product;
+    logic [9:0] exponent;
+    logic [23:0] significand;
+    bit guard;
+    bit sticky;
+    product = {1'b1, a[22:0]} * {1'b1, b[22:0]};
+    exponent = 10'(a[30:23]) + 10'(b[30:23]) - 10'd127;
+    if (product[47]) begin
+      significand = product[47:24];
+      guard = product[23];
+      sticky = product[22:0] != 0;
+      exponent = exponent + 10'd1;
+    end else begin
+      significand = product[46:23];
+      guard = product[22];
+      sticky = product[21:0] != 0;
+    end
+    if (guard && (sticky || significand[0])) begin
+      significand = significand + 24'd1;
+      if (significand == 0) begin
+        significand = 24'h80_0000;
+        exponent = exponent + 10'd1;
+      end
+    end
+    if (a[30:23] == 0 || b[30:23] == 0 || a[30:23] == 8'hFF || b[30:23] == 8'hFF || exponent == 0 || exponent >= 255)
+      fail($sformatf("float_multiply takes normal operands and results only, not %08h x %08h", a, b));
+    return {a[31] ^ b[31], exponent[7:0], significand[22:0]};
+  endfunction
+
   function automatic void generator_clear();
     event_total = 0;
     expected_total = 0;
@@ -1299,23 +1330,44 @@ module psi_top_tb;
   function automatic void generator_particle_words(int tag, logic [31:0] x, logic [31:0] y, logic [31:0] t,
                                                    int x_quarters, int y_quarters, bit last, bit null_particle);
     logic [447:0] particle;
-    logic [87:0] entry;
-    int position;
-    bit accept;
     particle = {22'(random_word()), null_particle, last, 16'(tag), 24'(generator_ident),
                 32'd0, FLOAT_ONE, 32'd0,
                 32'd0, 32'd0, FLOAT_ONE,
                 FLOAT_ONE, 32'd0, 32'd0,
                 t, y, x};
+    generator_event(tag, particle, {texture_of_quarters(y_quarters), texture_of_quarters(x_quarters), t},
+                    !null_particle && x_quarters * x_quarters + y_quarters * y_quarters <= 16);
+  endfunction
+
+  // In a product probe d is (0, 0, 1), n is (n.x, 0, 1) and the axes are zero, so den is 1,
+  // the disk is a whole plane and t is the single rounded product c.x n.x.
+  function automatic void generator_product(int tag, logic [31:0] centre_x, logic [31:0] normal_x, bit last);
+    logic [447:0] particle;
+    particle = {22'(random_word()), 1'b0, last, 16'(tag), 24'(generator_ident),
+                96'd0, 96'd0,
+                FLOAT_ONE, 32'd0, normal_x,
+                32'd0, 32'd0, centre_x};
+    generator_event(tag, particle, {16'd32768, 16'd32768, float_multiply(centre_x, normal_x)}, 1'b1);
+  endfunction
+
+  // queue the particle and update the expected record of its ray; disk_hit is the outcome
+  // apart from the ray's limits
+  function automatic void generator_event(int tag, logic [447:0] particle, logic [63:0] result, bit disk_hit);
+    logic [87:0] entry;
+    logic [31:0] t;
+    bit last;
+    int position;
+    bit accept;
     event_word[event_total] = {KIND_PARTICLE, 12'd0, particle};
     event_total = event_total + 1;
-    entry = {texture_of_quarters(y_quarters), texture_of_quarters(x_quarters), t, 24'(generator_ident)};
+    t = result[31:0];
+    last = particle[424];
+    entry = {result[63:32], t, 24'(generator_ident)};
     generator_ident = (generator_ident + 1) & 32'hFF_FFFF;
     if (tag >= TAG_LIMIT || !generator_open[tag])
       return;
 
-    accept = !null_particle && float_less_equal(generator_t_min[tag], t) && float_less_equal(t, generator_t_max[tag])
-             && x_quarters * x_quarters + y_quarters * y_quarters <= 16;
+    accept = disk_hit && float_less_equal(generator_t_min[tag], t) && float_less_equal(t, generator_t_max[tag]);
     if (accept) begin
       position = 0;
       while (position < generator_count[tag] && float_less_equal(generator_entry[tag][position][55:24], t))
@@ -2553,6 +2605,27 @@ module psi_top_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // multiplier rounding probes
+
+  // Each product lies one unit of bit 6 away from a change of rounding, so a partial
+  // product that is off by one at bit 6 moves t by one unit in the last place. In the first
+  // the exact product has bit 22 clear and bits 21 to 6 set, and n.x ends in 01, so Booth
+  // digit 0 is +1. In the second bit 22 is set and bits 21 to 6 are clear, and n.x ends in
+  // 11, so digit 0 is -1. Bit 6 of c.x is clear in both.
+  task automatic test_products();
+    logic [31:0] centre_x [2] = '{32'h3FDB_F23A, 32'h3F86_4029};
+    logic [31:0] normal_x [2] = '{32'h3F81_7DE5, 32'h3F94_39C3};
+    generator_clear();
+    for (int lane = 0; lane < LANES; lane++)
+      generator_ray(900 + lane, 0, -1);
+    for (int probe = 0; probe < 2; probe++)
+      for (int lane = 0; lane < LANES; lane++)
+        generator_product(900 + lane, centre_x[probe], normal_x[probe], probe == 1);
+    run_generated(2000, "multiplier rounding probes");
+    check_registers("products", 1'b0);
+  endtask
+
+  //--------------------------------------------------------------------------
   // run
 
   initial begin
@@ -2604,6 +2677,7 @@ module psi_top_tb;
       "review": test_review();
       "tag_reuse": test_tag_reuse();
       "reset_release": test_reset_release();
+      "products": test_products();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask

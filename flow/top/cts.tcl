@@ -88,12 +88,14 @@ foreach inst [$block getInsts] {
 }
 
 # clock gates cloned by location (flow/top/clone_gates.tcl), and the
-# enables that now run to the copies buffered
+# enables that now run to the copies buffered, scan_en's test enables too
 source flow/top/clone_gates.tcl
 clone_wide_clock_gates $::env(GATE_CLONE_SPAN)
 detailed_placement
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # spine tree
