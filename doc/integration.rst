@@ -143,13 +143,15 @@ tools. Build outputs go under ``build/``.
    lane Liberty             ``lane-abstract``            ``build/psi_lane/psi_lane_slow.lib``,
                                                          ``_typical.lib``, ``_fast.lib``
    top placed database      ``top-place``                ``build/psi_top/3_2_place.odb``
+   top GDS                  ``top-final``                ``build/psi_top/6_final.gds``
+   top netlist and SPEF     ``top-final``                ``build/psi_top/6_final.v``, ``6_final.spef``
    constraints by mode      none (committed)             ``constraints/psi_lane/``, ``constraints/psi_top/``
    ======================== ============================ ==========================================
 
-The top's flow runs through placement only. Its clock tree, routing, GDS,
-netlist, SPEF and abstract stages are not written yet, so the top's hand-off
-views do not exist. The lane's stages run to GDS and its abstract, but no
-routed lane has been built from the current RTL yet. The transaction model
+Both levels run through GDS. The top's GDS takes the lane's GDS as it
+stands in the lane's build folder, so the lane must be built first, and
+``make signoff`` builds them in that order. The top's hand-off views
+(``build/psi_top/6_final.*``) come from ``top-final``. The transaction model
 (``model/psi_model.py``) and the top-level testbench (``tb/psi_top_tb.sv``)
 are handed over with the views, and ``make test`` runs the project's tests
 and the CI flow.
@@ -159,30 +161,26 @@ Sign-off status
 
 The block is not signed off. What has been run and passes is listed in
 *Hanksite-PSI design review*, section "Covering runs". The items below are
-open.
+open, each with its figure in the sign-off configuration's pending list.
 
 .. table:: Open items
 
    ================================================ ==========================================
    item                                             status
    ================================================ ==========================================
-   lane routing, fill and final views               stages written, not yet run on this RTL
-   top clock tree, routing and final views          stages not written
-   top global route with no overflow                Run once on an estimated lane outline,
-                                                    with no overflow but 80% of the spine's M4
-                                                    and M6 tracks in use. Not run on a real
-                                                    lane.
-   floorplan outline                                The lane flow now solves the outline for
-                                                    eight lanes a row, but no lane has been
-                                                    built with it, and the placed lane so far
-                                                    makes a die whose spine fails the
-                                                    floorplan check. RTL freeze has not been
-                                                    declared.
-   scan shift simulation through every chain        not run
-   shift-mode timing                                not run
-   four-state simulation of the whole top           not run (the clocking units have one)
-   static IR drop of both levels                    not run
-   mutants of the top                               70% caught against a target of 85%
-   ``signoff`` on both levels                       partial runs only (design, bench, mutants
-                                                    and the early checks)
+   lane setup at SS                                 -185.8 ps, the register file's read into
+                                                    the adder
+   lane routing, DRC and LVS                        router markers, DRC markers and shorts in
+                                                    the adder's region
+   top routing, DRC and LVS                         global-route overflow and router markers
+                                                    at the spine's centre, DRC markers and
+                                                    shorts there
+   top hold at FF                                   -49.4 ps at the particle data ports, no
+                                                    hold repair after routing yet
+   top slew                                         cloned clock gates' test enables, fixed in
+                                                    the flow but not yet in a routed run
+   lane rtl check                                   open until a layout of the renamed netlist
+                                                    routes
+   ``signoff`` on both levels                       whole runs made, lane SIGNOFF OPEN, top
+                                                    open items only; no run with ``--record``
    ================================================ ==========================================

@@ -94,3 +94,59 @@ its exceptions in functional mode only. Shift mode now has the same pair
 (a maximum delay of one shift period and no hold check), with its reason,
 and the early run of the top on its clock-tree database passes constrained
 (19 of 19), exceptions (3 of 3) and sdc (20 of 20) with it.
+
+Whole runs on both routed levels
+--------------------------------
+
+Each level then had a whole run of the sign-off command, in both modes and
+every group, with the configuration of commit 07037c3: the lane on
+lane-route-2 (about two hours at four cores) and the top on top-route-5 with
+lane-route-2's views and GDS (about 1 h 40 min at six cores)::
+
+    SIGNOFF OPEN psi_lane (not signed off): 20 passed; open: rtl, routing, drc, lvs, slack, electrical, record
+    SIGNOFF FAIL psi_top (not signed off): 7 passed; failed: gatesim, equiv, rtl, crossings, placement, macros,
+      grid, power, ir, corners, parasitics, sdc, constrained, exceptions; open: structure, routing, drc, lvs,
+      slack, clocks, electrical, levels, record
+
+Every check the top failed, it failed only on its pending row, whose item
+now passes. Those fourteen rows are removed. Structure listed the AXI4-Lite
+port's constant OKAY responses and 37 unread address and data bits, which
+now stand under ``[[allow]]`` with their reason, and a run of structure,
+placement, grid and equiv alone then passed all four. The top's main
+figures::
+
+    setup_slack_ns=0.005204 hold_slack_ns=-0.04935 timed_endpoints=32688 power_mw=8.1737
+    drop/VDD 1.4087 % (at most 2)    drop/VSS 1.5564 % (at most 2)
+    port_skew/func/SS/core_clk 0.051789 ns (at most 0.0625), 0 of 905 port registers over
+    slew/func/SS: 386 pins over; worst u_particle_intake.gen_entry[1].u_entry_gate.u_icg/SE 0.5463 ns
+    hold/func/FF: -0.04935 ns, part_data[146] to u_particle_intake.part_register[146]_reg/D; 722 of 16105 endpoints miss
+
+The deck ran on 266 of the top's 1,326 windows and found 1,679 markers in
+15 rules that stock blocks do not break, nearly all at the spine's centre
+(x 239 to 348 um), where the router left its markers. LVS traced 206 shorts.
+
+The own checks on the routed levels:
+
+.. table:: Own checks on the routed top
+
+   ===================== =============================== ============================================
+   check                 read                            result
+   ===================== =============================== ============================================
+   top-targets           top 6_final                     widest channel 11.718 um, SLVT 0.64%, pins in
+                                                         order on M7, pass
+   clock-report-top      top 6_final, extracted          core_clk registers 287.5 to 677.0 ps at SS
+                                                         (mean 576.9), lane clock pins 287.5 to
+                                                         333.5 ps, ctl_clk registers 532.2 to 540.9 ps
+   scan-shift-top        routed top and lane netlists    pass, 69 chains of 931 to 1,004, 1,260 shift
+                                                         cycles
+   flat-timing           routed netlists and SPEF        func SS setup -192.7 ps inside gen_lane[4],
+                                                         hold -57.7 ps at part_data[146]; shift FF
+                                                         hold -76.9 ps at error_clear into errors
+                                                         (fail)
+   ===================== =============================== ============================================
+
+During the lane's whole run, make started the lane's flow from the top's
+GDS rule (runs/top_route.rst) and replaced the lane's synthesized netlist
+for about ten minutes with the renamed one, whose logic is the same. Checks
+that read that netlist in those minutes may have read the renamed copy;
+which ones did was not traced. The runs were made without ``--record``.

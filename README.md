@@ -10,11 +10,12 @@ and finish one test every 24 cycles. A control top (`psi_top`) allocates the
 32 ray contexts, steers particles to lanes by tag with credits, collects the
 records and holds the AXI4-Lite registers. The target is ASAP7 at 800 MHz.
 
-![psi_top after its clock tree](doc/images/psi_top.png)
+![psi_top routed](doc/images/psi_top.png)
 
-The top above is its clock-tree database of run top-route-2 (two rows of
+The top above is the routed database of run top-route-5 (two rows of
 eight lanes about the spine, with the top's own cells packed around the
-spine's centre, where global routing overflows). The lane below is the
+spine's centre, where global routing overflows and the router's markers
+lie). The lane below is the
 routed lane of lane-route-2 (multiplier red, register file olive, adder
 green, hit queue purple, intake brown, the rest orange). Both are made by
 `make pictures`.
@@ -35,37 +36,46 @@ green, hit queue purple, intake brown, the rest orange). Both are made by
 
 ## Results
 
-Figures are from commit f797089 (top-route-3 and -4 from 675f759 with the
-changes committed after it) and the runs named in `runs/runs.rst`, at SS
-(0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, with extracted
-parasitics where the level is routed. The lane is routed and streamed to GDS
-with routing violations left; the top is placed and clock-tree built but its
-global route overflows, so it has no routed database or GDS. Neither level
-is signed off.
+Figures are from the runs named in `runs/runs.rst`, at SS (0.63 V, 100 C)
+with 5% derates and 30 ps setup uncertainty, with extracted parasitics.
+The lane's figures are from lane-route-2 (commit f797089), the top's from
+top-route-5 (commit 07037c3, on lane-route-2's views and GDS), and both
+levels' whole sign-off runs used the configuration of commit 07037c3
+(runs/signoff_first_pass.rst). Both levels are
+routed and streamed to GDS with routing violations left, and neither is
+signed off: the lane's run ends SIGNOFF OPEN and the top's SIGNOFF FAIL,
+the latter only because fourteen pending rows had nothing left under them
+(those rows are now removed).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, lane | 1,250 ps at SS | -185.8 ps WNS, 304 of 8,002 endpoints, -10.55 ns TNS (routed, extracted) | lane-route-2, sign-off timing |
-| core clock, top | 1,250 ps at SS | +13.3 ps WNS after the clock tree (estimated parasitics, lane views from the lane's tree); not routed | top-route-2 |
-| hold at SS and FF, lane | no negative slack | +28.5 ps SS, +4.1 ps FF, both modes | lane-route-2, sign-off timing |
-| hold at SS and FF, top | no negative slack | +9.9 ps after the clock tree (estimated); not routed | top-route-2 |
+| core clock, lane | 1,250 ps at SS | -185.8 ps WNS, 304 of 8,002 endpoints, -10.55 ns TNS | lane-route-2, sign-off |
+| core clock, top | 1,250 ps at SS | met in both modes at every corner (+5.2 ps worst) | top-route-5, sign-off |
+| hold at SS and FF, lane | no negative slack | +4.1 ps, both modes | lane-route-2, sign-off |
+| hold at SS and FF, top | no negative slack | -49.4 ps at FF, 722 of 16,105 endpoints (329 at SS), at the particle data ports | top-route-5, sign-off |
+| flat timing of the hierarchy | as the levels | setup -192.7 ps (the lane's own path), hold -57.7 ps at SS, shift hold -76.9 ps at FF | top-route-5 on lane-route-2, `make flat-timing` |
 | register file read path into the units, lane | met with no timing exceptions | -172.1 ps into the adder, +92.8 ps into the multiplier | lane-route-2, `make lane-targets` |
 | register file share of lane cell area | reported | 16.3% (531.7 of 3,265.6 um2) | lane-route-2, `make lane-targets` |
 | throughput | `LANES`/24 tests per cycle | 666.7 tests per 1,000 cycles, 24 cycles per lane test | bench `+test=workload` |
 | random particle order | for information | 185.1 tests per 1,000 cycles | bench `+test=random` |
 | lane count | 12, 14 or 16, nearest 336,000 placed cells | 16 lanes | runs/sizing.rst |
 | lane starting utilization | 56% | core sized at 56%, 61.7% routed | lane-route-2 |
-| SLVT share | at most 28% of cells | lane 3.4% | lane-route-2 |
+| SLVT share | at most 28% of cells | lane 3.4%, top 0.6% | lane-route-2, top-route-5 |
 | outline | 2:1, long edge south, fixed at RTL freeze | 507.6 x 253.8 um, frozen | specification, "Outline at RTL freeze" |
-| channels between lanes | at most 12 um | 11.718 um | top-route-2 |
-| routing layers | lane M1 to M5, top M1 to M7 | lane routed on M2 to M5 with 3,088 router markers after six passes; top global route overflows by 1,142 after ten rounds | lane-route-2, top-route-4 |
-| lane DRC and LVS | no class beyond a stock block's | 227 DRC markers in six classes, 51 shorts | lane-route-2, sign-off decks |
-| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.30% on VDD and 0.22% on VSS at TT, fed only at the top's via stacks; top not analysed | |
-| clock skew, lane | port registers within 62.5 ps (5% of the period) of the mean | port skew 34.4 ps, tree skew 90.9 ps | lane-route-2, sign-off clocks |
+| channels between lanes | at most 12 um | 11.718 um | top-route-5, `make top-targets` |
+| routing layers | lane M1 to M5, top M1 to M7 | lane M2 to M5 with 3,088 router markers; top M2 to M7 with 2,346 router markers after 1,041 units of global-route overflow | lane-route-2, top-route-5 |
+| DRC and LVS | no class beyond a stock block's | lane 227 DRC markers in six classes, 51 shorts; top 1,679 markers in 15 classes in the sampled windows, 206 shorts | sign-off decks |
+| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.30% VDD, 0.22% VSS at TT; top 1.41% VDD, 1.56% VSS | sign-off ir |
+| clock skew | port registers within 62.5 ps (5% of the period) of the mean | lane 34.4 ps; top 51.8 ps at SS, 5 clock pins over the 60 ps slew limit at TT | sign-off clocks |
 | bench | every run passes | 12 runs (15 items) pass at both levels | `signoff run --only bench` |
 | coverage | 90% of lines and branches | lane 99.4% and 99.1%, top 99.6% and 99.4% | `signoff run --only coverage` |
-| gate-level simulation, lane | the bench on the synthesized and final netlists | 24 of 24 items pass | lane-route-2, sign-off gatesim |
-| mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | `signoff run --only mutants` |
+| gate-level simulation | the bench on the synthesized and final netlists | 24 of 24 items pass at both levels | sign-off gatesim |
+| scan shift | every chain flushes | lane 4 chains of 1,004, top 69 chains of 931 to 1,004 through the routed lanes | `make scan-shift-lane`, `make scan-shift-top` |
+| mutants | 85% of 30, 70% of 20 in control | lane 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | `signoff run --only mutants` |
+
+The lane's mutant score is from the bench with its `products` run (which
+catches mutant 15); the top's mutant run used the bench before that run
+was added and has not been repeated.
 
 ## What is closed and what is open
 
@@ -77,49 +87,48 @@ test.
 Closed: the specification, the reference model and its vectors, the RTL of
 both levels, the top-level testbench (every run passes), coverage (above 99%
 at both levels, no exclusions), the mutant checks of both levels, the
-constraints by level and mode, the lane's flow to GDS and its views (LEF,
-and Liberty per corner, each written in a session of its own), the top's
-flow through the clock tree, the IR feed points of both levels, the review
-cases of the plan (doc/design_review.rst, DR-16 to DR-18 added), and the own
-checks: scan shift through every chain of the routed lane (4 chains of
-1,004), the four-state reset run of the top, the lane's targets, the clock
-reports and flat timing.
+constraints by level and mode, the flows of both levels to GDS, the lane's
+views (LEF, and Liberty per corner, each written in a session of its own),
+the IR feed points of both levels, the review cases of the plan
+(doc/design_review.rst), and the own checks: scan shift through every chain
+of both routed levels, the four-state reset run of the top, the targets of
+both levels, the clock reports and flat timing. At the top, sign-off passes
+placement, grid, macros, equiv, rtl, crossings, gatesim, power,
+ir, sdc, constrained, exceptions, parasitics, corners and setup, and structure
+passes too in a later run of that check alone, with the AXI4-Lite port's
+constant responses and unread address and data bits listed with reasons.
 
-Open, each with its figure in `signoff/pending` (`tb/pending` is empty):
+Open, each with its figure in `signoff/pending`:
 
-- The lane misses setup by 185.8 ps at SS after routing. The router left
-  3,088 markers and 881 shorts after six passes, nearly all in the adder's
-  region, which placement filled to about 69%. The deck finds 227 DRC
-  markers and LVS 51 shorts there (runs/lane_route.rst). The register
-  file's read path into the adder misses by 172.1 ps.
+- The lane misses setup by 185.8 ps at SS after routing, and the router
+  left 3,088 markers nearly all in the adder's region, with 227 DRC markers
+  and 51 LVS shorts there (runs/lane_route.rst). The register file's read
+  path into the adder misses by 172.1 ps.
 - The lane's rtl check finds 1,373 registers whose next state differs from
-  the RTL on lane-route-2's layout. Synthesis numbered the RTL's register
-  arrays as one vector with word 0 on top, and folds the ray-load table's
-  lookup into the intake's wheel register. Synthesis now renames the arrays'
-  flip-flops after the RTL's words and the wheel is listed under
-  `[[retimed]]`, but no layout from the new synthesis has been checked.
-- Fencing the adder's region (lane-route-3 and -4) either overflowed at the
-  pins or cost 293 ps of setup, so the fence is not in the flow and the
-  lane's markers in the adder's region stay open (runs/lane_route.rst).
-- The top's global route still overflows at the spine's centre after ten
-  rounds, 1,142 units with the spine's supply straps 21.6 um apart and M6
-  and M7 derated by 0.1 (top-route-4, from 3,488). Hold repair after global
-  routing fixes about one endpoint every 10 s (2,323 endpoints), because the
-  spine's gated trees end in leaves of four or five registers up to 153 um
-  wide, so that stage now repairs setup only. No top run has gone past
-  global routing (runs/top_route.rst), so the top has no detailed route,
-  GDS, parasitics or sign-off run of its layout, timing, logic, decks or
-  gate-level simulation. Its early run on the clock-tree database passes
-  sdc, constrained, exceptions and taps in both modes.
-- Flat timing has run on the clock-tree databases of both levels with
-  estimated parasitics only (setup -16.1 ps inside a lane, hold -16.4 ps at
-  a particle input register). The scan shift through the top's 69 chains
-  has run only on placed netlists.
-- Mutant survivors without a better test: lane 14, 15, 23 and 90, top 4,
-  19, 92 and 104.
-- The lane's record check has no figures, since its checks ran in groups,
-  and `make signoff` has not yet been run end to end from an empty
-  `build/`.
+  the RTL on lane-route-2, whose synthesis predates the renaming of the
+  register arrays' flip-flops. The renamed netlist placed with twice the
+  legalization displacement and 15% more wire (lane-place-4), and its
+  routes with other region densities overflowed (lane-route-5 and -6), so
+  no layout of it exists yet.
+- The top's global route leaves 1,041 units of overflow at the spine's
+  centre, and the router 2,346 markers there. The deck finds 1,679 markers
+  in the windows it sampled and LVS 206 shorts, at the same places.
+- Top hold misses by 49.4 ps at FF after routing, at the particle data
+  ports, since only setup is repaired after global routing and no hold ECO
+  is scripted yet. Cloning the spine's clock gates by location
+  (top-route-5) took the global-route hold from about -105 ps to -35.5 ps.
+- 386 pins at the top break the slew limit, worst the cloned clock gates'
+  test enables. The flow now repairs them (top-route-6), but no routed run
+  has that change.
+- Flat timing finds -76.9 ps of shift-mode hold at FF from `error_clear`
+  into `errors`, which sign-off's top run does not show as its worst; the
+  difference is not analysed.
+- Mutant survivors: lane 14, 23 and 90, top 4, 19, 92 and 104, with the
+  reasons no test was written in `signoff/pending` (two proved equivalent
+  by a SAT miter, the rest argued, not proved).
+- Neither whole sign-off run was made with `--record`, so `runs/signoff.csv`
+  has no rows and the record and levels checks are open. `make signoff` has
+  not yet been run end to end from an empty `build/`.
 
 ## Tools
 
@@ -141,12 +150,10 @@ This runs the model's and the scheduler's tests, the arithmetic unit
 benches, the queue test of consecutive inserts, the lane bench, the top's
 unit benches, `signoff run --only lock,design,bench,coverage,mutants` on both levels,
 the lane's flow through detailed placement with its floorplan check, and
-`signoff run --early` on both levels. CI runs it through `.ci/run`. A
-trial of `.ci/run` on a clean clone of commit 2bfb30f, with an empty
-environment and HOME, passed in 81 minutes on a machine busy with other
-runs, most of it in the bench's C++ builds. Later commits change only
-documents, run records, `signoff/pending`, `make signoff` and the shift-mode
-constraints, whose early check passes in the CI's form.
+`signoff run --early` on both levels. CI runs it through `.ci/run`. The
+last CI run, on commit 5adec1b, passed in 81 minutes. Commit 8c230fe adds
+the bench run `products` to the first bench run, whose top bench passed in
+a run of lock, design and bench.
 
 ## Building
 
