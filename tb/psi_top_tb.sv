@@ -1201,7 +1201,13 @@ module psi_top_tb;
   //--------------------------------------------------------------------------
   // the bench's own traffic, on axis-aligned rays where every result is exact
 
+  // The four number helpers below read only their arguments, so Verilator can keep them out
+  // of line instead of copying them into every unrolled generator loop. A task that touches
+  // the bench's signals must stay inlined, because Verilator does not order the writes of a
+  // task it keeps out of line against the logic that reads them.
+
   function automatic logic [31:0] float_of_integer(int value);
+    /*verilator no_inline_task*/
     int top;
     if (value == 0)
       return 32'd0;
@@ -1213,6 +1219,7 @@ module psi_top_tb;
   endfunction
 
   function automatic logic [31:0] float_of_quarters(int quarters);
+    /*verilator no_inline_task*/
     logic [31:0] magnitude;
     int size;
     int top;
@@ -1229,6 +1236,7 @@ module psi_top_tb;
 
   // unorm16 of (1 - quarters / 4) / 2, rounded to nearest even
   function automatic logic [15:0] texture_of_quarters(int quarters);
+    /*verilator no_inline_task*/
     int numerator;
     int quotient;
     int remainder;
@@ -1242,6 +1250,7 @@ module psi_top_tb;
 
   // ordered comparison of non-NaN binary32, +0 equal to -0
   function automatic bit float_less_equal(logic [31:0] a, logic [31:0] b);
+    /*verilator no_inline_task*/
     if (a[30:0] == 0 && b[30:0] == 0)
       return 1'b1;
     if (a[31] != b[31])
@@ -2663,21 +2672,25 @@ module psi_top_tb;
     hit_stall_left = 0;
     if (name != "reset_random")
       start_block();
+
+    // Each test runs in a fork of its own, which Verilator turns into a C++ function of its
+    // own. A fork with one branch starts at once and resumes the caller when the test ends,
+    // as a call does. With every test inlined into one coroutine, g++ took about 20 minutes.
     case (name)
-      "smoke": run_case("smoke", 2000);
-      "special": run_case("special", 4000);
-      "errors": test_errors();
-      "backpressure": test_backpressure();
-      "workload": test_throughput("workload", "", 1'b1, 16000);
-      "random": test_throughput("random", "random", 1'b0, 26000);
-      "registers": test_registers();
-      "reset_core": test_reset_core();
-      "reset_control": test_reset_control();
-      "reset_random": test_reset_random();
-      "review": test_review();
-      "tag_reuse": test_tag_reuse();
-      "reset_release": test_reset_release();
-      "products": test_products();
+      "smoke": fork run_case("smoke", 2000); join
+      "special": fork run_case("special", 4000); join
+      "errors": fork test_errors(); join
+      "backpressure": fork test_backpressure(); join
+      "workload": fork test_throughput("workload", "", 1'b1, 16000); join
+      "random": fork test_throughput("random", "random", 1'b0, 26000); join
+      "registers": fork test_registers(); join
+      "reset_core": fork test_reset_core(); join
+      "reset_control": fork test_reset_control(); join
+      "reset_random": fork test_reset_random(); join
+      "review": fork test_review(); join
+      "tag_reuse": fork test_tag_reuse(); join
+      "reset_release": fork test_reset_release(); join
+      "products": fork test_products(); join
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask

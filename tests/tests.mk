@@ -2,10 +2,22 @@
 
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: test test-model test-units test-queue test-lane test-top-units
-.PHONY: signoff-function early
+# make test runs three streams side by side. The first runs the short tests,
+# the lane's flow and the early checks in turn, and the other two run the
+# function sign-off of one level each. The flow's OpenROAD takes NUM_CORES
+# threads and each function run FUNCTION_JOBS, so the defaults keep to
+# 8 + 2 x 3 = 14 threads on a 15-core machine.
+FUNCTION_JOBS ?= 3
 
-test: test-model test-units test-queue test-lane test-top-units signoff-function lane-ci early
+.PHONY: test test-flow test-model test-units test-queue test-lane test-top-units
+.PHONY: signoff-function signoff-function-lane signoff-function-top early
+
+test:
+	$(MAKE) -j 3 test-flow signoff-function-lane signoff-function-top
+
+# one step at a time within the stream, whatever -j the caller gave
+test-flow:
+	$(MAKE) -j 1 test-model test-units test-queue test-lane test-top-units lane-ci early
 
 # reference model, scheduler, committed vectors
 test-model:
@@ -26,9 +38,13 @@ test-top-units:
 	$(MAKE) -C tests/top_units
 
 # lock, design, bench, coverage and mutants of both levels (coverage from RTL freeze on)
-signoff-function:
-	signoff run signoff/psi_lane.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci-lane-function
-	signoff run signoff/psi_top.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(SIGNOFF_OUT)/ci-top-function
+signoff-function: signoff-function-lane signoff-function-top
+
+signoff-function-lane:
+	signoff run signoff/psi_lane.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/ci-lane-function
+
+signoff-function-top:
+	signoff run signoff/psi_top.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/ci-top-function
 
 # constraints and taps before routing
 early: $(LANE_BUILD)/3_2_place.odb ci-top-synth

@@ -150,7 +150,10 @@ This runs the model's and the scheduler's tests, the arithmetic unit
 benches, the queue test of consecutive inserts, the lane bench, the top's
 unit benches, `signoff run --only lock,design,bench,coverage,mutants` on both levels,
 the lane's flow through detailed placement with its floorplan check, and
-`signoff run --early` on both levels. CI runs it through `.ci/run`. The
+`signoff run --early` on both levels. The two function runs go side by side
+with a stream that runs the other parts in turn. That stream takes up to
+`NUM_CORES` threads and each function run `FUNCTION_JOBS` (default 3), so at
+most 14 threads run at the defaults. CI runs it through `.ci/run`. The
 last CI run, on commit 5adec1b, passed in 81 minutes. Commit 8c230fe adds
 the bench run `products` to the first bench run, whose top bench passed in
 a run of lock, design and bench.
