@@ -67,11 +67,13 @@ LANE_SYNTH_ENV = \
     TIELO_CELL_AND_PORT="TIELOx1_ASAP7_75t_L L"
 
 $(LANE_BUILD)/1_synth.hash: FORCE
-	@flow/common/stamp.sh $@ '$(LANE_SYNTH_ENV)' $(LANE_RTL) flow/common/synth.tcl
+	@flow/common/stamp.sh $@ '$(LANE_SYNTH_ENV)' $(LANE_RTL) flow/common/synth.tcl flow/lane/synth.tcl
 
 $(LANE_BUILD)/1_synth.v: $(LANE_BUILD)/1_synth.hash $(LANE_UNPACKED)
 	@mkdir -p $(LANE_BUILD)/logs $(LANE_BUILD)/reports
-	env $(LANE_KIT_ENV) $(LANE_SYNTH_ENV) yosys -q -l $(LANE_BUILD)/logs/1_synth.log -c flow/common/synth.tcl
+	env $(LANE_KIT_ENV) $(LANE_SYNTH_ENV) yosys -q -l $(LANE_BUILD)/logs/1_synth.log -c flow/lane/synth.tcl
+
+$(LANE_BUILD)/1_synth_place.v $(LANE_BUILD)/1_synth_words.txt: $(LANE_BUILD)/1_synth.v
 
 # floorplan
 LANE_FLOORPLAN_ENV = \
@@ -100,7 +102,7 @@ $(LANE_BUILD)/$(1).odb: $(LANE_BUILD)/$(1).hash | $(5)
 	env $$(LANE_KIT_ENV) $(3) $$(OPENROAD) -log $(LANE_BUILD)/logs/$(1).log flow/lane/$(4).tcl
 endef
 
-$(eval $(call lane_stage,2_1_floorplan,$(LANE_BUILD)/1_synth.v,$$(LANE_FLOORPLAN_ENV),floorplan,$(LANE_BUILD)/1_synth.v))
+$(eval $(call lane_stage,2_1_floorplan,$(LANE_BUILD)/1_synth_place.v,$$(LANE_FLOORPLAN_ENV),floorplan,$(LANE_BUILD)/1_synth_place.v))
 
 $(eval $(call lane_stage,2_2_pdn,$(LANE_BUILD)/2_1_floorplan.hash,$$(LANE_FLOORPLAN_ENV),pdn,$(LANE_BUILD)/2_1_floorplan.odb))
 $(eval $(call lane_stage,2_3_scan,$(LANE_BUILD)/2_2_pdn.hash,,scan_swap,$(LANE_BUILD)/2_2_pdn.odb))
@@ -137,7 +139,7 @@ LANE_FINISH_ENV = \
     FILL_CELLS="$(foreach flavour,L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))" \
     RCX_RULES=$(RCX_RULES)
 
-$(eval $(call lane_stage,6_final,$(LANE_BUILD)/5_2_route.hash,$$(LANE_FINISH_ENV),finish,$(LANE_BUILD)/5_2_route.odb))
+$(eval $(call lane_stage,6_final,$(LANE_BUILD)/5_2_route.hash $(LANE_BUILD)/1_synth_words.txt,$$(LANE_FINISH_ENV),finish,$(LANE_BUILD)/5_2_route.odb))
 
 $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/common/gds.py
 	klayout -zz -rd design=psi_lane -rd tech_file=$(KLAYOUT_TECH) \

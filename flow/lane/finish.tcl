@@ -3,6 +3,30 @@ source flow/common/checkpoint.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 load_checkpoint 5_2_route
+set block [ord::get_db_block]
+
+# array words
+# The lane is placed from the netlist as it stood before synthesis renamed
+# the array words (flow/lane/synth.tcl), and the routed lane takes their
+# names back here. The database keeps the netlist's escaped brackets.
+set renamed {}
+set words [open [file join $build 1_synth_words.txt]]
+while {[gets $words line] >= 0} {
+    lassign $line from to
+    set from [string map {\[ \\[ \] \\]} $from]
+    set to [string map {\[ \\[ \] \\]} $to]
+    set inst [$block findInst $from]
+    if {$inst eq "NULL"} {
+        error "no flip-flop $from to rename"
+    }
+    $inst rename ${to}_word
+    lappend renamed $inst $to
+}
+close $words
+foreach {inst to} $renamed {
+    $inst rename $to
+}
+utl::info FLW 31 "[expr {[llength $renamed] / 2}] flip-flops take their array word's name"
 
 filler_placement $::env(FILL_CELLS)
 global_connect

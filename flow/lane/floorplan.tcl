@@ -4,7 +4,7 @@ source flow/common/scan.tcl
 
 read_cell_views
 read_corners {slow fast}
-read_verilog [file join $build 1_synth.v]
+read_verilog [file join $build 1_synth_place.v]
 link_design $::env(DESIGN_NAME)
 read_flow_constraints
 
@@ -135,7 +135,7 @@ utl::info FLW 4 [format "%d pins on the south edge, alternately on M3 and M5, on
 # read ports feed both units in the cycle of the read. Each unit gets an
 # inclusive region across the middle of the core, as wide as its cells need
 # at the region density, so the file abuts both units.
-set netlist [read [open [file join $build 1_synth.v]]]
+set netlist [read [open [file join $build 1_synth_place.v]]]
 set unit_cells {}
 set unit_area 0.0
 foreach module $::env(UNIT_ORDER) {

@@ -35,12 +35,25 @@ global_route \
 # repair on routed parasitics
 estimate_parasitics -global_routing
 repair_design
-# Hold repair on global-route parasitics fixed about one endpoint a round at
-# 10 s a round (2,323 to 2,766 endpoints in top-route-3 and -4), and a wider
-# margin at the tree took over 14,000 buffers, so only setup is repaired here
-# and the hold that is left is sign-off's figure.
 repair_timing -setup -verbose
+
+# hold repair
+# Repair on live global-route parasitics reroutes each changed net, which took
+# about 10 s a round for one endpoint (top-route-3 and -4). The estimates are
+# written and read back as SPEF, so the clock keeps the latency of its routes
+# while the rounds take a fraction of a second, and the new buffers are
+# routed once, incrementally.
+set spef [file join $build 5_1_global_route.spef]
+estimate_parasitics -global_routing -spef_file $spef
+foreach corner {slow fast} {
+  set files [glob -nocomplain [file rootname $spef]_$corner.spef $spef]
+  if {![llength $files]} {
+    error "no parasitics written for the $corner corner"
+  }
+  read_spef -corner $corner [lindex $files 0]
+}
 global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file [report_file 5_1_congestion_repair.rpt]
 global_connect
