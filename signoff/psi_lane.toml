@@ -17,6 +17,21 @@ sdc = ["constraints/psi_lane/func.sdc"]
 name = "shift"
 sdc = ["constraints/psi_lane/shift.sdc"]
 
+# The top decides no grant while a record is being collected, so a request
+# held too long after a grant never reaches its outputs. This bench drives the
+# lane's own ports. Seeds 18, 9 and 31 each give a grant with the other slot's
+# record also ready and a grant three cycles after the one before.
+[[extra_bench]]
+top = "psi_lane_tb"
+files = ["tb/psi_lane_tb.sv"]
+plusargs = [
+  "+case=tests/cases/lane/workload.txt +grant=once +sustained",
+  "+case=tests/cases/lane/mixed.txt +grant=once",
+  "+case=tests/cases/lane/mixed.txt +grant=random +seed=18",
+  "+case=tests/cases/lane/queue_rules.txt +grant=random +seed=9",
+  "+case=tests/cases/lane/special.txt +grant=random +seed=31",
+]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
