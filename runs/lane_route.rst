@@ -153,3 +153,24 @@ sensitive to the order of its cells, and lane-route-2 was a fortunate
 draw. The cause inside legalization has not been found. A lower overflow
 target for global placement, so that legalization has less to move, is the
 next trial.
+
+lane-route-7: lane-route-2 rebuilt, with the words' names at the end
+--------------------------------------------------------------------
+
+Synthesis now writes two netlists. The placement netlist is the one from
+before the array words were renamed, byte for byte the netlist of
+lane-route-2, and the renamed one is the synthesized netlist that
+sign-off compares with the final one. The finish stage renames the 80
+flip-flops of the array words in the routed database from a list that
+synthesis writes (``1_synth_words.txt``), so the final netlist carries the
+RTL's names.
+
+From an empty build folder the lane's flow placed, built the tree and
+routed exactly as lane-route-2 did::
+
+    run            legalization displacement   legalized HPWL   global route WNS   cells
+    lane-route-2         13,049.6 um             122,425.7 um      -148.1 ps        21,075
+    lane-route-7         13,049.6 um             122,425.7 um      -148.1 ps        21,075
+
+The detailed router's passes gave the same counts as well (5,821 after the
+first pass).

@@ -238,3 +238,27 @@ the clock port's net, and the tree script put one buffer ahead of them
 read +5.7 ps of setup at SS and -66.4 ps of hold at FF, against -35.5 ps in
 top-route-5. The run was stopped in detailed routing to leave the cores to
 sign-off, so the slew fix has no routed figure yet.
+
+top-eco-1: hold repair on the routed top, not kept
+--------------------------------------------------
+
+A repair stage after detailed routing was tried on top-route-5's routed
+database. It extracted the routes, repaired slew with ``scan_en`` freed and
+hold with a 10 ps margin, legalized only the new and resized cells, took
+the wires off every net on a changed cell, and ran the global and detailed
+router incrementally. The repair itself worked quickly::
+
+    [INFO FLW-0010] 5_3_eco_routed slow: setup WNS 6.8 ps, TNS 0.0 ps, hold WNS -41.2 ps
+    [INFO FLW-0010] 5_3_eco_routed fast: setup WNS 172.1 ps, TNS 0.0 ps, hold WNS -43.8 ps
+    [INFO RSZ-0038] Inserted 83 buffers in 97 nets.
+    [INFO RSZ-0046] Found 1175 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2815 hold buffers.
+
+It reached +10.0 ps of hold in the flow's view after 1,620 rounds in about
+ten minutes. Legalizing the 2,899 new cells around the locked ones moved
+them 2.3 um on average and up to 97.4 um, and the incremental global route
+took 20 minutes on one thread. The detailed router then took a guide for
+every net (498,528 guides, as many as a first route) and routed every net
+again over the wires that were still there. Its first pass had counted
+3,140,768 markers at 80% when the run was stopped. The stage was dropped,
+and hold is repaired at global routing instead (top-route-7).

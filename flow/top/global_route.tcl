@@ -40,11 +40,12 @@ repair_timing -setup -verbose
 # hold repair
 # Repair on live global-route parasitics reroutes each changed net, which took
 # about 10 s a round for one endpoint (top-route-3 and -4). The estimates are
-# written and read back as SPEF, so the clock keeps the latency of its routes
-# while the rounds take a fraction of a second, and the new buffers are
+# written and read back as SPEF, so the clock keeps the latency of its routes,
+# and the new buffers' own nets take placement estimates until they are
 # routed once, incrementally.
 set spef [file join $build 5_1_global_route.spef]
 estimate_parasitics -global_routing -spef_file $spef
+estimate_parasitics -placement
 foreach corner {slow fast} {
   set files [glob -nocomplain [file rootname $spef]_$corner.spef $spef]
   if {![llength $files]} {
