@@ -14,3 +14,10 @@ scan-shift-top:
 xcheck:
 	$(CHECK_PYTHON) checks/xcheck/run.py rtl --build $(BUILD)
 	$(CHECK_PYTHON) checks/xcheck/run.py netlist --build $(BUILD)
+
+# equivalence proofs of surviving mutants, with their runs on bad inputs
+PROOF_JOBS ?= 2
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	$(CHECK_PYTHON) checks/proofs/run.py --build $(BUILD) --jobs $(PROOF_JOBS)
