@@ -175,12 +175,14 @@ open, each with its figure in the sign-off configuration's pending list.
    top routing, DRC and LVS                         global-route overflow and router markers
                                                     at the spine's centre, DRC markers and
                                                     shorts there
-   top hold at FF                                   -49.4 ps at the particle data ports, no
-                                                    hold repair after routing yet
-   top slew                                         cloned clock gates' test enables, fixed in
-                                                    the flow but not yet in a routed run
-   lane rtl check                                   open until a layout of the renamed netlist
-                                                    routes
-   ``signoff`` on both levels                       whole runs made, lane SIGNOFF OPEN, top
-                                                    open items only; no run with ``--record``
+   top hold at SS and FF                            -14.3 ps and -13.5 ps at the ray and
+                                                    particle ports after hold repair at global
+                                                    routing
+   top setup at SS                                  -9.1 ps at one port path, ray_valid into
+                                                    the ray gate's enable
+   top slew                                         422 pins, load-bus buffers and the cloned
+                                                    clock gates' test enables; 3 clock pins
+   ``signoff`` on both levels                       whole runs with ``--record``; the lane
+                                                    open on routing, drc, lvs, slack and
+                                                    electrical, the top also without a drc run
    ================================================ ==========================================

@@ -25,7 +25,7 @@ before global routing. Commits are the repository's at the time of the run.
    top-route-1  psi_top  global route                                9,918                     24,399 f797089
    top-route-2  psi_top  global route                                3,488                            f797089
    lane-route-3 psi_lane global route                                89                               675f759
-   lane-route-4 psi_lane global route   -293.4   -81,272.8 -64.7     0                  3,339.9    22,066 675f759
+   lane-route-4 psi_lane global route   -293.4   -81,272.8 -64.7     0              3,339.9    22,066 675f759
    top-route-3  psi_top  global route                                2,357                     24,334 675f759
    top-route-4  psi_top  global route                                1,142                     24,334 675f759
    lane-route-5 psi_lane global route                                89                               5adec1b
@@ -33,6 +33,9 @@ before global routing. Commits are the repository's at the time of the run.
    lane-place-4 psi_lane detailed place +18.3    0.0       +14.9                    3,009.2    18,927 07037c3
    top-route-5  psi_top  GDS            +6.8     0.0       -49.4     1,041    2,346 91,693.2   24,711 07037c3
    top-route-6  psi_top  global route   +5.7     0.0       -66.4     993                               07037c3
+   top-eco-1    psi_top  repair stopped +6.8     0.0       -43.8                                      e78531f
+   lane-route-7 psi_lane GDS            -185.8   -10,550   +4.1      0        3,088 3,265.6    21,075 d607966
+   top-route-7  psi_top  GDS            -9.1     -9.1      -14.3     993      2,953 91,829.5   26,533 e712c25
    ============ ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.

@@ -15,3 +15,20 @@ psi_lane,setup_slack_ns,-0.185766
 psi_lane,synth_cells,19229
 psi_lane,timed_endpoints,16276
 psi_lane,wire_length_um,172311
+psi_top,bench_cycles_per_lane_test,24
+psi_top,bench_lanes,16
+psi_top,bench_random_tests_per_kcycle,185.099
+psi_top,bench_tests_per_kcycle,666.667
+psi_top,cell_area_um2,4034.55
+psi_top,core_area_um2,127189
+psi_top,die_area_um2,128829
+psi_top,excepted_endpoints,4
+psi_top,exceptions,5
+psi_top,hold_slack_ns,-0.014347
+psi_top,max_delays_ns,12.5
+psi_top,period_ns,1.25
+psi_top,power_mw,65.1976
+psi_top,setup_slack_ns,-0.009132
+psi_top,synth_cells,13943
+psi_top,timed_endpoints,32688
+psi_top,wire_length_um,1.10935e+06

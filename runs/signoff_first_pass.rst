@@ -150,3 +150,47 @@ GDS rule (runs/top_route.rst) and replaced the lane's synthesized netlist
 for about ten minutes with the renamed one, whose logic is the same. Checks
 that read that netlist in those minutes may have read the renamed copy;
 which ones did was not traced. The runs were made without ``--record``.
+
+Whole runs with ``--record`` on lane-route-7 and top-route-7
+------------------------------------------------------------
+
+The lane's whole run on lane-route-7, with the lane-port bench as an extra
+bench (configuration of commit b554774), took about 20 minutes at six
+cores, most of it in the deck and rtl, now that the testbench compiles in
+under a minute::
+
+    SIGNOFF FAIL psi_lane (not signed off): 20 passed; failed: rtl, record; open: routing, drc, lvs, slack, electrical
+
+The rtl check passes on the final netlist, whose array words carry the
+RTL's names, and record wrote the lane's 16 figures to
+``runs/signoff.csv``. Both failed only on their pending rows, which are
+removed. Every other figure is that of lane-route-2.
+
+The top's run on top-route-7 left out drc, which took 95 minutes of the
+last whole run, and took 14 minutes at eight cores::
+
+    SIGNOFF FAIL psi_top (not signed off): 22 passed; failed: slack, record; open: routing, lvs, clocks,
+      electrical, levels; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+
+.. table:: The top's sign-off figures, top-route-5 and top-route-7
+
+   ========================== ====================== ======================
+   item                       top-route-5            top-route-7
+   ========================== ====================== ======================
+   setup at SS                +5.2 ps                -9.1 ps, 1 endpoint
+   hold at SS                 -39.1 ps, 329          -14.3 ps, 4
+   hold at FF                 -49.4 ps, 722          -13.5 ps, 122
+   slew pins at SS            386                    422
+   clock slew at TT           89.7 ps, 5 pins        112.8 ps, 3 pins
+   port skew at SS            51.8 ps                53.1 ps
+   IR drop VDD, VSS           1.41%, 1.56%           1.79%, 1.90%
+   router markers             2,346                  2,953 (2,880 in sign-off)
+   LVS shorts                 206                    194
+   ========================== ====================== ======================
+
+The new setup miss is the port ``ray_valid`` into the ray gate's enable,
+which met by 5.2 ps before. Behind the port's 500 ps input delay the
+enable logic spends 485 ps, 251 ps of it in four repeaters on long wires. The
+record check wrote the top's 17 figures, and its row is removed. The
+mutants check passed with the same four survivors as before (4, 19, 92
+and 104).

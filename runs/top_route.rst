@@ -262,3 +262,42 @@ every net (498,528 guides, as many as a first route) and routed every net
 again over the wires that were still there. Its first pass had counted
 3,140,768 markers at 80% when the run was stopped. The stage was dropped,
 and hold is repaired at global routing instead (top-route-7).
+
+top-route-7: hold repaired at global routing
+--------------------------------------------
+
+This run has the tree stage of top-route-6 (``scan_en`` freed for the
+repair after cloning, 402 buffers on 317 nets) and repairs hold in the
+global-route stage. Repair on live global-route parasitics reroutes every
+net it touches, which is why that stage had repaired setup only. The
+stage now writes its estimates as SPEF and reads them back, so the clock
+keeps the latency of its routes while the new buffers' nets take placement
+estimates, and routes the buffers once, incrementally. With the
+global-route mode left on, the first try of this change had not finished
+one round in ten minutes and was stopped. With placement estimates for new
+nets the repair took about ten minutes::
+
+    [INFO RSZ-0046] Found 1199 endpoints with hold violations.
+        final |       0 |    1810 |            0 |    +0.1% |  10.001 |   0.000 | u_particle_intake.entry_data[277]_reg/D
+    [INFO FLW-0010] 5_1_global_route slow: setup WNS 5.7 ps, TNS 0.0 ps, hold WNS -13.4 ps
+    [INFO FLW-0010] 5_1_global_route fast: setup WNS 168.7 ps, TNS 0.0 ps, hold WNS -12.2 ps
+
+Global routing ended its ten rounds at 993 units of overflow, 646 of them
+on M6, as in top-route-6. After legalization and the incremental route the
+stage reads -13.4 ps of hold at SS against -66.4 ps in top-route-6, at the
+ray and particle ports, where the registers' clock arrives up to 148 ps
+after the ports' reference (657 against 509 ps at SS). A wider margin or a
+second round after routing is the next step.
+
+Detailed routing ran its four passes as before::
+
+    pass                 0       1       2       3
+    violations      24,127   8,016   8,309   2,953
+
+The final stage read +3.5 ps of setup and -24.7 ps of hold at SS on
+extracted parasitics (26,533 cells, 1,822 more than top-route-5). In
+sign-off the top misses hold by 14.3 ps at SS and 13.5 ps at FF, at 122
+endpoints against 722, and setup by 9.1 ps at one port path
+(runs/signoff_first_pass.rst). Slew misses stay at 422 pins, so the repair
+after the cloning did not reach the copies' test enables, and why is not
+yet known.
