@@ -194,3 +194,27 @@ enable logic spends 485 ps, 251 ps of it in four repeaters on long wires. The
 record check wrote the top's 17 figures, and its row is removed. The
 mutants check passed with the same four survivors as before (4, 19, 92
 and 104).
+
+The own checks on top-route-7 and lane-route-7:
+
+.. table:: Own checks on the routed levels, second pass
+
+   ===================== =============================== ============================================
+   check                 read                            result
+   ===================== =============================== ============================================
+   scan-shift-lane       lane 6_final                    pass, 4 chains of 1,004
+   lane-targets          lane 6_final                    as lane-route-2: register file read path
+                                                         -172.1 ps into the adder (fail), SLVT 3.4%
+   scan-shift-top        routed top and lane netlists    pass, 69 chains of 931 to 1,004
+   top-targets           top 6_final                     widest channel 11.718 um, SLVT 0.6%, pass
+   clock-report-top      top 6_final, extracted          core_clk registers 303.5 to 742.6 ps at SS
+                                                         (mean 591.6), lane clock pins 303.5 to
+                                                         347.3 ps, ctl_clk registers 532.3 to
+                                                         538.1 ps
+   flat-timing           routed netlists and SPEF        func SS setup -191.1 ps inside gen_lane[5],
+                                                         hold -32.6 ps at ray_data[158]; shift FF
+                                                         hold -45.2 ps at error_clear into errors
+                                                         (fail)
+   xcheck                top RTL and netlist             pass
+   mutant-proofs         lane RTL                        pass, 14 of 14 runs as expected
+   ===================== =============================== ============================================

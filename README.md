@@ -57,7 +57,7 @@ open and drc not run (runs/signoff_first_pass.rst).
 | core clock, top | 1,250 ps at SS | -9.1 ps at SS from `ray_valid` into the ray gate's enable, 1 endpoint; met at TT and FF | top-route-7, sign-off |
 | hold at SS and FF, lane | no negative slack | +4.1 ps, both modes | lane-route-7, sign-off |
 | hold at SS and FF, top | no negative slack | -14.3 ps at SS (4 endpoints), -13.5 ps at FF (122 of 16,105), at the ray and particle ports; -49.4 ps and 722 endpoints on top-route-5 | top-route-7, sign-off |
-| flat timing of the hierarchy | as the levels | func setup -191.1 ps (the lane's own path), func hold -32.6 ps at SS | top-route-7 on lane-route-7, `make flat-timing` |
+| flat timing of the hierarchy | as the levels | func setup -191.1 ps (the lane's own path), func hold -32.6 ps at SS, shift hold -45.2 ps at FF from `error_clear` into `errors` | top-route-7 on lane-route-7, `make flat-timing` |
 | register file read path into the units, lane | met with no timing exceptions | -172.1 ps into the adder, +92.8 ps into the multiplier | lane-route-7, `make lane-targets` |
 | register file share of lane cell area | reported | 16.3% (531.7 of 3,265.6 um2) | lane-route-7, `make lane-targets` |
 | throughput | `LANES`/24 tests per cycle | 666.7 tests per 1,000 cycles, 24 cycles per lane test | bench `+test=workload` |
@@ -130,7 +130,9 @@ Open, each with its figure in `signoff/pending`:
   with `scan_en` freed did not reach; not analysed. Three clock pins break
   the 60 ps clock slew limit, on a leaf whose registers lie 140 um apart.
 - Flat timing finds hold at the same ports, 18 ps worse than the top alone
-  on its lane views (-32.6 ps against -14.3 ps at SS).
+  on its lane views (-32.6 ps against -14.3 ps at SS), and -45.2 ps of
+  shift-mode hold at FF from `error_clear` into `errors`, where sign-off's
+  top run reads +5.2 ps; the difference is not analysed.
 - Two top bench runs fail with other seeds than sign-off's (seeds 4 and 7
   of `reset_core,reset_control`, seed 11 of `reset_random`): the bench's
   own wait and reset exemption are wrong there, not the RTL.
