@@ -218,3 +218,10 @@ The own checks on top-route-7 and lane-route-7:
    xcheck                top RTL and netlist             pass
    mutant-proofs         lane RTL                        pass, 14 of 14 runs as expected
    ===================== =============================== ============================================
+
+A run of drc alone on top-route-7 took 34 minutes at eight cores. The
+deck sampled the same 266 windows and found 1,673 markers in 17 rules that
+stock blocks do not break (M6.W.2 584, M4.S.2 470, M4.AUX.3 162, V4.S 142,
+M5.S.2 114, M4.S.1 106, the rest 1 to 24 each), against 1,679 in 15 rules
+on top-route-5. 970 of them lie at the spine's centre (x 225 to 300 um)
+and the rest along the spine.

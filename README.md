@@ -43,13 +43,14 @@ sign-off run, made with `--record` on the configuration of commit b554774.
 The top's are from top-route-7 (commit e712c25, on lane-route-7's views,
 which are byte for byte those of lane-route-2) and its sign-off run with
 every check but drc, made with `--record` on the configuration of commit
-a59a880. Both levels are routed and streamed to GDS with routing
+a59a880, with a run of drc alone after it. Both levels are routed and streamed to GDS with routing
 violations left, and neither is signed off. The lane's run ended SIGNOFF
 FAIL only because its rtl and record rows had nothing left under them
 (removed), so it stands OPEN on routing, drc, lvs, slack and electrical.
 The top's ended SIGNOFF FAIL on a new setup miss of 9.1 ps and on its
 record row (removed), with routing, lvs, clocks, electrical and levels
-open and drc not run (runs/signoff_first_pass.rst).
+open, and its drc, run on its own afterwards, open as well
+(runs/signoff_first_pass.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -68,7 +69,7 @@ open and drc not run (runs/signoff_first_pass.rst).
 | outline | 2:1, long edge south, fixed at RTL freeze | 507.6 x 253.8 um, frozen | specification, "Outline at RTL freeze" |
 | channels between lanes | at most 12 um | 11.718 um | top-route-7, `make top-targets` |
 | routing layers | lane M1 to M5, top M1 to M7 | lane M2 to M5 with 3,088 router markers; top M2 to M7 with 2,953 router markers after 993 units of global-route overflow | lane-route-7, top-route-7 |
-| DRC and LVS | no class beyond a stock block's | lane 227 DRC markers in six classes, 51 shorts; top 194 shorts, DRC not run on top-route-7 (1,679 markers in the sampled windows of top-route-5) | sign-off decks |
+| DRC and LVS | no class beyond a stock block's | lane 227 DRC markers in six classes, 51 shorts; top 1,673 markers in 17 classes in the sampled windows, 194 shorts | sign-off decks |
 | static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.30% VDD, 0.22% VSS at TT; top 1.79% VDD, 1.90% VSS | sign-off ir |
 | clock skew | port registers within 62.5 ps (5% of the period) of the mean | lane 34.4 ps; top 53.1 ps at SS, 3 clock pins over the 60 ps slew limit at TT | sign-off clocks |
 | bench | every run passes | 12 runs (15 items) pass at both levels, and the lane-port bench's 5 runs | `signoff run --only bench` |
@@ -118,7 +119,7 @@ Open, each with its figure in `signoff/pending`:
   better.
 - The top's global route leaves 993 units of overflow at the spine's
   centre, and the router 2,953 markers there, with 194 LVS shorts. The deck
-  was not run on top-route-7.
+  finds 1,673 markers in the windows it sampled, at the same places.
 - Top hold misses by 14.3 ps at SS and 13.5 ps at FF (122 endpoints) at the
   ray and particle ports, after hold repair at global routing with a 10 ps
   margin. A repair after detailed routing was tried and dropped, since the
