@@ -43,8 +43,8 @@ sign-off run, made with `--record` on the configuration of commit b554774.
 The top's are from top-route-7 (commit e712c25, on lane-route-7's views,
 which are byte for byte those of lane-route-2) and its sign-off run with
 every check but drc, made with `--record` on the configuration of commit
-a59a880, with a run of drc alone after it. Both levels are routed and streamed to GDS with routing
-violations left, and neither is signed off. The lane's run ended SIGNOFF
+a59a880, with a run of drc alone after it. Both levels are routed and
+streamed to GDS with routing violations left, and neither is signed off. The lane's run ended SIGNOFF
 FAIL only because its rtl and record rows had nothing left under them
 (removed), so it stands OPEN on routing, drc, lvs, slack and electrical.
 The top's ended SIGNOFF FAIL on a new setup miss of 9.1 ps and on its
@@ -119,7 +119,7 @@ Open, each with its figure in `signoff/pending`:
   better.
 - The top's global route leaves 993 units of overflow at the spine's
   centre, and the router 2,953 markers there, with 194 LVS shorts. The deck
-  finds 1,673 markers in the windows it sampled, at the same places.
+  finds 1,673 markers in the windows it sampled, 970 of them at the centre.
 - Top hold misses by 14.3 ps at SS and 13.5 ps at FF (122 endpoints) at the
   ray and particle ports, after hold repair at global routing with a 10 ps
   margin. A repair after detailed routing was tried and dropped, since the
