@@ -37,19 +37,20 @@ signoff_step = mkdir -p $(SIGNOFF_STATUS); ( $(2) ) > $(SIGNOFF_STATUS)/$(1).log
 
 .PHONY: signoff signoff-lane-build signoff-top-build signoff-lane signoff-top signoff-checks signoff-verdict
 
+# The lane's sign-off run and the top's build both read only the lane's
+# results, so they run side by side.
 signoff:
 	@$(MAKE) signoff-lane-build
-	@$(MAKE) signoff-lane
-	@$(MAKE) signoff-top-build
+	@$(MAKE) -j 2 signoff-lane signoff-top-build
 	@$(MAKE) signoff-top
 	@$(MAKE) signoff-checks
 	@$(MAKE) signoff-verdict
 
 signoff-lane-build:
-	@$(call signoff_step,lane_build,$(MAKE) lane)
+	@$(call signoff_step,lane_build,$(MAKE) -j 1 lane)
 
 signoff-top-build:
-	@$(call signoff_step,top_build,$(MAKE) top TOP_LANE_DIR=$(LANE_BUILD) TOP_THREADS=$(NUM_CORES))
+	@$(call signoff_step,top_build,$(MAKE) -j 1 top TOP_LANE_DIR=$(LANE_BUILD) TOP_THREADS=$(NUM_CORES))
 
 signoff-lane:
 	@$(call signoff_step,psi_lane,signoff run signoff/psi_lane.toml -j $(NUM_CORES))
