@@ -174,3 +174,52 @@ routed exactly as lane-route-2 did::
 
 The detailed router's passes gave the same counts as well (5,821 after the
 first pass).
+
+lane-probe-1: where the global-route stage loses its repair
+-----------------------------------------------------------
+
+The global-route stage of lane-route-7 repairs setup from -110.7 ps to
++0.2 ps on live global-route parasitics and then ends at -148.1 ps. A
+script outside the flow repeated the stage on lane-route-7's tree database
+(four threads) and read the worst setup slack at SS after each step::
+
+    step                                              parasitics       WNS (ps)
+    global route                                      global route      -110.7
+    repair_design and repair_timing                   global route        +0.2
+    the same                                          placement          +21.9
+    unit groups joined, detailed_placement            placement           -9.9
+    global_route -end_incremental                     global route      -148.1
+    from the repaired state: legalized, fresh route   global route       -86.2
+    second repair                                     global route        +0.6
+    legalized again, fresh route                      global route      -131.9
+
+Legalization moved 182 cells by more than 5 um, up to 19.2 um, nearly all
+of them hold, rebuffer and wire buffers that the repair had put into the
+full adder's region (``u_fadd/place1116`` on the worst path moved 13.8 um).
+The worst path after the incremental route has ``u_fadd/_2337_`` (INVx1)
+driving 20.4 fF at 229 ps of slew, a net that runs 24 um up and down the
+adder's region, which is 9 um wide and 36 um tall. The incremental route
+reads about 60 ps worse than a fresh route of the same placement, and each
+round of repair and legalization loses 90 to 130 ps again, so a second
+round does not converge. The lane's miss comes from legalizing repairs in
+a full region and from the region's shape, not from the repair itself.
+The probe script was not committed, and nothing in the flow changed.
+
+lane-route-8: the adder mapped to SLVT, stopped
+-----------------------------------------------
+
+Synthesis mapped ``psi_fadd`` to the SLVT cells and the rest of the lane
+to LVT as before, so that the adder needs less repair. The adder kept its
+size (1,699 cells, 181.9 um2), and the flow placed it with the settings of
+lane-route-7 on four threads::
+
+    run            detailed place   tree      displacement   route demand   global route start
+    lane-route-7      +10.7 ps     -16.0 ps    13,050 um       289,655      -110.7 ps, 173 endpoints
+    lane-route-8      +22.5 ps      -0.0 ps    19,286 um       321,352      -271.3 ps, 1,292 endpoints
+
+The new netlist placed with half again as much legalization displacement,
+as the renamed netlist did in lane-place-4, and global routing's demand rose
+by 11%. The worst paths at global route were then the hit queue's gate
+enables and register file writes, not the adder. The repair was stopped
+in its 910th round at -99.6 ps. The change stays out of the flow, since the
+draw of the placement hides what the cells gained.

@@ -225,3 +225,44 @@ stock blocks do not break (M6.W.2 584, M4.S.2 470, M4.AUX.3 162, V4.S 142,
 M5.S.2 114, M4.S.1 106, the rest 1 to 24 each), against 1,679 in 15 rules
 on top-route-5. 970 of them lie at the spine's centre (x 225 to 300 um)
 and the rest along the spine.
+
+Bench: two seed-dependent expectations corrected
+------------------------------------------------
+
+The top testbench failed with seeds other than sign-off's because two of
+its expectations were wrong, not the RTL. The core reset run required a
+record within 300 cycles of the start of its random traffic. With seeds 4
+and 7 the in-order particle queue, three credits a lane and the 24-cycle
+wheel put the first record at edges 363 and 340. The run now waits on for
+that record, with a time-out of one period for each ray and particle up to
+the first last particle, plus four. That allowance follows the
+specification's queue, credits and schedule but is not a proven worst
+case. The held-beat check was exempt only from A + 4, while the reset
+timing table lets ``hit_valid`` fall at A + 3 (``reset_random`` seed 11,
+A = 2015). The ports now count as closed from A + 3, both for that
+exemption and for the check that they are low.
+
+.. table:: Seed runs of the two reset tests, same RTL
+
+   ================================ ========================================= =====================================
+   run                              old bench                                 new bench
+   ================================ ========================================= =====================================
+   reset_core,reset_control seed 4  fail at cycle 322, no record before the   pass, first record after 342 cycles,
+                                    core reset                                1,464 allowed
+   reset_core,reset_control seed 7  fail at cycle 322, the same               pass, 319 cycles, 696 allowed
+   reset_random seed 11             fail at cycle 2018, hit_valid fell before pass
+                                    its beat was accepted
+   the other 37 of seeds 1 to 20    pass                                      pass
+   ================================ ========================================= =====================================
+
+Each corrected check fails on a bad input, on copies of the RTL outside
+the repository: with the stream flops reset at A + 2, 3 of the 40 seed runs
+fail on the held beat (cycle 336, A = 334, ``reset_core`` seed 16); with
+``hit_valid`` held low all 40 fail on the time-out (cycle 453, "no record
+within 432 cycles", seed 1); and with the ports closing at A + 4 all 40
+fail on "stream port open while the core is in reset", which the old bench
+did not see in any run. ``make bench-seeds`` runs the 40 seed runs in about
+a minute and is part of ``make test``. With the new bench, ``signoff run
+--only lock,design,bench,coverage,mutants`` on the top passed bench (15 of
+15 items), coverage and mutants with the same four survivors (4, 19, 92 and
+104), and the sign-off bench runs' logs are unchanged.

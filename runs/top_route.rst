@@ -301,3 +301,43 @@ endpoints against 722, and setup by 9.1 ps at one port path
 (runs/signoff_first_pass.rst). Slew misses stay at 422 pins, so the repair
 after the cloning did not reach the copies' test enables, and why is not
 yet known.
+
+top-probe-1: hold and setup margins and the tree's cluster diameter
+--------------------------------------------------------------------
+
+Three trials on top-route-7's databases, each a script outside the flow on
+four threads, looked for the next top run's settings. None is in the flow.
+
+The global-route stage was repeated on the tree database with the worst
+slacks read after each step. The hold repair reaches +10.1 ps at SS and
++10.0 ps at FF on the parasitics that it reads back (route estimates for
+the old nets, placement estimates for its own), and legalization leaves
+that view as it is. After the incremental route, on global-route
+parasitics, the stage reads -13.4 ps and -12.2 ps, so routing the new
+buffers' nets and the moved cells takes about 23 ps, about what sign-off
+then finds (-14.3 ps and -13.5 ps).
+
+With a hold margin of 35 ps instead of 10 and a setup margin of 20 ps, the
+setup repair still ended at +5.7 ps, the same as without a margin, since
+the worst path (``ray_valid`` into the ray gate's enable) gained nothing
+from repair. The hold repair then stopped the stage::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 5295 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+against 1,810 hold buffers at 10 ps. The port registers' clock arrives up
+to 148 ps after the ports' reference on the global-route estimates, so a
+larger margin costs buffers on every port bit. Bringing those registers'
+clock to the reference, rather than a margin, is the next step for hold.
+
+The tree stage was rerun from the placed database with the sink
+clusters' diameter bounded at 40 um (``-sink_clustering_max_diameter``).
+Leaves whose registers spread over more than 60 um (width plus height) rose
+from 10 to 15, now with clusters of 30 registers over up to 158 um, and the
+worst clock pin slew at SS with placement estimates went from 151.4 ps to
+153.5 ps (``load_valid[1]_reg/CLK``). The bound changes how the builder
+clusters rather than splitting the wide leaves. The three ``load_valid``
+registers of the 140 um leaf (x 70 to 210 um) each lie beside their own
+lane, so a leaf of their own for each lane's load registers, built after
+the tree, is the fix still to try.

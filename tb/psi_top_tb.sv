@@ -368,16 +368,21 @@ module psi_top_tb;
 
   function automatic void check_cycle();
     logic [40:0] axi_outputs;
+    bit ports_closed;
     axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
                    s_axi_rvalid, s_axi_rdata, s_axi_rresp};
+
+    // The stream flops take the reset an edge ahead of the rest, so the ports close, and a beat
+    // still waiting is lost, at A + 3 of the reset timing table, one edge before the core's reset.
+    ports_closed = core_reset_now || !reset_pipe[3];
 
     // stream ports
     if (core_armed) begin
       if ($isunknown({ray_ready, part_ready, hit_valid}))
         fail("stream ready or valid is unknown");
-      if (core_reset_now && (ray_ready || part_ready || hit_valid))
+      if (ports_closed && (ray_ready || part_ready || hit_valid))
         fail("stream port open while the core is in reset");
-      if (!core_reset_now && previous_hit_valid && !previous_hit_ready) begin
+      if (!ports_closed && previous_hit_valid && !previous_hit_ready) begin
         if (!hit_valid)
           fail("hit_valid fell before its beat was accepted");
         else if (hit_data !== previous_hit_data)
@@ -1979,16 +1984,39 @@ module psi_top_tb;
     bit done;
     bit done_read;
     longint write_edge;
+    longint traffic_edge;
+    longint record_deadline;
+    int records_before;
+    int first_last;
 
     // alone in mid-traffic, with register traffic running on
     ray_gap_percent = 20;
     particle_gap_percent = 20;
     hit_ready_percent = 70;
+    records_before = records_received;
     start_random_traffic(40, 16);
+    traffic_edge = cycle;
     poll_start(1'b1);
     wait_cycles(300);
-    if (records_received == 0)
-      fail("no record before the core reset");
+
+    // The first record may come well after 300 cycles. Particles leave the top's queue in order
+    // and a lane out of credits frees one a period, so we allow a period for each ray and particle
+    // up to the first last particle, and four more for its ray's load, its test and the readout
+    // (Hanksite-PSI specification, sections "Schedule", "Credits" and "Particles").
+    first_last = 0;
+    while (first_last < event_total - 1
+           && !(event_word[first_last][463:460] == KIND_PARTICLE && event_word[first_last][424]))
+      first_last = first_last + 1;
+    record_deadline = traffic_edge + PERIOD_CYCLES * (first_last + 5);
+    if (records_received == records_before) begin
+      while (records_received == records_before && cycle < record_deadline)
+        @(drive_point);
+      if (records_received == records_before)
+        fail($sformatf("no record within %0d cycles of the start of the traffic", record_deadline - traffic_edge));
+      else
+        note($sformatf("first record %0d cycles after the start of the traffic, %0d allowed",
+                       last_record_edge - traffic_edge, record_deadline - traffic_edge));
+    end
     poll_stop();
     fork
       begin

@@ -9,7 +9,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # 8 + 2 x 3 = 14 threads on a 15-core machine.
 FUNCTION_JOBS ?= 3
 
-.PHONY: test test-flow test-model test-units test-queue test-lane test-top-units
+.PHONY: test test-flow test-model test-units test-queue test-lane test-top-units bench-seeds
 .PHONY: signoff-function signoff-function-lane signoff-function-top early
 
 test:
@@ -17,7 +17,7 @@ test:
 
 # one step at a time within the stream, whatever -j the caller gave
 test-flow:
-	$(MAKE) -j 1 test-model test-units test-queue test-lane test-top-units lane-ci early
+	$(MAKE) -j 1 test-model test-units test-queue test-lane test-top-units bench-seeds lane-ci early
 
 # reference model, scheduler, committed vectors
 test-model:
@@ -36,6 +36,35 @@ test-lane:
 
 test-top-units:
 	$(MAKE) -C tests/top_units
+
+# Sign-off runs the reset tests with seed 1 (reset_random also with 2), and
+# the traffic and reset points of these two runs change with the seed.
+BENCH_SEEDS_BUILD := $(BUILD)/bench_seeds
+BENCH_SEEDS ?= $(shell seq 1 20)
+BENCH_SEED_RUNS ?= reset_core,reset_control reset_random
+BENCH_JOBS ?= 3
+
+bench-seeds: $(BENCH_SEEDS_BUILD)/obj/bench
+	@for run in $(BENCH_SEED_RUNS); do for seed in $(BENCH_SEEDS); do echo $$run $$seed; done; done | \
+	  xargs -P $(BENCH_JOBS) -n 2 sh -c 'log=$(BENCH_SEEDS_BUILD)/$$0.seed$$1.log; \
+	    timeout 600 $(BENCH_SEEDS_BUILD)/obj/bench +verilator+seed+1 +test=$$0 +seed=$$1 +period_ns=1.25 > $$log 2>&1; \
+	    if [ "$$(grep -v "^- " $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	      echo "pass  $$0 seed $$1"; \
+	    else \
+	      echo "FAIL  $$0 seed $$1: $$(grep -m 1 "BENCH FAIL" $$log || tail -1 $$log)"; exit 1; \
+	    fi' || { echo "bench-seeds: a run failed, logs in $(BENCH_SEEDS_BUILD)"; exit 1; }
+
+# sign-off's build options, on the design's file list and the behavioural clock gate
+$(BENCH_SEEDS_BUILD)/obj/bench: designs/psi_top.json $(wildcard rtl/*.sv) tb/cells/ICGx2_ASAP7_75t_L.sv tb/psi_top_tb.sv
+	mkdir -p $(BENCH_SEEDS_BUILD)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	  --output-groups 4 --output-split-cfuncs 1000 --cc --main --exe --prefix Vbench --top-module psi_top_tb -o bench \
+	  --Mdir $(BENCH_SEEDS_BUILD)/obj -Itb -Irtl tb/cells/ICGx2_ASAP7_75t_L.sv \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("designs/psi_top.json"))["files"]))') tb/psi_top_tb.sv \
+	  > $(BENCH_SEEDS_BUILD)/build.log 2>&1 || { tail -30 $(BENCH_SEEDS_BUILD)/build.log; exit 1; }
+	$(MAKE) -s --no-print-directory -C $(BENCH_SEEDS_BUILD)/obj -f Vbench.mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	  >> $(BENCH_SEEDS_BUILD)/build.log 2>&1 || { tail -30 $(BENCH_SEEDS_BUILD)/build.log; exit 1; }
 
 # lock, design, bench, coverage and mutants of both levels (coverage from RTL freeze on)
 signoff-function: signoff-function-lane signoff-function-top

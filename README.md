@@ -134,9 +134,6 @@ Open, each with its figure in `signoff/pending`:
   on its lane views (-32.6 ps against -14.3 ps at SS), and -45.2 ps of
   shift-mode hold at FF from `error_clear` into `errors`, where sign-off's
   top run reads +5.2 ps; the difference is not analysed.
-- Two top bench runs fail with other seeds than sign-off's (seeds 4 and 7
-  of `reset_core,reset_control`, seed 11 of `reset_random`): the bench's
-  own wait and reset exemption are wrong there, not the RTL.
 - The lane has not passed a whole run, so the top's levels check is open,
   and `make signoff` has not been run end to end from an empty `build/`.
   lane-route-7 was rebuilt from an empty folder through detailed routing,
@@ -161,7 +158,9 @@ checkout, for example `ln -s /var/cache/psi-build build`.
 
 This runs the model's and the scheduler's tests, the arithmetic unit
 benches, the queue test of consecutive inserts, the lane bench, the top's
-unit benches, `signoff run --only lock,design,bench,coverage,mutants` on both levels,
+unit benches, seeds 1 to 20 of the top testbench's two reset runs
+`reset_core,reset_control` and `reset_random` (`make bench-seeds`, about a
+minute on 3 threads), `signoff run --only lock,design,bench,coverage,mutants` on both levels,
 the lane's flow through detailed placement with its floorplan check, and
 `signoff run --early` on both levels. The two function runs go side by side
 with a stream that runs the other parts in turn. That stream takes up to
