@@ -81,12 +81,27 @@ flat-views-placed:
 FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
 FLAT_LANE_LEVEL_REPORT ?= $(LANE_BUILD)/reports/$(FLAT_STAGE)_timing.txt
 FLAT_TOP_LEVEL_REPORT ?= $(TOP_BUILD)/reports/$(FLAT_STAGE)_timing.txt
-flat_liberty = $(call kit_liberty,$(if $(filter slow,$(1)),SS,FF),$(TOP_BUILD))
+
+# flip-flop views for flat timing
+# The kit's clock gates have their rising CLK to GCLK arc only in a timing
+# group without a condition, beside a falling one under "(ENA) + (!ENA * SE)".
+# With scan_en held at 1 in shift, sta disables the group without a condition,
+# so no clock rises through a gate. The registers behind the gates go untimed
+# and ctl_clk loses its source latency. The flat sessions read the flip-flops
+# with that condition removed, which changes no delay.
+FLAT_FLOP_LIBERTY := $(TIMING_CHECKS)/flat_liberty
+flat_flops = $(patsubst $(KIT_LIBERTY)/%,$(FLAT_FLOP_LIBERTY)/%,$(call kit_flop_liberty,$(1),$(FLAVOURS)))
+flat_liberty = $(call kit_logic_liberty,$(if $(filter slow,$(1)),SS,FF),$(TOP_BUILD),$(FLAVOURS)) \
+    $(call flat_flops,$(if $(filter slow,$(1)),SS,FF))
+
+$(FLAT_FLOP_LIBERTY)/%.lib: $(KIT_LIBERTY)/%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d;}' $< > $@
 
 .PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_SESSIONS))
 flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
 
-$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%:
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%: $(call flat_flops,SS) $(call flat_flops,FF)
 	@$(call timing_check,flat_timing_$(FLAT_VIEWS)_$*,env NUM_CORES=$(TIMING_THREADS) \
 	    FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
 	    FLAT_LIBERTY="$(call flat_liberty,$(word 2,$(subst -, ,$*)))" \

@@ -61,8 +61,10 @@ signoff-top:
 
 SIGNOFF_CHECKS ?= scan-shift-lane scan-shift-top xcheck lane-targets top-targets clock-report-lane clock-report-top flat-timing mutant-proofs
 
+# Each check goes on past a failing part (flat timing has four sessions),
+# so that every part runs and is recorded.
 signoff-checks:
-	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) $(check));)
+	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) -k $(check));)
 
 # Every step's status must be there and zero.
 signoff-verdict:

@@ -266,3 +266,48 @@ a minute and is part of ``make test``. With the new bench, ``signoff run
 --only lock,design,bench,coverage,mutants`` on the top passed bench (15 of
 15 items), coverage and mutants with the same four survivors (4, 19, 92 and
 104), and the sign-off bench runs' logs are unchanged.
+
+Flat timing: the clock gates in shift mode
+------------------------------------------
+
+Flat timing read -45.2 ps of shift-mode hold at FF from ``error_clear[1]``
+into ``errors[1]``, where sign-off's top run reads +5.2 ps. The 50.4 ps
+between them is the source latency of ``ctl_clk`` at the divider's gate.
+The kit's clock gates have their rising CLK to GCLK arc only in a timing
+group without a condition, beside a falling group under
+``(ENA) + (!ENA * SE)``. With ``scan_en`` at 1 in shift, sta disables the
+group without a condition, so no rising clock passes a gate::
+
+    CLK -> GCLK combinational
+      Disabled by constant
+      ^ -> ^ 13.82:14.13
+      v -> v 21.03:21.89
+
+``ctl_clk`` then started at the gate with no source latency (231.3 ps at
+``error_clear[1]_reg/CLK`` against 281.7 ps), and the registers behind
+every gate went untimed: 94,711 endpoints of the flat shift view at FF,
+88,720 of them inside the lanes. The shift results of flat timing were
+therefore judged on part of the design only. The check now reads the
+flip-flop views with that condition removed (no delay changes), and fails
+when any endpoint is unconstrained. With the kit's views it fails
+("94711 unconstrained endpoints"), and with the derived ones every session
+has none. The functional sessions give the same figures as before.
+
+.. table:: Flat timing on top-route-7 and lane-route-7, with the check corrected
+
+   ============ =============================================== ===================================
+   session      worst                                           into and out of the lanes
+   ============ =============================================== ===================================
+   func SS      setup -191.1 ps inside ``gen_lane[5]``, hold    setup +83.3 / +82.5 ps, hold +5.2 /
+                -32.6 ps at ``ray_data[158]``                   +35.3 ps
+   func FF      hold -13.7 ps, ``scan_in[55]`` into             hold -13.7 / +12.7 ps
+                ``gen_lane[13]``
+   shift SS     setup +6,259.9 ps, hold -32.6 ps at             hold +5.2 / +35.3 ps
+                ``ray_data[158]``
+   shift FF     hold -13.7 ps, ``scan_in[55]`` into             hold -13.7 / +12.7 ps
+                ``gen_lane[13]``
+   ============ =============================================== ===================================
+
+``make signoff`` now runs each own check with ``make -k``, since flat
+timing stopped after its first failing session and left the other three
+unrun.

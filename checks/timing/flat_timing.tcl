@@ -54,6 +54,24 @@ if {$::env(FLAT_VIEWS) ne "routed"} {
 }
 elapsed "constraints"
 
+# timed endpoints
+# A clock that stops at a gate leaves the registers behind it untimed, which
+# the worst slack never shows, so every endpoint must have a required time.
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints
+set report [string trim [sta::redirect_string_end]]
+if {$report eq ""} {
+    set unconstrained 0
+} elseif {![regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $report -> unconstrained]} {
+    set unconstrained ""
+    verdict endpoints 0 "check_setup could not be read: [string range $report 0 200]"
+}
+if {$unconstrained ne ""} {
+    figure unconstrained_endpoints $unconstrained
+    verdict endpoints [expr {$unconstrained == 0}] "$unconstrained unconstrained endpoints"
+}
+elapsed "endpoints"
+
 # lane boundary
 # A filtered search (-through) takes minutes at this size with propagated
 # clocks, so the crossings are judged by the slack at the first leaf pins
