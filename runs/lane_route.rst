@@ -192,6 +192,10 @@ script outside the flow repeated the stage on lane-route-7's tree database
     from the repaired state: legalized, fresh route   global route       -86.2
     second repair                                     global route        +0.6
     legalized again, fresh route                      global route      -131.9
+    from the repaired state: regions removed,         global route       -86.6
+      legalized, fresh route
+    second repair                                     global route        +1.3
+    legalized again, fresh route                      global route       -64.6
 
 Legalization moved 182 cells by more than 5 um, up to 19.2 um, nearly all
 of them hold, rebuffer and wire buffers that the repair had put into the
@@ -199,11 +203,16 @@ full adder's region (``u_fadd/place1116`` on the worst path moved 13.8 um).
 The worst path after the incremental route has ``u_fadd/_2337_`` (INVx1)
 driving 20.4 fF at 229 ps of slew, a net that runs 24 um up and down the
 adder's region, which is 9 um wide and 36 um tall. The incremental route
-reads about 60 ps worse than a fresh route of the same placement, and each
-round of repair and legalization loses 90 to 130 ps again, so a second
-round does not converge. The lane's miss comes from legalizing repairs in
-a full region and from the region's shape, not from the repair itself.
-The probe script was not committed, and nothing in the flow changed.
+reads about 60 ps worse than a fresh route of the same placement. With the
+unit regions removed before legalization, the same repaired lane legalized
+with 2,646 um of displacement in all and read -86.6 ps after a fresh
+route, about as with the regions, so the repair's own view of its routes
+is optimistic by 60 to 90 ps whatever legalization does. A second round
+then reached -64.6 ps (TNS -1.6 ns) without the regions, against -131.9 ps
+(TNS -4.5 ns) with them. The next lane run repairs on a fresh route's
+parasitics read back as SPEF, as the top's hold repair does, with the
+regions dropped after placement and a second round. The probe scripts were
+not committed, and nothing in the flow changed.
 
 lane-route-8: the adder mapped to SLVT, stopped
 -----------------------------------------------

@@ -339,5 +339,20 @@ worst clock pin slew at SS with placement estimates went from 151.4 ps to
 153.5 ps (``load_valid[1]_reg/CLK``). The bound changes how the builder
 clusters rather than splitting the wide leaves. The three ``load_valid``
 registers of the 140 um leaf (x 70 to 210 um) each lie beside their own
-lane, so a leaf of their own for each lane's load registers, built after
-the tree, is the fix still to try.
+lane.
+
+A last trial split such leaves after the tree. Where a leaf's registers
+spread over more than 60 um, they were grouped along x at gaps of more than
+25 um, the group nearest the leaf buffer stayed on it, and each other group
+got a BUFx8 of its own at its centre, driven from the leaf buffer's input,
+so that it sits at the same level of the tree. Leaves with lane clock pins
+or clock gates were left alone. On top-route-7's tree database, with
+placement estimates at SS::
+
+    tree                  wide register leaves   worst register clock slew   setup     hold SS / FF
+    top-route-7                    4                 86.2 ps, load_valid[9]    +8.4 ps   +0.1 / +9.6 ps
+    five leaves split              0                 36.7 ps                   +8.4 ps   +0.1 / +5.8 ps
+
+Five buffers on four leaves took the worst register clock slew from 86.2 ps to 36.7 ps at
+SS. The split is not yet in the tree stage, so it has no routed or
+sign-off figure, and the top's clock slew item stays open.
