@@ -88,9 +88,14 @@ if {[dict exists $target pin_keepout]} {
         [format "%.2f um between the pin edge and the rows, at least %.2f" $keepout [dict get $target pin_keepout]]
 }
 
-# unit regions, in their order from west to east, each against the next
+# unit regions, in their order from west to east, each against the next,
+# where the flow sets them, and none where it does not
 set regions {}
-foreach module [split $::env(UNIT_ORDER)] {
+if {!$::env(UNIT_REGIONS)} {
+    set count [llength [$block getRegions]]
+    verdict [expr {$count == 0}] "$count unit regions, none set"
+}
+foreach module [expr {$::env(UNIT_REGIONS) ? [split $::env(UNIT_ORDER)] : {}}] {
     set region [$block findRegion $module]
     if {$region eq "NULL"} {
         verdict 0 "region $module exists"

@@ -89,6 +89,7 @@ LANE_FLOORPLAN_ENV = \
     TAP_CELL=TAPCELL_ASAP7_75t_L \
     PIN_ORDER="load_valid load_kind load_slot load_data clk rst_n scan_en scan_in scan_out rec_grant rec_request rec_valid credit test_done rec_data" \
     UNIT_ORDER="psi_fmul psi_regfile psi_fadd" \
+    UNIT_REGIONS=0 \
     UNIT_DENSITY=0.6
 
 # Each stage's stamp hashes the previous stamp, its script and its settings,

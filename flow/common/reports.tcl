@@ -87,11 +87,12 @@ proc report_stage_cells {stage} {
 proc report_stage_units {stage} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set units {}
-    foreach region [$block getRegions] {
-        set member [lindex [[lindex [$region getGroups] 0] getInsts] 0]
-        lappend units [$region getName] [lindex [split [$member getName] /] 0]
+    # the units and their instances, as the floorplan recorded them
+    set property [odb::dbStringProperty_find $block "unit order"]
+    if {$property eq "NULL"} {
+        error "the floorplan recorded no units"
     }
+    set units [$property getValue]
 
     set total 0.0
     set areas {}

@@ -130,11 +130,14 @@ foreach pin $pins {
 }
 utl::info FLW 4 [format "%d pins on the south edge, alternately on M3 and M5, one every %.2f M3 tracks" [llength $pins] $step]
 
-# unit regions
-# The register file sits between the multiplier and the adder, because its
-# read ports feed both units in the cycle of the read. Each unit gets an
-# inclusive region across the middle of the core, as wide as its cells need
-# at the region density, so the file abuts both units.
+# units and their regions
+# The units' instances are recorded in the database for the stage reports.
+# With UNIT_REGIONS at 1 each unit gets an inclusive region across the
+# middle of the core, as wide as its cells need at the region density, in
+# UNIT_ORDER from west to east, so that the register file abuts both units.
+# The flow sets 0: with the regions, legalization moved the repair's
+# buffers in the full adder's region and the router left its markers there
+# (lane-probe-1 and lane-probe-2 in the lane's routing record).
 set netlist [read [open [file join $build 1_synth_place.v]]]
 set unit_cells {}
 set unit_area 0.0
@@ -156,6 +159,20 @@ foreach module $::env(UNIT_ORDER) {
     }
     lappend unit_cells [list $module $instance $cells $area]
     set unit_area [expr {$unit_area + $area}]
+}
+
+set unit_order {}
+foreach unit $unit_cells {
+    lappend unit_order [lindex $unit 0] [lindex $unit 1]
+}
+odb::dbStringProperty_create $block "unit order" $unit_order
+
+if {!$::env(UNIT_REGIONS)} {
+    foreach unit $unit_cells {
+        lassign $unit module instance cells area
+        utl::info FLW 5 [format "%s (%s): %d cells, %.1f um2, no region" $module $instance [llength $cells] $area]
+    }
+    set unit_cells {}
 }
 
 set strip_height [expr {$unit_area / $::env(UNIT_DENSITY) / $width}]
