@@ -38,12 +38,13 @@ signoff_step = mkdir -p $(SIGNOFF_STATUS); ( $(2) ) > $(SIGNOFF_STATUS)/$(1).log
 .PHONY: signoff signoff-lane-build signoff-top-build signoff-lane signoff-top signoff-checks signoff-verdict
 
 # The lane's sign-off run and the top's build both read only the lane's
-# results, so they run side by side.
+# results, so they run side by side. The top's sign-off run and the own
+# checks read only the builds, so they run side by side as well, three at a
+# time: the sign-off run on NUM_CORES threads and each check on up to 3.
 signoff:
 	@$(MAKE) signoff-lane-build
 	@$(MAKE) -j 2 signoff-lane signoff-top-build
-	@$(MAKE) signoff-top
-	@$(MAKE) signoff-checks
+	@$(MAKE) -j 3 signoff-top signoff-checks
 	@$(MAKE) signoff-verdict
 
 signoff-lane-build:
@@ -63,8 +64,11 @@ SIGNOFF_CHECKS ?= scan-shift-lane scan-shift-top xcheck lane-targets top-targets
 
 # Each check goes on past a failing part (flat timing has four sessions),
 # so that every part runs and is recorded.
-signoff-checks:
-	@$(foreach check,$(SIGNOFF_CHECKS),$(call signoff_step,$(check),$(MAKE) -k $(check));)
+signoff-checks: $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
+
+.PHONY: $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
+$(addprefix signoff-check-,$(SIGNOFF_CHECKS)): signoff-check-%:
+	@$(call signoff_step,$*,$(MAKE) -k $*)
 
 # Every step's status must be there and zero.
 signoff-verdict:
