@@ -45,7 +45,7 @@ cover the change. Their results are listed under `Covering runs`_.
      - serious
      - A 10 um spine has 364 horizontal tracks on M4 and M6 against about 1,100 wires crossing its centre.
      - Spine height from a track budget at 70% use of M4 and M6, 43.2 um for 1,100 wires, with the die grown to match.
-     - Trial top global route on an estimated lane outline (no overflow, but 80% of the tracks in use). Top global route on the routed lane's outline: overflow of 993 after ten rounds with the spine's straps 21.6 um apart and M6 and M7 derated by 0.1, most of it at the spine's centre. Detailed routing of that database left 2,953 router markers after four passes, so this fault is not yet shown fixed (run record *Top clock tree and routing*, top-route-7).
+     - Trial top global route on an estimated lane outline (no overflow, but 80% of the tracks in use). Top global route on the routed lane's outline: overflow of 1,043 after ten rounds with the spine's straps 21.6 um apart and M6 and M7 derated by 0.1, most of it at the spine's centre. Detailed routing of that database left 3,572 router markers after four passes (2,953 on top-route-7), so this fault is not yet shown fixed (run record *Top clock tree and routing*, and the sign-off record, top-clean-1).
    * - DR-7
      - serious
      - Any single reset on the divider stops ctl_clk, runs it at the core rate or leaves it unknown.
@@ -176,13 +176,13 @@ the scheduler test checks the committed schedule and its checker.
      - no overflow, 797 of 900 M4 and 461 of 675 M6 tracks at the spine's centre
    * - scan shift simulation
      - DR-8, DR-14
-     - pass on the routed lane (4 chains of 1,004) and on the routed top with its lanes' routed netlists (69 chains of 931 to 1,004, top-route-7 on lane-route-7)
+     - pass on the routed lane (4 chains of 1,004) and on the routed top with its lanes' routed netlists (69 chains of 931 to 1,004, top-clean-1 on lane-clean-1, ``make signoff`` on commit c143cc2)
    * - shift-mode timing
      - DR-8
-     - pass on the routed lane at every corner (setup +6.7 ns, hold +4.1 ps); on the routed top shift setup is met and hold misses by 14.3 ps at SS and 13.5 ps at FF in both modes, at the ray and particle ports (top-route-7)
+     - pass on the routed lane at every corner (setup +6.7 ns, hold +8.8 ps, lane-clean-1); on the routed top shift setup is met and hold misses by 41.5 ps at SS and 19.2 ps at FF in both modes, at the ray port registers (top-clean-1)
    * - top global route on the routed lane's outline
      - DR-6, DR-13
-     - overflow of 993 after ten rounds, mostly on M6, M4 and M2 at the spine's centre, and 2,953 router markers after detailed routing (top-route-7); fault DR-6 not yet shown fixed
+     - overflow of 1,043 after ten rounds, mostly on M6, M4 and M2 at the spine's centre, and 3,572 router markers after detailed routing (top-clean-1); fault DR-6 not yet shown fixed
    * - four-state simulation of the whole top (``make xcheck``)
      - DR-7
      - pass on the RTL and on both levels' synthesized netlists, 400 cycles after both resets at their minimum length, no control output unknown
@@ -194,7 +194,7 @@ the scheduler test checks the committed schedule and its checker.
      - pass; it failed on the RTL before the fix (``DROPPED_RAYS`` read 0 where 1 was due)
    * - sign-off IR check of the routed lane, fed at the top's via stacks
      - DR-18
-     - pass, 0.30% on VDD and 0.22% on VSS against 1.0%; the top's drop has not been analysed
+     - pass, 0.23% on VDD and 0.16% on VSS against 1.0% (lane-clean-1); the top's drop, 2.12% on VDD and 2.04% on VSS against 2.0% at its lane clock buffers (top-clean-1), has not been analysed
    * - ray intake unit bench
      - DR-17
      - pass, a ray on a closed context's tag dropped, a ray taken at its tag's release edge accepted, 20,000 random cycles against the bench's model

@@ -168,21 +168,25 @@ open, each with its figure in the sign-off configuration's pending list.
    ================================================ ==========================================
    item                                             status
    ================================================ ==========================================
-   lane setup at SS                                 -185.8 ps, the register file's read into
-                                                    the adder
-   lane routing, DRC and LVS                        router markers, DRC markers and shorts in
-                                                    the adder's region
+   lane setup at SS                                 -6.4 ps at 8 endpoints on the build of
+                                                    ``make signoff`` (lane-clean-1), -3.3 ps at
+                                                    3 with the tie cells split (lane-route-9);
+                                                    no repair after routing yet
+   lane slew                                        64 constant flip-flop inputs on one tie
+                                                    cell (lane-clean-1); cleared on
+                                                    lane-route-9
    top routing, DRC and LVS                         global-route overflow and router markers
                                                     at the spine's centre, DRC markers and
                                                     shorts there
-   top hold at SS and FF                            -14.3 ps and -13.5 ps at the ray and
-                                                    particle ports after hold repair at global
+   top hold at SS and FF                            -41.5 ps and -19.2 ps at the ray port
+                                                    registers after hold repair at global
                                                     routing
-   top setup at SS                                  -9.1 ps at one port path, ray_valid into
-                                                    the ray gate's enable
-   top slew                                         422 pins, load-bus buffers and the cloned
-                                                    clock gates' test enables; 3 clock pins
-   ``signoff`` on both levels                       whole runs with ``--record``; the lane
-                                                    open on routing, drc, lvs, slack and
-                                                    electrical, the top also without a drc run
+   top slew                                         416 pins, load-bus buffers among them;
+                                                    2 clock pins
+   top IR drop                                      2.12% on VDD and 2.04% on VSS against 2%,
+                                                    at the lanes' clock buffers
+   ``signoff`` on both levels                       whole runs on the build of ``make
+                                                    signoff``: the lane open on slack and
+                                                    electrical, the top on routing, drc, lvs,
+                                                    slack, clocks, electrical, ir and levels
    ================================================ ==========================================

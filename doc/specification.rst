@@ -672,13 +672,18 @@ and the detailed router could not clear M2 and M3 behind them (run record
    128    ``rec_data[0]`` to ``rec_data[127]``
    ====== ===========================================================================
 
-The register file sits between the multiplier (west) and the adder (east),
-because its read ports feed both units in the cycle of the read. The three
-units get inclusive regions in a strip across the middle of the core, each as
-wide as its cells need at 70% density, so the file abuts both units. The
-intake, sequencer, compare unit and hit queue have no region. In the trial
-placement the intake's flip-flops sit between the pins and the strip, while
-the hit queue's are spread on both sides of the strip.
+The register file's read ports feed both the multiplier and the adder in the
+cycle of the read. The lane is placed without unit regions, and the placer
+puts the file between the two units by their connections. The runs up to
+lane-route-8 kept the multiplier, the file and the adder in inclusive regions
+in a strip across the middle of the core, so that the file abutted both
+units. There legalization moved the repair's buffers within the full adder's
+region, the global-route stage lost its repair (+0.2 ps before legalization,
+-148.1 ps after it), and the router left most of its markers in that region.
+Placed without the regions, the same netlist ended the global-route stage
+at -1.4 ps (run record *Lane clock tree and routing*, lane-probe-2). The flow
+keeps the regions as a setting (``UNIT_REGIONS``), off, and the floorplan
+check fails on a database that has them.
 
 The outline comes from the cell area with every flip-flop counted as its scan
 twin, at a starting utilization of 56%. Its aspect is chosen so that two rows

@@ -232,3 +232,63 @@ by 11%. The worst paths at global route were then the hit queue's gate
 enables and register file writes, not the adder. The repair was stopped
 in its 910th round at -99.6 ps. The change stays out of the flow, since the
 draw of the placement hides what the cells gained.
+
+lane-probe-2: the lane without unit regions
+-------------------------------------------
+
+The lane's flow ran on commit 51b9daf with ``UNIT_ORDER`` empty in a
+working tree of its own, so that the floorplan made no unit regions and
+every later stage ran as committed, on four threads, from the synthesized
+netlist of the same commit through detailed routing::
+
+    stage                      with regions (lane-route-7)   without (lane-probe-2)
+    detailed place, setup      +10.7 ps                      +22.2 ps
+    global-route stage, setup  -148.1 ps, TNS -4,935 ps      -1.4 ps, TNS -2.5 ps
+    global-route stage, hold   +6.5 ps                       +10.0 ps
+    cells after the stage      21,075 (6,345 buffers)        19,899 (5,175 buffers)
+    SLVT cells                 723 (3.4%)                    337 (1.7%)
+    legalization after repair  up to 19.2 um a cell          up to 7.3 um, 77.5 um in all
+    router markers by pass     5,821 5,774 3,968 ...         4,790 1,075 779 54 25 0
+      (after six passes)       3,088                         0
+
+The worst path of the stage is still the register file's read into the
+adder (``u_regfile/entries[151]_reg`` to ``u_fadd/sum_q[24]_reg``), now by
+1.4 ps. The placer put the file between the two units by their
+connections. Without the regions the repair's buffers stay where the
+repair put them, and the adder's cells no longer fill a 9 um strip, so the
+router clears every marker. The flow has no regions from commit b356d7c
+(``UNIT_REGIONS=0``); its figures after routing are those of the clean
+build in the sign-off record.
+
+lane-route-9: one tie cell for each constant input
+--------------------------------------------------
+
+Sign-off of lane-clean-1 found 64 pins over the 320 ps slew limit, all
+flip-flop inputs that are constant 0 (``read_select`` bits, seven
+``compare_write`` bits and two in the sequencer), and all on one net::
+
+    Net _09838_   Wire capacitance: 31.571 fF   Number of loads: 64
+    Driver pins   _17822_/L output (TIELOx1_ASAP7_75t_L) (43, 4)
+    read_select[81]_reg/D   limit 0.320   slew 0.643 ns
+
+Synthesis maps every constant to one tie cell, and the floorplan's
+``repair_tie_fanout`` was given the pin as ``L`` alone, which it does not
+find, so it did nothing and said nothing. The flow now splits the tie cells
+after global placement, naming the pin with its library, and the stage
+fails when the tie cells are fewer than the constant inputs (seen to fail
+with the split made to do nothing: "TIELOx1_ASAP7_75t_L: 1 tie cells for 64
+constant inputs"). The lane's flow then ran from synthesis to GDS on four
+threads, and its whole sign-off run::
+
+    run            detailed place   global-route stage   router markers by pass           sign-off setup, hold
+    lane-clean-1      +22.2 ps          -1.4 ps          4,790 1,075 779 54 25 0          -6.4 ps (8), +8.8 ps
+    lane-route-9      +22.2 ps          +1.0 ps          5,126 1,096 803 84 5 0           -3.3 ps (3), +8.8 ps
+
+Electrical, routing, drc and lvs pass. The setup miss is the same kind of
+path, ``read_select[65]_reg`` into ``u_regfile/entries[266]_reg``, by 3.3 ps
+at three endpoints (-4.8 ps TNS). With the pending rows and the figures
+recorded from lane-clean-1, the whole run ends::
+
+    SIGNOFF OPEN psi_lane (not signed off): 25 passed; open: slack
+
+The top has not been rebuilt on this lane.

@@ -36,6 +36,13 @@ before global routing. Commits are the repository's at the time of the run.
    top-eco-1    psi_top  repair stopped +6.8     0.0       -43.8                                      e78531f
    lane-route-7 psi_lane GDS            -185.8   -10,550   +4.1      0        3,088 3,265.6    21,075 d607966
    top-route-7  psi_top  GDS            -9.1     -9.1      -14.3     993      2,953 91,829.5   26,533 e712c25
+   lane-probe-1 psi_lane global route   -64.6    -1,600                                           eb81ba9
+   lane-route-8 psi_lane global route   -99.6                                                     eb81ba9
+   top-probe-1  psi_top  clock tree     +8.4               +0.1                                   eb81ba9
+   lane-probe-2 psi_lane detailed route -1.4     -2.5      +10.0     0        0                19,899 51b9daf
+   lane-clean-1 psi_lane GDS            -6.4     -18.4     +8.8      0        0     3,175.1    19,899 c143cc2
+   top-clean-1  psi_top  GDS            +7.4     0.0       -41.5     1,043    3,572 91,885.1   27,036 c143cc2
+   lane-route-9 psi_lane GDS            -3.3     -4.8      +8.8      0        0     3,180.8    19,999 c143cc2
    ============ ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -75,3 +82,22 @@ commit after 07037c3 holds, and was stopped in detailed routing
 (runs/top_route.rst). lane-route-6 ran with its region densities applied
 in the working tree on 07037c3, and they are not committed.
 
+
+lane-probe-1 repeated the lane's global-route stage step by step on
+lane-route-7's tree database, and lane-route-8 mapped the adder to SLVT and
+was stopped in repair; the SLVT change stays out of the flow. top-probe-1
+tried hold and setup margins, a bound on the tree's clusters and a split
+of wide register leaves on top-route-7's databases, with figures on
+placement estimates (runs/top_route.rst). lane-probe-2 ran the lane's flow
+without unit regions through detailed routing; its WNS, TNS and hold are
+the global-route stage's, and its DRC figure is the router's count after
+six passes (runs/lane_route.rst). The flow has no regions since commit
+b356d7c.
+
+lane-clean-1 and top-clean-1 are ``make signoff`` on commit c143cc2 from an
+empty build folder (runs/signoff_first_pass.rst). Their timing, hold and
+DRC figures are sign-off's (the top's DRC figure is the router's count,
+with 1,239 markers from the deck in the windows it sampled). lane-route-9
+is the lane alone with the tie cells split, run on c143cc2 with the change
+in the working tree, which the next flow commit holds, and its figures are
+sign-off's (runs/lane_route.rst); the top has not been rebuilt on it.

@@ -3,32 +3,32 @@ psi_lane,bench_cycles_per_lane_test,24
 psi_lane,bench_lanes,16
 psi_lane,bench_random_tests_per_kcycle,185.099
 psi_lane,bench_tests_per_kcycle,666.667
-psi_lane,cell_area_um2,3265.64
+psi_lane,cell_area_um2,3175.1
 psi_lane,core_area_um2,5291.08
 psi_lane,die_area_um2,5487.18
 psi_lane,excepted_endpoints,0
 psi_lane,exceptions,2
-psi_lane,hold_slack_ns,0.004087
+psi_lane,hold_slack_ns,0.008765
 psi_lane,period_ns,1.25
-psi_lane,power_mw,3.55557
-psi_lane,setup_slack_ns,-0.185766
+psi_lane,power_mw,3.17992
+psi_lane,setup_slack_ns,-0.006367
 psi_lane,synth_cells,19229
 psi_lane,timed_endpoints,16276
-psi_lane,wire_length_um,172311
+psi_lane,wire_length_um,132186
 psi_top,bench_cycles_per_lane_test,24
 psi_top,bench_lanes,16
 psi_top,bench_random_tests_per_kcycle,185.099
 psi_top,bench_tests_per_kcycle,666.667
-psi_top,cell_area_um2,4034.55
+psi_top,cell_area_um2,4090.21
 psi_top,core_area_um2,127189
 psi_top,die_area_um2,128829
 psi_top,excepted_endpoints,4
 psi_top,exceptions,5
-psi_top,hold_slack_ns,-0.014347
+psi_top,hold_slack_ns,-0.041496
 psi_top,max_delays_ns,12.5
 psi_top,period_ns,1.25
-psi_top,power_mw,65.1976
-psi_top,setup_slack_ns,-0.009132
+psi_top,power_mw,59.11
+psi_top,setup_slack_ns,0.007352
 psi_top,synth_cells,13943
-psi_top,timed_endpoints,32688
-psi_top,wire_length_um,1.10935e+06
+psi_top,timed_endpoints,32690
+psi_top,wire_length_um,1.11349e+06

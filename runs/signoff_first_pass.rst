@@ -311,3 +311,85 @@ has none. The functional sessions give the same figures as before.
 ``make signoff`` now runs each own check with ``make -k``, since flat
 timing stopped after its first failing session and left the other three
 unrun.
+
+make signoff from an empty build
+--------------------------------
+
+``make signoff NUM_CORES=8`` ran on a clean clone of commit c143cc2 with
+``build/`` linked to an empty folder, from 08:41 to 11:43 (3 hours). It
+built the lane (lane-clean-1, placed without unit regions) and the top on
+the lane's views (top-clean-1), ran the sign-off command on each level and
+every own check. A first run on commit eb81ba9 rebuilt lane-route-7 and
+top-route-7 to the same netlists and DEF files and the same sign-off
+figures; the machine it ran on was replaced before its last two checks
+ended and before its outputs were recorded, so only this run is recorded.
+
+.. table:: Steps of make signoff on c143cc2
+
+   ================= ====== ========= ==================================================
+   step              exit   ended     result
+   ================= ====== ========= ==================================================
+   lane_build        0      09:27     lane to GDS and views, no router marker after
+                                      six passes (4,790 after the first)
+   psi_lane          1      09:38     SIGNOFF FAIL: routing, drc, lvs and record failed
+                                      only on their pending rows and recorded figures,
+                                      which described lane-route-7; open on slack
+                                      (-6.4 ps) and electrical
+   top_build         0      10:59     top to GDS on the lane's views, 3,572 router
+                                      markers after four passes
+   feed_points       0      10:59     the committed feed points match the grid
+   psi_top           1      11:42     SIGNOFF FAIL: slack failed on the setup row, now
+                                      met, and on the hold row's figures, ir on a new
+                                      miss (2.12% against 2%), record on moved figures
+   scan-shift-lane   0      11:01     4 chains of 1,004
+   scan-shift-top    0      11:16     69 chains of 931 to 1,004 through the routed lanes
+   xcheck            0      11:02     RTL and netlist, no control output unknown
+   lane-targets      0      11:03     register file read +12.6 ps into the adder,
+                                      +6.6 ps from the read selects, SLVT 1.7%
+   top-targets       0      11:03     channels 11.718 um, SLVT 0.6%
+   clock-report-lane 0      11:04     core_clk registers 223.9 to 263.1 ps at SS
+   clock-report-top  0      11:05     core_clk registers 283.2 to 611.3 ps at SS, lane
+                                      clock pins 283.2 to 340.7 ps
+   flat-timing       2      11:25     fails: func setup -15.6 ps, hold -50.8 ps at SS
+                                      and -11.3 ps at FF in both modes
+   mutant-proofs     0      11:18     14 of 14 runs as expected
+   ================= ====== ========= ==================================================
+
+The last step, ``signoff-verdict``, failed the run on psi_lane, psi_top and
+flat-timing, as it must while anything is open.
+
+The lane's first whole run in the build found no router marker, no DRC or
+LVS marker, and the register file's read path met. What stays open is
+-6.4 ps of setup at 8 endpoints, from the read selects through the file's
+read multiplexer into file entries, and the slew of one tie cell's net
+(64 flip-flop inputs, 642.8 ps). The top moved with the new lane views
+(it reads their timing, and its own placement differs):
+
+.. table:: The top's sign-off figures, top-route-7 and top-clean-1
+
+   ========================== ====================== ======================
+   item                       top-route-7            top-clean-1
+   ========================== ====================== ======================
+   setup at SS                -9.1 ps, 1 endpoint    +7.4 ps
+   hold at SS                 -14.3 ps, 4            -41.5 ps, 18
+   hold at FF                 -13.5 ps, 122          -19.2 ps, 292
+   slew pins at SS            422                    416
+   clock slew at TT           112.8 ps, 3 pins       63.6 ps, 2 pins
+   port skew at SS            53.1 ps                62.0 ps
+   IR drop VDD, VSS           1.79%, 1.90%           2.12%, 2.04%
+   global-route overflow      993                    1,043
+   router markers             2,953                  3,572 (3,565 in sign-off)
+   LVS shorts                 194                    234
+   DRC markers, sampled       1,673 in 17 rules      1,239 in 14 rules
+   ========================== ====================== ======================
+
+The pending rows were then rewritten with these figures, and both levels
+ran whole again on the same builds with ``--record``, each with an output
+folder of its own, and wrote both levels' figures to ``runs/signoff.csv``::
+
+    SIGNOFF OPEN psi_lane (not signed off): 23 passed; open: slack, electrical
+    SIGNOFF OPEN psi_top (not signed off): 20 passed; open: routing, ir, drc, lvs, slack, clocks,
+      electrical, levels
+
+The lane's run took 23 minutes and the top's 46 minutes at eight cores,
+with the lane's at four beside it.
