@@ -34,3 +34,27 @@ proc check_supplies {legal} {
         }
     }
 }
+
+# One tie cell for each constant input. repair_tie_fanout takes the pin as
+# library/cell/port and does nothing with a name it does not find, so the
+# cells are counted before and after.
+proc split_tie_cells {} {
+    foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+        set lib_pin [lindex [get_lib_pins */$tie] 0]
+        if {$lib_pin eq ""} {
+            error "no library pin $tie"
+        }
+        set library [get_name [get_property [get_property $lib_pin lib_cell] library]]
+        set master [lindex [split $tie /] 0]
+        set loads 0
+        foreach inst [get_cells -quiet -filter "ref_name == $master" *] {
+            incr loads [llength [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]] -filter "direction == input"]]
+        }
+        repair_tie_fanout -separation 1 $library/$tie
+        set after [llength [get_cells -quiet -filter "ref_name == $master" *]]
+        if {$after < $loads} {
+            error "$master: $after tie cells for $loads constant inputs"
+        }
+        utl::info FLW 50 "$master: $after tie cells for $loads constant inputs"
+    }
+}

@@ -51,11 +51,6 @@ utl::info FLW 3 [format "cells %.1f um2 with scan, core %.2f x %.2f um, die %.2f
 
 source $::env(KIT_TRACKS)
 
-# one tie cell for each constant input
-foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
-    repair_tie_fanout -separation 1 [get_full_name [lindex [get_lib_pins */$tie] 0]]
-}
-
 # well taps
 tapcell \
     -distance 25 \

@@ -6,6 +6,13 @@ source flow/common/reports.tcl
 load_checkpoint 3_1_global_place
 read_flow_constraints
 set_dont_use $::env(DONT_USE_CELLS)
+
+# one tie cell for each constant input, beside it
+# Synthesis maps every constant to one tie cell, which drove 64 flip-flop
+# inputs with 643 ps of slew across the lane. The tie cells are split here,
+# once the inputs have places.
+split_tie_cells
+
 estimate_parasitics -placement
 
 # port buffers and electrical repair

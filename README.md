@@ -12,13 +12,13 @@ records and holds the AXI4-Lite registers. The target is ASAP7 at 800 MHz.
 
 ![psi_top routed](doc/images/psi_top.png)
 
-The top above is the routed database of run top-route-7 (two rows of
-eight lanes about the spine, with the top's own cells packed around the
-spine's centre, where global routing overflows and the router's markers
-lie). The lane below is the routed lane of lane-route-7, which is
-lane-route-2 rebuilt from an empty build folder with the same placement
-and routes (multiplier red, register file olive, adder green, hit queue
-purple, intake brown, the rest orange). Both are made by `make pictures`.
+The top above is the routed database of top-clean-1, built by `make signoff`
+on commit c143cc2 from an empty build folder (two rows of eight lanes about
+the spine, with the top's own cells packed around the spine's centre, where
+global routing overflows and the router's markers lie). The lane below is
+lane-clean-1 from the same run, placed without unit regions (multiplier
+red, register file olive, adder green, hit queue purple, intake brown, the
+rest orange). Both are made by `make pictures PICTURE_STAGE=6_final`.
 
 ![psi_lane routed](doc/images/psi_lane.png)
 
@@ -36,47 +36,50 @@ purple, intake brown, the rest orange). Both are made by `make pictures`.
 
 ## Results
 
-Figures are from the runs named in `runs/runs.rst`, at SS (0.63 V, 100 C)
-with 5% derates and 30 ps setup uncertainty, with extracted parasitics.
-The lane's figures are from lane-route-7 (commit d607966) and its whole
-sign-off run, made with `--record` on the configuration of commit b554774.
-The top's are from top-route-7 (commit e712c25, on lane-route-7's views,
-which are byte for byte those of lane-route-2) and its sign-off run with
-every check but drc, made with `--record` on the configuration of commit
-a59a880, with a run of drc alone after it. Both levels are routed and
-streamed to GDS with routing violations left, and neither is signed off. The lane's run ended SIGNOFF
-FAIL only because its rtl and record rows had nothing left under them
-(removed), so it stands OPEN on routing, drc, lvs, slack and electrical.
-The top's ended SIGNOFF FAIL on a new setup miss of 9.1 ps and on its
-record row (removed), with routing, lvs, clocks, electrical and levels
-open, and its drc, run on its own afterwards, open as well
-(runs/signoff_first_pass.rst).
+Figures are from `make signoff` on commit c143cc2, run from an empty
+`build/` (runs lane-clean-1 and top-clean-1 in `runs/runs.rst`), at SS
+(0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, on extracted
+parasitics. The run built both levels to GDS and ran the sign-off command on
+each and every own check. Its own sign-off runs ended SIGNOFF FAIL, since
+their pending rows and recorded figures still described the runs before
+(lane-route-7 and top-route-7), and the top's static drop was a new miss. With the pending rows rewritten, whole runs
+made with `--record` on the same builds end SIGNOFF OPEN on both levels: the
+lane on slack and electrical, the top on routing, drc, lvs, slack, clocks,
+electrical, ir and levels (runs/signoff_first_pass.rst, "make signoff from
+an empty build"). Neither level is signed off.
+
+Since that run the lane's flow splits the tie cell that drove 64 constant
+flip-flop inputs. That lane, lane-route-9, was built on its own to GDS with
+the change, which is committed after these records. With this repository's
+pending rows and recorded figures its whole sign-off run ends SIGNOFF OPEN
+(25 passed), open on slack alone: -3.3 ps at 3 endpoints. The top has not
+been rebuilt on it, so the top's figures below are on lane-clean-1.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, lane | 1,250 ps at SS | -185.8 ps WNS, 304 of 8,002 endpoints, -10.55 ns TNS | lane-route-7, sign-off |
-| core clock, top | 1,250 ps at SS | -9.1 ps at SS from `ray_valid` into the ray gate's enable, 1 endpoint; met at TT and FF | top-route-7, sign-off |
-| hold at SS and FF, lane | no negative slack | +4.1 ps, both modes | lane-route-7, sign-off |
-| hold at SS and FF, top | no negative slack | -14.3 ps at SS (4 endpoints), -13.5 ps at FF (122 of 16,105), at the ray and particle ports; -49.4 ps and 722 endpoints on top-route-5 | top-route-7, sign-off |
-| flat timing of the hierarchy | as the levels | func setup -191.1 ps (the lane's own path), func hold -32.6 ps at SS, shift hold -45.2 ps at FF from `error_clear` into `errors` | top-route-7 on lane-route-7, `make flat-timing` |
-| register file read path into the units, lane | met with no timing exceptions | -172.1 ps into the adder, +92.8 ps into the multiplier | lane-route-7, `make lane-targets` |
-| register file share of lane cell area | reported | 16.3% (531.7 of 3,265.6 um2) | lane-route-7, `make lane-targets` |
+| core clock, lane | 1,250 ps at SS | -6.4 ps WNS, 8 of 8,002 endpoints, -18.4 ps TNS; -3.3 ps at 3 endpoints on lane-route-9 | lane-clean-1, lane-route-9, sign-off |
+| core clock, top | 1,250 ps at SS | met at every corner (+7.4 ps at SS) | top-clean-1, sign-off |
+| hold at SS and FF, lane | no negative slack | +8.8 ps, both modes | lane-clean-1, sign-off |
+| hold at SS and FF, top | no negative slack | -41.5 ps at SS (18 endpoints) and -19.2 ps at FF (292 of 16,106), at the ray port registers | top-clean-1, sign-off |
+| flat timing of the hierarchy | as the levels | func setup -15.6 ps inside a lane (the lane's own path), hold -50.8 ps at SS and -11.3 ps at FF in both modes, -7.5 ps at FF into the lanes | top-clean-1 on lane-clean-1, `make flat-timing` |
+| register file read path into the units, lane | met with no timing exceptions | +12.6 ps into the adder, +156.8 ps into the multiplier, +6.6 ps from the read selects | lane-clean-1, `make lane-targets` |
+| register file share of lane cell area | reported | 16.8% (533.3 of 3,175.1 um2) | lane-clean-1, `make lane-targets` |
 | throughput | `LANES`/24 tests per cycle | 666.7 tests per 1,000 cycles, 24 cycles per lane test | bench `+test=workload` |
 | random particle order | for information | 185.1 tests per 1,000 cycles | bench `+test=random` |
 | lane count | 12, 14 or 16, nearest 336,000 placed cells | 16 lanes | runs/sizing.rst |
-| lane starting utilization | 56% | core sized at 56%, 61.7% routed | lane-route-7 |
-| SLVT share | at most 28% of cells | lane 3.4%, top 0.6% | lane-route-7, top-route-7 |
+| lane starting utilization | 56% | core sized at 56%, 60.0% routed | lane-clean-1, `make lane-targets` |
+| SLVT share | at most 28% of cells | lane 1.7%, top 0.6% | lane-clean-1, top-clean-1 |
 | outline | 2:1, long edge south, fixed at RTL freeze | 507.6 x 253.8 um, frozen | specification, "Outline at RTL freeze" |
-| channels between lanes | at most 12 um | 11.718 um | top-route-7, `make top-targets` |
-| routing layers | lane M1 to M5, top M1 to M7 | lane M2 to M5 with 3,088 router markers; top M2 to M7 with 2,953 router markers after 993 units of global-route overflow | lane-route-7, top-route-7 |
-| DRC and LVS | no class beyond a stock block's | lane 227 DRC markers in six classes, 51 shorts; top 1,673 markers in 17 classes in the sampled windows, 194 shorts | sign-off decks |
-| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.30% VDD, 0.22% VSS at TT; top 1.79% VDD, 1.90% VSS | sign-off ir |
-| clock skew | port registers within 62.5 ps (5% of the period) of the mean | lane 34.4 ps; top 53.1 ps at SS, 3 clock pins over the 60 ps slew limit at TT | sign-off clocks |
-| bench | every run passes | 12 runs (15 items) pass at both levels, and the lane-port bench's 5 runs | `signoff run --only bench` |
-| coverage | 90% of lines and branches | lane 99.4% and 99.1%, top 99.6% and 99.4% | `signoff run --only coverage` |
+| channels between lanes | at most 12 um | 11.718 um | top-clean-1, `make top-targets` |
+| routing layers | lane M1 to M5, top M1 to M7 | lane M2 to M5 with no router marker; top M2 to M7 with 3,572 router markers after 1,043 units of global-route overflow | lane-clean-1, top-clean-1 |
+| DRC and LVS | no class beyond a stock block's | lane clean; top 1,239 markers in 14 classes in the sampled windows, 234 shorts | sign-off decks |
+| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.23% VDD, 0.16% VSS at TT; top 2.12% VDD, 2.04% VSS | sign-off ir |
+| clock skew | port registers within 62.5 ps (5% of the period) of the mean | lane 21.4 ps; top 62.0 ps at SS, 2 clock pins over the 60 ps slew limit at TT | sign-off clocks |
+| bench | every run passes | 12 runs (15 items) pass at both levels, and the lane-port bench's 5 runs | sign-off bench |
+| coverage | 90% of lines and branches | lane 99.4% and 99.1%, top 99.6% and 99.4% | sign-off coverage |
 | gate-level simulation | the bench on the synthesized and final netlists | 24 of 24 items pass at both levels | sign-off gatesim |
 | scan shift | every chain flushes | lane 4 chains of 1,004, top 69 chains of 931 to 1,004 through the routed lanes | `make scan-shift-lane`, `make scan-shift-top` |
-| mutants | 85% of 30, 70% of 20 in control | lane 28 of 30 and 20 of 20, top 28 of 30 and 18 of 20 | `signoff run --only mutants` |
+| mutants | 85% of 30, 70% of 20 in control | lane 28 of 30 and 20 of 20, top 28 of 30 and 18 of 20 | sign-off mutants |
 
 The lane's mutant score counts the lane-port bench (`tb/psi_lane_tb.sv`),
 an extra bench that catches lane mutant 90 and does not count at a
@@ -84,6 +87,11 @@ release, where the lane has 28 of 30 and 19 of 20. Of the survivors, lane
 mutants 14 and 23 and top mutants 92 and 104 are proved equivalent (14
 with one reset case argued, `make mutant-proofs` and the SAT miters in
 `signoff/pending`), and top mutants 4 and 19 are argued, not proved.
+
+Report excerpts: the worst paths and congestion of each run are in
+runs/lane_route.rst, runs/top_route.rst and runs/signoff_first_pass.rst,
+and the static drop maps by tile of lane-clean-1 and top-clean-1 in
+runs/drop_maps.rst.
 
 ## What is closed and what is open
 
@@ -101,44 +109,51 @@ written in a session of its own), the IR feed points of both levels, the
 review cases of the plan (doc/design_review.rst), and the own checks: scan
 shift through every chain of both routed levels, the four-state reset run
 of the top, the targets of both levels, the clock reports, flat timing and
-the mutant proofs. The lane passes rtl and record in its whole run now that
-its final netlist carries the RTL's array word names. At the top, sign-off
-passes placement, size, grid, structure, crossings, design, equiv, macros,
-parasitics, corners, rtl, bench, coverage, gatesim, power, ir, exceptions,
-constrained, sdc, mutants and goals, and both levels' figures are in
-`runs/signoff.csv`. CI passes in about 16 minutes.
+the mutant proofs. `make signoff` has rebuilt both levels from an empty
+`build/` and run every step; its step list and exit codes are in
+runs/signoff_first_pass.rst. The lane now routes with no marker and passes
+routing, drc and lvs. At the top, sign-off passes placement, size, grid,
+structure, crossings, design, equiv, macros, parasitics, corners, rtl,
+bench, coverage, gatesim, power, exceptions, constrained, sdc, mutants and
+goals, and both levels' figures are in `runs/signoff.csv`. CI passes in
+about 15 minutes.
 
 Open, each with its figure in `signoff/pending`:
 
-- The lane misses setup by 185.8 ps at SS after routing, and the router
-  left 3,088 markers nearly all in the adder's region, with 227 DRC markers
-  and 51 LVS shorts there (runs/lane_route.rst). The register file's read
-  path into the adder misses by 172.1 ps. The adder's region, sized at a
-  density of 0.6, ends about 69% full after repair. The trials at other
-  region densities and with a fence (lane-route-3 to -6) did not route
-  better.
-- The top's global route leaves 993 units of overflow at the spine's
-  centre, and the router 2,953 markers there, with 194 LVS shorts. The deck
-  finds 1,673 markers in the windows it sampled, 970 of them at the centre.
-- Top hold misses by 14.3 ps at SS and 13.5 ps at FF (122 endpoints) at the
-  ray and particle ports, after hold repair at global routing with a 10 ps
-  margin. A repair after detailed routing was tried and dropped, since the
-  router then routed every net again (top-eco-1).
-- Top setup misses by 9.1 ps at one endpoint, the port `ray_valid` into the
-  ray gate's enable, which met by 5.2 ps on top-route-5.
-- 422 pins at the top break the slew limit, worst a load-bus buffer and the
-  particle entry gates' copies' test enables, which the tree stage's repair
-  with `scan_en` freed did not reach; not analysed. Three clock pins break
-  the 60 ps clock slew limit, on a leaf whose registers lie 140 um apart.
-- Flat timing finds hold at the same ports, 18 ps worse than the top alone
-  on its lane views (-32.6 ps against -14.3 ps at SS), and -45.2 ps of
-  shift-mode hold at FF from `error_clear` into `errors`, where sign-off's
-  top run reads +5.2 ps; the difference is not analysed.
-- The lane has not passed a whole run, so the top's levels check is open,
-  and `make signoff` has not been run end to end from an empty `build/`.
-  lane-route-7 was rebuilt from an empty folder through detailed routing,
-  but its stage stamps were renewed by hand after the list of files they
-  hash changed, without rerunning those stages.
+- The lane misses setup by 6.4 ps at 8 endpoints on lane-clean-1 and by
+  3.3 ps at 3 on lane-route-9, from the read selects through the register
+  file's read multiplexer into file entries. No repair after detailed
+  routing is scripted yet.
+- On lane-clean-1 one tie cell drives 64 constant flip-flop inputs with
+  643 ps of slew, since the floorplan's tie split named the pin without its
+  library and split nothing. The flow now splits the tie cells after global
+  placement and fails when a constant input is left without its own cell;
+  lane-route-9 passes electrical. The top's floorplan still makes the same
+  call, which does nothing there; its one tie cell drives four output ports
+  and no slew miss comes from it.
+- The top's global route leaves 1,043 units of overflow at the spine's
+  centre, and the router 3,572 markers there, with 234 LVS shorts. The deck
+  finds 1,239 markers in the windows it sampled, 672 of them at the centre.
+- Top hold misses by 41.5 ps at SS and 19.2 ps at FF (292 endpoints) at the
+  ray port registers, after hold repair at global routing with a 10 ps
+  margin (-14.3 ps and -13.5 ps on top-route-7). On top-route-7 the port
+  registers' clock arrived up to 148 ps after the ports' reference on the
+  route estimates (top-probe-1); no repair after detailed routing is
+  scripted.
+- 416 pins at the top break the slew limit, worst a load-bus column buffer;
+  not analysed. Two clock pins break the 60 ps clock slew limit at TT; on
+  top-clean-1 the cause is not analysed, and on top-route-7 it was a leaf
+  whose registers lay 140 um apart, which the leaf split of top-probe-1
+  shortens (not in the flow).
+- The top's static drop is 2.12% on VDD and 2.04% on VSS against 2%, worst
+  at the lanes' clock buffers at the spine's centre; not analysed.
+- Flat timing finds hold 9.3 ps worse than the top alone at SS (-50.8 ps
+  against -41.5 ps) and a lane setup path 9.2 ps worse than the lane alone;
+  the differences are not analysed.
+- The lane has not passed a whole run, so the top's levels check is open.
+- `make signoff` has not been run on the commit with the tie split: there
+  the top would be rebuilt on lane-route-9's views, which has not been
+  done.
 
 ## Tools
 
@@ -165,12 +180,9 @@ the lane's flow through detailed placement with its floorplan check, and
 `signoff run --early` on both levels. The two function runs go side by side
 with a stream that runs the other parts in turn. That stream takes up to
 `NUM_CORES` threads and each function run `FUNCTION_JOBS` (default 3), so at
-most 14 threads run at the defaults. CI runs it through `.ci/run`. The
-last CI run on record, on commit e78531f, passed in 115 minutes, most of it
-compiling the testbench. Since commit 053c2c8 the testbench compiles in
-under a minute, and `.ci/run` on a clean clone with an empty `HOME` passed
-in 18 minutes on commit d607966 and in 16 minutes on commit a59a880, each
-time with routing or sign-off runs sharing the machine.
+most 14 threads run at the defaults. CI runs it through `.ci/run`. `.ci/run` on a clean clone with an empty
+`HOME` passed in 14 minutes on commit 51b9daf and in 15 minutes on commit
+c143cc2, each time with routing runs sharing the machine.
 
 ## Building
 
