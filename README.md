@@ -181,8 +181,9 @@ the lane's flow through detailed placement with its floorplan check, and
 with a stream that runs the other parts in turn. That stream takes up to
 `NUM_CORES` threads and each function run `FUNCTION_JOBS` (default 3), so at
 most 14 threads run at the defaults. CI runs it through `.ci/run`. `.ci/run` on a clean clone with an empty
-`HOME` passed in 14 minutes on commit 51b9daf and in 15 minutes on commit
-c143cc2, each time with routing runs sharing the machine.
+`HOME` passed in 14 minutes on commit 51b9daf, in 15 minutes on commit
+c143cc2 and in 14 minutes on commit 430376c, each time with routing or
+sign-off runs sharing the machine.
 
 ## Building
 
