@@ -106,6 +106,41 @@ cover the change. Their results are listed under `Covering runs`_.
      - The lane's M5 straps are its supply pins, and the top feeds them only through the stacked vias where M8 crosses. With whole pins as ideal sources the lane's analysis leaves out the drop along M5 between stacks, and the top's ends at those pins, so both levels can pass while the real drop exceeds 3%.
      - The lane's IR analysis is fed only at the positions of the top's M8-to-M5 via stacks (10.8 um apart on each strap), and the top's at bumps 50 um apart on M9. Both sets are generated from the top's power grid and checked against it by ``make feed-points``.
      - Sign-off IR check of both levels with those feed points.
+   * - DR-19
+     - serious
+     - On an OR chain an outer lane passes more chain registers than an inner one. With an outer lane granted in cycle x and an inner lane in x + 3, the outer lane's third beat and the inner lane's first beat reach the collection register together, the OR merges them and every later record is misframed. Waiting for each record before the next grant would cost record rate.
+     - The grant reaches an inner lane through one more register than an outer lane, so every lane's first beat is collected seven cycles after its grant. Three record buffers keep the record rate above the frozen design's.
+     - Bench ``spine_grants`` (an outer lane's grant followed three cycles later by an inner lane's, records compared whole) and ``record_rate`` on the frozen and the revised design.
+   * - DR-20
+     - serious
+     - With the port registers above their pins but the load word and collection registers at the centre, every stream bit still runs along the spine, about 1,110 wires just outside the centre against 1,100 tracks at 70% use, before the centre logic and the straps.
+     - The wide datapath is placed bit-sliced in pin order across a centred pin span, and each lane's chains have north pins above its column. The top flow counts the nets across the cuts.
+     - Cut count on the placed top, and a top global route with no overflow.
+   * - DR-21
+     - serious
+     - The frozen top masked each lane's ``rec_data`` in its AND-OR. In an OR chain a stale beat left on an idle lane's port would be ORed into every beat of another lane's record with no error.
+     - Each lane's beat enters its OR stage masked by its own ``rec_valid``. The lane port keeps ``rec_data`` zero while ``rec_valid`` is low, and the top does not rely on it.
+     - Bench ``stale_beat`` (records from two lanes in turn with the earlier lane's last beat held on its port).
+   * - DR-22
+     - minor
+     - The core reset's minimum length covered only the lane reset pipeline. An outer lane's last beat passes up to three more top registers and could reach a record buffer after the top leaves reset.
+     - The minimum ``rst_n`` length is 14 core cycles, twice the reset pipeline plus the deepest lane-to-top register path.
+     - Bench ``reset_in_flight`` (a reset of exactly 14 cycles with an outer lane's record in flight, then traffic).
+   * - DR-23
+     - minor
+     - The credit loop had been checked against three 24-cycle periods, but two entries are held by tests for up to 48 cycles, so the loop has one period.
+     - The loop from a freed entry to the next particle in the lane closes within 6 cycles for every lane position, and the specification gives the latencies by position.
+     - Bench ``outer_workload`` (exactly ``LANES``/24 tests per cycle with the outermost lanes busy).
+   * - DR-24
+     - minor
+     - The revision adds about 2,700 top flip-flops, about three chains more than the five of 1,000.
+     - The top has eight chains of at most 1,000 flip-flops, and the ports follow.
+     - Scan shift through every chain of the routed top.
+   * - DR-25
+     - minor
+     - The plan's text on tag reuse still allowed reuse once the old ray's ``last`` was accepted.
+     - The text follows DR-17. No design change.
+     - Bench ``tag_reuse``.
 
 Covering runs
 -------------

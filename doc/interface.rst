@@ -53,8 +53,8 @@ Top ports
    ``s_axi_rdata``     out   32         ctl_clk   north  1,375 out
    ``s_axi_rresp``     out   2          ctl_clk   north  1,375 out          always OKAY
    ``scan_en``         in    1          core_clk  north  500 in             shift enable and clock-gate test enable
-   ``scan_in``         in    69         core_clk  north  500 in             4 x ``LANES`` + 5 chains
-   ``scan_out``        out   69         core_clk  north  560 out
+   ``scan_in``         in    72         core_clk  north  500 in             4 x ``LANES`` + 8 chains
+   ``scan_out``        out   72         core_clk  north  560 out
    =================== ===== ========== ========= ====== ================== =========================================
 
 Budgets are input and output delays against the mean clock arrival at the
@@ -63,7 +63,7 @@ mode every port has 3,000 ps each way at a 10 ns period. Every output comes
 from a flip-flop, except ``s_axi_bresp`` and ``s_axi_rresp``, which are
 constant. AXI4-Lite has no protection signals here, so AWPROT and ARPROT are
 left unconnected. Scan chain 4 k + j is chain j of lane k, and chains
-4 x ``LANES`` to 4 x ``LANES`` + 4 are the top's own.
+4 x ``LANES`` to 4 x ``LANES`` + 7 are the top's own.
 
 Pin order
 ---------
@@ -71,8 +71,9 @@ Pin order
 The south pins follow traversal's pin order, west to east. The order is
 written once, in the south pin list of the top flow
 (``flow/top/south_pin_order.txt``), and the floorplan reads that list and
-places the pins on M7, evenly over the width of the lane rows. A bus runs
-from its bit 0 in the west to its top bit in the east.
+places the pins on M7 at three tracks' pitch (0.192 um) in one span of
+163.8 um centred on the south edge. A bus runs from its bit 0 in the west to
+its top bit in the east.
 
 .. table:: South pins, west to east
 
@@ -90,26 +91,22 @@ from its bit 0 in the west to its top bit in the east.
    726 to 853      ``hit_data[0:127]``    128
    =============== ====================== =====
 
-The north pins sit on M7 four tracks apart, centred on ``clk`` at the middle
-of the die.
+The north pins sit on M7 four tracks apart. Each lane column has the
+sixteen chain pins of its two lanes centred above it, and the other pins are
+centred on ``clk`` at the middle of the die.
 
-.. table:: North pins, west to east
+.. table:: North pins
 
-   =============== ============================================================== =====
-   positions       pins                                                           count
-   =============== ============================================================== =====
-   0 to 68         ``scan_in[0:68]``                                              69
-   69              ``scan_en``                                                    1
-   70 to 79        ``s_axi_awaddr[0:7]``, ``s_axi_awready``, ``s_axi_awvalid``    10
-   80 to 117       ``s_axi_wdata[0:31]``, ``s_axi_wready``, ``s_axi_wstrb[0:3]``, 38
-                   ``s_axi_wvalid``
-   118 to 121      ``s_axi_bready``, ``s_axi_bresp[0:1]``, ``s_axi_bvalid``       4
-   122 to 125      ``rst_n``, ``clk``, ``ctl_phase``, ``s_axi_aresetn``           4
-   126 to 135      ``s_axi_araddr[0:7]``, ``s_axi_arready``, ``s_axi_arvalid``    10
-   136 to 171      ``s_axi_rdata[0:31]``, ``s_axi_rready``, ``s_axi_rresp[0:1]``, 36
-                   ``s_axi_rvalid``
-   172 to 240      ``scan_out[0:68]``                                             69
-   =============== ============================================================== =====
+   ================= ============================================================== =====
+   place             pins, west to east                                             count
+   ================= ============================================================== =====
+   above column c    ``scan_in[4c:4c+3]``, ``scan_in[4c+32:4c+35]``,                16
+                     ``scan_out[4c:4c+3]``, ``scan_out[4c+32:4c+35]``
+   middle            ``scan_in[64:71]``, ``scan_en``, ``s_axi_aw*``, ``s_axi_w*``,  116
+                     ``s_axi_b*``, ``rst_n``, ``clk``, ``ctl_phase``,
+                     ``s_axi_aresetn``, ``s_axi_ar*``, ``s_axi_r*``,
+                     ``scan_out[64:71]``
+   ================= ============================================================== =====
 
 Streams
 -------
@@ -131,7 +128,8 @@ handshake. ``hit_valid`` stays high, with ``hit_data`` unchanged, until
    particles  one a cycle
    hits       one beat a cycle. A record's three beats leave in consecutive cycles
               while ``hit_ready`` is high, and records are collected from the lanes
-              at most one every 6 cycles.
+              at up to three in every 14 cycles (see the specification's
+              section "Hit collection").
    ========== ========================================================================
 
 Traversal must keep three rules. A particle is presented only after its ray's
@@ -207,8 +205,10 @@ Every functional lane port is registered on both sides of the boundary.
    ================== ===== ===== ================ ===========================================
 
 Every lane port also has a minimum delay of 100 ps each way for hold. In
-shift mode the budget is 3,000 ps each way, with the same minimum. ``load_kind``, ``load_slot`` and ``load_data`` are broadcast to
-every lane, and only ``load_valid`` is a lane's own. The lane clocks the load
+shift mode the budget is 3,000 ps each way, with the same minimum.
+``load_kind``, ``load_slot`` and ``load_data`` come from the stage register of
+the lane's group, which the lanes of that group share, and only
+``load_valid`` is a lane's own. The lane clocks the load
 into its input register only on its own valid and acts on the registered
 copy.
 
@@ -216,9 +216,11 @@ A grant seen in the lane's input register in cycle g gives beats 0, 1 and 2
 on the lane's output registers in cycles g + 1, g + 2 and g + 3.
 ``rec_request`` falls in cycle g + 1 unless the other slot's record is also
 ready. Beat 0 carries the ray slot in bit 19, which the top clears. The top
-registers both the grant and the beats once more, so a grant decided in
-cycle G has its third beat in the top's beat register in cycle G + 6, and the
-next grant may be decided in that cycle.
+carries the grant and the beats through registers along the spine, so a
+grant decided in cycle x has the lane's third beat in the top's collection
+register in cycle x + 9 for every lane position (specification, section
+"Hit collection"). A lane's ``rec_data`` is zero while its ``rec_valid`` is
+low.
 
 ``test_done`` and ``credit`` pulse in the cycle after a test's final
 comparison. All lanes run in step, so up to ``LANES`` of each pulse in one
@@ -349,7 +351,7 @@ as below, or the order is stated to be free.
      - Both are taken. The particle is looked up against the contexts open before the ray, so a particle of that ray is dropped as unmatched.
    * - a particle at the edge after its ray's handshake
      - The particle finds the ray's context.
-   * - a ray load and a particle for the load bus in one cycle
+   * - a ray load and a particle for the load word in one cycle
      - The ray load goes first and the particle waits at least one cycle, whatever their lanes.
    * - a ray load to a lane less than 24 cycles after the previous one
      - The ray waits in the input register with ``ray_ready`` low. Particles of its context wait in the particle queue, and those queued behind them wait too.
@@ -361,8 +363,8 @@ as below, or the order is stated to be free.
      - The particle is dropped, counted in ``DROPPED_PARTICLES`` and sets ``unmatched``.
    * - a third beat handshake at edge h while a ray waits with every context in use
      - The context is free from edge h and ``ray_ready`` rises at h + 1, so the ray's handshake is at h + 2 at the earliest.
-   * - a grant and the collection of the previous record's third beat
-     - Allowed. The next grant may be decided in the cycle that collects the third beat, so records are collected at most one every 6 cycles.
+   * - grants to different lanes three cycles apart, an outer lane's first
+     - Allowed. Every lane's first beat reaches the collection register seven cycles after its grant, so the two records follow each other on the chain without meeting. A lane is not granted again until its previous record's third beat is collected.
    * - requests from two or more lanes in one cycle
      - Round robin from the lane after the last one granted. A lane with two ready records sends the older first.
    * - records of different contexts

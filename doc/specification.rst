@@ -33,8 +33,9 @@ and the top 16,748 placed cells of its own.
    16      16 x 18,746 + 16,748                  316,684
    ======= ===================================== ===============
 
-Sixteen lanes is nearest, so the block has 32 contexts, 69 scan chains
-(4 x 16 for the lanes and 5 for the top) and two rows of eight lanes.
+Sixteen lanes is nearest, so the block has 32 contexts, two rows of eight
+lanes and 72 scan chains (4 x 16 for the lanes and 8 for the top, see
+`Scan`_).
 
 Formats
 -------
@@ -386,10 +387,13 @@ Top
    particle intake  input register, tag lookup, three-entry queue of looked-up
                     particles, credit counters (three for each lane), drop of
                     unmatched particles
-   load bus         one 448-bit bus with kind, slot and a valid for each lane,
-                    broadcast to all lanes, registered at the spine
-   hit collection   round-robin grant, AND-OR collection bus along the spine,
-                    two three-beat record buffers ahead of the output register
+   load             the 448-bit load word with kind, slot and a valid for
+   distribution     each lane, registered at the spine's centre and carried
+                    outward through one stage register for every two lane
+                    columns
+   hit collection   round-robin grant, 128-bit OR chain with a beat valid
+                    along the spine, three three-beat record buffers ahead of
+                    the output register
    status           counters and sticky error flags, in the core domain
    control          AXI4-Lite slave and register decode, in the control domain
    clocking         divider clock gate, reset pipelines to the lanes
@@ -425,7 +429,7 @@ slot 0 first, then slot 1. When every context is in use, a waiting ray gets
 the context that the next record frees.
 
 A checked ray waits in the input register until its lane has had no ray load
-for 24 cycles, and is then sent on the load bus. While it waits,
+for 24 cycles, and is then sent on the load word. While it waits,
 ``ray_ready`` is low.
 
 Particles
@@ -439,28 +443,119 @@ particle enters a queue of three entries in arrival order.
 ``part_ready`` is a register output and is high only while the queue can take
 the particle in the input register and one more, so a lookup never waits.
 
-The queue's oldest particle is sent on the load bus when its lane has a
+The queue's oldest particle is sent on the load word when its lane has a
 credit, no ray load is sent in that cycle, and its ray's load has been sent.
 Particles are sent in the order they were accepted, so a particle that cannot
 go holds up those behind it.
 
-Load bus
-~~~~~~~~
+Lane columns
+~~~~~~~~~~~~
 
-The load bus carries one transfer a cycle to one lane. A ray load takes
-priority over a particle. Ray loads to one lane are at least 24 cycles apart.
+Lane k stands in column k mod (``LANES``/2), in the south row for
+k < ``LANES``/2 and in the north row otherwise, and columns are numbered
+from west to east. The columns below ``LANES``/4 (rounded down) are on the
+west side of the spine's centre and the rest on the east side. A column's
+distance from the centre counts from 0 at the column next to the centre, and
+its group is that distance divided by two, rounded down. A side has
+G = 2 groups with sixteen lanes.
+
+.. table:: Lane positions with sixteen lanes
+
+   ====== ======== ====== ===== =========================
+   column side     group  lanes  stage registers of a load
+   ====== ======== ====== ===== =========================
+   0      west     1      0, 8  2
+   1      west     1      1, 9  2
+   2      west     0      2, 10 1
+   3      west     0      3, 11 1
+   4      east     0      4, 12 1
+   5      east     0      5, 13 1
+   6      east     1      6, 14 2
+   7      east     1      7, 15 2
+   ====== ======== ====== ===== =========================
+
+Load distribution
+~~~~~~~~~~~~~~~~~
+
+The load word carries one transfer a cycle to one lane, with its kind, slot
+and a valid bit for each lane. A ray load takes priority over a particle.
+The word is registered at the spine's centre, as in a single load bus, and
+then carried outward on each side through one stage register for every
+group. The stage of group g feeds the lanes of its two columns and the
+stage of group g + 1 (with 12 or 14 lanes a group may have a single
+column). A lane of group g therefore takes its load from the
+stage register of its group, g + 1 core cycles after the centre register,
+and each lane sees its own loads in the order they were issued. Ray loads to
+one lane are at least 24 cycles apart at the centre, and so at the lane.
 
 Hit collection
 ~~~~~~~~~~~~~~
 
-Lanes with a ready record raise ``rec_request``. The top grants one lane at a
-time, round robin from the lane after the last one granted, and only while
-the next of its two record buffers is free. The buffers are filled
-alternately. A grant may go out in the cycle that collects the third beat of
-the previous record, so collection takes at most one record every 6 cycles.
-The buffers are read into the output register in the order they were filled,
-one beat per accepted transfer, and the context is freed when the third beat
-is accepted at the hit port.
+Lanes with a ready record raise ``rec_request``, which the top registers at
+the centre. The top grants at most one lane in any three cycles, since a record
+holds the chain for three cycles. It grants round robin from the lane after
+the last one granted, and only while one of its record buffers is free for
+all three beats, which the grant reserves. A lane is not granted again
+before the cycle in which the third beat of its previous record is in the
+collection register (x + 9 below), so it never holds two grants. The grant reaches lane k of group g
+through G - g registers after the centre's grant register, so an inner lane's
+grant is delayed by one cycle more than an outer lane's.
+
+The lane sends its three beats without waiting. Each column ORs the beats of
+its two lanes, each masked by that lane's own ``rec_valid``, into a 128-bit
+chain with a beat valid beside the data. The chain is registered after every
+group's two columns, and the west and east chains meet at the collection
+register at the centre, where they are ORed once more. A beat of a lane in
+group g passes g + 1 chain registers and the collection register. With the
+grant's added register for inner lanes, every lane's first beat reaches the
+collection register the same number of cycles after its grant, so grants at
+least three cycles apart never meet on the chain.
+
+.. table:: Latency by lane position with sixteen lanes (core cycles)
+
+   ======================================== =========== ===========
+   path                                     group 0     group 1
+   ======================================== =========== ===========
+   centre load register to lane input       2           3
+   grant register to lane input             3           2
+   lane beat register to collection         2           3
+   grant decided to first beat collected    7           7
+   grant decided to third beat collected    9           9
+   credit pulse to credit counter           2           2
+   ======================================== =========== ===========
+
+Cycles count from the cycle in which the grant is decided (x), and a register
+"collects" a beat when it shows it. A grant decided in cycle x reserves a
+buffer, its three beats are collected in cycles x + 7 to x + 9, the buffer is complete after the third beat, and
+its beats are read into the hit output register in the order the buffers were
+granted. The buffer is free again with the third beat's handshake at the hit
+port, which also frees the record's context. There are three record buffers.
+A buffer is held about 14 cycles from its grant to the third beat's handshake
+while ``hit_ready`` is high, so three buffers collect up to three records in
+every 14 cycles, where the frozen design's one grant at a time and two
+buffers took at most one record every 6 cycles. The record rate is the number
+of records completed at the hit port per cycle while finished records wait
+and ``hit_ready`` is high. The testbench's record_rate run measures it with
+every lane holding finished records. Its floor is the frozen design's figure
+from the same run, 32 records in 187 cycles or 0.1711 records per cycle
+(0.1667 after the first eight records), measured on the RTL of RTL freeze.
+
+Beat 0 of the lane port carries the ray slot in bit 19, which the collection
+register passes to the buffer's slot and clears in the record. A lane's
+``rec_data`` is zero while its ``rec_valid`` is low, and the top does not rely
+on that, since the mask keeps a stale beat off the chain.
+
+Credit loop
+~~~~~~~~~~~
+
+A lane's ``credit`` pulse is registered once at the centre, and the credit
+counter holds the returned credit two cycles after the pulse. A particle sent
+in that cycle is in the centre load register one cycle later and in the lane's
+input register g + 1 cycles after that, so the loop from a freed entry to the
+next particle in the lane's input register closes within 6 cycles for every
+lane position. Two of the lane's three entries are held by
+tests for up to 48 cycles, so the loop must close within one 24-cycle
+period, which it does with 18 cycles to spare.
 
 Status
 ~~~~~~
@@ -606,23 +701,25 @@ the port changes can resolve either way, which moves C or D by one edge.
    ================== ===================== ==================================================
    reset              minimum               reason
    ================== ===================== ==================================================
-   ``rst_n``          8 core cycles         The pipeline's flip-flops have no reset, so four
-                                            cycles fill it from any state. The first reset
-                                            edge after that clears every core flip-flop with a
-                                            reset, a record in flight included. We ask for
-                                            twice the need.
+   ``rst_n``          14 core cycles        The pipeline's flip-flops have no reset, so four
+                                            cycles fill it from any state. A beat of an outer
+                                            lane then passes up to three more top registers
+                                            (two chain registers and the collection register)
+                                            before a record buffer, and a load up to two
+                                            stage registers before a lane, so seven cycles
+                                            leave no beat or load in flight when the top
+                                            leaves reset. We ask for twice the need.
    ``s_axi_aresetn``  4 control cycles      A low held for one control cycle at the port is
                       (8 core cycles)       sampled low by the synchronizer at one core edge
                                             or more, and ``ctl_rst_n`` then stays low for at
                                             least five core cycles, which take in two control
                                             edges. Four control cycles are four times the
                                             need.
-   both               8 core cycles,        The synchronizer's output is low after the second
+   both               14 core cycles,       The synchronizer's output is low after the second
                       together              core edge, the divider is cleared at the third,
                                             and from the fourth every core edge is a control
-                                            edge that resets the slave. The core pipeline
-                                            needs its own four cycles, so eight are twice the
-                                            need.
+                                            edge that resets the slave. The core reset needs
+                                            its own seven cycles, so 14 are twice the need.
    ================== ===================== ==================================================
 
 The testbench applies each reset at its minimum length, alone and
@@ -639,9 +736,12 @@ registers".
 Scan
 ----
 
-Every flip-flop is a scan flip-flop in a chain. A lane has four chains and
-the top's own flip-flops five, of 1,004 and 930 flip-flops in the trial
-build, and all 69 chains reach the top ports ``scan_in`` and ``scan_out``. ``clk``, ``scan_en``,
+Every flip-flop is a scan flip-flop in a chain of at most 1,000 flip-flops.
+A lane has four chains of 1,004 flip-flops in the trial build (its count was
+fixed before this limit and is kept). The top's own flip-flops, about 7,400
+after the spine's revision, take eight chains, and all 72 chains reach the top
+ports ``scan_in`` and ``scan_out``. Each lane's chains enter and leave on
+north pins above its own column. ``clk``, ``scan_en``,
 ``scan_in`` and ``scan_out`` cross the lane boundary without registers, so
 shift and capture reach every lane on the same edge. ASAP7 scan flip-flops
 have an inverted output, so chains invert. Clock gates are instances of one
@@ -703,34 +803,47 @@ same M3 and M5 tracks, and channels between neighbouring lanes are at most
 12 um. The top's own cells are placed in the spine only, 2 um clear of the
 lanes' pins.
 
-The 854 stream pins lie on the south edge on M7, spread evenly over the width
-of the lane rows in traversal's pin order (see *Hanksite-PSI interface*,
-section "Pin order"). Their wires run north on M7 over the south row, which
-the lanes leave free, to the spine. The load bus, the hit collection bus and
-the stream bits gathered to the intake run on M4 and M6 in the spine. Clock,
-resets, AXI4-Lite, ``ctl_phase`` and scan enter on the north edge on M7,
-centred on ``clk`` at the middle of the die, and come down over the north row
-to the control logic at the spine centre.
+The 854 stream pins lie in traversal's pin order (see *Hanksite-PSI
+interface*, section "Pin order") in one span centred on the south edge, on
+M7 at three tracks' pitch (3 x 0.064 um), which makes the span 163.8 um wide.
+Their wires run north on M7 over the middle lanes and channels of the south
+row, which the lanes leave free, to the port registers in the spine above
+the span. The wide datapath is laid out bit-sliced in pin order across the
+span. The particle port register, the particle queue's entries and the load
+word's centre register of bit i stand above particle pin i, ray bit i is
+brought to load bit i, and the collection register, the record buffers and
+the hit output register stand above the hit pins. The tag table, credits,
+allocation and control sit at the span's middle, and each load stage and
+chain register stands at its group's columns. Clock, resets, AXI4-Lite,
+``ctl_phase``, the scan enable and the top's own chains enter on the north
+edge on M7, centred on ``clk`` at the middle of the die, and come down over
+the north row to the control logic at the spine centre. Each lane's chains
+enter and leave on north pins above its own column.
 
-The spine height comes from a track budget. About 1,100 wires cross the
-spine's centre. Counted at a cut beside the centre, that is the load bus (450
-bits and eight lane valids), the hit collection (128 bits with eight grants,
-requests and beat valids), eight credits and eight ``test_done`` bits, and
-half of the 854 stream bits, which are gathered to the intake registers at
-the centre. That comes to about 1,050, and we budget 1,100. At 70% use of M4
-(48 nm pitch) and M6 (64 nm pitch) a micron of spine carries
-0.7 x (1 / 0.048 + 1 / 0.064) = 25.5 wires, so the spine needs 43.1 um, or
-43.2 um on whole rows. That height has 900 M4 and 675 M6 tracks. A trial
-global route on an estimated lane outline had no overflow but used 797 M4
-and 461 M6 tracks across the centre, 80% of them, so the count of 1,100 is
-low and the spine is to be checked again with the routed lane.
+The spine height comes from a track budget. At 70% use of M4 (48 nm pitch)
+and M6 (64 nm pitch) a micron of spine carries
+0.7 x (1 / 0.048 + 1 / 0.064) = 25.5 wires, so the frozen 43.2 um spine has
+about 1,100 tracks at that use. At a cut through the spine's centre, or at
+either end of the pin span, only the load word (about 460 wires with its
+valids), one hit chain (129), the ray bits that cross to their load bits and
+the lanes' control wires (about 32 on a side: requests, grants, credits and
+``test_done``) should cross, about 600 to 750 wires in all. The top flow
+counts the nets that cross each cut on the placed top and fails above 1,100.
+The first routed top, with the stream pins spread over the whole
+south edge, a central AND-OR collection bus and a broadcast load bus, had
+about 2,000 nets across the centre and left 1,043 units of global-route
+overflow there (top-clean-1).
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
 RTL freeze is declared at commit 6380495, and the outline below is fixed
 with it. After freeze an RTL change needs a reason from a report, a review
-or a failing test.
+or a failing test. The spine's revision after the first routed top (load
+distribution, hit collection on an OR chain, three record buffers, the core
+reset's length and the top's chains) is such a change. Its reasons are the
+overflow, router markers, shorts, slew and hold misses of top-clean-1, and it
+leaves the lane, its ports and the outline unchanged.
 
 The lane's cells with every flip-flop counted as its scan twin take
 2,958.0 um2 after synthesis. At the starting utilization of 56% the lane core
