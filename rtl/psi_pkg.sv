@@ -9,8 +9,39 @@ package psi_pkg;
 
   // scan chains
   localparam int LANE_CHAINS = 4;
-  localparam int TOP_CHAINS = 5;
+  localparam int TOP_CHAINS = 8;
   localparam int CHAINS = LANES * LANE_CHAINS + TOP_CHAINS;
+
+  // lane positions on the spine
+  // A group is two lane columns, counted outward from the spine's centre.
+  localparam int COLUMNS = LANES / 2;
+  localparam int WEST_COLUMNS = COLUMNS / 2;
+  localparam int GROUPS = (COLUMNS - WEST_COLUMNS + 1) / 2;
+
+  localparam int WEST = 0;
+  localparam int EAST = 1;
+
+  function automatic int lane_side(int lane);
+    return lane % COLUMNS < WEST_COLUMNS ? WEST : EAST;
+  endfunction
+
+  function automatic int lane_group(int lane);
+    int column;
+    column = lane % COLUMNS;
+    return (column < WEST_COLUMNS ? WEST_COLUMNS - 1 - column : column - WEST_COLUMNS) / 2;
+  endfunction
+
+  function automatic int side_groups(int side);
+    return ((side == WEST ? WEST_COLUMNS : COLUMNS - WEST_COLUMNS) + 1) / 2;
+  endfunction
+
+  // lanes of one side in a group or beyond it
+  function automatic logic [LANES-1:0] lanes_from(int side, int group);
+    logic [LANES-1:0] lanes;
+    for (int lane = 0; lane < LANES; lane++)
+      lanes[lane] = lane_side(lane) == side && lane_group(lane) >= group;
+    return lanes;
+  endfunction
 
   // stream widths
   localparam int RAY_BITS = 272;

@@ -77,9 +77,9 @@ module psi_top
   logic [PARTICLE_BITS-1:0] particle_data;
 
   logic [LANES-1:0] load_valid;
-  logic load_kind;
-  logic load_slot;
-  logic [LOAD_BITS-1:0] load_data;
+  logic [LANES-1:0] load_kind;
+  logic [LANES-1:0] load_slot;
+  logic [LANES-1:0][LOAD_BITS-1:0] load_data;
   logic [LANES-1:0] lane_credit;
   logic [LANES-1:0] lane_test_done;
   logic [LANES-1:0] lane_rec_request;
@@ -194,9 +194,9 @@ module psi_top
       .clk(clk),
       .rst_n(lane_rst_n),
       .load_valid(load_valid[k]),
-      .load_kind(load_kind),
-      .load_slot(load_slot),
-      .load_data(load_data),
+      .load_kind(load_kind[k]),
+      .load_slot(load_slot[k]),
+      .load_data(load_data[k]),
       .credit(lane_credit[k]),
       .test_done(lane_test_done[k]),
       .rec_request(lane_rec_request[k]),

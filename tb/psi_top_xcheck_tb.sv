@@ -5,7 +5,7 @@ module psi_top_xcheck_tb;
 
   import psi_pkg::*;
 
-  localparam int RESET_CYCLES = 8;
+  localparam int RESET_CYCLES = 14;
   localparam int LISTED = 5;
 
   logic clk;
@@ -162,7 +162,7 @@ module psi_top_xcheck_tb;
     reads = 0;
     writes = 0;
 
-    // Both resets are held for their minimum length, eight core cycles
+    // Both resets are held for their minimum length, 14 core cycles
     // (four control cycles for s_axi_aresetn), and released together.
     repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);

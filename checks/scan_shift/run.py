@@ -26,7 +26,7 @@ def package_value(name):
     text = (ROOT / "rtl" / "psi_pkg.sv").read_text()
     values = {}
     for key, expression in re.findall(r"localparam int (\w+) = ([^;]+);", text):
-        values[key] = eval(expression, {"__builtins__": {}}, dict(values)) if "$" not in expression else None
+        values[key] = eval(expression.replace("/", "//"), {"__builtins__": {}}, dict(values)) if "$" not in expression else None
     return values[name]
 
 

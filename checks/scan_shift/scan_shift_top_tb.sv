@@ -1,6 +1,6 @@
 // Scan shift of psi_top's netlist with the lanes' netlist
 module scan_shift_top_tb #(
-  parameter int CHAINS = 69
+  parameter int CHAINS = 72
 );
 
   logic clk;

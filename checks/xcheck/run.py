@@ -87,7 +87,7 @@ def main():
     verdict = verdicts[0].split(" ", 2)
     if verdict[1] != "PASS":
         fail(source, f"{verdict[2]}; {figures}")
-    print(f"xcheck {source} PASS: {verdict[2]}, both resets held 8 core cycles; {figures}")
+    print(f"xcheck {source} PASS: {verdict[2]}, both resets held 14 core cycles; {figures}")
 
 
 if __name__ == "__main__":

@@ -4,13 +4,14 @@ ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/top
 RTL := $(ROOT)/rtl
 CELLS := $(ROOT)/tb/cells/ICGx2_ASAP7_75t_L.sv
-BENCHES := tb_ray_intake tb_particle_intake tb_hit_collect tb_axil tb_clocking
+BENCHES := tb_ray_intake tb_particle_intake tb_load_bus tb_hit_collect tb_axil tb_clocking
 
 VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style
 COMMON := $(RTL)/psi_pkg.sv $(RTL)/psi_clock_gate.sv $(CELLS)
 
 tb_ray_intake_SOURCES := $(RTL)/psi_ray_intake.sv
 tb_particle_intake_SOURCES := $(RTL)/psi_particle_intake.sv
+tb_load_bus_SOURCES := $(RTL)/psi_load_bus.sv
 tb_hit_collect_SOURCES := $(RTL)/psi_hit_collect.sv
 tb_axil_SOURCES := $(RTL)/psi_axil.sv
 tb_clocking_SOURCES := $(RTL)/psi_sync.sv $(RTL)/psi_reset_pipe.sv $(RTL)/psi_clock_div.sv $(RTL)/psi_status.sv $(RTL)/psi_axil.sv
