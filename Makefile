@@ -16,6 +16,7 @@ include flow/top.mk
 include checks/checks_timing.mk
 include checks/checks_sim.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 # layout pictures for the README, made from each level's latest placed database
 PICTURE_LEVELS ?= psi_lane psi_top

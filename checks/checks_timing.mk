@@ -110,3 +110,28 @@ $(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%: $(call flat_flops,SS)
 	    LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF) \
 	    LANE_LEVEL_REPORT=$(FLAT_LANE_LEVEL_REPORT) TOP_LEVEL_REPORT=$(FLAT_TOP_LEVEL_REPORT) \
 	    sta -no_init -exit checks/timing/flat_timing.tcl)
+
+# register file share and read paths into the units, for every lane of the top
+# The share comes from the lane's own routed database, the read paths from
+# flat timing at SS in functional mode. Each level's functional SDC is read
+# for timing and its shift SDC for the exceptions it names, and scan.sdc is
+# sourced by both. The kit's own flip-flop views serve, since their clock
+# gate condition only matters with scan_en at 1.
+REGFILE_LANE_DB ?= $(LANE_BUILD)/6_final.odb
+REGFILE_LANE_SDC ?= constraints/psi_lane/func.sdc constraints/psi_lane/shift.sdc
+REGFILE_TOP_SDC ?= constraints/psi_top/func.sdc constraints/psi_top/shift.sdc
+
+# The lane's session writes its figures even when it fails, and the flat
+# session runs all the same, so that every row is seen.
+.PHONY: regfile-report
+regfile-report:
+	@rm -f $(TIMING_CHECKS)/regfile_lane.txt $(TIMING_CHECKS)/regfile_report.tsv; \
+	( $(call timing_check,regfile_report_lane,env $(LANE_KIT_ENV) NUM_CORES=$(TIMING_THREADS) REGFILE_LEVEL=lane \
+	    CHECK_DB=$(REGFILE_LANE_DB) REGFILE_SDC="$(REGFILE_LANE_SDC)" REGFILE_LANE_RESULTS=$(TIMING_CHECKS)/regfile_lane.txt \
+	    $(TIMING_OPENROAD) checks/timing/regfile_report.tcl) ); lane=$$?; \
+	( $(call timing_check,regfile_report,env NUM_CORES=$(TIMING_THREADS) REGFILE_LEVEL=top \
+	    FLAT_LIBERTY="$(call kit_liberty,SS,$(TOP_BUILD))" REGFILE_SDC="$(REGFILE_TOP_SDC)" \
+	    TOP_NETLIST=$(TOP_BUILD)/6_final.v TOP_SPEF=$(TOP_BUILD)/6_final.spef TOP_STAMP=$(TOP_BUILD)/6_final.hash \
+	    LANE_NETLIST=$(LANE_BUILD)/6_final.v LANE_SPEF=$(LANE_BUILD)/6_final.spef LANE_STAMP=$(LANE_BUILD)/6_final.hash \
+	    REGFILE_LANE_RESULTS=$(TIMING_CHECKS)/regfile_lane.txt REGFILE_TABLE=$(TIMING_CHECKS)/regfile_report.tsv \
+	    sta -no_init -exit checks/timing/regfile_report.tcl) ) && exit $$lane
