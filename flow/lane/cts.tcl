@@ -16,6 +16,32 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -balance_levels \
     -repair_clock_nets
+
+# clock entry buffer
+# The tree builder hangs its root buffer and the delay buffers of the gated
+# branches from the clk pin itself, so in the top the wire to each lane ends
+# in several branches and no common path credit reaches the lane's paths.
+# One buffer at the pin gives every lane path a common point at the pin.
+set clock_pin [[ord::get_db_block] findBTerm clk]
+set clock_loads [llength [[$clock_pin getNet] getITerms]]
+if {$clock_loads > 1} {
+  set pin_box [$clock_pin getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [[ord::get_db_block] getCoreArea]
+  set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set entry_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+  if {[$pin_box yMin] <= [$core yMin]} {
+    set entry_y [expr {[$core yMin] / double($dbu) + 1.0}]
+  } elseif {[$pin_box yMax] >= [$core yMax]} {
+    set entry_y [expr {[$core yMax] / double($dbu) - 1.0}]
+  }
+  insert_buffer -buffer_cell $::env(CLOCK_ROOT_BUFFER) -net [[$clock_pin getNet] getName] \
+      -location [list $entry_x $entry_y] -buffer_name clock_entry -net_name clock_entry
+  utl::info FLW 120 "clock entry buffer at ($entry_x, $entry_y) for $clock_loads loads of clk"
+}
+if {[llength [[[[ord::get_db_block] findBTerm clk] getNet] getITerms]] != 1} {
+  utl::error FLW 121 "clk drives more than the clock entry buffer"
+}
 join_unit_groups
 detailed_placement
 
