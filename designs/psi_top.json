@@ -59,15 +59,14 @@
       "+test=smoke,special,products",
       "+test=workload",
       "+test=random",
-      "+test=errors",
-      "+test=backpressure",
-      "+test=registers",
-      "+test=reset_core,reset_control",
+      "+test=errors,backpressure,registers",
+      "+test=review,tag_reuse",
+      "+test=reset_core,reset_control,reset_release",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
-      "+test=review",
-      "+test=tag_reuse",
-      "+test=reset_release"
+      "+test=reset_in_flight",
+      "+test=spine_grants,stale_beat,outer_workload",
+      "+test=record_rate +record_rate_min=0.1711"
     ]
   },
   "flow": {

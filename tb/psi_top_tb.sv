@@ -228,6 +228,9 @@ module psi_top_tb;
   // The control reset goes through a two-flop synchronizer and a hold of four more core
   // edges, all on the core clock, and the slave samples the result at control edges.
   localparam int CONTROL_HOLD = 4;
+
+  // minimum rst_n length, alone or with s_axi_aresetn
+  localparam int CORE_RESET_CYCLES = 14;
   bit [1:0] control_sync = 2'b11;
   int control_sync_known = 0;
   int control_hold = 0;
@@ -280,6 +283,10 @@ module psi_top_tb;
   int expected_total = 0;
   int expected_matched = 0;
   int beat_stalls [3] = '{default: 0};
+
+  // first beat of a watched tag's record taken at the hit port
+  int record_watch_tag = -1;
+  longint record_watch_cycle = -1;
 
   // AXI4-Lite model
   bit aw_pending = 1'b0;
@@ -606,6 +613,8 @@ module psi_top_tb;
   endfunction
 
   function automatic void note_beat(longint edge_cycle);
+    if (beat_index == 0 && record_watch_cycle < 0 && int'(hit_data[15:0]) == record_watch_tag)
+      record_watch_cycle = cycle;
     record_assembly[beat_index * 128 +: 128] = hit_data;
     if (beat_index < 2) begin
       beat_index = beat_index + 1;
@@ -1488,7 +1497,7 @@ module psi_top_tb;
   task automatic start_block();
     s_axi_aresetn = 1'b0;
     rst_n = 1'b0;
-    wait_cycles(10);
+    wait_cycles(CORE_RESET_CYCLES);
     rst_n = 1'b1;
     s_axi_aresetn = 1'b1;
     wait_ports_open();
@@ -1601,6 +1610,24 @@ module psi_top_tb;
     sampler_running = 1'b0;
   endtask
 
+  // window: whole periods, after every context is filled, before window_end
+  function automatic bit rate_window(string name, longint window_end, output int first, output int final_sample);
+    first = -1;
+    final_sample = -1;
+    for (int index = 0; index < sample_count; index++) begin
+      if (first < 0 && fill_edge >= 0 && sample_rise[index] - 1 >= fill_edge + 4 * PERIOD_CYCLES)
+        first = index;
+      if (sample_rise[index] - 1 < window_end)
+        final_sample = index;
+    end
+    if (first < 0 || final_sample <= first) begin
+      fail($sformatf("%s: no throughput window (contexts filled at %0d, first last particle at %0d)",
+                     name, fill_edge, first_last_edge));
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   task automatic test_throughput(string name, string prefix, bit exact, longint limit);
     int first;
     int final_sample;
@@ -1625,21 +1652,9 @@ module psi_top_tb;
       @(drive_point);
     check_registers(name, 1'b1);
 
-    // window: whole periods, after every context is filled, before the first last particle
     window_end = exact ? first_last_edge : last_particle_edge;
-    first = -1;
-    final_sample = -1;
-    for (int index = 0; index < sample_count; index++) begin
-      if (first < 0 && fill_edge >= 0 && sample_rise[index] - 1 >= fill_edge + 4 * PERIOD_CYCLES)
-        first = index;
-      if (sample_rise[index] - 1 < window_end)
-        final_sample = index;
-    end
-    if (first < 0 || final_sample <= first) begin
-      fail($sformatf("%s: no throughput window (contexts filled at %0d, first last particle at %0d)",
-                     name, fill_edge, first_last_edge));
+    if (!rate_window(name, window_end, first, final_sample))
       return;
-    end
     window = sample_rise[final_sample] - sample_rise[first];
     tests = longint'(sample_value[final_sample] - sample_value[first]);
     if (window % PERIOD_CYCLES != 0)
@@ -2026,7 +2041,7 @@ module psi_top_tb;
       end
     join_none
     wait_cycles(2);
-    reset_core(8);
+    reset_core(CORE_RESET_CYCLES);
     @(drive_point);
 
     // first cycle after the reset
@@ -2061,7 +2076,7 @@ module psi_top_tb;
         begin
           wait_until_cycle(write_edge + offset - 1);
           rst_n = 1'b0;
-          wait_cycles(8);
+          wait_cycles(CORE_RESET_CYCLES);
           rst_n = 1'b1;
         end
       join
@@ -2208,7 +2223,7 @@ module psi_top_tb;
     @(drive_point);
     rst_n = 1'b0;
     s_axi_aresetn = 1'b0;
-    wait_cycles(10);
+    wait_cycles(CORE_RESET_CYCLES);
     if (gap > 0) begin
       s_axi_aresetn = 1'b1;
       fork
@@ -2292,7 +2307,7 @@ module psi_top_tb;
     if (late)
       @(drive_point);
     rst_n = 1'b0;
-    wait_cycles(8);
+    wait_cycles(CORE_RESET_CYCLES);
     rst_n = 1'b1;
     transfers_after_reset(ADDRESS_STATUS, 32'h3, data, handshake, label);
     if (handshake > release_edge + 2)
@@ -2358,7 +2373,7 @@ module psi_top_tb;
     s_axi_bready = 1'b0;
     s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b0;
-    reset_both(8);
+    reset_both(CORE_RESET_CYCLES);
     wait_ports_open();
     start_random_traffic(12, 16);
     traffic_finish(4000, "traffic after the first reset");
@@ -2374,21 +2389,25 @@ module psi_top_tb;
       wait_cycles(50 + random_below(250));
       if (order == 0) begin
         note("core reset alone");
-        reset_core(8);
+        reset_core(CORE_RESET_CYCLES);
       end else if (order == 1) begin
         note("control reset alone");
         reset_control(4);
       end else begin
         note("both resets");
         control_step();
-        reset_both(8);
+        reset_both(CORE_RESET_CYCLES);
       end
+
+      // The lost traffic stops before the ports open again, or a ray of it may take a context
+      // that nothing closes while the poller finishes its last transfer.
+      if (order != 1)
+        traffic_abort();
       poll_stop();
       if (order == 1) begin
         read_value(ADDRESS_STATUS, status);
         traffic_finish(8000, "traffic through the control reset");
       end else begin
-        traffic_abort();
         start_random_traffic(12, 500);
         read_value(ADDRESS_STATUS, status);
         traffic_finish(4000, "traffic after the reset");
@@ -2438,7 +2457,7 @@ module psi_top_tb;
     longint new_ray_edge;
 
     // Ray A takes context 0 and closes. Three other rays finish first, so their records fill
-    // both record buffers behind the held hit port and A's record waits in its lane.
+    // the record buffers behind the held hit port and A's record waits in its lane.
     generator_clear();
     hit_hold = 1'b1;
     generator_ray(REUSED_TAG, 0, -1);
@@ -2663,6 +2682,367 @@ module psi_top_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // lane ports
+
+  localparam int COLUMNS = LANES / 2;
+
+`ifdef LANE_PROBES
+  `include "psi_top_lane_probes.svh"
+`else
+  // Sign-off's bench checks at the top's ports only, so the lane-port probes do nothing here.
+  function automatic void probe_grants_clear(); endfunction
+  function automatic void probe_spine_grants_start(); endfunction
+  function automatic void probe_grant_round(int outer, int inner); endfunction
+  function automatic void probe_every_lane(); endfunction
+  function automatic void probe_spine_grants_end(); endfunction
+  function automatic void probe_stale_arm(int earlier, int later, bit together, bit ones); endfunction
+  function automatic void probe_stale_held(int lane); endfunction
+  function automatic void probe_stale_clear(int earlier, int later); endfunction
+  function automatic void probe_in_flight_reference(longint traffic_edge, longint record_offset); endfunction
+  function automatic void probe_in_flight_reset(longint traffic_edge, longint hold_edge); endfunction
+  function automatic void probe_in_flight_end(int resets); endfunction
+  function automatic void probe_done_clear(); endfunction
+  function automatic void probe_outermost_tests(string label, longint window_start, longint window); endfunction
+`endif
+
+  //--------------------------------------------------------------------------
+  // DR-19: an outer lane's grant and an inner lane's three cycles later
+
+  // Lane before_outer's record goes first, so the round robin starts at the outer lane when
+  // both lanes' records finish in one cycle. The outer lane's particle goes first, and its load
+  // takes one cycle more, so both reach their lanes together.
+  task automatic grant_round(int outer, int inner, int first_tag);
+    int before_outer;
+    before_outer = (outer + LANES - 1) % LANES;
+    start_block();
+    generator_clear();
+    for (int lane = 0; lane < LANES; lane++)
+      generator_ray(first_tag + lane, 0, -1);
+    generator_particle(first_tag + before_outer, 0, 1, 3, 1'b1, 1'b0);
+    for (int round = 0; round < 5; round++) begin
+      generator_particle(first_tag + outer, round - 2, 1, 4 + round, round == 4, 1'b0);
+      generator_particle(first_tag + inner, 1, round - 2, 9 - round, round == 4, 1'b0);
+    end
+    traffic_prepare();
+    @(drive_point);
+    for (int index = 0; index <= LANES; index++)
+      send_event(index);
+    wait_records(1, 400, $sformatf("record of lane %0d", before_outer));
+    probe_grants_clear();
+    for (int index = LANES + 1; index < event_total; index++)
+      send_event(index);
+    wait_records(3, 600, $sformatf("records of lanes %0d and %0d", outer, inner));
+    probe_grant_round(outer, inner);
+  endtask
+
+  task automatic test_spine_grants();
+    int outer [8] = '{0, 1, 6, 7, 8, 9, 14, 15};
+    int inner [8] = '{2, 2, 10, 12, 13, 10, 4, 3};
+
+    probe_spine_grants_start();
+    for (int round = 0; round < 8; round++)
+      grant_round(outer[round], inner[round], 32 * round);
+
+    // every lane finishing records at once, with hit_ready always high and then at random
+    for (int hold = 0; hold < 2; hold++) begin
+      start_block();
+      probe_grants_clear();
+      generator_clear();
+      for (int context_index = 0; context_index < CONTEXTS; context_index++)
+        generator_ray(300 + 40 * hold + context_index, 0, -1);
+      for (int round = 0; round < 3; round++)
+        for (int context_index = 0; context_index < CONTEXTS; context_index++)
+          generator_particle(300 + 40 * hold + context_index, random_below(9) - 4, random_below(9) - 4,
+                             2 + random_below(20), round == 2, 1'b0);
+      hit_ready_percent = hold ? 60 : 100;
+      run_generated(4000, "records of every lane");
+      probe_every_lane();
+    end
+    hit_ready_percent = 100;
+
+    probe_spine_grants_end();
+    check_registers("spine grants", 1'b0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // DR-21: records of two lanes in turn, with a stale beat on the earlier lane's port
+
+  // Lane earlier's record leaves first, and with the probes its last beat stays on its port
+  // while lane later's record passes. Both records are full, so every beat carries data.
+  task automatic stale_pair(int earlier, int later, bit together, bit ones, int first_tag);
+    int records;
+    generator_clear();
+    for (int lane = 0; lane < LANES; lane++)
+      generator_ray(first_tag + lane, 0, -1);
+    for (int round = 0; round < 5; round++)
+      generator_particle(first_tag + earlier, round - 2, 2 - round, 3 + round, round == 4, 1'b0);
+    for (int round = 0; round < 5; round++)
+      generator_particle(first_tag + later, 1 - round, round - 1, 12 - round, round == 4, 1'b0);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lane != earlier && lane != later)
+        generator_particle(first_tag + lane, 0, 0, 1, 1'b1, 1'b1);
+    traffic_prepare();
+    records = expected_matched;
+    probe_stale_arm(earlier, later, together, ones);
+    @(drive_point);
+    for (int index = 0; index < LANES; index++)
+      send_event(index);
+    if (together) begin
+      for (int round = 0; round < 5; round++) begin
+        send_event(LANES + round);
+        send_event(LANES + 5 + round);
+      end
+    end else begin
+      for (int index = LANES; index < LANES + 5; index++)
+        send_event(index);
+      wait_records(records + 1, 600, $sformatf("record of lane %0d", earlier));
+      wait_cycles(2);
+      probe_stale_held(earlier);
+      for (int index = LANES + 5; index < LANES + 10; index++)
+        send_event(index);
+    end
+    wait_records(records + 2, 600, $sformatf("records of lanes %0d and %0d", earlier, later));
+    if (together)
+      note($sformatf("lanes %0d and %0d together, %0d records matched", earlier, later, expected_matched));
+    else
+      note($sformatf("lane %0d's record after lane %0d's, %0d records matched", later, earlier, expected_matched));
+    probe_stale_clear(earlier, later);
+    wait_cycles(2);
+
+    // the other contexts closed by null particles
+    for (int index = LANES + 10; index < event_total; index++)
+      send_event(index);
+    wait_records(records + LANES, 600, "records of the null particles");
+  endtask
+
+  task automatic test_stale_beat();
+    int earlier [5] = '{1, 6, 3, 12, 8};
+    int later [5] = '{9, 5, 0, 10, 13};
+    for (int pair = 0; pair < 5; pair++) begin
+      start_block();
+      stale_pair(earlier[pair], later[pair], 1'b0, 1'b0, 100 + 20 * pair);
+    end
+    start_block();
+    stale_pair(2, 7, 1'b1, 1'b0, 200);
+    start_block();
+    stale_pair(14, 11, 1'b0, 1'b1, 220);
+    start_block();
+    stale_pair(4, 15, 1'b1, 1'b1, 240);
+    check_registers("stale beat", 1'b0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // DR-22: a core reset of the minimum length with an outer lane's record in flight
+
+  // Lanes 0 and 7 are the outermost of the west and east side.
+  task automatic in_flight_traffic(int first_tag);
+    generator_clear();
+    for (int lane = 0; lane < COLUMNS; lane++)
+      generator_ray(first_tag + lane, 0, -1);
+    for (int round = 0; round < 5; round++) begin
+      generator_particle(first_tag, round - 2, 1, 4 + round, round == 4, 1'b0);
+      generator_particle(first_tag + COLUMNS - 1, 2, round - 2, 10 - round, round == 4, 1'b0);
+    end
+    record_watch_tag = first_tag;
+    record_watch_cycle = -1;
+    traffic_start();
+  endtask
+
+  task automatic test_reset_in_flight();
+    longint traffic_edge;
+    longint record_offset;
+    longint record_cycle;
+    longint hold_edge;
+    int records;
+    int resets;
+    int tag;
+
+    // lane 0's first beat at the hit port, from a run without a reset
+    traffic_edge = cycle + 1;
+    probe_grants_clear();
+    in_flight_traffic(500);
+    traffic_finish(1000, "in-flight traffic without a reset");
+    if (record_watch_cycle < 0) begin
+      fail("reset in flight: lane 0's record never reached the hit port");
+      return;
+    end
+    record_offset = record_watch_cycle - traffic_edge;
+    probe_in_flight_reference(traffic_edge, record_offset);
+
+    // The resets take hold from 16 edges to one edge before lane 0's first beat would be taken
+    // at the hit port. That span covers the record's way from the lane to a record buffer, and
+    // the probe build counts the resets that took hold on it.
+    resets = 0;
+    for (int lead = 16; lead >= 1; lead--) begin
+      start_block();
+      resets = resets + 1;
+      tag = 500 + 8 * resets;
+      traffic_edge = cycle + 1;
+      record_cycle = traffic_edge + record_offset;
+      probe_grants_clear();
+      in_flight_traffic(tag);
+      wait_until_cycle(record_cycle - lead - 4);
+      rst_n = 1'b0;
+      wait_cycles(CORE_RESET_CYCLES);
+      rst_n = 1'b1;
+      traffic_abort();
+      hold_edge = reset_low_edge + 4;
+      if (record_watch_cycle >= 0)
+        fail($sformatf("reset in flight: lane 0's record reached the hit port before a reset %0d edges ahead of it",
+                       record_cycle + 1 - hold_edge));
+      probe_in_flight_reset(traffic_edge, hold_edge);
+      wait_ports_open();
+
+      records = records_received;
+      generator_clear();
+      generator_random(10, 2, 5, 640 + 10 * resets, CONTEXTS);
+      traffic_start();
+      while (records_received == records && cycle < release_edge + 1000)
+        @(drive_point);
+      if (records_received == records)
+        fail("reset in flight: no record after the reset");
+      else
+        note($sformatf("reset taking hold %0d edges before lane 0's first beat was due at the hit port, first record after it of tag %04h",
+                       record_cycle + 1 - hold_edge, record_assembly[15:0]));
+      traffic_finish(3000, "traffic after a reset with a record in flight");
+    end
+    probe_in_flight_end(resets);
+    check_registers("reset in flight", 1'b0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // DR-23: full rate with the outermost lanes busy
+
+  // Traversal's full-rate order on every context, the rotation starting at ray first_ray. The
+  // outermost lanes' loads and credits take the longest way along the spine, and the block
+  // must still finish LANES tests in every period of the window.
+  task automatic rotation_workload(int first_ray, int first_tag, int rounds);
+    int first;
+    int final_sample;
+    longint window;
+    longint tests;
+    string label;
+
+    label = $sformatf("outer workload from ray %0d", first_ray);
+    generator_clear();
+    for (int ray = 0; ray < CONTEXTS; ray++)
+      generator_ray(first_tag + ray, 0, -1);
+    for (int round = 0; round < rounds; round++)
+      for (int step = 0; step < CONTEXTS; step++)
+        generator_particle(first_tag + (first_ray + step) % CONTEXTS, random_below(11) - 5, random_below(9) - 4,
+                           1 + random_below(30), round == rounds - 1, 1'b0);
+    fill_edge = -1;
+    first_last_edge = -1;
+    probe_done_clear();
+    sampling = 1'b1;
+    sample_count = 0;
+    fork
+      sample_loop();
+    join_none
+    traffic_start();
+    traffic_finish(8000, label);
+    sampling = 1'b0;
+    while (sampler_running)
+      @(drive_point);
+    if (!rate_window(label, first_last_edge, first, final_sample))
+      return;
+    window = sample_rise[final_sample] - sample_rise[first];
+    tests = longint'(sample_value[final_sample] - sample_value[first]);
+    $display("outer_workload: from ray %0d, %0d tests in %0d cycles from cycle %0d, %0.3f tests per kcycle, %0.3f cycles per lane test",
+             first_ray, tests, window, sample_rise[first], 1000.0 * real'(tests) / real'(window),
+             real'(window) * real'(LANES) / real'(tests));
+    if (window % PERIOD_CYCLES != 0)
+      fail($sformatf("%s: window of %0d cycles is not whole periods", label, window));
+    if (tests * PERIOD_CYCLES != window * LANES)
+      fail($sformatf("%s: %0d tests in %0d cycles, a correct block does %0d", label, tests, window,
+                     window * LANES / PERIOD_CYCLES));
+    probe_outermost_tests(label, sample_rise[first] - 1, window);
+  endtask
+
+  task automatic test_outer_workload();
+    rotation_workload(0, 0, 16);
+    start_block();
+    rotation_workload(COLUMNS - 1, 100, 16);
+    check_registers("outer workload", 1'b0);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // record rate at the hit port
+
+  localparam int RATE_STEADY_SKIP = 8;
+
+  // every context finished and held behind a low hit_ready
+  task automatic fill_finished_records(int first_tag, string label);
+    logic [31:0] tests;
+    longint deadline;
+    generator_clear();
+    hit_hold = 1'b1;
+    hit_open_first = 64'sd1 << 40;
+    hit_open_last = 64'sd1 << 40;
+    for (int context_index = 0; context_index < CONTEXTS; context_index++)
+      generator_ray(first_tag + context_index, 0, -1);
+    for (int round = 0; round < 3; round++)
+      for (int context_index = 0; context_index < CONTEXTS; context_index++)
+        if (round <= context_index % 3)
+          generator_particle(first_tag + context_index, random_below(11) - 5, random_below(9) - 4,
+                             2 + random_below(20), round == context_index % 3, 1'b0);
+    traffic_start();
+
+    deadline = cycle + 2000;
+    while (cycle < deadline && particle_cursor < particle_total)
+      @(drive_point);
+    do
+      read_value(ADDRESS_TEST_COUNT, tests);
+    while (cycle < deadline && tests != 32'(particle_total));
+    if (tests != 32'(particle_total))
+      fail($sformatf("%s: TEST_COUNT read %0d of %0d tests after %0d cycles", label, tests, particle_total, 2000));
+    wait_cycles(PERIOD_CYCLES);
+    if (records_received != 0)
+      fail($sformatf("%s: %0d records left while hit_ready was low", label, records_received));
+  endtask
+
+  task automatic test_record_rate();
+    real rate_min;
+    real rate;
+    real steady_rate;
+    longint window_first;
+    longint window;
+    longint steady_window;
+
+    rate_min = 0.0;
+    void'($value$plusargs("record_rate_min=%f", rate_min));
+    fill_finished_records(800, "record rate");
+
+    // The window runs from the first cycle with hit_ready high to the last third beat, and
+    // every record is finished before it, so at least one waits throughout.
+    clear_logs();
+    log_enable = 1'b1;
+    window_first = cycle + 2;
+    hit_open_first = window_first;
+    wait_records(expected_total, 2000, "record rate");
+    log_enable = 1'b0;
+    hit_hold = 1'b0;
+    traffic_abort();
+    if (expected_matched != expected_total || log_record_count != expected_total) begin
+      fail($sformatf("record rate: %0d of %0d records matched, %0d logged", expected_matched, expected_total,
+                     log_record_count));
+      return;
+    end
+
+    window = log_record[expected_total - 1] - window_first;
+    rate = real'(expected_total) / real'(window);
+    steady_window = log_record[expected_total - 1] - log_record[RATE_STEADY_SKIP - 1];
+    steady_rate = real'(expected_total - RATE_STEADY_SKIP) / real'(steady_window);
+    $display("record_rate: %0d records in %0d cycles, %0.4f records/cycle", expected_total, window, rate);
+    $display("record_rate steady: %0d records in %0d cycles after the first %0d, %0.4f records/cycle",
+             expected_total - RATE_STEADY_SKIP, steady_window, RATE_STEADY_SKIP, steady_rate);
+    if (rate < rate_min)
+      fail($sformatf("record rate %0.4f records/cycle is below the floor of %0.4f", rate, rate_min));
+    wait_cycles(40);
+    check_registers("record rate", 1'b0);
+  endtask
+
+  //--------------------------------------------------------------------------
   // run
 
   initial begin
@@ -2719,6 +3099,11 @@ module psi_top_tb;
       "tag_reuse": fork test_tag_reuse(); join
       "reset_release": fork test_reset_release(); join
       "products": fork test_products(); join
+      "record_rate": fork test_record_rate(); join
+      "spine_grants": fork test_spine_grants(); join
+      "stale_beat": fork test_stale_beat(); join
+      "reset_in_flight": fork test_reset_in_flight(); join
+      "outer_workload": fork test_outer_workload(); join
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
