@@ -539,6 +539,9 @@ and ``hit_ready`` is high. The testbench's record_rate run measures it with
 every lane holding finished records. Its floor is the frozen design's figure
 from the same run, 32 records in 187 cycles or 0.1711 records per cycle
 (0.1667 after the first eight records), measured on the RTL of RTL freeze.
+With three buffers and ``hit_ready`` high, the same run must also see three
+records complete in every 14 cycles once the first eight records have left
+(0.2143 records per cycle), which is the revised design's own rate.
 
 Beat 0 of the lane port carries the ray slot in bit 19, which the collection
 register passes to the buffer's slot and clears in the record. A lane's
