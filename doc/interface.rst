@@ -102,7 +102,7 @@ centred on ``clk`` at the middle of the die.
    ================= ============================================================== =====
    above column c    ``scan_in[4c:4c+3]``, ``scan_in[4c+32:4c+35]``,                16
                      ``scan_out[4c:4c+3]``, ``scan_out[4c+32:4c+35]``
-   middle            ``scan_in[64:71]``, ``scan_en``, ``s_axi_aw*``, ``s_axi_w*``,  116
+   middle            ``scan_in[64:71]``, ``scan_en``, ``s_axi_aw*``, ``s_axi_w*``,  119
                      ``s_axi_b*``, ``rst_n``, ``clk``, ``ctl_phase``,
                      ``s_axi_aresetn``, ``s_axi_ar*``, ``s_axi_r*``,
                      ``scan_out[64:71]``
