@@ -43,7 +43,34 @@ elapsed "parasitics"
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set clock_tree_built 1
 }
+# The top's port budgets count from the mean clock arrival at the top's own
+# registers, as in the top's sign-off, where the lanes are blocks. Flat, the
+# lanes' 64,000 registers would move that mean, so their clock pins are left
+# out of it each time the SDC sources the arrival procedures.
+proc top_registers_only {args} {
+    if {[info commands ::clock_arrival::latencies] eq ""} return
+    if {[string match "*flat: top registers*" [info body ::clock_arrival::latencies]]} return
+    if {[info commands ::clock_arrival::all_latencies] ne ""} {
+        rename ::clock_arrival::all_latencies {}
+    }
+    rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+    proc ::clock_arrival::latencies {{skip {}}} {
+        # flat: top registers
+        set found {}
+        dict for {clock pins} [all_latencies $skip] {
+            dict for {pin corners} $pins {
+                if {![string match "gen_lane*" [sta::get_full_name $pin]]} { dict set found $clock $pin $corners }
+            }
+        }
+        return $found
+    }
+}
+trace add execution source leave top_registers_only
 read_sdc constraints/psi_top/$mode.sdc
+trace remove execution source leave top_registers_only
+if {[info commands ::clock_arrival::all_latencies] eq ""} {
+    verdict reference 0 "the top's SDC sourced no clock arrival procedures"
+}
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 } else {
