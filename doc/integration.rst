@@ -391,7 +391,10 @@ The block comes with the GDS, LEF, Liberty at SS, TT and FF, Verilog
 netlists and SPEF of both levels, and their constraints for ``func`` and
 ``shift``, with a manifest that names the commit and run of each file.
 ``make handoff`` builds them from one build's final databases. The top's GDS
-has the lane's layout merged in.
+has the lane's layout merged in. The constraints are written back by OpenROAD
+from the final database at SS, so each port budget names the register nearest
+the mean clock arrival as its reference pin and no other file is needed to
+read them.
 
 Sign-off status
 ---------------

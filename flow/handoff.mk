@@ -60,10 +60,46 @@ $(HANDOFF)/psi_top_%.lib: $(HANDOFF_WORK)/psi_top_views.hash | $(HANDOFF_UNPACKE
 
 $(HANDOFF)/psi_top.lef: $(HANDOFF)/psi_top_typical.lib
 
+# constraints resolved at SS, one session at a time
+# The committed SDC needs the sign-off tool's library to place the port
+# budgets against a register of the routed tree, so the hand-off has the
+# constraints as a session on the final database writes them back.
+HANDOFF_MODES := func shift
+HANDOFF_SDC_THREADS ?= 2
+HANDOFF_SDC := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc))
+handoff_lane_liberty = $(if $(filter psi_top,$(1)),$(LANE_BUILD)/psi_lane_slow.lib)
+
+handoff_sdc_env = \
+    $(if $(filter psi_lane,$(1)),$(LANE_KIT_ENV),$(TOP_KIT_ENV)) \
+    NUM_CORES=$(HANDOFF_SDC_THREADS) \
+    SLOW_LIBERTY="$(call kit_liberty,SS,$(HANDOFF_WORK)) $(call handoff_lane_liberty,$(1))"
+
+define handoff_sdc
+$(HANDOFF_WORK)/$(1)_$(2)_sdc.hash: FORCE
+	@flow/common/stamp.sh $$@ '$$(call handoff_sdc_env,$(1))' \
+	    $(call handoff_build,$(1))/6_final.odb $(call handoff_build,$(1))/6_final.spef $(call handoff_lane_liberty,$(1)) \
+	    $(wildcard constraints/$(1)/*.sdc) /opt/signoff/sdc.tcl flow/handoff/sdc.tcl flow/common/checkpoint.tcl 2> /dev/null
+
+$(HANDOFF)/$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)_$(2)_sdc.hash | $(call kit_logic_liberty,SS,$(HANDOFF_WORK),$(FLAVOURS))
+	@mkdir -p $(HANDOFF_WORK)/logs
+	@if [ -f $(call handoff_build,$(1))/6_final.odb ]; then \
+	  echo "$(1): $(2) constraints resolved at SS"; \
+	  env $$(call handoff_sdc_env,$(1)) HANDOFF_SDC=constraints/$(1)/$(2).sdc HANDOFF_RESOLVED=$$@ \
+	    openroad -exit -no_init -threads $(HANDOFF_SDC_THREADS) -log $(HANDOFF_WORK)/logs/$(1)_$(2)_sdc.log flow/handoff/sdc.tcl > /dev/null \
+	    || { tail -n 20 $(HANDOFF_WORK)/logs/$(1)_$(2)_sdc.log; exit 1; }; \
+	else echo "$(1): no final database, so no $(2) constraints"; rm -f $$@; fi
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+
+# Each session waits for the one before it under make -j.
+handoff_serial = $(if $(word 2,$(1)),$(eval $(word 2,$(1)): | $(word 1,$(1)))$(call handoff_serial,$(wordlist 2,$(words $(1)),$(1))))
+$(call handoff_serial,$(HANDOFF_SDC))
+
 # copies, runs and manifest
-HANDOFF_MADE := $(HANDOFF_NETLISTS) $(if $(filter psi_top,$(HANDOFF_LEVELS)),$(HANDOFF_TOP_VIEWS))
+HANDOFF_MADE := $(HANDOFF_NETLISTS) $(if $(filter psi_top,$(HANDOFF_LEVELS)),$(HANDOFF_TOP_VIEWS)) $(HANDOFF_SDC)
 
 .PHONY: handoff
 handoff: $(HANDOFF_MADE)
 	$(PYTHON_EXE) flow/handoff/handoff.py --levels "$(HANDOFF_LEVELS)" --handoff $(HANDOFF) \
-	    --lane-build $(LANE_BUILD) --top-build $(TOP_BUILD) --top-lane-views $(TOP_LANE_DIR)
+	    --lane-build $(LANE_BUILD) --top-build $(TOP_BUILD) --top-lane-views $(TOP_LANE_DIR) --modes "$(HANDOFF_MODES)"

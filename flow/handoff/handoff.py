@@ -9,11 +9,11 @@ import subprocess
 import sys
 
 CORNERS = ("slow", "typical", "fast")
-MODES = ("func", "shift", "scan")
+CONSTRAINTS = ("func", "shift", "scan")
 
 
-def views(level, build, lane_build, handoff):
-    """(file in the hand-off, source, files it is made from) for each view of a level.
+def views(level, build, lane_build, handoff, modes):
+    """(file in the hand-off, source, files it is made from, note) for each view of a level.
 
     A view the flow makes must be no older than what it is made from, as make
     would have it. Views made for the hand-off are remade by make when the
@@ -38,7 +38,37 @@ def views(level, build, lane_build, handoff):
     # The flow extracts once, with the kit's process corner, and reads the
     # one SPEF at every timing corner.
     found.append((f"{level}.spef", spef, [database]))
+    found = [(name, source, made_from, "") for name, source, made_from in found]
+
+    # constraints
+    lane_liberty = [f"{lane_build}/psi_lane_slow.lib"] if level == "psi_top" else []
+    for mode in modes:
+        found.append((f"{level}_{mode}.sdc", f"{handoff}/{level}_{mode}.sdc", [database, spef, *lane_liberty],
+                      "resolved on the final database at SS"))
+    for name in CONSTRAINTS:
+        note = f"as committed, which needs the sign-off tool's library, so read {level}_{name}.sdc instead"
+        if name not in modes:
+            note = "as committed, sourced by the modes' files"
+        found.append((f"source_constraints/{level}/{name}.sdc", f"constraints/{level}/{name}.sdc", [], note))
     return found
+
+
+def unresolved(path):
+    """Why a written SDC can't be read without the session that wrote it, if it can't."""
+    with open(path) as file:
+        commands = file.read().replace("\\\n", " ").splitlines()
+    reasons = []
+    if any(re.search(r"(?:^|[\[;])\s*source\s", command) for command in commands):
+        reasons.append("it sources a file")
+    if not any(re.match(r"\s*create_clock\s", command) for command in commands):
+        reasons.append("it creates no clock")
+    input_delays = [command for command in commands if re.match(r"\s*set_input_delay\s", command)]
+    loose = [command for command in input_delays if "-reference_pin" not in command]
+    if not input_delays:
+        reasons.append("it sets no input delay")
+    elif loose:
+        reasons.append(f"{len(loose)} of its {len(input_delays)} input delays have no reference pin")
+    return reasons
 
 
 def sha256(path):
@@ -72,6 +102,7 @@ def main():
     parser.add_argument("--lane-build", required=True)
     parser.add_argument("--top-build", required=True)
     parser.add_argument("--top-lane-views", required=True)
+    parser.add_argument("--modes", required=True)
     options = parser.parse_args()
 
     levels = options.levels.split()
@@ -112,10 +143,8 @@ def main():
     for level in levels:
         if level not in runs:
             continue
-        listed = views(level, builds[level], options.lane_build, handoff)
-        for mode in MODES:
-            listed.append((f"constraints/{level}/{mode}.sdc", f"constraints/{level}/{mode}.sdc", []))
-        for name, source, made_from in listed:
+        listed = views(level, builds[level], options.lane_build, handoff, options.modes.split())
+        for name, source, made_from, note in listed:
             if not os.path.isfile(source) or os.path.getsize(source) == 0:
                 problems.append(f"{level}: {name} is missing or empty ({source})")
                 continue
@@ -142,7 +171,10 @@ def main():
                 after = os.stat(source)
                 if (before.st_mtime, before.st_size) != (after.st_mtime, after.st_size):
                     problems.append(f"{level}: {source} changed while it was copied")
-            rows.append((name, os.path.getsize(destination), sha256(destination), level, runs[level], commit, tree))
+            if made_here and name.endswith(".sdc"):
+                for reason in unresolved(destination):
+                    problems.append(f"{level}: {name} is not resolved, since {reason}")
+            rows.append((name, os.path.getsize(destination), sha256(destination), level, runs[level], commit, tree, note))
 
     for problem in problems:
         print(f"FAIL {problem}")
@@ -150,7 +182,7 @@ def main():
         sys.exit(f"hand-off failed: {len(problems)} problem{'s' if len(problems) > 1 else ''}, no manifest written")
 
     with open(manifest, "w") as file:
-        print("file\tbytes\tsha256\tlevel\trun\tcommit\ttree", file=file)
+        print("file\tbytes\tsha256\tlevel\trun\tcommit\ttree\tnote", file=file)
         for row in rows:
             print("\t".join(str(field) for field in row), file=file)
     for level in levels:
