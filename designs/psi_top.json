@@ -66,7 +66,7 @@
       "+test=reset_random +seed=2",
       "+test=reset_in_flight",
       "+test=spine_grants,stale_beat,outer_workload",
-      "+test=record_rate +record_rate_min=0.1711"
+      "+test=record_rate +record_rate_min=0.1711 +record_rate_steady_min=0.2142"
     ]
   },
   "flow": {

@@ -3003,6 +3003,7 @@ module psi_top_tb;
 
   task automatic test_record_rate();
     real rate_min;
+    real steady_min;
     real rate;
     real steady_rate;
     longint window_first;
@@ -3011,6 +3012,8 @@ module psi_top_tb;
 
     rate_min = 0.0;
     void'($value$plusargs("record_rate_min=%f", rate_min));
+    steady_min = 0.0;
+    void'($value$plusargs("record_rate_steady_min=%f", steady_min));
     fill_finished_records(800, "record rate");
 
     // The window runs from the first cycle with hit_ready high to the last third beat, and
@@ -3038,8 +3041,56 @@ module psi_top_tb;
              expected_total - RATE_STEADY_SKIP, steady_window, RATE_STEADY_SKIP, steady_rate);
     if (rate < rate_min)
       fail($sformatf("record rate %0.4f records/cycle is below the floor of %0.4f", rate, rate_min));
+    if (steady_rate < steady_min)
+      fail($sformatf("record rate %0.4f records/cycle after the first %0d is below the floor of %0.4f",
+                     steady_rate, RATE_STEADY_SKIP, steady_min));
     wait_cycles(40);
     check_registers("record rate", 1'b0);
+  endtask
+
+  // DROPPED_RAYS across bit 19, which takes about a million cycles and so runs outside
+  // sign-off's list (make bench-long).
+  localparam int DROP_TAG = 16'h0077;
+  localparam longint DROP_CROSSING = 64'd1 << 19;
+  localparam int DROP_MARGIN = 16;
+
+  // Rays of a tag in use are presented back to back until the model has counted the drops.
+  task automatic drop_rays_until(longint count);
+    ray_data = {16'(DROP_TAG), FLOAT_INFINITY, 32'd0, FLOAT_ONE, 64'd0, 96'd0};
+    ray_valid = 1'b1;
+    while (model_counter[COUNT_DROPPED_RAYS] < count)
+      @(drive_point);
+    ray_valid = 1'b0;
+  endtask
+
+  task automatic test_drop_count();
+    logic [31:0] dropped;
+    longint expected;
+
+    watchdog_cycles = cycle + 3 * DROP_CROSSING;
+    generator_clear();
+    generator_ray(DROP_TAG, 0, -1);
+    generator_particle(DROP_TAG, 0, 0, 2, 1'b1, 1'b0);
+    traffic_prepare();
+    @(drive_point);
+    send_event(0);
+
+    // before and after the counter's bit 19 is first set
+    for (int side = 0; side < 2; side++) begin
+      expected = side == 0 ? DROP_CROSSING - DROP_MARGIN : DROP_CROSSING + DROP_MARGIN;
+      drop_rays_until(expected);
+      wait_cycles(SETTLE_CYCLES + 4);
+      read_value(ADDRESS_DROPPED_RAYS, dropped);
+      note($sformatf("drop count: DROPPED_RAYS read %0d after %0d dropped rays", dropped, expected));
+      if (dropped !== 32'(expected))
+        fail($sformatf("drop count: DROPPED_RAYS read %08h after %0d dropped rays, expected %08h",
+                       dropped, expected, 32'(expected)));
+    end
+
+    // The context's last particle lets its record leave, and every counter is read.
+    send_event(1);
+    wait_records(expected_total, 2000, "drop count");
+    check_registers("drop count", 1'b0);
   endtask
 
   //--------------------------------------------------------------------------
@@ -3104,6 +3155,7 @@ module psi_top_tb;
       "stale_beat": fork test_stale_beat(); join
       "reset_in_flight": fork test_reset_in_flight(); join
       "outer_workload": fork test_outer_workload(); join
+      "drop_count": fork test_drop_count(); join
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask

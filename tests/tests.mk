@@ -9,7 +9,7 @@ SIGNOFF_OUT := $(BUILD)/signoff
 # 8 + 2 x 3 = 14 threads on a 15-core machine.
 FUNCTION_JOBS ?= 3
 
-.PHONY: test test-flow test-model test-units test-queue test-lane test-top-units bench-seeds bench-probes
+.PHONY: test test-flow test-model test-units test-queue test-lane test-top-units bench-seeds bench-probes bench-long
 .PHONY: signoff-function signoff-function-lane signoff-function-top early
 
 test:
@@ -17,7 +17,7 @@ test:
 
 # one step at a time within the stream, whatever -j the caller gave
 test-flow:
-	$(MAKE) -j 1 test-model test-units test-queue test-lane test-top-units bench-seeds bench-probes lane-ci early
+	$(MAKE) -j 1 test-model test-units test-queue test-lane test-top-units bench-seeds bench-probes bench-long lane-ci early
 
 # reference model, scheduler, committed vectors
 test-model:
@@ -65,6 +65,31 @@ $(BENCH_SEEDS_BUILD)/obj/bench: designs/psi_top.json $(wildcard rtl/*.sv) tb/cel
 	  > $(BENCH_SEEDS_BUILD)/build.log 2>&1 || { tail -30 $(BENCH_SEEDS_BUILD)/build.log; exit 1; }
 	$(MAKE) -s --no-print-directory -C $(BENCH_SEEDS_BUILD)/obj -f Vbench.mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
 	  >> $(BENCH_SEEDS_BUILD)/build.log 2>&1 || { tail -30 $(BENCH_SEEDS_BUILD)/build.log; exit 1; }
+
+# DROPPED_RAYS across bit 19, about a million cycles and so outside sign-off's runs
+BENCH_LONG_BUILD := $(BUILD)/bench_long
+BENCH_LONG_RUNS ?= drop_count
+
+bench-long: $(BENCH_LONG_BUILD)/obj/bench
+	@for run in $(BENCH_LONG_RUNS); do echo $$run; done | \
+	  xargs -P $(BENCH_JOBS) -n 1 sh -c 'log=$(BENCH_LONG_BUILD)/$$0.log; \
+	    timeout 600 $(BENCH_LONG_BUILD)/obj/bench +verilator+seed+1 +test=$$0 +period_ns=1.25 > $$log 2>&1; \
+	    if [ "$$(grep -v "^- " $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	      echo "pass  $$0"; \
+	    else \
+	      echo "FAIL  $$0: $$(grep -m 1 "BENCH FAIL" $$log || tail -1 $$log)"; exit 1; \
+	    fi' || { echo "bench-long: a run failed, logs in $(BENCH_LONG_BUILD)"; exit 1; }
+
+$(BENCH_LONG_BUILD)/obj/bench: designs/psi_top.json $(wildcard rtl/*.sv) tb/cells/ICGx2_ASAP7_75t_L.sv tb/psi_top_tb.sv
+	mkdir -p $(BENCH_LONG_BUILD)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	  --output-groups 4 --output-split-cfuncs 1000 --cc --main --exe --prefix Vbench --top-module psi_top_tb -o bench \
+	  --Mdir $(BENCH_LONG_BUILD)/obj -Itb -Irtl tb/cells/ICGx2_ASAP7_75t_L.sv \
+	  $$(python3 -c 'import json; print(" ".join(json.load(open("designs/psi_top.json"))["files"]))') tb/psi_top_tb.sv \
+	  > $(BENCH_LONG_BUILD)/build.log 2>&1 || { tail -30 $(BENCH_LONG_BUILD)/build.log; exit 1; }
+	$(MAKE) -s --no-print-directory -C $(BENCH_LONG_BUILD)/obj -f Vbench.mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	  >> $(BENCH_LONG_BUILD)/build.log 2>&1 || { tail -30 $(BENCH_LONG_BUILD)/build.log; exit 1; }
 
 # Sign-off's runs on a build with the lane-port probes of LANE_PROBES, which
 # reach into the lanes and so stay out of sign-off's bench.

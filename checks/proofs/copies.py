@@ -119,16 +119,16 @@ def start_pointer(flip, increment_mask):
 def mutate(variant, files):
     if variant == "gold":
         return
-    if variant == "m92":
-        # top mutant 92, bit 0 inverted after the reset multiplexer
+    if variant == "m91":
+        # top mutant 91, bit 0 inverted after the reset multiplexer
         files["psi_lane_intake.sv"] = replace_once(files["psi_lane_intake.sv"], START_POINTER,
                                                    start_pointer("01", "11"))
-    elif variant == "m103":
-        # top mutant 103, bit 1 of the increment stuck at 0
+    elif variant == "m102":
+        # top mutant 102, bit 1 of the increment stuck at 0
         files["psi_lane_intake.sv"] = replace_once(files["psi_lane_intake.sv"], START_POINTER,
                                                    start_pointer("00", "01"))
-    elif variant == "m92x103":
-        # mutants 92 and 103 together
+    elif variant == "m91x102":
+        # mutants 91 and 102 together
         files["psi_lane_intake.sv"] = replace_once(files["psi_lane_intake.sv"], START_POINTER,
                                                    start_pointer("01", "01"))
     elif variant == "m14":

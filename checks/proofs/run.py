@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Equivalence proofs of lane mutant 14 and top mutant 92, their runs on bad inputs and top mutant 4's cover."""
+"""Equivalence proofs of lane mutant 14 and top mutants 91 and 19, their runs on bad inputs and top mutant 4's cover."""
 
 import argparse
 import os
@@ -20,7 +20,7 @@ import pair  # noqa: E402
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parent.parent
 
-TOP_92 = {"exclude": r"^u_intake\.start_pointer$", "invariant": HERE / "top_92_invariant.sv"}
+TOP_91 = {"exclude": r"^u_intake\.start_pointer$", "invariant": HERE / "top_91_invariant.sv"}
 LANE_14 = {"exclude": r"^u_sequencer\.(compare_context|minimum_flag|radius_flag|tex_u_held|tex_v_held)",
            "invariant": HERE / "lane_14_invariant.sv"}
 LANE_14_FIRST = dict(LANE_14, first_state=HERE / "lane_14_first_state.sv")
@@ -40,23 +40,36 @@ class Check:
 
 
 # A proof must pass. Every other run must find a counterexample. The vacuity
-# runs show that the assumptions can be met, and the caught mutants (top 103,
+# runs show that the assumptions can be met, and the caught mutants (top 102,
 # lane 1) and the first state without its assumption show that the checks can fail.
 CHECKS = [
-    Check("m92_init", "m92", "init", "pass", TOP_92),
-    Check("m92_step", "m92", "step", "pass", TOP_92),
+    Check("m91_init", "m91", "init", "pass", TOP_91),
+    Check("m91_step", "m91", "step", "pass", TOP_91),
     Check("m14_init", "m14", "init", "pass", LANE_14_FIRST),
     Check("m14_step", "m14", "step", "pass", LANE_14),
     Check("m14_init_any", "m14", "init", "pass", LANE_14_ANY),
-    Check("m92_init_vacuity", "m92", "init", "fail", dict(TOP_92, vacuity=True)),
-    Check("m92_step_vacuity", "m92", "step", "fail", dict(TOP_92, vacuity=True)),
+    Check("m91_init_vacuity", "m91", "init", "fail", dict(TOP_91, vacuity=True)),
+    Check("m91_step_vacuity", "m91", "step", "fail", dict(TOP_91, vacuity=True)),
     Check("m14_init_vacuity", "m14", "init", "fail", dict(LANE_14_FIRST, vacuity=True)),
     Check("m14_step_vacuity", "m14", "step", "fail", dict(LANE_14, vacuity=True)),
-    Check("m92x103_step", "m92x103", "step", "fail", TOP_92),
-    Check("m103_step", "m103", "step", "fail", TOP_92),
+    Check("m91x102_step", "m91x102", "step", "fail", TOP_91),
+    Check("m102_step", "m102", "step", "fail", TOP_91),
     Check("l1_step", "l1", "step", "fail", LANE_14),
     Check("m14_init_plain", "m14", "init", "fail", LANE_14),
 ]
+
+# Top mutant 19 against the ray intake with the kit's clock gates, the clock
+# toggling at every solver step. Besides the proof, the mutant's tag must be
+# seen to differ from the design's, and the check must fail when any context
+# may be released or when the mutant's register loads every cycle.
+GATE_CHECKS = [
+    ("m19_prove", [], "pass"),
+    ("m19_acts", ["ACTS"], "fail"),
+    ("m19_any_release", ["ANY_RELEASE"], "fail"),
+    ("m19_every_cycle", ["EVERY_CYCLE"], "fail"),
+]
+GATE_TOP = HERE / "top_19_tag_gate.sv"
+GATE_CELL = ROOT / "tb" / "cells" / "ICGx2_ASAP7_75t_L.sv"
 
 # top mutant 4's adder inputs, from reset at the lane's ports
 COVER_DEPTH = 60
@@ -104,6 +117,30 @@ write_rtlil {out / module}.il
     return out / f"{module}.il"
 
 
+def prepare_intake(out, timeout):
+    """Flatten the ray intake with its clock gates into ray_intake.il."""
+    files = [ROOT / "rtl" / "psi_pkg.sv", GATE_CELL, ROOT / "rtl" / "psi_clock_gate.sv",
+             ROOT / "rtl" / "psi_ray_intake.sv"]
+    script = out / "ray_intake.ys"
+    script.write_text(f"""read_slang --top psi_ray_intake -j 1 --single-unit --ignore-timing --ignore-assertions {" ".join(str(path) for path in files)}
+
+hierarchy -top psi_ray_intake
+proc
+flatten
+opt_clean
+setundef -undriven -zero
+setundef -zero -init
+expose w:ray_checked w:reused
+
+rename psi_ray_intake ray_intake
+write_rtlil {out / "ray_intake.il"}
+""")
+    status = call(["yosys", "-q", "-s", str(script)], out / "ray_intake.log", timeout)
+    if status != 0:
+        raise pair.PairError(f"yosys could not read the ray intake (see {out / 'ray_intake.log'})")
+    return out / "ray_intake.il"
+
+
 def solve(folder, name, timeout):
     """Run SymbiYosys on name.sby in folder and return its status word and log."""
     shutil.rmtree(folder / name, ignore_errors=True)
@@ -142,6 +179,46 @@ def run_check(check, lanes, out, timeout):
         good = word == "FAIL" and bool(assertion)
         result = f"fails as expected on {assertion}" if good else f"does not fail ({word})"
     return good, f"{check.name}: {result} ({figures}, {seconds:.0f} s)"
+
+
+# The -l turns off the anytime schedule that SymbiYosys gives PDR, so it runs plain.
+def run_gate_check(name, defines, expect, intake, out, timeout):
+    started = time.time()
+    folder = out / name
+    folder.mkdir(parents=True, exist_ok=True)
+    flags = " ".join(f"-D{define}" for define in defines)
+    (folder / f"{name}.sby").write_text(f"""[options]
+mode prove
+multiclock on
+timeout {timeout}
+
+[engines]
+abc pdr -l
+
+[script]
+read_rtlil ray_intake.il
+read_verilog -sv {GATE_CELL.name}
+read_verilog -sv psi_clock_gate.sv
+read_verilog -formal -sv {flags} {GATE_TOP.name}
+prep -top top
+
+[files]
+{intake.resolve()}
+{GATE_CELL}
+{ROOT / "rtl" / "psi_clock_gate.sv"}
+{GATE_TOP}
+""")
+    word, text = solve(folder, name, timeout)
+    seconds = time.time() - started
+    if expect == "pass":
+        good = word == "PASS"
+        result = "proved" if good else f"not proved ({word})"
+    else:
+        match = re.search(rf"failed assertion \S+ at {re.escape(GATE_TOP.name)}:(\d+)", text)
+        line = GATE_TOP.read_text().splitlines()[int(match.group(1)) - 1].strip() if match else ""
+        good = word == "FAIL" and bool(line)
+        result = f"fails as expected on {line}" if good else f"does not fail ({word})"
+    return good, f"{name}: {result} ({seconds:.0f} s)"
 
 
 def run_cover(lanes, out, timeout):
@@ -195,12 +272,19 @@ def main():
         except (pair.PairError, copies.CopyError, OSError) as error:
             print(f"mutant-proofs FAIL: {variant}: {error}")
             sys.exit(1)
+    try:
+        intake = prepare_intake(out, options.timeout)
+    except (pair.PairError, OSError) as error:
+        print(f"mutant-proofs FAIL: ray intake: {error}")
+        sys.exit(1)
 
     # The cover takes longest, so it starts first.
     with ThreadPoolExecutor(options.jobs) as pool:
         futures = {"cover_4": pool.submit(run_cover, lanes, out, options.timeout)}
         for check in CHECKS:
             futures[check.name] = pool.submit(run_check, check, lanes, out, options.timeout)
+        for name, defines, expect in GATE_CHECKS:
+            futures[name] = pool.submit(run_gate_check, name, defines, expect, intake, out, options.timeout)
     results = []
     for name, future in futures.items():
         try:
