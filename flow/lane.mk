@@ -133,6 +133,19 @@ $(eval $(call lane_stage,4_cts,$(LANE_BUILD)/3_2_place.hash,$$(LANE_ROUTE_ENV),c
 $(eval $(call lane_stage,5_1_global_route,$(LANE_BUILD)/4_cts.hash,$$(LANE_ROUTE_ENV),global_route,$(LANE_BUILD)/4_cts.odb))
 $(eval $(call lane_stage,5_2_route,$(LANE_BUILD)/5_1_global_route.hash,$$(LANE_ROUTE_ENV) ROUTE_PASSES=6,detail_route,$(LANE_BUILD)/5_1_global_route.odb))
 
+# setup repair on the routed lane's extracted parasitics
+# The routed lane reads a few ps worse at SS once extracted than the
+# global-route stage's estimates, so it is repaired again with a small
+# margin. The router then passes over the whole lane, not only the changed
+# nets, and needed seven passes to clear the markers it made, so it gets
+# more than the first route.
+LANE_ECO_ENV = \
+    SETUP_MARGIN=5 \
+    ROUTE_PASSES=10 \
+    RCX_RULES=$(RCX_RULES)
+
+$(eval $(call lane_stage,5_3_eco,$(LANE_BUILD)/5_2_route.hash,$$(LANE_ROUTE_ENV) $$(LANE_ECO_ENV),eco,$(LANE_BUILD)/5_2_route.odb))
+
 # fill, final views and GDS
 # The filler needs cells of each threshold flavour in the rows, since it
 # fills beside SLVT cells with SLVT fillers.
@@ -140,7 +153,7 @@ LANE_FINISH_ENV = \
     FILL_CELLS="$(foreach flavour,L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))" \
     RCX_RULES=$(RCX_RULES)
 
-$(eval $(call lane_stage,6_final,$(LANE_BUILD)/5_2_route.hash $(LANE_BUILD)/1_synth_words.txt,$$(LANE_FINISH_ENV),finish,$(LANE_BUILD)/5_2_route.odb))
+$(eval $(call lane_stage,6_final,$(LANE_BUILD)/5_3_eco.hash $(LANE_BUILD)/1_synth_words.txt,$$(LANE_FINISH_ENV),finish,$(LANE_BUILD)/5_3_eco.odb))
 
 $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/common/gds.py
 	klayout -zz -rd design=psi_lane -rd tech_file=$(KLAYOUT_TECH) \

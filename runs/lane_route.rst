@@ -292,3 +292,92 @@ recorded from lane-clean-1, the whole run ends::
     SIGNOFF OPEN psi_lane (not signed off): 25 passed; open: slack
 
 The top has not been rebuilt on this lane.
+
+lane-eco-1: setup repair after detailed routing
+-----------------------------------------------
+
+The lane's flow has a stage between detailed routing and the finish stage.
+It extracts the routed lane with OpenRCX and the kit's rules, as the finish
+stage does, repairs setup with a margin of 5 ps, and repairs hold only if
+that repair breaks it. Only new and resized cells are legalized, and the
+nets that changed or lost their wires are routed again. The stage fails on
+negative setup or hold slack at either corner on its own extraction, and on
+any router marker. It ran on four threads on a copy of a lane build of
+commit 37bcb64, with the stage in the working tree. That build's routed
+database equals lane-route-9's byte for byte, and the stage read it as
+sign-off did::
+
+    [INFO FLW-0010] 5_3_eco_before slow: setup WNS -3.3 ps, TNS -4.8 ps, hold WNS 31.1 ps
+    [INFO FLW-0010] 5_3_eco_before fast: setup WNS 391.8 ps, TNS 0.0 ps, hold WNS 8.8 ps
+
+The worst path runs from ``read_select[65]_reg`` into
+``u_regfile/entries[266]_reg``. Its first gate inside the register file,
+``u_regfile/_3290_`` (INVx1), drives that select bit up the file's column
+from y 50 to 92 um, 46.9 um of wire to three buffers and two gates, and
+takes 70 ps at 12.6 fF and 160 ps of slew. The read multiplexer's gates
+on the path (``u_regfile/_3320_`` and ``_3321_``) lie within 10 um of the
+select's driver, so their placement costs little. The select line is long
+because the entries it reaches fill the column. Past the file the path
+crosses the lane four times between y 42 and 85 um on nets of 22 to 35 um
+(from ``place1427``, ``_15739_``, ``place891`` and ``_15830_``). The
+global-route stage's estimates had read this lane at +1.0 ps.
+
+One threshold swap was enough, ``u_regfile/_3290_`` from
+INVx1_ASAP7_75t_L to INVx1_ASAP7_75t_SL::
+
+    [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+    [INFO FLW-0060] 0 cells added, 0 resized, 1 swapped in threshold, 0 moved, 0 removed
+    [INFO FLW-0065] 2 nets to route again, 2 of them unchanged but left without wires
+
+The SLVT inverter has the same pins, yet the repair took the wires off its
+two nets. A first version of the stage trusted a swap to keep its routes
+and wrote a lane with both nets open, which its extraction read at
++7.3 ps. The stage now routes every net left without wires and fails if one
+remains. The router reads the whole lane and passes over all of it, so the
+two nets took 58 minutes, and its first pass made markers elsewhere::
+
+    pass          0     1     2     3     4     5     6
+    markers     168   167   167    25     7     7     0
+
+The stage gives the router ten passes, against six for the first route.
+The finish stage then ran on the repaired lane, and sign-off on its
+result::
+
+                          routed lane   after the stage   sign-off
+    setup WNS at SS        -3.3 ps         +6.8 ps         +6.8 ps
+    setup TNS at SS        -4.8 ps          0.0             0.0
+    failing endpoints        3               0               0
+    hold WNS at FF         +8.8 ps         +8.4 ps         +8.4 ps
+    router markers           0               0
+    cells                 19,999          19,999
+
+The swap takes the inverter from 70 to 58 ps and its slew from 160 to
+135 ps, and the path into ``entries[266]_reg`` to +12.6 ps. The worst path
+is now ``read_select[46]_reg`` into ``u_regfile/entries[459]_reg``, of the
+same kind.
+
+The stage was seen to fail with a margin of -10 ps, which leaves the repair
+nothing to do ("5_3_eco: slow setup WNS -3.3 ps"), and with the router held
+to its first pass ("5_3_eco: 168 router markers"). Three more traps shaped
+it. Extraction drops the router's patches from the database (35,485 patch
+shapes in the DEF became 600), so each database is extracted in a session
+of its own. Inside ``global_route -start_incremental``, buffering builds
+its trees from the route guides, and a trial with a 25 ps margin stopped
+with RSZ-0074. Without the guides loaded before the repair, its first swap
+crashed the global router (signal 11 in ``grt::GlobalRouter::addDirtyNet``).
+The stage therefore loads the guides, repairs, and only then starts the
+incremental route.
+
+Sign-off of the new final lane ends::
+
+    SIGNOFF FAIL psi_lane (not signed off): 25 passed; failed: gatesim, slack, record
+
+Routing, drc, lvs, electrical and equivalence pass, and every timing item
+passes. The slack check fails only because the pending row for setup at SS
+has nothing left under it. Gate simulation fails all 22 runs on an
+assertion in the top's ``psi_hit_collect`` (chain register 1 of side 0
+holds data without a valid beat), with the synthesized netlist, which the
+stage does not change, as well as the final one. The bench and the top's
+RTL were the working tree's after the spine's revision (commit 11778c6),
+newer than the lane's synthesis, and the failure was not traced further.
+The record check fails on power, 3.10 mW against 3.18 mW recorded.

@@ -43,6 +43,7 @@ before global routing. Commits are the repository's at the time of the run.
    lane-clean-1 psi_lane GDS            -6.4     -18.4     +8.8      0        0     3,175.1    19,899 c143cc2
    top-clean-1  psi_top  GDS            +7.4     0.0       -41.5     1,043    3,572 91,885.1   27,036 c143cc2
    lane-route-9 psi_lane GDS            -3.3     -4.8      +8.8      0        0     3,180.8    19,999 c143cc2
+   lane-eco-1   psi_lane GDS            +6.8     0.0       +8.4      0        0     3,180.8    19,999 37bcb64
    ============ ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -101,3 +102,9 @@ with 1,239 markers from the deck in the windows it sampled). lane-route-9
 is the lane alone with the tie cells split, run on c143cc2 with the change
 in the working tree, which the next flow commit holds, and its figures are
 sign-off's (runs/lane_route.rst); the top has not been rebuilt on it.
+
+lane-eco-1 ran the new stage between detailed routing and the finish
+stage, in the working tree, on a lane built on 37bcb64 whose routed
+database equals lane-route-9's (Lane clock tree and routing, lane-eco-1).
+Its timing and DRC figures are sign-off's, and its overflow is the global
+route's of that build.

@@ -2,7 +2,7 @@
 source flow/common/checkpoint.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
-load_checkpoint 5_2_route
+load_checkpoint 5_3_eco
 set block [ord::get_db_block]
 
 # array words
