@@ -74,6 +74,24 @@ module psi_hit_collect
   logic [BUFFER_BITS-1:0] hit_buffer;
   logic hit_gated_clk;
 
+`ifndef SYNTHESIS
+  // The checks below start once the core reset has been held long enough to
+  // flush the chain's data registers, which have no reset. Before that a
+  // netlist's registers may hold any value.
+  int reset_cycles = 0;
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= GROUPS + 2)
+        checks_armed <= 1'b1;
+    end else begin
+      reset_cycles <= 0;
+    end
+  end
+`endif
+
   function automatic logic [BUFFER_BITS-1:0] next_buffer(logic [BUFFER_BITS-1:0] buffer);
     return buffer == BUFFER_BITS'(BUFFERS - 1) ? '0 : buffer + 1'b1;
   endfunction
@@ -219,7 +237,7 @@ module psi_hit_collect
 `ifndef SYNTHESIS
       // one beat at a time, and no data without a valid
       always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && checks_armed) begin
           assert ($onehot0({outer_valid, lane_rec_valid & MEMBERS}))
             else $error("two beats meet at chain register %0d of side %0d", group, side);
           assert (chain_valid || chain_data == '0)
@@ -395,7 +413,7 @@ module psi_hit_collect
         owed <= 0;
       end else begin
         owed <= owed + (grant && pick[lane] ? BEATS : 0) - int'(beat_delay[COLLECT-1]);
-        if (grant && pick[lane])
+        if (grant && pick[lane] && checks_armed)
           assert (owed == int'(beat_delay[COLLECT-1]))
             else $error("lane %0d granted with %0d beats of its previous record not collected", lane, owed);
       end
@@ -404,7 +422,7 @@ module psi_hit_collect
 
   // the collection register as the chain registers
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(side_valid[WEST][0] && side_valid[EAST][0]))
         else $error("beats of both sides meet at the collection register");
       assert (beat_valid || beat_data == '0)
