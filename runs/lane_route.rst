@@ -381,3 +381,59 @@ stage does not change, as well as the final one. The bench and the top's
 RTL were the working tree's after the spine's revision (commit 11778c6),
 newer than the lane's synthesis, and the failure was not traced further.
 The record check fails on power, 3.10 mW against 3.18 mW recorded.
+
+The gate-level failure was the top's own simulation checks in
+``psi_hit_collect``, which the lane's bench builds as the level around the
+lane. Gate-level runs start from registers of all ones, and the checks ran
+from the first edge, before the core reset had reached the chain. They now
+start once the reset has been held for ``GROUPS`` + 3 cycles (commit
+f6435e2), and gate-level simulation of this lane then passed 22 of 22 runs.
+
+lane-route-10: the lane to sign-off
+-----------------------------------
+
+The lane was rebuilt from synthesis on the commits of the spine's
+revision, whose package change renews the lane's synthesis stamp (the lane's
+logic is unchanged, 19,229 cells after synthesis), with the clock entry
+buffer of commit c4210c7 and the ECO stage of commit cf101e0. Flat timing on
+lane-clean-1 had found a lane path 9.2 ps worse than in the lane alone, 7.4
+ps of it because the tree builder hung its root buffer and the gated
+branches' delay buffer from the clk pin itself, so the top's wire to each
+lane ended in two branches and no common-path credit reached the lane's
+paths. One buffer at the pin now takes every load of clk::
+
+    [INFO FLW-0120] clock entry buffer at (40.332, 2.08) for 2 loads of clk
+
+The global-route stage read -2.7 ps, and the router left one metal spacing
+marker to VSS on M3 after its six passes. The ECO stage swapped one
+threshold and resized one cell, and its router, passing over the whole lane
+again, cleared every marker::
+
+    [INFO FLW-0062] 5_3_eco before: setup WNS 2.4 ps, TNS 0.0 ps, 0 endpoints at SS; hold WNS 7.1 ps, 0 endpoints at FF
+    [INFO FLW-0062] 5_3_eco after: setup WNS 12.6 ps, TNS 0.0 ps, 0 endpoints at SS; hold WNS 7.0 ps, 0 endpoints at FF
+    [INFO FLW-0063] 5_3_eco router markers: 1 before, 0 after
+
+The whole sign-off run with ``--record`` ends::
+
+    SIGNOFF PASS psi_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. table:: lane-clean-1 and lane-route-10 at sign-off
+
+   ============================= ================== ==================
+   figure                        lane-clean-1       lane-route-10
+   ============================= ================== ==================
+   setup at SS                   -6.4 ps, 8 ep.     +12.6 ps
+   hold, worst corner            +8.8 ps            +7.0 ps
+   router and deck markers       0                  0
+   slew misses                   64 (one tie net)   0
+   clock slew at TT              within 60 ps       37.5 ps
+   port skew at SS               21.4 ps            24.8 ps
+   static drop VDD, VSS          0.23%, 0.16%       0.22%, 0.17%
+   cell area                     3,175.1 um2        3,178.0 um2
+   cells                         19,999             19,963
+   power                         3.18 mW            3.10 mW
+   ============================= ================== ==================
+
+The worst setup path now ends at a hit-queue clock gate's enable
+(``read_select[71]_reg`` to ``u_hit_queue.g_slot[1].u_gate.u_icg/ENA``),
+and the worst hold path is a scan input inside the register file.
