@@ -9,42 +9,47 @@ before global routing. Commits are the repository's at the time of the run.
 
 .. table:: Runs
 
-   ============ ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
-   run          level    stage reached  WNS (ps) TNS (ps)  hold (ps) overflow DRC   area (um2) cells  commit
-   ============ ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
-   lane-place-1 psi_lane detailed place -63.6    -296.8    0.0                      2,985.2    18,740 8e57900
-   lane-place-2 psi_lane detailed place -21.3    -63.2     -0.4                     2,937.1    18,746 acec2e6
-   top-place-1  psi_top  detailed place -122.3   -827.9    +14.8                    87,534.5   17,792 2f1fead
-   top-place-2  psi_top  detailed place +80.4    0.0       +15.0                    87,385.6   16,748 4ce6df2
-   top-place-3  psi_top  detailed place +104.0   0.0       +15.3                               19,858 0190690
-   lane-place-3 psi_lane detailed place +9.8     0.0                                2,995.2    18,797 26d4171
-   top-place-4  psi_top  detailed place +115.1   0.0       +15.0                    90,779.5   17,090 62771da
-   lane-route-1 psi_lane detailed route -106.0   -10,513.5 +8.7      0        1,724 3,308.3    21,648 e758674
-   lane-route-2 psi_lane GDS            -185.8   -10,550   +4.1      0        3,088 3,265.6    21,075 f797089
-   top-cts-1    psi_top  clock tree     +0.5     0.0       +10.0                               24,399 f797089
-   top-route-1  psi_top  global route                                9,918                     24,399 f797089
-   top-route-2  psi_top  global route                                3,488                            f797089
-   lane-route-3 psi_lane global route                                89                               675f759
-   lane-route-4 psi_lane global route   -293.4   -81,272.8 -64.7     0              3,339.9    22,066 675f759
-   top-route-3  psi_top  global route                                2,357                     24,334 675f759
-   top-route-4  psi_top  global route                                1,142                     24,334 675f759
-   lane-route-5 psi_lane global route                                89                               5adec1b
-   lane-route-6 psi_lane global route                                1,260                            07037c3
-   lane-place-4 psi_lane detailed place +18.3    0.0       +14.9                    3,009.2    18,927 07037c3
-   top-route-5  psi_top  GDS            +6.8     0.0       -49.4     1,041    2,346 91,693.2   24,711 07037c3
-   top-route-6  psi_top  global route   +5.7     0.0       -66.4     993                               07037c3
-   top-eco-1    psi_top  repair stopped +6.8     0.0       -43.8                                      e78531f
-   lane-route-7 psi_lane GDS            -185.8   -10,550   +4.1      0        3,088 3,265.6    21,075 d607966
-   top-route-7  psi_top  GDS            -9.1     -9.1      -14.3     993      2,953 91,829.5   26,533 e712c25
-   lane-probe-1 psi_lane global route   -64.6    -1,600                                           eb81ba9
-   lane-route-8 psi_lane global route   -99.6                                                     eb81ba9
-   top-probe-1  psi_top  clock tree     +8.4               +0.1                                   eb81ba9
-   lane-probe-2 psi_lane detailed route -1.4     -2.5      +10.0     0        0                19,899 51b9daf
-   lane-clean-1 psi_lane GDS            -6.4     -18.4     +8.8      0        0     3,175.1    19,899 c143cc2
-   top-clean-1  psi_top  GDS            +7.4     0.0       -41.5     1,043    3,572 91,885.1   27,036 c143cc2
-   lane-route-9 psi_lane GDS            -3.3     -4.8      +8.8      0        0     3,180.8    19,999 c143cc2
-   lane-eco-1   psi_lane GDS            +6.8     0.0       +8.4      0        0     3,180.8    19,999 37bcb64
-   ============ ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
+   ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
+   run           level    stage reached  WNS (ps) TNS (ps)  hold (ps) overflow DRC   area (um2) cells  commit
+   ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
+   lane-place-1  psi_lane detailed place -63.6    -296.8    0.0                      2,985.2    18,740 8e57900
+   lane-place-2  psi_lane detailed place -21.3    -63.2     -0.4                     2,937.1    18,746 acec2e6
+   top-place-1   psi_top  detailed place -122.3   -827.9    +14.8                    87,534.5   17,792 2f1fead
+   top-place-2   psi_top  detailed place +80.4    0.0       +15.0                    87,385.6   16,748 4ce6df2
+   top-place-3   psi_top  detailed place +104.0   0.0       +15.3                               19,858 0190690
+   lane-place-3  psi_lane detailed place +9.8     0.0                                2,995.2    18,797 26d4171
+   top-place-4   psi_top  detailed place +115.1   0.0       +15.0                    90,779.5   17,090 62771da
+   lane-route-1  psi_lane detailed route -106.0   -10,513.5 +8.7      0        1,724 3,308.3    21,648 e758674
+   lane-route-2  psi_lane GDS            -185.8   -10,550   +4.1      0        3,088 3,265.6    21,075 f797089
+   top-cts-1     psi_top  clock tree     +0.5     0.0       +10.0                               24,399 f797089
+   top-route-1   psi_top  global route                                9,918                     24,399 f797089
+   top-route-2   psi_top  global route                                3,488                            f797089
+   lane-route-3  psi_lane global route                                89                               675f759
+   lane-route-4  psi_lane global route   -293.4   -81,272.8 -64.7     0              3,339.9    22,066 675f759
+   top-route-3   psi_top  global route                                2,357                     24,334 675f759
+   top-route-4   psi_top  global route                                1,142                     24,334 675f759
+   lane-route-5  psi_lane global route                                89                               5adec1b
+   lane-route-6  psi_lane global route                                1,260                            07037c3
+   lane-place-4  psi_lane detailed place +18.3    0.0       +14.9                    3,009.2    18,927 07037c3
+   top-route-5   psi_top  GDS            +6.8     0.0       -49.4     1,041    2,346 91,693.2   24,711 07037c3
+   top-route-6   psi_top  global route   +5.7     0.0       -66.4     993                              07037c3
+   top-eco-1     psi_top  repair stopped +6.8     0.0       -43.8                                      e78531f
+   lane-route-7  psi_lane GDS            -185.8   -10,550   +4.1      0        3,088 3,265.6    21,075 d607966
+   top-route-7   psi_top  GDS            -9.1     -9.1      -14.3     993      2,953 91,829.5   26,533 e712c25
+   lane-probe-1  psi_lane global route   -64.6    -1,600                                               eb81ba9
+   lane-route-8  psi_lane global route   -99.6                                                         eb81ba9
+   top-probe-1   psi_top  clock tree     +8.4               +0.1                                       eb81ba9
+   lane-probe-2  psi_lane detailed route -1.4     -2.5      +10.0     0        0                19,899 51b9daf
+   lane-clean-1  psi_lane GDS            -6.4     -18.4     +8.8      0        0     3,175.1    19,899 c143cc2
+   top-clean-1   psi_top  GDS            +7.4     0.0       -41.5     1,043    3,572 91,885.1   27,036 c143cc2
+   lane-route-9  psi_lane GDS            -3.3     -4.8      +8.8      0        0     3,180.8    19,999 c143cc2
+   lane-eco-1    psi_lane GDS            +6.8     0.0       +8.4      0        0     3,180.8    19,999 37bcb64
+   lane-route-10 psi_lane GDS            +12.6    0.0       +7.0      0        0     3,178.0    19,963 f6435e2
+   top-spine-1   psi_top  detailed place +10.2    0.0       +2.4                                23,620 11778c6
+   top-spine-2   psi_top  global route   +13.7    0.0       +8.9      24,544                           d02fb44
+   top-spine-3   psi_top  global route   -27.8    -27.8     +9.2      32,048                    30,501 fdf4ac9
+   top-spine-4   psi_top  global route   -40.0    -40.0     +7.5      4,130                     30,656 fdf4ac9
+   ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
 top-place-1 and top-place-2 read a lane abstract of the estimated outline
@@ -108,3 +113,13 @@ stage, in the working tree, on a lane built on 37bcb64 whose routed
 database equals lane-route-9's (Lane clock tree and routing, lane-eco-1).
 Its timing and DRC figures are sign-off's, and its overflow is the global
 route's of that build.
+
+lane-route-10 is the lane of the spine's revision with the clock entry
+buffer and the ECO stage, to SIGNOFF PASS (runs/lane_route.rst). The
+top-spine runs place the revised top on lane-clean-1's views
+(runs/top_spine.rst). Their timing is the clock-tree stage's, on placement
+parasitics, and their overflow comes from a global route after the tree:
+the flow's own for top-spine-2, and for top-spine-3 and -4 a route in a
+session of its own with the spacing rules off and three rounds, after the
+flow's stage was stopped. top-spine-1 stopped at its cut check.
+

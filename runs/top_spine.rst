@@ -1,0 +1,95 @@
+Top spine revision
+==================
+
+The first routed top, top-clean-1, left 1,043 units of global-route
+overflow at the spine's centre, where about 2,000 nets crossed. The spine
+was revised in the RTL (load word carried outward through a stage register
+for every two lane columns, hits on a registered OR chain, three record
+buffers) and in the floorplan (the 854 stream pins in one span centred on
+the south edge, the wide datapath placed bit-sliced above it, each lane's
+chains on north pins above its column). These runs place the revised top on
+lane-clean-1's views and judge it at placement and global routing. None of
+them has been detailed-routed.
+
+top-spine-1: first placement of the revised top
+-----------------------------------------------
+
+Commit 11778c6 with the placement scripts in the working tree, the south
+pins three M7 tracks apart (163.8 um). Placement met timing, but the
+stage's cut check failed at the centre::
+
+    [INFO FLW-0060] cut at the west end of the pin span, x 171.824 um: 630 nets, track budget 1100
+    [INFO FLW-0060] cut at the centre of the die, x 253.800 um: 1124 nets, track budget 1100
+    [INFO FLW-0060] cut at the east end of the pin span, x 335.792 um: 1012 nets, track budget 1100
+
+The three cuts missed the real crowding. A count every 4 um rose from 1,117
+nets at x 200 to 2,222 at x 224 and fell to 1,261 at x 248. At x 224, where
+the ray pins end and the particle pins begin, the tag table and control
+block contributed 629 nets (484 of them local), the load word on its way to
+the west stage 546, the column 2 and 3 lanes' beats into their OR gates
+384, the ray bits crossing to their load bits 304, and the particle queue's
+outputs, drawn west by the load multiplexer, 196.
+
+top-spine-2: control block and load multiplexer moved
+-----------------------------------------------------
+
+The control block (tag table, credits, allocation, hit control) was moved
+to start 6 um east of the centre, and the gate that drives each bit of the
+load word's centre register was placed beside it. The hot spot at x 224
+fell from 2,222 to 1,349 nets and the cuts passed (623, 1,021 and 998
+nets), with +16.8 ps of setup at placement. The busiest line moved to
+x 268 (1,486 nets), over the control block.
+
+The clock tree stage then added 4,324 hold buffers, most of them on scan
+inputs, and the counts rose to 638, 1,390 and 1,593 nets, with 2,772 at
+x 300, of which 738 were hold-buffer nets. Global routing left 24,544
+units of overflow (M2 5,259, M3 4,439, M4 3,039, M5 3,095, M6 6,543, M7
+2,169), 8,431 of the 11,280 horizontal units in the spine at x 280 to 312.
+Cell use in the spine there was 0.88 after the tree, against 0.07 to 0.36
+at x 160 to 224. The bit-sliced layout packs the top's wide registers and
+their logic above a 164 um span, and the hold repair fills what was left.
+
+top-spine-3 and top-spine-4: wider pin spans
+--------------------------------------------
+
+The span's pitch became a setting (``TOP_SOUTH_PIN_TRACKS``, at least three
+tracks), and the top was placed with four tracks (218.4 um) and six tracks
+(327.6 um), on commit fdf4ac9 with the working tree's clock tree and global
+route scripts.
+
+.. table:: Placement and tree of the wider spans
+
+   ======================== ============== ==============
+   figure                   four tracks    six tracks
+   ======================== ============== ==============
+   west, centre, east cuts  629, 999, 953  792, 993, 693
+   setup at placement, SS   +4.5 ps        +5.4 ps
+   hold at placement, FF    +3.4 ps        +2.3 ps
+   hold endpoints repaired  4,497          4,000
+   hold buffers inserted    5,055          5,116
+   setup after the tree     -27.8 ps       -40.0 ps
+   hold after the tree      +9.2 ps        +7.5 ps
+   cells after the tree     30,501         30,656
+   ======================== ============== ==============
+
+The stage's own global route takes the spacing rules off one clock net a
+round while overflow remains, ten iterations a round, and after about an
+hour both runs were still at it, so they were stopped. Their clock-tree
+databases were routed again in a session of their own with every spacing
+rule taken off, three rounds and congestion allowed, to compare the spans::
+
+    four tracks   M2 5,847  M3 3,523  M4 4,839  M5 2,153  M6 13,997  M7 1,689   total 32,048
+    six tracks    M2 1,461  M3   159  M4   717  M5   111  M6  1,609  M7    73   total  4,130
+
+With six tracks, 4,250 of the overflow units in the congestion report lie
+at x 256 to 304 um and y 100 to 160 um, over the control block, which the
+placement packs into columns three and a half register widths apart above
+the particle stack. The wider span empties the stacks' region, but the
+control block stays as dense as before. The control block's pitch is now a
+setting (``TOP_MIDDLE_PITCH``) for the next trials.
+
+Both spans are still short of the frozen spine's 1,043 units after ten
+rounds (top-clean-1), and the tree's hold repair, about 5,100 buffers on
+4,000 to 4,500 endpoints, adds to the crowding. In top-spine-2 most of the
+hold buffers stood on scan inputs between the stacked registers; the wider
+spans' buffers were not sorted. Neither run reached detailed routing.
