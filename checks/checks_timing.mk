@@ -23,7 +23,7 @@ TOP_TARGETS_DB ?= $(TOP_BUILD)/6_final.odb
 
 .PHONY: top-targets
 top-targets:
-	@$(call timing_check,top_targets,env TOP_ODB=$(TOP_TARGETS_DB) SOUTH_PIN_ORDER=flow/top/south_pin_order.txt \
+	@$(call timing_check,top_targets,env TOP_ODB=$(TOP_TARGETS_DB) SOUTH_PIN_ORDER=flow/top/south_pin_order.txt SOUTH_PIN_TRACKS=$(TOP_SOUTH_PIN_TRACKS) \
 	    $(TIMING_OPENROAD) flow/top/check_floorplan_top.tcl)
 
 # clock reports after the tree, at SS and FF, one corner a session

@@ -3,7 +3,7 @@
 # targets of the specification, by level
 set targets {
     psi_lane {slvt 0.28 utilization 0.56 top_layer M5 supply_layer M5 pin_side south chains 4 chain_limit 1050 pin_keepout 1.0}
-    psi_top {slvt 0.28 utilization 0.56 top_layer M7 supply_layer M9 chains 5 chain_limit 1050 channel 12.0}
+    psi_top {slvt 0.28 utilization 0.56 top_layer M7 supply_layer M9 chains 8 chain_limit 1050 channel 12.0}
 }
 
 set passed 0

@@ -80,29 +80,52 @@ $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).hash | $(6)
 endef
 
 # floorplan
+# The stream pins' pitch in M7 tracks sets the span's width and so the
+# width of the bit-sliced datapath above it.
+TOP_SOUTH_PIN_TRACKS ?= 8
+
 TOP_FLOORPLAN_ENV = \
     KIT_TRACKS=$(ASAP7_KIT)/openRoad/make_tracks.tcl \
     TAP_CELL=TAPCELL_ASAP7_75t_L \
-    SOUTH_PIN_ORDER=flow/top/south_pin_order.txt
+    SOUTH_PIN_ORDER=flow/top/south_pin_order.txt \
+    SOUTH_PIN_TRACKS=$(TOP_SOUTH_PIN_TRACKS)
 
 $(eval $(call top_stage,2_1_floorplan,$(TOP_BUILD)/1_synth.hash,$$(TOP_FLOORPLAN_ENV),floorplan,flow/top/south_pin_order.txt,$(TOP_BUILD)/1_synth.v))
 $(eval $(call top_stage,2_2_pdn,$(TOP_BUILD)/2_1_floorplan.hash,,pdn,,$(TOP_BUILD)/2_1_floorplan.odb))
 $(eval $(call top_stage,2_3_scan,$(TOP_BUILD)/2_2_pdn.hash,,scan_swap,,$(TOP_BUILD)/2_2_pdn.odb))
 
 # placement
+# TRACK_BUDGET is the spine's 1,100 tracks at 70% use of M4 and M6, which
+# the nets across each of its cuts must not exceed. At a density of 0.7 the
+# logic keeps closer to the sliced registers than at 0.6, and fewer nets
+# cross the cuts. The cut count also reports the nets across a line every
+# CUT_SCAN_STEP um.
+# The control block's columns stand this many register widths apart.
+# At eight tracks and eight widths the tree database routed globally with
+# 917 overflow units, against 4,130 at six tracks and three and a half
+# widths (runs/top_spine.rst).
+TOP_MIDDLE_PITCH ?= 8
+
 TOP_PLACE_ENV = \
-    PLACE_DENSITY=0.6 \
-    SCAN_CHAINS=5 \
+    PLACE_DENSITY=0.7 \
+    SCAN_CHAINS=8 \
+    TRACK_BUDGET=1100 \
+    CUT_SCAN_STEP=4 \
+    MIDDLE_PITCH=$(TOP_MIDDLE_PITCH) \
     LANE_CELLS_REPORT=$(TOP_LANE_DIR)/reports/3_2_place_cells.txt \
-    COLUMN_BUFFER=BUFx2_ASAP7_75t_L \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*"
 
-$(eval $(call top_stage,3_1_global_place,$(TOP_BUILD)/2_3_scan.hash,$$(TOP_PLACE_ENV),global_place,,$(TOP_BUILD)/2_3_scan.odb))
-$(eval $(call top_stage,3_2_place,$(TOP_BUILD)/3_1_global_place.hash,$$(TOP_PLACE_ENV),place,,$(TOP_BUILD)/3_1_global_place.odb))
+$(eval $(call top_stage,3_1_global_place,$(TOP_BUILD)/2_3_scan.hash,$$(TOP_PLACE_ENV),global_place,flow/top/slices.tcl,$(TOP_BUILD)/2_3_scan.odb))
+$(eval $(call top_stage,3_2_place,$(TOP_BUILD)/3_1_global_place.hash,$$(TOP_PLACE_ENV),place,flow/top/cut_count.tcl,$(TOP_BUILD)/3_1_global_place.odb))
 
 # clock tree and routing
-# Delay buffers of about 20 ps each line the lanes up with the spine, and the
-# control registers, whose gate sits at the clock port, with the core's.
+# Delay buffers of about 20 ps each line the lanes up with the spine, the
+# control registers, whose gate sits at the clock port, with the core's,
+# and each stream's port registers with the other core registers, less
+# PORT_CLOCK_LEAD so that the ports' hold takes short delays. Leaves wider
+# than LEAF_SPLIT_SPAN um are split at gaps of LEAF_SPLIT_GAP um. The clock
+# nets to CLOCK_TRUNK_REGISTERS registers or more get CLOCK_TRUNK_SPACING
+# times the spacing.
 TOP_ROUTE_ENV = \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*" \
     CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
@@ -110,6 +133,12 @@ TOP_ROUTE_ENV = \
     CLOCK_DELAY_BUFFER=BUFx4_ASAP7_75t_L \
     CLOCK_DELAY_STEP=20 \
     CLOCK_DELAY_LIMIT=40 \
+    PORT_CLOCK_LEAD=20 \
+    LEAF_SPLIT_SPAN=60 \
+    LEAF_SPLIT_GAP=25 \
+    LEAF_SPLIT_BUFFER=BUFx8_ASAP7_75t_L \
+    CLOCK_TRUNK_SPACING=2 \
+    CLOCK_TRUNK_REGISTERS=200 \
     HOLD_MARGIN=10 \
     GATE_CLONE_SPAN=50 \
     SIGNAL_LAYERS=M2-M7 \
@@ -117,13 +146,31 @@ TOP_ROUTE_ENV = \
 
 # M6 and M7 carry no cell pins at the top, and the supply's via stacks are
 # already blockages, so they are derated less than the kit's flat 0.25.
+# The global-route stage repairs hold with ROUTE_HOLD_MARGIN, which the
+# incremental route of the hold buffers' nets takes part of. At 30 ps the
+# repair ran out of buffers (top-probe-2).
 TOP_GLOBAL_ROUTE_ENV = \
     LAYER_ADJUSTMENTS="M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1" \
-    CONGESTION_ITERATIONS=10
+    CONGESTION_ITERATIONS=10 \
+    ROUTE_HOLD_MARGIN=15
 
-$(eval $(call top_stage,4_cts,$(TOP_BUILD)/3_2_place.hash,$$(TOP_ROUTE_ENV),cts,flow/top/clone_gates.tcl,$(TOP_BUILD)/3_2_place.odb))
+$(eval $(call top_stage,4_cts,$(TOP_BUILD)/3_2_place.hash,$$(TOP_ROUTE_ENV),cts,flow/top/clone_gates.tcl flow/top/leaf_split.tcl,$(TOP_BUILD)/3_2_place.odb))
 $(eval $(call top_stage,5_1_global_route,$(TOP_BUILD)/4_cts.hash,$$(TOP_ROUTE_ENV) $$(TOP_GLOBAL_ROUTE_ENV),global_route,,$(TOP_BUILD)/4_cts.odb))
 $(eval $(call top_stage,5_2_route,$(TOP_BUILD)/5_1_global_route.hash,$$(TOP_ROUTE_ENV) ROUTE_PASSES=3,detail_route,,$(TOP_BUILD)/5_1_global_route.odb))
+
+# repair on the routed top's extracted parasitics
+# Routing took more than the global-route stage's hold margin before, so
+# hold, setup, slew and capacitance are repaired once more on the routed
+# database and the changed nets routed again. The detailed router sees the
+# nets within ECO_ROUTE_MARGIN um of the changed ones.
+TOP_ECO_ENV = \
+    ECO_SETUP_MARGIN=5 \
+    ECO_HOLD_MARGIN=5 \
+    ECO_ROUTE_MARGIN=2 \
+    ROUTE_PASSES=3 \
+    RCX_RULES=$(RCX_RULES)
+
+$(eval $(call top_stage,5_3_eco,$(TOP_BUILD)/5_2_route.hash,$$(TOP_ROUTE_ENV) $$(TOP_GLOBAL_ROUTE_ENV) $$(TOP_ECO_ENV),eco,,$(TOP_BUILD)/5_2_route.odb))
 
 # fill, final views and GDS
 # The filler needs cells of each threshold flavour in the rows, since it
@@ -132,7 +179,7 @@ TOP_FINISH_ENV = \
     FILL_CELLS="$(foreach flavour,L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))" \
     RCX_RULES=$(RCX_RULES)
 
-$(eval $(call top_stage,6_final,$(TOP_BUILD)/5_2_route.hash,$$(TOP_FINISH_ENV),finish,,$(TOP_BUILD)/5_2_route.odb))
+$(eval $(call top_stage,6_final,$(TOP_BUILD)/5_3_eco.hash,$$(TOP_FINISH_ENV),finish,,$(TOP_BUILD)/5_3_eco.odb))
 
 # The lane's GDS is read as it stands and is no prerequisite, since make
 # would otherwise rebuild the lane whenever its stamps change.
@@ -157,7 +204,14 @@ top: top-final
 place: top-place
 
 check-floorplan-top: $(TOP_BUILD)/3_2_place.odb
-	TOP_ODB=$< SOUTH_PIN_ORDER=flow/top/south_pin_order.txt openroad -exit -no_init flow/top/check_floorplan_top.tcl
+	TOP_ODB=$< SOUTH_PIN_ORDER=flow/top/south_pin_order.txt SOUTH_PIN_TRACKS=$(TOP_SOUTH_PIN_TRACKS) openroad -exit -no_init flow/top/check_floorplan_top.tcl
 
 .PHONY: FORCE
 FORCE:
+
+# nets across the spine's cuts, on any placed top
+TOP_CUT_DB ?= $(TOP_BUILD)/3_2_place.odb
+
+.PHONY: top-cuts
+top-cuts:
+	env $(TOP_PLACE_ENV) CUT_DB=$(TOP_CUT_DB) openroad -exit -no_init flow/top/cut_count.tcl

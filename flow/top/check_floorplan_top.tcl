@@ -1,4 +1,4 @@
-# Holds a psi_top database to its floorplan: lane rows, channels, spine, pin edges and order, layers
+# Holds a psi_top database to its floorplan: lane rows, channels, spine, pins and chain ports, layers
 set failures 0
 proc judge {passed message} {
   global failures
@@ -118,6 +118,7 @@ proc pin_shape {term} {
 set misplaced {}
 set last_x -1
 set disorder {}
+set south_x {}
 foreach name $south_pins {
   set term [$block findBTerm $name]
   if {$term eq "NULL"} { lappend misplaced "$name (no port)"; continue }
@@ -125,21 +126,131 @@ foreach name $south_pins {
   if {$layer ne "M7" || $y0 != [$die yMin]} { lappend misplaced "$name ($layer at y $y0)" }
   if {$x0 <= $last_x} { lappend disorder $name }
   set last_x $x0
+  lappend south_x [expr {($x0 + $x1) / 2}]
 }
 judge [expr {[llength $misplaced] == 0}] "south pins on M7 at the south edge; misplaced: [lrange $misplaced 0 4]"
 judge [expr {[llength $disorder] == 0}] "south pins run west to east in list order; out of order: [lrange $disorder 0 4]"
 
+# south span, SOUTH_PIN_TRACKS M7 tracks a pin and at least three, centred on the die
+set south_tracks $::env(SOUTH_PIN_TRACKS)
+judge [expr {$south_tracks >= 3}] "south pins at $south_tracks M7 tracks' pitch, at least three"
+set m7_pitch [[$tech findLayer M7] getPitch]
+set off_pitch {}
+for {set i 1} {$i < [llength $south_x]} {incr i} {
+  if {[lindex $south_x $i] - [lindex $south_x $i-1] != $south_tracks * $m7_pitch} { lappend off_pitch [lindex $south_pins $i] }
+}
+judge [expr {[llength $south_x] == [llength $south_pins] && [llength $off_pitch] == 0}] \
+  [format "south pins %.3f um apart, %d M7 tracks; off that pitch: %s" [expr {$south_tracks * $m7_pitch / $dbu}] $south_tracks [lrange $off_pitch 0 4]]
+set span_west [expr {[llength $south_x] ? [lindex $south_x 0] : 0}]
+set span_east [expr {[llength $south_x] ? [lindex $south_x end] : 0}]
+set span_centre [expr {($span_west + $span_east) / 2.0}]
+judge [expr {[llength $south_x] && abs($span_centre - [$die xCenter]) <= $m7_pitch}] \
+  [format "south span from %.3f to %.3f um, its centre %.3f um from the die's" [expr {$span_west / $dbu}] \
+  [expr {$span_east / $dbu}] [expr {($span_centre - [$die xCenter]) / $dbu}]]
+
 # north pins
 set misplaced {}
 set signal_ports 0
+set north_x {}
 foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} continue
   incr signal_ports
   if {[$term getName] in $south_pins} continue
   lassign [pin_shape $term] layer x0 y0 x1 y1
   if {$layer ne "M7" || $y1 != [$die yMax]} { lappend misplaced "[$term getName] ($layer at y $y1)" }
+  if {$layer ne ""} { dict set north_x [$term getName] [expr {($x0 + $x1) / 2}] }
 }
 judge [expr {[llength $misplaced] == 0}] "[expr {$signal_ports - [llength $south_pins]}] other pins on M7 at the north edge; misplaced: [lrange $misplaced 0 4]"
+set crowded {}
+set sorted [lsort -integer -stride 2 -index 1 $north_x]
+foreach {west west_x} [lrange $sorted 0 end-2] {east east_x} [lrange $sorted 2 end] {
+  if {$east_x - $west_x < 4 * $m7_pitch} { lappend crowded "$west $east" }
+}
+judge [expr {[llength $crowded] == 0}] "north pins at least four M7 tracks apart; closer: [lrange $crowded 0 2]"
+
+# lane chains and their ports
+# Ports are traced to the lanes through the buffers that repair puts in.
+proc reached {net} {
+  set lane_pins {}
+  set ports {}
+  set frontier [list $net]
+  set seen {}
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    lappend ports {*}[lmap term [$net getBTerms] { $term getName }]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        lappend lane_pins $iterm
+      } elseif {[regexp {^(BUF|HB)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} { lappend frontier [$output getNet] }
+        }
+      }
+    }
+  }
+  return [list $lane_pins $ports]
+}
+set lane_port {}
+set chain_ports {}
+foreach term [$block getBTerms] {
+  if {![string match {scan_in\[*} [$term getName]]} continue
+  foreach iterm [lindex [reached [$term getNet]] 0] {
+    dict set lane_port [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$term getName]
+    lappend chain_ports [$term getName]
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match {scan_out\[*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach port [lsearch -all -inline [lindex [reached [$iterm getNet]] 1] {scan_out\[*}] {
+      dict set lane_port [$inst getName] [[$iterm getMTerm] getName] $port
+      lappend chain_ports $port
+    }
+  }
+}
+set top_chains 8
+foreach direction {in out} {
+  set own [lmap term [$block getBTerms] { expr {[string match "scan_$direction\\\[*" [$term getName]] && [$term getName] ni $chain_ports ? 1 : [continue]} }]
+  set lane_chains [llength [lsearch -all $chain_ports "scan_$direction\\\[*"]]
+  judge [expr {[llength $own] == $top_chains}] "[llength $own] scan_$direction ports for the top's own chains, $top_chains wanted, and $lane_chains for the lanes"
+}
+
+# each column's chain pins centred above it, four M7 tracks apart: scan_in
+# of the south lane and the north lane, then scan_out of both
+foreach entry [lsort -integer -index 0 $south_row] {
+  lassign $entry x0 x1 y0 y1 south_lane
+  set north_lane [lindex [lsearch -inline -integer -index 0 $north_row $x0] 4]
+  set names {}
+  foreach direction {in out} {
+    foreach lane [list $south_lane $north_lane] {
+      set pins [expr {[dict exists $lane_port $lane] ? [dict get $lane_port $lane] : {}}]
+      foreach pin [lsort -dictionary [lsearch -all -inline [dict keys $pins] "scan_$direction\\\[*"]] {
+        lappend names [dict get $pins $pin]
+      }
+    }
+  }
+  set xs [lmap name $names { expr {[dict exists $north_x $name] ? [dict get $north_x $name] : [continue]} }]
+  set steps [lmap west [lrange $xs 0 end-1] east [lrange $xs 1 end] { expr {$east - $west} }]
+  set centre [expr {[llength $xs] ? ([lindex $xs 0] + [lindex $xs end]) / 2.0 : 0}]
+  judge [expr {$north_lane ne "" && [llength $names] >= 4 && [llength $xs] == [llength $names]
+      && [lsort -unique $steps] eq [expr {4 * $m7_pitch}] && abs($centre - ($x0 + $x1) / 2.0) <= $m7_pitch}] \
+    [format "%d chain pins of %s and %s in order, four M7 tracks apart, centred %.3f um from their column's centre" \
+      [llength $names] $south_lane $north_lane [expr {($centre - ($x0 + $x1) / 2.0) / $dbu}]]
+}
+
+# the other north pins in one run around clk at the die's centre
+set middle [lmap {name x} $sorted { expr {$name in $chain_ports ? [continue] : $x} }]
+set steps [lmap west [lrange $middle 0 end-1] east [lrange $middle 1 end] { expr {$east - $west} }]
+judge [expr {[llength $middle] > 1 && [lsort -unique $steps] eq [expr {4 * $m7_pitch}]}] \
+  "[llength $middle] other north pins in one run four M7 tracks apart"
+set clock_x [expr {[dict exists $north_x clk] ? [dict get $north_x clk] : -1e9}]
+judge [expr {abs($clock_x - [$die xCenter]) <= $m7_pitch}] [format "clk %.3f um from the die's centre" [expr {($clock_x - [$die xCenter]) / $dbu}]]
 
 # layers
 # Lanes keep to M1 to M5, top signals to M1 to M7, and M8 and M9 carry

@@ -98,16 +98,176 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
-# spine tree
+# port registers by stream
+# A stream's port registers are those that its inputs reach through logic
+# and those that reach its outputs. Each stream's registers, or the clock
+# gates that clock them, move onto one buffer of their own at their centre,
+# so that they share one branch and their skew is that of a small tree.
+set streams {
+  ray {inputs {ray_valid ray_data*} outputs {ray_ready}}
+  part {inputs {part_valid part_data*} outputs {part_ready}}
+  hit {inputs {hit_ready} outputs {hit_valid hit_data*}}
+}
+
+proc is_clock_sink {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] || [string match ICG* [$master getName]]}]
+}
+
+# registers reached from the ports through logic, forward from inputs or
+# backward from outputs
+proc port_registers {patterns forward} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  if {![llength $nets]} {
+    error "no port matches $patterns"
+  }
+  set seen {}
+  set registers {}
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne [expr {$forward ? "INPUT" : "OUTPUT"}]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[is_clock_sink $inst]} {
+        dict set registers [$inst getName] $inst
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {[[$other getMTerm] getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} {
+          continue
+        }
+        if {[[$other getMTerm] getIoType] eq [expr {$forward ? "OUTPUT" : "INPUT"}]} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+# The pin on the clock net, or on a stream's branch, that clocks a
+# register through its gates
+proc clock_sink {inst clock_net} {
+  global branch_nets
+  set iterm [$inst findITerm CLK]
+  while {[$iterm getNet] ne $clock_net && ![dict exists $branch_nets [[$iterm getNet] getName]]} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "[$inst getName] is clocked through [[$iterm getNet] getName], not by gates on the clock net"
+    }
+    set iterm [[$driver getInst] findITerm CLK]
+  }
+  return $iterm
+}
+
+# A register that two streams reach, or whose gate an earlier stream took,
+# stays on the earlier stream's branch.
+set stream_buffers {}
+set stream_registers {}
+set branch_nets {}
+set register_stream {}
+dict for {stream ports} $streams {
+  set registers [concat [port_registers [dict get $ports inputs] 1] [port_registers [dict get $ports outputs] 0]]
+  set sinks {}
+  foreach inst $registers {
+    if {[dict exists $register_stream [$inst getName]]} {
+      continue
+    }
+    set sink [clock_sink $inst $clock_net]
+    if {[$sink getNet] ne $clock_net} {
+      set earlier [dict get $branch_nets [[$sink getNet] getName]]
+      dict set register_stream [$inst getName] $earlier
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        dict lappend stream_registers $earlier [$inst getName]
+      }
+      continue
+    }
+    dict set register_stream [$inst getName] $stream
+    set owner [[$sink getInst] getName]
+    if {[string match *u_clock_div*u_ctl_gate* $owner]} {
+      error "[$inst getName] of the $stream stream is behind the control clock gate"
+    }
+    dict set sinks $owner $sink
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      dict lappend stream_registers $stream [$inst getName]
+    }
+  }
+  set count [dict size $sinks]
+  if {!$count} {
+    utl::info FLW 37 "$stream stream: every port register is on an earlier stream's branch"
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  dict for {owner sink} $sinks {
+    set box [$sink getBBox]
+    set x [expr {$x + [$box xCenter]}]
+    set y [expr {$y + [$box yCenter]}]
+  }
+  set buffer [place_clock_buffer $buffer_master ${stream}_port_clkbuf [expr {$x / $count}] [expr {$y / $count}]]
+  set output [[$buffer findITerm Y] getNet]
+  dict for {owner sink} $sinks {
+    $sink disconnect
+    $sink connect $output
+  }
+  dict set stream_buffers $stream $buffer
+  dict set branch_nets [$output getName] $stream
+  utl::info FLW 33 [format "%s stream: %d port registers on %d clock pins, branch buffer at (%.1f, %.1f) um" $stream \
+    [llength [dict get $stream_registers $stream]] $count [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]]
+}
+detailed_placement
+
+# spine tree and stream branches
 # The kit estimates clock wires at 51 ohm/um, and the tree runs on M4 to M7
-# with 12 to 20, so we time it as M5.
+# with 12 to 20, so we time it as M5. The trunk gets its spacing rule once
+# the tree is complete. Hung on the clock net, the branch buffers became
+# gates in the spine's tree, and the builder delayed the whole spine by
+# about 120 ps to match their deeper trees. So each branch buffer drives a
+# clock of its own while the trees are built, which the builder balances
+# apart, and the clocks go once the trees stand.
 set_wire_rc -clock -layer M5
+dict for {stream buffer} $stream_buffers {
+  create_clock -name ${stream}_branch -period [get_property [get_clocks core_clk] period] \
+    [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == output"]
+}
 clock_tree_synthesis \
     -root_buf $::env(CLOCK_ROOT_BUFFER) \
     -buf_list $::env(CLOCK_BUFFERS) \
     -sink_clustering_enable \
+    -apply_ndr none \
     -repair_clock_nets
 set spine_root [single_root $clock_net spine_root]
+
+# wide leaves split by location
+source flow/top/leaf_split.tcl
+split_wide_leaves $::env(LEAF_SPLIT_SPAN) $::env(LEAF_SPLIT_GAP) $::env(LEAF_SPLIT_BUFFER)
+
+# stream branches at the root
+# Hung on the clock port's net beside the spine's root, three more long
+# branches delayed everything on the port's net by 70 to 110 ps, so the
+# branches hang behind the spine's root.
+dict for {stream buffer} $stream_buffers {
+  delete_clock [get_clocks ${stream}_branch]
+  [$buffer findITerm A] connect [[$spine_root findITerm Y] getNet]
+}
 
 # control clock gate at the root
 # With both corners in one session, ctl_clk takes the slow corner's latency
@@ -220,6 +380,49 @@ proc control_offset {} {
   return [expr {$core - $control}]
 }
 
+# Core register arrivals at one corner, in ps: each stream's port registers
+# and the rest
+proc stream_arrivals {corner} {
+  global stream_registers
+  set owner {}
+  dict for {stream registers} $stream_registers {
+    foreach register $registers {
+      dict set owner [string map {\\ {}} $register/CLK] $stream
+    }
+  }
+  lassign [::clock_arrival::measure core_clk] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    if {![dict exists $corners $corner]} {
+      continue
+    }
+    set name [string map {\\ {}} [get_full_name $pin]]
+    set group [expr {[dict exists $owner $name] ? [dict get $owner $name] : "rest"}]
+    dict lappend arrivals $group [sta::time_sta_ui [dict get $corners $corner]]
+  }
+  dict for {stream registers} $stream_registers {
+    if {![dict exists $arrivals $stream] || [llength [dict get $arrivals $stream]] != [llength $registers]} {
+      error "$stream stream: clock arrivals found for [expr {[dict exists $arrivals $stream] ? [llength [dict get $arrivals $stream]] : 0}] of [llength $registers] port registers"
+    }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+# A stream's port registers should lead the other core registers by
+# PORT_CLOCK_LEAD at the slow corner.
+proc stream_offset {stream} {
+  estimate_parasitics -placement
+  set arrivals [stream_arrivals slow]
+  set rest [mean [dict get $arrivals rest]]
+  set own [mean [dict get $arrivals $stream]]
+  utl::info FLW 35 [format "%s port registers at %.1f ps, other core registers at %.1f ps" $stream $own $rest]
+  return [expr {$rest - $::env(PORT_CLOCK_LEAD) - $own}]
+}
+
 # Delay buffers go ahead of the early root until the two sides meet within
 # half a buffer's delay.
 proc balance {name measure early_root late_root} {
@@ -242,11 +445,36 @@ proc balance {name measure early_root late_root} {
   utl::info FLW 31 [format "%s: %d delay buffers, %.1f ps apart" $name $delays $offset]
 }
 
+# Port registers' clock arrival against the mean of all core registers, by
+# stream and corner
+proc report_port_clocks {stage} {
+  set file [open [report_file ${stage}_ports.txt] w]
+  puts $file [format "%-8s %-6s %9s %9s %9s %9s %9s" stream corner registers "min ps" "max ps" "mean ps" "core ps"]
+  foreach corner {slow fast} {
+    set arrivals [stream_arrivals $corner]
+    set core [mean [concat {*}[dict values $arrivals]]]
+    dict for {stream values} $arrivals {
+      if {$stream eq "rest"} {
+        continue
+      }
+      set low [expr {[tcl::mathfunc::min {*}$values] - $core}]
+      set high [expr {[tcl::mathfunc::max {*}$values] - $core}]
+      set line [format "%-8s %-6s %9d %+9.1f %+9.1f %+9.1f %9.1f" $stream $corner [llength $values] $low $high [expr {[mean $values] - $core}] $core]
+      puts $file $line
+      utl::info FLW 36 [format "%s %s port registers: %+.1f to %+.1f ps from the core mean of %.1f ps" $stream $corner $low $high $core]
+    }
+  }
+  close $file
+}
+
 # balance lanes, spine and control registers
 # The lanes' pins should lead the spine's mean register arrival by the
 # lanes' insertion delay.
 set clock_tree_built 1
 read_flow_constraints
+dict for {stream buffer} $stream_buffers {
+  balance ${stream}_ports [list stream_offset $stream] $buffer ""
+}
 balance lane_clock lane_offset $lane_root $spine_root
 balance ctl_clock control_offset $ctl_root ""
 global_connect
@@ -264,9 +492,58 @@ global_connect
 check_placement -verbose
 check_supplies 1
 
+# clock trunk spacing
+# The clock nets that carry the clock to at least CLOCK_TRUNK_REGISTERS
+# registers, a lane counting as 1,000, get wider spacing: the port's net,
+# the spine tree's upper levels and the branches to the lanes and the wider
+# streams. Where congestion is left after its rounds, the global router
+# takes the rule off one net a round (GRT-0273), so the rule stays on few
+# nets.
+proc clock_fanout {net} {
+  global fanout
+  if {[info exists fanout($net)]} {
+    return $fanout($net)
+  }
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      incr count 1000
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+      incr count
+    } else {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          incr count [clock_fanout [$output getNet]]
+        }
+      }
+    }
+  }
+  set fanout($net) $count
+  return $count
+}
+
+if {$::env(CLOCK_TRUNK_SPACING) > 1} {
+  create_ndr -name clock_trunk -spacing *$::env(CLOCK_TRUNK_SPACING) -width *1
+  set trunk_rule [$block findNonDefaultRule clock_trunk]
+  clock_fanout $clock_net
+  set trunk 0
+  foreach {net count} [array get fanout] {
+    if {$count >= $::env(CLOCK_TRUNK_REGISTERS)} {
+      $net setNonDefaultRule $trunk_rule
+      incr trunk
+    }
+  }
+  utl::info FLW 34 "$trunk clock trunk nets at $::env(CLOCK_TRUNK_SPACING) times the spacing"
+}
+
 estimate_parasitics -placement
 lane_offset
 control_offset
+report_port_clocks 4_cts
 report_clock_skew > [report_file 4_cts_skew.txt]
 report_clock_skew -include_internal_latency >> [report_file 4_cts_skew.txt]
 report_clock_latency > [report_file 4_cts_latency.txt]

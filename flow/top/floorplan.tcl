@@ -40,9 +40,8 @@ proc snap_down {value grid} { expr {floor($value / $grid + 1e-6) * $grid} }
 proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
 
 # spine height
-# About 1,100 wires cross the spine's centre: the load bus, the hit
-# collection bus and the stream bits gathered to the intake. We give them
-# M4 and M6 at 70% use.
+# The spine is sized for 1,100 wires across any vertical cut, on M4 and M6
+# at 70% use. The placed top is held to that budget at its cuts.
 set spine_wires 1100
 set track_use 0.7
 set m4_pitch [expr {[[$tech findLayer M4] getPitch] / double($dbu)}]
@@ -109,11 +108,6 @@ foreach row [$block getRows] {
   }
 }
 
-# one tie cell for each constant input
-foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
-  repair_tie_fanout -separation 1 [get_full_name [lindex [get_lib_pins */$tie] 0]]
-}
-
 # taps
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL)
 
@@ -132,37 +126,78 @@ foreach line [split [read $order_file] \n] {
 }
 close $order_file
 
+# one span centred on the die, SOUTH_PIN_TRACKS M7 tracks a pin
 set m7 [$tech findLayer M7]
 set m7_width [expr {[$m7 getWidth] / double($dbu)}]
 set m7_tracks [[$block findTrackGrid $m7] getGridX]
-set row_end [expr {$row_start + $row_width}]
-set span_tracks [lmap x $m7_tracks { expr {$x >= $row_start * $dbu && $x <= $row_end * $dbu ? $x : [continue]} }]
-set south_step [expr {[llength $span_tracks] / [llength $south_pins]}]
-set first_track [expr {([llength $span_tracks] - $south_step * ([llength $south_pins] - 1)) / 2}]
+set m7_pitch [expr {[lindex $m7_tracks 1] - [lindex $m7_tracks 0]}]
+set die_centre [expr {round($die_width / 2 * $dbu)}]
+set south_step $::env(SOUTH_PIN_TRACKS)
+set first_track [expr {round(double($die_centre - [lindex $m7_tracks 0]) / $m7_pitch - $south_step * ([llength $south_pins] - 1) / 2.0)}]
+set last_track [expr {$first_track + $south_step * ([llength $south_pins] - 1)}]
+if {$first_track < 0 || $last_track >= [llength $m7_tracks]} {
+  error "[llength $south_pins] south pins at $south_step M7 tracks need tracks $first_track to $last_track"
+}
 foreach name $south_pins index [lsearch -all $south_pins *] {
   if {[$block findBTerm $name] eq "NULL"} { error "south pin $name is not a port of psi_top" }
-  set x [expr {[lindex $span_tracks [expr {$first_track + $index * $south_step}]] / double($dbu)}]
+  set x [expr {[lindex $m7_tracks [expr {$first_track + $index * $south_step}]] / double($dbu)}]
   place_pin -pin_name $name -layer M7 -location [list $x 0.25] -pin_size [list $m7_width 0.5] -force_to_die_boundary
 }
+utl::info FLW 22 [format "south pins: %d from x %.3f to %.3f um, %.3f um apart" [llength $south_pins] \
+  [expr {[lindex $m7_tracks $first_track] / double($dbu)}] [expr {[lindex $m7_tracks $last_track] / double($dbu)}] \
+  [expr {$south_step * $m7_pitch / double($dbu)}]]
 
-# north pins around the clock, at the die's centre
+# each column's lane chains centred above the column, four M7 tracks apart
+# The ports are found by the lane pins they reach: scan_in of the south and
+# the north lane, then scan_out of both.
+set north_step 4
+set north_pin_y [expr {$die_height - 0.25}]
+set column_pins {}
+for {set column 0} {$column < $row_lanes} {incr column} {
+  set column_lanes [list [lindex $lanes $column] [lindex $lanes [expr {$column + $row_lanes}]]]
+  set names {}
+  foreach direction {in out} {
+    foreach lane $column_lanes {
+      set ports {}
+      foreach iterm [$lane getITerms] {
+        if {![regexp "^scan_$direction\\\[(\\d+)\\\]$" [[$iterm getMTerm] getName] -> bit]} continue
+        set terms [expr {[$iterm getNet] eq "NULL" ? {} : [[$iterm getNet] getBTerms]}]
+        if {[llength $terms] != 1} {
+          error "[$lane getName] scan_$direction\[$bit\] reaches [llength $terms] ports"
+        }
+        lappend ports [list $bit [[lindex $terms 0] getName]]
+      }
+      if {![llength $ports]} { error "[$lane getName] has no scan_$direction pins" }
+      lappend names {*}[lmap entry [lsort -integer -index 0 $ports] { lindex $entry 1 }]
+    }
+  }
+  set box [[lindex $column_lanes 0] getBBox]
+  set first_track [expr {[lsearch -bisect -integer $m7_tracks [expr {([$box xMin] + [$box xMax]) / 2}]] - $north_step * ([llength $names] - 1) / 2}]
+  foreach name $names index [lsearch -all $names *] {
+    set x [expr {[lindex $m7_tracks [expr {$first_track + $index * $north_step}]] / double($dbu)}]
+    place_pin -pin_name $name -layer M7 -location [list $x $north_pin_y] -pin_size [list $m7_width 0.5] -force_to_die_boundary
+  }
+  lappend column_pins {*}$names
+}
+
+# the rest around the clock, at the die's centre
 set north_pins {}
 foreach pattern {scan_in* scan_en s_axi_aw* s_axi_w* s_axi_b* rst_n clk ctl_phase s_axi_aresetn s_axi_ar* s_axi_r* scan_out*} {
   foreach term [lsort -dictionary [lmap term [$block getBTerms] { expr {[string match $pattern [$term getName]] ? [$term getName] : [continue]} }]] {
-    if {$term ni $north_pins} { lappend north_pins $term }
+    if {$term ni $north_pins && $term ni $column_pins} { lappend north_pins $term }
   }
 }
 set signal_ports [lmap term [$block getBTerms] { expr {[$term getSigType] in {POWER GROUND} ? [continue] : 1} }]
-if {[llength $north_pins] + [llength $south_pins] != [llength $signal_ports]} {
-  error "[llength $north_pins] north and [llength $south_pins] south pins for [llength $signal_ports] ports"
+if {[llength $north_pins] + [llength $column_pins] + [llength $south_pins] != [llength $signal_ports]} {
+  error "[llength $north_pins] north, [llength $column_pins] column and [llength $south_pins] south pins for [llength $signal_ports] ports"
 }
 
-set north_step 4
-set centre_track [lsearch -bisect -integer $m7_tracks [expr {round($die_width / 2 * $dbu)}]]
 set clock_index [lsearch $north_pins clk]
+set centre_track [lsearch -bisect -integer $m7_tracks $die_centre]
 foreach name $north_pins index [lsearch -all $north_pins *] {
   set x [expr {[lindex $m7_tracks [expr {$centre_track + ($index - $clock_index) * $north_step}]] / double($dbu)}]
-  place_pin -pin_name $name -layer M7 -location [list $x [expr {$die_height - 0.25}]] -pin_size [list $m7_width 0.5] -force_to_die_boundary
+  place_pin -pin_name $name -layer M7 -location [list $x $north_pin_y] -pin_size [list $m7_width 0.5] -force_to_die_boundary
 }
+utl::info FLW 23 "north pins: [llength $column_pins] above the lane columns, [llength $north_pins] around clk"
 
 save_checkpoint 2_1_floorplan

@@ -7,18 +7,36 @@ load_checkpoint 2_3_scan
 read_flow_constraints
 set_dont_use $::env(DONT_USE_CELLS)
 
-global_placement -density $::env(PLACE_DENSITY) -timing_driven
-
-# chains by location
-# The top's own chains are the last bits of scan_in and scan_out, after the
-# lanes' chains.
-set chains [llength [lsearch -all [lmap term [[ord::get_db_block] getBTerms] { $term getName }] {scan_in\[*}]]
+# ports of the top's own chains, the scan ports that no lane uses
 set scan_ins {}
 set scan_outs {}
-for {set chain [expr {$chains - $::env(SCAN_CHAINS)}]} {$chain < $chains} {incr chain} {
-  lappend scan_ins "scan_in\[$chain\]"
-  lappend scan_outs "scan_out\[$chain\]"
+foreach term [[ord::get_db_block] getBTerms] {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} [$term getName] -> direction bit]} continue
+  set lane_pins 0
+  if {[$term getNet] ne "NULL"} {
+    foreach iterm [[$term getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { incr lane_pins }
+    }
+  }
+  if {!$lane_pins} { lappend scan_${direction}s [list $bit [$term getName]] }
 }
+set scan_ins [lmap entry [lsort -integer -index 0 $scan_ins] { lindex $entry 1 }]
+set scan_outs [lmap entry [lsort -integer -index 0 $scan_outs] { lindex $entry 1 }]
+if {[llength $scan_ins] != $::env(SCAN_CHAINS) || [llength $scan_outs] != $::env(SCAN_CHAINS)} {
+  error "[llength $scan_ins] scan inputs and [llength $scan_outs] outputs left for $::env(SCAN_CHAINS) top chains"
+}
+
+# datapath registers by slice, FIRM while the rest is placed around them
+# Global placement keeps none of its timing repair. Its buffers, put in
+# while the cells still moved, straddled the spine's cuts, so that many load
+# bits crossed a cut twice. The place stage repairs on the placed cells.
+source flow/top/slices.tcl
+global_placement -density $::env(PLACE_DENSITY) -timing_driven -keep_resize_below_overflow 0
+foreach inst $sliced_cells {
+  $inst setPlacementStatus PLACED
+}
+
+# chains by location
 stitch_scan_chains $scan_ins $scan_outs
 
 # synchronizer stages in the chains

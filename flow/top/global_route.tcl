@@ -11,24 +11,20 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# The router took the tree's double-spacing rule off one clock net at a
-# time, each time after a full round of congestion iterations, and a round
-# took up to 10 minutes. The clock nets route with the default rule from
-# the start.
+# Only the clock trunk keeps a spacing rule. Where congestion is left after
+# a round, the router takes a rule off one net at a time and routes another
+# round, which took up to 10 minutes a round on the old spine.
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
     $net setNonDefaultRule NULL
   }
 }
 pin_access
 
-# The spine's centre is over capacity (about 7,000 overflow units between x
-# 250 and 300 um after four rounds), so the rounds are bounded and the route
-# goes on with its overflow, to let the later stages and sign-off run. The
-# overflow is a listed miss.
+# The stage stops when overflow is left after the rounds.
 global_route \
     -congestion_iterations $::env(CONGESTION_ITERATIONS) \
-    -allow_congestion \
     -congestion_report_file [report_file 5_1_congestion.rpt] \
     -verbose
 
@@ -54,9 +50,9 @@ foreach corner {slow fast} {
   read_spef -corner $corner [lindex $files 0]
 }
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file [report_file 5_1_congestion_repair.rpt]
+global_route -end_incremental -congestion_report_file [report_file 5_1_congestion_repair.rpt]
 global_connect
 check_placement -verbose
 check_supplies 1

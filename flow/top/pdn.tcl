@@ -14,11 +14,27 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# The spine's cells use about 15% of it, so its M5 straps stand 21.6 um
-# apart. Every strap brings via stacks from M2 and to M8, which block M4 and
-# M6 at the spine's crowded centre (2,357 overflow units there, mostly M6
-# and M4, with straps every 5.4 um).
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 21.6 -offset 0.3
+# The spine's M5 straps stand 21.6 um apart, 10.8 um apart over its middle
+# 176 um, which holds the intakes above the south pin span, and 5.4 um apart
+# over the middle 44 um at the clock root. Every strap brings via stacks
+# from M2 and to M8, which block M4 and M6, and the rest of the spine's
+# cells use about 15% of it (2,357 overflow units with straps every 5.4 um,
+# 1,142 at 21.6, top-route-4). With straps 21.6 um apart everywhere, the
+# static drop at the clock root was 2.12% on top-clean-1.
+set strap_pitch 21.6
+set strap_offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0 / $dbu - $core_x}]
+foreach {shift half_width} {10.8 88 5.4 22 16.2 22} {
+  set first [expr {int(ceil(($centre - $half_width - $strap_offset - $shift) / $strap_pitch))}]
+  set last [expr {int(floor(($centre + $half_width - $strap_offset - $shift) / $strap_pitch))}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch \
+    -offset [expr {$strap_offset + $shift + $first * $strap_pitch}] -number_of_straps [expr {$last - $first + 1}]
+}
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

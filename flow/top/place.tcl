@@ -5,6 +5,10 @@ source flow/common/reports.tcl
 load_checkpoint 3_1_global_place
 read_flow_constraints
 set_dont_use $::env(DONT_USE_CELLS)
+
+# one tie cell for each constant input, beside it
+split_tie_cells
+
 estimate_parasitics -placement
 
 # port buffers and electrical repair
@@ -14,56 +18,6 @@ buffer_ports -inputs -outputs
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-
-# lane column buffers
-# A net into lanes of several columns has pins on both pin edges, and its
-# Steiner tree ran as often along a row of lane pins as through the spine.
-# Global routing then overflowed there by up to 120 wires a cell. Each
-# column's pins get a buffer of their own instead, at a height in the spine
-# that follows the pin's place in the lane, so each net's trunk runs at its
-# own height and only vertical stubs reach the pins.
-set block [ord::get_db_block]
-set column_master [[ord::get_db] findMaster $::env(COLUMN_BUFFER)]
-set rows [$block getRows]
-set spine_bottom [tcl::mathfunc::min {*}[lmap row $rows { [$row getBBox] yMin }]]
-set spine_top [tcl::mathfunc::max {*}[lmap row $rows { [$row getBBox] yMax }]]
-set clock_net [[$block findBTerm clk] getNet]
-set split_nets {}
-foreach net [$block getNets] {
-  if {$net eq $clock_net || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  set columns {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock] || [[$iterm getMTerm] getIoType] ne "INPUT"} continue
-    set box [$iterm getBBox]
-    dict lappend columns [$box xCenter] $iterm
-    set offset [expr {[$box xCenter] - [[$inst getBBox] xMin]}]
-  }
-  if {[dict size $columns] > 1} {
-    lappend split_nets [list $offset $net $columns]
-  }
-}
-set split_nets [lsort -integer -index 0 $split_nets]
-set buffers 0
-foreach entry $split_nets rank [lsearch -all $split_nets *] {
-  lassign $entry offset net columns
-  set y [expr {round($spine_bottom + ($rank + 0.5) * ($spine_top - $spine_bottom) / [llength $split_nets])}]
-  dict for {x pins} $columns {
-    set buffer [odb::dbInst_create $block $column_master lane_column_buffer_$buffers]
-    $buffer setLocation [expr {$x - [$column_master getWidth] / 2}] $y
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block lane_column_net_$buffers]
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect $output
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    incr buffers
-  }
-}
-utl::info FLW 40 "$buffers column buffers on [llength $split_nets] nets into several lane columns"
-global_connect
 
 detailed_placement
 estimate_parasitics -placement
@@ -101,5 +55,7 @@ if {[file exists $::env(LANE_CELLS_REPORT)]} {
   puts $file "all placed    not counted, no lane placement report"
 }
 close $file
+
+source flow/top/cut_count.tcl
 
 save_checkpoint 3_2_place
