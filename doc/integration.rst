@@ -57,8 +57,8 @@ bit above the span in that order.
    ======================== ================================================
    pins                     854 (ray, particle and hit streams)
    layer                    M7
-   pitch                    0.192 um (three M7 tracks)
-   span                     163.8 um, centred on x = 253.8 um
+   pitch                    0.512 um (eight M7 tracks)
+   span                     436.7 um, centred on x = 253.8 um
    ======================== ================================================
 
 North pins

@@ -71,8 +71,8 @@ Pin order
 The south pins follow traversal's pin order, west to east. The order is
 written once, in the south pin list of the top flow
 (``flow/top/south_pin_order.txt``), and the floorplan reads that list and
-places the pins on M7 at three tracks' pitch (0.192 um) in one span of
-163.8 um centred on the south edge. A bus runs from its bit 0 in the west to
+places the pins on M7 at eight tracks' pitch (0.512 um) in one span of
+436.7 um centred on the south edge. A bus runs from its bit 0 in the west to
 its top bit in the east.
 
 .. table:: South pins, west to east

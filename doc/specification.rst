@@ -808,10 +808,14 @@ lanes' pins.
 
 The 854 stream pins lie in traversal's pin order (see *Hanksite-PSI
 interface*, section "Pin order") in one span centred on the south edge, on
-M7 at three tracks' pitch (3 x 0.064 um), which makes the span 163.8 um wide.
-Their wires run north on M7 over the middle lanes and channels of the south
-row, which the lanes leave free, to the port registers in the spine above
-the span. The wide datapath is laid out bit-sliced in pin order across the
+M7 at eight tracks' pitch (8 x 0.064 um), which makes the span 436.7 um wide.
+Their wires run north on M7 over the lanes and channels of the south row,
+which the lanes leave free, to the port registers in the spine above the
+span. At three tracks' pitch, the least the plan allows, the datapath's
+registers and their hold buffers stood so densely above a 164 um span that
+global routing left 24,544 units of overflow; at eight tracks, with the
+control block's columns eight register widths apart, it left 917 (runs
+top-spine-2 and top-spine-6 of the run table). The wide datapath is laid out bit-sliced in pin order across the
 span. The particle port register, the particle queue's entries and the load
 word's centre register of bit i stand above particle pin i, ray bit i is
 brought to load bit i, and the collection register, the record buffers and

@@ -49,6 +49,8 @@ before global routing. Commits are the repository's at the time of the run.
    top-spine-2   psi_top  global route   +13.7    0.0       +8.9      24,544                           d02fb44
    top-spine-3   psi_top  global route   -27.8    -27.8     +9.2      32,048                    30,501 fdf4ac9
    top-spine-4   psi_top  global route   -40.0    -40.0     +7.5      4,130                     30,656 fdf4ac9
+   top-spine-5   psi_top  clock tree     +5.3     0.0                                           24,594 2bf74ed
+   top-spine-6   psi_top  global route   +0.9     0.0       +9.6      917                       29,768 2bf74ed
    ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.

@@ -93,3 +93,40 @@ rounds (top-clean-1), and the tree's hold repair, about 5,100 buffers on
 4,000 to 4,500 endpoints, adds to the crowding. In top-spine-2 most of the
 hold buffers stood on scan inputs between the stacked registers; the wider
 spans' buffers were not sorted. Neither run reached detailed routing.
+
+top-spine-5 and top-spine-6: the control block spread, and eight tracks
+-------------------------------------------------------------------------
+
+With the control block's columns eight register widths apart instead of
+three and a half, the top was placed with the pins six tracks apart
+(top-spine-5) and eight tracks apart (436.7 um, top-spine-6), on commit
+2bf74ed with these two settings given on make's command line.
+
+.. table:: Placement and tree with the control block spread
+
+   ======================== =============== ==============
+   figure                   six tracks      eight tracks
+   ======================== =============== ==============
+   west, centre, east cuts  792, 855, 688   390, 857, 514
+   setup at placement, SS   +5.3 ps         +11.1 ps
+   hold endpoints repaired  4,394           2,689
+   hold buffers inserted    5,458           3,377
+   setup after the tree     not finished    +0.9 ps
+   hold after the tree      not finished    +15.6 ps SS, +9.6 ps FF
+   cells after the tree     not finished    29,768
+   ======================== =============== ==============
+
+The tree database of top-spine-6, routed in a session of its own as for
+top-spine-3 and -4 (spacing rules off, three rounds), leaves 917 overflow
+units, fewer than the frozen spine's 1,043 after ten rounds::
+
+    M2 423  M3 0  M4 179  M5 2  M6 313  M7 0   total 917
+
+Of these, 765 units lie at x 256 to 336 um, still over the control block,
+and 468 at y 120 to 140 um, the spine's middle. Eight tracks and a pitch of
+eight widths are now the flow's settings. top-spine-5's tree stage was
+still repairing when the session's runs were stopped, so it has no
+global-route figure. None of these runs has reached detailed routing, and
+the flow's own global-route stage, which keeps the trunk's spacing rule and
+fails on any overflow, has not been run on them.
+
