@@ -10,17 +10,28 @@ and finish one test every 24 cycles. A control top (`psi_top`) allocates the
 32 ray contexts, steers particles to lanes by tag with credits, collects the
 records and holds the AXI4-Lite registers. The target is ASAP7 at 800 MHz.
 
-![psi_top routed](doc/images/psi_top.png)
-
-The top above is the routed database of top-clean-1, built by `make signoff`
-on commit c143cc2 from an empty build folder (two rows of eight lanes about
-the spine, with the top's own cells packed around the spine's centre, where
-global routing overflows and the router's markers lie). The lane below is
-lane-clean-1 from the same run, placed without unit regions (multiplier
-red, register file olive, adder green, hit queue purple, intake brown, the
-rest orange). Both are made by `make pictures PICTURE_STAGE=6_final`.
-
 ![psi_lane routed](doc/images/psi_lane.png)
+
+The lane above is lane-route-10, the lane that passes sign-off, routed with
+its clock entry buffer and post-route ECO stage (multiplier red, register
+file olive, adder green, hit queue purple, intake brown, the rest orange),
+made by `make pictures PICTURE_LEVELS=psi_lane PICTURE_STAGE=6_final`.
+
+The spine of the top was revised after its first routed build (see "What
+is closed and what is open"). Below is the revised top placed with its
+stream pins eight M7 tracks apart, top-spine-6 in runs/top_spine.rst: the
+load word's stages (pink) stand at their lane columns, the particle queue
+(grey) and the port registers (orange) above the pin span, and the hit
+collection (brown) above the hit pins. It is a placement only; the revised
+top has not been routed.
+
+![psi_top placed, revised spine](doc/images/psi_top_spine.png)
+
+The first routed top, top-clean-1, on the frozen spine (commit c143cc2),
+with its cells packed around the spine's centre where global routing
+overflowed:
+
+![psi_top routed, frozen spine](doc/images/psi_top.png)
 
 ## Documents
 
@@ -36,124 +47,101 @@ rest orange). Both are made by `make pictures PICTURE_STAGE=6_final`.
 
 ## Results
 
-Figures are from `make signoff` on commit c143cc2, run from an empty
-`build/` (runs lane-clean-1 and top-clean-1 in `runs/runs.rst`), at SS
-(0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty, on extracted
-parasitics. The run built both levels to GDS and ran the sign-off command on
-each and every own check. Its own sign-off runs ended SIGNOFF FAIL, since
-their pending rows and recorded figures still described the runs before
-(lane-route-7 and top-route-7), and the top's static drop was a new miss. With the pending rows rewritten, whole runs
-made with `--record` on the same builds end SIGNOFF OPEN on both levels: the
-lane on slack and electrical, the top on routing, drc, lvs, slack, clocks,
-electrical, ir and levels (runs/signoff_first_pass.rst, "make signoff from
-an empty build"). Neither level is signed off.
-
-Since that run the lane's flow splits the tie cell that drove 64 constant
-flip-flop inputs. That lane, lane-route-9, was built on its own to GDS with
-the change, which is committed after these records. With this repository's
-pending rows and recorded figures its whole sign-off run ends SIGNOFF OPEN
-(25 passed), open on slack alone: -3.3 ps at 3 endpoints. The top has not
-been rebuilt on it, so the top's figures below are on lane-clean-1.
+The lane's figures are from sign-off of lane-route-10 (runs/runs.rst),
+built on commit f6435e2 and run with `--record` on commit 535eda4: SIGNOFF
+PASS, 27 passed, at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
+uncertainty on extracted parasitics. The top's layout figures are from
+top-clean-1, the top on the frozen spine built by `make signoff` on commit
+c143cc2, whose sign-off ended SIGNOFF OPEN (runs/signoff_first_pass.rst).
+The top with the revised spine has been placed and routed globally only
+(top-spine-1 to -4). Function figures are from sign-off's function groups
+on the revised RTL, commit fdf4ac9.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, lane | 1,250 ps at SS | -6.4 ps WNS, 8 of 8,002 endpoints, -18.4 ps TNS; -3.3 ps at 3 endpoints on lane-route-9 | lane-clean-1, lane-route-9, sign-off |
-| core clock, top | 1,250 ps at SS | met at every corner (+7.4 ps at SS) | top-clean-1, sign-off |
-| hold at SS and FF, lane | no negative slack | +8.8 ps, both modes | lane-clean-1, sign-off |
-| hold at SS and FF, top | no negative slack | -41.5 ps at SS (18 endpoints) and -19.2 ps at FF (292 of 16,106), at the ray port registers | top-clean-1, sign-off |
-| flat timing of the hierarchy | as the levels | func setup -15.6 ps inside a lane (the lane's own path), hold -50.8 ps at SS and -11.3 ps at FF in both modes, -7.5 ps at FF into the lanes | top-clean-1 on lane-clean-1, `make flat-timing` |
-| register file read path into the units, lane | met with no timing exceptions | +12.6 ps into the adder, +156.8 ps into the multiplier, +6.6 ps from the read selects | lane-clean-1, `make lane-targets` |
-| register file share of lane cell area | reported | 16.8% (533.3 of 3,175.1 um2) | lane-clean-1, `make lane-targets` |
-| throughput | `LANES`/24 tests per cycle | 666.7 tests per 1,000 cycles, 24 cycles per lane test | bench `+test=workload` |
-| random particle order | for information | 185.1 tests per 1,000 cycles | bench `+test=random` |
+| core clock, lane | 1,250 ps at SS | +12.6 ps WNS | lane-route-10, sign-off |
+| hold at SS and FF, lane | no negative slack | +7.0 ps, both modes | lane-route-10, sign-off |
+| lane layout | no marker, no short, no class beyond a stock block's | no router or deck marker, no short | lane-route-10, sign-off |
+| static IR drop, lane | 1% per rail | 0.22% VDD, 0.17% VSS | lane-route-10, sign-off ir |
+| clocks, lane | port skew within 62.5 ps, clock slew within 60 ps | 24.8 ps at SS, 37.5 ps at TT | lane-route-10, sign-off clocks |
+| core clock, top | 1,250 ps at SS | frozen spine: met at every corner (+7.4 ps at SS); revised spine: not routed | top-clean-1 |
+| hold at SS and FF, top | no negative slack | frozen spine: -41.5 ps at SS and -19.2 ps at FF at the ray port registers | top-clean-1, sign-off |
+| routing, top | no overflow, no marker | frozen spine: 1,043 overflow units, 3,572 router markers, 234 shorts; revised spine: 917 overflow units at best, in a route of the tree database with three rounds and no spacing rules | top-clean-1, top-spine-6 |
+| spine cuts | at most 1,100 nets across the centre and each end of the pin span | 390, 857 and 514 nets | top-spine-6, the placement stage's cut check |
+| static IR drop, top | 2% per rail | frozen spine: 2.12% VDD, 2.04% VSS | top-clean-1, sign-off ir |
+| flat timing of the hierarchy | as the levels | frozen spine on lane-clean-1, func at SS: setup -15.6 ps in a lane, hold -41.5 ps at the ray ports (the top's own figure since commit 4b5209c); not run on lane-route-10 | `make flat-timing` |
+| register file read path into the units | met with no timing exceptions | lane-route-10 alone: +16.9 ps into the adder, +142.8 ps into the multiplier, no exception; every instance of top-clean-1 on lane-clean-1: +12.3 ps into the adder | `make lane-targets`, `make regfile-report` |
+| register file share of lane cell area | reported | 16.8% (533.2 of 3,178.0 um2) | lane-route-10, `make lane-targets` |
+| throughput | `LANES`/24 tests per cycle | 666.7 tests per 1,000 cycles, 24 cycles per lane test, also with the outermost lanes busy | bench `workload`, `outer_workload` |
+| record rate | at least the frozen design's 0.1711 records per cycle, and three records in 14 cycles once the first eight have left | 0.2192, 0.2143 after the first eight (frozen RTL: 0.1711 and 0.1667) | bench `record_rate` |
+| random particle order | for information | 181.7 tests per 1,000 cycles (185.1 on the frozen RTL) | bench `random` |
 | lane count | 12, 14 or 16, nearest 336,000 placed cells | 16 lanes | runs/sizing.rst |
-| lane starting utilization | 56% | core sized at 56%, 60.0% routed | lane-clean-1, `make lane-targets` |
-| SLVT share | at most 28% of cells | lane 1.7%, top 0.6% | lane-clean-1, top-clean-1 |
-| outline | 2:1, long edge south, fixed at RTL freeze | 507.6 x 253.8 um, frozen | specification, "Outline at RTL freeze" |
+| lane starting utilization | 56% | core sized at 56%, 60.1% routed | lane-route-10, `make lane-targets` |
+| SLVT share | at most 28% of cells | lane 1.6%, top 0.6% | lane-route-10, top-clean-1 |
+| outline | 2:1, long edge south, fixed at RTL freeze | 507.6 x 253.8 um, lane 52.65 x 104.22 um | both levels' die_area_um2 goals |
 | channels between lanes | at most 12 um | 11.718 um | top-clean-1, `make top-targets` |
-| routing layers | lane M1 to M5, top M1 to M7 | lane M2 to M5 with no router marker; top M2 to M7 with 3,572 router markers after 1,043 units of global-route overflow | lane-clean-1, top-clean-1 |
-| DRC and LVS | no class beyond a stock block's | lane clean; top 1,239 markers in 14 classes in the sampled windows, 234 shorts | sign-off decks |
-| static IR drop | 3% per rail (lane 1%, top 2%) | lane 0.23% VDD, 0.16% VSS at TT; top 2.12% VDD, 2.04% VSS | sign-off ir |
-| clock skew | port registers within 62.5 ps (5% of the period) of the mean | lane 21.4 ps; top 62.0 ps at SS, 2 clock pins over the 60 ps slew limit at TT | sign-off clocks |
-| bench | every run passes | 12 runs (15 items) pass at both levels, and the lane-port bench's 5 runs | sign-off bench |
-| coverage | 90% of lines and branches | lane 99.4% and 99.1%, top 99.6% and 99.4% | sign-off coverage |
-| gate-level simulation | the bench on the synthesized and final netlists | 24 of 24 items pass at both levels | sign-off gatesim |
-| scan shift | every chain flushes | lane 4 chains of 1,004, top 69 chains of 931 to 1,004 through the routed lanes | `make scan-shift-lane`, `make scan-shift-top` |
-| mutants | 85% of 30, 70% of 20 in control | lane 28 of 30 and 20 of 20, top 28 of 30 and 18 of 20 | sign-off mutants |
+| bench | every run passes | 11 runs at both levels; `make bench-probes` (the same runs with lane-port checks) and `make bench-long` pass | sign-off bench, commit fdf4ac9 |
+| coverage | 90% of lines and branches | top 99.6% and 99.4%, lane 99.4% and 99.1% | sign-off coverage |
+| gate-level simulation | the bench on the synthesized and final netlists | lane 22 of 22 | lane-route-10, sign-off gatesim |
+| scan shift | every chain flushes | lane 4 chains of 1,004 (lane-clean-1); the revised top's 72 chains not yet run on a netlist | `make scan-shift-lane`, `make scan-shift-top` |
+| mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20 on the revised RTL; lane 28 of 30 and 20 of 20 | sign-off mutants |
 
-The lane's mutant score counts the lane-port bench (`tb/psi_lane_tb.sv`),
-an extra bench that catches lane mutant 90 and does not count at a
-release, where the lane has 28 of 30 and 19 of 20. Of the survivors, lane
-mutants 14 and 23 and top mutants 92 and 104 are proved equivalent (14
-with one reset case argued, `make mutant-proofs` and the SAT miters in
-`signoff/pending`), and top mutants 4 and 19 are argued, not proved.
+Of the top's surviving mutants on the revised RTL, 19 is proved by PDR
+under the specification's rule that a context is released only once
+closed, 91 by induction and 103 by a SAT miter (`make mutant-proofs`,
+signoff/pending), 109 is caught by the long run `drop_count` of
+`make bench-long`, which sign-off's bench cannot hold within its time, and
+4 is argued, not proved. Lane mutants 14 and 23 are proved as before.
 
 Report excerpts: the worst paths and congestion of each run are in
-runs/lane_route.rst, runs/top_route.rst and runs/signoff_first_pass.rst,
-and the static drop maps by tile of lane-clean-1 and top-clean-1 in
-runs/drop_maps.rst.
+runs/lane_route.rst, runs/top_route.rst, runs/top_spine.rst and
+runs/signoff_first_pass.rst, and the static drop maps by tile of
+lane-clean-1 and top-clean-1 in runs/drop_maps.rst.
 
 ## What is closed and what is open
 
-RTL freeze is declared at commit 6380495, with the outline of 507.6 x 253.8 um
-derived in the specification (section "Outline at RTL freeze"). After
-freeze an RTL change needs a reason from a report, a review or a failing
-test.
+RTL freeze is declared at commit 6380495, with the outline of 507.6 x
+253.8 um derived in the specification (section "Outline at RTL freeze").
+The spine's revision (commits f916ab5 to f6435e2) is the one RTL change
+since, with its reasons from top-clean-1's reports, and leaves the lane,
+its ports and the outline unchanged.
 
-Closed: the specification, the reference model and its vectors, the RTL of
-both levels, the top-level testbench (every sign-off run passes), the
-lane-port bench, coverage (above 99% at both levels, no exclusions), the
-mutant checks of both levels, the constraints by level and mode, the flows
-of both levels to GDS, the lane's views (LEF, and Liberty per corner, each
-written in a session of its own), the IR feed points of both levels, the
-review cases of the plan (doc/design_review.rst), and the own checks: scan
-shift through every chain of both routed levels, the four-state reset run
-of the top, the targets of both levels, the clock reports, flat timing and
-the mutant proofs. `make signoff` has rebuilt both levels from an empty
-`build/` and run every step; its step list and exit codes are in
-runs/signoff_first_pass.rst. The lane now routes with no marker and passes
-routing, drc and lvs. At the top, sign-off passes placement, size, grid,
-structure, crossings, design, equiv, macros, parasitics, corners, rtl,
-bench, coverage, gatesim, power, exceptions, constrained, sdc, mutants and
-goals, and both levels' figures are in `runs/signoff.csv`. CI passes in
-about 15 minutes.
+Closed:
+
+- `psi_lane` is signed off: SIGNOFF PASS on lane-route-10, whose flow now
+  has a clock entry buffer at the lane's clk pin and a post-route ECO stage
+  that repairs setup on extracted parasitics and reroutes what it changes.
+- The spine's revision in the specification, interface, integration notes
+  and design review (DR-19 to DR-25), the RTL, and the bench runs written
+  for it from the specification: the OR-chain grant pair, the stale beat,
+  a reset with a record in flight, the outermost lanes' workload and the
+  record rate, with the lane-port checks in a build of their own
+  (`make bench-probes`). Top mutants 106 and 109 are caught and 19 is
+  proved.
+- Flat timing counts the top's port budgets from the top's own registers,
+  as the top's sign-off does.
+- `make regfile-report` (every lane instance from flat timing) and
+  `make handoff` (GDS, LEF, Liberty by corner, netlists, SPEF, resolved
+  SDC and a manifest) exist and ran on the frozen-spine build.
+- CI builds in an empty folder of its own each run.
 
 Open, each with its figure in `signoff/pending`:
 
-- The lane misses setup by 6.4 ps at 8 endpoints on lane-clean-1 and by
-  3.3 ps at 3 on lane-route-9, from the read selects through the register
-  file's read multiplexer into file entries. No repair after detailed
-  routing is scripted yet.
-- On lane-clean-1 one tie cell drives 64 constant flip-flop inputs with
-  643 ps of slew, since the floorplan's tie split named the pin without its
-  library and split nothing. The flow now splits the tie cells after global
-  placement and fails when a constant input is left without its own cell;
-  lane-route-9 passes electrical. The top's floorplan still makes the same
-  call, which does nothing there; its one tie cell drives four output ports
-  and no slew miss comes from it.
-- The top's global route leaves 1,043 units of overflow at the spine's
-  centre, and the router 3,572 markers there, with 234 LVS shorts. The deck
-  finds 1,239 markers in the windows it sampled, 672 of them at the centre.
-- Top hold misses by 41.5 ps at SS and 19.2 ps at FF (292 endpoints) at the
-  ray port registers, after hold repair at global routing with a 10 ps
-  margin (-14.3 ps and -13.5 ps on top-route-7). On top-route-7 the port
-  registers' clock arrived up to 148 ps after the ports' reference on the
-  route estimates (top-probe-1); no repair after detailed routing is
-  scripted.
-- 416 pins at the top break the slew limit, worst a load-bus column buffer;
-  not analysed. Two clock pins break the 60 ps clock slew limit at TT; on
-  top-clean-1 the cause is not analysed, and on top-route-7 it was a leaf
-  whose registers lay 140 um apart, which the leaf split of top-probe-1
-  shortens (not in the flow).
-- The top's static drop is 2.12% on VDD and 2.04% on VSS against 2%, worst
-  at the lanes' clock buffers at the spine's centre; not analysed.
-- Flat timing finds hold 9.3 ps worse than the top alone at SS (-50.8 ps
-  against -41.5 ps) and a lane setup path 9.2 ps worse than the lane alone;
-  the differences are not analysed.
-- The lane has not passed a whole run, so the top's levels check is open.
-- `make signoff` has not been run on the commit with the tie split: there
-  the top would be rebuilt on lane-route-9's views, which has not been
-  done.
+- `psi_top` is not signed off, and the revised top has not been routed.
+  Its placement meets the cut budget and timing with the pins eight M7
+  tracks apart, and global routing of its tree database leaves 917
+  overflow units, over the control block east of the centre, after the
+  tree's hold repair added 3,377 buffers (top-spine-6). The flow's own
+  global-route stage, which fails on any overflow, has not run on it. Top routing, DRC, LVS, hold, slew, clock slew, static drop and
+  levels keep their frozen-spine figures in `signoff/pending`.
+- The top's post-route ECO stage, the clock leaf split and the port
+  registers' clock branches are in the flow but have not run on a routed
+  revised top.
+- Flat timing, the top's scan shift and `make regfile-report` have not run
+  on the revised top.
+- Top mutant 4 is argued, not proved.
+- `make signoff` has not been run from an empty `build/` since the
+  revision.
 
 ## Tools
 
@@ -174,16 +162,16 @@ checkout, for example `ln -s /var/cache/psi-build build`.
 This runs the model's and the scheduler's tests, the arithmetic unit
 benches, the queue test of consecutive inserts, the lane bench, the top's
 unit benches, seeds 1 to 20 of the top testbench's two reset runs
-`reset_core,reset_control` and `reset_random` (`make bench-seeds`, about a
-minute on 3 threads), `signoff run --only lock,design,bench,coverage,mutants` on both levels,
-the lane's flow through detailed placement with its floorplan check, and
-`signoff run --early` on both levels. The two function runs go side by side
-with a stream that runs the other parts in turn. That stream takes up to
-`NUM_CORES` threads and each function run `FUNCTION_JOBS` (default 3), so at
-most 14 threads run at the defaults. CI runs it through `.ci/run`. `.ci/run` on a clean clone with an empty
-`HOME` passed in 14 minutes on commit 51b9daf, in 15 minutes on commit
-c143cc2 and in 14 minutes on commit 430376c, each time with routing or
-sign-off runs sharing the machine.
+`reset_core,reset_control` and `reset_random` (`make bench-seeds`), the
+testbench's runs with its lane-port checks (`make bench-probes`), the long
+run `drop_count` (`make bench-long`, about a minute), `signoff run --only
+lock,design,bench,coverage,mutants` on both levels, the lane's flow through
+detailed placement with its floorplan check, and `signoff run --early` on
+both levels. The two function runs go side by side with a stream that runs
+the other parts in turn. That stream takes up to `NUM_CORES` threads and
+each function run `FUNCTION_JOBS` (default 3), so at most 14 threads run at
+the defaults. CI runs it through `.ci/run`, which builds in an empty folder
+of its own under /var/cache/psi-ci each time. @@CI@@
 
 ## Building
 
@@ -197,6 +185,10 @@ sign-off runs sharing the machine.
 | `make scan-shift-lane`, `make scan-shift-top`, `make xcheck` | scan shift through every chain, four-state reset run |
 | `make lane-targets`, `make top-targets`, `make clock-report-lane`, `make clock-report-top`, `make flat-timing` | the targets that sign-off does not measure |
 | `make mutant-proofs` | the equivalence proofs of surviving mutants and their runs on bad inputs |
+| `make regfile-report` | the register file's share and read-path slack for every lane instance, from flat timing |
+| `make top-cuts` | the nets across the spine's cuts on the placed top, against the track budget |
+| `make handoff` | the hand-off views of both levels and their manifest in `build/handoff` |
+| `make bench-probes`, `make bench-long` | the testbench with its lane-port checks, and its long run |
 | `make pictures` | the layout pictures in doc/images |
 
 Stages are redone when the content of their inputs changes. Threads are
