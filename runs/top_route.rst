@@ -356,3 +356,136 @@ placement estimates at SS::
 Five buffers on four leaves took the worst register clock slew from 86.2 ps to 36.7 ps at
 SS. The split is not yet in the tree stage, so it has no routed or
 sign-off figure, and the top's clock slew item stays open.
+
+top-cts-2: one clock branch for each stream
+-------------------------------------------
+
+The tree stage now gives the port registers of each stream a branch of
+their own. Port registers are found by tracing the netlist from the stream
+ports through logic to the first flip-flop or clock gate, inputs forward
+and outputs backward, and a register that two streams reach stays with the
+first. Each stream's registers, or the clock gates that clock them, move
+onto a BUFx12f at their centre before the tree is built. The runs were made
+on top-clean-1's placed database (old pin layout) on the working tree after
+commit 7518c54, four threads.
+
+Two arrangements were tried first and dropped. With the branch buffers on
+the clock net while the tree was built, the builder took them for clock
+gates with deeper trees than the spine's and delayed the whole spine to
+match (127 delay buffers against 58, the spine's registers at 567 ps
+against 449 ps). Hung on the clock port's net after the tree, the three
+long branches delayed everything on that net, the lanes' pins by 112 ps,
+and the spine was then delayed to meet the lanes at 585 ps. Hold repair
+stopped on its buffer limit::
+
+    [INFO RSZ-0046] Found 2941 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4864 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+In the flow each branch buffer drives a clock of its own while the trees
+are built, so that the builder balances it apart, and then hangs behind the
+spine's root. Delay buffers ahead of it bring the stream's registers to
+20 ps (``PORT_CLOCK_LEAD``) before the other core registers at the slow
+corner, one buffer each here. The leaf split of top-probe-1 runs after the
+tree, and moves only registers, leaving the builder's dummy loads, clock
+gates and lane pins on the leaf: seven leaves got ten buffers. The trunk,
+the clock nets that carry the clock to 200 registers or more (a lane
+counting as 1,000), gets double spacing: 43 nets, among them every net of
+the lanes' tree.
+
+.. table:: Tree stage on top-clean-1's placement, placement estimates
+
+   ============================================ ================= =================
+   figure                                       top-clean-1       top-cts-2
+   ============================================ ================= =================
+   ray port registers from the core mean, SS    -18.3 to +80.4 ps -33.4 to -0.6 ps
+   particle port registers, SS                  -24.2 to +66.1 ps -18.9 to -1.4 ps
+   hit port registers, SS                       +4.4 to +42.6 ps  -23.9 to -3.8 ps
+   port registers from the core mean, FF                          -16.0 to +8.5 ps
+   core mean arrival, SS                        467.9 ps          473.9 ps
+   register leaves wider than 60 um            5                 0
+   worst register clock pin slew at TT          49.2 ps           26.4 ps
+   setup, SS                                    +3.1 ps           +6.0 ps
+   hold, SS / FF                                +10.3 / +10.0 ps  +16.3 / +10.0 ps
+   hold buffers                                 2,751             2,044
+   cells                                        25,290            24,608
+   ============================================ ================= =================
+
+The worst setup path is still ``ray_valid`` into the ray gate's enable. The
+port register figures of top-clean-1 are from its tree database with the
+same tracing, and the TT slews from a session with the kit's TT Liberty.
+The sign-off figures after routing (port skew 62.0 ps and two clock pins
+over 60 ps at TT on top-clean-1) need a routed run on the new spine.
+
+top-probe-2: global route of top-cts-2's tree
+---------------------------------------------
+
+The global-route stage now keeps the trunk's spacing rule and stops when
+overflow is left. On top-clean-1's tree (no trunk rule) it failed after its
+ten rounds, as it should on that placement::
+
+    Total          9630363       1937692           20.12%            14 /  3 / 1043
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+On an earlier tree of top-cts-2 with the rule on all 329 clock nets above
+the leaves, the router took the rule off one net after each further round
+of ten iterations::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: lane_clkbuf_clk
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_particle_intake.u_part_gate.u_icg_clone2_gclk
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: spine_root_clk
+
+So the rule is held to the 43 trunk nets, and where overflow is left the
+stage still spends up to 43 such rounds before it stops. Whether the new
+spine can afford the rule is not shown on this placement, which overflows
+without it.
+
+Hold margins were then tried with a copy of the stage that routes on with
+its overflow and takes the rule off every net. At 30 ps the hold repair ran
+out of buffers again (6,637 endpoints, 5,302 buffers, RSZ-0060), led by the
+scan input of ``context_tag[0]_reg``. At 15 ps it read, after the
+incremental route of the new buffers' nets::
+
+    [INFO RSZ-0046] Found 2358 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1649 hold buffers.
+    [INFO FLW-0010] 5_1_global_route slow: setup WNS 17.3 ps, TNS 0.0 ps, hold WNS 24.8 ps
+    [INFO FLW-0010] 5_1_global_route fast: setup WNS 213.8 ps, TNS 0.0 ps, hold WNS 0.6 ps
+
+against -0.3 ps of setup and -12.9 and -17.7 ps of hold in top-clean-1's
+stage. The overflow was 1,015 units after ten rounds. The worst hold path
+at FF is ``scan_in[48]`` into a lane, and no stream port is among the worst.
+The stage repairs hold with 15 ps (``ROUTE_HOLD_MARGIN``).
+
+top-grid-1: supply straps at the clock root and the intakes
+-----------------------------------------------------------
+
+The spine's M5 straps keep their 21.6 um pitch, and over the middle 176 um
+of the die (x 166 to 342 um, the intakes above the south pin span) a strap
+pair now stands every 10.8 um, and every 5.4 um over the middle 44 um at
+the clock root. Two of the new pairs fall in channels between lanes and run
+the channel's height. The committed feed points are unchanged, since the
+lane's points come from the M8 stacks over the lanes and the top's from
+M9: ``make feed-points`` on the new grid (frozen floorplan) found no
+difference.
+
+The drop was estimated with OpenROAD's own analysis on top-clean-1's tree
+database, its grid taken off and built again, with bumps 50 um apart and
+the tool's default activity at TT. It read 4.74% at the centre where
+sign-off read 2.12%, so only the change counts. Worst drop by 50 um tile along
+the spine, in % of 0.7 V:
+
+.. table:: Static drop along the spine, OpenROAD analysis on top-clean-1's tree
+
+   ============== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+   x (um)            0   50  100  150  200  250  300  350  400  450  500
+   ============== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+   VDD, old grid  0.89 2.23 2.18 2.47 4.74 4.74 4.06 4.07 3.62 3.59 1.09
+   VDD, new grid  0.89 2.23 2.14 1.39 1.38 1.08 2.06 4.02 3.61 3.59 1.09
+   VSS, old grid  0.82 1.64 1.83 1.69 3.92 3.91 2.85 2.58 2.85 3.12 0.83
+   VSS, new grid  0.82 1.64 1.82 1.13 0.95 1.09 1.60 2.56 2.85 3.12 0.83
+   ============== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+
+The straps took the middle tiles to about a third. East of x 350 um this
+analysis reads high where sign-off read 0.8 to 1.3% on top-clean-1, and
+there the grid is as before. The routing cost of the straps is not measured
+on this placement.

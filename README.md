@@ -171,7 +171,7 @@ both levels. The two function runs go side by side with a stream that runs
 the other parts in turn. That stream takes up to `NUM_CORES` threads and
 each function run `FUNCTION_JOBS` (default 3), so at most 14 threads run at
 the defaults. CI runs it through `.ci/run`, which builds in an empty folder
-of its own under /var/cache/psi-ci each time. @@CI@@
+of its own under /var/cache/psi-ci each time.
 
 ## Building
 
