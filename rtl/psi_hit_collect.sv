@@ -74,24 +74,6 @@ module psi_hit_collect
   logic [BUFFER_BITS-1:0] hit_buffer;
   logic hit_gated_clk;
 
-`ifndef SYNTHESIS
-  // The checks below start once the core reset has been held long enough to
-  // flush the chain's data registers, which have no reset. Before that a
-  // netlist's registers may hold any value.
-  int reset_cycles = 0;
-  logic checks_armed = 1'b0;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      reset_cycles <= reset_cycles + 1;
-      if (reset_cycles >= GROUPS + 2)
-        checks_armed <= 1'b1;
-    end else begin
-      reset_cycles <= 0;
-    end
-  end
-`endif
-
   function automatic logic [BUFFER_BITS-1:0] next_buffer(logic [BUFFER_BITS-1:0] buffer);
     return buffer == BUFFER_BITS'(BUFFERS - 1) ? '0 : buffer + 1'b1;
   endfunction
@@ -235,6 +217,22 @@ module psi_hit_collect
       assign side_data[side][group] = chain_data;
 
 `ifndef SYNTHESIS
+      // The checks start once the core reset has been held long enough to
+      // flush the chain's data registers, which have no reset.
+      int reset_cycles;
+      logic checks_armed;
+
+      initial begin
+        reset_cycles = 0;
+        checks_armed = 1'b0;
+      end
+
+      always @(posedge clk) begin
+        reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+        if (!rst_n && reset_cycles >= GROUPS + 2)
+          checks_armed <= 1'b1;
+      end
+
       // one beat at a time, and no data without a valid
       always @(posedge clk) begin
         if (rst_n && checks_armed) begin
@@ -398,6 +396,22 @@ module psi_hit_collect
   end
 
 `ifndef SYNTHESIS
+  // The checks start once the core reset has been held long enough to
+  // flush the chain's data registers, which have no reset.
+  int reset_cycles;
+  logic checks_armed;
+
+  initial begin
+    reset_cycles = 0;
+    checks_armed = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    reset_cycles <= rst_n ? 0 : reset_cycles + 1;
+    if (!rst_n && reset_cycles >= GROUPS + 2)
+      checks_armed <= 1'b1;
+  end
+
   // Each lane's beats are counted at its port and taken as collected when
   // they reach the collection register, g + 2 cycles later. A grant must find
   // every earlier beat of its lane collected by the end of the cycle.
