@@ -387,7 +387,9 @@ The gate-level failure was the top's own simulation checks in
 lane. Gate-level runs start from registers of all ones, and the checks ran
 from the first edge, before the core reset had reached the chain. They now
 start once the reset has been held for ``GROUPS`` + 3 cycles (commit
-f6435e2), and gate-level simulation of this lane then passed 22 of 22 runs.
+f6435e2, and since commit 8fbc3ea each block of checks counts for
+itself), and gate-level simulation of lane-route-10 passes 22 of 22 runs
+with either version.
 
 lane-route-10: the lane to sign-off
 -----------------------------------
