@@ -171,7 +171,9 @@ both levels. The two function runs go side by side with a stream that runs
 the other parts in turn. That stream takes up to `NUM_CORES` threads and
 each function run `FUNCTION_JOBS` (default 3), so at most 14 threads run at
 the defaults. CI runs it through `.ci/run`, which builds in an empty folder
-of its own under /var/cache/psi-ci each time.
+of its own under /var/cache/psi-ci each time. `.ci/run` on a clean clone with an
+empty `HOME` passed in 15 minutes on commit 8fbc3ea, with a top build
+sharing the machine.
 
 ## Building
 
