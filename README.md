@@ -102,7 +102,7 @@ lane-clean-1 and top-clean-1 in runs/drop_maps.rst.
 
 RTL freeze is declared at commit 6380495, with the outline of 507.6 x
 253.8 um derived in the specification (section "Outline at RTL freeze").
-The spine's revision (commits f916ab5 to f6435e2) is the one RTL change
+The spine's revision (commits f916ab5 to 8fbc3ea) is the one RTL change
 since, with its reasons from top-clean-1's reports, and leaves the lane,
 its ports and the outline unchanged.
 
@@ -132,7 +132,8 @@ Open, each with its figure in `signoff/pending`:
   tracks apart, and global routing of its tree database leaves 917
   overflow units, over the control block east of the centre, after the
   tree's hold repair added 3,377 buffers (top-spine-6). The flow's own
-  global-route stage, which fails on any overflow, has not run on it. Top routing, DRC, LVS, hold, slew, clock slew, static drop and
+  global-route stage, which fails on any overflow, has not run on it to
+  its end. Top routing, DRC, LVS, hold, slew, clock slew, static drop and
   levels keep their frozen-spine figures in `signoff/pending`.
 - The top's post-route ECO stage, the clock leaf split and the port
   registers' clock branches are in the flow but have not run on a routed
