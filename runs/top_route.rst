@@ -403,7 +403,7 @@ the lanes' tree.
    hit port registers, SS                       +4.4 to +42.6 ps  -23.9 to -3.8 ps
    port registers from the core mean, FF                          -16.0 to +8.5 ps
    core mean arrival, SS                        467.9 ps          473.9 ps
-   register leaves wider than 60 um            5                 0
+   register leaves wider than 60 um             5                 0
    worst register clock pin slew at TT          49.2 ps           26.4 ps
    setup, SS                                    +3.1 ps           +6.0 ps
    hold, SS / FF                                +10.3 / +10.0 ps  +16.3 / +10.0 ps
@@ -489,3 +489,76 @@ The straps took the middle tiles to about a third. East of x 350 um this
 analysis reads high where sign-off read 0.8 to 1.3% on top-clean-1, and
 there the grid is as before. The routing cost of the straps is not measured
 on this placement.
+
+top-eco-2: the repair stage after detailed routing
+--------------------------------------------------
+
+The new stage (5_3_eco) repairs slew, capacitance, setup and hold on the
+routed top's extracted parasitics, legalizes only the new cells, routes
+their nets again and fails on negative slack or on any rule marker that
+the router's own check finds over the die. A failing database is kept as
+5_3_eco_failed.odb, so that make does not take it for the stage's result.
+It was tried on a copy of top-clean-1's routed database, four threads, on
+a machine shared with other runs.
+
+top-eco-1 routed every net again because a routed database keeps the
+global router's guides for every net (475,056 guides on 29,638 nets in
+top-clean-1's), and the detailed router routes every net that has guides.
+The incremental global route itself is quick on such a database, since it
+reads those guides back (a test buffer took 4 s to start and 0 s to route).
+With the guides cleared on all but the changed nets, the detailed router
+still checked every net in every region, and its first pass for two
+changed nets took 23 minutes and found the 3,565 markers already there.
+Nets made special are neither checked nor seen by the router. The same
+pass then took 6 s, but the changed net shorted against its neighbours
+(13 markers in a 40 um box). Special wires copied from the nets' wires were seen, but
+checked as well, and that pass took 28 minutes again. So the stage keeps
+regular only the nets whose guides come within 2 um of a changed net's
+(``ECO_ROUTE_MARGIN``), holds all others as special nets whose wires are
+copied and put back after the route, and checks the whole die afterwards
+(158 s). Three tool traps were met on the way::
+
+    free(): invalid pointer  in odb::dbITerm::setAccessPoint, from the router's write-back with held nets
+    Assertion '__n < this->size()' failed  in drt::io::GuideProcessor::coverPins, with -no_pin_access
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+The first is avoided by clearing the pins' stored access points before the
+route. Extraction runs in a session of its own, since it takes the
+router's patches out of the database it runs on.
+
+On top-clean-1 the repair added 1,847 cells, whose 3,571 nets come within
+2 um of 27,621 of the 29,600 routed nets, so the route was as long as a
+first pass. The runs used one pass after the first (``ROUTE_PASSES=1``
+on the command line, 3 in the flow) to bound the time.
+
+.. table:: Repair after detailed routing on top-clean-1's routed database
+
+   ============================ ============ ============ ============
+   figure                       before       repair as in repair on
+                                             the flow     placement
+                                                          estimates
+   ============================ ============ ============ ============
+   setup, SS                    +11.6 ps     -127.7 ps    +11.6 ps
+   hold, SS (endpoints)         -45.3 (25)   +10.2 (0)    -39.3 (17)
+   hold, FF (endpoints)         -26.9 (436)  -9.2 (3)     -41.6 (35)
+   cells added                               1,847        1,187
+   rule markers over the die    4,223        6,066        5,352
+   stage time                                57 min       57 min
+   detailed route                            47 min       47 min
+   ============================ ============ ============ ============
+
+The repair sees no wire on the nets it makes (EST-0027). Hold then comes
+out well repaired, but a path through a slew buffer that the repair put on
+a 133 um net at the spine's centre lost 139 ps of setup once routed
+(``u_hit_collect.select[1]_reg`` into ``beat_data[22]_reg``). A second
+repair of slew and setup on placement estimates, tried after the first,
+found nothing to do, so the delay came with the routed wire, which no
+estimate showed.
+With placement estimates from the start, the hold repair counted wire on
+each new net and fell short at the stream ports by about 40 ps. The flow
+keeps the repair without estimates, and its own check stops it on such a
+setup miss. Rule markers rose at the congested centre, where top-clean-1
+overflows, and the stage failed in every run, as it must on that database.
+On the revised spine, with the port registers' clock early rather than
+late, the stage is expected to find far fewer hold endpoints, which has not
+been run.

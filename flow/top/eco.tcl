@@ -16,10 +16,7 @@ proc elapsed {step} {
 
 # Extraction takes the router's patches out of the database it runs on, so
 # each database is extracted in a session of its own and only its SPEF is
-# read here. Without estimates beneath it, the repair saw no wire on the
-# nets it made (EST-0027), and a path through a buffer that it put on a
-# 133 um net lost 139 ps of setup once routed, so the nets that the SPEF
-# lacks take placement estimates.
+# read here.
 proc read_extracted {stage spef} {
     set database [file join $::build $stage.odb]
     set script [string map [list DATABASE $database RULES $::env(RCX_RULES) SPEF $spef] {
@@ -36,7 +33,6 @@ proc read_extracted {stage spef} {
     file delete $spef
     exec openroad -exit -no_init -threads $::env(NUM_CORES) \
         -log [file join $::build logs 5_3_eco_extract_$stage.log] << $script 2>@1
-    estimate_parasitics -placement
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
@@ -108,51 +104,37 @@ remove_fillers
 
 # slew, capacitance, setup and hold repair
 # The test enables that scan_en reaches are repaired too, as in the tree
-# stage, so scan_en is freed around repair_design.
-proc repair {} {
-    unset_case_analysis [get_ports scan_en]
-    repair_design
-    set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-}
-
-# Only new and resized cells are legalized, so that the routes of the
-# others stay as they are.
-proc legalize_changes {} {
-    global block cells
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
-                && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
+# stage, so scan_en is freed around repair_design. The repair sees no wire
+# on the nets it makes (EST-0027). On top-clean-1 that left hold well
+# repaired, but a path through a slew buffer that it put on a 133 um net
+# lost 139 ps of setup once routed, which placement estimates did not show
+# either. With them, hold repair fell short by 40 ps at the ports instead.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair
-legalize_changes
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
-# Legalizing beside locked cells moved new cells 19 um on average and up to
-# 95 um on top-clean-1, so the repair runs once more with their wires
-# estimated where they now stand.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner [file join $build 5_3_eco_before.spef]
+# Only new and resized cells are legalized, so that the routes of the
+# others stay as they are.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
-repair
-legalize_changes
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 elapsed repair
 
 # changed cells and the nets to route again
