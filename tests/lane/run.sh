@@ -7,10 +7,8 @@ build=build/laneA/bench
 mkdir -p "$build"
 python3 tests/lane/make_vectors.py > "$build/vectors.log"
 verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-PROCASSINIT -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -j 3 --build-jobs 3 \
-  --top-module lane_bench --Mdir "$build/obj" -o lane_bench \
-  rtl/psi_pkg.sv rtl/psi_schedule_pkg.sv rtl/psi_seed_pkg.sv rtl/psi_clock_gate.sv tb/cells/ICGx2_ASAP7_75t_L.sv \
-  rtl/psi_regfile.sv rtl/psi_operands.sv rtl/psi_sequencer.sv rtl/psi_lane_intake.sv rtl/psi_hit_queue.sv \
-  rtl/psi_lane_record.sv rtl/psi_fmul.sv rtl/psi_fadd.sv rtl/psi_fcmp.sv rtl/psi_lane.sv tests/lane/lane_bench.sv \
+  --top-module lane_bench --Mdir "$build/obj" -o lane_bench tb/cells/ICGx2_ASAP7_75t_L.sv \
+  $(python3 -c 'import json; print(" ".join(json.load(open("designs/psi_lane.json"))["files"]))') tests/lane/lane_bench.sv \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
 status=0

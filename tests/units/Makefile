@@ -21,7 +21,7 @@ current:
 
 $(UNITS): %:
 	verilator --binary --timing -Wall --quiet -j 3 --top-module tb_psi_$* -Mdir $(BUILD)/$* \
-	  $(RTL_DIR)/psi_seed_pkg.sv $(RTL_DIR)/psi_clock_gate.sv $(CELLS) $(RTL_DIR)/psi_$*.sv tb_psi_$*.sv > $(BUILD)/$*.build.log
+	  $(RTL_DIR)/psi_seed_pkg.sv $(RTL_DIR)/psi_clock_gate.sv $(CELLS) $(RTL_DIR)/psi_$*.sv psi_unit_bench_pkg.sv tb_psi_$*.sv > $(BUILD)/$*.build.log
 	$(BUILD)/$*/Vtb_psi_$* +vectors=$(CASES)/$*.hex
 
 vectors:
