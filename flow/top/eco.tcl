@@ -6,8 +6,6 @@ load_checkpoint 5_2_route
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_tree_built 1
-read_flow_constraints
-set_dont_use $::env(DONT_USE_CELLS)
 set start [clock seconds]
 
 proc elapsed {step} {
@@ -75,7 +73,11 @@ proc count_markers {report} {
 }
 
 # routed top
+# The constraints follow the parasitics, since the port budgets count from a
+# register chosen by its clock arrival with wire delays.
 read_extracted 5_2_route [file join $build 5_3_eco_before.spef]
+read_flow_constraints
+set_dont_use $::env(DONT_USE_CELLS)
 report_stage_timing 5_3_eco_before
 set before [eco_figures]
 set markers_before [count_markers [report_file 5_3_eco_drc_before.rpt]]
@@ -104,11 +106,17 @@ remove_fillers
 
 # slew, capacitance, setup and hold repair
 # The test enables that scan_en reaches are repaired too, as in the tree
-# stage, so scan_en is freed around repair_design. The repair sees no wire
-# on the nets it makes (EST-0027). On top-clean-1 that left hold well
-# repaired, but a path through a slew buffer that it put on a 133 um net
-# lost 139 ps of setup once routed, which placement estimates did not show
-# either. With them, hold repair fell short by 40 ps at the ports instead.
+# stage, so scan_en is freed around repair_design. With extracted
+# parasitics alone the repair sees no wire on the nets it makes (EST-0027),
+# and on top-clean-1 a slew buffer it put on a 133 um net lost 139 ps of
+# setup once routed (top-eco-2). Placement estimates for every net left
+# hold 40 ps short at the ports. So the nets are estimated from placement
+# and the extraction read over them, which keeps the extracted figures on
+# every net the repair leaves alone and gives a changed net its estimate.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner [file join $build 5_3_eco_before.spef]
+}
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
