@@ -417,12 +417,12 @@ what is open".
    hold at SS and FF                top        misses at the ray port registers on top-clean-1
    slew and clock slew              top        misses on top-clean-1, cause not analysed
    static drop                      top        over 2% on both rails on top-clean-1
-   levels and flat timing           both       the lane has not passed a whole sign-off run,
-                                               and flat timing of the hierarchy misses setup
-                                               and hold on top-clean-1
-   surviving mutants                both       two of the top's survivors are argued and not
-                                               proven, and one of the lane's has one reset
-                                               case argued
+   levels and flat timing           both       the lane passes its whole sign-off run
+                                               (lane-route-10), the top has not been rebuilt on
+                                               it, and flat timing of the hierarchy misses
+                                               setup and hold on top-clean-1
+   surviving mutants                lane       one of the lane's proved survivors has one
+                                               reset case argued
    revised top                      top        not routed, so not yet through sign-off, scan
                                                shift or the clock report
    ================================ ========== ===================================================

@@ -86,6 +86,39 @@ def cut_units(text):
     return replace_once(text, "  output logic [3:0]   scan_out\n);", CUT_PORTS)
 
 
+# Top mutant 4 is inside the adder, so its proof cuts both units out of two
+# equal lane copies and keeps each unit's operands as last issued beside the
+# cut. The unit's result in the next cycle is a function of these alone. They
+# have no reader, so they are kept by attribute.
+SHADOWS = """
+  (* keep *) logic [31:0] shadow_multiply_a;
+  (* keep *) logic [31:0] shadow_multiply_b;
+  (* keep *) logic [31:0] shadow_add_a;
+  (* keep *) logic [31:0] shadow_add_b;
+  (* keep *) logic shadow_add_subtract;
+
+  always_ff @(posedge clk) if (multiply_valid | scan_en) begin
+    shadow_multiply_a <= multiply_a;
+    shadow_multiply_b <= multiply_b;
+  end
+
+  always_ff @(posedge clk) if (add_valid | scan_en) begin
+    shadow_add_a <= add_a;
+    shadow_add_b <= add_b;
+    shadow_add_subtract <= add_subtract;
+  end
+
+endmodule
+"""
+SHADOWED = ("m4", "m4_design", "m4_l1")
+
+
+def add_shadows(text):
+    if not text.endswith("endmodule\n") or text.count("endmodule") != 1:
+        raise CopyError("expected psi_lane.sv to end with its only endmodule")
+    return text[:-len("endmodule\n")] + SHADOWS.lstrip("\n")
+
+
 # start pointer mutants
 START_POINTER = """  always_ff @(posedge clk) begin
     if (rst)
@@ -117,7 +150,7 @@ def start_pointer(flip, increment_mask):
 
 
 def mutate(variant, files):
-    if variant == "gold":
+    if variant in ("gold", "m4", "m4_design"):
         return
     if variant == "m91":
         # top mutant 91, bit 0 inverted after the reset multiplexer
@@ -140,7 +173,7 @@ def mutate(variant, files):
         text = replace_once(text, "    compare_context <= compare_context_next;\n",
                             "    compare_context_q <= compare_context_next;\n")
         files["psi_sequencer.sv"] = text
-    elif variant == "l1":
+    elif variant in ("l1", "m4_l1"):
         # lane mutant 1, half_running[1] inverted in compare_valid_next
         files["psi_sequencer.sv"] = replace_once(
             files["psi_sequencer.sv"],
@@ -169,6 +202,8 @@ def write_copy(variant, out, cut=True):
     mutate(variant, files)
     if cut:
         files["psi_lane.sv"] = cut_units(files["psi_lane.sv"])
+    if variant in SHADOWED:
+        files["psi_lane.sv"] = add_shadows(files["psi_lane.sv"])
     out.mkdir(parents=True, exist_ok=True)
     for name, text in files.items():
         (out / name).write_text(text)

@@ -54,8 +54,11 @@ write_json {netlist}
     return pair, json.loads(netlist.read_text())["modules"]
 
 
+UNIT_RESULTS = ("cut_multiply_result", "cut_add_result")
+
+
 def write_check(name, gold_il, gate_il, check, folder, exclude="", unchecked="", invariant=None,
-                first_state=None, vacuity=False, timeout=600):
+                first_state=None, vacuity=False, timeout=600, unit_model=None):
     """Write the pair, its checking top and name.sby into folder, and return the pair's figures."""
     folder.mkdir(parents=True, exist_ok=True)
     pair, modules = evert(gold_il, gate_il, folder, folder / "pair.log")
@@ -71,8 +74,13 @@ def write_check(name, gold_il, gate_il, check, folder, exclude="", unchecked="",
             raise PairError(f"register {register} differs between the copies")
 
     # ports of the checking top
+    # With a unit model each copy has its own unit results, which the model
+    # relates to the operands both copies last issued.
+    own_results = UNIT_RESULTS if unit_model else ()
     shared = {}
     for port, (direction, width) in sorted(gold_ports.items()):
+        if port in own_results:
+            continue
         if direction == "input" and port != "clk" and not (port.endswith(".q") and port[:-2] in apart):
             if gate_ports.get(port) != (direction, width):
                 raise PairError(f"input {port} differs between the copies")
@@ -80,7 +88,7 @@ def write_check(name, gold_il, gate_il, check, folder, exclude="", unchecked="",
     declarations = [f"  input wire [{width - 1}:0] s_{ident(port)}" for port, width in shared.items()]
     for copy, table in (("g", gold_ports), ("m", gate_ports)):
         for port, (direction, width) in sorted(table.items()):
-            if port.endswith(".q") and port[:-2] in apart:
+            if (port.endswith(".q") and port[:-2] in apart) or port in own_results:
                 declarations.append(f"  input wire [{width - 1}:0] {copy}_{ident(port)}")
     lines = ["`default_nettype none", "module top (", "  input wire clk,", ",\n".join(declarations), ");"]
 
@@ -106,11 +114,13 @@ def write_check(name, gold_il, gate_il, check, folder, exclude="", unchecked="",
         if port.endswith(".d"):
             if port[:-2] in apart or (left_out and left_out.search(port[:-2])):
                 continue
-        elif port not in LANE_OUTPUTS and not port.startswith("cut_"):
+        elif port not in LANE_OUTPUTS and (unit_model or not port.startswith("cut_")):
             continue
         asserts.append(f"    assert (g_{ident(port)} == m_{ident(port)});")
 
     assumes = ["    assume (!s_scan_en);"]
+    if unit_model:
+        assumes.append(f"    assume ({expand(unit_model.read_text(), 'q')});")
     if check == "init":
         assumes.append(f"    assume (s_{ident('rst_n_q.q')} == 1'b0);")
         for register in apart:

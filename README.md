@@ -88,10 +88,10 @@ on the revised RTL, commit fdf4ac9.
 
 Of the top's surviving mutants on the revised RTL, 19 is proved by PDR
 under the specification's rule that a context is released only once
-closed, 91 by induction and 103 by a SAT miter (`make mutant-proofs`,
-signoff/pending), 109 is caught by the long run `drop_count` of
-`make bench-long`, which sign-off's bench cannot hold within its time, and
-4 is argued, not proved. Lane mutants 14 and 23 are proved as before.
+closed, 4 and 91 by induction and 103 by a SAT miter (`make mutant-proofs`,
+signoff/pending), and 109 is caught by the long run `drop_count` of
+`make bench-long`, which sign-off's bench cannot hold within its time. Lane
+mutants 14 and 23 are proved as before.
 
 Report excerpts: the worst paths and congestion of each run are in
 runs/lane_route.rst, runs/top_route.rst, runs/top_spine.rst and
@@ -140,7 +140,6 @@ Open, each with its figure in `signoff/pending`:
   revised top.
 - Flat timing, the top's scan shift and `make regfile-report` have not run
   on the revised top.
-- Top mutant 4 is argued, not proved.
 - `make signoff` has not been run from an empty `build/` since the
   revision.
 
