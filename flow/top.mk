@@ -2,7 +2,7 @@
 include flow/common/asap7.mk
 
 TOP_BUILD ?= $(BUILD)/psi_top
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_LANE_DIR ?= $(BUILD)/psi_lane
 TOP_RTL ?= \
     rtl/psi_pkg.sv \
@@ -100,11 +100,13 @@ $(eval $(call top_stage,2_3_scan,$(TOP_BUILD)/2_2_pdn.hash,,scan_swap,,$(TOP_BUI
 # logic keeps closer to the sliced registers than at 0.6, and fewer nets
 # cross the cuts. The cut count also reports the nets across a line every
 # CUT_SCAN_STEP um.
-# The control block's columns stand this many register widths apart.
-# At eight tracks and eight widths the tree database routed globally with
-# 917 overflow units, against 4,130 at six tracks and three and a half
-# widths (runs/top_spine.rst).
-TOP_MIDDLE_PITCH ?= 8
+# The control block's columns stand this many register widths apart, a
+# register in every MIDDLE_ROW_STEP-th row, and global placement keeps its
+# logic to MIDDLE_DENSITY percent of the area over it. At eight widths, a
+# register in every row and the plain target density, its logic packed to
+# 85 to 96% and the tree database routed globally with 917 overflow units,
+# 765 of them over the block (top-spine-6, runs/top_spine.rst).
+TOP_MIDDLE_PITCH ?= 4
 
 TOP_PLACE_ENV = \
     PLACE_DENSITY=0.7 \
@@ -112,6 +114,8 @@ TOP_PLACE_ENV = \
     TRACK_BUDGET=1100 \
     CUT_SCAN_STEP=4 \
     MIDDLE_PITCH=$(TOP_MIDDLE_PITCH) \
+    MIDDLE_ROW_STEP=3 \
+    MIDDLE_DENSITY=50 \
     LANE_CELLS_REPORT=$(TOP_LANE_DIR)/reports/3_2_place_cells.txt \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*"
 

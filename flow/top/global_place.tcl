@@ -32,6 +32,7 @@ if {[llength $scan_ins] != $::env(SCAN_CHAINS) || [llength $scan_outs] != $::env
 # bits crossed a cut twice. The place stage repairs on the placed cells.
 source flow/top/slices.tcl
 global_placement -density $::env(PLACE_DENSITY) -timing_driven -keep_resize_below_overflow 0
+odb::dbBlockage_destroy $middle_blockage
 foreach inst $sliced_cells {
   $inst setPlacementStatus PLACED
 }

@@ -6,11 +6,13 @@ set block [ord::get_db_block]
 # register's bit is its index modulo the width of the pin bus it follows,
 # and a stack's register of a higher index modulo that width goes a layer
 # higher, so an array of entries stacks up above its pins. A group's row
-# stands for each group of each side, with <side> 0 in the west and 1 in
-# the east, and <group> counted from the centre.
+# stands for each group of each side from FIRST on (0 if not given), with
+# <side> 0 in the west and 1 in the east, and <group> counted from the
+# centre.
 #   stack NAME PIN PATTERN: layers above the south pin PIN, from the pins up
-#   group LANE_PIN PATTERN: in the rows over the group's columns, at the
-#     lane pin LANE_PIN of its inner column
+#   group LANE_PIN PATTERN [FIRST [SPAN]]: in the rows over the group's
+#     columns, at the lane pin LANE_PIN of its inner column, or with SPAN
+#     both spread by bit from there to the same pin of its outer column
 #   middle PATTERN: above the stacks, in a block east of the die's centre
 #   beside PATTERN: the gate that drives the register's D, next to it
 set slice_table {
@@ -20,16 +22,18 @@ set slice_table {
   {stack particle part_data {u_particle_intake.entry_data[#]_reg}}
   {stack particle part_data {u_load_bus.centre_data[#]_reg}}
   {beside {u_load_bus.centre_data[#]_reg}}
+  {stack particle part_data {u_load_bus.gen_side[0].gen_group[0].stage_data[#]_reg}}
+  {stack particle part_data {u_load_bus.gen_side[1].gen_group[0].stage_data[#]_reg}}
   {stack particle part_ready {part_ready_reg}}
   {stack hit hit_data {hit_data[#]_reg}}
   {stack hit hit_data {u_hit_collect.buffer_data[#]_reg}}
   {stack hit hit_data {u_hit_collect.beat_data[#]_reg}}
   {stack hit hit_valid {hit_valid_reg}}
-  {group load_data[#] {u_load_bus.gen_side[<side>].gen_group[<group>].stage_data[#]_reg}}
+  {group load_data[#] {u_load_bus.gen_side[<side>].gen_group[<group>].stage_data[#]_reg} 1}
   {group load_valid {u_load_bus.gen_side[<side>].gen_group[<group>].stage_valid[#]_reg}}
   {group load_kind {u_load_bus.gen_side[<side>].gen_group[<group>].stage_kind_reg}}
   {group load_slot {u_load_bus.gen_side[<side>].gen_group[<group>].stage_slot_reg}}
-  {group rec_data[#] {u_hit_collect.gen_side[<side>].gen_group[<group>].chain_data[#]_reg}}
+  {group rec_data[#] {u_hit_collect.gen_side[<side>].gen_group[<group>].chain_data[#]_reg} 0 both}
   {group rec_valid {u_hit_collect.gen_side[<side>].gen_group[<group>].chain_valid_reg}}
   {group rec_grant {u_hit_collect.gen_side[<side>].gen_group[<group>].grant_delay[#]_reg}}
   {middle {context_*_reg}}
@@ -139,11 +143,12 @@ foreach entry $slice_table {
     lappend placements $entry
     continue
   }
-  lassign $entry kind lane_pin pattern
+  lassign $entry kind lane_pin pattern first_group span
   foreach side {west east} side_index {0 1} {
     set side_columns [expr {$side eq "west" ? $half : [llength $south_lanes] - $half}]
-    for {set group 0} {$group < ($side_columns + 1) / 2} {incr group} {
-      lappend placements [list group $side $group $lane_pin [string map [list <side> $side_index <group> $group] $pattern]]
+    for {set group [expr {$first_group eq "" ? 0 : $first_group}]} {$group < ($side_columns + 1) / 2} {incr group} {
+      lappend placements [list group $side $group $lane_pin [expr {$span eq "" ? "inner" : $span}] \
+        [string map [list <side> $side_index <group> $group] $pattern]]
     }
   }
 }
@@ -275,8 +280,10 @@ foreach stack $stack_rows {
   if {$west <= $middle_west && $middle_west <= $east} { set first_row [expr {max($first_row, $top + 1)}] }
 }
 set middle_rows [expr {$row_count - $first_row}]
-if {$middle_rows < 1} { error "no rows above the stacks for the middle" }
-set columns [expr {([llength $middle] + $middle_rows - 1) / $middle_rows}]
+set row_step $::env(MIDDLE_ROW_STEP)
+set column_rows [expr {$middle_rows / $row_step}]
+if {$column_rows < 1} { error "no rows above the stacks for the middle" }
+set columns [expr {([llength $middle] + $column_rows - 1) / $column_rows}]
 set middle_east [expr {$middle_west + $columns * $column_pitch}]
 foreach stack $stack_rows {
   lassign $stack name west east top
@@ -284,22 +291,43 @@ foreach stack $stack_rows {
     error "the middle block, [expr {$middle_west / 1000.0}] to [expr {$middle_east / 1000.0}] um, runs into stack $name"
   }
 }
+# A column of registers in every row was a wall of cells that the
+# spine's wires crossed on M4 and M6 alone, and the global route overflowed
+# along the walls. A column takes every MIDDLE_ROW_STEP-th row, starting one
+# row higher than the column before it.
 foreach inst $middle index [lsearch -all $middle *] {
-  set column [expr {$index / $middle_rows}]
-  dict lappend targets middle [list $inst [expr {$first_row + $index % $middle_rows}] \
-    [expr {round($middle_west + ($column + 0.5) * $column_pitch)}]]
+  set column [expr {$index / $column_rows}]
+  set row [expr {$first_row + $column % $row_step + $row_step * ($index % $column_rows)}]
+  dict lappend targets middle [list $inst $row [expr {round($middle_west + ($column + 0.5) * $column_pitch)}]]
 }
+
+# The block's logic packed to 85 to 96% around its registers at the target
+# density, and the global route left 765 overflow units over it
+# (top-spine-6). A partial blockage holds global placement to
+# MIDDLE_DENSITY percent over the block, from the centre to 10 um past its
+# last column, and is taken away after global placement.
+set middle_blockage [odb::dbBlockage_create $block $centre [lindex $rows $first_row 1] \
+  [expr {$middle_east + 10 * [$block getDbUnitsPerMicron]}] [expr {[lindex $rows end 1] + $row_height}]]
+$middle_blockage setMaxDensity $::env(MIDDLE_DENSITY)
 
 # groups
 # A register goes to its group's inner column, under the lane pin of its
-# bit, and bits take every fourth row in turn.
+# bit, and bits take every fourth row in turn. The first group's load
+# stages stand in the particle stack instead, above their bits, since at
+# the inner columns a load bit crossed the spine twice, inward from its
+# stack bit and outward to the outer lanes. The chain registers spread over
+# both columns of their group, since at the inner column's pins the chain
+# and the outer lanes' beats met in a strip 11 um wide, where the global
+# route overflowed.
 set spread [expr {$row_count / 4}]
 foreach entry $placements found $matches {
   if {[lindex $entry 0] ne "group"} continue
-  lassign $entry kind side group lane_pin pattern
+  lassign $entry kind side group lane_pin span pattern
   set column [expr {$side eq "west" ? $half - 1 - 2 * $group : $half + 2 * $group}]
   set lane [lindex $south_lanes $column]
   if {$lane eq "" || $column < 0} { error "no column for group $group on the $side side" }
+  set outer_lane [lindex $south_lanes [expr {$side eq "west" ? $column - 1 : $column + 1}]]
+  if {$span eq "both" && $outer_lane eq ""} { error "no outer column for group $group on the $side side" }
   set lane_pins [lmap iterm [$lane getITerms] { [$iterm getMTerm] getName }]
   set bus_width 1
   if {[string match *#* $lane_pin]} {
@@ -309,8 +337,12 @@ foreach entry $placements found $matches {
   foreach register $found {
     lassign $register inst index
     set bit [expr {$index % $bus_width}]
-    set iterm [$lane findITerm [string map [list # $bit] $lane_pin]]
-    dict lappend targets group [list $inst [expr {(($index % $spread) * $row_count) / $spread + 1}] [pin_centre $iterm]]
+    set x [pin_centre [$lane findITerm [string map [list # $bit] $lane_pin]]]
+    if {$span eq "both"} {
+      set outer_x [pin_centre [$outer_lane findITerm [string map [list # $bit] $lane_pin]]]
+      set x [expr {round($x + ($outer_x - $x) * ($bit + 0.5) / $bus_width)}]
+    }
+    dict lappend targets group [list $inst [expr {(($index % $spread) * $row_count) / $spread + 1}] $x]
   }
 }
 
