@@ -51,6 +51,11 @@ before global routing. Commits are the repository's at the time of the run.
    top-spine-4   psi_top  global route   -40.0    -40.0     +7.5      4,130                     30,656 fdf4ac9
    top-spine-5   psi_top  clock tree     +5.3     0.0                                           24,594 2bf74ed
    top-spine-6   psi_top  global route   +0.9     0.0       +9.6      917                       29,768 2bf74ed
+   top-spine-7   psi_top  global route   -3.5     -4.0      +9.6      1,429                     30,935 e5f81ab
+   top-spine-8   psi_top  global route   +4.1     0.0       +9.5      191                       31,022 e5f81ab
+   top-spine-9   psi_top  global route   +1.6     0.0       +8.8      1,369                     29,023 e5f81ab
+   top-spine-10  psi_top  global route   -0.4     -0.4      +10.0     74                        30,427 e5f81ab
+   top-spine-11  psi_top  global route   +1.0     0.0       +9.3      0                         30,670 f7cd511
    ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -124,4 +129,7 @@ parasitics, and their overflow comes from a global route after the tree:
 the flow's own for top-spine-2, and for top-spine-3 and -4 a route in a
 session of its own with the spacing rules off and three rounds, after the
 flow's stage was stopped. top-spine-1 stopped at its cut check.
+top-spine-7 to -11 read lane-route-10's views, and their overflow comes
+from the same kind of route, in three rounds for top-spine-7 and -9, thirty
+for top-spine-8 and ten for top-spine-10 and -11.
 

@@ -8,8 +8,9 @@ for every two lane columns, hits on a registered OR chain, three record
 buffers) and in the floorplan (the 854 stream pins in one span centred on
 the south edge, the wide datapath placed bit-sliced above it, each lane's
 chains on north pins above its column). These runs place the revised top on
-lane-clean-1's views and judge it at placement and global routing. None of
-them has been detailed-routed.
+lane-clean-1's views (top-spine-1 to -6) and lane-route-10's (top-spine-7
+to -11), and judge it at placement and global routing. None of them has
+been detailed-routed.
 
 top-spine-1: first placement of the revised top
 -----------------------------------------------
@@ -130,3 +131,76 @@ global-route figure. None of these runs has reached detailed routing, and
 the flow's own global-route stage, which keeps the trunk's spacing rule and
 fails on any overflow, has not been run on them.
 
+
+top-spine-7 to -11: the control block's walls and the inner columns
+--------------------------------------------------------------------
+
+These runs place the revised top on lane-route-10's views with the pins
+eight M7 tracks apart, each from the floorplan to the tree stage, and judge
+the tree database with a global route of three rounds (ten where the table
+says so) without spacing rules, as for top-spine-6. They ran on commit
+e5f81ab with the placement scripts of each step in a working copy; the last
+step's scripts are commit f7cd511.
+
+A count of the placed cells in 8 um by 4.3 um tiles of top-spine-6's tree
+database showed the control block at 85 to 96% at x 264 to 320 um and the
+rest of the spine above the stacks at 10 to 40%. Spreading its columns from
+eight to twelve register widths (top-spine-7) left the logic where it was
+and raised the overflow to 1,429 units. A lower target density of 0.55
+spread it no better, and its tree stage stopped when hold repair reached
+the buffer limit at 5,633 buffers (RSZ-0060). A partial blockage of 50% over the
+block during global placement (top-spine-8) brought the block's tiles down
+to 40 to 66%, but the overflow stayed near 1,100 units in three rounds, 360
+in ten and 191 in thirty (28 minutes). With the block centred on the die
+instead, the centre cut rose to 1,212 and 1,193 nets and the placement
+stage stopped at its cut check, as it should.
+
+A picture of the cells with the overflow marked showed what was left. The
+block's registers stood one per row in columns, each a wall of cells 1.35
+um wide across the spine's whole height, and the overflow ran along the
+walls. Another line of overflow ran along the inner columns' beat pins,
+where each group's 128 chain registers and the OR gates of the outer
+column's lanes met in a strip 11 um wide. The count of nets across a line
+every 4 um also showed each load bit crossing the spine twice near the
+inner columns, once inward from its bit in the particle stack to the stage
+register under the inner column's pin, and once outward to the outer
+lanes.
+
+Three placement changes followed, all now in flow/top/slices.tcl:
+
+- The block's registers take every third row, each column one row higher
+  than the one before, in columns four register widths apart, so its walls
+  have gaps in every row (top-spine-10).
+- The first group's load stages stand in the particle stack, two more
+  layers above the load word register, so each load bit runs from its
+  stack bit straight out to its lanes (top-spine-9 and -10).
+- Each group's chain registers spread by bit from the inner column's beat
+  pins to the outer column's (top-spine-11).
+
+Breaking the walls without moving the load stages pulled the block's logic
+over the centre, where the cut rose to 1,735 nets and the placement stage
+stopped.
+
+.. table:: Tree databases by placement (SS unless stated)
+
+   ============== ========== ========== ========== ========== ========== ==========
+   figure         spine-6    spine-7    spine-8    spine-9    spine-10   spine-11
+   ============== ========== ========== ========== ========== ========== ==========
+   centre cut     857        847        976        880        889        854
+   most at a line not run    1,791      1,781      1,807      1,758      1,664
+   hold buffers   3,377      4,535      4,610      2,643      4,031      4,218
+   tree setup     +0.9 ps    -3.5 ps    +4.1 ps    +1.6 ps    -0.4 ps    +1.0 ps
+   tree hold SS   +15.6 ps   +11.7 ps   +13.1 ps   +10.1 ps   +18.3 ps   +16.8 ps
+   tree hold FF   +9.6 ps    +9.6 ps    +9.5 ps    +8.8 ps    +10.0 ps   +9.3 ps
+   overflow, 3    917        1,429      1,121      1,369      677        341
+   overflow, 10   not run    not run    360        not run    74         0
+   ============== ========== ========== ========== ========== ========== ==========
+
+top-spine-11's tree database routes globally with no overflow in ten
+rounds (3.6 minutes)::
+
+    M2 0  M3 0  M4 0  M5 0  M6 0  M7 0   total 0
+
+These figures are from routes without the trunk's spacing rule. The flow's
+own global-route stage keeps it and fails on any overflow; its run on the
+main build follows in runs/top_route.rst.
