@@ -129,7 +129,11 @@ $(eval $(call top_stage,3_2_place,$(TOP_BUILD)/3_1_global_place.hash,$$(TOP_PLAC
 # PORT_CLOCK_LEAD so that the ports' hold takes short delays. Leaves wider
 # than LEAF_SPLIT_SPAN um are split at gaps of LEAF_SPLIT_GAP um. The clock
 # nets to CLOCK_TRUNK_REGISTERS registers or more get CLOCK_TRUNK_SPACING
-# times the spacing.
+# times the spacing, a lane counting as 1,000: the port's net, the spine
+# tree's root and the lanes' tree down to each group of four lanes. At 200
+# registers, 71 nets took the rule and the global route left overflow after
+# its rounds, then took the rule off one net every ten rounds
+# (runs/top_route.rst).
 TOP_ROUTE_ENV = \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*" \
     CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
@@ -142,7 +146,7 @@ TOP_ROUTE_ENV = \
     LEAF_SPLIT_GAP=25 \
     LEAF_SPLIT_BUFFER=BUFx8_ASAP7_75t_L \
     CLOCK_TRUNK_SPACING=2 \
-    CLOCK_TRUNK_REGISTERS=200 \
+    CLOCK_TRUNK_REGISTERS=4000 \
     HOLD_MARGIN=10 \
     GATE_CLONE_SPAN=50 \
     SIGNAL_LAYERS=M2-M7 \
@@ -160,7 +164,8 @@ TOP_GLOBAL_ROUTE_ENV = \
 
 $(eval $(call top_stage,4_cts,$(TOP_BUILD)/3_2_place.hash,$$(TOP_ROUTE_ENV),cts,flow/top/clone_gates.tcl flow/top/leaf_split.tcl,$(TOP_BUILD)/3_2_place.odb))
 $(eval $(call top_stage,5_1_global_route,$(TOP_BUILD)/4_cts.hash,$$(TOP_ROUTE_ENV) $$(TOP_GLOBAL_ROUTE_ENV),global_route,,$(TOP_BUILD)/4_cts.odb))
-$(eval $(call top_stage,5_2_route,$(TOP_BUILD)/5_1_global_route.hash,$$(TOP_ROUTE_ENV) ROUTE_PASSES=3,detail_route,,$(TOP_BUILD)/5_1_global_route.odb))
+# The router stops early once no marker is left.
+$(eval $(call top_stage,5_2_route,$(TOP_BUILD)/5_1_global_route.hash,$$(TOP_ROUTE_ENV) ROUTE_PASSES=10,detail_route,,$(TOP_BUILD)/5_1_global_route.odb))
 
 # repair on the routed top's extracted parasitics
 # Routing took more than the global-route stage's hold margin before, so

@@ -43,13 +43,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef [file join $build 6_final.spef]
 
-# The parasitics go in ahead of the constraints, since the port budgets
-# count from a register chosen by its clock arrival with wire delays.
 set clock_tree_built 1
+read_flow_constraints
 foreach corner {slow fast} {
     read_spef -corner $corner [file join $build 6_final.spef]
 }
-read_flow_constraints
 report_stage_cells 6_final
 report_stage_timing 6_final
 report_stage_units 6_final
