@@ -156,11 +156,17 @@ TOP_ROUTE_ENV = \
 # already blockages, so they are derated less than the kit's flat 0.25.
 # The global-route stage repairs hold with ROUTE_HOLD_MARGIN, which the
 # incremental route of the hold buffers' nets takes part of. At 30 ps the
-# repair ran out of buffers (top-probe-2).
+# repair ran out of buffers (top-probe-2). At 15 ps on the revised spine it
+# put in 6,302 buffers for 5,735 endpoints, and their incremental route ran
+# for over 40 minutes without ending, and at 5 ps 2,687 buffers left 6
+# overflow units after it (runs/top_route.rst). The ECO stage after
+# detailed routing repairs hold again on extracted parasitics. The route
+# of the whole top after the repair left 46 units in ten rounds, so each
+# route takes up to twenty.
 TOP_GLOBAL_ROUTE_ENV = \
     LAYER_ADJUSTMENTS="M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.1 M7 0.1" \
-    CONGESTION_ITERATIONS=10 \
-    ROUTE_HOLD_MARGIN=15
+    CONGESTION_ITERATIONS=20 \
+    ROUTE_HOLD_MARGIN=0
 
 $(eval $(call top_stage,4_cts,$(TOP_BUILD)/3_2_place.hash,$$(TOP_ROUTE_ENV),cts,flow/top/clone_gates.tcl flow/top/leaf_split.tcl,$(TOP_BUILD)/3_2_place.odb))
 $(eval $(call top_stage,5_1_global_route,$(TOP_BUILD)/4_cts.hash,$$(TOP_ROUTE_ENV) $$(TOP_GLOBAL_ROUTE_ENV),global_route,,$(TOP_BUILD)/4_cts.odb))

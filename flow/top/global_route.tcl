@@ -49,10 +49,17 @@ foreach corner {slow fast} {
   }
   read_spef -corner $corner [lindex $files 0]
 }
-global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file [report_file 5_1_congestion_repair.rpt]
+
+# The incremental route of the repaired nets left 6 overflow units with
+# 1,813 or 2,687 hold buffers and stopped (GRT-0232), where the first route
+# had none, so the whole top is routed again, and this route too must end
+# without overflow.
+global_route \
+    -congestion_iterations $::env(CONGESTION_ITERATIONS) \
+    -congestion_report_file [report_file 5_1_congestion_repair.rpt] \
+    -verbose
 global_connect
 check_placement -verbose
 check_supplies 1
