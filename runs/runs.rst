@@ -56,6 +56,8 @@ before global routing. Commits are the repository's at the time of the run.
    top-spine-9   psi_top  global route   +1.6     0.0       +8.8      1,369                     29,023 e5f81ab
    top-spine-10  psi_top  global route   -0.4     -0.4      +10.0     74                        30,427 e5f81ab
    top-spine-11  psi_top  global route   +1.0     0.0       +9.3      0                         30,670 f7cd511
+   top-gr-2      psi_top  global route                                                                 9b1f2b3
+   top-gr-6      psi_top  global route   -41.1    -70.1     -51.2     0              93,399.3   33,166 9b57c0e
    ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -131,5 +133,8 @@ session of its own with the spacing rules off and three rounds, after the
 flow's stage was stopped. top-spine-1 stopped at its cut check.
 top-spine-7 to -11 read lane-route-10's views, and their overflow comes
 from the same kind of route, in three rounds for top-spine-7 and -9, thirty
-for top-spine-8 and ten for top-spine-10 and -11.
+for top-spine-8 and ten for top-spine-10 and -11. top-gr-2 and -6 are
+the flow's own global-route stage on top-spine-11's tree (runs/top_route.rst):
+top-gr-2 was stopped in its incremental route, and top-gr-6's timing
+is the stage's own, on global-route estimates after its repair.
 

@@ -562,3 +562,97 @@ overflows, and the stage failed in every run, as it must on that database.
 On the revised spine, with the port registers' clock early rather than
 late, the stage is expected to find far fewer hold endpoints, which has not
 been run.
+
+top-gr-1 to -3: the flow's global route on the revised spine
+------------------------------------------------------------
+
+The main build ran the flow's own stages on lane-route-10's views from the
+placement of top-spine-11 (commit f7cd511 and on). Placement and the tree
+gave the same figures as top-spine-11 with eight threads as with four
+(30,670 cells, setup +1.0 ps at SS, hold +16.8 ps at SS and +9.3 ps at FF).
+
+In top-gr-1 the tree stage gave the trunk's double spacing to the 71
+clock nets to 200 registers or more. The global route left overflow after
+its ten rounds and then took the rule off one net and routed ten rounds
+more, one net at a time::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: delaynet_46_core_clk
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_1_0_part_port_clkbuf_clk
+
+At about two minutes a net, that could have taken over two hours, so the
+run was stopped after 9 minutes. The rule now goes to the nets to 4,000
+registers or more, a lane counting as 1,000: the clock port's net, the
+spine tree's root and the lanes' tree down to each group of four lanes, 11
+nets in all. In top-gr-2 the global route then ended its first ten
+rounds with no overflow (3 min 40 s)::
+
+    Total          9593345       1713321           17.86%             0 /  0 /  0
+
+Its repair on the routed estimates then found 385 slew misses (679
+buffers), 14 setup endpoints and 5,735 hold endpoints under the 15 ps
+margin, for which it put in 6,302 hold buffers. The incremental route of
+their nets was still in the router's maze stage after 40 minutes and was
+stopped.
+
+In top-gr-3 the margin was 5 ps. The repair then found 2,922 hold
+endpoints and put in 2,687 buffers, and after legalizing them (up to 82 um
+of displacement) the incremental route took the rule off the lanes' clock
+net ``net16531`` and stopped with 6 overflow units left, at x 320 to 340 um
+over the inner east columns::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: net16531
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The stage failed there, as it must. In top-gr-4 the margin was 0 ps,
+so the stage repaired only hold that missed on its estimates: 2,068
+endpoints and 1,813 buffers. The incremental route again took the rule off
+``net16531`` and stopped with 6 overflow units at x 304 to 340 um, so the
+count did not follow the number of new buffers. The stage now routes the
+whole top again after the hold repair, and that route too must end without
+overflow (top-gr-5). The ECO stage after detailed routing repairs hold
+again on extracted parasitics.
+
+In top-gr-5 the first route again ended with no overflow, the repair
+put in the same 1,813 hold buffers and 679 slew buffers, and the route of
+the whole top after it left 46 overflow units after ten rounds, so the
+stage failed on its check::
+
+    Total          9593344       1742486           18.16%             4 /  0 / 46
+    Error: global_route.tcl, 62 GRT-0116
+
+Each route of the stage now takes up to twenty rounds (top-gr-6).
+
+top-gr-6 is the first revised top through the flow's global-route
+stage. Both routes end with no overflow, the second after the repair put
+in 1,807 hold buffers for 2,061 endpoints::
+
+    Total          9593344       1730273           18.04%             0 /  0 /  0
+    [INFO FLW-0011] 5_1_global_route: 33166 cells, 7432 flip-flops, 18984 buffers, 0.8% SLVT, 93399.3 um2, utilization 73.5%
+    [INFO FLW-0010] 5_1_global_route slow: setup WNS -41.1 ps, TNS -70.1 ps, hold WNS -51.2 ps
+    [INFO FLW-0010] 5_1_global_route fast: setup WNS 235.1 ps, TNS 0.0 ps, hold WNS -41.6 ps
+
+Timing on the route's estimates is not yet near its target. The worst hold
+paths run from the particle ports into ``u_particle_intake.part_register``,
+whose clock arrives at 516 ps against the 412.6 ps of the port budgets'
+reference register, 103 ps late, where the tree stage had the particle
+port registers 12 to 23 ps ahead of the core's mean on placement
+estimates. The worst setup paths run from ``ray_load_data[269]_reg`` into
+``ray_ready_reg`` (-41.1 ps) and from ``part_register[415]_reg`` into
+``part_ready_reg`` (-29.0 ps). The stage also reads the constraints before
+the routed estimates, so its port reference is chosen on placement
+estimates. Detailed routing has not been started on it: the session ended
+before a detailed route of about an hour could run, and the port clock
+branches' latency on routed wires is the next thing to fix.
+
+.. table:: Global-route stage runs on top-spine-11's tree
+
+   ============ =========== ============ ============ =====================================
+   run          hold margin hold buffers overflow     result
+   ============ =========== ============ ============ =====================================
+   top-gr-1  15 ps       not reached  not reached  stopped in the rule-removal loop
+   top-gr-2  15 ps       6,302        0, then open stopped after 40 minutes
+   top-gr-3  5 ps        2,687        0, then 6    GRT-0232
+   top-gr-4  0 ps        1,813        0, then 6    GRT-0232
+   top-gr-5  0 ps        1,813        0, then 46   GRT-0116 after ten rounds
+   top-gr-6 0 ps        1,807        0, then 0    passed, setup -41.1 ps, hold -51.2 ps
+   ============ =========== ============ ============ =====================================

@@ -19,11 +19,12 @@ made by `make pictures PICTURE_LEVELS=psi_lane PICTURE_STAGE=6_final`.
 
 The spine of the top was revised after its first routed build (see "What
 is closed and what is open"). Below is the revised top placed with its
-stream pins eight M7 tracks apart, top-spine-6 in runs/top_spine.rst: the
-load word's stages (pink) stand at their lane columns, the particle queue
-(grey) and the port registers (orange) above the pin span, and the hit
-collection (brown) above the hit pins. It is a placement only; the revised
-top has not been routed.
+stream pins eight M7 tracks apart, top-spine-11 in runs/top_spine.rst: the
+particle stack with the first load stages (pink) and the port registers
+(orange) above the pin span, the control block's logic (orange, east of
+the centre) spread under a partial blockage, the outer load stages (pink)
+at their columns and the hit collection (brown) above the hit pins. It is
+a placement; its tree database routes globally with no overflow.
 
 ![psi_top placed, revised spine](doc/images/psi_top_spine.png)
 
@@ -54,7 +55,7 @@ uncertainty on extracted parasitics. The top's layout figures are from
 top-clean-1, the top on the frozen spine built by `make signoff` on commit
 c143cc2, whose sign-off ended SIGNOFF OPEN (runs/signoff_first_pass.rst).
 The top with the revised spine has been placed and routed globally only
-(top-spine-1 to -4). Function figures are from sign-off's function groups
+(top-spine-1 to -11, top-gr-1 to -6). Function figures are from sign-off's function groups
 on the revised RTL, commit fdf4ac9.
 
 | target | specification | measured | run |
@@ -66,8 +67,8 @@ on the revised RTL, commit fdf4ac9.
 | clocks, lane | port skew within 62.5 ps, clock slew within 60 ps | 24.8 ps at SS, 37.5 ps at TT | lane-route-10, sign-off clocks |
 | core clock, top | 1,250 ps at SS | frozen spine: met at every corner (+7.4 ps at SS); revised spine: not routed | top-clean-1 |
 | hold at SS and FF, top | no negative slack | frozen spine: -41.5 ps at SS and -19.2 ps at FF at the ray port registers | top-clean-1, sign-off |
-| routing, top | no overflow, no marker | frozen spine: 1,043 overflow units, 3,572 router markers, 234 shorts; revised spine: 917 overflow units at best, in a route of the tree database with three rounds and no spacing rules | top-clean-1, top-spine-6 |
-| spine cuts | at most 1,100 nets across the centre and each end of the pin span | 390, 857 and 514 nets | top-spine-6, the placement stage's cut check |
+| routing, top | no overflow, no marker | frozen spine: 1,043 overflow units, 3,572 router markers, 234 shorts; revised spine: no overflow in either route of the flow's global-route stage, with the trunk's spacing rule; not detailed-routed | top-clean-1, top-gr-6 |
+| spine cuts | at most 1,100 nets across the centre and each end of the pin span | 390, 854 and 605 nets | top-spine-11, the placement stage's cut check |
 | static IR drop, top | 2% per rail | frozen spine: 2.12% VDD, 2.04% VSS | top-clean-1, sign-off ir |
 | flat timing of the hierarchy | as the levels | frozen spine on lane-clean-1, func at SS: setup -15.6 ps in a lane, hold -41.5 ps at the ray ports (the top's own figure since commit 4b5209c); not run on lane-route-10 | `make flat-timing` |
 | register file read path into the units | met with no timing exceptions | lane-route-10 alone: +16.9 ps into the adder, +142.8 ps into the multiplier, no exception; every instance of top-clean-1 on lane-clean-1: +12.3 ps into the adder | `make lane-targets`, `make regfile-report` |
@@ -116,8 +117,10 @@ Closed:
   for it from the specification: the OR-chain grant pair, the stale beat,
   a reset with a record in flight, the outermost lanes' workload and the
   record rate, with the lane-port checks in a build of their own
-  (`make bench-probes`). Top mutants 106 and 109 are caught and 19 is
-  proved.
+  (`make bench-probes`). Top mutants 106 and 109 are caught, and 4 and 19
+  are proved.
+- The unit benches share their vector reader and verdict in one package,
+  with every bench log and sign-off's lane mutants and coverage as before.
 - Flat timing counts the top's port budgets from the top's own registers,
   as the top's sign-off does.
 - `make regfile-report` (every lane instance from flat timing) and
@@ -127,14 +130,15 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- `psi_top` is not signed off, and the revised top has not been routed.
-  Its placement meets the cut budget and timing with the pins eight M7
-  tracks apart, and global routing of its tree database leaves 917
-  overflow units, over the control block east of the centre, after the
-  tree's hold repair added 3,377 buffers (top-spine-6). The flow's own
-  global-route stage, which fails on any overflow, has not run on it to
-  its end. Top routing, DRC, LVS, hold, slew, clock slew, static drop and
-  levels keep their frozen-spine figures in `signoff/pending`.
+- `psi_top` is not signed off, and the revised top has not been
+  detailed-routed. Its placement meets the cut budget (top-spine-11), and
+  the flow's global-route stage passes on its tree with no overflow in
+  either of its routes, the trunk's spacing rule on 11 clock nets
+  (top-gr-6, commit 9b57c0e). Timing on that stage's estimates misses:
+  setup -41.1 ps (ray_load_data[269] into ray_ready) and hold -51.2 ps at
+  SS at the particle port registers, whose clock comes 103 ps after the
+  port budgets' reference. Top DRC, LVS, hold, slew, clock slew, static
+  drop and levels keep their frozen-spine figures in `signoff/pending`.
 - The top's post-route ECO stage, the clock leaf split and the port
   registers' clock branches are in the flow but have not run on a routed
   revised top.
@@ -172,7 +176,7 @@ the other parts in turn. That stream takes up to `NUM_CORES` threads and
 each function run `FUNCTION_JOBS` (default 3), so at most 14 threads run at
 the defaults. CI runs it through `.ci/run`, which builds in an empty folder
 of its own under /var/cache/psi-ci each time. `.ci/run` on a clean clone with an
-empty `HOME` passed in 15 minutes on commit 8fbc3ea, with a top build
+empty `HOME` passed in 16 minutes on commit 9b1f2b3, with a top build
 sharing the machine.
 
 ## Building
@@ -194,5 +198,5 @@ sharing the machine.
 | `make pictures` | the layout pictures in doc/images |
 
 Stages are redone when the content of their inputs changes. Threads are
-pinned by `NUM_CORES` (default 8) for the lane and `TOP_THREADS` (default 4)
+pinned by `NUM_CORES` (default 8) for the lane and `TOP_THREADS` (default 8)
 for the top.
