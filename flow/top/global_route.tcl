@@ -49,6 +49,11 @@ foreach corner {slow fast} {
   }
   read_spef -corner $corner [lindex $files 0]
 }
+
+# The port budgets count from a register chosen by its clock arrival, so
+# the constraints are read again over the routed estimates. Read on
+# placement estimates, the reference came 51 ps early (top-gr-6).
+read_flow_constraints
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 detailed_placement
 
@@ -65,6 +70,7 @@ check_placement -verbose
 check_supplies 1
 
 estimate_parasitics -global_routing
+read_flow_constraints
 report_clock_skew > [report_file 5_1_global_route_skew.txt]
 report_stage_cells 5_1_global_route
 report_stage_timing 5_1_global_route
