@@ -563,7 +563,7 @@ On the revised spine, with the port registers' clock early rather than
 late, the stage is expected to find far fewer hold endpoints, which has not
 been run.
 
-top-gr-1 to -3: the flow's global route on the revised spine
+top-gr-1 to -7: the flow's global route on the revised spine
 ------------------------------------------------------------
 
 The main build ran the flow's own stages on lane-route-10's views from the
@@ -631,28 +631,55 @@ in 1,807 hold buffers for 2,061 endpoints::
     [INFO FLW-0010] 5_1_global_route slow: setup WNS -41.1 ps, TNS -70.1 ps, hold WNS -51.2 ps
     [INFO FLW-0010] 5_1_global_route fast: setup WNS 235.1 ps, TNS 0.0 ps, hold WNS -41.6 ps
 
-Timing on the route's estimates is not yet near its target. The worst hold
-paths run from the particle ports into ``u_particle_intake.part_register``,
-whose clock arrives at 516 ps against the 412.6 ps of the port budgets'
-reference register, 103 ps late, where the tree stage had the particle
-port registers 12 to 23 ps ahead of the core's mean on placement
-estimates. The worst setup paths run from ``ray_load_data[269]_reg`` into
-``ray_ready_reg`` (-41.1 ps) and from ``part_register[415]_reg`` into
-``part_ready_reg`` (-29.0 ps). The stage also reads the constraints before
-the routed estimates, so its port reference is chosen on placement
-estimates. Detailed routing has not been started on it: the session ended
-before a detailed route of about an hour could run, and the port clock
-branches' latency on routed wires is the next thing to fix.
+Timing on the route's estimates is not yet near its target. The worst
+hold paths run from the particle ports into
+``u_particle_intake.part_register``, whose clock arrives at 516.2 ps
+against the 412.6 ps of the port budgets' reference register. The stage
+read its constraints before any routed estimate, so the reference was
+chosen on placement estimates. With the constraints read again over the
+route's estimates, in a session of its own on the stage's database, the
+reference is ``u_hit_collect.gen_side[1].gen_group[1].chain_data[54]_reg``
+at 463.9 ps and the same path meets hold by 0.2 ps::
+
+    463.9   input external delay (reference clock arrival)
+    528.0   data arrival time
+    527.8   data required time
+      0.2   slack (MET)
+
+The stage now reads its constraints again before the hold repair and
+before its reports (top-gr-7, below). On top-gr-6 the worst setup path ran from
+``ray_load_data[269]_reg``, whose SDFHx1 takes 213.5 ps into the ray
+word's wide fan-out and a chain of small buffers behind it, into
+``ray_ready_reg`` (-41.1 ps).
+
+In top-gr-7 the repair counted from the later reference and found 1,512
+hold endpoints, for which it put in 1,203 buffers, and both routes again
+ended with no overflow::
+
+    Total          9593344       1723644           17.97%             0 /  0 /  0
+    [INFO FLW-0010] 5_1_global_route slow: setup WNS -86.9 ps, TNS -90.6 ps, hold WNS 1.4 ps
+    [INFO FLW-0010] 5_1_global_route fast: setup WNS 194.6 ps, TNS 0.0 ps, hold WNS -19.8 ps
+
+Hold now meets at SS. At FF it misses by 19.8 ps at the lanes' load pins
+(``stage_data[293]_reg`` into ``gen_lane[7]``) and at ``scan_in[15]``
+into ``gen_lane[3]``. The worst setup path is now the particle port's
+``part_valid`` into ``part_ready_reg`` (-86.9 ps), an input budget that
+the later reference shortens by the same 51 ps, with four endpoints of
+``ray_valid`` into ``context_free`` near -1 ps. Detailed routing has not
+been started: the port paths into the ready registers and the FF hold at
+the lanes' load pins are the next causes to fix, before a detailed route
+of about an hour.
 
 .. table:: Global-route stage runs on top-spine-11's tree
 
-   ============ =========== ============ ============ =====================================
-   run          hold margin hold buffers overflow     result
-   ============ =========== ============ ============ =====================================
-   top-gr-1  15 ps       not reached  not reached  stopped in the rule-removal loop
-   top-gr-2  15 ps       6,302        0, then open stopped after 40 minutes
-   top-gr-3  5 ps        2,687        0, then 6    GRT-0232
-   top-gr-4  0 ps        1,813        0, then 6    GRT-0232
-   top-gr-5  0 ps        1,813        0, then 46   GRT-0116 after ten rounds
+   ======== =========== ============ ============ =====================================
+   run      hold margin hold buffers overflow     result
+   ======== =========== ============ ============ =====================================
+   top-gr-1 15 ps       not reached  not reached  stopped in the rule-removal loop
+   top-gr-2 15 ps       6,302        0, then open stopped after 40 minutes
+   top-gr-3 5 ps        2,687        0, then 6    GRT-0232
+   top-gr-4 0 ps        1,813        0, then 6    GRT-0232
+   top-gr-5 0 ps        1,813        0, then 46   GRT-0116 after ten rounds
    top-gr-6 0 ps        1,807        0, then 0    passed, setup -41.1 ps, hold -51.2 ps
-   ============ =========== ============ ============ =====================================
+   top-gr-7 0 ps        1,203        0, then 0    passed, setup -86.9 ps, hold -19.8 ps
+   ======== =========== ============ ============ =====================================

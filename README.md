@@ -55,7 +55,7 @@ uncertainty on extracted parasitics. The top's layout figures are from
 top-clean-1, the top on the frozen spine built by `make signoff` on commit
 c143cc2, whose sign-off ended SIGNOFF OPEN (runs/signoff_first_pass.rst).
 The top with the revised spine has been placed and routed globally only
-(top-spine-1 to -11, top-gr-1 to -6). Function figures are from sign-off's function groups
+(top-spine-1 to -11, top-gr-1 to -7). Function figures are from sign-off's function groups
 on the revised RTL, commit fdf4ac9.
 
 | target | specification | measured | run |
@@ -67,7 +67,7 @@ on the revised RTL, commit fdf4ac9.
 | clocks, lane | port skew within 62.5 ps, clock slew within 60 ps | 24.8 ps at SS, 37.5 ps at TT | lane-route-10, sign-off clocks |
 | core clock, top | 1,250 ps at SS | frozen spine: met at every corner (+7.4 ps at SS); revised spine: not routed | top-clean-1 |
 | hold at SS and FF, top | no negative slack | frozen spine: -41.5 ps at SS and -19.2 ps at FF at the ray port registers | top-clean-1, sign-off |
-| routing, top | no overflow, no marker | frozen spine: 1,043 overflow units, 3,572 router markers, 234 shorts; revised spine: no overflow in either route of the flow's global-route stage, with the trunk's spacing rule; not detailed-routed | top-clean-1, top-gr-6 |
+| routing, top | no overflow, no marker | frozen spine: 1,043 overflow units, 3,572 router markers, 234 shorts; revised spine: no overflow in either route of the flow's global-route stage, with the trunk's spacing rule; not detailed-routed | top-clean-1, top-gr-7 |
 | spine cuts | at most 1,100 nets across the centre and each end of the pin span | 390, 854 and 605 nets | top-spine-11, the placement stage's cut check |
 | static IR drop, top | 2% per rail | frozen spine: 2.12% VDD, 2.04% VSS | top-clean-1, sign-off ir |
 | flat timing of the hierarchy | as the levels | frozen spine on lane-clean-1, func at SS: setup -15.6 ps in a lane, hold -41.5 ps at the ray ports (the top's own figure since commit 4b5209c); not run on lane-route-10 | `make flat-timing` |
@@ -134,11 +134,11 @@ Open, each with its figure in `signoff/pending`:
   detailed-routed. Its placement meets the cut budget (top-spine-11), and
   the flow's global-route stage passes on its tree with no overflow in
   either of its routes, the trunk's spacing rule on 11 clock nets
-  (top-gr-6, commit 9b57c0e). Timing on that stage's estimates misses:
-  setup -41.1 ps (ray_load_data[269] into ray_ready) and hold -51.2 ps at
-  SS at the particle port registers, whose clock comes 103 ps after the
-  port budgets' reference. Top DRC, LVS, hold, slew, clock slew, static
-  drop and levels keep their frozen-spine figures in `signoff/pending`.
+  (top-gr-7). Timing on that stage's estimates misses: setup -86.9 ps at
+  SS from `part_valid` into `part_ready`, and hold -19.8 ps at FF at the
+  lanes' load pins; detailed routing waits for those. Top DRC, LVS,
+  hold, slew, clock slew, static drop and levels keep their frozen-spine
+  figures in `signoff/pending`.
 - The top's post-route ECO stage, the clock leaf split and the port
   registers' clock branches are in the flow but have not run on a routed
   revised top.
