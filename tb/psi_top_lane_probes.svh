@@ -288,3 +288,45 @@
         fail($sformatf("%s: outermost lane %0d finished %0d tests in %0d cycles", label, lane, lane_tests, window));
     end
   endfunction
+
+  //--------------------------------------------------------------------------
+  // context releases in every run
+
+  int release_cycles = 0;
+
+  // Top mutant 19's proof assumes that context_release finds its context closed, that is not
+  // free, not open and without a ray in its tag check, and this is the same condition.
+  function automatic void watch_release(logic rst_n, logic [CONTEXTS-1:0] releases, logic [CONTEXTS-1:0] free,
+                                        logic [CONTEXTS-1:0] open, logic waiting, logic checked,
+                                        logic [psi_pkg::LANE_BITS-1:0] ray_lane, logic ray_slot);
+    logic in_check;
+    string message;
+    if (!core_armed || rst_n !== 1'b1)
+      return;
+    if (|releases === 1'b1)
+      release_cycles = release_cycles + 1;
+    for (int k = 0; k < CONTEXTS; k++) begin
+      in_check = waiting && !checked && ray_lane == psi_pkg::LANE_BITS'(k % LANES) && ray_slot == 1'(k / LANES);
+      if (releases[k] === 1'b1 && (free[k] !== 1'b0 || open[k] !== 1'b0 || in_check !== 1'b0)) begin
+        message = $sformatf("context %0d released at %0.3f ns while not closed (free %b, open %b, in its tag check %b)",
+                            k, $realtime, free[k], open[k], in_check);
+
+        // fail() goes first, since Verilator stops the run at the first $error.
+        fail(message);
+        $error("%s", message);
+      end
+    end
+  endfunction
+
+  always @(sample_point)
+    watch_release(dut.u_ray_intake.rst_n, dut.u_ray_intake.context_release, dut.u_ray_intake.context_free,
+                  dut.u_ray_intake.context_open, dut.u_ray_intake.ray_waiting, dut.u_ray_intake.ray_checked,
+                  dut.u_ray_intake.ray_lane, dut.u_ray_intake.ray_slot);
+
+  // The bench prints its verdict before the final blocks run, so a miss here adds a BENCH FAIL
+  // line after BENCH PASS, which bench-probes takes as a failed run.
+  final begin
+    $display("context_release: %0d cycles with a release, %0d records received", release_cycles, records_received);
+    if (release_cycles == 0 && records_received > 0)
+      fail($sformatf("context_release: no release seen in a run that received %0d records", records_received));
+  end

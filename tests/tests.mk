@@ -92,7 +92,8 @@ $(BENCH_LONG_BUILD)/obj/bench: designs/psi_top.json $(wildcard rtl/*.sv) tb/cell
 	  >> $(BENCH_LONG_BUILD)/build.log 2>&1 || { tail -30 $(BENCH_LONG_BUILD)/build.log; exit 1; }
 
 # Sign-off's runs on a build with the lane-port probes of LANE_PROBES, which
-# reach into the lanes and so stay out of sign-off's bench.
+# reach into the lanes and so stay out of sign-off's bench. The release probe
+# prints its count from a final block, after BENCH PASS.
 BENCH_PROBES_BUILD := $(BUILD)/bench_probes
 
 bench-probes: $(BENCH_PROBES_BUILD)/obj/bench
@@ -100,7 +101,7 @@ bench-probes: $(BENCH_PROBES_BUILD)/obj/bench
 	  [ -n "$$runs" ] || { echo "bench-probes: no runs read from designs/psi_top.json"; exit 1; }; \
 	  printf '%s\n' "$$runs" | xargs -P $(BENCH_JOBS) -d '\n' -n 1 sh -c 'name=$$(echo "$$0" | tr -d + | tr " " ,); log=$(BENCH_PROBES_BUILD)/$$name.log; \
 	    timeout 600 $(BENCH_PROBES_BUILD)/obj/bench +verilator+seed+1 $$0 +period_ns=1.25 > $$log 2>&1; \
-	    if [ "$$(grep -v "^- " $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    if [ "$$(grep -v -e "^- " -e "^context_release: " $$log | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	      echo "pass  $$name"; \
 	    else \
 	      echo "FAIL  $$name: $$(grep -m 1 "BENCH FAIL" $$log || tail -1 $$log)"; exit 1; \

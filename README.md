@@ -89,7 +89,9 @@ on the revised RTL, commit fdf4ac9.
 
 Of the top's surviving mutants on the revised RTL, 19 is proved by PDR
 under the specification's rule that a context is released only once
-closed, 4 and 91 by induction and 103 by a SAT miter (`make mutant-proofs`,
+closed. That rule is not proved on the RTL; a probe of `make bench-probes`
+checks it at every release of the bench's eleven probe runs (1,272
+releases, none on an open, free or checking context). 4 and 91 by induction and 103 by a SAT miter (`make mutant-proofs`,
 signoff/pending), and 109 is caught by the long run `drop_count` of
 `make bench-long`, which sign-off's bench cannot hold within its time. Lane
 mutants 14 and 23 are proved as before.

@@ -34,6 +34,10 @@ with the mutant's tag equals the design's and that the mutant's tag equals
 the design's whenever context 6 is open, at every step, with `scan_en` low.
 It assumes, as the specification's Contexts section requires, that a context
 is released only when closed (not free, not open and not in its tag check).
+The assumption is not proved on psi_hit_collect. The bench's release probe
+(`make bench-probes`) checks the same condition at every release of its
+runs, 1,272 releases in eleven runs, and fails on a copy of the probe with
+the condition inverted.
 
 Top mutant 4 holds `a[31]` at 0 in the adder's `special_nan`, so -inf + inf
 gives -inf and -inf + -inf gives NaN. Its proof compares two equal copies
