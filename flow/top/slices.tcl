@@ -15,16 +15,19 @@ set block [ord::get_db_block]
 #     both spread by bit from there to the same pin of its outer column
 #   middle PATTERN: above the stacks, in a block east of the die's centre
 #   beside PATTERN: the gate that drives the register's D, next to it
+# The streams' ready registers stand in the middle, beside the counts and
+# free flags that compute them and that read them back. Above their pins,
+# the particle port's ready made its input path cross 100 um twice and
+# missed setup by 86.9 ps, and the ray port's ready hung 240 um off its
+# clock branch, 76 ps after the core mean at SS (top-gr-7).
 set slice_table {
   {stack ray ray_data {ray_load_data[#]_reg}}
-  {stack ray ray_ready {ray_ready_reg}}
   {stack particle part_data {u_particle_intake.part_register[#]_reg}}
   {stack particle part_data {u_particle_intake.entry_data[#]_reg}}
   {stack particle part_data {u_load_bus.centre_data[#]_reg}}
   {beside {u_load_bus.centre_data[#]_reg}}
   {stack particle part_data {u_load_bus.gen_side[0].gen_group[0].stage_data[#]_reg}}
   {stack particle part_data {u_load_bus.gen_side[1].gen_group[0].stage_data[#]_reg}}
-  {stack particle part_ready {part_ready_reg}}
   {stack hit hit_data {hit_data[#]_reg}}
   {stack hit hit_data {u_hit_collect.buffer_data[#]_reg}}
   {stack hit hit_data {u_hit_collect.beat_data[#]_reg}}
@@ -36,6 +39,8 @@ set slice_table {
   {group rec_data[#] {u_hit_collect.gen_side[<side>].gen_group[<group>].chain_data[#]_reg} 0 both}
   {group rec_valid {u_hit_collect.gen_side[<side>].gen_group[<group>].chain_valid_reg}}
   {group rec_grant {u_hit_collect.gen_side[<side>].gen_group[<group>].grant_delay[#]_reg}}
+  {middle {ray_ready_reg}}
+  {middle {part_ready_reg}}
   {middle {context_*_reg}}
   {middle {u_particle_intake.credit*_reg}}
   {middle {u_particle_intake.*_index[#]_reg}}
