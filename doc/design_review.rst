@@ -1,11 +1,12 @@
 Hanksite-PSI design review
 ==========================
 
-The plan was reviewed before design work in three independent reads that
-had only the requirements and the plan: ordinary operation, limits and mode
-changes, and budgets. Each fault below comes with the case that shows it.
-The plan was changed for every row, and the last column names the runs that
-cover the change. Their results are listed under `Covering runs`_.
+The design was reviewed before implementation in three independent reads,
+each working only from the requirements and the design description. One read
+covered ordinary operation, one limits and mode changes, and one budgets.
+Each fault is given with the case that shows it. The design was changed for
+every row, and the last column names the runs that cover the change. Their
+results are listed under `Covering runs`_.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -45,7 +46,7 @@ cover the change. Their results are listed under `Covering runs`_.
      - serious
      - A 10 um spine has 364 horizontal tracks on M4 and M6 against about 1,100 wires crossing its centre.
      - Spine height from a track budget at 70% use of M4 and M6, 43.2 um for 1,100 wires, with the die grown to match.
-     - Trial top global route on an estimated lane outline (no overflow, but 80% of the tracks in use). Top global route on the routed lane's outline: overflow of 1,043 after ten rounds with the spine's straps 21.6 um apart and M6 and M7 derated by 0.1, most of it at the spine's centre. Detailed routing of that database left 3,572 router markers after four passes (2,953 on top-route-7), so this fault is not yet shown fixed (run record *Top clock tree and routing*, and the sign-off record, top-clean-1).
+     - Trial top global route on an estimated lane outline (no overflow, but 80% of the tracks in use). The top global route on the routed lane's outline, with the spine's straps 21.6 um apart and M6 and M7 derated by 0.1, left an overflow of 1,043 after ten rounds, most of it at the spine's centre. Detailed routing of that database left 3,572 router markers after four passes (2,953 on top-route-7), so this fault is not yet shown fixed (run record *Top clock tree and routing*, and the sign-off record, top-clean-1).
    * - DR-7
      - serious
      - Any single reset on the divider stops ctl_clk, runs it at the core rate or leaves it unknown.
@@ -80,7 +81,7 @@ cover the change. Their results are listed under `Covering runs`_.
      - minor
      - M6 is horizontal, so stream wires cannot run north on it.
      - North-south stream wires on M7, with the south pins on M7.
-     - Top global route on the routed lane's outline, with the stream pins on M7 (run record *Top clock tree and routing*); the overflow there is horizontal.
+     - Top global route on the routed lane's outline, with the stream pins on M7 (run record *Top clock tree and routing*). The overflow there is horizontal.
    * - DR-14
      - minor
      - Two top chains of about 2,200 flip-flops double the shift time.
@@ -138,7 +139,7 @@ cover the change. Their results are listed under `Covering runs`_.
      - Scan shift through every chain of the routed top.
    * - DR-25
      - minor
-     - The plan's text on tag reuse still allowed reuse once the old ray's ``last`` was accepted.
+     - The design description still allowed tag reuse once the old ray's ``last`` was accepted.
      - The text follows DR-17. No design change.
      - Bench ``tag_reuse``.
 
@@ -147,9 +148,9 @@ Covering runs
 
 Bench runs are the runs of the top-level testbench, selected with
 ``+test=``, built with Verilator from the current RTL at the 1,250 ps clock.
-Every bench run checks the port rules in every cycle as well as its own
-cases. The queue test drives the lane's own hit queue and register file, and
-the scheduler test checks the committed schedule and its checker.
+Each bench run checks the port rules in every cycle as well as its own
+cases. The queue test drives the lane's hit queue and register file directly,
+and the scheduler test checks the committed schedule and its checker.
 
 .. list-table:: Covering runs
    :header-rows: 1
@@ -214,22 +215,22 @@ the scheduler test checks the committed schedule and its checker.
      - pass on the routed lane (4 chains of 1,004) and on the routed top with its lanes' routed netlists (69 chains of 931 to 1,004, top-clean-1 on lane-clean-1, ``make signoff`` on commit c143cc2)
    * - shift-mode timing
      - DR-8
-     - pass on the routed lane at every corner (setup +6.7 ns, hold +8.8 ps, lane-clean-1); on the routed top shift setup is met and hold misses by 41.5 ps at SS and 19.2 ps at FF in both modes, at the ray port registers (top-clean-1)
+     - pass on the routed lane at every corner (setup +6.7 ns, hold +8.8 ps, lane-clean-1). On the routed top, shift setup is met and hold misses by 41.5 ps at SS and 19.2 ps at FF in both modes, at the ray port registers (top-clean-1)
    * - top global route on the routed lane's outline
      - DR-6, DR-13
-     - overflow of 1,043 after ten rounds, mostly on M6, M4 and M2 at the spine's centre, and 3,572 router markers after detailed routing (top-clean-1); fault DR-6 not yet shown fixed
+     - overflow of 1,043 after ten rounds, mostly on M6, M4 and M2 at the spine's centre, and 3,572 router markers after detailed routing (top-clean-1). Fault DR-6 is not yet shown fixed.
    * - four-state simulation of the whole top (``make xcheck``)
      - DR-7
      - pass on the RTL and on both levels' synthesized netlists, 400 cycles after both resets at their minimum length, no control output unknown
    * - bench ``reset_release``
      - DR-16
-     - pass, with the assertion on control edges active in every run; it failed on the RTL before the fix
+     - pass, with the assertion on control edges active in every run. It failed on the RTL before the fix.
    * - bench ``tag_reuse``
      - DR-17
-     - pass; it failed on the RTL before the fix (``DROPPED_RAYS`` read 0 where 1 was due)
+     - pass. It failed on the RTL before the fix (``DROPPED_RAYS`` read 0 where 1 was due).
    * - sign-off IR check of the routed lane, fed at the top's via stacks
      - DR-18
-     - pass, 0.23% on VDD and 0.16% on VSS against 1.0% (lane-clean-1); the top's drop, 2.12% on VDD and 2.04% on VSS against 2.0% at its lane clock buffers (top-clean-1), has not been analysed
+     - pass, 0.23% on VDD and 0.16% on VSS against 1.0% (lane-clean-1). The top's drop, 2.12% on VDD and 2.04% on VSS against 2.0% at its lane clock buffers (top-clean-1), has not been analysed.
    * - ray intake unit bench
      - DR-17
      - pass, a ray on a closed context's tag dropped, a ray taken at its tag's release edge accepted, 20,000 random cycles against the bench's model

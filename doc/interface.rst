@@ -63,7 +63,7 @@ mode every port has 3,000 ps each way at a 10 ns period. Every output comes
 from a flip-flop, except ``s_axi_bresp`` and ``s_axi_rresp``, which are
 constant. AXI4-Lite has no protection signals here, so AWPROT and ARPROT are
 left unconnected. Scan chain 4 k + j is chain j of lane k, and chains
-4 x ``LANES`` to 4 x ``LANES`` + 7 are the top's own.
+4 x ``LANES`` to 4 x ``LANES`` + 7 are the top-level chains.
 
 Pin order
 ---------
@@ -112,7 +112,7 @@ Streams
 -------
 
 A stream transfer happens at every core edge where valid and ready are both
-high. ``ray_ready`` and ``part_ready`` come from flip-flops and never depend
+high. ``ray_ready`` and ``part_ready`` come from flip-flops and do not depend
 on valid in the same cycle. The block keeps nothing from a valid without
 ready, so traversal may drop ``ray_valid`` or ``part_valid`` before the
 handshake. ``hit_valid`` stays high, with ``hit_data`` unchanged, until
@@ -136,8 +136,8 @@ Traversal must keep three rules. A particle is presented only after its ray's
 handshake, and it may be presented in the next cycle. A tag is reused only
 once the third beat of the previous record of that tag has been accepted at
 the hit port, at the same edge as the new ray's handshake or earlier. A
-``null`` particle has ``last`` set. The outcome when a rule
-is broken is given under `Requests that meet`_.
+``null`` particle has ``last`` set. The outcome when a rule is broken is
+given under `Requests that meet`_.
 
 ``ray_ready`` is high only while a free context is reserved for the next ray
 and the ray input register is free. It is low while every context is open or
@@ -145,7 +145,7 @@ closed, and while a checked ray waits for its lane's 24-cycle spacing between
 ray loads. ``part_ready`` is high only while the top's particle queue can take
 both the particle in its input register and one more. The queue fills, and
 ``part_ready`` falls, when its oldest particle waits for a credit of its
-lane, for a ray load in the same cycle, or for its own ray's load.
+lane, for a ray load in the same cycle, or for the load of its ray.
 
 Each ray's record leaves as three beats, beat 0 first, with the tag in bits
 [15:0] of beat 0. The context is freed at the edge of the third beat's
@@ -207,10 +207,10 @@ Every functional lane port is registered on both sides of the boundary.
 Every lane port also has a minimum delay of 100 ps each way for hold. In
 shift mode the budget is 3,000 ps each way, with the same minimum.
 ``load_kind``, ``load_slot`` and ``load_data`` come from the stage register of
-the lane's group, which the lanes of that group share, and only
-``load_valid`` is a lane's own. The lane clocks the load
-into its input register only on its own valid and acts on the registered
-copy.
+the lane's group and are shared by the lanes of that group. Only
+``load_valid`` is separate for each lane. The lane clocks the load into its
+input register only when its ``load_valid`` is high, and it acts on the
+registered copy.
 
 A grant seen in the lane's input register in cycle g gives beats 0, 1 and 2
 on the lane's output registers in cycles g + 1, g + 2 and g + 3.
@@ -223,8 +223,8 @@ register in cycle x + 9 for every lane position (specification, section
 low.
 
 ``test_done`` and ``credit`` pulse in the cycle after a test's final
-comparison. All lanes run in step, so up to ``LANES`` of each pulse in one
-cycle.
+comparison. Because all lanes run in step, up to ``LANES`` pulses of each
+kind can occur in one cycle.
 
 Control registers
 -----------------

@@ -19,9 +19,9 @@ Sizing
 ``LANES`` is a constant of ``psi_pkg``. It is the even count of 12, 14 or 16
 (two equal rows) that brings the placed cell count of the whole block nearest
 336,000, counted as ``LANES`` times the placed cells of one lane plus the
-placed cells of the top's own logic. We set it from the first placements,
+placed cells of the top-level logic. We set it from the first placements,
 where the lane had 19,114 cells after synthesis and 18,746 after placement,
-and the top 16,748 placed cells of its own.
+and the top-level logic had 16,748 placed cells.
 
 .. table:: Lane count from the first placement
 
@@ -33,8 +33,8 @@ and the top 16,748 placed cells of its own.
    16      16 x 18,746 + 16,748                  316,684
    ======= ===================================== ===============
 
-Sixteen lanes is nearest, so the block has 32 contexts, two rows of eight
-lanes and 72 scan chains (4 x 16 for the lanes and 8 for the top, see
+Sixteen lanes is nearest. The block therefore has 32 contexts, two rows of
+eight lanes and 72 scan chains (4 x 16 for the lanes and 8 for the top, see
 `Scan`_).
 
 Formats
@@ -100,8 +100,8 @@ The test
 --------
 
 A test takes one particle against its ray. Sums of three terms are taken as
-(x + y) + z, component x first. The steps are in data-flow order, and the
-schedule issues independent operations in its own order.
+(x + y) + z, component x first. The steps are listed in data-flow order, and
+the schedule may issue independent operations in a different order.
 
 .. table:: Operation sequence
 
@@ -179,10 +179,34 @@ w and gives a 16-bit unsigned integer.
 For example w = 1.0 gives 32767.5, which rounds to 32768, and w = 0.5 gives
 16383.75, which rounds to 16384.
 
-Special cases
-~~~~~~~~~~~~~
+Hit queue
+---------
 
-A NaN fails every comparison, so each case below follows from the rules above.
+Each ray slot of a lane has a queue of four entries kept sorted by t,
+nearest first. An accepted hit is inserted behind all entries whose t is less
+than or equal to the hit's t, which places a tie behind the entries already
+there. When the queue already holds four entries, the last entry after the
+insertion (the fifth) is dropped. When an insertion leaves the queue full,
+the ray's t_max is set to the t of the queue's last entry.
+
+An insertion and its t_max update take one cycle. The final comparison reads
+t_max from the register file in the same cycle as its insertion is made. The
+update is written at the end of that cycle, and a comparison in the next
+cycle on the same ray sees the new t_max. The update reaches the two t_max
+entries of the file (7 and 15) on a separate data path. The accept comes too
+late in the cycle to drive a clock gate enable. Every final comparison
+therefore opens the t_max entry of its slot, and when there is no update the
+entry takes back the value it gave the comparison.
+
+Because tests on one lane finish 24 cycles apart, traffic at the ports cannot
+produce two insertions on one ray in consecutive cycles. The queue handles
+that case anyway, and the queue test drives it.
+
+Special cases
+-------------
+
+Each case below follows from the rules above, because a NaN fails every
+comparison.
 
 .. table:: Outcome of special cases
 
@@ -208,36 +232,13 @@ A NaN fails every comparison, so each case below follows from the rules above.
                                               stays open
    ========================================== ===============================================
 
-Hit queue
----------
-
-Each ray slot of a lane has a queue of four entries kept sorted by t,
-nearest first. An accepted hit is inserted behind every entry whose t is less
-than or equal to its own, so a tie goes behind the entries already there.
-When the queue already holds four entries the last entry after the insertion
-(the fifth) is dropped. When an insertion leaves the queue full, the ray's
-t_max is set to the t of the queue's last entry.
-
-An insertion and its t_max update take one cycle. The final comparison reads
-t_max from the register file in the same cycle as its insertion is made, and
-the update is written at the end of that cycle, so a comparison in the next
-cycle on the same ray sees the new t_max. The update has its own data path
-into the two t_max entries of the file (7 and 15). The accept comes too late
-in the cycle to drive a clock gate enable, so every final comparison opens
-its slot's t_max entry, and the entry takes back the value it gave the
-comparison when there is no update.
-
-Tests on one lane finish 24 cycles apart, so the ports never produce two
-insertions on one ray in consecutive cycles. The queue is built for that case
-all the same, and the queue test drives it.
-
 Null particles
 --------------
 
 A particle with ``null`` set carries no disk. It takes a normal test slot
 with its accept forced low and counts as a test. A null particle must have
-``last`` set, so a ray with no disks is closed by a single null particle, and
-a ray of real particles may end with a null one.
+``last`` set. A ray with no disks is closed by a single null particle, and a
+ray of real particles may end with a null one.
 
 Lane
 ----
@@ -271,8 +272,8 @@ Entries 0 to 7 hold ray slot 0 (o.x, o.y, o.z, d.x, d.y, d.z, t_min, t_max),
 entries 8 to 15 ray slot 1 in the same order, and entries 16 to 23 are the
 temporaries of both tests in flight. Write port 0 belongs to the multiplier
 and port 1 to the adder, and both write temporaries only. Port 2 carries the
-seed and the ray load. The t_max update has its own input into entries 7 and
-15.
+seed and the ray load. The t_max update has a separate input into entries 7
+and 15.
 
 An operation issued in cycle i reads its operands in cycle i. The multiplier
 and the adder write their result at the end of cycle i + 1, so an operation
@@ -327,16 +328,17 @@ run.
 
 In every position each unit issues at most one operation, and the file serves
 at most four reads and three writes with both tests overlaid. A temporary
-lives at most 24 cycles, so the same operation of the next test never writes
-its entry while the value is still needed. The test contexts alternate with
-the parity of the period, so the context of a test is known from its start
-period.
+lives at most 24 cycles, so the same operation of the next test cannot
+overwrite its entry while the value is still needed. The test contexts
+alternate with the parity of the period, and the context of a test follows
+from its start period.
 
 At position 23 the sequencer starts the oldest waiting particle of the lane
 when that particle's ray slot is loaded. Particles start in arrival order, so
 when the oldest cannot start, no test starts in that period. All lanes leave
-reset on the same edge and their wheels run in step, so every lane starts its
-tests at position 0 and ends them at position 22 of the same cycles.
+reset on the same edge and their wheels run in step. All lanes therefore
+start their tests at position 0 and end them at position 22 of the same
+cycles.
 
 Ray load
 ~~~~~~~~
@@ -360,8 +362,8 @@ Credits
 ~~~~~~~
 
 The top holds three credits for each lane and spends one for each particle it
-sends. The lane returns a credit, one ``credit`` pulse, in the cycle after a
-test's final comparison, which frees its ring entry.
+sends. The lane returns a credit as one ``credit`` pulse in the cycle after a
+test's final comparison, which frees the test's ring entry.
 
 Record readout
 ~~~~~~~~~~~~~~
@@ -418,8 +420,8 @@ and a particle presented in the cycle after the ray's handshake, or later,
 finds it. When one has that tag, the ray is dropped, its context returns to
 free, the sticky error flag ``tag_reuse`` is set and the ray is counted in
 ``DROPPED_RAYS``. A closed context keeps its tag until the third beat of its
-record is accepted, so two records of one tag never wait at the hit port
-together. Traversal must reuse a tag only once the third beat of the
+record is accepted. Two records of one tag therefore cannot wait at the hit
+port together. Traversal must reuse a tag only once the third beat of the
 previous record of that tag has been accepted, at the same edge as the new
 ray's handshake or earlier. A third beat accepted at edge h frees its context
 at h, so a ray whose handshake is also at h finds it free at its check.
@@ -483,10 +485,10 @@ The word is registered at the spine's centre, as in a single load bus, and
 then carried outward on each side through one stage register for every
 group. The stage of group g feeds the lanes of its two columns and the
 stage of group g + 1 (with 12 or 14 lanes a group may have a single
-column). A lane of group g therefore takes its load from the
-stage register of its group, g + 1 core cycles after the centre register,
-and each lane sees its own loads in the order they were issued. Ray loads to
-one lane are at least 24 cycles apart at the centre, and so at the lane.
+column). A lane of group g therefore takes its load from the stage register
+of its group, g + 1 core cycles after the centre register, and each lane sees
+the loads addressed to it in the order they were issued. Ray loads to one
+lane are at least 24 cycles apart at the centre, and so at the lane.
 
 Hit collection
 ~~~~~~~~~~~~~~
@@ -497,12 +499,13 @@ holds the chain for three cycles. It grants round robin from the lane after
 the last one granted, and only while one of its record buffers is free for
 all three beats, which the grant reserves. A lane is not granted again
 before the cycle in which the third beat of its previous record is in the
-collection register (x + 9 below), so it never holds two grants. The grant reaches lane k of group g
-through G - g registers after the centre's grant register, so an inner lane's
-grant is delayed by one cycle more than an outer lane's.
+collection register (x + 9 below), and so it holds at most one grant. The
+grant reaches lane k of group g through G - g registers after the centre's
+grant register, so an inner lane's grant is delayed by one cycle more than an
+outer lane's.
 
 The lane sends its three beats without waiting. Each column ORs the beats of
-its two lanes, each masked by that lane's own ``rec_valid``, into a 128-bit
+its two lanes, each masked by the ``rec_valid`` of that lane, into a 128-bit
 chain with a beat valid beside the data. The chain is registered after every
 group's two columns, and the west and east chains meet at the collection
 register at the centre, where they are ORed once more. A beat of a lane in
@@ -526,10 +529,11 @@ least three cycles apart never meet on the chain.
 
 Cycles count from the cycle in which the grant is decided (x), and a register
 "collects" a beat when it shows it. A grant decided in cycle x reserves a
-buffer, its three beats are collected in cycles x + 7 to x + 9, the buffer is complete after the third beat, and
-its beats are read into the hit output register in the order the buffers were
-granted. The buffer is free again with the third beat's handshake at the hit
-port, which also frees the record's context. There are three record buffers.
+buffer, and its three beats are collected in cycles x + 7 to x + 9. The
+buffer is complete after the third beat, and its beats are read into the hit
+output register in the order the buffers were granted. The buffer is free
+again with the third beat's handshake at the hit port, which also frees the
+record's context. There are three record buffers.
 A buffer is held about 14 cycles from its grant to the third beat's handshake
 while ``hit_ready`` is high, so three buffers collect up to three records in
 every 14 cycles, where the frozen design's one grant at a time and two
@@ -541,7 +545,7 @@ from the same run, 32 records in 187 cycles or 0.1711 records per cycle
 (0.1667 after the first eight records), measured on the RTL of RTL freeze.
 With three buffers and ``hit_ready`` high, the same run must also see three
 records complete in every 14 cycles once the first eight records have left
-(0.2143 records per cycle), which is the revised design's own rate.
+(0.2143 records per cycle), which is the rate of the revised design.
 
 Beat 0 of the lane port carries the ray slot in bit 19, which the collection
 register passes to the buffer's slot and clears in the record. A lane's
@@ -556,19 +560,20 @@ counter holds the returned credit two cycles after the pulse. A particle sent
 in that cycle is in the centre load register one cycle later and in the lane's
 input register g + 1 cycles after that, so the loop from a freed entry to the
 next particle in the lane's input register closes within 6 cycles for every
-lane position. Two of the lane's three entries are held by
-tests for up to 48 cycles, so the loop must close within one 24-cycle
-period, which it does with 18 cycles to spare.
+lane position. Because two of the lane's three entries are held by tests for
+up to 48 cycles, the loop must close within one 24-cycle period. It does so
+with 18 cycles to spare.
 
 Status
 ~~~~~~
 
 The counters and error flags are in the core domain. Each event is registered
 once before it reaches its counter or flag, so no port input feeds a carry
-chain. The tests counter adds the number of lanes whose ``test_done`` is set
-in each core cycle, so tests that finish in the same cycle, as they do when
-lanes run in step, are all counted. ``RAY_COUNT`` and ``PARTICLE_COUNT``
-count every handshake, dropped rays and particles included.
+chain. In each core cycle the tests counter adds the number of lanes whose
+``test_done`` is set. Tests that finish in the same cycle, as they do when
+lanes run in step, are therefore all counted. ``RAY_COUNT`` and
+``PARTICLE_COUNT`` count every handshake, dropped rays and particles
+included.
 
 Clocking
 --------
@@ -595,9 +600,9 @@ stage of the core reset pipeline and the synchronized control reset are both
 low. Both are core-domain flip-flops. While the divider is cleared
 ``ctl_phase`` is held high and the gate is open, so ctl_clk runs at the core
 rate and the control domain's synchronous reset sees edges. A reset of one
-domain alone never changes ctl_clk or ``ctl_phase``. In
-shift mode ``scan_en`` opens every clock gate, so the control domain shifts
-at the core rate.
+domain alone does not change ctl_clk or ``ctl_phase``. In shift mode
+``scan_en`` opens every clock gate, so the control domain shifts at the core
+rate.
 
 A write-one-to-clear of the error flags is held for a whole control cycle in
 the control domain. The core domain applies it only in the first core cycle
@@ -617,7 +622,7 @@ have only 1,250 ps to meet its 1,375 ps budget at a flip-flop on ctl_clk.
 
 ``rst_n`` is sampled by a core flip-flop and passes through a pipeline of
 four stages. The fourth stage is the input register of each lane, and the top
-keeps its own copy of it, so the top and the lanes enter and leave reset on
+keeps a copy of that stage, so the top and the lanes enter and leave reset on
 the same edge. The stream ready and valid flip-flops take a reset one cycle
 ahead of the rest, so no port takes a transfer at the edge where the core
 reset takes hold.
@@ -741,12 +746,12 @@ Scan
 
 Every flip-flop is a scan flip-flop in a chain of at most 1,000 flip-flops.
 A lane has four chains of 1,004 flip-flops in the trial build (its count was
-fixed before this limit and is kept). The top's own flip-flops, about 7,400
-after the spine's revision, take eight chains, and all 72 chains reach the top
-ports ``scan_in`` and ``scan_out``. Each lane's chains enter and leave on
-north pins above its own column. ``clk``, ``scan_en``,
-``scan_in`` and ``scan_out`` cross the lane boundary without registers, so
-shift and capture reach every lane on the same edge. ASAP7 scan flip-flops
+fixed before this limit and is kept). The top-level flip-flops (about 7,400
+after the spine's revision) take eight chains, and all 72 chains reach the top
+ports ``scan_in`` and ``scan_out``. The chains of each lane enter and leave on
+north pins above its column. ``clk``, ``scan_en``, ``scan_in`` and
+``scan_out`` cross the lane boundary without registers, so shift and capture
+reach every lane on the same edge. ASAP7 scan flip-flops
 have an inverted output, so chains invert. Clock gates are instances of one
 wrapper whose test enable is ``scan_en``.
 
@@ -800,32 +805,33 @@ Top floorplan
 
 The die is a 2:1 rectangle with its long edge south. Two rows of
 ``LANES``/2 lanes face a horizontal spine across the middle of the die, and
-the south row is mirrored about the x axis, so every lane's pin edge faces
-the spine. Lanes step by a multiple of eight sites, so every lane sits on the
-same M3 and M5 tracks, and channels between neighbouring lanes are at most
-12 um. The top's own cells are placed in the spine only, 2 um clear of the
-lanes' pins.
+the south row is mirrored about the x axis, which turns the pin edge of every
+lane toward the spine. Lanes step by a multiple of eight sites and therefore
+sit on the same M3 and M5 tracks, and channels between neighbouring lanes are
+at most 12 um. The top-level cells are placed in the spine only, 2 um clear
+of the lanes' pins.
 
 The 854 stream pins lie in traversal's pin order (see *Hanksite-PSI
 interface*, section "Pin order") in one span centred on the south edge, on
 M7 at eight tracks' pitch (8 x 0.064 um), which makes the span 436.7 um wide.
 Their wires run north on M7 over the lanes and channels of the south row,
 which the lanes leave free, to the port registers in the spine above the
-span. At three tracks' pitch, the least the plan allows, the datapath's
+span. At three tracks' pitch, the smallest pitch allowed, the datapath's
 registers and their hold buffers stood so densely above a 164 um span that
-global routing left 24,544 units of overflow; at eight tracks, with the
+global routing left 24,544 units of overflow. At eight tracks, with the
 control block's columns eight register widths apart, it left 917 (runs
-top-spine-2 and top-spine-6 of the run table). The wide datapath is laid out bit-sliced in pin order across the
-span. The particle port register, the particle queue's entries and the load
-word's centre register of bit i stand above particle pin i, ray bit i is
-brought to load bit i, and the collection register, the record buffers and
-the hit output register stand above the hit pins. The tag table, credits,
+top-spine-2 and top-spine-6 of the run table). The wide datapath is laid out
+bit-sliced in pin order across the span. The particle port register, the
+particle queue's entries and the load word's centre register of bit i stand
+above particle pin i, ray bit i is brought to load bit i, and the
+collection register, the record buffers and the hit output register stand
+above the hit pins. The tag table, credits,
 allocation and control sit at the span's middle, and each load stage and
 chain register stands at its group's columns. Clock, resets, AXI4-Lite,
-``ctl_phase``, the scan enable and the top's own chains enter on the north
+``ctl_phase``, the scan enable and the top-level chains enter on the north
 edge on M7, centred on ``clk`` at the middle of the die, and come down over
-the north row to the control logic at the spine centre. Each lane's chains
-enter and leave on north pins above its own column.
+the north row to the control logic at the spine centre. The chains of each
+lane enter and leave on north pins above its column.
 
 The spine height comes from a track budget. At 70% use of M4 (48 nm pitch)
 and M6 (64 nm pitch) a micron of spine carries
@@ -940,7 +946,7 @@ BUFx4 repeaters on 112 um segments of M4 take 57 + 3 x 69 ps with
 4 x 24 ps of wire (Elmore), 409 ps in all, or 430 ps with the 5% derate. We
 give the top 700 ps each way, which leaves it about 270 ps for the skew
 between its spine registers and the lane, detours and the uncertainty. The
-lane keeps 1,250 - 700 - 30 = 520 ps for its own paths between port and
+lane keeps 1,250 - 700 - 30 = 520 ps for its paths between port and
 register. At FF the same path takes 24 ps and 29 + 3 x 34 ps, 147 ps with the
 early derate, so a lane input changes no sooner than 100 ps after the clock,
 and an output may change up to 100 ps before the top's register would lose
