@@ -59,6 +59,7 @@ before global routing. Commits are the repository's at the time of the run.
    top-gr-2      psi_top  global route                                                                 9b1f2b3
    top-gr-6      psi_top  global route   -41.1    -70.1     -51.2     0              93,399.3   33,166 9b57c0e
    top-gr-7      psi_top  global route   -86.9    -90.6     -19.8     0              93,355.2   32,562 acae389
+   top-gr-8      psi_top  global route   -19.9    -19.9     -21.0     0              93,329.3   32,209 6d3682c
    ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -134,8 +135,8 @@ session of its own with the spacing rules off and three rounds, after the
 flow's stage was stopped. top-spine-1 stopped at its cut check.
 top-spine-7 to -11 read lane-route-10's views, and their overflow comes
 from the same kind of route, in three rounds for top-spine-7 and -9, thirty
-for top-spine-8 and ten for top-spine-10 and -11. top-gr-2, -6 and -7 are
+for top-spine-8 and ten for top-spine-10 and -11. top-gr-2 and -6 to -8 are
 the flow's own global-route stage on top-spine-11's tree (runs/top_route.rst):
-top-gr-2 was stopped in its incremental route, and top-gr-6's and -7's timing
+top-gr-2 was stopped in its incremental route, and top-gr-6's to -8's timing
 is the stage's own, on global-route estimates after its repair.
 

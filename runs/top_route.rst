@@ -682,4 +682,46 @@ of about an hour.
    top-gr-5 0 ps        1,813        0, then 46   GRT-0116 after ten rounds
    top-gr-6 0 ps        1,807        0, then 0    passed, setup -41.1 ps, hold -51.2 ps
    top-gr-7 0 ps        1,203        0, then 0    passed, setup -86.9 ps, hold -19.8 ps
+   top-gr-8 0 ps        1,300        0, then 0    passed, setup -19.9 ps, hold -21.0 ps
    ======== =========== ============ ============ =====================================
+
+top-gr-8: the ready registers in the middle
+-------------------------------------------
+
+Both of top-gr-7's port problems came from where the ready registers
+stood. Placed above their pins, ``part_ready_reg`` sat 100 um west of
+the particle count that computes it, so ``part_valid`` crossed the spine
+to the count and came back, and the path missed setup by 86.9 ps.
+``ray_ready_reg`` stood at x = 35 um above its pin, on no gated branch,
+so the tree hung it on a leaf of the ray branch's ungated registers at
+x = 276 um through 240 um of wire and two repair buffers. In a session of
+its own on top-gr-7's database with the first route's SPEF it came 75.9 ps
+after the core mean at SS, beyond sign-off's 62.5 ps for port registers::
+
+    ray histogram: -50 6 -40 295 -30 7 -10 3 20 1 70 1
+      late 75.90087512800329 ray_ready_reg
+
+Both ready registers now stand in the middle block with the counts and
+free flags (flow/top/slices.tcl), since they are computed there and read
+back there, and each drives its pin through the output budget, which has
+no logic in it. The hold buffers also loaded the nets they split, and one
+left an AND2x2 at 388 ps of slew on ``part_valid``'s path, so the stage
+repairs slew, capacitance and setup once more after its hold repair,
+before the second route (flow/top/global_route.tcl).
+
+top-gr-8 rebuilt the top from global placement with both changes (commit
+6d3682c). The cuts stayed within the budget (390, 857 and 601 nets at the
+west end, the centre and the east end of the span), the tree put the ray
+port registers within -17.3 to -2.5 ps of the core mean at SS (top-gr-7:
+-32.2 to +94.3), and both routes ended with no overflow::
+
+    Total          9593368       1719514           17.92%             0 /  0 /  0
+    [INFO FLW-0010] 5_1_global_route slow: setup WNS -19.9 ps, TNS -19.9 ps, hold WNS 2.2 ps
+    [INFO FLW-0010] 5_1_global_route fast: setup WNS 244.4 ps, TNS 0.0 ps, hold WNS -21.0 ps
+
+One endpoint misses setup: the particle count's carry chain from
+``u_particle_intake.part_full_reg``, whose output took four hold buffers,
+into ``particle_count[31]_reg`` (-19.9 ps). Hold misses by 21.0 ps at FF
+from ``u_load_bus.centre_data[302]_reg`` into the first stage register of
+the east side's load word, whose gated clock arrives 76 ps later. Both are
+left to the ECO stage after detailed routing.
