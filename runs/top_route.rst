@@ -725,3 +725,106 @@ into ``particle_count[31]_reg`` (-19.9 ps). Hold misses by 21.0 ps at FF
 from ``u_load_bus.centre_data[302]_reg`` into the first stage register of
 the east side's load word, whose gated clock arrives 76 ps later. Both are
 left to the ECO stage after detailed routing.
+
+top-dr-1 and -2: the first detailed routes of the revised spine
+---------------------------------------------------------------
+
+The flow's detailed-route stage (ten passes, flow/top/detail_route.tcl)
+ran on top-gr-7's database in a build folder of its own, at seven threads
+(top-dr-1), and then on top-gr-8's in the flow's build at eight
+(top-dr-2, commit 6d3682c). Both converged, where top-clean-1's route of
+the frozen spine had left 3,572 markers after four passes. Markers after
+each pass:
+
+.. table:: Router markers by pass
+
+   ======== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+   run      0      1     2     3     4     5     6     7     8     9     10
+   ======== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+   top-dr-1 20,054 6,088 5,632 761   413   314   278   222   200   186   149
+   top-dr-2 20,675 6,603 5,717 960   462   301   231   158   152   105   31
+   ======== ====== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+top-dr-2 took 64 minutes, 17.3 GB at its peak. Its 31 markers lie in two
+spots of about 5 um at x = 180 to 190 um and 310 to 325 um, y = 110 to
+115 um, in the particle stacks. In top-dr-1's database the same spots hold
+90.3 and 82.2 um2 of cells in 96 um2 (69 entry registers, 23 load-word
+registers, 200 to 240 logic cells, and 74 repair buffers in the first),
+and the markers there are shorts and spacing on M2 and M3 between the
+stacks' logic and the lanes' record nets (``lane_rec_data``)::
+
+    violation type: Short
+        srcs: net:lane_rec_data\[1367\] net:lane_rec_data\[471\]
+        bbox = (184.5850, 114.0120) - (184.5950, 114.0300) on Layer M2
+
+The router's own checker, run over the whole die on top-dr-1's database,
+reported 847 markers, 731 of them within 0.05 um of the edge of one of its
+tiles of seven gcells (3.99 um), which sign-off's notes name as false
+markers. Moving the checked box or the database's gcell grid did not move
+the tiles. The ECO stage now counts markers without those at tile edges,
+lists them in a report of their own, and routes the nets of the counted
+markers again with the nets that its repair changed.
+
+top-eco-3: the repair stage on top-dr-2
+---------------------------------------
+
+The flow's ECO stage (flow/top/eco.tcl, 8 threads) ran on top-dr-2's
+routed database. On its extraction the top missed setup by 106.8 ps at SS,
+far beyond the global-route stage's -19.9 ps, on the particle port's
+ready path: ``part_register[411]_reg`` drives the particle word's decode
+through a tree of BUFx2 and INVx1 cells whose routed nets carry 12.8 to
+45.7 fF, with slews of 218 to 301 ps, into ``part_ready_reg``. Hold missed
+by 26.2 ps at FF at 383 endpoints. The checker found 27 markers away from
+its tiles' edges (606 more at them), and the stage routed their 18 nets
+again with the nets that its repair changed.
+
+On the repair's own estimates, setup met with +9.9 ps and hold with
++5.0 ps. Routed again and extracted, the figures were these:
+
+.. table:: top-eco-3, before and after the repair (5_3_eco.rpt)
+
+   ============================ ========== ==========
+   figure                       before     after
+   ============================ ========== ==========
+   setup WNS at SS              -106.8 ps  -55.0 ps
+   setup endpoints failing, SS  33         3
+   hold WNS at SS               -5.6 ps    -7.9 ps
+   hold WNS at FF               -26.2 ps   -17.3 ps
+   hold endpoints failing, FF   383        11
+   rule markers                 27         422
+   ============================ ========== ==========
+
+The repair added 772 cells and resized 31. Their 1,520 nets came within
+2 um of 33,048 other nets, so the route checked nearly the whole die, and
+its three passes left 8,926, 1,067 and 775 markers. 422 remain after the
+stage's check, 235 of them shorts on M2, at x = 175 to 350 um and
+y = 110 to 130 um, the particle stacks again. The stage took 46.6 minutes
+and failed, as it must, keeping its database as 5_3_eco_failed.odb. The
+worst setup path after the repair is the same ready path (-55.0 ps), and
+its capture clock at ``part_ready_reg`` comes 74 ps before the launch
+clock at ``part_register[418]_reg``, both on the particle port's branch,
+since the ready register stands on an ungated leaf and the particle
+register behind a clock gate.
+
+The stage's retry on DRT-1231 (a pin without an access point, routed
+again on its earlier guides) was not exercised: the route met no such pin.
+
+Cause of the remaining markers. In top-dr-2's database the particle
+stacks' rows (x = 176 to 350 um, y = 108 to 120 um) hold their registers,
+logic and 2,329 hold buffers at 80 to 93% of the area, while the rows
+above them hold 20 to 30%::
+
+    y 108-112 um: registers 43%, hold buffers 14% (1,303), other cells 36%
+    y 112-116 um: registers 38%, hold buffers  5% (494),   other cells 41%
+    y 116-120 um: registers 38%, hold buffers  6% (532),   other cells 36%
+    y 120-124 um: registers  7%,                           other cells 11%
+
+Most of those hold buffers sit on the load word's paths from
+``u_load_bus.centre_data`` into the first stage registers, whose gated
+clock comes about 76 ps later (top-gr-8's worst hold path). Spreading the
+stack's layers eight rows apart instead of four moved the control block
+up until it ran into the hit stack (the floorplan's own check stopped
+global placement), so the change was not kept. The next steps are the
+skew between the load word's gated branches, which sets the hold buffers'
+count, and room for the stack's logic that the control block can still
+stand above.
