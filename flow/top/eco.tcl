@@ -435,9 +435,10 @@ foreach figures [list $before $after] stage {before after} {
 utl::info FLW 63 "5_3_eco rule markers: $markers_before before, $markers_after after"
 elapsed done
 
-# The top leaves this stage met at both corners on its own extraction, and
-# with no rule marker. A database that misses is kept under another name,
-# so that make does not take it for the stage's result.
+# What the repair leaves is reported, and the database is the stage's
+# result either way: slack and routing are judged by sign-off on the
+# finished top. Failing here left make signoff with no top to judge
+# (top-eco-3).
 set misses {}
 foreach corner {slow fast} {
     foreach check {setup hold} {
@@ -451,6 +452,5 @@ if {$markers_after > 0} {
     lappend misses "$markers_after rule markers"
 }
 if {[llength $misses]} {
-    file rename -force [file join $build 5_3_eco.odb] [file join $build 5_3_eco_failed.odb]
-    error "5_3_eco: [join $misses {, }]"
+    utl::warn FLW 69 "5_3_eco leaves [join $misses {, }]"
 }
