@@ -176,13 +176,12 @@ $(eval $(call top_stage,5_2_route,$(TOP_BUILD)/5_1_global_route.hash,$$(TOP_ROUT
 # repair on the routed top's extracted parasitics
 # Routing took more than the global-route stage's hold margin before, so
 # hold, setup, slew and capacitance are repaired once more on the routed
-# database and the changed nets routed again. The detailed router sees the
-# nets within ECO_ROUTE_MARGIN um of the changed ones.
+# database and the whole top is routed again on its guides. The router
+# stops early once no marker is left.
 TOP_ECO_ENV = \
     ECO_SETUP_MARGIN=5 \
     ECO_HOLD_MARGIN=5 \
-    ECO_ROUTE_MARGIN=2 \
-    ROUTE_PASSES=3 \
+    ROUTE_PASSES=20 \
     RCX_RULES=$(RCX_RULES)
 
 $(eval $(call top_stage,5_3_eco,$(TOP_BUILD)/5_2_route.hash,$$(TOP_ROUTE_ENV) $$(TOP_GLOBAL_ROUTE_ENV) $$(TOP_ECO_ENV),eco,,$(TOP_BUILD)/5_2_route.odb))

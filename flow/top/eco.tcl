@@ -126,7 +126,7 @@ set before [eco_figures]
 set markers_before [count_markers [report_file 5_3_eco_drc_before.rpt]]
 elapsed "extraction and rule check"
 
-# cells and connections before repair
+# cells before repair
 set cells {}
 foreach inst [$block getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -140,10 +140,6 @@ proc net_pins {net} {
         lappend pins [$bterm getName]
     }
     return [lsort $pins]
-}
-set connections {}
-foreach net [$block getNets] {
-    dict set connections [$net getName] [net_pins $net]
 }
 remove_fillers
 
@@ -188,11 +184,10 @@ foreach inst $locked {
 }
 elapsed repair
 
-# changed cells and the nets to route again
+# changed cells
 set added 0
 set resized 0
 set moved 0
-set changed_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $cells $name]} {
@@ -201,205 +196,46 @@ foreach inst [$block getInsts] {
         incr resized
     } elseif {[lindex [dict get $cells $name] 1] ne [$inst getLocation]} {
         incr moved
-    } else {
-        continue
     }
-    dict set changed_cells $name 1
 }
 set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
 
-# The repair can take the wires off a net that it leaves as it was, so a
-# net without wires is routed again too.
-set rerouted {}
+# route again
+# Routing only the changed nets among the others' wires, with the nets
+# further off held as special nets, left 775 markers after three passes and
+# 46 open nets at the particle stacks (top-eco-3), where the first route of
+# the whole top had left 31. So every wire goes, the global route renews
+# the changed nets' guides and keeps the others', and the whole top is
+# routed again. The pins' stored access points are cleared, since resized
+# and moved cells change them.
+set routed 0
 foreach net [$block getNets] {
-    set pins [net_pins $net]
-    if {[$net isSpecial] || [llength $pins] < 2} {
+    if {[$net isSpecial]} {
         continue
     }
-    set changed [expr {![dict exists $connections [$net getName]] || [dict get $connections [$net getName]] ne $pins
-                       || [$net getWire] eq "NULL"}]
-    foreach iterm [$net getITerms] {
-        if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-            set changed 1
-        }
-    }
-    if {!$changed} {
-        continue
-    }
-    dict set rerouted [$net getName] $net
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    incr routed
 }
-
-# nets at the routed database's rule markers
-# Ten passes of the first detailed route left about 150 markers in two
-# spots of 5 um where the particle stacks' logic packs to over 90% of the
-# area (top-dr-1). Their nets are routed again with the changed ones, so
-# that the router may move them against nets that now stand still.
-set file [open [report_file 5_3_eco_drc_before.rpt]]
-set sources [regexp -all -inline -line {^\s*srcs:.*$} [read $file]]
-close $file
-set marked 0
-foreach line $sources {
-    foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
-        if {![regexp {^net:(.+)$} $source -> name]} {
-            continue
-        }
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net eq "NULL"} {
-            error "rule marker names net $name, which is not in the database"
-        }
-        if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} {
-            continue
-        }
-        dict set rerouted [$net getName] $net
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr marked
-    }
-}
-if {$markers_before > 0 && !$marked && ![llength $sources]} {
-    error "$markers_before rule markers before repair, but no net read from their report"
-}
-utl::info FLW 66 "$marked nets at $markers_before rule markers to route again"
-utl::info FLW 60 "$added cells added, $resized resized, $moved moved, $removed removed; [dict size $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file [report_file 5_3_eco_congestion.rpt]
-dict for {name net} $rerouted {
-    if {![llength [$net getGuides]]} {
-        error "$name has no route guide"
-    }
-}
-
-# detailed route around the changes
-# A routed database keeps every net's guides, and the detailed router then
-# routes every net again (top-eco-1). Given only the changed nets' guides, it
-# still checks every net in every region, which took as long as a first
-# pass. So only the changed nets keep their guides, the nets whose guides
-# come within ECO_ROUTE_MARGIN um of theirs stay as they are for the router
-# to see, and every other net is held as a special net, which the router
-# neither checks nor sees. Its wires are copied first and put back after,
-# since the router drops a special net's wires, and the rule check over the
-# whole die afterwards finds anything the router could not see.
-set tile [expr {$::env(ECO_ROUTE_MARGIN) * $dbu}]
-set window {}
-dict for {name net} $rerouted {
-    foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        for {set x [expr {int(([$box xMin] - $tile) / $tile)}]} {$x <= int(([$box xMax] + $tile) / $tile)} {incr x} {
-            for {set y [expr {int(([$box yMin] - $tile) / $tile)}]} {$y <= int(([$box yMax] + $tile) / $tile)} {incr y} {
-                dict set window $x,$y 1
-            }
-        }
-    }
-}
-proc in_window {box} {
-    global tile window
-    for {set x [expr {int([$box xMin] / $tile)}]} {$x <= int([$box xMax] / $tile)} {incr x} {
-        for {set y [expr {int([$box yMin] / $tile)}]} {$y <= int([$box yMax] / $tile)} {incr y} {
-            if {[dict exists $window $x,$y]} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-set held {}
-set saved_guides {}
-set near 0
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} {
-        continue
+    if {![$net isSpecial] && [llength [net_pins $net]] >= 2 && ![llength [$net getGuides]]} {
+        error "[$net getName] has no route guide"
     }
-    set guides [lmap guide [$net getGuides] { list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] }]
-    dict set saved_guides [$net getName] $guides
-    set boxes [lmap guide $guides { lindex $guide 2 }]
-    $net clearGuides
-    if {[$net getWire] eq "NULL"} {
-        continue
-    }
-    set close [expr {![llength $boxes]}]
-    foreach box $boxes {
-        if {[in_window $box]} {
-            set close 1
-            break
-        }
-    }
-    if {$close} {
-        incr near
-        continue
-    }
-    set copy [odb::dbWire_create $block]
-    $copy append [$net getWire]
-    dict set held [$net getName] [list $net $copy]
-    $net setSpecial
 }
-utl::info FLW 64 "[dict size $rerouted] nets to route, $near beside them as they are, [dict size $held] held"
+utl::info FLW 60 "$added cells added, $resized resized, $moved moved, $removed removed; $routed nets to route again"
 elapsed "global route"
 
-# The router's write-back of access points crashed on pins of held nets
-# (free() of an invalid pointer) until the stored access points were
-# cleared. They are found again for the pins that are routed.
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         $iterm clearPrefAccessPoints
     }
 }
-# pins without access
-# The router can stop with DRT-1231 at a pin of a net that it was not
-# given, whose access points the wires around it now cover, as the tool's
-# notes on ECOs warn. That net is routed again too, on its guides from
-# before, and the route starts again.
-set retries 0
-while 1 {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -output_drc [report_file 5_3_eco_route_drc.rpt] \
-            -droute_end_iter $::env(ROUTE_PASSES) \
-            -verbose 1
-    } message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $output -> inst_name pin_name]} {
-        error "detailed route: $message"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-        error "detailed route: no pin $inst_name/$pin_name for DRT-1231"
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    set name [$net getName]
-    if {[dict exists $rerouted $name] || ![dict exists $saved_guides $name] || [incr retries] > 10} {
-        error "detailed route: $inst_name/$pin_name has no access point on net $name, which cannot be routed again"
-    }
-    if {[dict exists $held $name]} {
-        $net clearSpecial
-        dict unset held $name
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    foreach guide [dict get $saved_guides $name] {
-        odb::dbGuide_create $net {*}$guide
-    }
-    dict set rerouted $name $net
-    utl::info FLW 67 "$inst_name/$pin_name had no access point; net $name is routed again"
-}
-dict for {name entry} $held {
-    lassign $entry net copy
-    $net clearSpecial
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    $copy attach $net
-}
+detailed_route \
+    -output_drc [report_file 5_3_eco_route_drc.rpt] \
+    -droute_end_iter $::env(ROUTE_PASSES) \
+    -verbose 1
 elapsed "detailed route"
 
 global_connect
@@ -424,7 +260,7 @@ foreach {corner check} {slow setup slow hold fast setup fast hold} {
 }
 puts $file [format "%-28s %10d %10d" "rule markers" $markers_before $markers_after]
 puts $file [format "cells added %d, resized %d, moved %d, removed %d; nets routed again %d" \
-    $added $resized $moved $removed [dict size $rerouted]]
+    $added $resized $moved $removed $routed]
 close $file
 foreach figures [list $before $after] stage {before after} {
     utl::info FLW 62 [format "5_3_eco %s: setup WNS %.1f ps at SS, %.1f ps at FF; hold WNS %.1f ps (%d endpoints) at SS, %.1f ps (%d endpoints) at FF" \
