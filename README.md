@@ -18,19 +18,22 @@ file olive, adder green, hit queue purple, intake brown, the rest orange),
 made by `make pictures PICTURE_LEVELS=psi_lane PICTURE_STAGE=6_final`.
 
 The spine of the top was revised after its first routed build (see "What
-is closed and what is open"). Below is the revised top placed with its
-stream pins eight M7 tracks apart, top-spine-11 in runs/top_spine.rst: the
-particle stack with the first load stages (pink) and the port registers
-(orange) above the pin span, the control block's logic (orange, east of
-the centre) spread under a partial blockage, the outer load stages (pink)
-at their columns and the hit collection (brown) above the hit pins. It is
-a placement; its tree database routes globally with no overflow.
+is closed and what is open"). Below is the first routed top on the revised
+spine, top-probe-3 in runs/top_route.rst (the flow's top up to its ECO
+stage, finished in a folder of its own): the stream pins' stacks at the
+bottom of the spine with the particle stack and first load stages (pink,
+grey), the control block's logic (orange, east of the centre), the outer
+load stages (pink) at their columns and the hit collection (brown) over
+the hit pins. Made with flow/common/picture_boxes.tcl and picture.py, as
+`make pictures` does, from its final database.
+
+![psi_top routed, revised spine](doc/images/psi_top_routed.png)
+
+The revised top placed (top-spine-11, runs/top_spine.rst), and the first
+routed top on the frozen spine, top-clean-1 (commit c143cc2), with its
+cells packed around the spine's centre where global routing overflowed:
 
 ![psi_top placed, revised spine](doc/images/psi_top_spine.png)
-
-The first routed top, top-clean-1, on the frozen spine (commit c143cc2),
-with its cells packed around the spine's centre where global routing
-overflowed:
 
 ![psi_top routed, frozen spine](doc/images/psi_top.png)
 
@@ -52,11 +55,12 @@ The lane's figures are from sign-off of lane-route-10 (runs/runs.rst),
 built on commit f6435e2 and run with `--record` on commit 535eda4: SIGNOFF
 PASS, 27 passed, at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
 uncertainty on extracted parasitics. The top's layout figures are from
-top-clean-1, the top on the frozen spine built by `make signoff` on commit
-c143cc2, whose sign-off ended SIGNOFF OPEN (runs/signoff_first_pass.rst).
-The top with the revised spine has been placed and routed globally only
-(top-spine-1 to -11, top-gr-1 to -7). Function figures are from sign-off's function groups
-on the revised RTL, commit fdf4ac9.
+sign-off of top-probe-3, the revised top built by the flow of commit
+fb5eab4 through its ECO stage (top-gr-8, top-dr-2, top-eco-3) and finished
+in a folder of its own: SIGNOFF FAIL, 20 passed (runs/top_route.rst). The
+ECO stage has changed since (commits 74bd506 and later), so make signoff
+now builds a different top. Function figures are from sign-off's function
+groups on the revised RTL, commit fdf4ac9, and again on top-probe-3.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,12 +69,13 @@ on the revised RTL, commit fdf4ac9.
 | lane layout | no marker, no short, no class beyond a stock block's | no router or deck marker, no short | lane-route-10, sign-off |
 | static IR drop, lane | 1% per rail | 0.22% VDD, 0.17% VSS | lane-route-10, sign-off ir |
 | clocks, lane | port skew within 62.5 ps, clock slew within 60 ps | 24.8 ps at SS, 37.5 ps at TT | lane-route-10, sign-off clocks |
-| core clock, top | 1,250 ps at SS | frozen spine: met at every corner (+7.4 ps at SS); revised spine: not routed | top-clean-1 |
-| hold at SS and FF, top | no negative slack | frozen spine: -41.5 ps at SS and -19.2 ps at FF at the ray port registers | top-clean-1, sign-off |
-| routing, top | no overflow, no marker | frozen spine: 1,043 overflow units, 3,572 router markers, 234 shorts; revised spine: no overflow in either route of the flow's global-route stage, with the trunk's spacing rule; not detailed-routed | top-clean-1, top-gr-7 |
-| spine cuts | at most 1,100 nets across the centre and each end of the pin span | 390, 854 and 605 nets | top-spine-11, the placement stage's cut check |
-| static IR drop, top | 2% per rail | frozen spine: 2.12% VDD, 2.04% VSS | top-clean-1, sign-off ir |
-| flat timing of the hierarchy | as the levels | frozen spine on lane-clean-1, func at SS: setup -15.6 ps in a lane, hold -41.5 ps at the ray ports (the top's own figure since commit 4b5209c); not run on lane-route-10 | `make flat-timing` |
+| clocks, top | port skew within 62.5 ps, clock slew within 60 ps | port skew 80.1 ps at SS at one of 911 port registers (`context_tag[48]_reg`); clock slew 33.3 ps at TT | top-probe-3, sign-off clocks |
+| core clock, top | 1,250 ps at SS | -55.0 ps at SS, 3 endpoints (`part_register` into `part_ready`) | top-probe-3, sign-off |
+| hold at SS and FF, top | no negative slack | -8.6 ps at SS (3 endpoints) and -17.5 ps at FF (11), on nets at the particle stacks | top-probe-3, sign-off |
+| routing, top | no overflow, no marker | no overflow in either global route; 31 router markers after the first detailed route (top-dr-2); 446 markers, 46 open nets, 168 shorts and 689 deck markers in the sampled windows after the ECO stage's route, all at the particle stacks (frozen spine: 3,572 markers, 234 shorts) | top-gr-8, top-dr-2, top-probe-3 |
+| spine cuts | at most 1,100 nets across the centre and each end of the pin span | 390, 857 and 601 nets | top-gr-8, the placement stage's cut check |
+| static IR drop, top | 2% per rail | 1.36% (frozen spine: 2.12%) | top-probe-3, sign-off ir |
+| flat timing of the hierarchy | as the levels | func at SS: setup -55.0 ps, hold -8.6 ps, the top's own figures; at FF hold -26.1 ps into `gen_lane[5]`'s load pins, where the top alone reads -17.8 ps at its worst; 46 unannotated nets | top-probe-3 on lane-route-10, `make flat-timing` |
 | register file read path into the units | met with no timing exceptions | lane-route-10 alone: +16.9 ps into the adder, +142.8 ps into the multiplier, no exception; every instance of top-clean-1 on lane-clean-1: +12.3 ps into the adder | `make lane-targets`, `make regfile-report` |
 | register file share of lane cell area | reported | 16.8% (533.2 of 3,178.0 um2) | lane-route-10, `make lane-targets` |
 | throughput | `LANES`/24 tests per cycle | 666.7 tests per 1,000 cycles, 24 cycles per lane test, also with the outermost lanes busy | bench `workload`, `outer_workload` |
@@ -78,13 +83,13 @@ on the revised RTL, commit fdf4ac9.
 | random particle order | for information | 181.7 tests per 1,000 cycles (185.1 on the frozen RTL) | bench `random` |
 | lane count | 12, 14 or 16, nearest 336,000 placed cells | 16 lanes | runs/sizing.rst |
 | lane starting utilization | 56% | core sized at 56%, 60.1% routed | lane-route-10, `make lane-targets` |
-| SLVT share | at most 28% of cells | lane 1.6%, top 0.6% | lane-route-10, top-clean-1 |
+| SLVT share | at most 28% of cells | lane 1.6%, top 0.7% | lane-route-10, top-probe-3's final stage report |
 | outline | 2:1, long edge south, fixed at RTL freeze | 507.6 x 253.8 um, lane 52.65 x 104.22 um | both levels' die_area_um2 goals |
-| channels between lanes | at most 12 um | 11.718 um | top-clean-1, `make top-targets` |
+| channels between lanes | at most 12 um | 11.718 um | top-probe-3, `make top-targets` |
 | bench | every run passes | 11 runs at both levels; `make bench-probes` (the same runs with lane-port checks) and `make bench-long` pass | sign-off bench, commit fdf4ac9 |
 | coverage | 90% of lines and branches | top 99.6% and 99.4%, lane 99.4% and 99.1% | sign-off coverage |
 | gate-level simulation | the bench on the synthesized and final netlists | lane 22 of 22 | lane-route-10, sign-off gatesim |
-| scan shift | every chain flushes | lane 4 chains of 1,004 (lane-clean-1); the revised top's 72 chains not yet run on a netlist | `make scan-shift-lane`, `make scan-shift-top` |
+| scan shift | every chain flushes | lane 4 chains of 1,004 (lane-clean-1); top 72 chains of 927 to 1,004 flip-flops, 1,260 shift cycles | `make scan-shift-lane`; `make scan-shift-top` on top-probe-3 |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20 on the revised RTL; lane 28 of 30 and 20 of 20 | sign-off mutants |
 
 Of the top's surviving mutants on the revised RTL, 19 is proved by PDR
@@ -119,8 +124,8 @@ Closed:
   for it from the specification: the OR-chain grant pair, the stale beat,
   a reset with a record in flight, the outermost lanes' workload and the
   record rate, with the lane-port checks in a build of their own
-  (`make bench-probes`). Top mutants 106 and 109 are caught, and 4 and 19
-  are proved.
+  (`make bench-probes`). Top mutants 106 and 109 are caught, 4 is proved,
+  and 19 is proved under the release rule that a bench probe checks.
 - The unit benches share their vector reader and verdict in one package,
   with every bench log and sign-off's lane mutants and coverage as before.
 - Flat timing counts the top's port budgets from the top's own registers,
@@ -128,24 +133,39 @@ Closed:
 - `make regfile-report` (every lane instance from flat timing) and
   `make handoff` (GDS, LEF, Liberty by corner, netlists, SPEF, resolved
   SDC and a manifest) exist and ran on the frozen-spine build.
+- On the routed revised top (top-probe-3): scan shift through all 72
+  chains, the top targets, static drop and clock slew pass.
+- Top mutant 19's proof assumption (a context is released only once
+  closed) is checked by a bench probe at every release of the probe runs.
 - CI builds in an empty folder of its own each run.
 
 Open, each with its figure in `signoff/pending`:
 
-- `psi_top` is not signed off, and the revised top has not been
-  detailed-routed. Its placement meets the cut budget (top-spine-11), and
-  the flow's global-route stage passes on its tree with no overflow in
-  either of its routes, the trunk's spacing rule on 11 clock nets
-  (top-gr-7). Timing on that stage's estimates misses: setup -86.9 ps at
-  SS from `part_valid` into `part_ready`, and hold -19.8 ps at FF at the
-  lanes' load pins; detailed routing waits for those. Top DRC, LVS,
-  hold, slew, clock slew, static drop and levels keep their frozen-spine
-  figures in `signoff/pending`.
-- The top's post-route ECO stage, the clock leaf split and the port
-  registers' clock branches are in the flow but have not run on a routed
-  revised top.
-- Flat timing, the top's scan shift and `make regfile-report` have not run
-  on the revised top.
+- `psi_top` is not signed off. The revised top now routes: its placement
+  meets the cut budget, the flow's global-route stage ends both routes with
+  no overflow (top-gr-8), and the first detailed route of the whole top
+  left 31 markers after ten passes, where the frozen spine had left 3,572
+  (top-dr-2). What remains lies in the particle stacks, whose rows hold
+  their registers, logic and about 2,300 hold buffers at 80 to 93% of the
+  area. Most of those buffers are on the load word's paths from the centre
+  register into the first stage registers, whose gated clocks differ by
+  about 76 ps at FF. The skew between those branches and the room for the
+  stacks' logic are the next causes to fix.
+- The ECO stage's route of only its changed nets raised the markers from
+  27 to 422 and left 46 nets open (top-eco-3), and sign-off of that top
+  (top-probe-3) fails on routing, DRC, LVS (168 shorts, 46 opens),
+  parasitics, setup (-55.0 ps at SS on the particle port's ready path),
+  hold (-17.5 ps at FF), slew (39 pins at the clock gates' test enables)
+  and port skew (one ray port register, 80.1 ps). The stage now keeps its
+  database and routes the whole top again after its repair; that version
+  has not run to the end.
+- Static drop (1.36%) and clock slew (33.3 ps) now pass on the revised top.
+- The top's recorded figures are still top-clean-1's. The lane's whole
+  run was repeated on this session's tree, after a change to a file among
+  its inputs (SIGNOFF PASS, 27 passed), so that the top's levels check
+  sees a current lane run; the top's run has not been repeated since.
+- `make regfile-report` and `make handoff` have not run on a finished
+  revised top from the flow; flat timing ran on top-probe-3 only.
 - `make signoff` has not been run from an empty `build/` since the
   revision.
 
