@@ -9,10 +9,10 @@ north edge. These notes give what the core's integrator needs to place the
 block and hook it up. Ports, fields and registers are defined in
 *Hanksite-PSI interface*.
 
-The block is not signed off yet, and the top as revised after RTL freeze has
-not been routed yet. Every figure below from a routed top comes from the
-frozen RTL, and the section `Sign-off status`_ lists what is open. Runs are
-named as in *Hanksite-PSI runs*.
+The block is not signed off yet. The top as revised after RTL freeze has
+been routed once (top-probe-3), and the figures below from a routed top are
+from that run unless they name another. The section `Sign-off status`_
+lists what is open. Runs are named as in *Hanksite-PSI runs*.
 
 Outline and pins
 ----------------
@@ -114,9 +114,9 @@ not cover.
 The two levels' drops add. The top's share runs from the bumps to the lanes'
 via stacks, and a lane's share from those stacks to its cells, including
 the current that flows along M5 between two stacks (*Hanksite-PSI
-specification*, section "Levels and layers"). The last routed top,
-top-clean-1 on the frozen RTL, dropped 2.12% on VDD and 2.04% on VSS, over
-its 2%, and its lane, lane-clean-1, 0.23% and 0.16% at TT.
+specification*, section "Levels and layers"). The routed revised top,
+top-probe-3, dropped 1.36% at its worst rail, within its 2%, and its lane,
+lane-route-10, 0.22% on VDD and 0.17% on VSS.
 
 Clock
 -----
@@ -127,15 +127,14 @@ hold uncertainty in the block's constraints. The port budgets are taken
 against the mean clock arrival at the block's port registers (see `Port
 timing`_), so the core should balance traversal's stream registers to that
 arrival. Sign-off holds every port register within 62.5 ps (5% of the
-period) of the mean, and top-clean-1 had 62.0 ps at SS.
+period) of the mean. On top-probe-3 one of the 911 port registers stood
+80.1 ps after the mean at SS, and this is open.
 
-The insertion delay at ``clk`` has not been measured on the revised top,
-since it has not been routed. On top-clean-1, the routed top of ``make
-signoff`` on commit c143cc2 with the frozen RTL, the clock report read
-core_clk arrivals of 283.2 to 611.3 ps at SS over the registers, the lanes'
-own included, and 283.2 to 340.7 ps at the lanes' clock pins (*First
-sign-off pass*, section "make signoff from an empty build"). That report
-does not give the port registers' mean.
+On top-probe-3 sign-off read a mean core_clk arrival of 466.7 ps at SS,
+359.6 ps at TT and 299.5 ps at FF over the top's registers, and the clock
+report read 237.0 to 249.0 ps at the lanes' clock pins and up to 587.1 ps
+at the top's registers at SS (``make clock-report-top``). These figures
+will move with the fixes still open.
 
 ctl_phase
 ~~~~~~~~~
@@ -237,8 +236,8 @@ A capture cycle is a cycle with ``scan_en`` low, which the functional
 constraints time. The lanes' ``clk``, ``scan_en``, ``scan_in`` and
 ``scan_out`` cross the lane boundary without registers, so shift and capture
 reach every lane on the same edge. The shift check has passed through the
-69 chains of the frozen top on top-clean-1, and has not yet run through the
-72 chains of the revised top.
+72 chains of the revised top on top-probe-3 (927 to 1,004 flip-flops each,
+1,260 shift cycles).
 
 Port timing
 -----------
@@ -399,30 +398,27 @@ read them.
 Sign-off status
 ---------------
 
-The block is not signed off. The revised top has not been routed, so every
-top-level figure so far is on top-clean-1, built on the frozen RTL. The
-open items are below by class, and their figures are in the pending list of
-the sign-off configuration and in the README, section "What is closed and
-what is open".
+The block is not signed off. The lane passes its whole sign-off run
+(lane-route-10). The routed revised top, top-probe-3, passes function,
+equivalence, gate-level simulation, power, static drop, clock slew,
+constraints and scan shift through its 72 chains, and misses the items
+below. Their figures are in the pending list of the sign-off configuration
+and in the README, section "What is closed and what is open".
 
 .. table:: Open items
 
    ================================ ========== ===================================================
    class                            level      state
    ================================ ========== ===================================================
-   setup at SS                      lane       misses at a few endpoints inside the lane, on
-                                               lane-route-9
-   routing, DRC and LVS             top        router markers, DRC markers and shorts at the
-                                               spine's centre on top-clean-1
-   hold at SS and FF                top        misses at the ray port registers on top-clean-1
-   slew and clock slew              top        misses on top-clean-1, cause not analysed
-   static drop                      top        over 2% on both rails on top-clean-1
-   levels and flat timing           both       the lane passes its whole sign-off run
-                                               (lane-route-10), the top has not been rebuilt on
-                                               it, and flat timing of the hierarchy misses
-                                               setup and hold on top-clean-1
+   routing, DRC and LVS             top        router and deck markers, shorts and open nets at
+                                               the particle stacks, whose rows are over 80% full
+   setup at SS                      top        -55.0 ps on the particle port's ready path
+   hold at SS and FF                top        -8.6 ps and -17.5 ps at the ray port registers,
+                                               on nets at the stacks
+   slew                             top        39 pins, the clock gates' test enables
+   port skew                        top        one ray port register 80.1 ps after the mean
+   flat timing                      both       -26.1 ps of hold at FF into a lane's load pins,
+                                               8 ps more than the top alone reads
    surviving mutants                lane       one of the lane's proved survivors has one
                                                reset case argued
-   revised top                      top        not routed, so not yet through sign-off, scan
-                                               shift or the clock report
    ================================ ========== ===================================================
