@@ -76,7 +76,7 @@ groups on the revised RTL, commit fdf4ac9, and again on top-probe-3.
 | spine cuts | at most 1,100 nets across the centre and each end of the pin span | 390, 857 and 601 nets | top-gr-8, the placement stage's cut check |
 | static IR drop, top | 2% per rail | 1.36% (frozen spine: 2.12%) | top-probe-3, sign-off ir |
 | flat timing of the hierarchy | as the levels | func at SS: setup -55.0 ps, hold -8.6 ps, the top's own figures; at FF hold -26.1 ps into `gen_lane[5]`'s load pins, where the top alone reads -17.8 ps at its worst; 46 unannotated nets | top-probe-3 on lane-route-10, `make flat-timing` |
-| register file read path into the units | met with no timing exceptions | lane-route-10 alone: +16.9 ps into the adder, +142.8 ps into the multiplier, no exception; every instance of top-clean-1 on lane-clean-1: +12.3 ps into the adder | `make lane-targets`, `make regfile-report` |
+| register file read path into the units | met with no timing exceptions | lane-route-10 alone: +16.9 ps into the adder, +142.8 ps into the multiplier, no exception; each of the 16 instances of top-probe-3 in flat timing at SS: the same, no exception on the read paths (the report fails on top-probe-3's 46 unannotated nets) | `make lane-targets`, `make regfile-report` |
 | register file share of lane cell area | reported | 16.8% (533.2 of 3,178.0 um2) | lane-route-10, `make lane-targets` |
 | throughput | `LANES`/24 tests per cycle | 666.7 tests per 1,000 cycles, 24 cycles per lane test, also with the outermost lanes busy | bench `workload`, `outer_workload` |
 | record rate | at least the frozen design's 0.1711 records per cycle, and three records in 14 cycles once the first eight have left | 0.2192, 0.2143 after the first eight (frozen RTL: 0.1711 and 0.1667) | bench `record_rate` |
