@@ -208,6 +208,16 @@ set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
 # the changed nets' guides and keeps the others', and the whole top is
 # routed again. The pins' stored access points are cleared, since resized
 # and moved cells change them.
+global_route -end_incremental -congestion_report_file [report_file 5_3_eco_congestion.rpt]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [net_pins $net]] >= 2 && ![llength [$net getGuides]]} {
+        error "[$net getName] has no route guide"
+    }
+}
+
+# The wires go only after the incremental route, which otherwise takes
+# every net without wires for a changed one and routed all of them again
+# by maze routing for over 40 minutes.
 set routed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
@@ -217,12 +227,6 @@ foreach net [$block getNets] {
         odb::dbWire_destroy [$net getWire]
     }
     incr routed
-}
-global_route -end_incremental -congestion_report_file [report_file 5_3_eco_congestion.rpt]
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [net_pins $net]] >= 2 && ![llength [$net getGuides]]} {
-        error "[$net getName] has no route guide"
-    }
 }
 utl::info FLW 60 "$added cells added, $resized resized, $moved moved, $removed removed; $routed nets to route again"
 elapsed "global route"
