@@ -60,6 +60,9 @@ before global routing. Commits are the repository's at the time of the run.
    top-gr-6      psi_top  global route   -41.1    -70.1     -51.2     0              93,399.3   33,166 9b57c0e
    top-gr-7      psi_top  global route   -86.9    -90.6     -19.8     0              93,355.2   32,562 acae389
    top-gr-8      psi_top  global route   -19.9    -19.9     -21.0     0              93,329.3   32,209 6d3682c
+   top-dr-2      psi_top  detailed route                              0        31                      6d3682c
+   top-eco-3     psi_top  ECO stage      -55.0    -63.8     -17.3     0        422   93,399.6   32,981 fb5eab4
+   top-probe-3   psi_top  GDS            -55.0    -63.8     -17.5     0        446   93,399.6   32,965 fb5eab4
    ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -138,5 +141,11 @@ from the same kind of route, in three rounds for top-spine-7 and -9, thirty
 for top-spine-8 and ten for top-spine-10 and -11. top-gr-2 and -6 to -8 are
 the flow's own global-route stage on top-spine-11's tree (runs/top_route.rst):
 top-gr-2 was stopped in its incremental route, and top-gr-6's to -8's timing
-is the stage's own, on global-route estimates after its repair.
+is the stage's own, on global-route estimates after its repair. top-dr-2 is
+the flow's detailed route of top-gr-8 (its DRC column is the router's
+markers after ten passes), top-eco-3 the ECO stage on it (timing on its own
+extraction, markers from the router's checker without those at its tile
+edges), and top-probe-3 top-eco-3's database finished and signed off in a
+folder of its own (timing, router markers and cells from sign-off, hold the
+worst of SS and FF).
 
