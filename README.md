@@ -198,7 +198,7 @@ the other parts in turn. That stream takes up to `NUM_CORES` threads and
 each function run `FUNCTION_JOBS` (default 3), so at most 14 threads run at
 the defaults. CI runs it through `.ci/run`, which builds in an empty folder
 of its own under /var/cache/psi-ci each time. `.ci/run` on a clean clone with an
-empty `HOME` passed in 15 minutes on commit ca10e59, with a top ECO run
+empty `HOME` passed in 16 minutes on commit 73bd416, with a top ECO run
 sharing the machine.
 
 ## Building
