@@ -63,6 +63,7 @@ before global routing. Commits are the repository's at the time of the run.
    top-dr-2      psi_top  detailed route                              0        31                      6d3682c
    top-eco-3     psi_top  ECO stage      -55.0    -63.8     -17.3     0        422   93,399.6   32,981 fb5eab4
    top-probe-3   psi_top  GDS            -55.0    -63.8     -17.5     0        446   93,399.6   32,965 fb5eab4
+   top-eco-5     psi_top  ECO stage      -53.9    -73.7     -2.1      0        2     93,399.6   32,981 0d687e7
    ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -147,5 +148,7 @@ markers after ten passes), top-eco-3 the ECO stage on it (timing on its own
 extraction, markers from the router's checker without those at its tile
 edges), and top-probe-3 top-eco-3's database finished and signed off in a
 folder of its own (timing, router markers and cells from sign-off, hold the
-worst of SS and FF).
+worst of SS and FF). top-eco-5 is the ECO stage that routes the whole top
+again, on top-dr-2's database in a folder of its own, with figures as for
+top-eco-3.
 

@@ -157,8 +157,10 @@ Open, each with its figure in `signoff/pending`:
   parasitics, setup (-55.0 ps at SS on the particle port's ready path),
   hold (-17.5 ps at FF), slew (39 pins at the clock gates' test enables)
   and port skew (one ray port register, 80.1 ps). The stage now keeps its
-  database and routes the whole top again after its repair; that version
-  has not run to the end.
+  database and routes the whole top again after its repair. On top-dr-2's
+  database that version left 2 router markers, hold met at SS and -2.1 ps
+  at FF at one endpoint, and setup -53.9 ps at SS on the same ready path
+  (top-eco-5, commit 0d687e7); it was not finished or signed off.
 - Static drop (1.36%) and clock slew (33.3 ps) now pass on the revised top.
 - The top's recorded figures are still top-clean-1's. The lane's whole
   run was repeated on this session's tree, after a change to a file among
