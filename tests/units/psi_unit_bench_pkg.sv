@@ -1,4 +1,4 @@
-// Vector file, error count and verdict of the unit benches
+// Vector file, random operands, error count and verdict of the unit benches
 package psi_unit_bench_pkg;
 
   localparam int MAX_FIELDS = 5;
@@ -55,5 +55,13 @@ package psi_unit_bench_pkg;
       $fatal(1, "FAIL %s %0d wrong results over %0d vectors", unit, errors, vectors);
     $finish;
   endtask
+
+  // random operand fields, the rest zero
+  function automatic vector_t random_operands(int count);
+    vector_t vector = '0;
+    for (int field = 0; field < count; field++)
+      vector[field] = $urandom;
+    return vector;
+  endfunction
 
 endpackage

@@ -3,11 +3,13 @@ module tb_psi_fadd;
 
   import psi_unit_bench_pkg::*;
 
+  localparam string UNIT = "psi_fadd";
+
   // fields of a vector
   localparam int A = 0;
   localparam int B = 1;
   localparam int SUBTRACT = 2;
-  localparam int SUM = 3;
+  localparam int OPERANDS = 3;
 
   logic clk;
   logic scan_en;
@@ -27,54 +29,16 @@ module tb_psi_fadd;
     .result(result)
   );
 
-  initial begin
-    clk = 1'b0;
-    forever #5 clk = ~clk;
-  end
-
-  vector_list_t vectors;
-
-  function automatic void check(int index, string when);
-    if (result !== vectors[index][SUM])
-      mismatch($sformatf("%s vector %0d: %08x %s %08x gave %08x, expected %08x", when, index, vectors[index][A],
-                         vectors[index][SUBTRACT][0] ? "-" : "+", vectors[index][B], result, vectors[index][SUM]));
+  function automatic void drive(vector_t vector);
+    a = vector[A];
+    b = vector[B];
+    subtract = vector[SUBTRACT][0];
   endfunction
 
-  // Operations issue back to back, with random idle cycles whose operands
-  // must not reach the stage register, and a few loads through scan_en alone.
-  initial begin
-    scan_en = 1'b0;
-    valid = 1'b0;
-    a = 32'd0;
-    b = 32'd0;
-    subtract = 1'b0;
-    vectors = read_vectors(4);
-    @(negedge clk);
-    foreach (vectors[n]) begin
-      while ($urandom_range(3) == 0) begin
-        valid = 1'b0;
-        a = $urandom;
-        b = $urandom;
-        subtract = 1'($urandom);
-        @(negedge clk);
-        if (n > 0)
-          check(n - 1, "after idle cycle");
-      end
-      a = vectors[n][A];
-      b = vectors[n][B];
-      subtract = vectors[n][SUBTRACT][0];
-      valid = 1'b1;
-      if ($urandom_range(49) == 0) begin
-        valid = 1'b0;
-        scan_en = 1'b1;
-      end
-      @(negedge clk);
-      scan_en = 1'b0;
-      valid = 1'b0;
-      check(n, "at issue + 1");
-    end
+  function automatic string operation(vector_t vector);
+    return $sformatf("%08x %s %08x", vector[A], vector[SUBTRACT][0] ? "-" : "+", vector[B]);
+  endfunction
 
-    finish_bench("psi_fadd", vectors.size());
-  end
+  `include "psi_unit_issue.svh"
 
 endmodule
