@@ -23,7 +23,7 @@ sdc = ["constraints/psi_lane/shift.sdc"]
 # record also ready and a grant three cycles after the one before.
 [[extra_bench]]
 top = "psi_lane_tb"
-files = ["tb/psi_lane_tb.sv"]
+files = ["tb/psi_lane_bench_pkg.sv", "tb/psi_lane_tb.sv"]
 plusargs = [
   "+case=tests/cases/lane/workload.txt +grant=once +sustained",
   "+case=tests/cases/lane/mixed.txt +grant=once",

@@ -3,6 +3,8 @@
 // Lane testbench on the lane's own ports
 module psi_lane_tb;
 
+  import psi_lane_bench_pkg::*;
+
   localparam int CREDITS = 3;
   localparam longint RAY_SPACING = 24;
   localparam int RESET_CYCLES = 10;
@@ -108,53 +110,16 @@ module psi_lane_tb;
   endfunction
 
   // loads and expected records from the case file
-  typedef struct {
-    byte kind;
-    int slot;
-    logic [447:0] data;
-  } load_t;
-
-  load_t loads [$];
-  logic [383:0] expected [$];
+  load_list_t loads;
+  record_list_t expected;
   bit case_read = 1'b0;
 
   initial begin
-    int file;
-    int count;
-    byte kind;
-    int slot;
-    logic [447:0] data;
+    string problem;
 
-    if (!$value$plusargs("case=%s", case_path)) begin
-      fail("no +case");
-      finish_run();
-    end
-    file = $fopen(case_path, "r");
-    if (file == 0) begin
-      fail($sformatf("cannot open %s", case_path));
-      finish_run();
-    end
-    while (!$feof(file)) begin
-      count = $fscanf(file, "%c %d %h\n", kind, slot, data);
-      if (count != 3) begin
-        if (!$feof(file)) begin
-          fail($sformatf("unparsed line in %s", case_path));
-          finish_run();
-        end
-        break;
-      end
-      if (kind == "E")
-        expected.push_back(data[383:0]);
-      else if (kind == "R" || kind == "P")
-        loads.push_back('{kind, slot, data});
-      else begin
-        fail($sformatf("unknown line kind %c in %s", kind, case_path));
-        finish_run();
-      end
-    end
-    $fclose(file);
-    if (expected.size() == 0) begin
-      fail($sformatf("no records expected in %s", case_path));
+    problem = read_case(case_path, loads, expected);
+    if (problem != "") begin
+      fail(problem);
       finish_run();
     end
     case_read = 1'b1;
@@ -360,10 +325,7 @@ module psi_lane_tb;
       fail($sformatf("%0d credits at the end", credits));
 
     // tests 24 cycles apart while particles wait
-    gaps = 0;
-    for (int k = 1; k < done_cycles.size(); k++)
-      if (done_cycles[k] - done_cycles[k - 1] != 24)
-        gaps++;
+    gaps = count_gaps(done_cycles);
     $display("note: %0d tests, %0d records, %0d intervals other than 24 cycles", tests_done, records, gaps);
     $display("note: %0d grants with the other record ready, %0d grants 3 cycles after the one before",
              grants_with_two_ready, grants_back_to_back);

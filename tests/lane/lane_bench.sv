@@ -2,6 +2,8 @@
 
 module lane_bench;
 
+  import psi_lane_bench_pkg::*;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic load_valid = 1'b0;
@@ -37,52 +39,19 @@ module lane_bench;
   );
 
   // loads and expected records from the case file
-  typedef struct {
-    byte kind;
-    int slot;
-    logic [447:0] data;
-  } load_t;
-
-  load_t loads [$];
-  logic [383:0] expected [$];
+  load_list_t loads;
+  record_list_t expected;
   int errors = 0;
 
   initial begin
     string path;
-    int file;
-    int count;
-    byte kind;
-    int slot;
-    logic [447:0] data;
+    string problem;
 
-    if (!$value$plusargs("case=%s", path)) begin
-      $display("BENCH FAIL no +case");
+    problem = read_case(path, loads, expected);
+    if (problem != "") begin
+      $display("BENCH FAIL %s", problem);
       $finish;
     end
-    file = $fopen(path, "r");
-    if (file == 0) begin
-      $display("BENCH FAIL cannot open %s", path);
-      $finish;
-    end
-    while (!$feof(file)) begin
-      count = $fscanf(file, "%c %d %h\n", kind, slot, data);
-      if (count != 3) begin
-        if (!$feof(file)) begin
-          $display("BENCH FAIL unparsed line in %s", path);
-          $finish;
-        end
-        break;
-      end
-      if (kind == "E")
-        expected.push_back(data[383:0]);
-      else if (kind == "R" || kind == "P")
-        loads.push_back('{kind, slot, data});
-      else begin
-        $display("BENCH FAIL unknown line kind %c", kind);
-        $finish;
-      end
-    end
-    $fclose(file);
   end
 
   // top side of the load port
@@ -204,11 +173,7 @@ module lane_bench;
     end
 
     // tests 24 cycles apart
-    gaps = 0;
-    for (int k = 1; k < done_cycles.size(); k++) begin
-      if (done_cycles[k] - done_cycles[k - 1] != 24)
-        gaps++;
-    end
+    gaps = count_gaps(done_cycles);
     sustained = $test$plusargs("sustained");
     if (done_cycles.size() > 1) begin
       $display("FIGURE lane_tests %0d", done_cycles.size());
