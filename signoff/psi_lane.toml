@@ -24,6 +24,9 @@ sdc = ["constraints/psi_lane/shift.sdc"]
 [[extra_bench]]
 top = "psi_lane_tb"
 files = ["tb/psi_lane_bench_pkg.sv", "tb/psi_lane_tb.sv"]
+# psi_lane_dut.svh goes in through inc: under files it would be compiled on
+# its own, outside a module, and stop the build.
+inc = ["tb"]
 plusargs = [
   "+case=tests/cases/lane/workload.txt +grant=once +sustained",
   "+case=tests/cases/lane/mixed.txt +grant=once",

@@ -7,7 +7,7 @@ build=build/laneA/bench
 mkdir -p "$build"
 python3 tests/lane/make_vectors.py > "$build/vectors.log"
 verilator --binary --timing --timescale 1ns/1ps -Wall -Wno-PROCASSINIT -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY -j 3 --build-jobs 3 \
-  --top-module lane_bench --Mdir "$build/obj" -o lane_bench tb/cells/ICGx2_ASAP7_75t_L.sv \
+  --top-module lane_bench --Mdir "$build/obj" -o lane_bench -Itb tb/cells/ICGx2_ASAP7_75t_L.sv \
   $(python3 -c 'import json; print(" ".join(json.load(open("designs/psi_lane.json"))["files"]))') tb/psi_lane_bench_pkg.sv tests/lane/lane_bench.sv \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 
