@@ -133,7 +133,11 @@ $(eval $(call top_stage,3_2_place,$(TOP_BUILD)/3_1_global_place.hash,$$(TOP_PLAC
 # tree's root and the lanes' tree down to each group of four lanes. At 200
 # registers, 71 nets took the rule and the global route left overflow after
 # its rounds, then took the rule off one net every ten rounds
-# (runs/top_route.rst).
+# (runs/top_route.rst). A chain whose last flop lies more than
+# CHAIN_END_SKEW ps from the core mean at placement ends on another of its
+# flops, which leaves a 62.5 ps port skew bound room for the route.
+# LATE_CLOCK_REGISTERS take delay buffers ahead of their clock pins, about
+# 20 ps each at SS.
 TOP_ROUTE_ENV = \
     DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*" \
     CLOCK_ROOT_BUFFER=BUFx12f_ASAP7_75t_L \
@@ -142,6 +146,8 @@ TOP_ROUTE_ENV = \
     CLOCK_DELAY_STEP=20 \
     CLOCK_DELAY_LIMIT=40 \
     PORT_CLOCK_LEAD=20 \
+    CHAIN_END_SKEW=25 \
+    LATE_CLOCK_REGISTERS="part_ready_reg 4" \
     LEAF_SPLIT_SPAN=60 \
     LEAF_SPLIT_GAP=25 \
     LEAF_SPLIT_BUFFER=BUFx8_ASAP7_75t_L \
@@ -177,10 +183,14 @@ $(eval $(call top_stage,5_2_route,$(TOP_BUILD)/5_1_global_route.hash,$$(TOP_ROUT
 # Routing took more than the global-route stage's hold margin before, so
 # hold, setup, slew and capacitance are repaired once more on the routed
 # database and the whole top is routed again on its guides. The router
-# stops early once no marker is left.
+# stops early once no marker is left. The second route took up to 7.1 ps
+# of the 5 ps hold margin (top-eco-5) and put 54 pins at SS up to 74 ps
+# over the 320 ps slew limit (top-probe-4), so hold is repaired to 10 ps
+# and slew and capacitance to ECO_DESIGN_MARGIN percent inside their limits.
 TOP_ECO_ENV = \
     ECO_SETUP_MARGIN=5 \
-    ECO_HOLD_MARGIN=5 \
+    ECO_HOLD_MARGIN=10 \
+    ECO_DESIGN_MARGIN=20 \
     ROUTE_PASSES=20 \
     RCX_RULES=$(RCX_RULES)
 

@@ -64,6 +64,8 @@ before global routing. Commits are the repository's at the time of the run.
    top-eco-3     psi_top  ECO stage      -55.0    -63.8     -17.3     0        422   93,399.6   32,981 fb5eab4
    top-probe-3   psi_top  GDS            -55.0    -63.8     -17.5     0        446   93,399.6   32,965 fb5eab4
    top-eco-5     psi_top  ECO stage      -53.9    -73.7     -2.1      0        2     93,399.6   32,981 0d687e7
+   top-probe-4   psi_top  GDS            -53.9    -73.7     -1.6      0        0     93,399.6   32,965 0d687e7
+   top-gr-10     psi_top  global route   -130.4   -218.4    -33.6     0              93,420.8   33,363 e93aa73
    ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -150,5 +152,10 @@ edges), and top-probe-3 top-eco-3's database finished and signed off in a
 folder of its own (timing, router markers and cells from sign-off, hold the
 worst of SS and FF). top-eco-5 is the ECO stage that routes the whole top
 again, on top-dr-2's database in a folder of its own, with figures as for
-top-eco-3.
+top-eco-3, and top-probe-4 top-eco-5's database finished and signed off as
+top-probe-3 was (its DRC column is the router's markers; the deck found
+661 M6.W.2 markers of the supply grid). top-gr-10 ran the flow's stages
+from global placement to global route on commit e93aa73 with the tag bits
+moved into the control block and the chain-end rule in the working tree,
+and was stopped there.
 

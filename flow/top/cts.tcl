@@ -2,6 +2,7 @@
 source flow/common/checkpoint.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/common/scan.tcl
 load_checkpoint 3_2_place
 read_flow_constraints
 set_dont_use $::env(DONT_USE_CELLS)
@@ -477,12 +478,112 @@ dict for {stream buffer} $stream_buffers {
 }
 balance lane_clock lane_offset $lane_root $spine_root
 balance ctl_clock control_offset $ctl_root ""
+
+# late clocks
+# part_ready's clock comes off the particle port's ungated branch, 58 ps
+# before the core mean at SS, while the tag bits that decide it launch
+# behind the port register's gate 73 ps later and pass the tag compare and
+# the queue count first (-53.9 ps, top-probe-4). Delay buffers ahead of a
+# register's clock pin in LATE_CLOCK_REGISTERS, given as name and count,
+# bring it towards the mean.
+foreach {name count} $::env(LATE_CLOCK_REGISTERS) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "no register $name for a late clock" }
+  set pin [$inst findITerm CLK]
+  set box [$inst getBBox]
+  for {set delay 0} {$delay < $count} {incr delay} {
+    set buffer [place_clock_buffer $delay_master ${name}_late_$delay [$box xMin] [$box yCenter]]
+    [$buffer findITerm A] connect [$pin getNet]
+    $pin disconnect
+    $pin connect [[$buffer findITerm Y] getNet]
+  }
+  utl::info FLW 38 "$name: $count delay buffers ahead of its clock pin"
+}
 global_connect
 detailed_placement
 
 # Port budgets count from the mean clock arrival at the registers, which
 # exists only now.
 read_flow_constraints
+estimate_parasitics -placement
+
+# chain ends
+# A chain's last flop drives its scan_out port, so sign-off holds its clock
+# to the port skew bound. Behind a context tag's gate, chain 66's last flop
+# came 79 ps after the core mean at SS against a bound of 62.5 (top-eco-5).
+# Where a chain's last flop lies more than CHAIN_END_SKEW from its clock's
+# mean at either corner, the chain's flop nearest the mean moves to its end. Only a
+# flop whose output drives its successor's scan input directly can move.
+proc scan_source {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc chain_flops {port} {
+  set flops {}
+  set net [$port getNet]
+  while {[set driver [scan_source $net]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return {}
+    } elseif {[is_scan_flop $inst]} {
+      set flops [linsert $flops 0 $inst]
+      set net [[$inst findITerm SI] getNet]
+    } else {
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return $flops
+}
+
+set clock_offset {}
+foreach clock {core_clk ctl_clk} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  dict for {pin corners} $pins {
+    set worst 0.0
+    dict for {corner time} $corners {
+      set worst [expr {max($worst, abs($time - [dict get $means $corner]) * 1e12)}]
+    }
+    dict set clock_offset [string map {\\ {}} [get_full_name [$pin instance]]] $worst
+  }
+}
+proc clock_offset {inst} {
+  global clock_offset
+  set name [string map {\\ {}} [$inst getName]]
+  if {![dict exists $clock_offset $name]} { error "no clock arrival at $name" }
+  return [dict get $clock_offset $name]
+}
+
+foreach port [$block getBTerms] {
+  if {![string match scan_out* [$port getName]]} continue
+  set flops [chain_flops $port]
+  if {![llength $flops]} continue
+  set last [lindex $flops end]
+  set last_offset [clock_offset $last]
+  if {$last_offset <= $::env(CHAIN_END_SKEW)} continue
+  set best ""
+  set best_offset $last_offset
+  foreach flop [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+    if {[[$next findITerm SI] getNet] ne [[$flop findITerm QN] getNet]} continue
+    set offset [clock_offset $flop]
+    if {$offset < $best_offset} {
+      lassign [list $flop $next $offset] best successor best_offset
+    }
+  }
+  if {$best eq ""} { error "[$port getName]: no flop of the chain can replace [$last getName] at its end" }
+
+  set input [[$best findITerm SI] getNet]
+  [$successor findITerm SI] disconnect
+  [$successor findITerm SI] connect $input
+  [$best findITerm SI] disconnect
+  [$best findITerm SI] connect [$port getNet]
+  $port disconnect
+  $port connect [[$best findITerm QN] getNet]
+  utl::info FLW 37 [format "%s: %s (%.1f ps from its clock's mean) ends the chain instead of %s (%.1f ps)" \
+    [$port getName] [$best getName] $best_offset [$last getName] $last_offset]
+}
 estimate_parasitics -placement
 
 # setup and hold at both corners

@@ -39,12 +39,16 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# A stack from M5 to an M8 strap took the strap's 1.6 um in 20 rows of
+# cuts, and its M6 landing, 1.57 um tall across M6's direction, broke the
+# deck's 640 nm width limit (M6.W.2, 661 markers in top-probe-4's windows).
+# Eight rows leave a 614 nm landing.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # lanes
 define_pdn_grid -name lane -macro -cells psi_lane -halo {2 2 2 2}
-add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid lane -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
 
 pdngen
 
