@@ -492,7 +492,7 @@ foreach {name count} $::env(LATE_CLOCK_REGISTERS) {
   set pin [$inst findITerm CLK]
   set box [$inst getBBox]
   for {set delay 0} {$delay < $count} {incr delay} {
-    set buffer [place_clock_buffer $delay_master ${name}_late_$delay [$box xMin] [$box yCenter]]
+    set buffer [place_clock_buffer $delay_master ${name}_late_$delay [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]]
     [$buffer findITerm A] connect [$pin getNet]
     $pin disconnect
     $pin connect [[$buffer findITerm Y] getNet]
