@@ -55,12 +55,12 @@ The lane's figures are from sign-off of lane-route-10 (runs/runs.rst),
 built on commit f6435e2 and run with `--record` on commit 535eda4: SIGNOFF
 PASS, 27 passed, at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
 uncertainty on extracted parasitics. The top's layout figures are from
-sign-off of top-probe-3, the revised top built by the flow of commit
-fb5eab4 through its ECO stage (top-gr-8, top-dr-2, top-eco-3) and finished
-in a folder of its own: SIGNOFF FAIL, 20 passed (runs/top_route.rst). The
-ECO stage has changed since (commits 74bd506 and later), so make signoff
+sign-off of top-probe-4, the revised top built by the flow of commit
+0d687e7 through its ECO stage (top-gr-8, top-dr-2, top-eco-5) and finished
+in a folder of its own: SIGNOFF FAIL, 22 passed (runs/top_route.rst). The
+top's flow has changed since (commit 244e686 and later), so make signoff
 now builds a different top. Function figures are from sign-off's function
-groups on the revised RTL, commit fdf4ac9, and again on top-probe-3.
+groups on the revised RTL, commit fdf4ac9, and again on top-probe-4.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -69,28 +69,58 @@ groups on the revised RTL, commit fdf4ac9, and again on top-probe-3.
 | lane layout | no marker, no short, no class beyond a stock block's | no router or deck marker, no short | lane-route-10, sign-off |
 | static IR drop, lane | 1% per rail | 0.22% VDD, 0.17% VSS | lane-route-10, sign-off ir |
 | clocks, lane | port skew within 62.5 ps, clock slew within 60 ps | 24.8 ps at SS, 37.5 ps at TT | lane-route-10, sign-off clocks |
-| clocks, top | port skew within 62.5 ps, clock slew within 60 ps | port skew 80.1 ps at SS at one of 911 port registers (`context_tag[48]_reg`); clock slew 33.3 ps at TT | top-probe-3, sign-off clocks |
-| core clock, top | 1,250 ps at SS | -55.0 ps at SS, 3 endpoints (`part_register` into `part_ready`) | top-probe-3, sign-off |
-| hold at SS and FF, top | no negative slack | -8.6 ps at SS (3 endpoints) and -17.5 ps at FF (11), on nets at the particle stacks | top-probe-3, sign-off |
-| routing, top | no overflow, no marker | no overflow in either global route; 31 router markers after the first detailed route (top-dr-2); 446 markers, 46 open nets, 168 shorts and 689 deck markers in the sampled windows after the ECO stage's route, all at the particle stacks (frozen spine: 3,572 markers, 234 shorts) | top-gr-8, top-dr-2, top-probe-3 |
+| clocks, top | port skew within 62.5 ps, clock slew within 60 ps | port skew 78.8 ps at SS at one of 911 port registers (`context_tag[48]_reg`, the end of chain 66); clock slew 33.7 ps at TT | top-probe-4, sign-off clocks |
+| core clock, top | 1,250 ps at SS | -53.9 ps at SS, 8 endpoints (`part_register` into `part_ready`) | top-probe-4, sign-off |
+| hold at SS and FF, top | no negative slack | +10.2 ps at SS, -1.6 ps at FF at one endpoint (`rst_n` into `core_sample_n_reg`) | top-probe-4, sign-off |
+| routing, top | no overflow, no marker | no overflow in either global route, no router marker, no short or open (frozen spine: 3,572 markers, 234 shorts) | top-gr-8, top-probe-4 |
+| DRC, top | no class of error beyond a stock block's | 661 M6.W.2 markers in the sampled windows, all at the supply grid's M5-to-M8 stacks (fixed in the flow, not yet on a routed top) | top-probe-4, sign-off drc |
+| slew, top | Liberty's and the SDC's limits | 54 pins over at SS, 8 at TT and FF, worst 394 ps at clock gates' test enables | top-probe-4, sign-off electrical |
 | spine cuts | at most 1,100 nets across the centre and each end of the pin span | 390, 857 and 601 nets | top-gr-8, the placement stage's cut check |
-| static IR drop, top | 2% per rail | 1.36% (frozen spine: 2.12%) | top-probe-3, sign-off ir |
-| flat timing of the hierarchy | as the levels | func at SS: setup -55.0 ps, hold -8.6 ps, the top's own figures; at FF hold -26.1 ps into `gen_lane[5]`'s load pins, where the top alone reads -17.8 ps at its worst; 46 unannotated nets | top-probe-3 on lane-route-10, `make flat-timing` |
-| register file read path into the units | met with no timing exceptions | lane-route-10 alone: +16.9 ps into the adder, +142.8 ps into the multiplier, no exception; each of the 16 instances of top-probe-3 in flat timing at SS: the same, no exception on the read paths (the report fails on top-probe-3's 46 unannotated nets) | `make lane-targets`, `make regfile-report` |
+| static IR drop, top | 2% per rail | 1.36% VSS, 1.25% VDD (frozen spine: 2.12%) | top-probe-4, sign-off ir |
+| flat timing of the hierarchy | as the levels | at SS the top's own figures (setup -53.9 ps, hold +10.2 ps); at FF hold -4.3 ps from `scan_in[50]` into `gen_lane[12]`'s scan input, where each level alone passes it; every net annotated | top-probe-4 on lane-route-10, `make flat-timing` |
+| register file read path into the units | met with no timing exceptions | lane-route-10 alone: +16.9 ps into the adder, +142.8 ps into the multiplier, no exception; each of the 16 instances of top-probe-4 in flat timing at SS: the same, no exception on the read paths (table below) | `make lane-targets`, `make regfile-report` |
 | register file share of lane cell area | reported | 16.8% (533.2 of 3,178.0 um2) | lane-route-10, `make lane-targets` |
 | throughput | `LANES`/24 tests per cycle | 666.7 tests per 1,000 cycles, 24 cycles per lane test, also with the outermost lanes busy | bench `workload`, `outer_workload` |
 | record rate | at least the frozen design's 0.1711 records per cycle, and three records in 14 cycles once the first eight have left | 0.2192, 0.2143 after the first eight (frozen RTL: 0.1711 and 0.1667) | bench `record_rate` |
 | random particle order | for information | 181.7 tests per 1,000 cycles (185.1 on the frozen RTL) | bench `random` |
 | lane count | 12, 14 or 16, nearest 336,000 placed cells | 16 lanes | runs/sizing.rst |
 | lane starting utilization | 56% | core sized at 56%, 60.1% routed | lane-route-10, `make lane-targets` |
-| SLVT share | at most 28% of cells | lane 1.6%, top 0.7% | lane-route-10, top-probe-3's final stage report |
+| SLVT share | at most 28% of cells | lane 1.6%, top 0.7% | lane-route-10, top-probe-4's final stage report |
 | outline | 2:1, long edge south, fixed at RTL freeze | 507.6 x 253.8 um, lane 52.65 x 104.22 um | both levels' die_area_um2 goals |
-| channels between lanes | at most 12 um | 11.718 um | top-probe-3, `make top-targets` |
+| channels between lanes | at most 12 um | 11.718 um | top-probe-4, `make top-targets` |
 | bench | every run passes | 11 runs at both levels; `make bench-probes` (the same runs with lane-port checks) and `make bench-long` pass | sign-off bench, commit fdf4ac9 |
 | coverage | 90% of lines and branches | top 99.6% and 99.4%, lane 99.4% and 99.1% | sign-off coverage |
 | gate-level simulation | the bench on the synthesized and final netlists | lane 22 of 22 | lane-route-10, sign-off gatesim |
-| scan shift | every chain flushes | lane 4 chains of 1,004 (lane-clean-1); top 72 chains of 927 to 1,004 flip-flops, 1,260 shift cycles | `make scan-shift-lane`; `make scan-shift-top` on top-probe-3 |
+| scan shift | every chain flushes | lane 4 chains of 1,004 (lane-clean-1); top 72 chains of 927 to 1,004 flip-flops, 1,260 shift cycles | `make scan-shift-lane`; `make scan-shift-top` on top-probe-4 |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20 on the revised RTL; lane 28 of 30 and 20 of 20 | sign-off mutants |
+
+The register file of every lane instance of top-probe-4, from `make
+regfile-report` (flat timing at SS with both levels' extracted parasitics;
+20 checks passed). Every instance reads the same, since the lanes are one
+hardened layout and the top drives none of these paths:
+
+| instance | share of lane cell area | into the multiplier | into the adder | exceptions on the paths |
+|---|---|---|---|---|
+| `gen_lane[0]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
+| `gen_lane[1]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
+| `gen_lane[2]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
+| `gen_lane[3]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
+| `gen_lane[4]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
+| `gen_lane[5]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
+| `gen_lane[6]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
+| `gen_lane[7]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
+| `gen_lane[8]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
+| `gen_lane[9]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
+| `gen_lane[10]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
+| `gen_lane[11]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
+| `gen_lane[12]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
+| `gen_lane[13]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
+| `gen_lane[14]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
+| `gen_lane[15]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
+
+The multiplier's worst read path runs from `u_regfile/entries[145]_reg` to
+`u_fmul/row_sum_q[25]_reg` and the adder's from `u_regfile/entries[153]_reg`
+to `u_fadd/sum_q[22]_reg`, in each instance.
 
 Of the top's surviving mutants on the revised RTL, 19 is proved by PDR
 under the specification's rule that a context is released only once
@@ -127,49 +157,42 @@ Closed:
   (`make bench-probes`). Top mutants 106 and 109 are caught, 4 is proved,
   and 19 is proved under the release rule that a bench probe checks.
 - The unit benches share their vector reader and verdict in one package,
-  with every bench log and sign-off's lane mutants and coverage as before.
+  the fadd and fmul benches their issue loop and check, and the lane bench
+  and the lane-port bench their case reader and the lane's instance, with
+  every bench log and sign-off's lane verdicts and coverage as before
+  (lane sign-off afterwards: SIGNOFF PASS, 28 passed).
 - Flat timing counts the top's port budgets from the top's own registers,
   as the top's sign-off does.
 - `make regfile-report` (every lane instance from flat timing) and
   `make handoff` (GDS, LEF, Liberty by corner, netlists, SPEF, resolved
   SDC and a manifest) exist and ran on the frozen-spine build.
-- On the routed revised top (top-probe-3): scan shift through all 72
-  chains, the top targets, static drop and clock slew pass.
+- On the routed revised top (top-probe-4): routing, LVS, parasitics,
+  scan shift through all 72 chains, the top targets, static drop, clock
+  slew and the register file report of all 16 lane instances pass.
 - Top mutant 19's proof assumption (a context is released only once
   closed) is checked by a bench probe at every release of the probe runs.
 - CI builds in an empty folder of its own each run.
 
 Open, each with its figure in `signoff/pending`:
 
-- `psi_top` is not signed off. The revised top now routes: its placement
-  meets the cut budget, the flow's global-route stage ends both routes with
-  no overflow (top-gr-8), and the first detailed route of the whole top
-  left 31 markers after ten passes, where the frozen spine had left 3,572
-  (top-dr-2). What remains lies in the particle stacks, whose rows hold
-  their registers, logic and about 2,300 hold buffers at 80 to 93% of the
-  area. Most of those buffers are on the load word's paths from the centre
-  register into the first stage registers, whose gated clocks differ by
-  about 76 ps at FF. The skew between those branches and the room for the
-  stacks' logic are the next causes to fix.
-- The ECO stage's route of only its changed nets raised the markers from
-  27 to 422 and left 46 nets open (top-eco-3), and sign-off of that top
-  (top-probe-3) fails on routing, DRC, LVS (168 shorts, 46 opens),
-  parasitics, setup (-55.0 ps at SS on the particle port's ready path),
-  hold (-17.5 ps at FF), slew (39 pins at the clock gates' test enables)
-  and port skew (one ray port register, 80.1 ps). The stage now keeps its
-  database and routes the whole top again after its repair. On top-dr-2's
-  database that version left 2 router markers, hold met at SS and -2.1 ps
-  at FF at one endpoint, and setup -53.9 ps at SS on the same ready path
-  (top-eco-5, commit 0d687e7); it was not finished or signed off.
-- Static drop (1.36%) and clock slew (33.3 ps) now pass on the revised top.
-- The top's recorded figures are still top-clean-1's. The lane's whole
-  run was repeated on this session's tree, after a change to a file among
-  its inputs (SIGNOFF PASS, 27 passed), so that the top's levels check
-  sees a current lane run; the top's run has not been repeated since.
-- `make regfile-report` and `make handoff` have not run on a finished
-  revised top from the flow; flat timing ran on top-probe-3 only.
+- `psi_top` is not signed off. top-probe-4 (commit 0d687e7's flow through
+  its ECO stage, which routes the whole top again after its repair) is the
+  first revised top with no router marker, short or open, and every net
+  annotated. It fails on DRC (661 M6.W.2 markers, all at the supply grid's
+  stacks from M5 to M8), setup (-53.9 ps at SS on the particle port's ready
+  path), hold (-1.6 ps at FF at one endpoint), slew (54 pins at SS) and
+  port skew (78.8 ps at the end of chain 66, against 62.5). Commit 244e686
+  puts a fix for each cause into the flow: eight rows of cuts in those
+  stacks, part_ready's clock four delay buffers later, a chain that ends
+  near its clock's mean, and the ECO stage's hold margin at 10 ps and slew
+  margin at 20%. None of them has reached a routed top yet.
+- The top's recorded figures are still top-clean-1's.
+- Flat timing of top-probe-4 misses hold at FF by 4.3 ps at a lane's scan
+  input, which each level passes on its own.
+- `make handoff` has not run on top-probe-4; it built its views on
+  top-probe-3.
 - `make signoff` has not been run from an empty `build/` since the
-  revision.
+  revision, and release 1.0 has not been made.
 
 ## Tools
 
