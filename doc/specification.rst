@@ -951,3 +951,38 @@ register. At FF the same path takes 24 ps and 29 + 3 x 34 ps, 147 ps with the
 early derate, so a lane input changes no sooner than 100 ps after the clock,
 and an output may change up to 100 ps before the top's register would lose
 it. In shift mode the lane ports get the top's shift budget of 3,000 ps.
+
+Results
+-------
+
+The register file's share of lane cell area and its worst read paths into
+the execution units are reported for every lane instance of the routed top
+by ``make regfile-report``, from flat timing at SS with both levels'
+extracted parasitics. The figures below are from top-probe-4 on
+lane-route-10 (*Hanksite-PSI runs*), which is not signed off. No timing
+exception touches a read path. The worst paths run from
+``u_regfile/entries[145]_reg`` to ``u_fmul/row_sum_q[25]_reg`` and from
+``u_regfile/entries[153]_reg`` to ``u_fadd/sum_q[22]_reg`` in each instance.
+
+.. table:: Register file by lane instance
+
+   ================== =============== ================ ============== ==========
+   instance           share of area   into multiplier  into adder     exceptions
+   ================== =============== ================ ============== ==========
+   ``gen_lane[0]``    16.78%          +142.8 ps        +16.9 ps       0
+   ``gen_lane[1]``    16.78%          +142.8 ps        +16.9 ps       0
+   ``gen_lane[2]``    16.78%          +142.8 ps        +16.9 ps       0
+   ``gen_lane[3]``    16.78%          +142.8 ps        +16.9 ps       0
+   ``gen_lane[4]``    16.78%          +142.8 ps        +16.9 ps       0
+   ``gen_lane[5]``    16.78%          +142.8 ps        +16.9 ps       0
+   ``gen_lane[6]``    16.78%          +142.8 ps        +16.9 ps       0
+   ``gen_lane[7]``    16.78%          +142.8 ps        +16.9 ps       0
+   ``gen_lane[8]``    16.78%          +142.8 ps        +16.9 ps       0
+   ``gen_lane[9]``    16.78%          +142.8 ps        +16.9 ps       0
+   ``gen_lane[10]``   16.78%          +142.8 ps        +16.9 ps       0
+   ``gen_lane[11]``   16.78%          +142.8 ps        +16.9 ps       0
+   ``gen_lane[12]``   16.78%          +142.8 ps        +16.9 ps       0
+   ``gen_lane[13]``   16.78%          +142.8 ps        +16.9 ps       0
+   ``gen_lane[14]``   16.78%          +142.8 ps        +16.9 ps       0
+   ``gen_lane[15]``   16.78%          +142.8 ps        +16.9 ps       0
+   ================== =============== ================ ============== ==========
