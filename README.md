@@ -223,8 +223,8 @@ the other parts in turn. That stream takes up to `NUM_CORES` threads and
 each function run `FUNCTION_JOBS` (default 3), so at most 14 threads run at
 the defaults. CI runs it through `.ci/run`, which builds in an empty folder
 of its own under /var/cache/psi-ci each time. `.ci/run` on a clean clone with an
-empty `HOME` passed in 16 minutes on commit 73bd416, with a top ECO run
-sharing the machine.
+empty `HOME` passed in 21 minutes on commit bd08155, with a top detailed
+route and the top's own checks sharing the machine.
 
 ## Building
 
