@@ -439,3 +439,27 @@ The whole sign-off run with ``--record`` ends::
 The worst setup path now ends at a hit-queue clock gate's enable
 (``read_select[71]_reg`` to ``u_hit_queue.g_slot[1].u_gate.u_icg/ENA``),
 and the worst hold path is a scan input inside the register file.
+
+lane-repro-1: the lane from an empty build
+------------------------------------------
+
+``make lane`` ran on a clean clone of commit 2c2d297 with an empty build
+folder, at the flow's eight threads, beside the top's detailed route (62
+minutes). Every stage's figures equal lane-route-10's, and so do the files
+that the top and sign-off read:
+
+.. table:: lane-repro-1 against lane-route-10
+
+   ================================= ==================================
+   file                              against lane-route-10
+   ================================= ==================================
+   6_final.odb, 5_2_route.odb        identical (SHA-256)
+   6_final.v, psi_lane.lef           identical
+   psi_lane_slow, _typical, _fast    identical
+   6_final.spef                      identical but for its date line
+   6_final.gds                       same size, 1,088 bytes apart (the
+                                     structures' time stamps)
+   ================================= ==================================
+
+The lane's part of make signoff therefore rebuilds lane-route-10 from
+committed files. The GDS was compared byte by byte only.
