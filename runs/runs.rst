@@ -66,6 +66,7 @@ before global routing. Commits are the repository's at the time of the run.
    top-eco-5     psi_top  ECO stage      -53.9    -73.7     -2.1      0        2     93,399.6   32,981 0d687e7
    top-probe-4   psi_top  GDS            -53.9    -73.7     -1.6      0        0     93,399.6   32,965 0d687e7
    top-gr-10     psi_top  global route   -130.4   -218.4    -33.6     0              93,420.8   33,363 e93aa73
+   lane-repro-1  psi_lane GDS            +12.6    0.0       +7.0      0        0     3,178.0    19,963 2c2d297
    ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -157,5 +158,7 @@ top-probe-3 was (its DRC column is the router's markers; the deck found
 661 M6.W.2 markers of the supply grid). top-gr-10 ran the flow's stages
 from global placement to global route on commit e93aa73 with the tag bits
 moved into the control block and the chain-end rule in the working tree,
-and was stopped there.
+and was stopped there. lane-repro-1 is make lane from an empty build
+folder, whose database and views equal lane-route-10's
+(runs/lane_route.rst).
 
