@@ -8,6 +8,22 @@ proc check_constraints {} {
     }
 }
 
+# No net but a port's own carries the port's name, since the Verilog writer
+# would give the port a second driver through it.
+proc check_port_names {} {
+    set block [ord::get_db_block]
+    set taken {}
+    foreach port [$block getBTerms] {
+        set net [$block findNet [$port getName]]
+        if {$net ne "NULL" && $net ne [$port getNet]} {
+            lappend taken [$port getName]
+        }
+    }
+    if {[llength $taken]} {
+        error "[llength $taken] nets carry a port's name without the port: [join $taken {, }]"
+    }
+}
+
 # Every power and ground pin of every instance is on a supply net, and the
 # grid is whole. Cells touch the rails only once they are legal, so before
 # that the grid is checked alone.

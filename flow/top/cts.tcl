@@ -575,12 +575,17 @@ foreach port [$block getBTerms] {
   if {$best eq ""} { error "[$port getName]: no flop of the chain can replace [$last getName] at its end" }
 
   set input [[$best findITerm SI] getNet]
+  set link [$port getNet]
   [$successor findITerm SI] disconnect
   [$successor findITerm SI] connect $input
   [$best findITerm SI] disconnect
-  [$best findITerm SI] connect [$port getNet]
+  [$best findITerm SI] connect $link
   $port disconnect
   $port connect [[$best findITerm QN] getNet]
+
+  # The old net keeps the port's name, and the Verilog writer then gives
+  # the port a second driver through it (top-route-8).
+  $link rename "[$link getName]_link"
   utl::info FLW 37 [format "%s: %s (%.1f ps from its clock's mean) ends the chain instead of %s (%.1f ps)" \
     [$port getName] [$best getName] $best_offset [$last getName] $last_offset]
 }

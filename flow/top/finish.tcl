@@ -13,6 +13,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 check_supplies 1
+check_port_names
 
 # The router's patches are lost in extraction, so the database and the DEF
 # are written first.
