@@ -10,8 +10,8 @@ block and hook it up. Ports, fields and registers are defined in
 *Hanksite-PSI interface*.
 
 The block is not signed off yet. The top as revised after RTL freeze has
-been routed and signed off as a probe (top-probe-4), and the figures below
-from a routed top are from that run unless they name another. The section `Sign-off status`_
+been routed by the flow and signed off (top-route-8), and the figures
+below from a routed top are from that run unless they name another. The section `Sign-off status`_
 lists what is open. Runs are named as in *Hanksite-PSI runs*.
 
 Outline and pins
@@ -115,7 +115,7 @@ The two levels' drops add. The top's share runs from the bumps to the lanes'
 via stacks, and a lane's share from those stacks to its cells, including
 the current that flows along M5 between two stacks (*Hanksite-PSI
 specification*, section "Levels and layers"). The routed revised top,
-top-probe-4, dropped 1.36% at its worst rail, within its 2%, and its lane,
+top-route-8, dropped 1.47% at its worst rail, within its 2%, and its lane,
 lane-route-10, 0.22% on VDD and 0.17% on VSS.
 
 Clock
@@ -127,12 +127,11 @@ hold uncertainty in the block's constraints. The port budgets are taken
 against the mean clock arrival at the block's port registers (see `Port
 timing`_), so the core should balance traversal's stream registers to that
 arrival. Sign-off holds every port register within 62.5 ps (5% of the
-period) of the mean. On top-probe-4 one of the 911 port registers, the
-last flop of a scan chain, stood 78.8 ps after the mean at SS, and this is
-open.
+period) of the mean. On top-route-8 every port register lay within
+54.0 ps of the mean at SS.
 
-On top-probe-4 sign-off read a mean core_clk arrival of 467.0 ps at SS,
-359.8 ps at TT and 299.6 ps at FF over the top's registers. On top-probe-3
+On top-route-8 sign-off read a mean core_clk arrival of 463.6 ps at SS,
+356.7 ps at TT and 296.6 ps at FF over the top's registers. On top-probe-3
 the clock report read 237.0 to 249.0 ps at the lanes' clock pins and up to
 587.1 ps at the top's registers at SS (``make clock-report-top``). These
 figures will move with the fixes still open.
@@ -400,10 +399,9 @@ Sign-off status
 ---------------
 
 The block is not signed off. The lane passes its whole sign-off run
-(lane-route-10). The routed revised top, top-probe-4, passes function,
-equivalence, gate-level simulation, power, static drop, clock slew,
-constraints, routing, LVS and scan shift through its 72 chains, and misses
-the items below. Their figures are in the pending list of the sign-off configuration
+(lane-route-10). The routed revised top, top-route-8, passes function,
+equivalence, gate-level simulation, power, static drop, clocks,
+constraints, routing, DRC and LVS, and misses the items below. Their figures are in the pending list of the sign-off configuration
 and in the README, section "What is closed and what is open".
 
 .. table:: Open items
@@ -411,14 +409,12 @@ and in the README, section "What is closed and what is open".
    ================================ ========== ===================================================
    class                            level      state
    ================================ ========== ===================================================
-   DRC                              top        661 M6.W.2 markers at the supply grid's stacks
-                                               from M5 to M8
-   setup at SS                      top        -53.9 ps on the particle port's ready path
-   hold at FF                       top        -1.6 ps from rst_n at one register
-   slew                             top        54 pins at SS, the worst at the clock gates'
-                                               test enables
-   port skew                        top        one chain's last flop 78.8 ps after the mean
-   flat timing                      both       -4.3 ps of hold at FF at a lane's scan input,
+   setup at SS                      top        -14.6 ps into a status count
+   hold at FF                       top        -1.0 ps on the load word into a lane
+   slew                             top        12 pins at SS, the clock gates' test enables
+   netlist structure                top        two scan outputs with two drivers, which also
+                                               stop the scan shift check
+   flat timing                      both       -8.3 ps of hold at FF at a lane's scan input,
                                                which each level passes on its own
    surviving mutants                lane       one of the lane's proved survivors has one
                                                reset case argued

@@ -67,6 +67,8 @@ before global routing. Commits are the repository's at the time of the run.
    top-probe-4   psi_top  GDS            -53.9    -73.7     -1.6      0        0     93,399.6   32,965 0d687e7
    top-gr-10     psi_top  global route   -130.4   -218.4    -33.6     0              93,420.8   33,363 e93aa73
    lane-repro-1  psi_lane GDS            +12.6    0.0       +7.0      0        0     3,178.0    19,963 2c2d297
+   top-gr-11     psi_top  global route   +7.7     0.0       -20.7     0              93,355.6   32,560 bd08155
+   top-route-8   psi_top  GDS            -14.6    -32.2     -1.0      0        0     93,477.4   33,762 bd08155
    ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -160,5 +162,8 @@ from global placement to global route on commit e93aa73 with the tag bits
 moved into the control block and the chain-end rule in the working tree,
 and was stopped there. lane-repro-1 is make lane from an empty build
 folder, whose database and views equal lane-route-10's
-(runs/lane_route.rst).
+(runs/lane_route.rst). top-gr-11 is the global-route stage of
+top-route-8, the flow's own top from the supply grid to GDS in the build
+folder, signed off there (timing, router markers and cells from sign-off;
+the deck found no marker beyond a stock block's).
 
