@@ -142,7 +142,9 @@ Closed:
   as the top's sign-off does.
 - `make regfile-report` (every lane instance from flat timing) and
   `make handoff` (GDS, LEF, Liberty by corner, netlists, SPEF, resolved
-  SDC and a manifest) exist and ran on the frozen-spine build.
+  SDC and a manifest) exist. `make handoff` built its 26 views from
+  top-route-8 and lane-route-10 on the clean tree of commit dd6b1c1; the
+  top's netlist among them carries top-route-8's two-driver nets.
 - On the routed revised top: routing, LVS, parasitics, DRC, port skew,
   the top targets, static drop and clock slew pass (top-route-8), and scan
   shift through all 72 chains and the register file report of all 16 lane
@@ -172,8 +174,6 @@ Open, each with its figure in `signoff/pending`:
   top-route-8 (4.3 ps on top-probe-4), a path that each level passes on
   its own. Not traced.
 - The top's recorded figures are still top-clean-1's.
-- `make handoff` has not run on a top of the current flow; it built its
-  views on top-probe-3.
 - `make signoff` has not been run from an empty `build/` since the
   revision; its lane part has (lane-repro-1). Release 1.0 has not been
   made.
