@@ -226,8 +226,8 @@ the other parts in turn. That stream takes up to `NUM_CORES` threads and
 each function run `FUNCTION_JOBS` (default 3), so at most 14 threads run at
 the defaults. CI runs it through `.ci/run`, which builds in an empty folder
 of its own under /var/cache/psi-ci each time. `.ci/run` on a clean clone with an
-empty `HOME` passed in 21 minutes on commit bd08155, with a top detailed
-route and the top's own checks sharing the machine.
+empty `HOME` passed in 19 minutes on commit 5925ac4, with the top's
+hand-off build sharing the machine.
 
 ## Building
 
