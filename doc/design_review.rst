@@ -3,10 +3,10 @@ Hanksite-PSI design review
 
 The design was reviewed before implementation in three independent reads,
 each working only from the requirements and the design description. One read
-covered ordinary operation, one limits and mode changes, and one budgets.
-Each fault is given with the case that shows it. The design was changed for
-every row, and the last column names the runs that cover the change. Their
-results are listed under `Covering runs`_.
+covered ordinary operation, one covered limits and mode changes, and one
+covered budgets. The table gives each fault with the case that shows it and
+the fix. The design was changed for every row. The last column names the runs
+that cover the change, and their results are listed under `Covering runs`_.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -19,7 +19,7 @@ results are listed under `Covering runs`_.
      - covered by
    * - DR-1
      - serious
-     - With every context live, a ray is taken into the intake register and waits for a context. Its particles arrive from the next cycle, find no tag and are dropped, its ``last`` too, so the context never closes and the block deadlocks. A reused tag sends a new ray's particles to the old context.
+     - With every context live, a ray is taken into the intake register and waits for a context. Its particles arrive from the next cycle, find no tag and are dropped, including its ``last``. The context then never closes and the block deadlocks. A reused tag sends a new ray's particles to the old context.
      - ``ray_ready`` is high only while a free context is reserved. The tag table entry is visible to a particle in the next cycle. Only open contexts match, and a tag is reused only after the old record's third beat is accepted (DR-17).
      - Bench ``review`` (a particle in the cycle after a waiting ray's handshake with every context busy, and tag reuse while the old record is held by ``hit_ready`` low), ``errors`` (reuse right after the ``last`` particle, and a ray on an open tag), ``registers``.
    * - DR-2
@@ -35,7 +35,7 @@ results are listed under `Covering runs`_.
    * - DR-4
      - serious
      - A ray's eight words have no write slots and no holding register, so the first test can read d before it is written.
-     - Ray holding register in each lane, eight reserved port-2 writes a period, a loaded bit a slot, one ray load a lane in 24 cycles.
+     - Each lane has a ray holding register, eight reserved port-2 writes a period and a loaded bit for each slot. A lane takes one ray load in 24 cycles.
      - Bench ``review`` (a ray followed at once by its particle on lanes busy with their other slot). Scheduler test (the checker rejects an overbooked port and a ray load on a compare write).
    * - DR-5
      - serious
@@ -46,7 +46,7 @@ results are listed under `Covering runs`_.
      - serious
      - A 10 um spine has 364 horizontal tracks on M4 and M6 against about 1,100 wires crossing its centre.
      - Spine height from a track budget at 70% use of M4 and M6, 43.2 um for 1,100 wires, with the die grown to match.
-     - Trial top global route on an estimated lane outline (no overflow, but 80% of the tracks in use). The top global route on the routed lane's outline, with the spine's straps 21.6 um apart and M6 and M7 derated by 0.1, left an overflow of 1,043 after ten rounds, most of it at the spine's centre. Detailed routing of that database left 3,572 router markers after four passes (2,953 on top-route-7), so this fault is not yet shown fixed (run record *Top clock tree and routing*, and the sign-off record, top-clean-1).
+     - Trial top global route on an estimated lane outline (no overflow, but 80% of the tracks in use). The top global route on the routed lane's outline, with the spine's straps 21.6 um apart and M6 and M7 derated by 0.1, left an overflow of 1,043 after ten rounds, most of it at the spine's centre. Detailed routing of that database left 3,572 router markers after four passes (2,953 on top-route-7). This fault is therefore not yet shown fixed (run record *Top clock tree and routing*, and the sign-off record, top-clean-1).
    * - DR-7
      - serious
      - Any single reset on the divider stops ctl_clk, runs it at the core rate or leaves it unknown.
@@ -95,7 +95,7 @@ results are listed under `Covering runs`_.
    * - DR-16
      - serious
      - While both resets are asserted ctl_clk has an edge every 1,250 ps, but ``s_axi_aresetn`` is timed at 1,375 ps against ctl_clk and was registered on ctl_clk. Its release can make that flop metastable, and the divider clear and the control domain's release can fall around a clock edge.
-     - ``s_axi_aresetn`` goes through a two-stage synchronizer on the core clock. The divider clear reads its output and the core reset's first stage. ``ctl_rst_n`` is a core flip-flop that rises five core edges after the synchronizer's output, so the control domain takes its reset at two divided edges after the clear. The port keeps its budget, and its path to the first stage has a maximum delay of one control period and no hold check.
+     - ``s_axi_aresetn`` goes through a two-stage synchronizer on the core clock. The divider clear reads its output and the core reset's first stage. ``ctl_rst_n`` is a core flip-flop that rises five core edges after the synchronizer's output. The control domain therefore takes its reset at two divided edges after the clear. The port keeps its budget, and its path to the first stage has a maximum delay of one control period and no hold check.
      - Bench ``reset_release``. Clocking unit bench, also in four-state Icarus. Early sign-off of the top's constraints on the synthesized netlist.
    * - DR-17
      - serious
@@ -104,13 +104,13 @@ results are listed under `Covering runs`_.
      - Bench ``tag_reuse``, ``errors``. Ray intake unit bench.
    * - DR-18
      - serious
-     - The lane's M5 straps are its supply pins, and the top feeds them only through the stacked vias where M8 crosses. With whole pins as ideal sources the lane's analysis leaves out the drop along M5 between stacks, and the top's ends at those pins, so both levels can pass while the real drop exceeds 3%.
+     - The lane's M5 straps are its supply pins, and the top feeds them only through the stacked vias where M8 crosses. With whole pins as ideal sources the lane's analysis leaves out the drop along M5 between stacks, and the top's ends at those pins. Both levels can then pass while the real drop exceeds 3%.
      - The lane's IR analysis is fed only at the positions of the top's M8-to-M5 via stacks (10.8 um apart on each strap), and the top's at bumps 50 um apart on M9. Both sets are generated from the top's power grid and checked against it by ``make feed-points``.
      - Sign-off IR check of both levels with those feed points.
    * - DR-19
      - serious
      - On an OR chain an outer lane passes more chain registers than an inner one. With an outer lane granted in cycle x and an inner lane in x + 3, the outer lane's third beat and the inner lane's first beat reach the collection register together, the OR merges them and every later record is misframed. Waiting for each record before the next grant would cost record rate.
-     - The grant reaches an inner lane through one more register than an outer lane, so every lane's first beat is collected seven cycles after its grant. Three record buffers keep the record rate above the frozen design's.
+     - The grant reaches an inner lane through one more register than an outer lane. The first beat of any lane is then collected seven cycles after its grant. Three record buffers keep the record rate above the frozen design's.
      - Bench ``spine_grants`` (an outer lane's grant followed three cycles later by an inner lane's, records compared whole) and ``record_rate`` on the frozen and the revised design.
    * - DR-20
      - serious
@@ -120,7 +120,7 @@ results are listed under `Covering runs`_.
    * - DR-21
      - serious
      - The frozen top masked each lane's ``rec_data`` in its AND-OR. In an OR chain a stale beat left on an idle lane's port would be ORed into every beat of another lane's record with no error.
-     - Each lane's beat enters its OR stage masked by its own ``rec_valid``. The lane port keeps ``rec_data`` zero while ``rec_valid`` is low, and the top does not rely on it.
+     - Each lane's beat enters its OR stage masked by that lane's ``rec_valid``. The lane port keeps ``rec_data`` zero while ``rec_valid`` is low, and the top does not rely on it.
      - Bench ``stale_beat`` (records from two lanes in turn with the earlier lane's last beat held on its port).
    * - DR-22
      - minor
@@ -130,7 +130,7 @@ results are listed under `Covering runs`_.
    * - DR-23
      - minor
      - The credit loop had been checked against three 24-cycle periods, but two entries are held by tests for up to 48 cycles, so the loop has one period.
-     - The loop from a freed entry to the next particle in the lane closes within 6 cycles for every lane position, and the specification gives the latencies by position.
+     - The loop from a freed entry to the next particle in the lane closes within 6 cycles at any lane position. The latencies by position are given in *Hanksite-PSI specification*, section "Hit collection".
      - Bench ``outer_workload`` (exactly ``LANES``/24 tests per cycle with the outermost lanes busy).
    * - DR-24
      - minor
@@ -148,7 +148,7 @@ Covering runs
 
 Bench runs are the runs of the top-level testbench, selected with
 ``+test=``, built with Verilator from the current RTL at the 1,250 ps clock.
-Each bench run checks the port rules in every cycle as well as its own
+Each bench run checks the port rules in each cycle, in addition to its test
 cases. The queue test drives the lane's hit queue and register file directly,
 and the scheduler test checks the committed schedule and its checker.
 

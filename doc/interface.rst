@@ -2,7 +2,7 @@ Hanksite-PSI interface
 ======================
 
 The block has three valid/ready streams on its south edge, and an AXI4-Lite
-control port, clock, resets and scan on its north edge. Every stream port is
+control port, clock, resets and scan on its north edge. The stream ports are
 timed against core_clk and the control port against ctl_clk, the divided
 clock that the block makes inside and announces on ``ctl_phase``. Field
 layouts of the streams are given in *Hanksite-PSI specification*, section
@@ -58,21 +58,21 @@ Top ports
    =================== ===== ========== ========= ====== ================== =========================================
 
 Budgets are input and output delays against the mean clock arrival at the
-port registers, with a BUFx4_ASAP7_75t_L driver and a 5 fF load. In shift
-mode every port has 3,000 ps each way at a 10 ns period. Every output comes
-from a flip-flop, except ``s_axi_bresp`` and ``s_axi_rresp``, which are
-constant. AXI4-Lite has no protection signals here, so AWPROT and ARPROT are
-left unconnected. Scan chain 4 k + j is chain j of lane k, and chains
+port registers. The port driver and load and the shift-mode budgets are given
+in *Hanksite-PSI specification*, section "Budgets". All outputs come from
+flip-flops except ``s_axi_bresp`` and ``s_axi_rresp``, which are constant.
+The control port has no AXI4-Lite protection signals, and AWPROT and ARPROT
+are left unconnected. Scan chain 4 k + j is chain j of lane k, and chains
 4 x ``LANES`` to 4 x ``LANES`` + 7 are the top-level chains.
 
 Pin order
 ---------
 
-The south pins follow traversal's pin order, west to east. The order is
-written once, in the south pin list of the top flow
-(``flow/top/south_pin_order.txt``), and the floorplan reads that list and
-places the pins on M7 at eight tracks' pitch (0.512 um) in one span of
-436.7 um centred on the south edge. A bus runs from its bit 0 in the west to
+The south pins follow traversal's pin order, west to east. The order is kept
+in one place, the south pin list of the top flow
+(``flow/top/south_pin_order.txt``). The floorplan reads that list and places
+the pins on M7 at eight tracks' pitch (0.512 um) in one span of 436.7 um
+centred on the south edge. A bus runs from its bit 0 in the west to
 its top bit in the east.
 
 .. table:: South pins, west to east
@@ -111,10 +111,10 @@ centred on ``clk`` at the middle of the die.
 Streams
 -------
 
-A stream transfer happens at every core edge where valid and ready are both
+A stream transfer happens at each core edge where valid and ready are both
 high. ``ray_ready`` and ``part_ready`` come from flip-flops and do not depend
 on valid in the same cycle. The block keeps nothing from a valid without
-ready, so traversal may drop ``ray_valid`` or ``part_valid`` before the
+ready, and traversal may drop ``ray_valid`` or ``part_valid`` before the
 handshake. ``hit_valid`` stays high, with ``hit_data`` unchanged, until
 ``hit_ready`` takes the beat, and ``hit_ready`` may change in any cycle.
 
@@ -128,19 +128,23 @@ handshake. ``hit_valid`` stays high, with ``hit_data`` unchanged, until
    particles  one a cycle
    hits       one beat a cycle. A record's three beats leave in consecutive cycles
               while ``hit_ready`` is high, and records are collected from the lanes
-              at up to three in every 14 cycles (see the specification's
-              section "Hit collection").
+              at up to three in every 14 cycles (see *Hanksite-PSI
+              specification*, section "Hit collection").
    ========== ========================================================================
 
-Traversal must keep three rules. A particle is presented only after its ray's
-handshake, and it may be presented in the next cycle. A tag is reused only
-once the third beat of the previous record of that tag has been accepted at
-the hit port, at the same edge as the new ray's handshake or earlier. A
-``null`` particle has ``last`` set. The outcome when a rule is broken is
-given under `Requests that meet`_.
+Traversal must keep three rules:
+
+- A particle is presented only after its ray's handshake. It may be presented
+  in the next cycle.
+- A tag is reused only once the third beat of the previous record of that tag
+  has been accepted at the hit port, at the same edge as the new ray's
+  handshake or earlier.
+- A ``null`` particle has ``last`` set.
+
+The outcome when a rule is broken is given under `Requests that meet`_.
 
 ``ray_ready`` is high only while a free context is reserved for the next ray
-and the ray input register is free. It is low while every context is open or
+and the ray input register is free. It is low while all contexts are open or
 closed, and while a checked ray waits for its lane's 24-cycle spacing between
 ray loads. ``part_ready`` is high only while the top's particle queue can take
 both the particle in its input register and one more. The queue fills, and
@@ -150,36 +154,37 @@ lane, for a ray load in the same cycle, or for the load of its ray.
 Each ray's record leaves as three beats, beat 0 first, with the tag in bits
 [15:0] of beat 0. The context is freed at the edge of the third beat's
 handshake. Until then its tag is in use, and the block drops a ray that
-carries it, so two records of one tag always leave in the order of their
+carries it. Two records of one tag therefore leave in the order of their
 rays.
 
 Traffic order for full rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block does ``LANES``/24 tests per cycle, 666.7 tests per 1,000 cycles
-with sixteen lanes, under this traffic order.
+The block reaches its full rate of ``LANES``/24 tests per cycle under the
+following traffic order:
 
-- Every one of the 2 x ``LANES`` contexts holds a live ray, and the rays were
-  accepted with every context free, so ray i holds context i.
+- All 2 x ``LANES`` contexts hold a live ray. The rays were accepted with all
+  contexts free, and ray i therefore holds context i.
 - Traversal presents one particle a cycle, rotating over its live rays in the
   order they were accepted. Consecutive particles then go to consecutive
   lanes, and each lane gets two particles in every 2 x ``LANES``.
 - A ray that ends is replaced by a new ray at the same place in the rotation.
-  With every context in use the new ray gets the context that the old ray's
-  record frees, so the rotation keeps its lanes.
+  With all contexts in use, the new ray gets the context that the old ray's
+  record frees, and the rotation keeps its lanes.
 - ``hit_ready`` stays high.
 
-The workload run of the testbench drives this order and measures the rate
-from ``TEST_COUNT`` reads a whole number of 24-cycle periods apart, after every
-context is filled and before the first ``last`` particle, where it reads
-exactly 666.7 tests per 1,000 cycles and 24 cycles per lane test. That window
-leaves ray turnover out, so the replacement step above is not measured by
-it. Other orders give lower rates, which the integration notes quantify.
+The workload run of the testbench drives this order. It measures the rate
+from ``TEST_COUNT`` reads a whole number of 24-cycle periods apart, taken
+after all contexts are filled and before the first ``last`` particle. In that
+window it reads exactly 666.7 tests per 1,000 cycles and 24 cycles per lane
+test. The window leaves ray turnover out, and the replacement step above is
+therefore not measured. Other orders give lower rates, which are quantified
+in *Hanksite-PSI integration notes*, section "Throughput".
 
 Lane ports
 ----------
 
-Every functional lane port is registered on both sides of the boundary.
+All functional lane ports are registered on both sides of the boundary.
 ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not.
 
 .. table:: ``psi_lane`` ports
@@ -204,10 +209,11 @@ Every functional lane port is registered on both sides of the boundary.
    ``scan_out``       out   4     700 out          chain outputs
    ================== ===== ===== ================ ===========================================
 
-Every lane port also has a minimum delay of 100 ps each way for hold. In
-shift mode the budget is 3,000 ps each way, with the same minimum.
-``load_kind``, ``load_slot`` and ``load_data`` come from the stage register of
-the lane's group and are shared by the lanes of that group. Only
+The hold minimum and the shift-mode budget of the lane ports are given in
+*Hanksite-PSI specification*, section "Budgets".
+
+``load_kind``, ``load_slot`` and ``load_data`` come from the stage register
+of the lane's group and are shared by the lanes of that group. Only
 ``load_valid`` is separate for each lane. The lane clocks the load into its
 input register only when its ``load_valid`` is high, and it acts on the
 registered copy.
@@ -216,11 +222,9 @@ A grant seen in the lane's input register in cycle g gives beats 0, 1 and 2
 on the lane's output registers in cycles g + 1, g + 2 and g + 3.
 ``rec_request`` falls in cycle g + 1 unless the other slot's record is also
 ready. Beat 0 carries the ray slot in bit 19, which the top clears. The top
-carries the grant and the beats through registers along the spine, so a
-grant decided in cycle x has the lane's third beat in the top's collection
-register in cycle x + 9 for every lane position (specification, section
-"Hit collection"). A lane's ``rec_data`` is zero while its ``rec_valid`` is
-low.
+carries the grant and the beats through registers along the spine, with the
+same latency from grant to collected beats at any lane position (see
+*Hanksite-PSI specification*, section "Hit collection").
 
 ``test_done`` and ``credit`` pulse in the cycle after a test's final
 comparison. Because all lanes run in step, up to ``LANES`` pulses of each
@@ -231,7 +235,8 @@ Control registers
 
 Registers are 32 bits wide at word addresses, decoded from address bits
 [7:2]. A read of an address that is not listed returns zero, and a write to
-it, or to a read-only register, is ignored. Every response is OKAY.
+it, or to a read-only register, is ignored. The response is OKAY in all
+cases.
 
 .. table:: Register map
 
@@ -260,11 +265,10 @@ any counter.
 Register timing
 ~~~~~~~~~~~~~~~
 
-A read samples every core-domain register at the control edge of its address
-handshake. It returns the value that the register held in the core cycle
-ending on that edge, that is, as the register stood after the previous core
-edge. Each port event is registered once before it reaches its counter or
-flag.
+A read samples the core-domain registers at the control edge of its address
+handshake. It returns the value that a register held in the core cycle ending
+on that edge, which is its value after the previous core edge. The latency
+from a port event to the first read that shows it is listed below.
 
 .. list-table:: Event to register latency
    :header-rows: 1
@@ -299,9 +303,9 @@ A write to ``ERRORS`` takes effect when its address and data have both been
 taken, at control edge W. The flags are cleared at core edge W + 1. A read
 whose address handshake is at W still returns the flags as they were, and a
 read at the next control edge, W + 2, returns them cleared. A flag set at
-edge W + 1 itself stays set, which means an unmatched particle or a reused
-tag whose handshake is at W - 1 or later leaves its flag set. One at W - 2 or
-earlier is cleared.
+edge W + 1 itself stays set. An unmatched particle or a reused tag whose
+handshake is at W - 1 or later therefore leaves its flag set, and one at
+W - 2 or earlier is cleared.
 
 AXI4-Lite channels
 ~~~~~~~~~~~~~~~~~~
@@ -331,15 +335,15 @@ Write and read channels are independent.
                                   earliest
    ============================== ========================================================
 
-While both resets are asserted every core edge is a control edge, and
+While both resets are asserted, all core edges are control edges and
 ``ctl_phase`` stays high. The timing of each reset at the ports is given in
 *Hanksite-PSI specification*, section "Resets".
 
 Requests that meet
 ------------------
 
-Where two requests can meet on one address or resource, the outcome is fixed
-as below, or the order is stated to be free.
+The table gives the outcome when two requests meet on one address or
+resource, or states that their order is free.
 
 .. list-table:: Outcomes
    :header-rows: 1
@@ -361,16 +365,16 @@ as below, or the order is stated to be free.
      - The ray is dropped, counted in ``DROPPED_RAYS``, sets ``tag_reuse``, and its context returns to free. The particles of that tag go to the open ray, or are dropped as unmatched when the old context is closed. The old record leaves whole.
    * - a particle whose tag matches no open context (never opened, closed, or a dropped ray's)
      - The particle is dropped, counted in ``DROPPED_PARTICLES`` and sets ``unmatched``.
-   * - a third beat handshake at edge h while a ray waits with every context in use
+   * - a third beat handshake at edge h while a ray waits with all contexts in use
      - The context is free from edge h and ``ray_ready`` rises at h + 1, so the ray's handshake is at h + 2 at the earliest.
    * - grants to different lanes three cycles apart, an outer lane's first
-     - Allowed. Every lane's first beat reaches the collection register seven cycles after its grant, so the two records follow each other on the chain without meeting. A lane is not granted again until its previous record's third beat is collected.
+     - Allowed. The first beat of any lane reaches the collection register seven cycles after its grant, and the two records follow each other on the chain without meeting. A lane is not granted again until its previous record's third beat is collected.
    * - requests from two or more lanes in one cycle
      - Round robin from the lane after the last one granted. A lane with two ready records sends the older first.
    * - records of different contexts
      - Order free. Two records of one tag cannot both be in flight, since a reuse before the old record's third beat is dropped.
    * - tests of several lanes finishing in one cycle
-     - ``TEST_COUNT`` adds all of them, and every credit is returned.
+     - ``TEST_COUNT`` adds all of them, and all credits are returned.
    * - a credit return and a particle sent to one lane in one cycle
      - Both count, and the lane's credits stay the same.
    * - accepted hits on one ray in consecutive cycles
