@@ -185,11 +185,14 @@ $(eval $(call top_stage,5_2_route,$(TOP_BUILD)/5_1_global_route.hash,$$(TOP_ROUT
 # database and the whole top is routed again on its guides. The router
 # stops early once no marker is left. The second route took up to 7.1 ps
 # of the 5 ps hold margin (top-eco-5) and put 54 pins at SS up to 74 ps
-# over the 320 ps slew limit (top-probe-4), so hold is repaired to 10 ps
-# and slew and capacitance to ECO_DESIGN_MARGIN percent inside their limits.
+# over the 320 ps slew limit (top-probe-4), so slew and capacitance are
+# repaired to ECO_DESIGN_MARGIN percent inside their limits. On top-route-8
+# the second route took 11 ps of a 10 ps hold margin, and setup read up to
+# 25 ps worse extracted than the repair's estimate (the ray gate's enable,
+# the context flags), so hold is repaired to 15 ps and setup to 25 ps.
 TOP_ECO_ENV = \
-    ECO_SETUP_MARGIN=5 \
-    ECO_HOLD_MARGIN=10 \
+    ECO_SETUP_MARGIN=25 \
+    ECO_HOLD_MARGIN=15 \
     ECO_DESIGN_MARGIN=20 \
     ROUTE_PASSES=20 \
     RCX_RULES=$(RCX_RULES)

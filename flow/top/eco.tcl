@@ -145,27 +145,43 @@ remove_fillers
 
 # slew, capacitance, setup and hold repair
 # The test enables that scan_en reaches are repaired too, as in the tree
-# stage, so scan_en is freed around repair_design. With extracted
-# parasitics alone the repair sees no wire on the nets it makes (EST-0027),
-# and on top-clean-1 a slew buffer it put on a 133 um net lost 139 ps of
-# setup once routed (top-eco-2). Placement estimates for every net left
-# hold 40 ps short at the ports. So the nets are estimated from placement
-# and the extraction read over them, which keeps the extracted figures on
-# every net the repair leaves alone and gives a changed net its estimate.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-    read_spef -corner $corner [file join $build 5_3_eco_before.spef]
-}
+# stage, so scan_en is freed around repair_design.
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
+
+# The repair commands estimate the nets again when they start, and on
+# top-route-8 they did not see the extraction read over the placement
+# estimates: the setup repair started from -19.8 ps where the extraction
+# read -68.1. Placement estimates miss long nets on the lower metals most.
+# A scan enable net of 34 loads over 184 um read 144 ps of slew from
+# placement, 421 ps from its global route and 468 ps extracted, and was
+# left at 470 ps against the limit of 320. Slew and capacitance are
+# therefore repaired first on the global route's layers and lengths.
+estimate_parasitics -global_routing
+repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
+
+# Timing repair on global-route estimates reroutes each changed net and
+# took about 10 s a round for one endpoint at the top (top-route-3 and -4),
+# so setup and hold are repaired on placement estimates, as in the tree
+# stage, and with margins for the gap to the extraction: on top-route-8 the
+# repairs left the extraction 27 ps short of the setup margin and 11 ps
+# short of the hold margin. Hold repair keeps the setup margin too: without
+# it, four hold buffers at part_full's register, whose only load leads both
+# to the late-clocked part_ready and to the particle count, took the count
+# to -14.6 ps once routed. The extraction is read over the placement
+# estimates as before, for any net that a repair does not estimate again.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner [file join $build 5_3_eco_before.spef]
+}
 repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Only new and resized cells are legalized, so that the routes of the
 # others stay as they are.
