@@ -5,8 +5,9 @@ The design was reviewed before implementation in three independent reads,
 each working only from the requirements and the design description. One read
 covered ordinary operation, one covered limits and mode changes, and one
 covered budgets. The table gives each fault with the case that shows it and
-the fix. The design was changed for every row. The last column names the runs
-that cover the change, and their results are listed under `Covering runs`_.
+the fix. The design was changed for every row but DR-25, which corrected the
+design description only. The last column names the runs that cover each row,
+and their results are listed under `Covering runs`_.
 
 .. list-table:: Review findings
    :header-rows: 1
@@ -86,7 +87,7 @@ that cover the change, and their results are listed under `Covering runs`_.
      - minor
      - Two top chains of about 2,200 flip-flops double the shift time.
      - Chains of at most about 1,000 flip-flops.
-     - Scan chain report of the trial build (lane 4 x 1,004, top 5 x 930). Shift simulation not run yet.
+     - Scan chain report of the trial build (lane 4 x 1,004, top 5 x 930). Scan shift simulation of the routed lane and of the routed top (``make scan-shift-lane``, ``make scan-shift-top``).
    * - DR-15
      - minor
      - The sizing rule divided a placed-cell target by synthesized counts, though placement adds 8 to 24%.
@@ -149,8 +150,11 @@ Covering runs
 Bench runs are the runs of the top-level testbench, selected with
 ``+test=``, built with Verilator from the current RTL at the 1,250 ps clock.
 Each bench run checks the port rules in each cycle, in addition to its test
-cases. The queue test drives the lane's hit queue and register file directly,
-and the scheduler test checks the committed schedule and its checker.
+cases. The bench figures below are from ``make bench-probes`` on commit
+bea924d, which builds sign-off's eleven bench runs with the lane-port checks,
+and all eleven passed. The queue test drives the lane's hit queue and
+register file directly, and the scheduler test checks the committed schedule
+and its checker.
 
 .. list-table:: Covering runs
    :header-rows: 1
@@ -170,13 +174,13 @@ and the scheduler test checks the committed schedule and its checker.
      - pass
    * - bench ``backpressure``
      - DR-3
-     - pass, beats held back 68, 32 and 24 cycles
+     - pass, beats held back 66, 29 and 38 cycles
    * - bench ``workload``
      - DR-2, DR-5
      - pass, 784 tests in 1,176 cycles, 666.667 tests per kcycle, 24.000 cycles per lane test, 16 lanes
    * - bench ``random``
      - DR-5
-     - pass, 1,426 tests in 7,704 cycles, 185.099 tests per kcycle
+     - pass, 1,426 tests in 7,848 cycles, 181.702 tests per kcycle. The frozen RTL read 185.099 (the top's recorded figure, top-clean-1).
    * - bench ``registers``
      - DR-1, DR-2
      - pass, each counter follows its events at one fixed latency in both phases of ctl_clk, and ``ERRORS.unmatched`` is set 2 cycles after the particle's handshake
@@ -210,15 +214,21 @@ and the scheduler test checks the committed schedule and its checker.
    * - trial top global route on an estimated lane outline
      - DR-6
      - no overflow, 797 of 900 M4 and 461 of 675 M6 tracks at the spine's centre
-   * - scan shift simulation
+   * - scan shift simulation of the routed lane (``make scan-shift-lane``)
      - DR-8, DR-14
-     - pass on the routed lane (4 chains of 1,004) and on the routed top with its lanes' routed netlists (69 chains of 931 to 1,004, top-clean-1 on lane-clean-1, ``make signoff`` on commit c143cc2)
+     - pass, 4 chains of 1,004 flip-flops in 1,260 shift cycles (lane-clean-1)
+   * - scan shift simulation of the routed top with its lanes' routed netlists (``make scan-shift-top``)
+     - DR-8, DR-14, DR-24
+     - pass through all 72 chains, the lanes' 64 and the top's 8, of 927 to 1,004 flip-flops in 1,260 shift cycles (top-probe-4 on lane-route-10). It fails on top-route-8, whose netlist gives ``scan_out[66]`` and ``scan_out[68]`` two drivers each. The flow's fix for those nets (commit 5925ac4) has not yet been run on a routed top. The frozen spine's top passed through 69 chains of 931 to 1,004 (top-clean-1 on lane-clean-1).
    * - shift-mode timing
      - DR-8
-     - pass on the routed lane at every corner (setup +6.7 ns, hold +8.8 ps, lane-clean-1). On the routed top, shift setup is met and hold misses by 41.5 ps at SS and 19.2 ps at FF in both modes, at the ray port registers (top-clean-1)
-   * - top global route on the routed lane's outline
-     - DR-6, DR-13
-     - overflow of 1,043 after ten rounds, mostly on M6, M4 and M2 at the spine's centre, and 3,572 router markers after detailed routing (top-clean-1). Fault DR-6 is not yet shown fixed.
+     - The routed lane passes setup and hold in both modes, with hold +7.0 ps at SS and FF (lane-route-10, sign-off). Its shift setup was last recorded on its own on lane-clean-1, +6.7 ns. Sign-off of the routed top times both modes and reads setup -14.6 ps at SS and hold +10.2 ps at SS and -1.0 ps at FF (top-route-8). These are the worst of the two modes, and no figure for shift mode alone is recorded.
+   * - top global and detailed route on the routed lane's outline
+     - DR-6, DR-13, DR-20
+     - On the revised spine both routes of the global-route stage ended with no overflow (top-gr-11), and the routed top has no router marker, short or open. The deck found no marker beyond a stock block's classes in the 266 windows it ran (top-route-8, sign-off). The frozen spine's top left an overflow of 1,043 after ten rounds, mostly on M6, M4 and M2 at the spine's centre, and 3,572 router markers after detailed routing (top-clean-1).
+   * - cut count on the placed top (the placement stage's cut check)
+     - DR-20
+     - 390, 857 and 601 nets at the west end, the centre and the east end of the pin span, against a budget of 1,100 (top-gr-8, commit 6d3682c). The counts of top-route-8's placement are not recorded.
    * - four-state simulation of the whole top (``make xcheck``)
      - DR-7
      - pass on the RTL and on both levels' synthesized netlists, 400 cycles after both resets at their minimum length, no control output unknown
@@ -226,14 +236,29 @@ and the scheduler test checks the committed schedule and its checker.
      - DR-16
      - pass, with the assertion on control edges active in every run. It failed on the RTL before the fix.
    * - bench ``tag_reuse``
-     - DR-17
-     - pass. It failed on the RTL before the fix (``DROPPED_RAYS`` read 0 where 1 was due).
-   * - sign-off IR check of the routed lane, fed at the top's via stacks
+     - DR-17, DR-25
+     - pass, with new rays on the old tag one cycle before, at and one cycle after the old record's third beat. It failed on the RTL before the fix (``DROPPED_RAYS`` read 0 where 1 was due).
+   * - sign-off IR check of both levels with the committed feed points
      - DR-18
-     - pass, 0.23% on VDD and 0.16% on VSS against 1.0% (lane-clean-1). The top's drop, 2.12% on VDD and 2.04% on VSS against 2.0% at its lane clock buffers (top-clean-1), has not been analysed.
+     - pass on the routed lane fed at the top's via stacks, 0.22% on VDD and 0.17% on VSS against 1% (lane-route-10). The routed top fed at its bumps passes with 1.45% on VDD and 1.47% on VSS against 2% (top-route-8). The frozen spine's top read 2.12% on VDD and 2.04% on VSS (top-clean-1).
    * - ray intake unit bench
      - DR-17
      - pass, a ray on a closed context's tag dropped, a ray taken at its tag's release edge accepted, 20,000 random cycles against the bench's model
    * - early sign-off of the top's constraints
      - DR-16
      - pass on a synthesized netlist with the early lane views (lock, sdc, constrained and exceptions), two endpoints under exceptions, longest maximum delay 2.5 ns
+   * - bench ``spine_grants``
+     - DR-19
+     - pass, 8 of 8 rounds with an outer lane's grant followed three cycles later by an inner lane's, and 13 such pairs in all with the two runs of every lane's records (``hit_ready`` always high, and then high at random in 60% of cycles). The lane-port checks count the pairs.
+   * - bench ``record_rate``
+     - DR-19
+     - pass, 32 records in 146 cycles or 0.2192 records per cycle, and 0.2143 over the 24 records after the first eight, against floors of 0.1711 and 0.2142. The same run on the frozen RTL read 0.1711 and 0.1667 (*Hanksite-PSI specification*, section "Hit collection").
+   * - bench ``stale_beat``
+     - DR-21
+     - pass, eight pairs of records from two lanes, with two records matched in each. In six pairs the later lane's record passed while the earlier lane's port held its last beat, or ones in one of them, and in two the records were sent together. The lane-port checks hold the stale beat, and sign-off's bench build does not have them.
+   * - bench ``reset_in_flight``
+     - DR-22
+     - pass, 16 core resets of exactly 14 cycles, 10 of them taking hold with lane 0's record in flight, and a record from new traffic after each
+   * - bench ``outer_workload``
+     - DR-23
+     - pass, 400 tests in 600 cycles from ray 0 and again from ray 7, 666.667 tests per kcycle, 24.000 cycles per lane test
