@@ -239,6 +239,12 @@ reach every lane on the same edge. The shift check has passed through the
 72 chains of the revised top on top-probe-4 (927 to 1,004 flip-flops each,
 1,260 shift cycles).
 
+``scan_en`` is not timed in either mode, because each mode holds it by case
+analysis. Its buffer tree is a chain of about 40 buffers, and it reaches
+the farthest flip-flop about 2.2 ns after the pin at SS (top-route-8,
+global-route estimate). ``scan_en`` must therefore change at least 2.5 ns
+before the next ``clk`` edge, which a 10 ns shift cycle gives.
+
 Port timing
 -----------
 
