@@ -199,6 +199,24 @@ TOP_ECO_ENV = \
 
 $(eval $(call top_stage,5_3_eco,$(TOP_BUILD)/5_2_route.hash,$$(TOP_ROUTE_ENV) $$(TOP_GLOBAL_ROUTE_ENV) $$(TOP_ECO_ENV),eco,,$(TOP_BUILD)/5_2_route.odb))
 
+# fixes on the extraction
+# What the ECO stage's repairs leave shows only in its extraction, which is
+# also what sign-off reads. Setup paths go to SLVT cells, which keep every
+# wire. Slew misses get a buffer at their far loads, and hold misses delay
+# buffers at the endpoint while setup keeps its margin. Only the nets of new
+# cells are routed again.
+TOP_FIX_ENV = \
+    FIX_SETUP_MARGIN=5 \
+    FIX_HOLD_MARGIN=5 \
+    FIX_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
+    FIX_HOLD_BUFFER_DELAY=25 \
+    FIX_SLEW_BUFFER=BUFx4_ASAP7_75t_L \
+    FIX_SLEW_BUFFER_LARGE=BUFx12f_ASAP7_75t_L \
+    ROUTE_PASSES=20 \
+    RCX_RULES=$(RCX_RULES)
+
+$(eval $(call top_stage,5_4_fix,$(TOP_BUILD)/5_3_eco.hash,$$(TOP_ROUTE_ENV) $$(TOP_GLOBAL_ROUTE_ENV) $$(TOP_FIX_ENV),eco_fix,flow/top/extract.tcl,$(TOP_BUILD)/5_3_eco.odb))
+
 # fill, final views and GDS
 # The filler needs cells of each threshold flavour in the rows, since it
 # fills beside SLVT cells with SLVT fillers.
@@ -206,7 +224,7 @@ TOP_FINISH_ENV = \
     FILL_CELLS="$(foreach flavour,L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) DECAPx1_ASAP7_75t_$(flavour) DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))" \
     RCX_RULES=$(RCX_RULES)
 
-$(eval $(call top_stage,6_final,$(TOP_BUILD)/5_3_eco.hash,$$(TOP_FINISH_ENV),finish,,$(TOP_BUILD)/5_3_eco.odb))
+$(eval $(call top_stage,6_final,$(TOP_BUILD)/5_4_fix.hash,$$(TOP_FINISH_ENV),finish,,$(TOP_BUILD)/5_4_fix.odb))
 
 # The lane's GDS is read as it stands and is no prerequisite, since make
 # would otherwise rebuild the lane whenever its stamps change.

@@ -2,7 +2,7 @@
 source flow/common/checkpoint.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
-load_checkpoint 5_3_eco
+load_checkpoint 5_4_fix
 
 # The platform gives M8 and M9 no resistance, which stops any analysis over
 # the mesh (PSM-0021). These are the extraction rules' values.

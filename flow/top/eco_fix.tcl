@@ -1,0 +1,315 @@
+# psi_top fixes on the routed top, judged on its extraction
+source flow/common/checkpoint.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/top/extract.tcl
+load_checkpoint 5_3_eco
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_tree_built 1
+
+# The ECO stage's repairs work on estimates, and what they leave shows only
+# in the extraction. The fixes here are judged on the extraction that the
+# ECO stage wrote of its own database, and each changes few nets, so the
+# rest of the route stays as it is.
+foreach corner {slow fast} {
+    read_spef -corner $corner [file join $build 5_3_eco.spef]
+}
+read_flow_constraints
+set_dont_use $::env(DONT_USE_CELLS)
+report_stage_timing 5_4_fix_before
+
+proc worst {delay corner} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $delay]]
+}
+set before [list [worst max slow] [worst min slow] [worst min fast]]
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+proc endpoint_slack {pin delay corner} {
+    set paths [find_timing_paths -path_delay $delay -to $pin -scenes $corner]
+    if {![llength $paths]} {
+        return 1e6
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc iterm_location {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
+}
+
+# setup by threshold
+# An SLVT cell has the LVT cell's outline and pins, so the swap keeps every
+# wire. Cells on each failing path go to SLVT, worst path first, until no
+# path at SS is under the margin.
+set setup_margin $::env(FIX_SETUP_MARGIN)
+set swapped 0
+for {set round 0} {$round < 20} {incr round} {
+    set paths [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
+                   -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        break
+    }
+    set changed 0
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set iterm [sta::sta_to_db_pin [get_property $point pin]]
+            if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [[$iterm getNet] getSigType] eq "CLOCK"} {
+                continue
+            }
+            set name [$master getName]
+            if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
+                continue
+            }
+            set faster_master [[ord::get_db] findMaster $faster]
+            if {$faster_master eq "NULL" || [$faster_master getWidth] != [$master getWidth]} {
+                continue
+            }
+            $inst swapMaster $faster_master
+            incr swapped
+            incr changed
+        }
+    }
+    if {!$changed} {
+        break
+    }
+}
+utl::info FLW 71 "5_4_fix: $swapped cells to SLVT on setup paths"
+
+# cells before the edits
+set cells {}
+foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [$inst getLocation]
+}
+set added_nets {}
+
+# slew
+# A net whose far loads miss the slew limit gets a buffer at their centre,
+# which takes every load at least as far from the driver as the nearest
+# failing one. A net with no load left near its driver gets the buffer
+# halfway.
+set report [report_file 5_4_fix_slew_before.rpt]
+report_check_types -max_slew -violators > $report
+set file [open $report]
+set failing {}
+foreach line [split [read $file] \n] {
+    if {![string match "*(VIOLATED)*" $line]} {
+        continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        close $file
+        error "$report: unparsed line: $line"
+    }
+    lappend failing $name
+}
+close $file
+
+set slew_nets {}
+foreach name $failing {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {$iterm eq "NULL"} {
+        error "slew: $name is not a cell pin"
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+        utl::warn FLW 72 "slew: $name is on the clock net [$net getName], left as it is"
+        continue
+    }
+    dict lappend slew_nets [$net getName] $iterm
+}
+
+set slew_buffers 0
+dict for {net_name pins} $slew_nets {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        error "slew: net $net_name has no cell driver"
+    }
+    lassign [iterm_location $driver] driver_x driver_y
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [iterm_location $iterm] x y
+            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+        }
+    }
+    set nearest ""
+    foreach iterm $pins {
+        if {$iterm eq $driver} {
+            set nearest 0.0
+            break
+        }
+        lassign [iterm_location $iterm] x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    set far {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+        if {[lindex $load 0] >= $nearest} {
+            lappend far $load
+            set sum_x [expr {$sum_x + [lindex $load 1]}]
+            set sum_y [expr {$sum_y + [lindex $load 2]}]
+        }
+    }
+    set x [expr {$sum_x / [llength $far]}]
+    set y [expr {$sum_y / [llength $far]}]
+    if {[llength $far] == [llength $loads]} {
+        set x [expr {($x + $driver_x) / 2.0}]
+        set y [expr {($y + $driver_y) / 2.0}]
+    }
+    set names {}
+    foreach load $far {
+        set iterm [lindex $load 3]
+        lappend names [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    }
+    set buffer [expr {[llength $far] > 16 ? $::env(FIX_SLEW_BUFFER_LARGE) : $::env(FIX_SLEW_BUFFER)}]
+    insert_buffer -buffer_cell $buffer -load_pins [get_pins $names] -location [list $x $y] \
+        -buffer_name fix_slew_$slew_buffers -net_name fix_slew_net_$slew_buffers
+    lappend added_nets $net_name fix_slew_net_$slew_buffers
+    utl::info FLW 73 [format "slew: %s, %d of %d loads to a %s at (%.1f, %.1f)" \
+        $net_name [llength $far] [llength $loads] $buffer $x $y]
+    incr slew_buffers
+}
+
+# hold by delay buffers at the endpoint
+# Each failing endpoint at either corner gets buffers ahead of its pin, one
+# at a time, while its setup slack at SS keeps the margin. New nets have no
+# parasitics until they are routed, which makes the added delay look
+# smaller than it is.
+set hold_margin $::env(FIX_HOLD_MARGIN)
+set hold_buffers 0
+set left {}
+for {set round 0} {$round < 6} {incr round} {
+    set endpoints {}
+    foreach corner {fast slow} {
+        foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+                          -group_path_count 1000 -endpoint_path_count 1] {
+            dict set endpoints [get_full_name [get_property $path endpoint]] 1
+        }
+    }
+    if {![dict size $endpoints]} {
+        break
+    }
+    set changed 0
+    foreach name [dict keys $endpoints] {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin] || [endpoint_slack $pin max slow] < $setup_margin + $::env(FIX_HOLD_BUFFER_DELAY)} {
+            dict set left $name 1
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [iterm_location $iterm] x y
+        insert_buffer -buffer_cell $::env(FIX_HOLD_BUFFER) -load_pins $pin -location [list $x $y] \
+            -buffer_name fix_hold_$hold_buffers -net_name fix_hold_net_$hold_buffers
+        lappend added_nets [[$iterm getNet] getName]
+        incr hold_buffers
+        incr changed
+    }
+    if {!$changed} {
+        break
+    }
+}
+if {[dict size $left]} {
+    utl::warn FLW 74 "hold: [dict size $left] endpoints left under the margin for lack of setup slack: [join [dict keys $left] {, }]"
+}
+utl::info FLW 75 "5_4_fix: $slew_buffers slew buffers, $hold_buffers hold buffers"
+
+# Only new cells are legalized, so that the others' routes stay.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# route the changed nets
+global_route -end_incremental -congestion_report_file [report_file 5_4_fix_congestion.rpt]
+set dirty {}
+foreach name $added_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set dirty [$net getName] $net
+    }
+}
+foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set dirty [$net getName] $net
+            }
+            $iterm clearPrefAccessPoints
+        }
+    }
+}
+dict for {name net} $dirty {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 76 "5_4_fix: [dict size $dirty] nets to route again"
+
+# The threshold swaps alone need no route.
+set markers 0
+if {[dict size $dirty]} {
+    set route_report [report_file 5_4_fix_route_drc.rpt]
+    file delete $route_report
+    detailed_route \
+        -output_drc $route_report \
+        -droute_end_iter $::env(ROUTE_PASSES) \
+        -verbose 1
+    if {[file exists $route_report]} {
+        set file [open $route_report]
+        set markers [regexp -all {violation type:} [read $file]]
+        close $file
+    }
+}
+
+global_connect
+check_placement -verbose
+check_supplies 1
+report_stage_cells 5_4_fix
+save_checkpoint 5_4_fix
+
+# fixed top
+read_extracted 5_4_fix [file join $build 5_4_fix.spef]
+report_stage_timing 5_4_fix
+set after [list [worst max slow] [worst min slow] [worst min fast]]
+set report [report_file 5_4_fix_slew.rpt]
+report_check_types -max_slew -max_capacitance -violators > $report
+
+set file [open [report_file 5_4_fix.rpt] w]
+puts $file [format "%-24s %10s %10s" "" before after]
+foreach label {"setup WNS at SS (ps)" "hold WNS at SS (ps)" "hold WNS at FF (ps)"} old $before new $after {
+    puts $file [format "%-24s %+10.1f %+10.1f" $label $old $new]
+}
+puts $file [format "%-24s %10d %10d" "slew pins over" [llength $failing] [regexp -all {\(VIOLATED\)} [exec cat $report]]]
+puts $file [format "cells to SLVT %d, slew buffers %d, hold buffers %d, nets routed again %d, router markers %d" \
+    $swapped $slew_buffers $hold_buffers [dict size $dirty] $markers]
+close $file
+utl::info FLW 77 [format "5_4_fix: setup WNS %+.1f ps at SS, hold WNS %+.1f ps at SS and %+.1f ps at FF, %d router markers" \
+    {*}$after $markers]
