@@ -153,27 +153,22 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 
-# The repair commands estimate the nets again when they start, and on
-# top-route-8 they did not see the extraction read over the placement
-# estimates: the setup repair started from -19.8 ps where the extraction
-# read -68.1. Placement estimates miss long nets on the lower metals most.
-# A scan enable net of 34 loads over 184 um read 144 ps of slew from
-# placement, 421 ps from its global route and 468 ps extracted, and was
-# left at 470 ps against the limit of 320. Slew and capacitance are
-# therefore repaired first on the global route's layers and lengths.
-estimate_parasitics -global_routing
-repair_design -slew_margin $::env(ECO_DESIGN_MARGIN) -cap_margin $::env(ECO_DESIGN_MARGIN)
-
-# Timing repair on global-route estimates reroutes each changed net and
-# took about 10 s a round for one endpoint at the top (top-route-3 and -4),
-# so setup and hold are repaired on placement estimates, as in the tree
-# stage, and with margins for the gap to the extraction: on top-route-8 the
-# repairs left the extraction 27 ps short of the setup margin and 11 ps
-# short of the hold margin. Hold repair keeps the setup margin too: without
-# it, four hold buffers at part_full's register, whose only load leads both
-# to the late-clocked part_ready and to the particle count, took the count
-# to -14.6 ps once routed. The extraction is read over the placement
-# estimates as before, for any net that a repair does not estimate again.
+# The repairs estimate the nets again when they start, and on top-route-8
+# they did not see the extraction read over the placement estimates: the
+# setup repair started from -19.8 ps where the extraction read -68.1. Global
+# route estimates, which read 421 ps of slew on a scan-enable net that
+# placement read as 144 ps and the extraction as 468 ps, stopped this stage
+# on top-route-9 (RSZ-0074, a net whose guides reach 9 of its 10 pins), and
+# timing repair on them took about 10 s a round for one endpoint at the top
+# (top-route-3 and -4). So the repairs run on placement estimates as in the
+# tree stage, the extraction read over them for any net they leave alone,
+# with margins for the gap to the extraction: on top-route-8 the repairs
+# left the extraction 27 ps short of the setup margin and 11 ps short of the
+# hold margin. Hold repair keeps the setup margin too: without it, four
+# hold buffers at part_full's register, whose only load leads both to the
+# late-clocked part_ready and to the particle count, took the count to
+# -14.6 ps once routed. What is left is fixed on the extraction in the next
+# stage.
 estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner [file join $build 5_3_eco_before.spef]
