@@ -43,55 +43,38 @@ proc iterm_location {iterm} {
     return [list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
 }
 
-# setup by threshold
-# An SLVT cell has the LVT cell's outline and pins, so the swap keeps every
-# wire. Cells on each failing path go to SLVT, worst path first, until no
-# path at SS is under the margin.
-set setup_margin $::env(FIX_SETUP_MARGIN)
-set swapped 0
-for {set round 0} {$round < 20} {incr round} {
-    set paths [find_timing_paths -path_delay max -scenes slow -slack_max $setup_margin \
-                   -group_path_count 1000 -endpoint_path_count 1]
-    if {![llength $paths]} {
-        break
-    }
-    set changed 0
-    foreach path $paths {
-        foreach point [get_property $path points] {
-            set iterm [sta::sta_to_db_pin [get_property $point pin]]
-            if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isSequential] || [[$iterm getNet] getSigType] eq "CLOCK"} {
-                continue
-            }
-            set name [$master getName]
-            if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_SL} faster]} {
-                continue
-            }
-            set faster_master [[ord::get_db] findMaster $faster]
-            if {$faster_master eq "NULL" || [$faster_master getWidth] != [$master getWidth]} {
-                continue
-            }
-            $inst swapMaster $faster_master
-            incr swapped
-            incr changed
-        }
-    }
-    if {!$changed} {
-        break
-    }
-}
-utl::info FLW 71 "5_4_fix: $swapped cells to SLVT on setup paths"
-
 # cells before the edits
 set cells {}
 foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [$inst getLocation]
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
 }
 set added_nets {}
+
+# setup on the extraction
+# With only the extraction read and no estimate made, the resizer judges the
+# extraction itself: top-route-8's -14.6 ps went to +5.6 ps with 26 SLVT
+# swaps and 3 larger cells. Buffering is left out, since a new net has no
+# wire until it is routed. An SLVT swap keeps the cell's outline and pins,
+# and so its wires.
+set setup_margin $::env(FIX_SETUP_MARGIN)
+repair_timing -setup -setup_margin $setup_margin -skip_buffering \
+    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -verbose
+set swapped 0
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name]} {
+        continue
+    }
+    lassign [dict get $cells $name] master width
+    if {$master ne [[$inst getMaster] getName]} {
+        incr swapped
+        if {$width != [[$inst getMaster] getWidth]} {
+            lappend resized $inst
+        }
+    }
+}
+utl::info FLW 71 "5_4_fix: $swapped cells changed on setup paths, [llength $resized] of them to a larger outline"
 
 # slew
 # A net whose far loads miss the slew limit gets a buffer at their centre,
@@ -233,10 +216,11 @@ if {[dict size $left]} {
 }
 utl::info FLW 75 "5_4_fix: $slew_buffers slew buffers, $hold_buffers hold buffers"
 
-# Only new cells are legalized, so that the others' routes stay.
+# Only new and larger cells are legalized, so that the others' routes stay.
 set locked {}
 foreach inst [$block getInsts] {
-    if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $cells [$inst getName]] && [lsearch -exact $resized $inst] < 0
+            && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -256,7 +240,7 @@ foreach name $added_nets {
     }
 }
 foreach inst [$block getInsts] {
-    if {![dict exists $cells [$inst getName]]} {
+    if {![dict exists $cells [$inst getName]] || [lsearch -exact $resized $inst] >= 0} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -308,7 +292,7 @@ foreach label {"setup WNS at SS (ps)" "hold WNS at SS (ps)" "hold WNS at FF (ps)
     puts $file [format "%-24s %+10.1f %+10.1f" $label $old $new]
 }
 puts $file [format "%-24s %10d %10d" "slew pins over" [llength $failing] [regexp -all {\(VIOLATED\)} [exec cat $report]]]
-puts $file [format "cells to SLVT %d, slew buffers %d, hold buffers %d, nets routed again %d, router markers %d" \
+puts $file [format "cells changed for setup %d, slew buffers %d, hold buffers %d, nets routed again %d, router markers %d" \
     $swapped $slew_buffers $hold_buffers [dict size $dirty] $markers]
 close $file
 utl::info FLW 77 [format "5_4_fix: setup WNS %+.1f ps at SS, hold WNS %+.1f ps at SS and %+.1f ps at FF, %d router markers" \
