@@ -120,10 +120,15 @@ dict for {net_name pins} $slew_nets {
             set driver $iterm
         }
     }
-    if {$driver eq ""} {
-        error "slew: net $net_name has no cell driver"
+    if {$driver ne ""} {
+        lassign [iterm_location $driver] driver_x driver_y
+    } elseif {[llength [$net getBTerms]] == 1} {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set driver_x [expr {[$box xCenter] / double($dbu)}]
+        set driver_y [expr {[$box yCenter] / double($dbu)}]
+    } else {
+        error "slew: net $net_name has no driver"
     }
-    lassign [iterm_location $driver] driver_x driver_y
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
