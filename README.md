@@ -33,10 +33,14 @@ from an empty build on that commit gave lane-route-10's database and views
 byte for byte (lane-repro-1). The top's layout figures are from sign-off of
 top-route-8, the flow's own top built by `make top` on commit bd08155 from
 its supply grid to GDS, on lane-route-10's views: SIGNOFF FAIL, 24 passed
-(runs/top_route.rst). Commit 5925ac4 then fixed the cause of its structure
-miss in the flow, so make signoff now builds a top that differs from it in
-two net names. Function figures are from sign-off's function groups on the
-revised RTL, commit fdf4ac9, and again on top-route-8.
+(runs/top_route.rst). The flow has changed since (the structure fix of
+commit 5925ac4, the lane views with derates of 8ce7264, the ECO margins and
+the fix stage), so make signoff now builds a different top, top-route-9,
+whose stage figures are given under "What is closed and what is open".
+The lane views of the build folder were written again on commit 8ce7264
+from lane-route-10's database. Function figures are from sign-off's
+function groups on the revised RTL, commit fdf4ac9, and again on
+top-route-8.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -54,7 +58,7 @@ revised RTL, commit fdf4ac9, and again on top-route-8.
 | netlist structure, top | no driver conflict | `scan_out[66]` and `scan_out[68]` with two drivers (fixed in the flow, commit 5925ac4, not yet on a routed top) | top-route-8, sign-off structure |
 | spine cuts | at most 1,100 nets across the centre and each end of the pin span | 390, 857 and 601 nets | top-gr-8, the placement stage's cut check |
 | static IR drop, top | 2% per rail | 1.47% VSS, 1.45% VDD (frozen spine: 2.12%) | top-route-8, sign-off ir |
-| flat timing of the hierarchy | as the levels | at SS the top's own figures (setup -14.6 ps, hold +10.2 ps); at FF hold -8.3 ps from `scan_in[51]` into `gen_lane[12]`'s scan input, where each level alone passes it; 4 drivers not fully annotated (the two-driver nets) | top-route-8 on lane-route-10, `make flat-timing` |
+| flat timing of the hierarchy | as the levels | at SS the top's own figures (setup -14.6 ps, hold +10.2 ps); at FF hold -8.3 ps from `scan_in[51]` into `gen_lane[12]`'s scan input, where each level alone passed it, because the lane views left out the derates (fixed in the views, commit 8ce7264); 4 drivers not fully annotated (the two-driver nets) | top-route-8 on lane-route-10, `make flat-timing` |
 | register file read path into the units | met with no timing exceptions | lane-route-10 alone: +16.9 ps into the adder, +142.8 ps into the multiplier, no exception; each of the 16 instances of top-probe-4 and of top-route-8 in flat timing at SS: the same, no exception on the read paths (table below) | `make lane-targets`, `make regfile-report` |
 | register file share of lane cell area | reported | 16.8% (533.2 of 3,178.0 um2) | lane-route-10, `make lane-targets` |
 | throughput | `LANES`/24 tests per cycle | 666.7 tests per 1,000 cycles, 24 cycles per lane test, also with the outermost lanes busy | bench `workload`, `outer_workload` |
@@ -152,31 +156,50 @@ Closed:
 - Top mutant 19's proof assumption (a context is released only once
   closed) is checked by a bench probe at every release of the probe runs.
 - CI builds in an empty folder of its own each run.
+- The gap between flat and per-level hold at the lanes' inputs is traced:
+  write_timing_model leaves the derates out of the lane views' setup and
+  hold checks (the fast view read 133.1 ps at `scan_in[2]` where the lane's
+  derated timing needs 140.8). The abstract stage now moves each check by
+  the difference (commit 8ce7264, 1,676 checks, at most 8.5 ps at FF and
+  14.2 ps at SS on lane-route-10).
+- The top's flow has a fix stage after its ECO stage (5_4_fix) that judges
+  the ECO stage's own extraction: setup by the resizer on that extraction
+  alone with no buffering, slew by a buffer at a failing net's far loads,
+  and hold by delay buffers at the endpoint. On top-route-8's database the
+  setup repair took -14.6 ps to +5.6 ps with 26 SLVT swaps and 3 larger
+  cells.
+- The specification, interface notes and design review were read once
+  against the requirements' style paragraph, and the design review's
+  covering runs now include DR-19 to DR-25 (`make bench-probes`, eleven
+  runs passing on commit bea924d).
 
 Open, each with its figure in `signoff/pending`:
 
 - `psi_top` is not signed off. top-route-8, the flow's own top of commit
-  bd08155, routes with no marker, short or open, passes DRC, LVS, port
-  skew, static drop and clock slew, and fails on setup (-14.6 ps at SS, 4
-  endpoints), hold (-1.0 ps at FF, 3 endpoints), slew (12 pins, the clock
-  gates' test enables) and the netlist's structure (two scan outputs with
-  two drivers). Its causes, from the reports: the ECO stage's hold repair
-  put buffers on `part_full`, which also feeds the status count's carry
-  chain, once part_ready's clock came later, and the stage does not repair
-  setup again after hold; one buffer drives 34 test enables over 184 um;
-  the second route made the load word's nets to the lanes 11 ps faster
-  than the repair's estimate; and the chain-end rule left each moved
-  port's old net with the port's name. Only the last is fixed in the flow
-  (commit 5925ac4).
+  bd08155 and the last top signed off in full, routes with no marker,
+  short or open, passes DRC, LVS, port skew, static drop and clock slew,
+  and fails on setup (-14.6 ps at SS), hold (-1.0 ps at FF), slew (12
+  pins, the clock gates' test enables) and the netlist's structure (two
+  scan outputs with two drivers, fixed in the flow by commit 5925ac4).
+- top-route-9 rebuilds the top with the lane views' derates, the ECO
+  stage's new margins and the fix stage. Its ECO stage left -4.6 ps of
+  setup at SS, +3.3 ps of hold at FF and 2 router markers on its own
+  extraction, from -132.7 ps and -47.6 ps before it, and the fix stage's
+  setup repair on that extraction reached +6.6 ps (runs/top_route.rst).
+  Its sign-off had not finished at this commit.
 - Scan shift and the register file report pass on top-probe-4 and fail on
-  top-route-8's two-driver nets.
-- Flat timing misses hold at FF by 8.3 ps at a lane's scan input on
-  top-route-8 (4.3 ps on top-probe-4), a path that each level passes on
-  its own. Not traced.
+  top-route-8's two-driver nets. Flat timing of top-route-8 misses hold at
+  FF by 8.3 ps at a lane's scan input, the gap that the lane views'
+  derates now close in the top's own timing (not yet run on a routed top).
 - The top's recorded figures are still top-clean-1's.
+- The ECO stage's repairs work on placement estimates and leave slew and
+  setup misses that only the extraction shows (up to 660 ps of slew at the
+  clock gates' test enables on top-route-9). The fix stage now handles
+  them; a repair that sees the extraction from the start is not in place.
 - `make signoff` has not been run from an empty `build/` since the
   revision; its lane part has (lane-repro-1). Release 1.0 has not been
-  made.
+  made. The scripts in flow/ and checks/ have not yet been read against
+  the requirements' style paragraph.
 
 ## Documents
 
