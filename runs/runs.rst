@@ -69,6 +69,8 @@ before global routing. Commits are the repository's at the time of the run.
    lane-repro-1  psi_lane GDS            +12.6    0.0       +7.0      0        0     3,178.0    19,963 2c2d297
    top-gr-11     psi_top  global route   +7.7     0.0       -20.7     0              93,355.6   32,560 bd08155
    top-route-8   psi_top  GDS            -14.6    -32.2     -1.0      0        0     93,477.4   33,762 bd08155
+   top-gr-12     psi_top  global route   -24.8    -65.1     -33.6     0              93,387.8   33,038 8ce7264
+   top-eco-6     psi_top  ECO stage      -4.6     -4.6      +3.3      0        2     93,714.4   37,048 1a360cd
    ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -165,5 +167,8 @@ folder, whose database and views equal lane-route-10's
 (runs/lane_route.rst). top-gr-11 is the global-route stage of
 top-route-8, the flow's own top from the supply grid to GDS in the build
 folder, signed off there (timing, router markers and cells from sign-off;
-the deck found no marker beyond a stock block's).
+the deck found no marker beyond a stock block's). top-gr-12 and top-eco-6
+are the global-route and ECO stages of top-route-9, the flow's top from
+synthesis on the lane views with derates (figures from each stage's own
+report, the ECO stage's on its own extraction).
 
