@@ -255,9 +255,40 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# A new cell can take the access of a neighbour's pin on a net that is not
+# touched: top-route-9's first fix stage stopped with DRT-1231 at a scan
+# flop's SE pin. The nets of every cell within a micron of a new or larger
+# cell are routed again too, and every pin of a net to route finds its
+# access again.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]] || [lsearch -exact $resized $inst] >= 0} {
+        set box [$inst getBBox]
+        lappend changed_boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
+                                   [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+    }
+}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach changed $changed_boxes {
+        lassign $changed x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set dirty [$net getName] $net
+                }
+            }
+            break
+        }
+    }
+}
 dict for {name net} $dirty {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+    }
+    foreach iterm [$net getITerms] {
+        $iterm clearPrefAccessPoints
     }
 }
 utl::info FLW 76 "5_4_fix: [dict size $dirty] nets to route again"
