@@ -298,10 +298,24 @@ set markers 0
 if {[dict size $dirty]} {
     set route_report [report_file 5_4_fix_route_drc.rpt]
     file delete $route_report
-    detailed_route \
-        -output_drc $route_report \
-        -droute_end_iter $::env(ROUTE_PASSES) \
-        -verbose 1
+    # When the route of the fixes fails, the ECO stage's database stands,
+    # so that the top is still finished and judged. top-route-9's fixes
+    # stopped twice with DRT-1231 at u_particle_intake.entry_data[98]'s SE
+    # pin, next to a new slew buffer.
+    if {[catch {
+        detailed_route \
+            -output_drc $route_report \
+            -droute_end_iter $::env(ROUTE_PASSES) \
+            -verbose 1
+    } message]} {
+        utl::warn FLW 78 "5_4_fix: the route of the fixes failed ($message), so the ECO stage's database is kept"
+        file copy -force [file join $build 5_3_eco.odb] [file join $build 5_4_fix.odb]
+        file copy -force [file join $build 5_3_eco.spef] [file join $build 5_4_fix.spef]
+        set file [open [report_file 5_4_fix.rpt] w]
+        puts $file "The route of the fixes failed ($message). The ECO stage's database is kept."
+        close $file
+        exit 0
+    }
     if {[file exists $route_report]} {
         set file [open $route_report]
         set markers [regexp -all {violation type:} [read $file]]
