@@ -71,6 +71,7 @@ before global routing. Commits are the repository's at the time of the run.
    top-route-8   psi_top  GDS            -14.6    -32.2     -1.0      0        0     93,477.4   33,762 bd08155
    top-gr-12     psi_top  global route   -24.8    -65.1     -33.6     0              93,387.8   33,038 8ce7264
    top-eco-6     psi_top  ECO stage      -4.6     -4.6      +3.3      0        2     93,714.4   37,048 1a360cd
+   top-route-9   psi_top  GDS            -4.6     -4.6      +3.4      0        2     93,714.4   37,032 b0bd068
    ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -170,5 +171,7 @@ folder, signed off there (timing, router markers and cells from sign-off;
 the deck found no marker beyond a stock block's). top-gr-12 and top-eco-6
 are the global-route and ECO stages of top-route-9, the flow's top from
 synthesis on the lane views with derates (figures from each stage's own
-report, the ECO stage's on its own extraction).
+report, the ECO stage's on its own extraction), and top-route-9 the top
+finished from the ECO stage's database after the fix stage's route failed,
+signed off in the build folder (timing, shorts and cells from sign-off).
 

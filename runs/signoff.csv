@@ -17,18 +17,18 @@ psi_lane,timed_endpoints,16276
 psi_lane,wire_length_um,131998
 psi_top,bench_cycles_per_lane_test,24
 psi_top,bench_lanes,16
-psi_top,bench_random_tests_per_kcycle,185.099
+psi_top,bench_random_tests_per_kcycle,181.702
 psi_top,bench_tests_per_kcycle,666.667
-psi_top,cell_area_um2,4090.21
+psi_top,cell_area_um2,5919.49
 psi_top,core_area_um2,127189
 psi_top,die_area_um2,128829
 psi_top,excepted_endpoints,4
 psi_top,exceptions,5
-psi_top,hold_slack_ns,-0.041496
+psi_top,hold_slack_ns,0.00342
 psi_top,max_delays_ns,12.5
 psi_top,period_ns,1.25
-psi_top,power_mw,59.11
-psi_top,setup_slack_ns,0.007352
-psi_top,synth_cells,13943
-psi_top,timed_endpoints,32690
-psi_top,wire_length_um,1.11349e+06
+psi_top,power_mw,58.2807
+psi_top,setup_slack_ns,-0.004611
+psi_top,synth_cells,20287
+psi_top,timed_endpoints,43742
+psi_top,wire_length_um,1.00724e+06

@@ -31,14 +31,14 @@ uncertainty on extracted parasitics. The lane's run was repeated on commit
 2c2d297's tree without `--record` (SIGNOFF PASS, 28 passed), and make lane
 from an empty build on that commit gave lane-route-10's database and views
 byte for byte (lane-repro-1). The top's layout figures are from sign-off of
-top-route-8, the flow's own top built by `make top` on commit bd08155 from
-its supply grid to GDS, on lane-route-10's views: SIGNOFF FAIL, 24 passed
-(runs/top_route.rst). The flow has changed since (the structure fix of
-commit 5925ac4, the lane views with derates of 8ce7264, the ECO margins and
-the fix stage), so make signoff now builds a different top, top-route-9,
-whose stage figures are given under "What is closed and what is open".
-The lane views of the build folder were written again on commit 8ce7264
-from lane-route-10's database. Function figures are from sign-off's
+top-route-9 (SIGNOFF FAIL, 24 passed, recorded with `--record`), built by
+`make top` in the build folder from synthesis on lane-route-10's database
+with the lane views written again on commit 8ce7264 (checks moved by the
+derates). Its stages ran on commits 8ce7264 (synthesis to detailed route),
+1a360cd (ECO stage) and b0bd068 (fix stage, finish and GDS), whose flow
+files for those stages are unchanged in the commit that carries these
+figures. top-route-8 (commit bd08155) is given for comparison.
+Function figures are from sign-off's
 function groups on the revised RTL, commit fdf4ac9, and again on
 top-route-8.
 
@@ -49,17 +49,17 @@ top-route-8.
 | lane layout | no marker, no short, no class beyond a stock block's | no router or deck marker, no short | lane-route-10, sign-off |
 | static IR drop, lane | 1% per rail | 0.22% VDD, 0.17% VSS | lane-route-10, sign-off ir |
 | clocks, lane | port skew within 62.5 ps, clock slew within 60 ps | 24.8 ps at SS, 37.5 ps at TT | lane-route-10, sign-off clocks |
-| clocks, top | port skew within 62.5 ps, clock slew within 60 ps | port skew 54.0 ps at SS (78.8 ps on top-probe-4); clock slew 49.7 ps at TT | top-route-8, sign-off clocks |
-| core clock, top | 1,250 ps at SS | -14.6 ps at SS, 4 endpoints (`part_full` into the status count `particle_count[31]`; -53.9 ps on top-probe-4) | top-route-8, sign-off |
-| hold at SS and FF, top | no negative slack | +10.2 ps at SS, -1.0 ps at FF at 3 endpoints (load word into `gen_lane[9]`) | top-route-8, sign-off |
-| routing, top | no overflow, no marker | no overflow in either global route, no router marker, no short or open (frozen spine: 3,572 markers, 234 shorts) | top-gr-11, top-route-8 |
-| DRC, top | no class of error beyond a stock block's | none in the 266 windows the deck ran (top-probe-4: 661 M6.W.2 markers at the grid's stacks) | top-route-8, sign-off drc |
-| slew, top | Liberty's and the SDC's limits | 12 pins over at SS, 9 at TT and FF, worst 470 ps at clock gates' test enables | top-route-8, sign-off electrical |
-| netlist structure, top | no driver conflict | `scan_out[66]` and `scan_out[68]` with two drivers (fixed in the flow, commit 5925ac4, not yet on a routed top) | top-route-8, sign-off structure |
+| clocks, top | port skew within 62.5 ps, clock slew within 60 ps | port skew 57.4 ps at SS (54.0 ps on top-route-8) | top-route-9, sign-off clocks |
+| core clock, top | 1,250 ps at SS | -4.6 ps at SS, 1 endpoint (`read_index[1]` into the load gate's enable; -14.6 ps on top-route-8) | top-route-9, sign-off |
+| hold at SS and FF, top | no negative slack | +3.4 ps at FF, both modes (-1.0 ps on top-route-8) | top-route-9, sign-off |
+| routing, top | no overflow, no marker | no overflow in either global route; 2 M2 shorts left by the ECO stage's route (top-route-8: no marker, short or open) | top-gr-12, top-route-9 |
+| DRC, top | no class of error beyond a stock block's | none in the windows the deck ran | top-route-9 and top-route-8, sign-off drc |
+| slew, top | Liberty's and the SDC's limits | 21 pins over at SS, 14 at TT and FF, worst 660 ps at clock gates' test enables (12 pins, 470 ps on top-route-8) | top-route-9, sign-off electrical |
+| netlist structure, top | no driver conflict | passed (top-route-8: two scan outputs with two drivers) | top-route-9, sign-off structure |
 | spine cuts | at most 1,100 nets across the centre and each end of the pin span | 390, 857 and 601 nets | top-gr-8, the placement stage's cut check |
-| static IR drop, top | 2% per rail | 1.47% VSS, 1.45% VDD (frozen spine: 2.12%) | top-route-8, sign-off ir |
-| flat timing of the hierarchy | as the levels | at SS the top's own figures (setup -14.6 ps, hold +10.2 ps); at FF hold -8.3 ps from `scan_in[51]` into `gen_lane[12]`'s scan input, where each level alone passed it, because the lane views left out the derates (fixed in the views, commit 8ce7264); 4 drivers not fully annotated (the two-driver nets) | top-route-8 on lane-route-10, `make flat-timing` |
-| register file read path into the units | met with no timing exceptions | lane-route-10 alone: +16.9 ps into the adder, +142.8 ps into the multiplier, no exception; each of the 16 instances of top-probe-4 and of top-route-8 in flat timing at SS: the same, no exception on the read paths (table below) | `make lane-targets`, `make regfile-report` |
+| static IR drop, top | 2% per rail | 1.49% (frozen spine: 2.12%) | top-route-9, sign-off ir |
+| flat timing of the hierarchy | as the levels | three of four sessions pass; hold at FF +3.4 ps flat and +9.1 ps into the lanes (top-route-8: -8.3 ps, closed by the lane views' derates); func at SS fails on the top's own -4.6 ps | top-route-9 on lane-route-10, `make flat-timing` |
+| register file read path into the units | met with no timing exceptions | lane-route-10 alone: +16.9 ps into the adder, +142.8 ps into the multiplier, no exception; each of the 16 instances of top-probe-4, top-route-8 and top-route-9 in flat timing at SS: the same, no exception on the read paths (table below) | `make lane-targets`, `make regfile-report` |
 | register file share of lane cell area | reported | 16.8% (533.2 of 3,178.0 um2) | lane-route-10, `make lane-targets` |
 | throughput | `LANES`/24 tests per cycle | 666.7 tests per 1,000 cycles, 24 cycles per lane test, also with the outermost lanes busy | bench `workload`, `outer_workload` |
 | record rate | at least the frozen design's 0.1711 records per cycle, and three records in 14 cycles once the first eight have left | 0.2192, 0.2143 after the first eight (frozen RTL: 0.1711 and 0.1667) | bench `record_rate` |
@@ -75,7 +75,7 @@ top-route-8.
 | scan shift | every chain flushes | lane 4 chains of 1,004 (lane-clean-1); top 72 chains of 927 to 1,004 flip-flops, 1,260 shift cycles on top-probe-4; fails on top-route-8's two-driver nets | `make scan-shift-lane`; `make scan-shift-top` |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20 on the revised RTL; lane 28 of 30 and 20 of 20 | sign-off mutants |
 
-The register file of every lane instance of top-probe-4, from `make
+The register file of every lane instance of top-route-9 (the same on top-probe-4), from `make
 regfile-report` (flat timing at SS with both levels' extracted parasitics;
 20 checks passed). Every instance reads the same, since the lanes are one
 hardened layout and the top drives none of these paths:
@@ -175,23 +175,23 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- `psi_top` is not signed off. top-route-8, the flow's own top of commit
-  bd08155 and the last top signed off in full, routes with no marker,
-  short or open, passes DRC, LVS, port skew, static drop and clock slew,
-  and fails on setup (-14.6 ps at SS), hold (-1.0 ps at FF), slew (12
-  pins, the clock gates' test enables) and the netlist's structure (two
-  scan outputs with two drivers, fixed in the flow by commit 5925ac4).
+- `psi_top` is not signed off. top-route-9 passes structure, hold (+3.4 ps
+  at FF), DRC, port skew, static drop and the register file report, and
+  fails on setup (-4.6 ps at SS, one endpoint), slew (21 pins, worst
+  660 ps at the clock gates' test enables) and 2 M2 shorts (routing and
+  LVS) left by the ECO stage's route.
 - top-route-9 rebuilds the top with the lane views' derates, the ECO
   stage's new margins and the fix stage. Its ECO stage left -4.6 ps of
   setup at SS, +3.3 ps of hold at FF and 2 router markers on its own
-  extraction, from -132.7 ps and -47.6 ps before it, and the fix stage's
-  setup repair on that extraction reached +6.6 ps (runs/top_route.rst).
-  Its sign-off had not finished at this commit.
-- Scan shift and the register file report pass on top-probe-4 and fail on
-  top-route-8's two-driver nets. Flat timing of top-route-8 misses hold at
-  FF by 8.3 ps at a lane's scan input, the gap that the lane views'
-  derates now close in the top's own timing (not yet run on a routed top).
-- The top's recorded figures are still top-clean-1's.
+  extraction, from -132.7 ps and -47.6 ps before it. The fix stage's
+  repairs on that extraction reached +6.6 ps of setup and buffered the
+  slew misses, but the route of its fixes stopped twice with
+  DRT-1231 at a scan flop's SE pin beside a new slew buffer, so the stage
+  kept the ECO stage's database and the top was finished from it
+  (runs/top_route.rst).
+- Scan shift passed on top-probe-4 and failed on top-route-8's two-driver
+  nets; its run on top-route-9 had not finished at this commit. Flat
+  timing of top-route-9 fails only on the top's own setup path.
 - The ECO stage's repairs work on placement estimates and leave slew and
   setup misses that only the extraction shows (up to 660 ps of slew at the
   clock gates' test enables on top-route-9). The fix stage now handles
