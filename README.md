@@ -72,7 +72,7 @@ top-route-8.
 | bench | every run passes | 11 runs at both levels; `make bench-probes` (the same runs with lane-port checks) and `make bench-long` pass | sign-off bench, commit fdf4ac9 |
 | coverage | 90% of lines and branches | top 99.6% and 99.4%, lane 99.4% and 99.1% | sign-off coverage |
 | gate-level simulation | the bench on the synthesized and final netlists | lane 22 of 22 | lane-route-10, sign-off gatesim |
-| scan shift | every chain flushes | lane 4 chains of 1,004 (lane-clean-1); top 72 chains of 927 to 1,004 flip-flops, 1,260 shift cycles on top-probe-4; fails on top-route-8's two-driver nets | `make scan-shift-lane`; `make scan-shift-top` |
+| scan shift | every chain flushes | lane 4 chains of 1,004 (lane-clean-1); top 72 chains of 927 to 1,004 flip-flops, 1,260 shift cycles on top-route-9 (and top-probe-4) | `make scan-shift-lane`; `make scan-shift-top` |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20 on the revised RTL; lane 28 of 30 and 20 of 20 | sign-off mutants |
 
 The register file of every lane instance of top-route-9 (the same on top-probe-4), from `make
@@ -189,9 +189,10 @@ Open, each with its figure in `signoff/pending`:
   DRT-1231 at a scan flop's SE pin beside a new slew buffer, so the stage
   kept the ECO stage's database and the top was finished from it
   (runs/top_route.rst).
-- Scan shift passed on top-probe-4 and failed on top-route-8's two-driver
-  nets; its run on top-route-9 had not finished at this commit. Flat
-  timing of top-route-9 fails only on the top's own setup path.
+- Flat timing of top-route-9 fails only on the top's own setup path.
+  Scan shift passes on top-route-9 through all 72 chains (927 to 1,004
+  flip-flops, 1,260 shift cycles). The top targets and clock report had
+  not finished on top-route-9 at this commit.
 - The ECO stage's repairs work on placement estimates and leave slew and
   setup misses that only the extraction shows (up to 660 ps of slew at the
   clock gates' test enables on top-route-9). The fix stage now handles
