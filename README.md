@@ -250,8 +250,8 @@ the other parts in turn. That stream takes up to `NUM_CORES` threads and
 each function run `FUNCTION_JOBS` (default 3), so at most 14 threads run at
 the defaults. CI runs it through `.ci/run`, which builds in an empty folder
 of its own under /var/cache/psi-ci each time. `.ci/run` on a clean clone with an
-empty `HOME` passed in 19 minutes on commit 5925ac4, with the top's
-hand-off build sharing the machine.
+empty `HOME` passed in about 19 minutes on commit f1b9fcd, with the top's
+fix stage sharing the machine.
 
 ## Building
 
