@@ -204,8 +204,7 @@ $(eval $(call top_stage,5_3_eco,$(TOP_BUILD)/5_2_route.hash,$$(TOP_ROUTE_ENV) $$
 # also what sign-off reads. Setup paths go to SLVT cells, which keep every
 # wire. Slew misses get a buffer at their far loads, and hold misses delay
 # buffers at the endpoint while setup keeps its margin. Only the nets of new
-# cells and their neighbours are routed again, and a net whose pin the
-# router finds without access is routed again from no wire.
+# cells, their neighbours and the ECO route's markers are routed again.
 TOP_FIX_ENV = \
     FIX_SETUP_MARGIN=5 \
     FIX_HOLD_MARGIN=5 \
@@ -213,7 +212,6 @@ TOP_FIX_ENV = \
     FIX_HOLD_BUFFER_DELAY=25 \
     FIX_SLEW_BUFFER=BUFx4_ASAP7_75t_L \
     FIX_SLEW_BUFFER_LARGE=BUFx12f_ASAP7_75t_L \
-    FIX_ROUTE_RETRIES=3 \
     ROUTE_PASSES=20 \
     RCX_RULES=$(RCX_RULES)
 

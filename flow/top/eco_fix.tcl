@@ -259,8 +259,7 @@ foreach inst [$block getInsts] {
 # touched. The nets of every cell within a micron of a new or larger cell
 # are routed again too, and every pin of a net to route finds its access
 # again. (This was written for top-route-9's DRT-1231 at a scan flop's SE
-# pin; that pin had no new cell within 0.5 um, and the route's retry below
-# is what answers it.)
+# pin; that pin had no new cell within 0.5 um.)
 set changed_boxes {}
 foreach inst [$block getInsts] {
     if {![dict exists $cells [$inst getName]] || [lsearch -exact $resized $inst] >= 0} {
@@ -321,58 +320,32 @@ dict for {name net} $dirty {
 utl::info FLW 76 "5_4_fix: [dict size $dirty] nets to route again"
 
 # The threshold swaps alone need no route.
-# The route can stop with DRT-1231 (a pin without an access point) at a
-# pin of a net that was not given to it: top-route-9's fix stage stopped so
-# at u_particle_intake.entry_data[98]_reg/SE, on a scan enable net with no
-# new cell within 0.5 um and a stored access point at every pin. The wires
-# of each named pin's net are then destroyed as well, and the route runs
-# again, up to FIX_ROUTE_RETRIES times. When the route of the fixes still
-# fails, the ECO stage's database stands, so that the top is still finished
-# and judged.
-proc keep_eco_database {message} {
-    utl::warn FLW 78 "5_4_fix: the route of the fixes failed ($message), so the ECO stage's database is kept"
-    file copy -force [file join $::build 5_3_eco.odb] [file join $::build 5_4_fix.odb]
-    file copy -force [file join $::build 5_3_eco.spef] [file join $::build 5_4_fix.spef]
-    set file [open [report_file 5_4_fix.rpt] w]
-    puts $file "The route of the fixes failed ($message). The ECO stage's database is kept."
-    close $file
-    exit 0
-}
-
+# The router's access points are found again for the whole top first. A
+# route on the stored ones stopped in its first pass with DRT-1231 at
+# u_particle_intake.entry_data[98]_reg/SE (top-route-10's first try), a pin
+# on a scan enable net with no new cell within 0.5 um. Retried in the same
+# session, the route kept the stopped pass's state and stalled at 2,106
+# markers, so a stopped route is not retried here. When the route of the
+# fixes fails, the ECO stage's database stands, so that the top is still
+# finished and judged.
 set markers 0
-set retried {}
 if {[dict size $dirty]} {
     set route_report [report_file 5_4_fix_route_drc.rpt]
     file delete $route_report
-    set route [list detailed_route \
-        -output_drc $route_report \
-        -droute_end_iter $::env(ROUTE_PASSES) \
-        -verbose 1]
-    set tries 0
-    while {[catch {tee -variable route_log $route} message]} {
-        if {$message ne "DRT-1231" || $tries >= $::env(FIX_ROUTE_RETRIES)} {
-            keep_eco_database $message
-        }
-        incr tries
-        set stuck {}
-        foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-            set iterm [$block findITerm $pin]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                keep_eco_database "DRT-1231 at $pin, which is not a connected cell pin"
-            }
-            set net [$iterm getNet]
-            dict set stuck [$net getName] $net
-        }
-        if {![dict size $stuck]} {
-            keep_eco_database "DRT-1231 named no pin"
-        }
-        dict for {name net} $stuck {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            lappend retried $name
-        }
-        utl::info FLW 79 "5_4_fix: route $tries stopped with DRT-1231; [dict size $stuck] nets routed again from no wire: [dict keys $stuck]"
+    if {[catch {
+        pin_access
+        detailed_route \
+            -output_drc $route_report \
+            -droute_end_iter $::env(ROUTE_PASSES) \
+            -verbose 1
+    } message]} {
+        utl::warn FLW 78 "5_4_fix: the route of the fixes failed ($message), so the ECO stage's database is kept"
+        file copy -force [file join $build 5_3_eco.odb] [file join $build 5_4_fix.odb]
+        file copy -force [file join $build 5_3_eco.spef] [file join $build 5_4_fix.spef]
+        set file [open [report_file 5_4_fix.rpt] w]
+        puts $file "The route of the fixes failed ($message). The ECO stage's database is kept."
+        close $file
+        exit 0
     }
     if {[file exists $route_report]} {
         set file [open $route_report]
@@ -402,7 +375,6 @@ foreach label {"setup WNS at SS (ps)" "hold WNS at SS (ps)" "hold WNS at FF (ps)
 puts $file [format "%-24s %10d %10d" "slew pins over" [llength $failing] [regexp -all {\(VIOLATED\)} [exec cat $report]]]
 puts $file [format "cells changed for setup %d, slew buffers %d, hold buffers %d, nets routed again %d, router markers %d" \
     $swapped $slew_buffers $hold_buffers [dict size $dirty] $markers]
-puts $file "nets routed again from no wire after DRT-1231: [expr {[llength $retried] ? [join $retried {, }] : {none}}]"
 close $file
 utl::info FLW 77 [format "5_4_fix: setup WNS %+.1f ps at SS, hold WNS %+.1f ps at SS and %+.1f ps at FF, %d router markers" \
     {*}$after $markers]
