@@ -215,7 +215,25 @@ TOP_FIX_ENV = \
     ROUTE_PASSES=20 \
     RCX_RULES=$(RCX_RULES)
 
-$(eval $(call top_stage,5_4_fix,$(TOP_BUILD)/5_3_eco.hash,$$(TOP_ROUTE_ENV) $$(TOP_GLOBAL_ROUTE_ENV) $$(TOP_FIX_ENV),eco_fix,flow/top/extract.tcl,$(TOP_BUILD)/5_3_eco.odb))
+# The route of the fixes can stop with DRT-1231 on a net it was not given.
+# The stage then ends with status 3 and is run again in a new session, which
+# routes the listed nets from no wire (see eco_fix.tcl).
+FIX_TRIES = 3
+
+$(TOP_BUILD)/5_4_fix.hash: $(TOP_BUILD)/5_3_eco.hash FORCE
+	@flow/common/stamp.sh $@ '$(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_GLOBAL_ROUTE_ENV) $(TOP_FIX_ENV) FIX_TRIES=$(FIX_TRIES)' \
+	    $(TOP_BUILD)/5_3_eco.hash flow/top/eco_fix.tcl $(TOP_COMMON) $(TOP_LANE_VIEWS) flow/top/extract.tcl
+
+$(TOP_BUILD)/5_4_fix.odb: $(TOP_BUILD)/5_4_fix.hash | $(TOP_BUILD)/5_3_eco.odb
+	@mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
+	rm -f $(TOP_BUILD)/5_4_fix_unwired.txt
+	@try=1; while :; do \
+	    env $(TOP_KIT_ENV) $(TOP_ROUTE_ENV) $(TOP_GLOBAL_ROUTE_ENV) $(TOP_FIX_ENV) FIX_TRY=$$try FIX_TRIES=$(FIX_TRIES) \
+	        $(TOP_OPENROAD) -log $(TOP_BUILD)/logs/5_4_fix_$$try.log flow/top/eco_fix.tcl; \
+	    status=$$?; \
+	    if [ $$status -ne 3 ] || [ $$try -ge $(FIX_TRIES) ]; then exit $$status; fi; \
+	    try=$$((try + 1)); \
+	done
 
 # fill, final views and GDS
 # The filler needs cells of each threshold flavour in the rows, since it

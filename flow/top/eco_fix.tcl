@@ -309,6 +309,23 @@ if {[file exists $eco_markers]} {
     close $file
 }
 utl::info FLW 80 "5_4_fix: $marker_nets nets of the ECO route's markers to route again"
+# nets that an earlier try's route found without pin access
+set unwired_file [file join $build 5_4_fix_unwired.txt]
+set unwired {}
+if {[file exists $unwired_file]} {
+    set file [open $unwired_file]
+    foreach name [split [string trim [read $file]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            close $file
+            error "$unwired_file: no net $name"
+        }
+        dict set dirty [$net getName] $net
+        lappend unwired $name
+    }
+    close $file
+    utl::info FLW 79 "5_4_fix: [llength $unwired] nets that an earlier try's route found without pin access are routed again from no wire: [join $unwired {, }]"
+}
 dict for {name net} $dirty {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -320,30 +337,44 @@ dict for {name net} $dirty {
 utl::info FLW 76 "5_4_fix: [dict size $dirty] nets to route again"
 
 # The threshold swaps alone need no route.
-# The router's access points are found again for the whole top first. A
-# route on the stored ones stopped in its first pass with DRT-1231 at
-# u_particle_intake.entry_data[98]_reg/SE (top-route-10's first try), a pin
-# on a scan enable net with no new cell within 0.5 um. Retried in the same
-# session, the route kept the stopped pass's state and stalled at 2,106
-# markers, so a stopped route is not retried here. When the route of the
-# fixes fails, the ECO stage's database stands, so that the top is still
-# finished and judged.
+# The route can stop in its first pass with DRT-1231 at a pin of a net that
+# it was not given. top-route-10's stopped so at
+# u_particle_intake.entry_data[98]_reg/SE, on a scan enable net with no new
+# cell within 0.5 um, with the stored access points and with access found
+# again. A retry in the same session kept the stopped pass's state and
+# stalled at 2,106 markers. The stage therefore lists the named pins' nets
+# and ends with status 3, and make runs it again in a new session, which
+# routes those nets from no wire. On its last try, or on any other error,
+# the ECO stage's database stands, so that the top is still finished and
+# judged.
 set markers 0
 if {[dict size $dirty]} {
     set route_report [report_file 5_4_fix_route_drc.rpt]
     file delete $route_report
-    if {[catch {
-        pin_access
-        detailed_route \
-            -output_drc $route_report \
-            -droute_end_iter $::env(ROUTE_PASSES) \
-            -verbose 1
-    } message]} {
-        utl::warn FLW 78 "5_4_fix: the route of the fixes failed ($message), so the ECO stage's database is kept"
+    set route [list detailed_route \
+        -output_drc $route_report \
+        -droute_end_iter $::env(ROUTE_PASSES) \
+        -verbose 1]
+    if {[catch {tee -variable route_log $route} message]} {
+        set stuck {}
+        foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+            set iterm [$block findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                dict set stuck [[$iterm getNet] getName] 1
+            }
+        }
+        if {$message eq "DRT-1231" && [dict size $stuck] && $::env(FIX_TRY) < $::env(FIX_TRIES)} {
+            set file [open $unwired_file a]
+            puts $file [join [dict keys $stuck] \n]
+            close $file
+            utl::warn FLW 81 "5_4_fix: try $::env(FIX_TRY) stopped with DRT-1231 on [join [dict keys $stuck] {, }], which the next try routes from no wire"
+            exit 3
+        }
+        utl::warn FLW 78 "5_4_fix: the route of the fixes failed ($message) on try $::env(FIX_TRY) of $::env(FIX_TRIES), so the ECO stage's database is kept"
         file copy -force [file join $build 5_3_eco.odb] [file join $build 5_4_fix.odb]
         file copy -force [file join $build 5_3_eco.spef] [file join $build 5_4_fix.spef]
         set file [open [report_file 5_4_fix.rpt] w]
-        puts $file "The route of the fixes failed ($message). The ECO stage's database is kept."
+        puts $file "The route of the fixes failed ($message) on try $::env(FIX_TRY) of $::env(FIX_TRIES). The ECO stage's database is kept."
         close $file
         exit 0
     }
@@ -375,6 +406,7 @@ foreach label {"setup WNS at SS (ps)" "hold WNS at SS (ps)" "hold WNS at FF (ps)
 puts $file [format "%-24s %10d %10d" "slew pins over" [llength $failing] [regexp -all {\(VIOLATED\)} [exec cat $report]]]
 puts $file [format "cells changed for setup %d, slew buffers %d, hold buffers %d, nets routed again %d, router markers %d" \
     $swapped $slew_buffers $hold_buffers [dict size $dirty] $markers]
+puts $file "try $::env(FIX_TRY) of $::env(FIX_TRIES), nets routed from no wire after an earlier try's DRT-1231: [expr {[llength $unwired] ? [join $unwired {, }] : {none}}]"
 close $file
 utl::info FLW 77 [format "5_4_fix: setup WNS %+.1f ps at SS, hold WNS %+.1f ps at SS and %+.1f ps at FF, %d router markers" \
     {*}$after $markers]
