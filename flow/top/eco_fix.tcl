@@ -80,9 +80,14 @@ utl::info FLW 71 "5_4_fix: $swapped cells changed on setup paths, [llength $resi
 # A net whose far loads miss the slew limit gets a buffer at their centre,
 # which takes every load at least as far from the driver as the nearest
 # failing one. A net with no load left near its driver gets the buffer
-# halfway.
+# halfway. The stage judges slew against FIX_SLEW_LIMIT, inside the kit's
+# limit, because the route of the fixes moves the wires around them:
+# top-route-10's fixes took the 121 um net from part_data[66] from under
+# the limit to 354 ps.
+set_max_transition $::env(FIX_SLEW_LIMIT) [current_design]
 set report [report_file 5_4_fix_slew_before.rpt]
 report_check_types -max_slew -violators > $report
+set_max_transition 1e6 [current_design]
 set file [open $report]
 set failing {}
 foreach line [split [read $file] \n] {
@@ -221,7 +226,53 @@ if {[dict size $left]} {
 }
 utl::info FLW 75 "5_4_fix: $slew_buffers slew buffers, $hold_buffers hold buffers"
 
-# Only new and larger cells are legalized, so that the others' routes stay.
+# cells at the ECO route's markers
+# top-route-10's fixes routed the nets of the ECO route's markers again from
+# no wire, and one short came back at the same place (the M2 wire of
+# net17612 over the output pin of _18238_). The logic cells within a micron
+# of each marker are placed again with a site of padding on each side, and
+# their nets are routed again. Registers and clock cells stay.
+set eco_markers [report_file 5_3_eco_route_drc.rpt]
+set marker_cells {}
+if {[file exists $eco_markers]} {
+    set file [open $eco_markers]
+    set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $file]]
+    close $file
+    foreach {match x0 y0 x1 y1} $boxes {
+        set x0 [expr {round(($x0 - 1.0) * $dbu)}]
+        set y0 [expr {round(($y0 - 1.0) * $dbu)}]
+        set x1 [expr {round(($x1 + 1.0) * $dbu)}]
+        set y1 [expr {round(($y1 + 1.0) * $dbu)}]
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
+                continue
+            }
+            set clock 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                    set clock 1
+                }
+            }
+            set box [$inst getBBox]
+            if {!$clock && [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1
+                    && [lsearch -exact $marker_cells $inst] < 0} {
+                lappend marker_cells $inst
+            }
+        }
+    }
+}
+if {[llength $marker_cells]} {
+    set_placement_padding -left 1 -right 1 -instances [get_cells [lmap inst $marker_cells {$inst getName}]]
+    foreach inst $marker_cells {
+        if {[lsearch -exact $resized $inst] < 0} {
+            lappend resized $inst
+        }
+    }
+}
+utl::info FLW 82 "5_4_fix: [llength $marker_cells] cells at the ECO route's markers placed again: [join [lmap inst $marker_cells {$inst getName}] {, }]"
+
+# Only new, larger and marker cells are legalized, so that the others' routes stay.
 set locked {}
 foreach inst [$block getInsts] {
     if {[dict exists $cells [$inst getName]] && [lsearch -exact $resized $inst] < 0
