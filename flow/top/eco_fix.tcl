@@ -94,16 +94,21 @@ foreach line [split [read $file] \n] {
     if {![string match "*(VIOLATED)*" $line]} {
         continue
     }
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew]} {
         close $file
         error "$report: unparsed line: $line"
     }
-    lappend failing $name
+    lappend failing $name $slew
 }
 close $file
 
+# An output port over FIX_SLEW_LIMIT is reported and left to sign-off.
 set slew_nets {}
-foreach name $failing {
+foreach {name slew} $failing {
+    if {![llength [get_pins -quiet $name]] && [llength [get_ports -quiet $name]]} {
+        utl::warn FLW 83 "slew: port $name at $slew ps is left as it is"
+        continue
+    }
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     if {$iterm eq "NULL"} {
         error "slew: $name is not a cell pin"
@@ -454,7 +459,8 @@ puts $file [format "%-24s %10s %10s" "" before after]
 foreach label {"setup WNS at SS (ps)" "hold WNS at SS (ps)" "hold WNS at FF (ps)"} old $before new $after {
     puts $file [format "%-24s %+10.1f %+10.1f" $label $old $new]
 }
-puts $file [format "%-24s %10d %10d" "slew pins over" [llength $failing] [regexp -all {\(VIOLATED\)} [exec cat $report]]]
+puts $file [format "%-24s %10d %10d" "slew pins over" [expr {[llength $failing] / 2}] [regexp -all {\(VIOLATED\)} [exec cat $report]]]
+puts $file "(slew before against FIX_SLEW_LIMIT, $::env(FIX_SLEW_LIMIT) ps; after against the kit's limit)"
 puts $file [format "cells changed for setup %d, slew buffers %d, hold buffers %d, nets routed again %d, router markers %d" \
     $swapped $slew_buffers $hold_buffers [dict size $dirty] $markers]
 puts $file "try $::env(FIX_TRY) of $::env(FIX_TRIES), nets routed from no wire after an earlier try's DRT-1231: [expr {[llength $unwired] ? [join $unwired {, }] : {none}}]"
