@@ -3,8 +3,8 @@ include flow/common/asap7.mk
 
 LANE_BUILD ?= $(BUILD)/psi_lane
 
-# The lane's outline follows the top: two rows of LANES / 2 lanes about the
-# spine that the top's track budget sizes (43.2 um), in a 2:1 die.
+# The lane's outline follows the top, with two rows of LANES / 2 lanes in a
+# 2:1 die about the spine that the top's track budget sizes (43.2 um).
 LANES_PER_ROW := $(shell sed -n 's/.*localparam int LANES = \([0-9]*\);.*/\1/p' rtl/psi_pkg.sv | awk '{print $$1 / 2}')
 LANE_RTL ?= \
     rtl/psi_pkg.sv \
@@ -53,7 +53,7 @@ OPENROAD = NUM_CORES=$(NUM_CORES) openroad -exit -no_init -threads $(NUM_CORES)
 # synthesis
 # Flip-flops are DFFHQNx1 and the like, which have scan twins, so DFFHQx4 is
 # left out. ABC maps to LVT alone and aims at the period less the register
-# overhead; SLVT comes in only where repair needs it.
+# overhead. SLVT comes in only where repair needs it.
 LANE_SYNTH_ENV = \
     RTL_FILES="$(LANE_RTL)" \
     SYNTH_LIBERTY="$(strip $(call kit_logic_liberty,SS,$(LANE_BUILD),LVT))" \
@@ -161,8 +161,9 @@ $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb flow/common/gds.py
 	    -rd def_file=$(LANE_BUILD)/6_final.def -rd gds_file=$@ \
 	    -r flow/common/gds.py > $(LANE_BUILD)/logs/6_gds.log 2>&1
 
-# abstract for the top: the LEF with the typical view, each view in a session
-# of its own; LANE_ABSTRACT_SOURCE=4_cts gives the top early views
+# abstract for the top
+# Each view is written in a session of its own, the LEF with the typical
+# view. LANE_ABSTRACT_SOURCE=4_cts gives the top early views.
 LANE_ABSTRACT_SOURCE ?= 6_final
 LANE_VIEWS := $(LANE_BUILD)/psi_lane_slow.lib $(LANE_BUILD)/psi_lane_typical.lib $(LANE_BUILD)/psi_lane_fast.lib
 
@@ -181,9 +182,10 @@ lane_check_floorplan = env $(LANE_KIT_ENV) $(LANE_FLOORPLAN_ENV) $(LANE_ROUTE_EN
 lane-check-floorplan:
 	$(call lane_check_floorplan,$(LANE_CHECK_DB))
 
-# CI subset: through detailed placement, where an SDC name that matches
-# nothing, an unconstrained endpoint or an open supply pin stops a stage, and
-# the floorplan check judges legal cells rather than global placement's
+# CI subset, up to detailed placement
+# These stages stop on an SDC name that matches nothing, an unconstrained
+# endpoint or an open supply pin, and the floorplan check then judges legal
+# cells rather than global placement's.
 .PHONY: lane-ci
 lane-ci: $(LANE_BUILD)/3_2_place.odb
 	$(call lane_check_floorplan,$<)

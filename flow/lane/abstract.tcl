@@ -28,16 +28,16 @@ read_flow_constraints
 annotate $spef
 write_timing_model [file join $build psi_lane_$corner.lib]
 
-# Derates in the views
-# write_timing_model leaves out set_timing_derate. The top derates the
-# view's arcs as cell delays, but not its setup and hold checks, which
-# hold the lane's clock tree and input paths at nominal delay: on
-# lane-route-10 the fast view's hold check at scan_in[2] read 133.1 ps,
-# where the lane's own timing, derated, needs 140.8, and flat timing of the
-# top read hold up to 10 ps worse than the top's timing on the views. Each
-# check is therefore moved by the difference between the derated and the
-# nominal check, as the lane's own timing finds it from the port with no
-# input delay, one edge of the data at a time.
+# derates in the views
+# Each setup and hold check of the view is moved by the difference between
+# the derated and the nominal check, as the lane's own timing finds it from
+# the port with no input delay, one data edge at a time. write_timing_model
+# leaves out set_timing_derate, and the top derates the view's arcs as cell
+# delays but not its checks, which hold the lane's clock tree and input
+# paths at nominal delay. On lane-route-10 the fast view's hold check at
+# scan_in[2] read 133.1 ps where the lane's derated timing needs 140.8, and
+# flat timing of the top read hold up to 10 ps worse than the top's timing
+# on the views.
 proc check_slacks {} {
     set slacks {}
     set registers [all_registers -data_pins]
@@ -70,7 +70,7 @@ foreach kind {-cell_delay -net_delay} {
 }
 set nominal [check_slacks]
 
-# The view's checks are scalar; any other form stops the stage.
+# A check in the view that is not scalar stops the stage.
 set view [file join $build psi_lane_$corner.lib]
 set file [open $view]
 set lines [split [read $file] \n]

@@ -1,6 +1,6 @@
-# psi_lane views of one corner from the placed database, for the top's CI
-# synthesis and early check before the lane is routed; the signed-off views
-# come from the abstract stage.
+# psi_lane early views of one corner, from the placed database
+# The top's CI synthesis and early check read these before the lane is
+# routed. The signed-off views come from the abstract stage.
 source flow/common/checkpoint.tcl
 set corner $::env(VIEW_CORNER)
 load_checkpoint $::env(EARLY_VIEW_STAGE) $corner

@@ -130,9 +130,9 @@ utl::info FLW 4 [format "%d pins on the south edge, alternately on M3 and M5, on
 # With UNIT_REGIONS at 1 each unit gets an inclusive region across the
 # middle of the core, as wide as its cells need at the region density, in
 # UNIT_ORDER from west to east, so that the register file abuts both units.
-# The flow sets 0: with the regions, legalization moved the repair's
+# The flow sets 0, because with the regions legalization moved the repair's
 # buffers in the full adder's region and the router left its markers there
-# (lane-probe-1 and lane-probe-2 in the lane's routing record).
+# (lane-probe-1 and lane-probe-2 in "Lane clock tree and routing").
 set netlist [read [open [file join $build 1_synth_place.v]]]
 set unit_cells {}
 set unit_area 0.0
