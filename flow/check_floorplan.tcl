@@ -1,4 +1,4 @@
-# Holds a placed database and the flow's settings to the floorplan and scan targets
+# Floorplan and scan checks of a placed database and the flow's settings
 
 # targets of the specification, by level
 set targets {

@@ -1,9 +1,4 @@
 # Sign-off of both levels from a clean build
-#
-# `make signoff` builds the lane to GDS and its views, the top on them, then
-# runs the sign-off command on each level and the project's own checks. A
-# failing step does not stop the others: each writes its exit status, and
-# the last step fails when any of them failed.
 
 SIGNOFF_STATUS := $(BUILD)/signoff/status
 
@@ -30,7 +25,9 @@ feed-points-update: $(TOP_BUILD)/2_2_pdn.odb
 	env $(FEED_POINTS_ENV) openroad -exit -no_init -log $(FEED_POINTS_BUILD)/feed_points.log flow/top/feed_points.tcl
 	cp $(FEED_POINTS_BUILD)/psi_lane.sources.toml $(FEED_POINTS_BUILD)/psi_top.sources.toml signoff/
 
-# one step of the sign-off run, recorded and never stopping the rest
+# one step of the sign-off run
+# A failing step does not stop the others. Each writes its exit status, and
+# the verdict fails when any of them failed.
 signoff_step = mkdir -p $(SIGNOFF_STATUS); ( $(2) ) > $(SIGNOFF_STATUS)/$(1).log 2>&1; \
     status=$$?; echo $$status > $(SIGNOFF_STATUS)/$(1).rc; \
     tail -n 3 $(SIGNOFF_STATUS)/$(1).log; echo "$(1): exit $$status"
@@ -38,9 +35,9 @@ signoff_step = mkdir -p $(SIGNOFF_STATUS); ( $(2) ) > $(SIGNOFF_STATUS)/$(1).log
 .PHONY: signoff signoff-lane-build signoff-top-build signoff-lane signoff-top signoff-checks signoff-verdict
 
 # The lane's sign-off run and the top's build both read only the lane's
-# results, so they run side by side. The top's sign-off run and the own
-# checks read only the builds, so they run side by side as well, three at a
-# time: the sign-off run on NUM_CORES threads and each check on up to 3.
+# results, so they run side by side. The top's sign-off run and the checks
+# read only the builds, so they run side by side as well, three at a time,
+# with the sign-off run on NUM_CORES threads and each check on up to 3.
 signoff:
 	@$(MAKE) signoff-lane-build
 	@$(MAKE) -j 2 signoff-lane signoff-top-build

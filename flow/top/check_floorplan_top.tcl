@@ -1,4 +1,4 @@
-# Holds a psi_top database to its floorplan: lane rows, channels, spine, pins and chain ports, layers
+# Floorplan checks of a psi_top database
 set failures 0
 proc judge {passed message} {
   global failures

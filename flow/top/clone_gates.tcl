@@ -1,19 +1,18 @@
 # Clock gates cloned by location, for the top's clock tree
-#
-# Synthesis gives each enable one clock gate, and the spine's wide registers
-# (a particle entry, the load bus word, the ray word) sit along the whole
-# spine beside the lanes they serve: one gate drove 453 registers over
-# 354 um. The tree builder then ended such a gate's tree in leaves of four or
-# five registers up to 153 um wide (112 ps at placement, 149 ps after global
-# routing), and those registers' late clocks gave the top's 2,300 or more hold
-# misses after global routing (runs/top_route.rst).
-#
+
 # Each gate whose registers spread wider than GATE_CLONE_SPAN um is split into
 # copies, one for each equal slice of that width, placed at the middle of its
 # registers. A copy shares the gate's clock, enable and test-enable nets, so
 # each register sees the same gating function, and the tree builder gives
 # each copy a tree of its own no wider than the slice.
-
+# Synthesis gives each enable one clock gate, and the spine's wide registers
+# (a particle entry, the load bus word, the ray word) sit along the whole
+# spine beside the lanes they serve. One gate drove 453 registers over
+# 354 um. The tree builder then ended such a gate's tree in leaves of four or
+# five registers up to 153 um wide (112 ps at placement, 149 ps after global
+# routing), and those registers' late clocks gave the top's 2,300 or more hold
+# misses after global routing (top-route-4 and top-route-5 in "Top clock
+# tree and routing").
 proc clone_wide_clock_gates {span} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

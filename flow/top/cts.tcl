@@ -1,4 +1,4 @@
-# psi_top clock tree: the spine's tree, an H-tree to the lanes, and repair
+# psi_top clock tree and repair
 source flow/common/checkpoint.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
@@ -88,8 +88,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock gates cloned by location (flow/top/clone_gates.tcl), and the
-# enables that now run to the copies buffered, scan_en's test enables too
+# clock gates cloned by location
+# The enables that now run to the copies are buffered, and scan_en is freed
+# so that its test enables are buffered too.
 source flow/top/clone_gates.tcl
 clone_wide_clock_gates $::env(GATE_CLONE_SPAN)
 detailed_placement
@@ -239,11 +240,11 @@ detailed_placement
 # spine tree and stream branches
 # The kit estimates clock wires at 51 ohm/um, and the tree runs on M4 to M7
 # with 12 to 20, so we time it as M5. The trunk gets its spacing rule once
-# the tree is complete. Hung on the clock net, the branch buffers became
+# the tree is complete. Each branch buffer drives a clock of its own while
+# the trees are built, which the builder balances apart, and the clocks go
+# once the trees stand. Hung on the clock net, the branch buffers became
 # gates in the spine's tree, and the builder delayed the whole spine by
-# about 120 ps to match their deeper trees. So each branch buffer drives a
-# clock of its own while the trees are built, which the builder balances
-# apart, and the clocks go once the trees stand.
+# about 120 ps to match their deeper trees.
 set_wire_rc -clock -layer M5
 dict for {stream buffer} $stream_buffers {
   create_clock -name ${stream}_branch -period [get_property [get_clocks core_clk] period] \
@@ -508,12 +509,12 @@ read_flow_constraints
 estimate_parasitics -placement
 
 # chain ends
-# A chain's last flop drives its scan_out port, so sign-off holds its clock
+# Where a chain's last flop lies more than CHAIN_END_SKEW from its clock's
+# mean at either corner, the chain's flop nearest the mean moves to its end.
+# Only a flop whose output drives its successor's scan input directly can
+# move. The last flop drives the scan_out port, so sign-off holds its clock
 # to the port skew bound. Behind a context tag's gate, chain 66's last flop
 # came 79 ps after the core mean at SS against a bound of 62.5 (top-eco-5).
-# Where a chain's last flop lies more than CHAIN_END_SKEW from its clock's
-# mean at either corner, the chain's flop nearest the mean moves to its end. Only a
-# flop whose output drives its successor's scan input directly can move.
 proc scan_source {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }

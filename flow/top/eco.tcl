@@ -59,11 +59,11 @@ proc eco_figures {} {
 }
 
 # Rule markers over the die, from the router's own checker
-# The checker works in tiles of seven gcells and reports false markers at
-# their edges: on top-dr-1's route, 731 of its 847 markers lay within
-# 0.05 um of a tile edge, where the router itself counted 149, and moving
-# the checked box or the gcell grid did not move the tiles. Markers that
-# touch a tile edge are listed in a report of their own and not counted.
+# Markers that touch a tile edge are listed in a report of their own and not
+# counted. The checker works in tiles of seven gcells and reports false
+# markers at their edges. On top-dr-1's route, 731 of its 847 markers lay
+# within 0.05 um of a tile edge, where the router itself counted 149, and
+# moving the checked box or the gcell grid did not move the tiles.
 proc count_markers {report} {
     set block [ord::get_db_block]
     set die [$block getDieArea]
@@ -153,22 +153,23 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 
+# The repairs run on placement estimates as in the tree stage, with the
+# extraction read over them for any net they leave alone, and with margins
+# for the gap to the extraction. On top-route-8 the repairs left the
+# extraction 27 ps short of the setup margin and 11 ps short of the hold
+# margin. What is left is fixed on the extraction in the next stage.
 # The repairs estimate the nets again when they start, and on top-route-8
-# they did not see the extraction read over the placement estimates: the
-# setup repair started from -19.8 ps where the extraction read -68.1. Global
-# route estimates, which read 421 ps of slew on a scan-enable net that
-# placement read as 144 ps and the extraction as 468 ps, stopped this stage
-# on top-route-9 (RSZ-0074, a net whose guides reach 9 of its 10 pins), and
-# timing repair on them took about 10 s a round for one endpoint at the top
-# (top-route-3 and -4). So the repairs run on placement estimates as in the
-# tree stage, the extraction read over them for any net they leave alone,
-# with margins for the gap to the extraction: on top-route-8 the repairs
-# left the extraction 27 ps short of the setup margin and 11 ps short of the
-# hold margin. Hold repair keeps the setup margin too: without it, four
-# hold buffers at part_full's register, whose only load leads both to the
-# late-clocked part_ready and to the particle count, took the count to
-# -14.6 ps once routed. What is left is fixed on the extraction in the next
-# stage.
+# they did not see the extraction read over the placement estimates (the
+# setup repair started from -19.8 ps where the extraction read -68.1).
+# Global route estimates, which read 421 ps of slew on a scan-enable net
+# that placement read as 144 ps and the extraction as 468 ps, stopped this
+# stage on top-route-9 (RSZ-0074, a net whose guides reach 9 of its 10
+# pins), and timing repair on them took about 10 s a round for one endpoint
+# at the top (top-route-3 and -4).
+# Hold repair keeps the setup margin too. Without it, four hold buffers at
+# part_full's register, whose only load leads both to the late-clocked
+# part_ready and to the particle count, took the count to -14.6 ps once
+# routed.
 estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner [file join $build 5_3_eco_before.spef]
@@ -212,13 +213,13 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
 
 # route again
-# Routing only the changed nets among the others' wires, with the nets
-# further off held as special nets, left 775 markers after three passes and
-# 46 open nets at the particle stacks (top-eco-3), where the first route of
-# the whole top had left 31. So every wire goes, the global route renews
-# the changed nets' guides and keeps the others', and the whole top is
-# routed again. The pins' stored access points are cleared, since resized
-# and moved cells change them.
+# Every wire goes, the global route renews the changed nets' guides and
+# keeps the others', and the whole top is routed again. Routing only the
+# changed nets among the others' wires, with the nets further off held as
+# special nets, left 775 markers after three passes and 46 open nets at the
+# particle stacks (top-eco-3), where the first route of the whole top had
+# left 31. The pins' stored access points are cleared, since resized and
+# moved cells change them.
 global_route -end_incremental -congestion_report_file [report_file 5_3_eco_congestion.rpt]
 foreach net [$block getNets] {
     if {![$net isSpecial] && [llength [net_pins $net]] >= 2 && ![llength [$net getGuides]]} {
@@ -287,7 +288,7 @@ utl::info FLW 63 "5_3_eco rule markers: $markers_before before, $markers_after a
 elapsed done
 
 # What the repair leaves is reported, and the database is the stage's
-# result either way: slack and routing are judged by sign-off on the
+# result either way, because sign-off judges slack and routing on the
 # finished top. Failing here left make signoff with no top to judge
 # (top-eco-3).
 set misses {}

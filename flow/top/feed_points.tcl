@@ -33,7 +33,7 @@ proc via_centres {net layer} {
     return $centres
 }
 
-# centres of a net's straps on one layer
+# boxes of a net's straps on one layer
 proc strap_boxes {net layer} {
     set boxes {}
     foreach swire [$net getSWires] {
@@ -46,7 +46,7 @@ proc strap_boxes {net layer} {
     return $boxes
 }
 
-# Lane feed points
+# lane feed points
 # The lane's M5 straps take current only where the top's M8 mesh comes down
 # to them through stacked vias. North lanes are upright and south lanes are
 # mirrored, so each row puts the stacks at other heights of the lane. We
@@ -137,7 +137,7 @@ foreach net {VDD VSS} {
 }
 close $file
 
-# Top feed points
+# top feed points
 # Bumps sit 50 um apart for each rail, the two rails offset by half a pitch
 # in both directions. Each bump feeds the nearest M9 strap of its net.
 set bump_pitch [expr {50 * $dbu}]

@@ -1,4 +1,4 @@
-# psi_top floorplan: two rows of lanes facing the spine, stream pins south, control pins north
+# psi_top floorplan
 source flow/common/checkpoint.tcl
 
 read_cell_views

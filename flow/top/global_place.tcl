@@ -41,10 +41,10 @@ foreach inst $sliced_cells {
 stitch_scan_chains $scan_ins $scan_outs
 
 # synchronizer stages in the chains
-# A chain must not take its next bit from a synchronizer's first stage other
-# than into the second stage, so each second stage is moved to follow its
-# first stage. Chains are linked SI from QN, so the bit after a flip-flop is
-# whatever SI or scan output its QN net drives.
+# Each synchronizer's second stage is moved to follow its first stage,
+# because a chain must not take its next bit from a first stage into
+# anything but the second stage. Chains are linked SI from QN, so the bit
+# after a flip-flop is whatever SI or scan output its QN net drives.
 set block [ord::get_db_block]
 proc chain_next {inst} {
     foreach iterm [[[$inst findITerm QN] getNet] getITerms] {

@@ -56,9 +56,10 @@ foreach corner {slow fast} {
 read_flow_constraints
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) -verbose
 
-# The hold buffers load the nets they split: one left an AND2x2 at 388 ps
-# of slew on part_valid's path (top-gr-7). Slew, capacitance and setup are
-# repaired once more on the same parasitics before the second route.
+# Slew, capacitance and setup are repaired once more on the same
+# parasitics before the second route. The hold buffers load the nets they
+# split, and one left an AND2x2 at 388 ps of slew on part_valid's path
+# (top-gr-7).
 repair_design
 repair_timing -setup -verbose
 detailed_placement

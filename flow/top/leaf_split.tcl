@@ -1,12 +1,13 @@
 # Wide clock leaves split by location, for the top's tree
 
-# The tree builder clusters registers by load, and some leaves at the top
-# took registers beside different lanes, up to 140 um apart (top-probe-1 in
-# "Top clock tree and routing"). Such a leaf's registers are grouped along x at gaps
-# wider than the gap, and each group but the one nearest the buffer gets a
-# buffer of its own, driven from the leaf buffer's input so that it sits at
+# A leaf whose registers spread over more than span um is split along x at
+# every gap wider than gap um. Each group but the one nearest the buffer gets
+# a buffer of its own, driven from the leaf buffer's input so that it sits at
 # the same level of the tree. Lane clock pins, clock gates and the tree
-# builder's dummy loads stay on the leaf buffer.
+# builder's dummy loads stay on the leaf buffer. The tree builder clusters
+# registers by load, and some leaves at the top took registers beside
+# different lanes, up to 140 um apart (top-probe-1 in "Top clock tree and
+# routing").
 proc split_wide_leaves {span gap master_name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -1,4 +1,4 @@
-# psi_top power grid: M8/M9 mesh over the die, rails and M5 straps in the spine, stacked vias to the lanes
+# psi_top power grid
 source flow/common/checkpoint.tcl
 load_checkpoint 2_1_floorplan
 
