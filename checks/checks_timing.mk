@@ -1,4 +1,4 @@
-# Own timing and floorplan targets of both levels, clock reports and flat timing
+# Timing and floorplan targets of both levels, clock reports and flat timing
 
 TIMING_CHECKS ?= $(BUILD)/checks/timing
 TIMING_THREADS ?= 3

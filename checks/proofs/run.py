@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Equivalence proofs of lane mutant 14 and top mutants 4, 91 and 19, their runs on bad inputs and top mutant 4's cover."""
+"""Equivalence proofs of the surviving mutants, with their runs on bad inputs."""
 
 import argparse
 import json

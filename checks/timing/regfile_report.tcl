@@ -279,9 +279,9 @@ if {$level eq "lane"} {
     read_db $database
     source $::env(RC_SETTINGS)
 
-    # register file's share of the cell area, counted as make lane-targets counts it:
-    # taps, fill and decap are physical only, and the clock tree's buffers
-    # are not under the file's name
+    # register file's share of the cell area, counted as in make lane-targets
+    # Taps, fill and decap are physical only, and the clock tree's buffers
+    # are not under the file's name.
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set cell_area 0.0
@@ -375,7 +375,7 @@ if {$lane_figure(regfile) ne $regfile || ![string is double -strict $lane_figure
     finish
 }
 verdict lane_results 1 "share $lane_figure(share_pct)%, $lane_figure(exceptions) exceptions of the lane's SDC on its read paths, from $lane_figure(database)"
-puts "note: the share is the lane's own, from its routed database $lane_figure(database); the lane is one hardened block, so the share is the same in every instance"
+puts "note: the share is the lane's own, from its routed database $lane_figure(database). The lane is one hardened block, so the share is the same in every instance."
 
 # runs
 foreach stamp {LANE_STAMP TOP_STAMP} {
