@@ -31,13 +31,14 @@ uncertainty on extracted parasitics. The lane's run was repeated on commit
 2c2d297's tree without `--record` (SIGNOFF PASS, 28 passed), and make lane
 from an empty build on that commit gave lane-route-10's database and views
 byte for byte (lane-repro-1). The top's layout figures are from sign-off of
-top-route-9 (SIGNOFF FAIL, 24 passed, recorded with `--record`), built by
-`make top` in the build folder from synthesis on lane-route-10's database
-with the lane views written again on commit 8ce7264 (checks moved by the
-derates). Its stages ran on commits 8ce7264 (synthesis to detailed route),
-1a360cd (ECO stage) and b0bd068 (fix stage, finish and GDS), whose flow
-files for those stages are unchanged in the commit that carries these
-figures. top-route-8 (commit bd08155) is given for comparison.
+top-route-10 (SIGNOFF FAIL, 25 passed, recorded with `--record`), built by
+`make top` in the build folder on lane-route-10's database with the lane
+views written again on commit 8ce7264 (checks moved by the derates). Its
+stages ran on commits 8ce7264 (synthesis to detailed route), 1a360cd (ECO
+stage) and 2218250 (fix stage, finish and GDS). The fix stage has changed
+since (commits 8abe950 and 3142790, top-route-11), and commits 5e8ac45 to
+f489e1f reworded comments in the flow and check scripts with no command
+changed. top-route-8 (commit bd08155) is given for comparison.
 Function figures are from sign-off's
 function groups on the revised RTL, commit fdf4ac9, and again on
 top-route-8.
@@ -49,33 +50,33 @@ top-route-8.
 | lane layout | no marker, no short, no class beyond a stock block's | no router or deck marker, no short | lane-route-10, sign-off |
 | static IR drop, lane | 1% per rail | 0.22% VDD, 0.17% VSS | lane-route-10, sign-off ir |
 | clocks, lane | port skew within 62.5 ps, clock slew within 60 ps | 24.8 ps at SS, 37.5 ps at TT | lane-route-10, sign-off clocks |
-| clocks, top | port skew within 62.5 ps, clock slew within 60 ps | port skew 57.4 ps at SS (54.0 ps on top-route-8) | top-route-9, sign-off clocks |
-| core clock, top | 1,250 ps at SS | -4.6 ps at SS, 1 endpoint (`read_index[1]` into the load gate's enable; -14.6 ps on top-route-8) | top-route-9, sign-off |
-| hold at SS and FF, top | no negative slack | +3.4 ps at FF, both modes (-1.0 ps on top-route-8) | top-route-9, sign-off |
-| routing, top | no overflow, no marker | no overflow in either global route; 2 M2 shorts left by the ECO stage's route (top-route-8: no marker, short or open) | top-gr-12, top-route-9 |
-| DRC, top | no class of error beyond a stock block's | none in the windows the deck ran | top-route-9 and top-route-8, sign-off drc |
-| slew, top | Liberty's and the SDC's limits | 21 pins over at SS, 14 at TT and FF, worst 660 ps at clock gates' test enables (12 pins, 470 ps on top-route-8) | top-route-9, sign-off electrical |
-| netlist structure, top | no driver conflict | passed (top-route-8: two scan outputs with two drivers) | top-route-9, sign-off structure |
+| clocks, top | port skew within 62.5 ps, clock slew within 60 ps | port skew 57.4 ps at SS (54.0 ps on top-route-8) | top-route-10, sign-off clocks |
+| core clock, top | 1,250 ps at SS | +6.3 ps WNS (-4.6 ps on top-route-9, -14.6 ps on top-route-8) | top-route-10, sign-off |
+| hold at SS and FF, top | no negative slack | +7.9 ps at FF, both modes (+3.4 ps on top-route-9, -1.0 ps on top-route-8) | top-route-10, sign-off |
+| routing, top | no overflow, no marker | no overflow in either global route; 1 M2 short (`_09960_` to `net17612`), one of the ECO route's two markers, which came back when the fix stage routed its nets again (top-route-8: no marker, short or open) | top-gr-12, top-route-10 |
+| DRC, top | no class of error beyond a stock block's | none in the windows the deck ran | top-route-10, top-route-9 and top-route-8, sign-off drc |
+| slew, top | Liberty's and the SDC's limits | 1 pin over at SS and TT, `hold25790/A` at 353.9 ps on the net from `part_data[66]` (21 pins, 660 ps on top-route-9) | top-route-10, sign-off electrical |
+| netlist structure, top | no driver conflict | passed (top-route-8: two scan outputs with two drivers) | top-route-10, sign-off structure |
 | spine cuts | at most 1,100 nets across the centre and each end of the pin span | 390, 857 and 601 nets | top-gr-8, the placement stage's cut check |
-| static IR drop, top | 2% per rail | 1.49% (frozen spine: 2.12%) | top-route-9, sign-off ir |
-| flat timing of the hierarchy | as the levels | three of four sessions pass; hold at FF +3.4 ps flat and +9.1 ps into the lanes (top-route-8: -8.3 ps, closed by the lane views' derates); func at SS fails on the top's own -4.6 ps | top-route-9 on lane-route-10, `make flat-timing` |
-| register file read path into the units | met with no timing exceptions | lane-route-10 alone: +16.9 ps into the adder, +142.8 ps into the multiplier, no exception; each of the 16 instances of top-probe-4, top-route-8 and top-route-9 in flat timing at SS: the same, no exception on the read paths (table below) | `make lane-targets`, `make regfile-report` |
+| static IR drop, top | 2% per rail | 1.49% (frozen spine: 2.12%) | top-route-10, sign-off ir |
+| flat timing of the hierarchy | as the levels | all four sessions pass: func at SS setup +6.3 ps and hold +14.4 ps, func at FF hold +4.9 ps flat and +9.9 ps into the lanes (top-route-8: -8.3 ps, closed by the lane views' derates) | top-route-10 on lane-route-10, `make flat-timing` |
+| register file read path into the units | met with no timing exceptions | lane-route-10 alone: +16.9 ps into the adder, +142.8 ps into the multiplier, no exception; each of the 16 instances of top-probe-4, top-route-8, top-route-9 and top-route-10 in flat timing at SS: the same, no exception on the read paths (table below) | `make lane-targets`, `make regfile-report` |
 | register file share of lane cell area | reported | 16.8% (533.2 of 3,178.0 um2) | lane-route-10, `make lane-targets` |
 | throughput | `LANES`/24 tests per cycle | 666.7 tests per 1,000 cycles, 24 cycles per lane test, also with the outermost lanes busy | bench `workload`, `outer_workload` |
 | record rate | at least the frozen design's 0.1711 records per cycle, and three records in 14 cycles once the first eight have left | 0.2192, 0.2143 after the first eight (frozen RTL: 0.1711 and 0.1667) | bench `record_rate` |
 | random particle order | for information | 181.7 tests per 1,000 cycles (185.1 on the frozen RTL) | bench `random` |
 | lane count | 12, 14 or 16, nearest 336,000 placed cells | 16 lanes | runs/sizing.rst |
 | lane starting utilization | 56% | core sized at 56%, 60.1% routed | lane-route-10, `make lane-targets` |
-| SLVT share | at most 28% of cells | lane 1.6%, top 0.9% | lane-route-10, top-route-8's final stage report |
+| SLVT share | at most 28% of cells | lane 1.6%, top 0.8% | lane-route-10, top-route-10's final stage report |
 | outline | 2:1, long edge south, fixed at RTL freeze | 507.6 x 253.8 um, lane 52.65 x 104.22 um | both levels' die_area_um2 goals |
-| channels between lanes | at most 12 um | 11.718 um | top-route-8, `make top-targets` |
+| channels between lanes | at most 12 um | 11.718 um | top-route-10, `make top-targets` |
 | bench | every run passes | 11 runs at both levels; `make bench-probes` (the same runs with lane-port checks) and `make bench-long` pass | sign-off bench, commit fdf4ac9 |
 | coverage | 90% of lines and branches | top 99.6% and 99.4%, lane 99.4% and 99.1% | sign-off coverage |
 | gate-level simulation | the bench on the synthesized and final netlists | lane 22 of 22 | lane-route-10, sign-off gatesim |
-| scan shift | every chain flushes | lane 4 chains of 1,004 (lane-clean-1); top 72 chains of 927 to 1,004 flip-flops, 1,260 shift cycles on top-route-9 (and top-probe-4) | `make scan-shift-lane`; `make scan-shift-top` |
+| scan shift | every chain flushes | lane 4 chains of 1,004 (lane-clean-1); top 72 chains of 927 to 1,004 flip-flops, 1,260 shift cycles on top-route-10 (and top-route-9, top-probe-4) | `make scan-shift-lane`; `make scan-shift-top` |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20 on the revised RTL; lane 28 of 30 and 20 of 20 | sign-off mutants |
 
-The register file of every lane instance of top-route-9 (the same on top-probe-4), from `make
+The register file of every lane instance of top-route-10 (the same on top-route-9 and top-probe-4), from `make
 regfile-report` (flat timing at SS with both levels' extracted parasitics;
 20 checks passed). Every instance reads the same, since the lanes are one
 hardened layout and the top drives none of these paths:
@@ -165,42 +166,42 @@ Closed:
 - The top's flow has a fix stage after its ECO stage (5_4_fix) that judges
   the ECO stage's own extraction: setup by the resizer on that extraction
   alone with no buffering, slew by a buffer at a failing net's far loads,
-  and hold by delay buffers at the endpoint. On top-route-8's database the
-  setup repair took -14.6 ps to +5.6 ps with 26 SLVT swaps and 3 larger
-  cells.
+  and hold by delay buffers at the endpoint. On top-route-9's ECO database
+  it took setup from -4.6 to +6.5 ps, hold at FF from +3.5 to +7.9 ps and
+  the slew misses from 21 to 1 (top-route-10).
 - The specification, interface notes and design review were read once
   against the requirements' style paragraph, and the design review's
   covering runs now include DR-19 to DR-25 (`make bench-probes`, eleven
   runs passing on commit bea924d).
+- The scripts in flow/ and checks/ were read once against the same
+  paragraph (commits 5e8ac45 to f489e1f): comments and two message texts
+  changed, no command, value or parsed text. The fix stage and top.mk were
+  left out of that read, since they were changing.
 
 Open, each with its figure in `signoff/pending`:
 
-- `psi_top` is not signed off. top-route-9 passes structure, hold (+3.4 ps
-  at FF), DRC, port skew, static drop and the register file report, and
-  fails on setup (-4.6 ps at SS, one endpoint), slew (21 pins, worst
-  660 ps at the clock gates' test enables) and 2 M2 shorts (routing and
-  LVS) left by the ECO stage's route.
-- top-route-9 rebuilds the top with the lane views' derates, the ECO
-  stage's new margins and the fix stage. Its ECO stage left -4.6 ps of
-  setup at SS, +3.3 ps of hold at FF and 2 router markers on its own
-  extraction, from -132.7 ps and -47.6 ps before it. The fix stage's
-  repairs on that extraction reached +6.6 ps of setup and buffered the
-  slew misses, but the route of its fixes stopped twice with
-  DRT-1231 at a scan flop's SE pin beside a new slew buffer, so the stage
-  kept the ECO stage's database and the top was finished from it
-  (runs/top_route.rst).
-- Flat timing of top-route-9 fails only on the top's own setup path.
-  Scan shift passes on top-route-9 through all 72 chains (927 to 1,004
-  flip-flops, 1,260 shift cycles). The top targets and clock report had
-  not finished on top-route-9 at this commit.
-- The ECO stage's repairs work on placement estimates and leave slew and
-  setup misses that only the extraction shows (up to 660 ps of slew at the
-  clock gates' test enables on top-route-9). The fix stage now handles
-  them; a repair that sees the extraction from the start is not in place.
+- `psi_top` is not signed off. top-route-10 passes setup (+6.3 ps at SS),
+  hold (+7.9 ps at FF), structure, DRC, port skew, static drop and every
+  own check (flat timing in all four sessions, the register file report,
+  scan shift through all 72 chains, the top targets and the clock report).
+  It fails on one slew pin (`hold25790/A`, 353.9 ps at SS) and one M2 short
+  (`_09960_` to `net17612`), seen by routing and LVS (runs/top_route.rst).
+  Sign-off's slack group fails only because its setup row has been removed
+  from `signoff/pending` after this run.
+- The fix stage's route stops in its first pass with DRT-1231 at
+  `u_particle_intake.entry_data[98]_reg/SE`, a pin of a net that it was not
+  given, with stored or fresh access points. The stage now ends with status
+  3 and make runs it again in a new session that routes the named pin's net
+  from no wire, which converged on top-route-10. The cause in the router
+  was not found.
+- The fix stage now judges slew at 290 ps and places the logic cells around
+  the ECO route's markers again with padding (top-route-11); its result
+  is not yet signed off.
 - `make signoff` has not been run from an empty `build/` since the
-  revision; its lane part has (lane-repro-1). Release 1.0 has not been
-  made. The scripts in flow/ and checks/ have not yet been read against
-  the requirements' style paragraph.
+  revision. top-repro-1 (the top from an empty folder on commit 7060693)
+  gave top-route-9's databases byte for byte up to detailed routing and was
+  stopped in the ECO stage; the lane's part has been shown by lane-repro-1.
+  Release 1.0 has not been made.
 
 ## Documents
 
