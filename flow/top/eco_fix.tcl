@@ -234,35 +234,44 @@ utl::info FLW 75 "5_4_fix: $slew_buffers slew buffers, $hold_buffers hold buffer
 # cells at the ECO route's markers
 # top-route-10's fixes routed the nets of the ECO route's markers again from
 # no wire, and one short came back at the same place (the M2 wire of
-# net17612 over the output pin of _18238_). The logic cells within a micron
-# of each marker are placed again with a site of padding on each side, and
-# their nets are routed again. Registers and clock cells stay.
+# net17612 over the output pin of _18238_). A logic cell with a pin on a
+# marker's net within a micron of the marker is placed again with a site of
+# padding on each side, and its nets are routed again. Registers and clock
+# cells stay. (top-route-11 moved every logic cell within a micron, 65 of
+# them, and its route was far slower to converge.)
 set eco_markers [report_file 5_3_eco_route_drc.rpt]
 set marker_cells {}
 if {[file exists $eco_markers]} {
     set file [open $eco_markers]
-    set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $file]]
+    set text [read $file]
     close $file
-    foreach {match x0 y0 x1 y1} $boxes {
+    foreach {match names x0 y0 x1 y1} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
         set x0 [expr {round(($x0 - 1.0) * $dbu)}]
         set y0 [expr {round(($y0 - 1.0) * $dbu)}]
         set x1 [expr {round(($x1 + 1.0) * $dbu)}]
         set y1 [expr {round(($y1 + 1.0) * $dbu)}]
-        foreach inst [$block getInsts] {
-            set master [$inst getMaster]
-            if {[$master isSequential] || [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
-                continue
+        foreach {source name} [regexp -all -inline {net:(\S+)} $names] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                error "$eco_markers: no net $name"
             }
-            set clock 0
-            foreach iterm [$inst getITerms] {
-                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-                    set clock 1
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isSequential] || [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} {
+                    continue
                 }
-            }
-            set box [$inst getBBox]
-            if {!$clock && [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1
-                    && [lsearch -exact $marker_cells $inst] < 0} {
-                lappend marker_cells $inst
+                set clock 0
+                foreach pin [$inst getITerms] {
+                    if {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+                        set clock 1
+                    }
+                }
+                set box [$iterm getBBox]
+                if {!$clock && [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1
+                        && [lsearch -exact $marker_cells $inst] < 0} {
+                    lappend marker_cells $inst
+                }
             }
         }
     }
@@ -308,34 +317,6 @@ foreach inst [$block getInsts] {
                 dict set dirty [$net getName] $net
             }
             $iterm clearPrefAccessPoints
-        }
-    }
-}
-# A new cell can take the access of a neighbour's pin on a net that is not
-# touched. The nets of every cell within a micron of a new or larger cell
-# are routed again too, and every pin of a net to route finds its access
-# again. (This was written for top-route-9's DRT-1231 at a scan flop's SE
-# pin; that pin had no new cell within 0.5 um.)
-set changed_boxes {}
-foreach inst [$block getInsts] {
-    if {![dict exists $cells [$inst getName]] || [lsearch -exact $resized $inst] >= 0} {
-        set box [$inst getBBox]
-        lappend changed_boxes [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
-                                   [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
-    }
-}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach changed $changed_boxes {
-        lassign $changed x0 y0 x1 y1
-        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} {
-                    dict set dirty [$net getName] $net
-                }
-            }
-            break
         }
     }
 }
