@@ -203,8 +203,8 @@ $(eval $(call top_stage,5_3_eco,$(TOP_BUILD)/5_2_route.hash,$$(TOP_ROUTE_ENV) $$
 # What the ECO stage's repairs leave shows only in its extraction, which is
 # also what sign-off reads. Setup paths go to SLVT cells, which keep every
 # wire. Slew misses get a buffer at their far loads, and hold misses delay
-# buffers at the endpoint while setup keeps its margin. Only the nets of new
-# new, larger and moved cells and of the ECO route's markers are routed again.
+# buffers at the endpoint while setup keeps its margin. Only the nets of new,
+# larger and moved cells and of the ECO route's markers are routed again.
 TOP_FIX_ENV = \
     FIX_SETUP_MARGIN=5 \
     FIX_HOLD_MARGIN=5 \
