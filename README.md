@@ -10,11 +10,12 @@ and finish one test every 24 cycles. A control top (`psi_top`) allocates the
 32 ray contexts, steers particles to lanes by tag with credits, collects the
 records and holds the AXI4-Lite registers. The target is ASAP7 at 800 MHz.
 
-![psi_top routed, top-route-8](doc/images/psi_top_routed.png)
+![psi_top routed, top-route-10](doc/images/psi_top_routed.png)
 
-The top above is top-route-8 (commit bd08155), routed by the flow from its
-supply grid to GDS: sixteen lane outlines in two rows, and the spine
-between them with the stream pins' stacks at the bottom of the spine, the
+The top above is top-route-10 (stages on commits 8ce7264 to 2218250),
+routed by the flow from its supply grid to GDS: sixteen lane outlines in
+two rows, and the spine between them with the stream pins' stacks at the
+bottom of the spine, the
 particle stack and first load stages (pink, grey), the control block's
 logic (orange, east of the centre), the outer load stages at their columns
 and the hit collection (brown) over the hit pins. Made with
@@ -194,9 +195,14 @@ Open, each with its figure in `signoff/pending`:
   3 and make runs it again in a new session that routes the named pin's net
   from no wire, which converged on top-route-10. The cause in the router
   was not found.
-- The fix stage now judges slew at 290 ps and places the logic cells around
-  the ECO route's markers again with padding (top-route-11); its result
-  is not yet signed off.
+- The fix stage now judges slew at 290 ps, places the logic cells with a
+  pin on an ECO marker's net next to it again with padding, and no longer
+  routes the nets of cells beside new ones again. top-route-11, which moved
+  every logic cell within a micron of a marker (65) and routed 2,397 nets
+  again, still had 299 markers after eleven passes and was stopped.
+  top-route-12 (commit 957bbf2, 7 cells moved, 158 nets routed again) is
+  recorded in runs/top_route.rst as far as it ran; it has not been signed
+  off, so the flow at this commit has not produced a signed-off top.
 - `make signoff` has not been run from an empty `build/` since the
   revision. top-repro-1 (the top from an empty folder on commit 7060693)
   gave top-route-9's databases byte for byte up to detailed routing and was
