@@ -75,6 +75,7 @@ before global routing. Commits are the repository's at the time of the run.
    top-repro-1   psi_top  detailed route                              0        6                      7060693
    top-route-10  psi_top  GDS            +6.1     0.0       +7.9      0        1     93,715.5   37,059 2218250
    top-route-11  psi_top  detailed route                              0        299                     3142790
+   top-route-12  psi_top  detailed route                              0        26                      957bbf2
    ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.

@@ -200,9 +200,10 @@ Open, each with its figure in `signoff/pending`:
   routes the nets of cells beside new ones again. top-route-11, which moved
   every logic cell within a micron of a marker (65) and routed 2,397 nets
   again, still had 299 markers after eleven passes and was stopped.
-  top-route-12 (commit 957bbf2, 7 cells moved, 158 nets routed again) is
-  recorded in runs/top_route.rst as far as it ran; it has not been signed
-  off, so the flow at this commit has not produced a signed-off top.
+  top-route-12 (commit 957bbf2, 7 cells moved, 158 nets routed again) had
+  26 markers after seven passes of its route, on top-route-10's curve, and
+  ended with the session (runs/top_route.rst), so the fix stage at this
+  commit has not produced a finished or signed-off top.
 - `make signoff` has not been run from an empty `build/` since the
   revision. top-repro-1 (the top from an empty folder on commit 7060693)
   gave top-route-9's databases byte for byte up to detailed routing and was
@@ -257,7 +258,7 @@ the other parts in turn. That stream takes up to `NUM_CORES` threads and
 each function run `FUNCTION_JOBS` (default 3), so at most 14 threads run at
 the defaults. CI runs it through `.ci/run`, which builds in an empty folder
 of its own under /var/cache/psi-ci each time. `.ci/run` on a clean clone with an
-empty `HOME` passed in about 19 minutes on commit f1b9fcd, with the top's
+empty `HOME` passed in about 16 minutes on commit 4e92c85, with the top's
 fix stage sharing the machine.
 
 ## Building
