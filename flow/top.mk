@@ -202,9 +202,10 @@ $(eval $(call top_stage,5_3_eco,$(TOP_BUILD)/5_2_route.hash,$$(TOP_ROUTE_ENV) $$
 # fixes on the extraction
 # What the ECO stage's repairs leave shows only in its extraction, which is
 # also what sign-off reads. Setup paths go to SLVT cells, which keep every
-# wire. Slew misses get a buffer at their far loads, and hold misses delay
-# buffers at the endpoint while setup keeps its margin. Only the nets of new,
-# larger and moved cells and of the ECO route's markers are routed again.
+# wire. A net with slew misses is split by a buffer halfway to its far
+# loads, and hold misses get delay buffers at the endpoint while setup keeps
+# its margin. Only the nets of new, larger and moved cells, of the ECO
+# route's markers and of the SE pins are routed again.
 TOP_FIX_ENV = \
     FIX_SETUP_MARGIN=5 \
     FIX_HOLD_MARGIN=5 \

@@ -77,13 +77,16 @@ foreach inst [$block getInsts] {
 utl::info FLW 71 "5_4_fix: $swapped cells changed on setup paths, [llength $resized] of them to a larger outline"
 
 # slew
-# A net whose far loads miss the slew limit gets a buffer at their centre,
-# which takes every load at least as far from the driver as the nearest
-# failing one. A net with no load left near its driver gets the buffer
-# halfway. The stage judges slew against FIX_SLEW_LIMIT, inside the kit's
-# limit, because the route of the fixes moves the wires around them:
-# top-route-10's fixes took the 121 um net from part_data[66] from under
-# the limit to 354 ps.
+# A net whose far loads miss the slew limit is split halfway between its
+# driver and the centre of the loads at least as far from the driver as the
+# nearest failing one, and the buffer there takes every load at least as
+# far from the driver as itself. A buffer at the far loads' centre, as
+# before, left the driver the whole wire: on top-route-14, five of its 62
+# buffers read 324 to 365 ps at their own input, the worst at the end of a
+# 150 um net from a BUFx24 (net23180). The stage judges slew against
+# FIX_SLEW_LIMIT, inside the kit's limit, because the route of the fixes
+# moves the wires around them: top-route-10's fixes took the 121 um net
+# from part_data[66] from under the limit to 354 ps.
 set_max_transition $::env(FIX_SLEW_LIMIT) [current_design]
 set report [report_file 5_4_fix_slew_before.rpt]
 report_check_types -max_slew -violators > $report
@@ -168,11 +171,14 @@ dict for {net_name pins} $slew_nets {
             set sum_y [expr {$sum_y + [lindex $load 2]}]
         }
     }
-    set x [expr {$sum_x / [llength $far]}]
-    set y [expr {$sum_y / [llength $far]}]
-    if {[llength $far] == [llength $loads]} {
-        set x [expr {($x + $driver_x) / 2.0}]
-        set y [expr {($y + $driver_y) / 2.0}]
+    set x [expr {($sum_x / [llength $far] + $driver_x) / 2.0}]
+    set y [expr {($sum_y / [llength $far] + $driver_y) / 2.0}]
+    set split [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set far {}
+    foreach load $loads {
+        if {[lindex $load 0] >= $split} {
+            lappend far $load
+        }
     }
     set names {}
     foreach load $far {
@@ -346,6 +352,27 @@ if {[file exists $eco_markers]} {
     close $file
 }
 utl::info FLW 80 "5_4_fix: $marker_nets nets of the ECO route's markers to route again"
+
+# scan-enable nets
+# top-route-12's route stopped twice with DRT-1231 at the SE pin of an
+# SDFHx1 register on a scan-enable net that had kept its wires (net16206 in
+# the first pass of its first try, net16215 in the eighth pass of its
+# second), and a net routed from no wire had no such stop. Clearing every
+# pin's stored access point did not change the first stop (top-route-13).
+# Every net to an SE pin is therefore routed again from no wire.
+set se_nets 0
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set net [$iterm getNet]
+    if {![$net isSpecial] && ![dict exists $dirty [$net getName]]} {
+        dict set dirty [$net getName] $net
+        incr se_nets
+    }
+}
+utl::info FLW 84 "5_4_fix: $se_nets nets to SE pins to route again"
 # nets that an earlier try's route found without pin access
 set unwired_file [file join $build 5_4_fix_unwired.txt]
 set unwired {}
