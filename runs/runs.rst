@@ -76,6 +76,10 @@ before global routing. Commits are the repository's at the time of the run.
    top-route-10  psi_top  GDS            +6.1     0.0       +7.9      0        1     93,715.5   37,059 2218250
    top-route-11  psi_top  detailed route                              0        299                     3142790
    top-route-12  psi_top  detailed route                              0        26                      957bbf2
+   top-route-13  psi_top  detailed route                              0                                f518ccf
+   top-route-14  psi_top  GDS            +2.9     0.0       +7.7      0        0                       f518ccf
+   top-route-15  psi_top  GDS            +5.5     0.0       +7.7      0        0     93,721.1   37,115 2bd3e36
+   lane-clean-2  psi_lane GDS            +12.6    0.0       +7.0      0        0     3,178.0    19,963 f518ccf
    ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -178,4 +182,16 @@ synthesis on the lane views with derates (figures from each stage's own
 report, the ECO stage's on its own extraction), and top-route-9 the top
 finished from the ECO stage's database after the fix stage's route failed,
 signed off in the build folder (timing, shorts and cells from sign-off).
+
+top-route-13 to -15 ran the fix stage again in top-route-12's clone, on
+top-route-10's ECO database. top-route-13 is commit f518ccf's fix stage
+with every stored access point cleared, stopped by DRT-1231 in its first
+pass; top-route-14 is the same stage routing every net to an SE pin again
+from no wire (the first half of commit 2bd3e36), with timing and markers
+from the stage's own report on its extraction; top-route-15 is commit
+2bd3e36's stage, finished and signed off in the clone (timing from
+sign-off, cells from the final stage's report). lane-clean-2 is the lane
+of ``make signoff`` from an empty build folder on a clean clone of commit
+f518ccf, with figures from that run's sign-off; its database equals
+lane-route-10's byte for byte (runs/top_route.rst, top-clean-2).
 

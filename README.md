@@ -10,9 +10,9 @@ and finish one test every 24 cycles. A control top (`psi_top`) allocates the
 32 ray contexts, steers particles to lanes by tag with credits, collects the
 records and holds the AXI4-Lite registers. The target is ASAP7 at 800 MHz.
 
-![psi_top routed, top-route-10](doc/images/psi_top_routed.png)
+![psi_top routed, top-route-15](doc/images/psi_top_routed.png)
 
-The top above is top-route-10 (stages on commits 8ce7264 to 2218250),
+The top above is top-route-15 (stages on commits 8ce7264 to 2bd3e36),
 routed by the flow from its supply grid to GDS: sixteen lane outlines in
 two rows, and the spine between them with the stream pins' stacks at the
 bottom of the spine, the
@@ -20,8 +20,9 @@ particle stack and first load stages (pink, grey), the control block's
 logic (orange, east of the centre), the outer load stages at their columns
 and the hit collection (brown) over the hit pins. Made with
 flow/common/picture_boxes.tcl and picture.py, as `make pictures` does,
-from its final database. `psi_lane` is signed off; `psi_top` is not (see
-"What is closed and what is open").
+from its final database. `psi_lane` and `psi_top` are signed off (SIGNOFF
+PASS on lane-route-10 and top-route-15); a `make signoff` from an empty
+build has not yet run to its end (see "What is closed and what is open").
 
 ## Results
 
@@ -31,15 +32,18 @@ PASS, 27 passed, at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
 uncertainty on extracted parasitics. The lane's run was repeated on commit
 2c2d297's tree without `--record` (SIGNOFF PASS, 28 passed), and make lane
 from an empty build on that commit gave lane-route-10's database and views
-byte for byte (lane-repro-1). The top's layout figures are from sign-off of
-top-route-10 (SIGNOFF FAIL, 25 passed, recorded with `--record`), built by
-`make top` in the build folder on lane-route-10's database with the lane
-views written again on commit 8ce7264 (checks moved by the derates). Its
-stages ran on commits 8ce7264 (synthesis to detailed route), 1a360cd (ECO
-stage) and 2218250 (fix stage, finish and GDS). The fix stage has changed
-since (commits 8abe950 and 3142790, top-route-11), and commits 5e8ac45 to
-f489e1f reworded comments in the flow and check scripts with no command
-changed. top-route-8 (commit bd08155) is given for comparison.
+byte for byte (lane-repro-1), and again in lane-clean-2 from an empty
+build on commit f518ccf. The top's layout figures are from sign-off of
+top-route-15 (SIGNOFF PASS, 28 passed, recorded with `--record`, seven
+jobs), built by `make top` on lane-route-10's database with the lane views
+written again on commit 8ce7264 (checks moved by the derates). Its stages
+ran on commits 8ce7264 (synthesis to detailed route), 1a360cd (ECO stage)
+and 2bd3e36 (fix stage, finish and GDS), in a clone with a copy of
+top-route-10's build folder. Commits 5e8ac45 to f489e1f reworded comments
+in the flow and check scripts with no command changed, and top-clean-2,
+from an empty build on commit f518ccf, gave the same top databases byte for
+byte up to detailed routing. top-route-10 (commit 2218250) and top-route-8
+(commit bd08155) are given for comparison.
 Function figures are from sign-off's
 function groups on the revised RTL, commit fdf4ac9, and again on
 top-route-8.
@@ -51,33 +55,33 @@ top-route-8.
 | lane layout | no marker, no short, no class beyond a stock block's | no router or deck marker, no short | lane-route-10, sign-off |
 | static IR drop, lane | 1% per rail | 0.22% VDD, 0.17% VSS | lane-route-10, sign-off ir |
 | clocks, lane | port skew within 62.5 ps, clock slew within 60 ps | 24.8 ps at SS, 37.5 ps at TT | lane-route-10, sign-off clocks |
-| clocks, top | port skew within 62.5 ps, clock slew within 60 ps | port skew 57.4 ps at SS (54.0 ps on top-route-8) | top-route-10, sign-off clocks |
-| core clock, top | 1,250 ps at SS | +6.3 ps WNS (-4.6 ps on top-route-9, -14.6 ps on top-route-8) | top-route-10, sign-off |
-| hold at SS and FF, top | no negative slack | +7.9 ps at FF, both modes (+3.4 ps on top-route-9, -1.0 ps on top-route-8) | top-route-10, sign-off |
-| routing, top | no overflow, no marker | no overflow in either global route; 1 M2 short (`_09960_` to `net17612`), one of the ECO route's two markers, which came back when the fix stage routed its nets again (top-route-8: no marker, short or open) | top-gr-12, top-route-10 |
-| DRC, top | no class of error beyond a stock block's | none in the windows the deck ran | top-route-10, top-route-9 and top-route-8, sign-off drc |
-| slew, top | Liberty's and the SDC's limits | 1 pin over at SS and TT, `hold25790/A` at 353.9 ps on the net from `part_data[66]` (21 pins, 660 ps on top-route-9) | top-route-10, sign-off electrical |
-| netlist structure, top | no driver conflict | passed (top-route-8: two scan outputs with two drivers) | top-route-10, sign-off structure |
+| clocks, top | port skew within 62.5 ps, clock slew within 60 ps | port skew 57.8 ps at SS (57.4 ps on top-route-10), clock slew 48.8 ps at TT | top-route-15, sign-off clocks |
+| core clock, top | 1,250 ps at SS | +5.5 ps WNS (+6.3 ps on top-route-10, -4.6 ps on top-route-9) | top-route-15, sign-off |
+| hold at SS and FF, top | no negative slack | +7.7 ps at FF, both modes (+7.9 ps on top-route-10, -1.0 ps on top-route-8) | top-route-15, sign-off |
+| routing, top | no overflow, no marker | no overflow in either global route; no router marker, short or open (top-route-10: 1 M2 short) | top-gr-12, top-route-15 |
+| DRC, top | no class of error beyond a stock block's | no marker beyond a stock block's (258 rules) | top-route-15, sign-off drc |
+| slew, top | Liberty's and the SDC's limits | 0 pins over at SS, TT and FF; worst 294.3 ps at SS, a clock gate's SE pin (top-route-10: 1 pin, 353.9 ps) | top-route-15, sign-off electrical |
+| netlist structure, top | no driver conflict | passed (top-route-8: two scan outputs with two drivers) | top-route-15, sign-off structure |
 | spine cuts | at most 1,100 nets across the centre and each end of the pin span | 390, 857 and 601 nets | top-gr-8, the placement stage's cut check |
-| static IR drop, top | 2% per rail | 1.49% (frozen spine: 2.12%) | top-route-10, sign-off ir |
-| flat timing of the hierarchy | as the levels | all four sessions pass: func at SS setup +6.3 ps and hold +14.4 ps, func at FF hold +4.9 ps flat and +9.9 ps into the lanes (top-route-8: -8.3 ps, closed by the lane views' derates) | top-route-10 on lane-route-10, `make flat-timing` |
-| register file read path into the units | met with no timing exceptions | lane-route-10 alone: +16.9 ps into the adder, +142.8 ps into the multiplier, no exception; each of the 16 instances of top-probe-4, top-route-8, top-route-9 and top-route-10 in flat timing at SS: the same, no exception on the read paths (table below) | `make lane-targets`, `make regfile-report` |
+| static IR drop, top | 2% per rail | 1.48% VSS, 1.39% VDD (frozen spine: 2.12%) | top-route-15, sign-off ir |
+| flat timing of the hierarchy | as the levels | all four sessions pass: func at SS setup +5.5 ps and hold +16.4 ps, func at FF hold +4.4 ps flat and +8.6 ps into the lanes (top-route-8: -8.3 ps, closed by the lane views' derates) | top-route-15 on lane-route-10, `make flat-timing` |
+| register file read path into the units | met with no timing exceptions | lane-route-10 alone: +16.9 ps into the adder, +142.8 ps into the multiplier, no exception; each of the 16 instances of top-probe-4 and top-route-8 to -10 and -15 in flat timing at SS: the same, no exception on the read paths (table below) | `make lane-targets`, `make regfile-report` |
 | register file share of lane cell area | reported | 16.8% (533.2 of 3,178.0 um2) | lane-route-10, `make lane-targets` |
 | throughput | `LANES`/24 tests per cycle | 666.7 tests per 1,000 cycles, 24 cycles per lane test, also with the outermost lanes busy | bench `workload`, `outer_workload` |
 | record rate | at least the frozen design's 0.1711 records per cycle, and three records in 14 cycles once the first eight have left | 0.2192, 0.2143 after the first eight (frozen RTL: 0.1711 and 0.1667) | bench `record_rate` |
 | random particle order | for information | 181.7 tests per 1,000 cycles (185.1 on the frozen RTL) | bench `random` |
 | lane count | 12, 14 or 16, nearest 336,000 placed cells | 16 lanes | runs/sizing.rst |
 | lane starting utilization | 56% | core sized at 56%, 60.1% routed | lane-route-10, `make lane-targets` |
-| SLVT share | at most 28% of cells | lane 1.6%, top 0.8% | lane-route-10, top-route-10's final stage report |
+| SLVT share | at most 28% of cells | lane 1.6%, top 0.8% (287 of 37,115) | lane-route-10, top-route-15's final stage report |
 | outline | 2:1, long edge south, fixed at RTL freeze | 507.6 x 253.8 um, lane 52.65 x 104.22 um | both levels' die_area_um2 goals |
-| channels between lanes | at most 12 um | 11.718 um | top-route-10, `make top-targets` |
+| channels between lanes | at most 12 um | 11.718 um | top-route-15, `make top-targets` |
 | bench | every run passes | 11 runs at both levels; `make bench-probes` (the same runs with lane-port checks) and `make bench-long` pass | sign-off bench, commit fdf4ac9 |
 | coverage | 90% of lines and branches | top 99.6% and 99.4%, lane 99.4% and 99.1% | sign-off coverage |
 | gate-level simulation | the bench on the synthesized and final netlists | lane 22 of 22 | lane-route-10, sign-off gatesim |
-| scan shift | every chain flushes | lane 4 chains of 1,004 (lane-clean-1); top 72 chains of 927 to 1,004 flip-flops, 1,260 shift cycles on top-route-10 (and top-route-9, top-probe-4) | `make scan-shift-lane`; `make scan-shift-top` |
+| scan shift | every chain flushes | lane 4 chains of 1,004 (lane-clean-1); top 72 chains of 927 to 1,004 flip-flops, 1,260 shift cycles on top-route-15 (and top-route-10, top-route-9, top-probe-4) | `make scan-shift-lane`; `make scan-shift-top` |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20 on the revised RTL; lane 28 of 30 and 20 of 20 | sign-off mutants |
 
-The register file of every lane instance of top-route-10 (the same on top-route-9 and top-probe-4), from `make
+The register file of every lane instance of top-route-15 (the same on top-route-10, top-route-9 and top-probe-4), from `make
 regfile-report` (flat timing at SS with both levels' extracted parasitics;
 20 checks passed). Every instance reads the same, since the lanes are one
 hardened layout and the top drives none of these paths:
@@ -164,12 +168,21 @@ Closed:
   derated timing needs 140.8). The abstract stage now moves each check by
   the difference (commit 8ce7264, 1,676 checks, at most 8.5 ps at FF and
   14.2 ps at SS on lane-route-10).
+- `psi_top` is signed off: SIGNOFF PASS, 28 passed, on top-route-15
+  (setup +5.5 ps at SS, hold +7.7 ps at FF, no router marker, short or
+  open, no slew or capacitance miss, static drop 1.48%, port skew 57.8 ps),
+  and every own check passes on it: flat timing in all four sessions, the
+  register file report of all 16 instances, scan shift through all 72
+  chains, the top targets and the clock report (runs/top_route.rst).
 - The top's flow has a fix stage after its ECO stage (5_4_fix) that judges
   the ECO stage's own extraction: setup by the resizer on that extraction
-  alone with no buffering, slew by a buffer at a failing net's far loads,
-  and hold by delay buffers at the endpoint. On top-route-9's ECO database
-  it took setup from -4.6 to +6.5 ps, hold at FF from +3.5 to +7.9 ps and
-  the slew misses from 21 to 1 (top-route-10).
+  alone with no buffering, slew by a buffer halfway to a failing net's far
+  loads, and hold by delay buffers at the endpoint. It routes every net to
+  an SE pin again from no wire, which took its route past the DRT-1231
+  stops of top-route-10 to -13 in one try (top-route-14). On top-route-10's
+  ECO database it took setup from -4.6 to +2.3 ps, hold at FF from +3.5 to
+  +7.7 ps, the slew misses to 0 and the router markers from 2 to 0 on its
+  own extraction (top-route-15).
 - The specification, interface notes and design review were read once
   against the requirements' style paragraph, and the design review's
   covering runs now include DR-19 to DR-25 (`make bench-probes`, eleven
@@ -179,36 +192,31 @@ Closed:
   changed, no command, value or parsed text. The fix stage and top.mk were
   left out of that read, since they were changing.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- `psi_top` is not signed off. top-route-10 passes setup (+6.3 ps at SS),
-  hold (+7.9 ps at FF), structure, DRC, port skew, static drop and every
-  own check (flat timing in all four sessions, the register file report,
-  scan shift through all 72 chains, the top targets and the clock report).
-  It fails on one slew pin (`hold25790/A`, 353.9 ps at SS) and one M2 short
-  (`_09960_` to `net17612`), seen by routing and LVS (runs/top_route.rst).
-  Sign-off's slack group fails only because its setup row has been removed
-  from `signoff/pending` after this run.
-- The fix stage's route stops in its first pass with DRT-1231 at
-  `u_particle_intake.entry_data[98]_reg/SE`, a pin of a net that it was not
-  given, with stored or fresh access points. The stage now ends with status
-  3 and make runs it again in a new session that routes the named pin's net
-  from no wire, which converged on top-route-10. The cause in the router
-  was not found.
-- The fix stage now judges slew at 290 ps, places the logic cells with a
-  pin on an ECO marker's net next to it again with padding, and no longer
-  routes the nets of cells beside new ones again. top-route-11, which moved
-  every logic cell within a micron of a marker (65) and routed 2,397 nets
-  again, still had 299 markers after eleven passes and was stopped.
-  top-route-12 (commit 957bbf2, 7 cells moved, 158 nets routed again) had
-  26 markers after seven passes of its route, on top-route-10's curve, and
-  ended with the session (runs/top_route.rst), so the fix stage at this
-  commit has not produced a finished or signed-off top.
-- `make signoff` has not been run from an empty `build/` since the
-  revision. top-repro-1 (the top from an empty folder on commit 7060693)
-  gave top-route-9's databases byte for byte up to detailed routing and was
-  stopped in the ECO stage; the lane's part has been shown by lane-repro-1.
-  Release 1.0 has not been made.
+- `make signoff` has not run from an empty `build/` to its end since the
+  revision, and release 1.0 has not been made. lane-clean-2 and
+  top-clean-2 ran it on a clean clone of commit f518ccf, moved to commit
+  2bd3e36 (the fix stage's change alone) before its fix stage: the lane
+  signed off again (SIGNOFF PASS, 27 passed) with its database byte for
+  byte lane-route-10's, and the top's databases equal top-route-10's byte
+  for byte up to detailed routing. The whole run takes about
+  seven hours at eight threads (the lane 64 minutes, the top's two full
+  routes about three hours, the fix stage one hour and sign-off about one
+  hour, its DRC deck the longest part), which is longer than a working
+  session, so it ended with the session (runs/top_route.rst).
+- The router's DRT-1231 stops at SE pins of scan enable nets that keep
+  their wires are avoided, not explained: the router's source is not on
+  the machine, and clearing every stored access point did not change the
+  stop (top-route-13).
+- The top's output ports are not limited by the kit's Liberty, and 26 of
+  them read 290.6 to 366.6 ps of slew at SS in the fix stage's report;
+  sign-off does not list them, and they are left to the integrator's
+  budget.
+- The surviving mutants in `signoff/pending` (lane 14 and 23, top 4, 19,
+  91, 103 and 109) are within sign-off's bars and proved, argued or caught
+  as each row says; top mutant 19's proof and lane mutant 14's reset case
+  rest on the stated assumptions.
 
 ## Documents
 
