@@ -153,8 +153,9 @@ Closed:
 - `make regfile-report` (every lane instance from flat timing) and
   `make handoff` (GDS, LEF, Liberty by corner, netlists, SPEF, resolved
   SDC and a manifest) exist. `make handoff` built its 26 views from
-  top-route-8 and lane-route-10 on the clean tree of commit dd6b1c1; the
-  top's netlist among them carries top-route-8's two-driver nets.
+  top-route-15 and lane-route-10, the signed-off databases, on the clean
+  tree of commit d592913 (one SPEF a level, since one set of RC rules
+  serves both extraction corners).
 - On the routed revised top: routing, LVS, parasitics, DRC, port skew,
   the top targets, static drop and clock slew pass (top-route-8), and scan
   shift through all 72 chains and the register file report of all 16 lane
@@ -213,6 +214,13 @@ Open:
   them read 290.6 to 366.6 ps of slew at SS in the fix stage's report;
   sign-off does not list them, and they are left to the integrator's
   budget.
+- At a release, sign-off does not count the lane-port bench listed as the
+  lane's extra bench, and lane mutant 90 (`busy | grant_q` stuck at 0 in
+  the record unit's `next_busy`, rtl/psi_lane_record.sv:82) then survives:
+  19 of 20 control mutants, within the bar of 70% (`signoff run --release`
+  on lane-clean-2). The top grants no record while one is being collected,
+  so the mutant shows only at the lane's own ports (signoff/psi_lane.toml);
+  no run that counts at a release and no proof catches it yet.
 - The surviving mutants in `signoff/pending` (lane 14 and 23, top 4, 19,
   91, 103 and 109) are within sign-off's bars and proved, argued or caught
   as each row says; top mutant 19's proof and lane mutant 14's reset case
