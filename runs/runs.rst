@@ -80,6 +80,7 @@ before global routing. Commits are the repository's at the time of the run.
    top-route-14  psi_top  GDS            +2.9     0.0       +7.7      0        0                       f518ccf
    top-route-15  psi_top  GDS            +5.5     0.0       +7.7      0        0     93,721.1   37,115 2bd3e36
    lane-clean-2  psi_lane GDS            +12.6    0.0       +7.0      0        0     3,178.0    19,963 f518ccf
+   top-clean-2   psi_top  ECO stage      -4.6     -4.6      +3.3      0        2     93,714.4   37,048 f518ccf
    ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -194,4 +195,7 @@ sign-off, cells from the final stage's report). lane-clean-2 is the lane
 of ``make signoff`` from an empty build folder on a clean clone of commit
 f518ccf, with figures from that run's sign-off; its database equals
 lane-route-10's byte for byte (runs/top_route.rst, top-clean-2).
+top-clean-2 is the same run's top, stopped in its fix stage; its ECO
+stage's database equals top-eco-6's byte for byte, and the row repeats
+top-eco-6's figures.
 

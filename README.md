@@ -42,7 +42,7 @@ and 2bd3e36 (fix stage, finish and GDS), in a clone with a copy of
 top-route-10's build folder. Commits 5e8ac45 to f489e1f reworded comments
 in the flow and check scripts with no command changed, and top-clean-2,
 from an empty build on commit f518ccf, gave the same top databases byte for
-byte up to detailed routing. top-route-10 (commit 2218250) and top-route-8
+byte through the ECO stage. top-route-10 (commit 2218250) and top-route-8
 (commit bd08155) are given for comparison.
 Function figures are from sign-off's
 function groups on the revised RTL, commit fdf4ac9, and again on
@@ -201,11 +201,14 @@ Open:
   2bd3e36 (the fix stage's change alone) before its fix stage: the lane
   signed off again (SIGNOFF PASS, 27 passed) with its database byte for
   byte lane-route-10's, and the top's databases equal top-route-10's byte
-  for byte up to detailed routing. The whole run takes about
-  seven hours at eight threads (the lane 64 minutes, the top's two full
-  routes about three hours, the fix stage one hour and sign-off about one
-  hour, its DRC deck the longest part), which is longer than a working
-  session, so it ended with the session (runs/top_route.rst).
+  for byte up to detailed routing and through the ECO stage, the fix
+  stage's input in top-route-15. The whole run takes about seven and a
+  half hours at eight threads (the lane 64 minutes, the top's two full
+  routes about three and a half hours, the fix stage one hour and sign-off
+  about one hour, its DRC deck the longest part), which is longer than a working
+  session, so it was stopped in its fix stage when this commit landed
+  (runs/top_route.rst, runs/release.rst). `signoff run --release` passes
+  for the lane on lane-clean-2 and for the top on top-route-15.
 - The router's DRT-1231 stops at SE pins of scan enable nets that keep
   their wires are avoided, not explained: the router's source is not on
   the machine, and clearing every stored access point did not change the
@@ -274,8 +277,8 @@ the other parts in turn. That stream takes up to `NUM_CORES` threads and
 each function run `FUNCTION_JOBS` (default 3), so at most 14 threads run at
 the defaults. CI runs it through `.ci/run`, which builds in an empty folder
 of its own under /var/cache/psi-ci each time. `.ci/run` on a clean clone with an
-empty `HOME` passed in about 16 minutes on commit 4e92c85, with the top's
-fix stage sharing the machine.
+empty `HOME` passed in about 18 minutes on commit 50a92fb, held to seven
+cores beside top-clean-2.
 
 ## Building
 
