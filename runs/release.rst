@@ -12,8 +12,10 @@ Runs on 2026-12-27
 ``make signoff NUM_CORES=8`` started at 01:07 UTC on a clean clone of
 commit f518ccf with an empty build folder of its own (lane-clean-2 and
 top-clean-2, runs/top_route.rst). The clone was moved to commit 2bd3e36
-while its top was in detailed routing, before its fix stage. The release
-runs below used lane-clean-2's lane and top-route-15's top, each with the
+while its top was in detailed routing, before its fix stage. The run was
+stopped at the end of its top's ECO stage, to leave the machine to CI, so
+its top sign-off and own checks did not run. The release runs below
+used lane-clean-2's lane and top-route-15's top, each with the
 sign-off configuration of the commit named.
 
 .. table:: Steps
@@ -23,7 +25,7 @@ sign-off configuration of the commit named.
    ============================================ ====================== ========= ============================================
    ``make signoff``: lane_build                 lane-clean-2           0         lane through its views
    ``make signoff``: psi_lane                   lane-clean-2           0         SIGNOFF PASS, 27 passed
-   ``make signoff``: top_build                  top-clean-2            --        ended with the session (see below)
+   ``make signoff``: top_build                  top-clean-2            --        stopped at 06:30 after its ECO stage
    ``signoff run signoff/psi_lane.toml          lane-clean-2, commit   0         SIGNOFF PASS, 27 passed, release bars
    --release``                                  2bd3e36                          (report: release true, nothing not run)
    ``signoff run signoff/psi_top.toml           top-route-15, commit   0         SIGNOFF PASS, 29 passed, release bars

@@ -195,7 +195,7 @@ sign-off, cells from the final stage's report). lane-clean-2 is the lane
 of ``make signoff`` from an empty build folder on a clean clone of commit
 f518ccf, with figures from that run's sign-off; its database equals
 lane-route-10's byte for byte (runs/top_route.rst, top-clean-2).
-top-clean-2 is the same run's top, stopped in its fix stage; its ECO
-stage's database equals top-eco-6's byte for byte, and the row repeats
-top-eco-6's figures.
+top-clean-2 is the same run's top, stopped at the end of its ECO stage;
+that stage's database equalled top-eco-6's byte for byte, and the row
+repeats top-eco-6's figures.
 

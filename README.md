@@ -206,8 +206,9 @@ Open:
   half hours at eight threads (the lane 64 minutes, the top's two full
   routes about three and a half hours, the fix stage one hour and sign-off
   about one hour, its DRC deck the longest part), which is longer than a working
-  session, so it was stopped in its fix stage when this commit landed
-  (runs/top_route.rst, runs/release.rst). `signoff run --release` passes
+  session, so it was stopped at the end of its ECO stage, after the
+  comparison, to leave the machine to CI (runs/top_route.rst,
+  runs/release.rst). `signoff run --release` passes
   for the lane on lane-clean-2 and for the top on top-route-15.
 - The router's DRT-1231 stops at SE pins of scan enable nets that keep
   their wires are avoided, not explained: the router's source is not on
