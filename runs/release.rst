@@ -26,10 +26,10 @@ sign-off configuration of the commit named.
    ``make signoff``: lane_build                 lane-clean-2           0         lane through its views
    ``make signoff``: psi_lane                   lane-clean-2           0         SIGNOFF PASS, 27 passed
    ``make signoff``: top_build                  top-clean-2            --        stopped at 06:30 after its ECO stage
-   ``signoff run signoff/psi_lane.toml          lane-clean-2, commit   0         SIGNOFF PASS, 27 passed, release bars
-   --release``                                  2bd3e36                          (report: release true, nothing not run)
-   ``signoff run signoff/psi_top.toml           top-route-15, commit   0         SIGNOFF PASS, 29 passed, release bars
-   --release``                                  d592913                          (report: release true, nothing not run)
+   ``signoff run --release``, psi_lane          lane-clean-2, commit   0         SIGNOFF PASS, 27 passed, release bars
+                                                2bd3e36                          (report: release true, nothing not run)
+   ``signoff run --release``, psi_top           top-route-15, commit   0         SIGNOFF PASS, 29 passed, release bars
+                                                d592913                          (report: release true, nothing not run)
    ============================================ ====================== ========= ============================================
 
 The ``make signoff`` steps' exit codes are from the run's status files.

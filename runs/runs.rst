@@ -72,7 +72,7 @@ before global routing. Commits are the repository's at the time of the run.
    top-gr-12     psi_top  global route   -24.8    -65.1     -33.6     0              93,387.8   33,038 8ce7264
    top-eco-6     psi_top  ECO stage      -4.6     -4.6      +3.3      0        2     93,714.4   37,048 1a360cd
    top-route-9   psi_top  GDS            -4.6     -4.6      +3.4      0        2     93,714.4   37,032 b0bd068
-   top-repro-1   psi_top  detailed route                              0        6                      7060693
+   top-repro-1   psi_top  detailed route                              0        6                       7060693
    top-route-10  psi_top  GDS            +6.1     0.0       +7.9      0        1     93,715.5   37,059 2218250
    top-route-11  psi_top  detailed route                              0        299                     3142790
    top-route-12  psi_top  detailed route                              0        26                      957bbf2
