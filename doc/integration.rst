@@ -9,10 +9,11 @@ north edge. These notes give what the core's integrator needs to place the
 block and hook it up. Ports, fields and registers are defined in
 *Hanksite-PSI interface*.
 
-The block is not signed off yet. The top as revised after RTL freeze has
-been routed by the flow and signed off (top-route-8), and the figures
-below from a routed top are from that run unless they name another. The section `Sign-off status`_
-lists what is open. Runs are named as in *Hanksite-PSI runs*.
+Both levels pass sign-off: the lane on lane-route-10 and the top, as
+revised after RTL freeze, on top-route-15. The figures below from a routed
+top are from top-route-8 unless they name another run. The section
+`Sign-off status`_ lists what is open. Runs are named as in *Hanksite-PSI
+runs*.
 
 Outline and pins
 ----------------
@@ -404,24 +405,28 @@ read them.
 Sign-off status
 ---------------
 
-The block is not signed off. The lane passes its whole sign-off run
-(lane-route-10). The routed revised top, top-route-8, passes function,
-equivalence, gate-level simulation, power, static drop, clocks,
-constraints, routing, DRC and LVS, and misses the items below. Their figures are in the pending list of the sign-off configuration
-and in the README, section "What is closed and what is open".
+The lane passes its whole sign-off run on lane-route-10, and the top on
+top-route-15 (28 checks passed, setup +5.5 ps at SS, hold +7.7 ps at FF, no
+router marker, short or open, no slew miss, static drop 1.48%). The release
+bars pass for the lane on lane-clean-2, a build of lane-route-10 from an
+empty folder, and for the top on top-route-15.
 
 .. table:: Open items
 
    ================================ ========== ===================================================
    class                            level      state
    ================================ ========== ===================================================
-   setup at SS                      top        -14.6 ps into a status count
-   hold at FF                       top        -1.0 ps on the load word into a lane
-   slew                             top        12 pins at SS, the clock gates' test enables
-   netlist structure                top        two scan outputs with two drivers, which also
-                                               stop the scan shift check
-   flat timing                      both       -8.3 ps of hold at FF at a lane's scan input,
-                                               which each level passes on its own
+   build from an empty folder       both       ``make signoff`` from an empty build has not yet
+                                               run to its end: it takes about seven and a half
+                                               hours at eight threads. top-clean-2 repeated the
+                                               top byte for byte through the ECO stage.
+   release 1.0                      both       not made, for the reason above
    surviving mutants                lane       one of the lane's proved survivors has one
-                                               reset case argued
+                                               reset case argued; mutant 90 survives when a
+                                               release leaves out the lane-port bench
+   output port slew                 top        26 output ports read 290.6 to 366.6 ps at SS,
+                                               which the kit's Liberty does not limit
    ================================ ========== ===================================================
+
+Their figures are in the README, section "What is closed and what is
+open".

@@ -975,8 +975,9 @@ Results
 The register file's share of lane cell area and its worst read paths into
 the execution units are reported for each lane instance of the routed top
 by ``make regfile-report``, from flat timing at SS with both levels'
-extracted parasitics. The figures below are from top-probe-4 on
-lane-route-10 (*Hanksite-PSI runs*), which is not signed off. No timing
+extracted parasitics. The figures below are from top-route-15 on
+lane-route-10 (*Hanksite-PSI runs*), both signed off, and top-probe-4 and
+top-route-8 to -10 read the same. No timing
 exception touches a read path. The worst paths run from
 ``u_regfile/entries[145]_reg`` to ``u_fmul/row_sum_q[25]_reg`` and from
 ``u_regfile/entries[153]_reg`` to ``u_fadd/sum_q[22]_reg`` in each instance.
