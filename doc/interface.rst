@@ -358,13 +358,15 @@ resource, or states that their order is free.
    * - a ray load and a particle for the load word in one cycle
      - The ray load goes first and the particle waits at least one cycle, whatever their lanes.
    * - a ray load to a lane less than 24 cycles after the previous one
-     - The ray waits in the input register with ``ray_ready`` low. Particles of its context wait in the particle queue, and those queued behind them wait too.
+     - The ray waits in the input register with ``ray_ready`` low. It is sent 24 cycles after the previous load. Particles of its context wait in the particle queue, and those queued behind them wait too.
    * - a new ray whose tag's old record has its third beat handshake at the same edge
      - The new ray is accepted. The old context is free by the tag check in the next cycle.
    * - a new ray whose tag's old record has not had its third beat accepted (the old context open, or closed with its record in the lane or in the record buffers)
      - The ray is dropped, counted in ``DROPPED_RAYS``, sets ``tag_reuse``, and its context returns to free. The particles of that tag go to the open ray, or are dropped as unmatched when the old context is closed. The old record leaves whole.
    * - a particle whose tag matches no open context (never opened, closed, or a dropped ray's)
      - The particle is dropped, counted in ``DROPPED_PARTICLES`` and sets ``unmatched``.
+   * - a context freed at edge h and a ray handshake at h + 1
+     - The ray gets the context reserved before h. The freed context goes to a ray taken at h + 2 or later.
    * - a third beat handshake at edge h while a ray waits with all contexts in use
      - The context is free from edge h and ``ray_ready`` rises at h + 1, so the ray's handshake is at h + 2 at the earliest.
    * - grants to different lanes three cycles apart, an outer lane's first

@@ -425,7 +425,10 @@ contexts match particles.
 The ray intake keeps the lowest-numbered free context reserved for the next
 ray, and ``ray_ready`` is high only while a context is reserved and the
 input register can take a ray. A ray is given the reserved context at its
-handshake, and the port takes at most one ray every two cycles. In the
+handshake, and the port takes at most one ray every two cycles. The
+reservation is a register, so a ray whose handshake is at edge e gets the
+lowest context that was free after edge e - 2. A context freed at edge h
+therefore goes to a ray taken at h + 2 or later. In the
 following cycle its tag is compared against every other context that is
 open or closed. When none has that tag, the context is opened with it,
 and a particle presented in the cycle after the ray's handshake, or later,
@@ -442,9 +445,10 @@ With all contexts free, consecutive rays go to lanes 0, 1, 2 and so on,
 slot 0 first, then slot 1. When all contexts are in use, a waiting ray gets
 the context that the next record frees.
 
-A checked ray waits in the input register until its lane has had no ray load
-for 24 cycles, and is then sent on the load word. While it waits,
-``ray_ready`` is low.
+A ray taken at edge h is sent on the load word at edge h + 2, or at the 24th
+edge after its lane's previous ray load when that is later. It waits in the
+input register until then with ``ray_ready`` low, and ``ray_ready`` can be
+high again in the cycle that ends on the send.
 
 Particles
 ~~~~~~~~~
