@@ -111,6 +111,26 @@ $(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%: $(call flat_flops,SS)
 	    LANE_LEVEL_REPORT=$(FLAT_LANE_LEVEL_REPORT) TOP_LEVEL_REPORT=$(FLAT_TOP_LEVEL_REPORT) \
 	    sta -no_init -exit checks/timing/flat_timing.tcl)
 
+# scan_en settling: the arrival of a scan_en change at every SE pin, flat on
+# both levels and on the lane alone, latest at SS against the integration
+# notes' limits and earliest at FF, one scope and corner a session. The
+# views are flat timing's (FLAT_VIEWS), and the kit's own Liberty serves,
+# since no clock is timed through a gate.
+SCAN_EN_SESSIONS := flat-slow flat-fast lane-slow lane-fast
+SCAN_EN_NOTES ?= doc/integration.rst
+scan_en_corner = $(if $(filter slow,$(1)),SS,FF)
+
+.PHONY: scan-enable $(addprefix scan-enable-,$(SCAN_EN_SESSIONS))
+scan-enable: $(addprefix scan-enable-,$(SCAN_EN_SESSIONS))
+
+$(addprefix scan-enable-,$(SCAN_EN_SESSIONS)): scan-enable-%:
+	@$(call timing_check,scan_enable_$(FLAT_VIEWS)_$*,env NUM_CORES=$(TIMING_THREADS) \
+	    SCAN_EN_SCOPE=$(word 1,$(subst -, ,$*)) SCAN_EN_CORNER=$(word 2,$(subst -, ,$*)) SCAN_EN_NOTES=$(SCAN_EN_NOTES) \
+	    FLAT_LIBERTY="$(call kit_liberty,$(call scan_en_corner,$(word 2,$(subst -, ,$*))),$(if $(filter lane-%,$*),$(LANE_BUILD),$(TOP_BUILD)))" \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    LANE_NETLIST=$(FLAT_LANE_NETLIST) LANE_SPEF=$(FLAT_LANE_SPEF) \
+	    sta -no_init -exit checks/timing/scan_enable.tcl)
+
 # register file share and read paths into the units, for every lane of the top
 # The share comes from the lane's own routed database, the read paths from
 # flat timing at SS in functional mode. Each level's functional SDC is read

@@ -57,7 +57,7 @@ signoff-top:
 	@$(call signoff_step,feed_points,$(MAKE) feed-points TOP_LANE_DIR=$(LANE_BUILD))
 	@$(call signoff_step,psi_top,signoff run signoff/psi_top.toml -j $(NUM_CORES))
 
-SIGNOFF_CHECKS ?= scan-shift-lane scan-shift-top xcheck lane-targets top-targets clock-report-lane clock-report-top flat-timing regfile-report mutant-proofs
+SIGNOFF_CHECKS ?= scan-shift-lane scan-shift-top xcheck lane-targets top-targets clock-report-lane clock-report-top flat-timing scan-enable regfile-report mutant-proofs
 
 # Each check goes on past a failing part (flat timing has four sessions),
 # so that every part runs and is recorded.

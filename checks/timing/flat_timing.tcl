@@ -1,41 +1,17 @@
 # Flat timing of psi_top with its lanes as netlists, one mode and one corner a session
 source checks/timing/verdicts.tcl
+source checks/timing/flat_design.tcl
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-foreach file [concat $::env(FLAT_LIBERTY) $::env(TOP_NETLIST) $::env(LANE_NETLIST) $::env(TOP_SPEF) $::env(LANE_SPEF)] {
-    if {![file exists $file]} {
-        verdict inputs 0 "$file does not exist"
-        finish
-    }
-}
 sta::set_thread_count $::env(NUM_CORES)
 set started [clock seconds]
 proc elapsed {step} {
     puts "note: $step after [expr {[clock seconds] - $::started}] s"
 }
 
-# libraries and netlists
-# The kit's Liberty has timing groups on output pins, which sta warns of
-# (STA-1212) by the thousand.
-suppress_msg 1212
-foreach liberty $::env(FLAT_LIBERTY) {
-    read_liberty $liberty
-}
-read_verilog $::env(LANE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design psi_top
-
-set lanes [get_cells -filter "ref_name == psi_lane" *]
-figure lane_instances [llength $lanes]
-verdict lane_instances [expr {[llength $lanes] == 16}] "[llength $lanes] psi_lane instances linked as netlists"
-
-# parasitics, the top's and each lane's under its instance
-read_spef $::env(TOP_SPEF)
-foreach lane $lanes {
-    read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
-}
-require_annotation
+# libraries, netlists and parasitics
+set lanes [read_flat_design]
 elapsed "parasitics"
 
 # constraints

@@ -1,5 +1,6 @@
 # Register file share and read paths into the units, on the lane alone (openroad) or on every lane of the top (sta)
 source checks/timing/verdicts.tcl
+source checks/timing/flat_design.tcl
 
 set level $::env(REGFILE_LEVEL)
 set sdc_files $::env(REGFILE_SDC)
@@ -396,20 +397,7 @@ proc elapsed {step} {
 }
 
 # libraries, netlists and parasitics, as flat timing reads them
-suppress_msg 1212
-foreach liberty $::env(FLAT_LIBERTY) {
-    read_liberty $liberty
-}
-read_verilog $::env(LANE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design psi_top
-
-set lanes [get_cells -filter "ref_name == psi_lane" *]
-read_spef $::env(TOP_SPEF)
-foreach lane $lanes {
-    read_spef -path [get_full_name $lane] $::env(LANE_SPEF)
-}
-require_annotation
+set lanes [read_flat_design]
 elapsed "parasitics"
 
 set clock_tree_built 1
