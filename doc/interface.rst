@@ -52,7 +52,8 @@ Top ports
    ``s_axi_rready``    in    1          ctl_clk   north  1,375 in
    ``s_axi_rdata``     out   32         ctl_clk   north  1,375 out
    ``s_axi_rresp``     out   2          ctl_clk   north  1,375 out          always OKAY
-   ``scan_en``         in    1          core_clk  north  500 in             shift enable and clock-gate test enable
+   ``scan_en``         in    1          core_clk  north  none               shift enable and clock-gate test enable,
+                                                                            held in each mode
    ``scan_in``         in    72         core_clk  north  500 in             4 x ``LANES`` + 8 chains
    ``scan_out``        out   72         core_clk  north  560 out
    =================== ===== ========== ========= ====== ================== =========================================
@@ -61,6 +62,8 @@ Budgets are input and output delays against the mean clock arrival at the
 port registers. The port driver and load and the shift-mode budgets are given
 in *Hanksite-PSI specification*, section "Budgets". All outputs come from
 flip-flops except ``s_axi_bresp`` and ``s_axi_rresp``, which are constant.
+``scan_en`` has no budget, since each mode holds it by case analysis. Its
+settling time is given in *Hanksite-PSI integration notes*, section "Scan".
 The control port has no AXI4-Lite protection signals, and AWPROT and ARPROT
 are left unconnected. Scan chain 4 k + j is chain j of lane k, and chains
 4 x ``LANES`` to 4 x ``LANES`` + 7 are the top-level chains.
@@ -204,7 +207,7 @@ All functional lane ports are registered on both sides of the boundary.
    ``rec_grant``      in    1     700 in           one pulse grants one record
    ``rec_valid``      out   1     700 out          high for each of the three beats
    ``rec_data``       out   128   700 out          beat data, zero when ``rec_valid`` is low
-   ``scan_en``        in    1     700 in           shift enable
+   ``scan_en``        in    1     none             shift enable, held in each mode
    ``scan_in``        in    4     700 in           chain inputs
    ``scan_out``       out   4     700 out          chain outputs
    ================== ===== ===== ================ ===========================================

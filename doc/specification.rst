@@ -951,12 +951,18 @@ Budgets
    corners                             setup at SS 0.63 V 100 C, hold at SS and FF
    stream ports                        500 ps input, 560 ps output delay, against the mean
                                        clock arrival at the port registers
-   ``rst_n``, ``ctl_phase``, scan      as the stream ports
+   ``rst_n``, ``ctl_phase``,           as the stream ports
+   ``scan_in``, ``scan_out``
+   ``scan_en``                         none: each mode holds it by case analysis; it
+                                       settles within the limit of *Hanksite-PSI
+                                       integration notes*, section "Scan"
    AXI4-Lite ports                     1,375 ps each way, against ctl_clk
-   shift mode ports                    3,000 ps each way
+   shift mode ports                    3,000 ps each way, ``scan_en`` excepted
    port driver and load                BUFx4_ASAP7_75t_L, 5 fF
-   lane ports, functional              700 ps each way, at least 100 ps (hold)
-   lane ports, shift                   3,000 ps each way, at least 100 ps (hold)
+   lane ports, functional              700 ps each way, at least 100 ps (hold),
+                                       ``scan_en`` excepted
+   lane ports, shift                   3,000 ps each way, at least 100 ps (hold),
+                                       ``scan_en`` excepted
    =================================== ====================================================
 
 Lane port budgets

@@ -18,9 +18,11 @@ add sit::
 
 Global placement showed a worse symptom first: -361 ps from ``scan_en``
 through a buffer chain of 15 stages to every scan flip-flop, because the flow
-left ``scan_en`` free and repair buffered it for the functional period. Shift
-mode times those paths at 10 ns, and functional sign-off holds ``scan_en``
-at 0, so the flow now does the same (commit acec2e6). Repair then runs twice
+left ``scan_en`` free and repair buffered it for the functional period. No
+mode times those paths, since functional sign-off holds ``scan_en`` at 0 and
+shift holds it at 1, so the flow now holds it at 0 (commit acec2e6). Its
+settling time is measured by the scan-enable check (integration notes,
+section "Scan"). Repair then runs twice
 with a 20 ps setup margin.
 
 .. table:: Before and after
