@@ -131,14 +131,17 @@ LANE_ROUTE_ENV = \
 
 $(eval $(call lane_stage,4_cts,$(LANE_BUILD)/3_2_place.hash,$$(LANE_ROUTE_ENV),cts,$(LANE_BUILD)/3_2_place.odb))
 $(eval $(call lane_stage,5_1_global_route,$(LANE_BUILD)/4_cts.hash,$$(LANE_ROUTE_ENV),global_route,$(LANE_BUILD)/4_cts.odb))
-$(eval $(call lane_stage,5_2_route,$(LANE_BUILD)/5_1_global_route.hash,$$(LANE_ROUTE_ENV) ROUTE_PASSES=6,detail_route,$(LANE_BUILD)/5_1_global_route.odb))
+# The router stops when no marker is left. With the scan-enable tree it
+# left 10 markers at the register file's clock gates after its sixth pass,
+# and its seventh, the first on stubborn tiles, cleared them (runs/scan_enable.rst).
+$(eval $(call lane_stage,5_2_route,$(LANE_BUILD)/5_1_global_route.hash,$$(LANE_ROUTE_ENV) ROUTE_PASSES=20,detail_route,$(LANE_BUILD)/5_1_global_route.odb))
 
 # setup repair on the routed lane's extracted parasitics
 # The routed lane reads a few ps worse at SS once extracted than the
 # global-route stage's estimates, so it is repaired again with a small
 # margin. The router then passes over the whole lane, not only the changed
-# nets, and needed seven passes to clear the markers it made, so it gets
-# more than the first route.
+# nets, and needed seven passes to clear the markers it made on
+# lane-route-10.
 LANE_ECO_ENV = \
     SETUP_MARGIN=5 \
     ROUTE_PASSES=10 \

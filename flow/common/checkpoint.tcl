@@ -50,8 +50,9 @@ proc read_constraints {sdc} {
     }
 }
 
-# The flow leaves the scan enable free, so that repair sees the shift
-# paths' hold. Sign-off holds it by mode.
+# The flow reads the functional constraints, which hold scan_en at 0 by case
+# analysis as functional sign-off does. A port named in FREE_CASE_PORTS is
+# freed from its case analysis; both levels name none.
 proc read_flow_constraints {} {
     read_constraints $::env(FUNC_SDC)
     foreach port $::env(FREE_CASE_PORTS) {

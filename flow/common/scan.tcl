@@ -141,3 +141,99 @@ proc remove_dead_tie {net} {
         odb::dbNet_destroy $net
     }
 }
+
+# Scan enable tree by location
+# Repair buffers a net for slew along its route, which gave scan_en a chain
+# of 16 buffers of about 30 loads each in the lane and of about 40 at the
+# top. This proc builds a tree instead, before repair: the net's loads are
+# cut into groups of at most max_fanout by halving the longer side of their
+# bounding box, with equal counts, and each group gets a buffer at its
+# centre. The buffers are grouped the same way, level by level, until the
+# net drives at most max_fanout loads. The first level's buffers drive the
+# flip-flops and gates of a small area and take the first cell of masters,
+# the levels above drive longer wires and take the second. Detailed
+# placement legalizes the buffers, and repair then sees only short nets of
+# few loads.
+proc fanout_groups {items max_fanout} {
+    if {[llength $items] <= $max_fanout} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [fanout_groups [lrange $sorted 0 [expr {$half - 1}]] $max_fanout] \
+        [fanout_groups [lrange $sorted $half end] $max_fanout]]
+}
+
+proc build_fanout_tree {net masters max_fanout prefix} {
+    set block [ord::get_db_block]
+    foreach master_name $masters {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL"} {
+            utl::error FLW 85 "no cell $master_name for the tree of [$net getName]"
+        }
+        lappend tree_masters $master
+    }
+
+    # loads as {iterm x y}; the driver stays on the net
+    set items {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                set box [[$iterm getInst] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+            lappend items [list $iterm $x $y]
+        }
+    }
+    set loads [llength $items]
+
+    set level 0
+    set buffers 0
+    while {[llength $items] > $max_fanout} {
+        incr level
+        set master [lindex $tree_masters [expr {$level == 1 ? 0 : 1}]]
+        set next {}
+        foreach group [fanout_groups $items $max_fanout] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+            # A net named as an instance makes sta read the SPEF's nodes of
+            # that net as pins of the instance, so the two names differ.
+            incr buffers
+            set buffer [odb::dbInst_create $block $master ${prefix}_${level}_$buffers]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set output [odb::dbNet_create $block ${prefix}_net_${level}_$buffers]
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            [$buffer findITerm Y] connect $output
+            set input [$buffer findITerm A]
+            $input connect $net
+            lappend next [list $input $x $y]
+        }
+        set items $next
+    }
+    utl::info FLW 86 "[$net getName]: $loads loads under a tree of $buffers buffers ($masters) in $level levels, at most $max_fanout loads each"
+}
+
+# The net that a port's loads are on: past its port buffer where it has one
+proc port_load_net {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] == 1} {
+        set output [[[lindex $loads 0] getInst] findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            return [$output getNet]
+        }
+    }
+    return $net
+}

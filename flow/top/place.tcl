@@ -1,6 +1,7 @@
 # psi_top placement repair and detailed placement
 source flow/common/checkpoint.tcl
 source flow/common/checks.tcl
+source flow/common/scan.tcl
 source flow/common/reports.tcl
 load_checkpoint 3_1_global_place
 read_flow_constraints
@@ -13,8 +14,17 @@ estimate_parasitics -placement
 
 # port buffers and electrical repair
 # Repair passes over a net under case analysis, so scan_en is freed while
-# its buffer tree goes in and held again for timing.
+# repair buffers its tree's nets and held again for timing.
 buffer_ports -inputs -outputs
+
+# scan enable tree
+# Each scan flip-flop and clock gate gets scan_en through a tree of at most
+# 24 loads a buffer, built by location before repair (flow/common/scan.tcl),
+# so that scan_en settles within the integration notes' limit. BUFx4f
+# drives the flip-flops, whose groups hold about 16 SE pins a few
+# micrometres apart, and BUFx12f the longer wires of the levels above.
+build_fanout_tree [port_load_net scan_en] {BUFx4f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} 24 scan_en_tree
+estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
