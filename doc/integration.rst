@@ -230,7 +230,7 @@ flip-flops have an inverted output.
    mode     ``scan_en``  ``clk``        port budgets
    ======== ============ ============== ================================================
    func     0            1,250 ps       as in `Port timing`_
-   shift    1            10 ns          3,000 ps each way on every port
+   shift    1            10 ns          3,000 ps each way on every port but ``scan_en``
    ======== ============ ============== ================================================
 
 A capture cycle is a cycle with ``scan_en`` low, which the functional
@@ -240,11 +240,40 @@ reach every lane on the same edge. The shift check has passed through the
 72 chains of the revised top on top-probe-4 (927 to 1,004 flip-flops each,
 1,260 shift cycles).
 
-``scan_en`` is not timed in either mode, because each mode holds it by case
-analysis. Its buffer tree is a chain of about 40 buffers, and it reaches
-the farthest flip-flop about 2.2 ns after the pin at SS (top-route-8,
-global-route estimate). ``scan_en`` must therefore change at least 2.5 ns
-before the next ``clk`` edge, which a 10 ns shift cycle gives.
+``scan_en`` has no port budget, since each mode holds it by case analysis
+and neither times it. Its rule is its settling time: a change at the pin
+reaches every SE pin, of the scan flip-flops and of the clock gates' test
+enables, at most 2.2 ns after the pin at SS, of which at most 0.5 ns inside
+a lane from the lane's pin. ``scan_en`` must therefore change at least
+2.5 ns before the next ``clk`` edge, which a 10 ns shift cycle gives.
+
+The scan-enable check (``make scan-enable``, run by ``make signoff``)
+measures that time with both levels' routed netlists and extracted
+parasitics, flat and on the lane alone. It drives the pin from a
+BUFx4_ASAP7_75t_L and reads the arrival of a rising and a falling change at
+every SE pin. It fails when the latest arrival at SS exceeds either figure
+above, when an SE pin has no arrival, or when the top or a lane has no SE
+pin of a scan flip-flop or of a clock gate. At FF it reports the earliest
+arrival. Both levels build the scan-enable tree at placement by location,
+at most 24 loads a buffer, and repair then buffers its nets for slew.
+
+.. table:: Latest arrival at SS, falling change (runs/scan_enable.rst)
+
+   ============================== ============== ===================== ====================
+   layout                         scan_en tree   inside a lane, alone  flat, at the latest
+                                                                       SE pin
+   ============================== ============== ===================== ====================
+   lane-route-10, top-route-15    chain          941.6 ps              2,682.9 ps
+                                                 (lane-clean-3)        (top-clean-3, ECO
+                                                                       stage)
+   lane-route-14                  tree           265.2 ps              the top not built
+   ============================== ============== ===================== ====================
+
+The chain of lane-route-10 and top-route-15 exceeds both limits: on those
+layouts ``scan_en`` takes about 2.7 ns to settle, and the 2.5 ns rule above
+does not hold for them. top-route-15's own final database, after its fix
+stage, was not rebuilt and measured. The top with the tree has not yet been
+built, so its flat figure is not known.
 
 Port timing
 -----------
@@ -266,9 +295,9 @@ Every output comes from a flip-flop, except ``s_axi_bresp`` and
    ======================================== ========= ============ =============
    ray, particle and hit streams            core_clk  500          560
    ``rst_n``, ``ctl_phase``                 core_clk  500          560
-   ``scan_en``, ``scan_in``, ``scan_out``   core_clk  500          560
+   ``scan_in``, ``scan_out``                core_clk  500          560
    AXI4-Lite                                ctl_clk   1,375        1,375
-   every port in shift mode                 core_clk  3,000        3,000
+   every port but ``scan_en`` in shift      core_clk  3,000        3,000
    ======================================== ========= ============ =============
 
 ``s_axi_aresetn`` keeps its 1,375 ps against ctl_clk, but its first flip-flop
@@ -406,7 +435,7 @@ Sign-off status
 ---------------
 
 The lane passes its whole sign-off run on lane-route-10, and the top on
-top-route-15 (28 checks passed, setup +5.5 ps at SS, hold +7.7 ps at FF, no
+top-route-15, both built before the scan-enable tree (28 checks passed, setup +5.5 ps at SS, hold +7.7 ps at FF, no
 router marker, short or open, no slew miss, static drop 1.48%). The release
 bars pass for the lane on lane-clean-2, a build of lane-route-10 from an
 empty folder, and for the top on top-route-15.
@@ -426,6 +455,11 @@ empty folder, and for the top on top-route-15.
                                                release leaves out the lane-port bench
    output port slew                 top        26 output ports read 290.6 to 366.6 ps at SS,
                                                which the kit's Liberty does not limit
+   ``scan_en`` settling             both       the chains of lane-route-10 and top-route-15
+                                               settle in about 2.7 ns, beyond the rule in
+                                               `Scan`_; the flow's tree is built in the lane
+                                               (lane-route-14, SIGNOFF PASS) and not yet in the
+                                               top
    ================================ ========== ===================================================
 
 Their figures are in the README, section "What is closed and what is

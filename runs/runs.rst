@@ -81,6 +81,13 @@ before global routing. Commits are the repository's at the time of the run.
    top-route-15  psi_top  GDS            +5.5     0.0       +7.7      0        0     93,721.1   37,115 2bd3e36
    lane-clean-2  psi_lane GDS            +12.6    0.0       +7.0      0        0     3,178.0    19,963 f518ccf
    top-clean-2   psi_top  ECO stage      -4.6     -4.6      +3.3      0        2     93,714.4   37,048 f518ccf
+   lane-clean-3  psi_lane GDS            +12.6    0.0       +7.0      0        0     3,178.0    19,963 06d1aa2
+   top-clean-3   psi_top  ECO stage      -4.6     -4.6      +3.3      0        2     93,714.4   37,048 06d1aa2
+   lane-route-11 psi_lane ECO stage      +7.4     0.0       +6.8      0        174   3,205.9    20,087 2d40829
+   lane-route-12 psi_lane ECO stage      +9.7     0.0       +5.8      0        10    3,150.7    20,073 2d40829
+   lane-route-13 psi_lane GDS            +8.6     0.0       +5.9      0        0     3,150.7    20,073 2d40829
+   top-place-5   psi_top  detailed place +11.0    0.0       -4.7                     92,466.9   24,968 0abdcfd
+   lane-route-14 psi_lane GDS            +8.6     0.0       +5.9      0        0     3,150.7    20,073 0abdcfd
    ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -198,4 +205,15 @@ lane-route-10's byte for byte (runs/top_route.rst, top-clean-2).
 top-clean-2 is the same run's top, stopped at the end of its ECO stage;
 that stage's database equalled top-eco-6's byte for byte, and the row
 repeats top-eco-6's figures.
+
+lane-clean-3 and top-clean-3 are ``make lane`` and ``make top`` from an
+empty build folder on a clean clone of commit 06d1aa2, the top stopped in
+its fix stage; figures from each stage's own report (the top's ECO stage's
+on its own extraction). lane-route-11 to -13 ran the scan-enable tree on
+commit 2d40829 with the flow change of commit 0abdcfd not yet committed, in
+the forms that runs/scan_enable.rst gives: lane-route-11 with BUFx16f
+throughout, lane-route-12 with BUFx4f and BUFx12f, and lane-route-13 with
+a detailed route of up to 20 passes; the ECO stage's figures are on its
+own extraction. top-place-5 is commit 0abdcfd's placement stage of the top
+on top-clean-3's global placement, in a scratch folder at four threads.
 

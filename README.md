@@ -20,9 +20,17 @@ particle stack and first load stages (pink, grey), the control block's
 logic (orange, east of the centre), the outer load stages at their columns
 and the hit collection (brown) over the hit pins. Made with
 flow/common/picture_boxes.tcl and picture.py, as `make pictures` does,
-from its final database. `psi_lane` and `psi_top` are signed off (SIGNOFF
-PASS on lane-route-10 and top-route-15); a `make signoff` from an empty
-build has not yet run to its end (see "What is closed and what is open").
+from its final database. lane-route-10 and top-route-15 are signed off
+(SIGNOFF PASS) on the flow before commit 0abdcfd. From that commit both
+levels build a tree for `scan_en` at placement, since the chain that
+repair had built reached its last SE pin about 2.7 ns after the pin at SS
+(top-route-10's routed and ECO databases), beyond the 2.5 ns that the
+integration notes leave before the next clock edge (runs/scan_enable.rst).
+The tree changes both layouts: the lane with it is lane-route-14
+(SIGNOFF PASS, 28 passed), and the top with the tree has not yet been built, so the top
+as the flow now builds it is not signed off. A `make signoff` from an
+empty build has not yet run to its end (see "What is closed and what is
+open").
 
 ## Results
 
@@ -65,6 +73,7 @@ top-route-8.
 | spine cuts | at most 1,100 nets across the centre and each end of the pin span | 390, 857 and 601 nets | top-gr-8, the placement stage's cut check |
 | static IR drop, top | 2% per rail | 1.48% VSS, 1.39% VDD (frozen spine: 2.12%) | top-route-15, sign-off ir |
 | flat timing of the hierarchy | as the levels | all four sessions pass: func at SS setup +5.5 ps and hold +16.4 ps, func at FF hold +4.4 ps flat and +8.6 ps into the lanes (top-route-8: -8.3 ps, closed by the lane views' derates) | top-route-15 on lane-route-10, `make flat-timing` |
+| `scan_en` settling | within the integration notes' limits at SS: 2.2 ns from the pin to every SE pin, 0.5 ns of it inside a lane | chain: 941.6 ps inside the lane and 2,666.2 ps flat (top-route-10's routed database), over both; tree: 265.2 ps inside the lane (lane-route-14), top not built | lane-clean-3, top-clean-3, lane-route-14, `make scan-enable` |
 | register file read path into the units | met with no timing exceptions | lane-route-10 alone: +16.9 ps into the adder, +142.8 ps into the multiplier, no exception; each of the 16 instances of top-probe-4 and top-route-8 to -10 and -15 in flat timing at SS: the same, no exception on the read paths (table below) | `make lane-targets`, `make regfile-report` |
 | register file share of lane cell area | reported | 16.8% (533.2 of 3,178.0 um2) | lane-route-10, `make lane-targets` |
 | throughput | `LANES`/24 tests per cycle | 666.7 tests per 1,000 cycles, 24 cycles per lane test, also with the outermost lanes busy | bench `workload`, `outer_workload` |
@@ -119,8 +128,8 @@ signoff/pending), and 109 is caught by the long run `drop_count` of
 mutants 14 and 23 are proved as before.
 
 Report excerpts: the worst paths and congestion of each run are in
-runs/lane_route.rst, runs/top_route.rst, runs/top_spine.rst and
-runs/signoff_first_pass.rst, and the static drop maps by tile of
+runs/lane_route.rst, runs/top_route.rst, runs/top_spine.rst,
+runs/scan_enable.rst and runs/signoff_first_pass.rst, and the static drop maps by tile of
 lane-clean-1 and top-clean-1 in runs/drop_maps.rst.
 
 ## What is closed and what is open
@@ -133,6 +142,14 @@ its ports and the outline unchanged.
 
 Closed:
 
+- The scan-enable check measures the settling of `scan_en` at every SE
+  pin of both levels and fails on an arrival over the integration notes'
+  limits, a pin without an arrival, a level without SE pins, or notes
+  without the limits. It was seen to fail on an arrival over a limit, on
+  notes without the limits and on lanes without scan flip-flops' SE pins;
+  a pin without an arrival was not tried (runs/scan_enable.rst).
+  The specification, interface and integration notes no longer give
+  `scan_en` a port budget, which no mode applied.
 - `psi_lane` is signed off: SIGNOFF PASS on lane-route-10, whose flow now
   has a clock entry buffer at the lane's clk pin and a post-route ECO stage
   that repairs setup on extracted parasitics and reroutes what it changes.
@@ -195,6 +212,16 @@ Closed:
 
 Open:
 
+- `scan_en` settling. The scan-enable check (`make scan-enable`, run by
+  `make signoff`) reads the chain that repair had built as 941.6 ps inside
+  the lane (lane-clean-3, a build of lane-route-10) and 2,666.2 ps flat on
+  top-route-10's routed database with its extraction (top-clean-3), over
+  the integration notes' 0.5 ns and 2.2 ns. The flow now builds a tree at
+  placement in both levels (commit 0abdcfd), and lane-route-14 reads
+  265.2 ps inside the lane (SIGNOFF PASS, 28 passed). The top with the tree
+  has not been built, so the flat check, the top's sign-off and the
+  figures above for the top stay those of top-route-15 on the earlier
+  flow, whose final database the check has not read (runs/scan_enable.rst).
 - `make signoff` has not run from an empty `build/` to its end since the
   revision, and release 1.0 has not been made. lane-clean-2 and
   top-clean-2 ran it on a clean clone of commit f518ccf, moved to commit
@@ -208,8 +235,11 @@ Open:
   about one hour, its DRC deck the longest part), which is longer than a working
   session, so it was stopped at the end of its ECO stage, after the
   comparison, to leave the machine to CI (runs/top_route.rst,
-  runs/release.rst). `signoff run --release` passes
-  for the lane on lane-clean-2 and for the top on top-route-15.
+  runs/release.rst). lane-clean-3 and top-clean-3 repeated the build on
+  commit 06d1aa2 as far as the top's fix stage, where they were stopped
+  (runs/scan_enable.rst). `signoff run --release` passes
+  for the lane on lane-clean-2 and for the top on top-route-15. Since
+  commit 0abdcfd both levels differ from those builds.
 - The router's DRT-1231 stops at SE pins of scan enable nets that keep
   their wires are avoided, not explained: the router's source is not on
   the machine, and clearing every stored access point did not change the
@@ -278,8 +308,8 @@ the other parts in turn. That stream takes up to `NUM_CORES` threads and
 each function run `FUNCTION_JOBS` (default 3), so at most 14 threads run at
 the defaults. CI runs it through `.ci/run`, which builds in an empty folder
 of its own under /var/cache/psi-ci each time. `.ci/run` on a clean clone with an
-empty `HOME` passed in about 18 minutes on commit 50a92fb, held to seven
-cores beside top-clean-2.
+empty `HOME` passed in about 15 minutes on commit 0abdcfd, held to eight
+cores beside lane-route-14's run.
 
 ## Building
 
@@ -293,6 +323,7 @@ cores beside top-clean-2.
 | `make scan-shift-lane`, `make scan-shift-top`, `make xcheck` | scan shift through every chain, four-state reset run |
 | `make lane-targets`, `make top-targets`, `make clock-report-lane`, `make clock-report-top`, `make flat-timing` | the targets that sign-off does not measure |
 | `make mutant-proofs` | the equivalence proofs of surviving mutants and their runs on bad inputs |
+| `make scan-enable` | the arrival of a `scan_en` change at every SE pin, flat and on the lane alone, against the integration notes' limits |
 | `make regfile-report` | the register file's share and read-path slack for every lane instance, from flat timing |
 | `make top-cuts` | the nets across the spine's cuts on the placed top, against the track budget |
 | `make handoff` | the hand-off views of both levels and their manifest in `build/handoff` |
