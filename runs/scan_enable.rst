@@ -26,9 +26,9 @@ when a pin has no arrival, when the top or any lane has no SE pin of a
 flip-flop or of a clock gate, or when the notes give a limit other than
 once. ``make signoff`` runs it with the other own checks.
 
-It was seen to fail on three bad inputs, on lane-clean-3 and top-clean-3,
-and the loading it shares with flat timing and the register file report
-on a fourth:
+It was seen to fail on four bad inputs, on lane-clean-3, top-clean-3 and
+lane-route-14, and the loading it shares with flat timing and the register
+file report on a fifth:
 
 .. table:: Failing cases
 
@@ -42,9 +42,10 @@ on a fourth:
    SE and SI connections removed             FAIL se_pins for each of the 16 lanes
    a missing netlist                         FAIL inputs (regfile-report, after the loading of the
                                              flat design was moved to checks/timing/flat_design.tcl)
+   lane-route-14's netlist with the SE pin   lane-slow: FAIL reached, 1 SE pin without an arrival
+   of ``_17821_`` (a scan flip-flop) tied    from scan_en (``_17821_/SE``); the other four verdicts
+   to 1'b0                                   passed
    ========================================= ======================================================
-
-A pin without an arrival was not tried as a bad input.
 
 The chain of lane-route-10 and top-route-15
 -------------------------------------------
@@ -191,6 +192,23 @@ with the build folder linked (seven jobs, 17:24 to 17:37, not with
 ``--record``): SIGNOFF PASS, 28 passed, with setup +8.6 ps and hold +5.9 ps,
 cell area 3,150.7 um2 and 16,276 timed endpoints; not applicable: frozen,
 macros, antenna, rebuilt, levels and faults.
+
+On 2026-12-27 at 18:02 the run was repeated on commit 2ff0419 with
+``--record`` (six jobs, 15 minutes), which wrote its figures to
+runs/signoff.csv in place of lane-route-10's::
+
+    SIGNOFF PASS psi_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    ir      drop/VDD 0.20371 % (at most 1); drop/VSS 0.16571 % (at most 1)
+    clocks  port_skew/func/SS/core_clk 0.025583 ns (at most 0.0625); slew/func/TT 24.168 ps (at most 60)
+
+The lane's own checks of ``make signoff`` on lane-route-14, at 20:45::
+
+    lane-targets       10 passed: utilization 59.55%, SLVT 283 of 20073 cells, 595 signal pins in order,
+                       u_regfile 533.2 of 3150.7 um2 (16.92%), read paths +150.1 ps into u_fmul and
+                       +13.0 ps into u_fadd at SS with no exceptions added
+    clock-report-lane  2 passed: 4016 sinks, skew 46.2 ps at SS and 39.4 ps at FF
+    scan-shift-lane    PASS: 4 chains, 1004 to 1004 flip-flops, 4016 scan flip-flops, 1260 shift cycles
+    scan-enable-lane   5 passed at SS (limit 500 ps), 4 passed at FF, as above
 
 The top with the tree
 ---------------------

@@ -3,18 +3,18 @@ psi_lane,bench_cycles_per_lane_test,24
 psi_lane,bench_lanes,16
 psi_lane,bench_random_tests_per_kcycle,181.702
 psi_lane,bench_tests_per_kcycle,666.667
-psi_lane,cell_area_um2,3177.97
+psi_lane,cell_area_um2,3150.72
 psi_lane,core_area_um2,5291.08
 psi_lane,die_area_um2,5487.18
 psi_lane,excepted_endpoints,0
 psi_lane,exceptions,2
-psi_lane,hold_slack_ns,0.006965
+psi_lane,hold_slack_ns,0.00586
 psi_lane,period_ns,1.25
-psi_lane,power_mw,3.10142
-psi_lane,setup_slack_ns,0.012596
+psi_lane,power_mw,3.08668
+psi_lane,setup_slack_ns,0.008604
 psi_lane,synth_cells,19229
 psi_lane,timed_endpoints,16276
-psi_lane,wire_length_um,131998
+psi_lane,wire_length_um,133307
 psi_top,bench_cycles_per_lane_test,24
 psi_top,bench_lanes,16
 psi_top,bench_random_tests_per_kcycle,181.702

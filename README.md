@@ -34,14 +34,15 @@ open").
 
 ## Results
 
-The lane's figures are from sign-off of lane-route-10 (runs/runs.rst),
-built on commit f6435e2 and run with `--record` on commit 535eda4: SIGNOFF
-PASS, 27 passed, at SS (0.63 V, 100 C) with 5% derates and 30 ps setup
-uncertainty on extracted parasitics. The lane's run was repeated on commit
-2c2d297's tree without `--record` (SIGNOFF PASS, 28 passed), and make lane
-from an empty build on that commit gave lane-route-10's database and views
-byte for byte (lane-repro-1), and again in lane-clean-2 from an empty
-build on commit f518ccf. The top's layout figures are from sign-off of
+The lane's figures are from sign-off of lane-route-14 (runs/scan_enable.rst),
+the lane with the `scan_en` tree, built by `make lane` on commit 0abdcfd
+and run with `--record` on commit 2ff0419: SIGNOFF PASS, 27 passed, at SS
+(0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty on extracted
+parasitics. Its own checks (`make lane-targets`, `clock-report-lane`,
+`scan-shift-lane` and the lane's sessions of `scan-enable`) pass on it.
+lane-route-10, the lane before the tree, is given for comparison; make
+lane from an empty build gave its database and views byte for byte
+(lane-repro-1, lane-clean-2). The top's layout figures are from sign-off of
 top-route-15 (SIGNOFF PASS, 28 passed, recorded with `--record`, seven
 jobs), built by `make top` on lane-route-10's database with the lane views
 written again on commit 8ce7264 (checks moved by the derates). Its stages
@@ -58,11 +59,11 @@ top-route-8.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, lane | 1,250 ps at SS | +12.6 ps WNS | lane-route-10, sign-off |
-| hold at SS and FF, lane | no negative slack | +7.0 ps, both modes | lane-route-10, sign-off |
-| lane layout | no marker, no short, no class beyond a stock block's | no router or deck marker, no short | lane-route-10, sign-off |
-| static IR drop, lane | 1% per rail | 0.22% VDD, 0.17% VSS | lane-route-10, sign-off ir |
-| clocks, lane | port skew within 62.5 ps, clock slew within 60 ps | 24.8 ps at SS, 37.5 ps at TT | lane-route-10, sign-off clocks |
+| core clock, lane | 1,250 ps at SS | +8.6 ps WNS (lane-route-10: +12.6 ps) | lane-route-14, sign-off |
+| hold at SS and FF, lane | no negative slack | +5.9 ps, both modes (lane-route-10: +7.0 ps) | lane-route-14, sign-off |
+| lane layout | no marker, no short, no class beyond a stock block's | no router or deck marker, no short | lane-route-14, sign-off |
+| static IR drop, lane | 1% per rail | 0.20% VDD, 0.17% VSS | lane-route-14, sign-off ir |
+| clocks, lane | port skew within 62.5 ps, clock slew within 60 ps | 25.6 ps at SS, 24.2 ps at TT (lane-route-10: 24.8 and 37.5 ps) | lane-route-14, sign-off clocks |
 | clocks, top | port skew within 62.5 ps, clock slew within 60 ps | port skew 57.8 ps at SS (57.4 ps on top-route-10), clock slew 48.8 ps at TT | top-route-15, sign-off clocks |
 | core clock, top | 1,250 ps at SS | +5.5 ps WNS (+6.3 ps on top-route-10, -4.6 ps on top-route-9) | top-route-15, sign-off |
 | hold at SS and FF, top | no negative slack | +7.7 ps at FF, both modes (+7.9 ps on top-route-10, -1.0 ps on top-route-8) | top-route-15, sign-off |
@@ -74,20 +75,20 @@ top-route-8.
 | static IR drop, top | 2% per rail | 1.48% VSS, 1.39% VDD (frozen spine: 2.12%) | top-route-15, sign-off ir |
 | flat timing of the hierarchy | as the levels | all four sessions pass: func at SS setup +5.5 ps and hold +16.4 ps, func at FF hold +4.4 ps flat and +8.6 ps into the lanes (top-route-8: -8.3 ps, closed by the lane views' derates) | top-route-15 on lane-route-10, `make flat-timing` |
 | `scan_en` settling | within the integration notes' limits at SS: 2.2 ns from the pin to every SE pin, 0.5 ns of it inside a lane | chain: 941.6 ps inside the lane and 2,666.2 ps flat (top-route-10's routed database), over both; tree: 265.2 ps inside the lane (lane-route-14), top not built | lane-clean-3, top-clean-3, lane-route-14, `make scan-enable` |
-| register file read path into the units | met with no timing exceptions | lane-route-10 alone: +16.9 ps into the adder, +142.8 ps into the multiplier, no exception; each of the 16 instances of top-probe-4 and top-route-8 to -10 and -15 in flat timing at SS: the same, no exception on the read paths (table below) | `make lane-targets`, `make regfile-report` |
-| register file share of lane cell area | reported | 16.8% (533.2 of 3,178.0 um2) | lane-route-10, `make lane-targets` |
+| register file read path into the units | met with no timing exceptions | lane-route-14 alone: +13.0 ps into the adder, +150.1 ps into the multiplier, no exception (lane-route-10: +16.9 and +142.8 ps); each of the 16 instances of top-probe-4 and top-route-8 to -10 and -15 in flat timing at SS: the same, no exception on the read paths (table below) | `make lane-targets`, `make regfile-report` |
+| register file share of lane cell area | reported | 16.9% (533.2 of 3,150.7 um2; lane-route-10: 16.8% of 3,178.0 um2) | lane-route-14, `make lane-targets` |
 | throughput | `LANES`/24 tests per cycle | 666.7 tests per 1,000 cycles, 24 cycles per lane test, also with the outermost lanes busy | bench `workload`, `outer_workload` |
 | record rate | at least the frozen design's 0.1711 records per cycle, and three records in 14 cycles once the first eight have left | 0.2192, 0.2143 after the first eight (frozen RTL: 0.1711 and 0.1667) | bench `record_rate` |
 | random particle order | for information | 181.7 tests per 1,000 cycles (185.1 on the frozen RTL) | bench `random` |
 | lane count | 12, 14 or 16, nearest 336,000 placed cells | 16 lanes | runs/sizing.rst |
-| lane starting utilization | 56% | core sized at 56%, 60.1% routed | lane-route-10, `make lane-targets` |
-| SLVT share | at most 28% of cells | lane 1.6%, top 0.8% (287 of 37,115) | lane-route-10, top-route-15's final stage report |
+| lane starting utilization | 56% | core sized at 56%, 59.5% routed (lane-route-10: 60.1%) | lane-route-14, `make lane-targets` |
+| SLVT share | at most 28% of cells | lane 1.4% (283 of 20,073; `make lane-targets`), top 0.8% (287 of 37,115) | lane-route-14, top-route-15's final stage report |
 | outline | 2:1, long edge south, fixed at RTL freeze | 507.6 x 253.8 um, lane 52.65 x 104.22 um | both levels' die_area_um2 goals |
 | channels between lanes | at most 12 um | 11.718 um | top-route-15, `make top-targets` |
 | bench | every run passes | 11 runs at both levels; `make bench-probes` (the same runs with lane-port checks) and `make bench-long` pass | sign-off bench, commit fdf4ac9 |
 | coverage | 90% of lines and branches | top 99.6% and 99.4%, lane 99.4% and 99.1% | sign-off coverage |
-| gate-level simulation | the bench on the synthesized and final netlists | lane 22 of 22 | lane-route-10, sign-off gatesim |
-| scan shift | every chain flushes | lane 4 chains of 1,004 (lane-clean-1); top 72 chains of 927 to 1,004 flip-flops, 1,260 shift cycles on top-route-15 (and top-route-10, top-route-9, top-probe-4) | `make scan-shift-lane`; `make scan-shift-top` |
+| gate-level simulation | the bench on the synthesized and final netlists | lane 22 of 22 | lane-route-14, sign-off gatesim |
+| scan shift | every chain flushes | lane 4 chains of 1,004 (lane-route-14, and lane-clean-1); top 72 chains of 927 to 1,004 flip-flops, 1,260 shift cycles on top-route-15 (and top-route-10, top-route-9, top-probe-4) | `make scan-shift-lane`; `make scan-shift-top` |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20 on the revised RTL; lane 28 of 30 and 20 of 20 | sign-off mutants |
 
 The register file of every lane instance of top-route-15 (the same on top-route-10, top-route-9 and top-probe-4), from `make
@@ -146,13 +147,15 @@ Closed:
   pin of both levels and fails on an arrival over the integration notes'
   limits, a pin without an arrival, a level without SE pins, or notes
   without the limits. It was seen to fail on an arrival over a limit, on
-  notes without the limits and on lanes without scan flip-flops' SE pins;
-  a pin without an arrival was not tried (runs/scan_enable.rst).
+  notes without the limits, on lanes without scan flip-flops' SE pins and
+  on an SE pin tied to 0 (runs/scan_enable.rst).
   The specification, interface and integration notes no longer give
   `scan_en` a port budget, which no mode applied.
-- `psi_lane` is signed off: SIGNOFF PASS on lane-route-10, whose flow now
-  has a clock entry buffer at the lane's clk pin and a post-route ECO stage
-  that repairs setup on extracted parasitics and reroutes what it changes.
+- `psi_lane` is signed off: SIGNOFF PASS, 27 passed, on lane-route-14
+  (recorded with `--record`), with the `scan_en` tree, a clock entry buffer
+  at the lane's clk pin and a post-route ECO stage that repairs setup on
+  extracted parasitics and reroutes what it changes. The lane's own checks
+  pass on it.
 - The spine's revision in the specification, interface, integration notes
   and design review (DR-19 to DR-25), the RTL, and the bench runs written
   for it from the specification: the OR-chain grant pair, the stale beat,
