@@ -243,37 +243,40 @@ reach every lane on the same edge. The shift check has passed through the
 ``scan_en`` has no port budget, since each mode holds it by case analysis
 and neither times it. Its rule is its settling time: a change at the pin
 reaches every SE pin, of the scan flip-flops and of the clock gates' test
-enables, at most 2.2 ns after the pin at SS, of which at most 0.5 ns inside
+enables, at most 0.8 ns after the pin at SS, of which at most 0.3 ns inside
 a lane from the lane's pin. ``scan_en`` must therefore change at least
-2.5 ns before the next ``clk`` edge, which a 10 ns shift cycle gives.
+1.1 ns before the next ``clk`` edge. It must also change at least 0.7 ns
+after the ``clk`` edge before it, since a change can reach an SE pin
+140.9 ps after the pin at FF while ``clk`` reaches the last register up to
+581.9 ps after the pin at SS and 388.6 ps at FF (clock report of
+top-route-16). A 10 ns shift cycle gives both.
 
 The scan-enable check (``make scan-enable``, run by ``make signoff``)
-measures that time with both levels' routed netlists and extracted
+measures the settling time with both levels' routed netlists and extracted
 parasitics, flat and on the lane alone. It drives the pin from a
 BUFx4_ASAP7_75t_L and reads the arrival of a rising and a falling change at
-every SE pin. It fails when the latest arrival at SS exceeds either figure
+every SE pin. It fails when the latest arrival at SS exceeds either limit
 above, when an SE pin has no arrival, or when the top or a lane has no SE
 pin of a scan flip-flop or of a clock gate. At FF it reports the earliest
-arrival. Both levels build the scan-enable tree at placement by location,
-at most 24 loads a buffer, and repair then buffers its nets for slew.
+arrival and applies no limit. Both levels build the scan-enable tree at
+placement by location, at most 24 loads a buffer, and repair then buffers
+its nets for slew.
 
-.. table:: Latest arrival at SS, falling change (runs/scan_enable.rst)
+.. table:: Arrival of a falling change at the latest SE pin at SS (runs/scan_enable.rst)
 
    ============================== ============== ===================== ====================
-   layout                         scan_en tree   inside a lane, alone  flat, at the latest
-                                                                       SE pin
+   layout                         scan_en tree   inside a lane, alone  flat
    ============================== ============== ===================== ====================
+   lane-route-14, top-route-16    tree           265.2 ps              711.3 ps (462.2 ps
+                                                                       at the lane's pin)
    lane-route-10, top-route-15    chain          941.6 ps              2,682.9 ps
                                                  (lane-clean-3)        (top-clean-3, ECO
                                                                        stage)
-   lane-route-14                  tree           265.2 ps              the top not built
    ============================== ============== ===================== ====================
 
-The chain of lane-route-10 and top-route-15 exceeds both limits: on those
-layouts ``scan_en`` takes about 2.7 ns to settle, and the 2.5 ns rule above
-does not hold for them. top-route-15's own final database, after its fix
-stage, was not rebuilt and measured. The top with the tree has not yet been
-built, so its flat figure is not known.
+The limits hold on lane-route-14 and top-route-16, the signed-off layouts.
+The chain of lane-route-10 and top-route-15 exceeds both, and the rule above
+does not hold for those layouts.
 
 Port timing
 -----------

@@ -88,6 +88,7 @@ before global routing. Commits are the repository's at the time of the run.
    lane-route-13 psi_lane GDS            +8.6     0.0       +5.9      0        0     3,150.7    20,073 2d40829
    top-place-5   psi_top  detailed place +11.0    0.0       -4.7                     92,466.9   24,968 0abdcfd
    lane-route-14 psi_lane GDS            +8.6     0.0       +5.9      0        0     3,150.7    20,073 0abdcfd
+   top-route-16  psi_top  GDS            +7.2     0.0       +3.5      0        0     93,620.2   36,620 2ff0419
    ============= ======== ============== ======== ========= ========= ======== ===== ========== ====== =======
 
 The top's cells are its own, and its area includes the lanes' outlines.
@@ -216,4 +217,9 @@ throughout, lane-route-12 with BUFx4f and BUFx12f, and lane-route-13 with
 a detailed route of up to 20 passes; the ECO stage's figures are on its
 own extraction. top-place-5 is commit 0abdcfd's placement stage of the top
 on top-clean-3's global placement, in a scratch folder at four threads.
+top-route-16 is ``make top`` on lane-route-14: synthesis to the clock tree
+on commit 0abdcfd, then from the global route on, in the same build folder,
+on commit 2ff0419, whose flow files are 0abdcfd's (runs/scan_enable.rst);
+its timing and routing figures are from sign-off, cells and area from the
+final stage's report.
 

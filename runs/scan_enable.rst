@@ -251,7 +251,105 @@ with lane-route-14's routed lane:
                      lanes' SE pins  213.2 ps rise, 223.0 ps fall
     38 passed at SS (limit 2.2 ns), 37 passed at FF
 
-The run was stopped at the session's end, before its detailed route, so
-the top with the tree has no routed figure and no sign-off. The integration
-notes keep the limits of 2.2 ns flat and 0.5 ns inside a lane, and the
-2.5 ns before the next ``clk`` edge, until the routed top is measured.
+The run was stopped at 17:45, after its clock tree stage, at the end of
+that day's first session.
+
+top-route-16 routed
+-------------------
+
+On 2026-12-27 at 18:01 ``make top`` went on in the same build folder, with
+the clone moved to commit 2ff0419 (the flow's files are those of commit
+0abdcfd; the commits between change records and documents), at eight
+threads. Every stage's stamp up to the clock tree matched, and make started
+at the global route:
+
+::
+
+    5_1_global_route  18:01-18:22  no overflow; setup -1.8 ps at SS, hold -18.1 ps at SS and -30.3 ps at FF
+    5_2_route         18:22-19:39  9 markers after the route's passes
+    5_3_eco           19:39-21:29  3,360 cells added, 107 resized, 38,817 nets routed again
+        [INFO FLW-0062] 5_3_eco before: setup WNS -66.1 ps at SS, 212.1 ps at FF; hold WNS -13.8 ps (156 endpoints) at SS, -29.1 ps (334 endpoints) at FF
+        [INFO FLW-0062] 5_3_eco after: setup WNS -13.7 ps at SS, 199.0 ps at FF; hold WNS 9.2 ps (0 endpoints) at SS, -3.5 ps (63 endpoints) at FF
+        [INFO FLW-0063] 5_3_eco rule markers: 8 before, 3 after
+    5_4_fix           21:29-22:33  3 cells resized on setup paths, 50 slew buffers, 178 hold buffers, 521 SE nets and 1,129 nets in all routed again
+        [INFO FLW-0077] 5_4_fix: setup WNS +8.7 ps at SS, hold WNS +5.5 ps at SS and +4.4 ps at FF, 0 router markers
+    6_final           22:33-22:36  36,620 cells, 93,620.2 um2, 0.8% SLVT; setup +6.1 ps at SS, hold +3.1 ps at SS and +3.3 ps at FF
+
+The ECO stage's one setup miss was the particle counter's carry chain,
+``u_particle_intake.part_full_reg`` to ``particle_count[31]_reg``, behind
+three hold buffers on the counter's enable; the fix stage's resizing closed
+it. The fix stage left 31 output ports at 290.3 to 356.7 ps of slew at SS,
+as it leaves every port (top-route-15: 26 ports).
+
+The scan-enable check on the final databases (top-route-16 on
+lane-route-14, both levels' own extraction), with the limits the
+integration notes then gave (2.2 ns flat, 0.5 ns inside a lane):
+
+::
+
+    top-route-16 final, lane-route-14 final (make scan-enable-flat-slow, -fast)
+    latest at SS     lanes' SE pins  696.1 ps rise, 711.3 ps fall  gen_lane[7].u_lane/u_regfile/entries[323]_reg/SE
+                                                                   (462.2 ps at the lane's pin, 249.1 ps inside)
+                     lanes' gates    694.7 ps rise, 710.1 ps fall  gen_lane[7].u_lane/u_regfile/g_entry[18], [22].u_gate.u_icg/SE
+                     top flip-flops  451.2 ps rise, 457.4 ps fall  u_particle_intake.part_full_reg/SE
+                     top clock gates 555.9 ps rise, 562.3 ps fall  u_particle_intake.gen_entry[0].u_entry_gate.u_icg/SE
+                     latest part inside a lane: 252.3 ps in gen_lane[10].u_lane
+    earliest at FF   top flip-flops  140.9 ps rise, 150.5 ps fall  u_load_bus.gen_side[1].gen_group[0].stage_data[87]_reg/SE
+                     top clock gates 222.3 ps rise, 241.4 ps fall  u_ray_intake.gen_tag[3].u_tag_gate.u_icg/SE
+                     lanes' SE pins  229.4 ps rise, 241.6 ps fall  gen_lane[3].u_lane/rec_data[51]_reg/SE
+                                                                   (185.4 ps at the lane's pin)
+    38 passed at SS, 37 passed at FF
+
+The same check on the detailed route's extraction (5_3_eco_before.spef with
+the netlist of 5_2_route) read 698.5 ps, and on the ECO stage's extraction
+711.4 ps. Against the chain on the same flow's ECO stage (top-clean-3,
+2,682.9 ps), the tree settles about 2 ns sooner.
+
+The clock report of top-route-16 (``make clock-report-top``) gives the
+clock's arrival at the top's 7,388 registers as 237.9 to 581.9 ps after the
+pin at SS and 166.4 to 388.6 ps at FF, and at the lanes' clock pins 237.9 to
+255.6 ps at SS; inside the lane the registers see 230.3 to 276.5 ps at SS
+and 138.0 to 177.4 ps at FF (``make clock-report-lane`` on lane-route-14).
+
+From these figures the integration notes (section "Scan") now give the
+limits 0.8 ns flat and 0.3 ns inside a lane, a change at least 1.1 ns
+before the next ``clk`` edge, and at least 0.7 ns after the edge before it,
+since the earliest SE arrival (140.9 ps at FF) comes before the clock
+reaches the last register (581.9 ps at SS). The check, rerun with those
+limits on the same databases::
+
+    flat-slow  PASS settling: latest arrival 711.3 ps at gen_lane[7].u_lane/u_regfile/entries[323]_reg/SE, limit 800 ps; 38 passed
+    lane-slow  PASS settling: latest arrival 265.2 ps at u_regfile/entries[323]_reg/SE, limit 300 ps; 5 passed
+    lane-fast  4 passed
+
+top-route-16 at sign-off
+------------------------
+
+The top's whole sign-off run on top-route-16, from the repository's root
+with the build folder linked, nine jobs, with ``--record`` on commit
+5572b6c, 22:37 to 23:14 (the DRC deck 37 minutes of it)::
+
+    SIGNOFF PASS psi_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    slack       setup/func/SS 0.007214 ns, ray_valid to u_ray_intake.u_ray_gate.u_icg/ENA
+                hold/func/SS 0.003518 ns, part_data[385] to u_particle_intake.part_register[385]_reg/D
+                hold/func/FF 0.003691 ns, ray_data[137] to ray_load_data[137]_reg/D
+    electrical  slew/func/SS 0 pins over; worst _18370_/B2 0.2839 ns (at most 0.32)
+    clocks      port_skew/func/SS/core_clk 0.058138 ns (at most 0.0625); slew/func/TT 54.993 ps (at most 60)
+    ir          drop/VDD 1.5624 % (at most 2); drop/VSS 1.498 % (at most 2)
+    routing     0 of 39045 signal nets open, 0 violations, 0 shorts
+    drc         ran 258 rules; no marker beyond a stock block's classes
+
+The top's own checks of ``make signoff`` on the same databases, 22:37 to
+23:15 beside it::
+
+    scan-enable    flat: 38 passed at SS, 37 at FF (above)
+    clock-report-top  core_clk registers 237.9 to 581.9 ps at SS, 166.4 to 388.6 ps at FF
+    top-targets    0 failures; widest channel 11.718 um, SLVT 0.76%
+    scan-shift-top PASS: 72 chains, 927 to 1004 flip-flops, 71672 scan flip-flops, 1260 shift cycles
+    flat-timing    all four sessions pass: func SS setup +7.2 ps, hold +3.5 ps; func FF hold +3.7 ps,
+                   +5.5 ps into the lanes; shift SS hold +3.5 ps; shift FF hold +3.7 ps
+    regfile-report 21 passed: every instance 16.92%, +150.1 ps into u_fmul, +13.0 ps into u_fadd, 0 exceptions
+
+``make signoff`` as one command from an empty build folder was not run:
+these are the parts it runs, on a build made in stages over two sessions in
+one folder.

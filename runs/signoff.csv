@@ -19,16 +19,16 @@ psi_top,bench_cycles_per_lane_test,24
 psi_top,bench_lanes,16
 psi_top,bench_random_tests_per_kcycle,181.702
 psi_top,bench_tests_per_kcycle,666.667
-psi_top,cell_area_um2,5926.19
+psi_top,cell_area_um2,5825.23
 psi_top,core_area_um2,127189
 psi_top,die_area_um2,128829
 psi_top,excepted_endpoints,4
 psi_top,exceptions,5
-psi_top,hold_slack_ns,0.007678
+psi_top,hold_slack_ns,0.003518
 psi_top,max_delays_ns,12.5
 psi_top,period_ns,1.25
-psi_top,power_mw,58.2841
-psi_top,setup_slack_ns,0.00549
+psi_top,power_mw,58.0017
+psi_top,setup_slack_ns,0.007214
 psi_top,synth_cells,20287
 psi_top,timed_endpoints,43742
-psi_top,wire_length_um,1.00722e+06
+psi_top,wire_length_um,1.00521e+06

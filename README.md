@@ -10,9 +10,9 @@ and finish one test every 24 cycles. A control top (`psi_top`) allocates the
 32 ray contexts, steers particles to lanes by tag with credits, collects the
 records and holds the AXI4-Lite registers. The target is ASAP7 at 800 MHz.
 
-![psi_top routed, top-route-15](doc/images/psi_top_routed.png)
+![psi_top routed, top-route-16](doc/images/psi_top_routed.png)
 
-The top above is top-route-15 (stages on commits 8ce7264 to 2bd3e36),
+The top above is top-route-16 (the flow of commit 0abdcfd),
 routed by the flow from its supply grid to GDS: sixteen lane outlines in
 two rows, and the spine between them with the stream pins' stacks at the
 bottom of the spine, the
@@ -20,17 +20,12 @@ particle stack and first load stages (pink, grey), the control block's
 logic (orange, east of the centre), the outer load stages at their columns
 and the hit collection (brown) over the hit pins. Made with
 flow/common/picture_boxes.tcl and picture.py, as `make pictures` does,
-from its final database. lane-route-10 and top-route-15 are signed off
-(SIGNOFF PASS) on the flow before commit 0abdcfd. From that commit both
-levels build a tree for `scan_en` at placement, since the chain that
-repair had built reached its last SE pin about 2.7 ns after the pin at SS
-(top-route-10's routed and ECO databases), beyond the 2.5 ns that the
-integration notes leave before the next clock edge (runs/scan_enable.rst).
-The tree changes both layouts: the lane with it is lane-route-14
-(SIGNOFF PASS, 28 passed), and the top with the tree has not yet been built, so the top
-as the flow now builds it is not signed off. A `make signoff` from an
-empty build has not yet run to its end (see "What is closed and what is
-open").
+from its final database. lane-route-14 and top-route-16 are signed off
+(SIGNOFF PASS). Both levels build a tree for `scan_en` at placement: a
+change at the pin reaches every SE pin 711.3 ps after it at SS, where the
+chain that repair had built before commit 0abdcfd took about 2.7 ns
+(runs/scan_enable.rst). A `make signoff` from an empty build has not yet
+run to its end (see "What is closed and what is open").
 
 ## Results
 
@@ -43,16 +38,15 @@ parasitics. Its own checks (`make lane-targets`, `clock-report-lane`,
 lane-route-10, the lane before the tree, is given for comparison; make
 lane from an empty build gave its database and views byte for byte
 (lane-repro-1, lane-clean-2). The top's layout figures are from sign-off of
-top-route-15 (SIGNOFF PASS, 28 passed, recorded with `--record`, seven
-jobs), built by `make top` on lane-route-10's database with the lane views
-written again on commit 8ce7264 (checks moved by the derates). Its stages
-ran on commits 8ce7264 (synthesis to detailed route), 1a360cd (ECO stage)
-and 2bd3e36 (fix stage, finish and GDS), in a clone with a copy of
-top-route-10's build folder. Commits 5e8ac45 to f489e1f reworded comments
-in the flow and check scripts with no command changed, and top-clean-2,
-from an empty build on commit f518ccf, gave the same top databases byte for
-byte through the ECO stage. top-route-10 (commit 2218250) and top-route-8
-(commit bd08155) are given for comparison.
+top-route-16 (SIGNOFF PASS, 29 passed, recorded with `--record`, nine
+jobs), built by `make top` on lane-route-14's database in one build
+folder: synthesis to the clock tree on commit 0abdcfd and the global route
+to GDS on commit 2ff0419, whose flow files are 0abdcfd's
+(runs/scan_enable.rst). The top's own checks (`make flat-timing`,
+`regfile-report`, `scan-shift-top`, `top-targets`, `clock-report-top` and
+`scan-enable`) pass on it. top-route-15 (commits 8ce7264 to 2bd3e36, on
+lane-route-10, with the chain), top-route-10 (commit 2218250) and
+top-route-8 (commit bd08155) are given for comparison.
 Function figures are from sign-off's
 function groups on the revised RTL, commit fdf4ac9, and again on
 top-route-8.
@@ -64,59 +58,59 @@ top-route-8.
 | lane layout | no marker, no short, no class beyond a stock block's | no router or deck marker, no short | lane-route-14, sign-off |
 | static IR drop, lane | 1% per rail | 0.20% VDD, 0.17% VSS | lane-route-14, sign-off ir |
 | clocks, lane | port skew within 62.5 ps, clock slew within 60 ps | 25.6 ps at SS, 24.2 ps at TT (lane-route-10: 24.8 and 37.5 ps) | lane-route-14, sign-off clocks |
-| clocks, top | port skew within 62.5 ps, clock slew within 60 ps | port skew 57.8 ps at SS (57.4 ps on top-route-10), clock slew 48.8 ps at TT | top-route-15, sign-off clocks |
-| core clock, top | 1,250 ps at SS | +5.5 ps WNS (+6.3 ps on top-route-10, -4.6 ps on top-route-9) | top-route-15, sign-off |
-| hold at SS and FF, top | no negative slack | +7.7 ps at FF, both modes (+7.9 ps on top-route-10, -1.0 ps on top-route-8) | top-route-15, sign-off |
-| routing, top | no overflow, no marker | no overflow in either global route; no router marker, short or open (top-route-10: 1 M2 short) | top-gr-12, top-route-15 |
-| DRC, top | no class of error beyond a stock block's | no marker beyond a stock block's (258 rules) | top-route-15, sign-off drc |
-| slew, top | Liberty's and the SDC's limits | 0 pins over at SS, TT and FF; worst 294.3 ps at SS, a clock gate's SE pin (top-route-10: 1 pin, 353.9 ps) | top-route-15, sign-off electrical |
-| netlist structure, top | no driver conflict | passed (top-route-8: two scan outputs with two drivers) | top-route-15, sign-off structure |
-| spine cuts | at most 1,100 nets across the centre and each end of the pin span | 390, 857 and 601 nets | top-gr-8, the placement stage's cut check |
-| static IR drop, top | 2% per rail | 1.48% VSS, 1.39% VDD (frozen spine: 2.12%) | top-route-15, sign-off ir |
-| flat timing of the hierarchy | as the levels | all four sessions pass: func at SS setup +5.5 ps and hold +16.4 ps, func at FF hold +4.4 ps flat and +8.6 ps into the lanes (top-route-8: -8.3 ps, closed by the lane views' derates) | top-route-15 on lane-route-10, `make flat-timing` |
-| `scan_en` settling | within the integration notes' limits at SS: 2.2 ns from the pin to every SE pin, 0.5 ns of it inside a lane | chain: 941.6 ps inside the lane and 2,666.2 ps flat (top-route-10's routed database), over both; tree: 265.2 ps inside the lane (lane-route-14), top not built | lane-clean-3, top-clean-3, lane-route-14, `make scan-enable` |
-| register file read path into the units | met with no timing exceptions | lane-route-14 alone: +13.0 ps into the adder, +150.1 ps into the multiplier, no exception (lane-route-10: +16.9 and +142.8 ps); each of the 16 instances of top-probe-4 and top-route-8 to -10 and -15 in flat timing at SS: the same, no exception on the read paths (table below) | `make lane-targets`, `make regfile-report` |
+| clocks, top | port skew within 62.5 ps, clock slew within 60 ps | port skew 58.1 ps at SS, clock slew 55.0 ps at TT (top-route-15: 57.8 and 48.8 ps) | top-route-16, sign-off clocks |
+| core clock, top | 1,250 ps at SS | +7.2 ps WNS (+5.5 ps on top-route-15, -4.6 ps on top-route-9) | top-route-16, sign-off |
+| hold at SS and FF, top | no negative slack | +3.5 ps at SS and +3.7 ps at FF, both modes (+7.7 ps on top-route-15, -1.0 ps on top-route-8) | top-route-16, sign-off |
+| routing, top | no overflow, no marker | no overflow in either global route; no router marker, short or open (top-route-10: 1 M2 short) | top-route-16 |
+| DRC, top | no class of error beyond a stock block's | no marker beyond a stock block's (258 rules) | top-route-16, sign-off drc |
+| slew, top | Liberty's and the SDC's limits | 0 pins over at SS, TT and FF; worst 283.9 ps at SS (top-route-15: 294.3 ps; top-route-10: 1 pin, 353.9 ps) | top-route-16, sign-off electrical |
+| netlist structure, top | no driver conflict | passed (top-route-8: two scan outputs with two drivers) | top-route-16, sign-off structure |
+| spine cuts | at most 1,100 nets across the centre and each end of the pin span | 390, 855 and 606 nets | top-route-16, the placement stage's cut check |
+| static IR drop, top | 2% per rail | 1.56% VDD, 1.50% VSS (top-route-15: 1.48% VSS; frozen spine: 2.12%) | top-route-16, sign-off ir |
+| flat timing of the hierarchy | as the levels | all four sessions pass: func at SS setup +7.2 ps and hold +3.5 ps, func at FF hold +3.7 ps flat and +5.5 ps into the lanes (top-route-15: +5.5, +16.4, +4.4 and +8.6 ps) | top-route-16 on lane-route-14, `make flat-timing` |
+| `scan_en` settling | within the integration notes' limits at SS: 0.8 ns from the pin to every SE pin, 0.3 ns of it inside a lane | 711.3 ps flat (462.2 ps at the lane's pin), 265.2 ps inside the lane alone; earliest at FF 140.9 ps (the chain before the tree: 2,682.9 ps flat, 941.6 ps in the lane) | top-route-16 on lane-route-14, `make scan-enable` |
+| register file read path into the units | met with no timing exceptions | lane-route-14 alone: +13.0 ps into the adder, +150.1 ps into the multiplier, no exception (lane-route-10: +16.9 and +142.8 ps); each of the 16 instances of top-route-16 in flat timing at SS: the same, no exception on the read paths (table below) | `make lane-targets`, `make regfile-report` |
 | register file share of lane cell area | reported | 16.9% (533.2 of 3,150.7 um2; lane-route-10: 16.8% of 3,178.0 um2) | lane-route-14, `make lane-targets` |
 | throughput | `LANES`/24 tests per cycle | 666.7 tests per 1,000 cycles, 24 cycles per lane test, also with the outermost lanes busy | bench `workload`, `outer_workload` |
 | record rate | at least the frozen design's 0.1711 records per cycle, and three records in 14 cycles once the first eight have left | 0.2192, 0.2143 after the first eight (frozen RTL: 0.1711 and 0.1667) | bench `record_rate` |
 | random particle order | for information | 181.7 tests per 1,000 cycles (185.1 on the frozen RTL) | bench `random` |
 | lane count | 12, 14 or 16, nearest 336,000 placed cells | 16 lanes | runs/sizing.rst |
 | lane starting utilization | 56% | core sized at 56%, 59.5% routed (lane-route-10: 60.1%) | lane-route-14, `make lane-targets` |
-| SLVT share | at most 28% of cells | lane 1.4% (283 of 20,073; `make lane-targets`), top 0.8% (287 of 37,115) | lane-route-14, top-route-15's final stage report |
+| SLVT share | at most 28% of cells | lane 1.4% (283 of 20,073), top 0.8% (`make top-targets`: 0.76%) | lane-route-14, top-route-16, `make lane-targets`, `make top-targets` |
 | outline | 2:1, long edge south, fixed at RTL freeze | 507.6 x 253.8 um, lane 52.65 x 104.22 um | both levels' die_area_um2 goals |
-| channels between lanes | at most 12 um | 11.718 um | top-route-15, `make top-targets` |
+| channels between lanes | at most 12 um | 11.718 um | top-route-16, `make top-targets` |
 | bench | every run passes | 11 runs at both levels; `make bench-probes` (the same runs with lane-port checks) and `make bench-long` pass | sign-off bench, commit fdf4ac9 |
 | coverage | 90% of lines and branches | top 99.6% and 99.4%, lane 99.4% and 99.1% | sign-off coverage |
 | gate-level simulation | the bench on the synthesized and final netlists | lane 22 of 22 | lane-route-14, sign-off gatesim |
-| scan shift | every chain flushes | lane 4 chains of 1,004 (lane-route-14, and lane-clean-1); top 72 chains of 927 to 1,004 flip-flops, 1,260 shift cycles on top-route-15 (and top-route-10, top-route-9, top-probe-4) | `make scan-shift-lane`; `make scan-shift-top` |
+| scan shift | every chain flushes | lane 4 chains of 1,004 (lane-route-14, and lane-clean-1); top 72 chains of 927 to 1,004 flip-flops, 1,260 shift cycles on top-route-16 (and top-route-15, -10, -9, top-probe-4) | `make scan-shift-lane`; `make scan-shift-top` |
 | mutants | 85% of 30, 70% of 20 in control | top 28 of 30 and 17 of 20 on the revised RTL; lane 28 of 30 and 20 of 20 | sign-off mutants |
 
-The register file of every lane instance of top-route-15 (the same on top-route-10, top-route-9 and top-probe-4), from `make
+The register file of every lane instance of top-route-16 on lane-route-14, from `make
 regfile-report` (flat timing at SS with both levels' extracted parasitics;
-20 checks passed). Every instance reads the same, since the lanes are one
+21 checks passed; top-route-15 on lane-route-10 read 16.78%, +142.8 ps and +16.9 ps). Every instance reads the same, since the lanes are one
 hardened layout and the top drives none of these paths:
 
 | instance | share of lane cell area | into the multiplier | into the adder | exceptions on the paths |
 |---|---|---|---|---|
-| `gen_lane[0]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
-| `gen_lane[1]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
-| `gen_lane[2]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
-| `gen_lane[3]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
-| `gen_lane[4]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
-| `gen_lane[5]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
-| `gen_lane[6]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
-| `gen_lane[7]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
-| `gen_lane[8]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
-| `gen_lane[9]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
-| `gen_lane[10]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
-| `gen_lane[11]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
-| `gen_lane[12]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
-| `gen_lane[13]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
-| `gen_lane[14]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
-| `gen_lane[15]` | 16.78% | +142.8 ps | +16.9 ps | 0 |
+| `gen_lane[0]` | 16.92% | +150.1 ps | +13.0 ps | 0 |
+| `gen_lane[1]` | 16.92% | +150.1 ps | +13.0 ps | 0 |
+| `gen_lane[2]` | 16.92% | +150.1 ps | +13.0 ps | 0 |
+| `gen_lane[3]` | 16.92% | +150.1 ps | +13.0 ps | 0 |
+| `gen_lane[4]` | 16.92% | +150.1 ps | +13.0 ps | 0 |
+| `gen_lane[5]` | 16.92% | +150.1 ps | +13.0 ps | 0 |
+| `gen_lane[6]` | 16.92% | +150.1 ps | +13.0 ps | 0 |
+| `gen_lane[7]` | 16.92% | +150.1 ps | +13.0 ps | 0 |
+| `gen_lane[8]` | 16.92% | +150.1 ps | +13.0 ps | 0 |
+| `gen_lane[9]` | 16.92% | +150.1 ps | +13.0 ps | 0 |
+| `gen_lane[10]` | 16.92% | +150.1 ps | +13.0 ps | 0 |
+| `gen_lane[11]` | 16.92% | +150.1 ps | +13.0 ps | 0 |
+| `gen_lane[12]` | 16.92% | +150.1 ps | +13.0 ps | 0 |
+| `gen_lane[13]` | 16.92% | +150.1 ps | +13.0 ps | 0 |
+| `gen_lane[14]` | 16.92% | +150.1 ps | +13.0 ps | 0 |
+| `gen_lane[15]` | 16.92% | +150.1 ps | +13.0 ps | 0 |
 
 The multiplier's worst read path runs from `u_regfile/entries[145]_reg` to
-`u_fmul/row_sum_q[25]_reg` and the adder's from `u_regfile/entries[153]_reg`
+`u_fmul/row_sum_q[25]_reg` and the adder's from `u_regfile/entries[158]_reg`
 to `u_fadd/sum_q[22]_reg`, in each instance.
 
 Of the top's surviving mutants on the revised RTL, 19 is proved by PDR
@@ -173,9 +167,9 @@ Closed:
 - `make regfile-report` (every lane instance from flat timing) and
   `make handoff` (GDS, LEF, Liberty by corner, netlists, SPEF, resolved
   SDC and a manifest) exist. `make handoff` built its 26 views from
-  top-route-15 and lane-route-10, the signed-off databases, on the clean
-  tree of commit d592913 (one SPEF a level, since one set of RC rules
-  serves both extraction corners).
+  top-route-15 and lane-route-10 on the clean tree of commit d592913 (one
+  SPEF a level, since one set of RC rules serves both extraction corners);
+  it has not been run on top-route-16 and lane-route-14.
 - On the routed revised top: routing, LVS, parasitics, DRC, port skew,
   the top targets, static drop and clock slew pass (top-route-8), and scan
   shift through all 72 chains and the register file report of all 16 lane
@@ -189,12 +183,22 @@ Closed:
   derated timing needs 140.8). The abstract stage now moves each check by
   the difference (commit 8ce7264, 1,676 checks, at most 8.5 ps at FF and
   14.2 ps at SS on lane-route-10).
-- `psi_top` is signed off: SIGNOFF PASS, 28 passed, on top-route-15
-  (setup +5.5 ps at SS, hold +7.7 ps at FF, no router marker, short or
-  open, no slew or capacitance miss, static drop 1.48%, port skew 57.8 ps),
-  and every own check passes on it: flat timing in all four sessions, the
-  register file report of all 16 instances, scan shift through all 72
-  chains, the top targets and the clock report (runs/top_route.rst).
+- `psi_top` is signed off: SIGNOFF PASS, 29 passed, on top-route-16
+  (setup +7.2 ps at SS, hold +3.5 ps at SS and +3.7 ps at FF, no router
+  marker, short or open, no slew or capacitance miss, static drop 1.56%,
+  port skew 58.1 ps), recorded with `--record`, and every own check of
+  the top passes on it: flat timing in all four sessions, the register
+  file report of all 16 instances, scan shift through all 72 chains, the
+  top targets, the clock report and the scan-enable check
+  (runs/scan_enable.rst).
+- `scan_en` settling. Both levels build a tree for `scan_en` at placement
+  (commit 0abdcfd), and a change at the pin reaches every SE pin 711.3 ps
+  after it at SS on top-route-16 with lane-route-14, 265.2 ps of it inside
+  the lane alone, where the chain that repair had built took 2,682.9 ps
+  (top-clean-3) and 941.6 ps. The integration notes give the tester's rule
+  from these figures: settled 0.8 ns after the pin, 0.3 ns inside a lane,
+  and a change at least 1.1 ns before the next `clk` edge and 0.7 ns after
+  the one before it; the scan-enable check applies the first two.
 - The top's flow has a fix stage after its ECO stage (5_4_fix) that judges
   the ECO stage's own extraction: setup by the resizer on that extraction
   alone with no buffering, slew by a buffer halfway to a failing net's far
@@ -215,16 +219,6 @@ Closed:
 
 Open:
 
-- `scan_en` settling. The scan-enable check (`make scan-enable`, run by
-  `make signoff`) reads the chain that repair had built as 941.6 ps inside
-  the lane (lane-clean-3, a build of lane-route-10) and 2,666.2 ps flat on
-  top-route-10's routed database with its extraction (top-clean-3), over
-  the integration notes' 0.5 ns and 2.2 ns. The flow now builds a tree at
-  placement in both levels (commit 0abdcfd), and lane-route-14 reads
-  265.2 ps inside the lane (SIGNOFF PASS, 28 passed). The top with the tree
-  has not been built, so the flat check, the top's sign-off and the
-  figures above for the top stay those of top-route-15 on the earlier
-  flow, whose final database the check has not read (runs/scan_enable.rst).
 - `make signoff` has not run from an empty `build/` to its end since the
   revision, and release 1.0 has not been made. lane-clean-2 and
   top-clean-2 ran it on a clean clone of commit f518ccf, moved to commit
@@ -240,15 +234,17 @@ Open:
   comparison, to leave the machine to CI (runs/top_route.rst,
   runs/release.rst). lane-clean-3 and top-clean-3 repeated the build on
   commit 06d1aa2 as far as the top's fix stage, where they were stopped
-  (runs/scan_enable.rst). `signoff run --release` passes
-  for the lane on lane-clean-2 and for the top on top-route-15. Since
-  commit 0abdcfd both levels differ from those builds.
+  (runs/scan_enable.rst). `signoff run --release` passed
+  for the lane on lane-clean-2 and for the top on top-route-15; it has
+  not been run on lane-route-14 and top-route-16, the builds of the flow
+  since commit 0abdcfd.
 - The router's DRT-1231 stops at SE pins of scan enable nets that keep
   their wires are avoided, not explained: the router's source is not on
   the machine, and clearing every stored access point did not change the
   stop (top-route-13).
-- The top's output ports are not limited by the kit's Liberty, and 26 of
-  them read 290.6 to 366.6 ps of slew at SS in the fix stage's report;
+- The top's output ports are not limited by the kit's Liberty, and 31 of
+  them read 290.3 to 356.7 ps of slew at SS in top-route-16's fix stage
+  (top-route-15: 26 ports, 290.6 to 366.6 ps);
   sign-off does not list them, and they are left to the integrator's
   budget.
 - At a release, sign-off does not count the lane-port bench listed as the
@@ -311,8 +307,8 @@ the other parts in turn. That stream takes up to `NUM_CORES` threads and
 each function run `FUNCTION_JOBS` (default 3), so at most 14 threads run at
 the defaults. CI runs it through `.ci/run`, which builds in an empty folder
 of its own under /var/cache/psi-ci each time. `.ci/run` on a clean clone with an
-empty `HOME` passed in about 15 minutes on commit 0abdcfd, held to eight
-cores beside lane-route-14's run.
+empty `HOME` passed in about 15 minutes on commit 5572b6c, held to seven
+cores beside top-route-16's run.
 
 ## Building
 
