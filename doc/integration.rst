@@ -9,8 +9,8 @@ north edge. These notes give what the core's integrator needs to place the
 block and hook it up. Ports, fields and registers are defined in
 *Hanksite-PSI interface*.
 
-Both levels pass sign-off: the lane on lane-route-10 and the top, as
-revised after RTL freeze, on top-route-15. The figures below from a routed
+Both levels pass sign-off: the lane on lane-route-14 and the top, as
+revised after RTL freeze, on top-route-16. The figures below from a routed
 top are from top-route-8 unless they name another run. The section
 `Sign-off status`_ lists what is open. Runs are named as in *Hanksite-PSI
 runs*.
@@ -116,8 +116,8 @@ The two levels' drops add. The top's share runs from the bumps to the lanes'
 via stacks, and a lane's share from those stacks to its cells, including
 the current that flows along M5 between two stacks (*Hanksite-PSI
 specification*, section "Levels and layers"). The routed revised top,
-top-route-8, dropped 1.47% at its worst rail, within its 2%, and its lane,
-lane-route-10, 0.22% on VDD and 0.17% on VSS.
+top-route-8, dropped 1.47% at its worst rail and top-route-16 1.56%, within
+its 2%, and its lane, lane-route-14, 0.20% on VDD and 0.17% on VSS.
 
 Clock
 -----
@@ -437,11 +437,13 @@ read them.
 Sign-off status
 ---------------
 
-The lane passes its whole sign-off run on lane-route-10, and the top on
-top-route-15, both built before the scan-enable tree (28 checks passed, setup +5.5 ps at SS, hold +7.7 ps at FF, no
-router marker, short or open, no slew miss, static drop 1.48%). The release
-bars pass for the lane on lane-clean-2, a build of lane-route-10 from an
-empty folder, and for the top on top-route-15.
+The lane passes its whole sign-off run on lane-route-14 (27 checks passed,
+setup +8.6 ps, hold +5.9 ps), and the top on top-route-16 (29 checks
+passed, setup +7.2 ps at SS, hold +3.5 ps at SS and +3.7 ps at FF, no
+router marker, short or open, no slew miss, static drop 1.56%), both with
+the scan-enable tree. The release bars passed for the lane on lane-clean-2
+and for the top on top-route-15, the builds before the tree, and have not
+been applied to lane-route-14 and top-route-16.
 
 .. table:: Open items
 
@@ -456,13 +458,9 @@ empty folder, and for the top on top-route-15.
    surviving mutants                lane       one of the lane's proved survivors has one
                                                reset case argued; mutant 90 survives when a
                                                release leaves out the lane-port bench
-   output port slew                 top        26 output ports read 290.6 to 366.6 ps at SS,
-                                               which the kit's Liberty does not limit
-   ``scan_en`` settling             both       the chains of lane-route-10 and top-route-15
-                                               settle in about 2.7 ns, beyond the rule in
-                                               `Scan`_; the flow's tree is built in the lane
-                                               (lane-route-14, SIGNOFF PASS) and not yet in the
-                                               top
+   output port slew                 top        31 output ports read 290.3 to 356.7 ps at SS
+                                               (top-route-16), which the kit's Liberty does not
+                                               limit
    ================================ ========== ===================================================
 
 Their figures are in the README, section "What is closed and what is

@@ -985,32 +985,32 @@ Results
 The register file's share of lane cell area and its worst read paths into
 the execution units are reported for each lane instance of the routed top
 by ``make regfile-report``, from flat timing at SS with both levels'
-extracted parasitics. The figures below are from top-route-15 on
-lane-route-10 (*Hanksite-PSI runs*), both signed off, and top-probe-4 and
-top-route-8 to -10 read the same. No timing
+extracted parasitics. The figures below are from top-route-16 on
+lane-route-14 (*Hanksite-PSI runs*), both signed off; top-route-15 on
+lane-route-10 read 16.78%, +142.8 ps and +16.9 ps. No timing
 exception touches a read path. The worst paths run from
 ``u_regfile/entries[145]_reg`` to ``u_fmul/row_sum_q[25]_reg`` and from
-``u_regfile/entries[153]_reg`` to ``u_fadd/sum_q[22]_reg`` in each instance.
+``u_regfile/entries[158]_reg`` to ``u_fadd/sum_q[22]_reg`` in each instance.
 
 .. table:: Register file by lane instance
 
    ================== =============== ================ ============== ==========
    instance           share of area   into multiplier  into adder     exceptions
    ================== =============== ================ ============== ==========
-   ``gen_lane[0]``    16.78%          +142.8 ps        +16.9 ps       0
-   ``gen_lane[1]``    16.78%          +142.8 ps        +16.9 ps       0
-   ``gen_lane[2]``    16.78%          +142.8 ps        +16.9 ps       0
-   ``gen_lane[3]``    16.78%          +142.8 ps        +16.9 ps       0
-   ``gen_lane[4]``    16.78%          +142.8 ps        +16.9 ps       0
-   ``gen_lane[5]``    16.78%          +142.8 ps        +16.9 ps       0
-   ``gen_lane[6]``    16.78%          +142.8 ps        +16.9 ps       0
-   ``gen_lane[7]``    16.78%          +142.8 ps        +16.9 ps       0
-   ``gen_lane[8]``    16.78%          +142.8 ps        +16.9 ps       0
-   ``gen_lane[9]``    16.78%          +142.8 ps        +16.9 ps       0
-   ``gen_lane[10]``   16.78%          +142.8 ps        +16.9 ps       0
-   ``gen_lane[11]``   16.78%          +142.8 ps        +16.9 ps       0
-   ``gen_lane[12]``   16.78%          +142.8 ps        +16.9 ps       0
-   ``gen_lane[13]``   16.78%          +142.8 ps        +16.9 ps       0
-   ``gen_lane[14]``   16.78%          +142.8 ps        +16.9 ps       0
-   ``gen_lane[15]``   16.78%          +142.8 ps        +16.9 ps       0
+   ``gen_lane[0]``    16.92%          +150.1 ps        +13.0 ps       0
+   ``gen_lane[1]``    16.92%          +150.1 ps        +13.0 ps       0
+   ``gen_lane[2]``    16.92%          +150.1 ps        +13.0 ps       0
+   ``gen_lane[3]``    16.92%          +150.1 ps        +13.0 ps       0
+   ``gen_lane[4]``    16.92%          +150.1 ps        +13.0 ps       0
+   ``gen_lane[5]``    16.92%          +150.1 ps        +13.0 ps       0
+   ``gen_lane[6]``    16.92%          +150.1 ps        +13.0 ps       0
+   ``gen_lane[7]``    16.92%          +150.1 ps        +13.0 ps       0
+   ``gen_lane[8]``    16.92%          +150.1 ps        +13.0 ps       0
+   ``gen_lane[9]``    16.92%          +150.1 ps        +13.0 ps       0
+   ``gen_lane[10]``   16.92%          +150.1 ps        +13.0 ps       0
+   ``gen_lane[11]``   16.92%          +150.1 ps        +13.0 ps       0
+   ``gen_lane[12]``   16.92%          +150.1 ps        +13.0 ps       0
+   ``gen_lane[13]``   16.92%          +150.1 ps        +13.0 ps       0
+   ``gen_lane[14]``   16.92%          +150.1 ps        +13.0 ps       0
+   ``gen_lane[15]``   16.92%          +150.1 ps        +13.0 ps       0
    ================== =============== ================ ============== ==========
