@@ -442,8 +442,8 @@ setup +8.6 ps, hold +5.9 ps), and the top on top-route-16 (29 checks
 passed, setup +7.2 ps at SS, hold +3.5 ps at SS and +3.7 ps at FF, no
 router marker, short or open, no slew miss, static drop 1.56%), both with
 the scan-enable tree. The release bars passed for the lane on lane-clean-2
-and for the top on top-route-15, the builds before the tree, and have not
-been applied to lane-route-14 and top-route-16.
+and lane-route-14 and for the top on top-route-15, and have not been
+applied to top-route-16.
 
 .. table:: Open items
 

@@ -353,3 +353,11 @@ The top's own checks of ``make signoff`` on the same databases, 22:37 to
 ``make signoff`` as one command from an empty build folder was not run:
 these are the parts it runs, on a build made in stages over two sessions in
 one folder.
+
+The lane's release run on lane-route-14 (``signoff run --release``, five
+jobs, its own output folder, commit b0e9471, 23:16 to 23:32)::
+
+    SIGNOFF PASS psi_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    mutants  survivor 90 (control): rtl/psi_lane_record.sv:82: 'busy | grant_q' stuck at 0, in the logic of u_record.next_busy
+
+The top's release run on top-route-16 was not made.

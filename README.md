@@ -235,9 +235,10 @@ Open:
   runs/release.rst). lane-clean-3 and top-clean-3 repeated the build on
   commit 06d1aa2 as far as the top's fix stage, where they were stopped
   (runs/scan_enable.rst). `signoff run --release` passed
-  for the lane on lane-clean-2 and for the top on top-route-15; it has
-  not been run on lane-route-14 and top-route-16, the builds of the flow
-  since commit 0abdcfd.
+  for the lane on lane-clean-2 and on lane-route-14 (SIGNOFF PASS, 28
+  passed, commit b0e9471, lane mutant 90 surviving among the control
+  mutants as below) and for the top on top-route-15; it has not been run
+  on top-route-16.
 - The router's DRT-1231 stops at SE pins of scan enable nets that keep
   their wires are avoided, not explained: the router's source is not on
   the machine, and clearing every stored access point did not change the
@@ -308,7 +309,8 @@ each function run `FUNCTION_JOBS` (default 3), so at most 14 threads run at
 the defaults. CI runs it through `.ci/run`, which builds in an empty folder
 of its own under /var/cache/psi-ci each time. `.ci/run` on a clean clone with an
 empty `HOME` passed in about 15 minutes on commit 5572b6c, held to seven
-cores beside top-route-16's run.
+cores beside top-route-16's run, and again on commit b0e9471 beside the
+lane's release run.
 
 ## Building
 
