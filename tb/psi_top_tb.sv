@@ -966,6 +966,11 @@ module psi_top_tb;
     read_busy = 1'b0;
   endtask
 
+  // ERRORS for any other address, and RAY_COUNT (read-only) for ERRORS
+  function automatic logic [7:0] moved_address(logic [7:0] address);
+    return address[7:2] == ADDRESS_ERRORS[7:2] ? ADDRESS_RAY_COUNT : ADDRESS_ERRORS;
+  endfunction
+
   // order: 0 together, n > 0 address n control cycles ahead, n < 0 data ahead
   task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            input int order, input int ready_delay, output bit done);
@@ -996,6 +1001,10 @@ module psi_top_tb;
       if (aw_fire) begin
         address_done = 1'b1;
         s_axi_awvalid = 1'b0;
+        // AWADDR means nothing once AWVALID is low, and the slave holds the
+        // address it took. The bus moves to an address whose write acts
+        // otherwise, so a write that follows the bus instead shows.
+        s_axi_awaddr = moved_address(address);
       end
       if (w_fire) begin
         data_done = 1'b1;
@@ -1971,6 +1980,22 @@ module psi_top_tb;
       fail("no record for the null last of the reused tag");
     read_expect(ADDRESS_RECORD_COUNT, 32'h1, "null last of the reused tag");
     read_expect(ADDRESS_ERRORS, 32'h0, "null last of an open tag");
+
+    // A write whose address comes first acts on the address taken at its
+    // handshake, whatever AWADDR shows while the data waits.
+    send_particle_at(cycle + 3, UNMATCHED_TAG, 1'b1, 1'b0);
+    wait_cycles(SETTLE_CYCLES);
+    read_expect(ADDRESS_ERRORS, 32'h1, "unmatched set again");
+    for (int order = 1; order <= 3; order++) begin
+      axi_write(ADDRESS_RAY_COUNT, 32'h3, 4'h1, order, 0, done);
+      if (!done)
+        fail("write to RAY_COUNT with its address ahead did not complete");
+      read_expect(ADDRESS_ERRORS, 32'h1, $sformatf("write to RAY_COUNT, address %0d cycles ahead", order));
+    end
+    axi_write(ADDRESS_ERRORS, 32'h1, 4'h1, 2, 0, done);
+    if (!done)
+      fail("clear with its address ahead did not complete");
+    read_expect(ADDRESS_ERRORS, 32'h0, "clear of unmatched, address 2 cycles ahead");
 
     measure_flag_latency();
     test_clear_timing();

@@ -113,8 +113,13 @@ module tb_axil;
       address_done = s_axi_awvalid && s_axi_awready;
       data_done = s_axi_wvalid && s_axi_wready;
       step();
-      if (address_done)
+      // AWADDR means nothing once AWVALID is low, and the slave holds the
+      // address it took. The bus moves to an address whose write acts
+      // otherwise, so a write that follows the bus instead shows.
+      if (address_done) begin
         s_axi_awvalid = 1'b0;
+        s_axi_awaddr = address[7:2] == 6'h03 ? 8'h10 : 8'h0C;
+      end
       if (data_done)
         s_axi_wvalid = 1'b0;
       if (s_axi_bvalid && (s_axi_awvalid || s_axi_wvalid))
