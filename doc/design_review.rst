@@ -183,7 +183,7 @@ and its checker.
      - pass, 1,426 tests in 7,848 cycles, 181.702 tests per kcycle. The frozen RTL read 185.099 (the top's recorded figure, top-clean-1).
    * - bench ``registers``
      - DR-1, DR-2
-     - pass, each counter follows its events at one fixed latency in both phases of ctl_clk, ``ERRORS.unmatched`` is set 2 cycles after the particle's handshake, and a write whose address comes 1 to 3 control cycles ahead of its data acts on the address taken at its handshake while ``s_axi_awaddr`` shows another register's address
+     - pass, each counter follows its events at one fixed latency in both phases of ctl_clk, ``ERRORS.unmatched`` is set 2 cycles after the particle's handshake, a write whose address comes 1 to 3 control cycles ahead of its data acts on the address taken at its handshake while ``s_axi_awaddr`` shows another register's address, and a write to ERRORS whose data comes 2 or 3 control cycles ahead of its address acts on the clear bits taken at its handshake while ``s_axi_wdata`` and ``s_axi_wstrb`` show their complement
    * - bench ``reset_core``
      - DR-7
      - pass

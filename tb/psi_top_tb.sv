@@ -852,6 +852,9 @@ module psi_top_tb;
     int index;
     if (ray_valid && !ray_fire)
       return;
+    // data means nothing once valid is low: the bus moves off the beat taken
+    if (ray_fire)
+      ray_data = ~ray_data;
     ray_valid = 1'b0;
     ray_from_traffic = 1'b0;
     if (ray_cursor >= ray_total)
@@ -868,6 +871,8 @@ module psi_top_tb;
     int index;
     if (part_valid && !part_fire)
       return;
+    if (part_fire)
+      part_data = ~part_data;
     part_valid = 1'b0;
     part_from_traffic = 1'b0;
     if (particle_cursor >= particle_total)
@@ -948,6 +953,9 @@ module psi_top_tb;
         control_step();
       while (s_axi_aresetn && !ar_fire);
       s_axi_arvalid = 1'b0;
+      // ARADDR means nothing once ARVALID is low: the bus moves to a register
+      // that reads otherwise, so read data that follows the bus shows.
+      s_axi_araddr = address[7:2] == ADDRESS_ID[7:2] ? ADDRESS_CONFIG : ADDRESS_ID;
       for (int step = 0; step < ready_delay && s_axi_aresetn; step++)
         control_step();
       if (s_axi_aresetn) begin
@@ -969,6 +977,11 @@ module psi_top_tb;
   // ERRORS for any other address, and RAY_COUNT (read-only) for ERRORS
   function automatic logic [7:0] moved_address(logic [7:0] address);
     return address[7:2] == ADDRESS_ERRORS[7:2] ? ADDRESS_RAY_COUNT : ADDRESS_ERRORS;
+  endfunction
+
+  // the complement of the clear bits a write of data and strobe carries, with strobe 0 set
+  function automatic logic [35:0] moved_data(logic [31:0] data, logic [3:0] strobe);
+    return {~strobe | 4'b0001, ~data[31:2], ~(data[1:0] & {2{strobe[0]}})};
   endfunction
 
   // order: 0 together, n > 0 address n control cycles ahead, n < 0 data ahead
@@ -1009,6 +1022,10 @@ module psi_top_tb;
       if (w_fire) begin
         data_done = 1'b1;
         s_axi_wvalid = 1'b0;
+        // WDATA and WSTRB mean nothing once WVALID is low, and the slave holds
+        // the clear bits it took. The bus moves to the complement of those
+        // clear bits, with strobe 0 set, so a write that follows the bus shows.
+        {s_axi_wstrb, s_axi_wdata} = moved_data(data, strobe);
       end
       if (address_wait > 0)
         address_wait = address_wait - 1;
@@ -1524,6 +1541,7 @@ module psi_top_tb;
       @(drive_point);
     while (!part_fire);
     part_valid = 1'b0;
+    part_data = ~part_data;
   endtask
 
   task automatic send_ray_now(int tag);
@@ -1534,6 +1552,7 @@ module psi_top_tb;
       @(drive_point);
     while (!ray_fire);
     ray_valid = 1'b0;
+    ray_data = ~ray_data;
   endtask
 
   //--------------------------------------------------------------------------
@@ -1997,6 +2016,33 @@ module psi_top_tb;
       fail("clear with its address ahead did not complete");
     read_expect(ADDRESS_ERRORS, 32'h0, "clear of unmatched, address 2 cycles ahead");
 
+    // A write whose data comes first acts on the clear bits taken at its
+    // handshake, whatever WDATA and WSTRB show while the address waits.
+    send_particle_at(cycle + 3, UNMATCHED_TAG, 1'b1, 1'b0);
+    wait_cycles(SETTLE_CYCLES);
+    read_expect(ADDRESS_ERRORS, 32'h1, "unmatched set once more");
+    for (int order = -3; order <= -2; order++) begin
+      axi_write(ADDRESS_ERRORS, 32'h0, 4'h1, order, 0, done);
+      if (!done)
+        fail("write of clear bits 0 with its data ahead did not complete");
+      read_expect(ADDRESS_ERRORS, 32'h1, $sformatf("clear bits 0, data %0d cycles ahead", -order));
+      axi_write(ADDRESS_ERRORS, 32'h3, 4'hE, order, 0, done);
+      if (!done)
+        fail("write without strobe 0 with its data ahead did not complete");
+      read_expect(ADDRESS_ERRORS, 32'h1, $sformatf("no strobe 0, data %0d cycles ahead", -order));
+    end
+    for (int order = -3; order <= -2; order++) begin
+      axi_write(ADDRESS_ERRORS, 32'h1, 4'h1, order, 0, done);
+      if (!done)
+        fail("clear with its data ahead did not complete");
+      read_expect(ADDRESS_ERRORS, 32'h0, $sformatf("clear of unmatched, data %0d cycles ahead", -order));
+      if (order == -3) begin
+        send_particle_at(cycle + 3, UNMATCHED_TAG, 1'b1, 1'b0);
+        wait_cycles(SETTLE_CYCLES);
+        read_expect(ADDRESS_ERRORS, 32'h1, "unmatched set for the next clear");
+      end
+    end
+
     measure_flag_latency();
     test_clear_timing();
 
@@ -2455,6 +2501,7 @@ module psi_top_tb;
         @(drive_point);
       while (!ray_fire);
       ray_valid = 1'b0;
+      ray_data = ~ray_data;
     end else begin
       part_valid = 1'b1;
       part_data = event_word[index][447:0];
@@ -2462,6 +2509,7 @@ module psi_top_tb;
         @(drive_point);
       while (!part_fire);
       part_valid = 1'b0;
+      part_data = ~part_data;
     end
   endtask
 

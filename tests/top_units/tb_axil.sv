@@ -72,6 +72,9 @@ module tb_axil;
     sampled = test_count;
     step();
     s_axi_arvalid = 1'b0;
+    // ARADDR means nothing once ARVALID is low: the bus moves to a register
+    // that reads otherwise, so read data that follows the bus shows.
+    s_axi_araddr = address[7:2] == 6'h00 ? 8'h04 : 8'h00;
     if (!s_axi_rvalid)
       fail("rvalid not raised in the cycle after the address handshake");
     if (s_axi_arready)
@@ -96,8 +99,10 @@ module tb_axil;
       fail($sformatf("read of %h gave %h, expected %h", address, data, expected));
   endtask
 
-  // order: 0 together, 1 address first, 2 data first
-  task automatic write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, int order);
+  // order: 0 together, 1 address first, 2 data first; ahead: control edges
+  // from the first handshake to the second
+  task automatic write(logic [7:0] address, logic [31:0] data, logic [3:0] strobe, int order,
+                       int ahead = 3);
     if (order != 2) begin
       s_axi_awvalid = 1'b1;
       s_axi_awaddr = address;
@@ -120,12 +125,18 @@ module tb_axil;
         s_axi_awvalid = 1'b0;
         s_axi_awaddr = address[7:2] == 6'h03 ? 8'h10 : 8'h0C;
       end
-      if (data_done)
+      // WDATA and WSTRB mean nothing once WVALID is low, and the slave holds
+      // the clear bits it took. The bus moves to the complement of those
+      // clear bits, with strobe 0 set, so a write that follows the bus shows.
+      if (data_done) begin
         s_axi_wvalid = 1'b0;
+        s_axi_wdata = {~data[31:2], ~(data[1:0] & {2{strobe[0]}})};
+        s_axi_wstrb = ~strobe | 4'b0001;
+      end
       if (s_axi_bvalid && (s_axi_awvalid || s_axi_wvalid))
         fail("write response before both halves arrived");
       if (order == 1 && address_done) begin
-        step(2);
+        step(ahead - 1);
         if (s_axi_bvalid)
           fail("write response without data");
         s_axi_wvalid = 1'b1;
@@ -133,7 +144,7 @@ module tb_axil;
         s_axi_wstrb = strobe;
       end
       if (order == 2 && data_done) begin
-        step(2);
+        step(ahead - 1);
         if (s_axi_bvalid)
           fail("write response without an address");
         s_axi_awvalid = 1'b1;
@@ -210,6 +221,24 @@ module tb_axil;
       fail("clear from a write without strobe 0 or to another address");
     check_read(8'h10, ray_count);
 
+    // A write whose data comes first acts on the clear bits taken at its
+    // handshake, whatever WDATA and WSTRB show while the address waits.
+    for (int ahead = 2; ahead <= 3; ahead++) begin
+      clear_cycles = 0;
+      clear_seen = '0;
+      write(8'h0C, 32'h0000_0001, 4'b0001, 2, ahead);
+      step(2);
+      if (clear_cycles != 1 || clear_seen != 2'b01)
+        fail($sformatf("data %0d cycles ahead: clear lasted %0d control cycles with bits %b",
+                       ahead, clear_cycles, clear_seen));
+      clear_cycles = 0;
+      write(8'h0C, 32'h0000_0000, 4'b0001, 2, ahead);
+      write(8'h0C, 32'h0000_0003, 4'b1110, 2, ahead);
+      step(2);
+      if (clear_cycles != 0)
+        fail($sformatf("data %0d cycles ahead: clear from clear bits 0", ahead));
+    end
+
     // reads and writes at once
     fork
       for (int r = 0; r < 10; r++)
@@ -238,12 +267,14 @@ module tb_axil;
     s_axi_wstrb = 4'b0001;
     step(3);
     s_axi_wvalid = 1'b0;
+    s_axi_wdata = 32'h0;
     if (s_axi_bvalid || clear_cycles != 0)
       fail("abandoned address survived the reset");
     s_axi_awvalid = 1'b1;
     s_axi_awaddr = 8'h10;
     step();
     s_axi_awvalid = 1'b0;
+    s_axi_awaddr = 8'h0C;
     step();
     s_axi_bready = 1'b1;
     step();

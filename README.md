@@ -145,19 +145,22 @@ Closed:
   on an SE pin tied to 0 (runs/scan_enable.rst).
   The specification, interface and integration notes no longer give
   `scan_en` a port budget, which no mode applied.
-- The control port's held write address: the AXI4-Lite masters of the
-  top testbench and of the `tb_axil` unit bench move `s_axi_awaddr` to
-  another register's address once the address is taken (ERRORS after a
-  write elsewhere, RAY_COUNT after a write to ERRORS), and the bench's
-  `registers` run writes RAY_COUNT with its address 1, 2 and 3 control
-  cycles ahead of its data while a flag is set, then clears the flag with
-  the address 2 cycles ahead. With the hold register loaded at every edge
-  without an address handshake (`if (!(address_take))`,
-  rtl/psi_axil.sv line 89) both benches fail: the `registers` run reads
-  ERRORS cleared after the writes to RAY_COUNT with the address 2 and 3
-  cycles ahead, and `tb_axil` sees no clear
-  from an address-first write to ERRORS and a clear from one to
-  RAY_COUNT. Without the moved address both passed with that line.
+- The control port's held write address and clear bits. The AXI4-Lite
+  masters of the top testbench and of the `tb_axil` unit bench move each
+  value off the bus once its handshake is done: `s_axi_awaddr` to another
+  register's address (ERRORS after a write elsewhere, RAY_COUNT after a
+  write to ERRORS), `s_axi_wdata[1:0]` and `s_axi_wstrb` to the
+  complement of the clear bits taken, with strobe 0 set, and
+  `s_axi_araddr` to another register. The top testbench's ray and
+  particle masters complement their data after each handshake. With
+  `ERRORS.unmatched` set, the bench's `registers` run writes RAY_COUNT with
+  its address 1, 2 and 3 control cycles ahead of its data and checks the
+  flag stays set, clears the flag with the address 2 cycles ahead, and
+  writes ERRORS with its data 2 and 3 cycles ahead of
+  its address, first with clear bits 0 (data 0, or no strobe 0), which must
+  leave the flag set, and then with clear bit 0, which must clear it.
+  `tb_axil` checks address-first writes to ERRORS and RAY_COUNT and the
+  same data-first writes (runs/bench_masters.rst).
 - `psi_lane` is signed off: SIGNOFF PASS, 27 passed, on lane-route-14
   (recorded with `--record`), with the `scan_en` tree, a clock entry buffer
   at the lane's clk pin and a post-route ECO stage that repairs setup on
