@@ -75,6 +75,12 @@ changed, because the earlier data-first writes had already cleared the
 flag. The clear with the data 2 cycles ahead, after the flag is set again,
 is the one that fails.
 
+CI on commit f58ffc5 (``.ci/run`` on a clean clone with an empty
+``HOME``, 19 minutes) passed with the new testbench: sign-off's bench 14 of
+14 items on both levels, coverage 3 of 3, and the top's mutants at 28 of
+30 and 17 of 20 in control, with the survivors 4, 19, 91, 103 and 109 as
+before.
+
 Not run or not changed
 ----------------------
 

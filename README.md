@@ -79,7 +79,7 @@ top-route-8.
 | SLVT share | at most 28% of cells | lane 1.4% (283 of 20,073), top 0.8% (`make top-targets`: 0.76%) | lane-route-14, top-route-16, `make lane-targets`, `make top-targets` |
 | outline | 2:1, long edge south, fixed at RTL freeze | 507.6 x 253.8 um, lane 52.65 x 104.22 um | both levels' die_area_um2 goals |
 | channels between lanes | at most 12 um | 11.718 um | top-route-16, `make top-targets` |
-| bench | every run passes | 11 runs at both levels; `make bench-probes` (the same runs with lane-port checks) and `make bench-long` pass | sign-off bench, commit fdf4ac9, and CI's function run on commit 975d801 (bench 14 of 14 items, top mutants 28 of 30 and 17 of 20) |
+| bench | every run passes | 11 runs at both levels; `make bench-probes` (the same runs with lane-port checks) and `make bench-long` pass | sign-off bench, commit fdf4ac9, and CI's function run on commit f58ffc5 (bench 14 of 14 items, top mutants 28 of 30 and 17 of 20) |
 | coverage | 90% of lines and branches | top 99.6% and 99.4%, lane 99.4% and 99.1% | sign-off coverage |
 | gate-level simulation | the bench on the synthesized and final netlists | lane 22 of 22 | lane-route-14, sign-off gatesim |
 | scan shift | every chain flushes | lane 4 chains of 1,004 (lane-route-14, and lane-clean-1); top 72 chains of 927 to 1,004 flip-flops, 1,260 shift cycles on top-route-16 (and top-route-15, -10, -9, top-probe-4) | `make scan-shift-lane`; `make scan-shift-top` |
@@ -325,8 +325,9 @@ each function run `FUNCTION_JOBS` (default 3), so at most 14 threads run at
 the defaults. CI runs it through `.ci/run`, which builds in an empty folder
 of its own under /var/cache/psi-ci each time. `.ci/run` on a clean clone with an
 empty `HOME` passed in about 15 minutes on commit 5572b6c, held to seven
-cores beside top-route-16's run, and again on commit b0e9471 beside the
-lane's release run.
+cores beside top-route-16's run, again on commit b0e9471 beside the
+lane's release run, and in 19 minutes on commit f58ffc5 with the machine
+otherwise idle.
 
 ## Building
 
